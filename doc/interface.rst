@@ -1,0 +1,366 @@
+Interface
+=========
+
+This note specifies what is seen at the ports of the partition ``tpg_sector`` and of the top ``tpg_top``, and the
+rules that decide every result. It is written to verify from. Sizes are given for ``CANDIDATES`` = 32, the value in
+``tpg_pkg``.
+
+All logic runs on ``clk``. Times are in units of 100 ps, 21 bits wide, and are compared modulo 2^21: ``a`` is before
+``b`` when ``(b - a) mod 2^21`` lies in 1 to 2^20 - 1. A transfer on a valid/ready port happens in a cycle in which
+both are high at the rising edge.
+
+Link words
+----------
+
+Every link word is 32 bits.
+
+========  ===================  ===================================  ==============================================
+bits      hit (type 0)         time marker (type 1)                 configuration (type 2 header, type 3 data)
+========  ===================  ===================================  ==============================================
+31:30     0                    1                                    2 or 3
+29:21     channel              bit 29 set: start marker              header: target (29:26), address (25:16)
+20:0      time                 time                                 header: zero. data: payload (15:0), 29:16 zero
+========  ===================  ===================================  ==============================================
+
+Channel bit 21 selects the odd bank and channel bits 29:22 address the entry. A link delivers hits and markers in
+nondecreasing time order. While a link is enabled it is never idle: in a cycle without a hit the TDC board sends a
+time marker.
+
+A configuration packet is a header followed by its data words, 16 payload bits each, low half first. The number of
+data words depends on the target. After every packet the link sends a hit or a marker before the next header, so at
+most four configuration words come in a row.
+
+======  =======================  =========================  ==========  ===================================
+target  name                     address                    data words  payload
+======  =======================  =========================  ==========  ===================================
+0       sector time offset       channel (8:0)              1           offset, 0 to 500
+1       sector vote mask         channel (8:0)              2           one bit per candidate, bit c for c
+2       sector register          register number            1           see Sector registers
+8       ring centre table entry  entry (7:0)                3           centre x, centre y, radius
+9       top register             register number            1           see Top registers
+======  =======================  =========================  ==========  ===================================
+
+Targets 8 and 9 are forwarded to the top on ``cfg_data``. A header with any other target, a data word without a
+header, and a packet cut short by a hit or marker are discarded. Only hits and markers carry time: configuration
+words never change a link's latest time.
+
+Partition ``tpg_sector``
+------------------------
+
+Ports
+~~~~~
+
+Ports lie on the south edge in the order of this table, west to east, with links 2 and 3 after the test pins.
+
+==============  ===  ========  ==============================================================
+port            dir  width     function
+==============  ===  ========  ==============================================================
+link_valid      in   4         link n word valid
+link_data       in   128       link n word at bits 32n+31:32n
+link_ready      out  4         link n can take a word; a register output
+res_valid       out  1         a result transfer; no ready, see Result credits
+res_data        out  224       result, see Result format
+res_credit      in   1         one result FIFO entry freed at the top
+res_live        out  1         the sector has seen its start marker since reset
+cfg_valid       out  1         a configuration write for the top
+cfg_data        out  62        target (61:58), address (57:48), payload (47:0)
+cfg_credit      in   1         one configuration FIFO entry freed at the top
+bist_mode       in   1         holds the functional logic in reset
+bist_enable     in   1         BIST access to all four macros
+bist_write      in   1         BIST write
+bist_read       in   1         BIST read
+bist_port       in   1         0 for port A, 1 for port B
+bist_addr       in   8         BIST address
+bist_data       in   1         background bit, written or expected
+bist_fail       out  4         miscompare, one bit per macro
+clk             in   1         clock
+rst_n           in   1         reset, active low, asynchronous assertion
+test_mode       in   1         scan test, bypasses the reset synchronizers
+scan_en         in   1         scan shift
+scan_in         in   8         chain inputs
+scan_out        out  8         chain outputs
+==============  ===  ========  ==============================================================
+
+Every port but ``clk``, ``rst_n`` and the scan ports is registered inside the partition next to its pin.
+
+Links
+~~~~~
+
+A word enters a skid register at the port and is then written into the link's four-entry hit FIFO, or taken by the
+configuration unit, or used for its time alone (markers). ``link_ready`` is high while the link can take a word in
+the next cycle. It is low during reset and while ``bist_mode`` holds the logic in reset, so no word is accepted then.
+
+Each link keeps its latest time, taken from every accepted hit and marker. Configuration words leave it unchanged.
+
+Words accepted before the first start marker since reset are handled as follows: hits are discarded, markers set the
+latest time, configuration packets are carried out. The first start marker on any link starts the sector. Its time
+becomes the start of bin 0 and ``res_live`` rises. A later start marker is an ordinary marker.
+
+A disabled link (see Sector registers) still takes words. Its hits are discarded, its markers leave the frontier
+alone, its watchdog stops, and its configuration packets are carried out.
+
+Watchdog
+~~~~~~~~
+
+The watchdog of an enabled link counts the cycles in which ``link_ready`` is high and ``link_valid`` is low. It is
+cleared by every accepted word. When the count reaches the watchdog limit the link is dropped: its flag is set and
+its latest time leaves the frontier. Hits already in its FIFO stay in the frontier and are issued as usual. The next
+accepted hit or marker clears the flag and brings the link back with that word's time. A hit of a returning link
+whose corrected time lies in a bin that has closed is counted as late.
+
+Cycles with ``link_ready`` low never count, so back-pressure from the top cannot drop a healthy link.
+
+Frontier and merge
+~~~~~~~~~~~~~~~~~~
+
+The frontier is the earliest time that the sector can still issue. Each link gives one bound:
+
+- the time of its FIFO head, if its FIFO holds a hit;
+- else its latest time, if it is enabled, not dropped, and has accepted a hit or marker since reset;
+- else nothing.
+
+The frontier is the earliest of these bounds. If no link gives a bound, the frontier is the local time estimate: the
+latest time of the most recently accepted hit or marker on any link, advanced by 800/11 units (one clock period) in
+every cycle since then. The sector therefore keeps closing bins on time while all its links are silent or disabled,
+and a link that comes back rejoins at the current bin. The estimate is taken from the sector clock, so drift of the
+TDC clock against it during an outage makes the returning link's hits early or late by that drift.
+
+The merge issues up to two hits a cycle, the two earliest among the FIFO heads and the second entries, on lane 0 and
+lane 1. A hit issues only when
+
+- no other link gives an earlier bound,
+- its time lies before the end of the newest open bin (the start of the oldest open bin plus 1000),
+- no table write is being made in this cycle (see Configuration).
+
+Hits of equal time issue in link order. Lane 1 carries the later of the two.
+
+Bins and the ring
+~~~~~~~~~~~~~~~~~
+
+The sector has four open bins, each 250 units wide. The ring keeps the start of the oldest open bin modulo 2^21 and
+its 12-bit bin number. The oldest bin closes when the frontier less 500 has passed its end. At most one bin closes per
+cycle. Each close adds 250 to the start and one to the bin number, both with wrap. Every bin closes in order, empty or
+not.
+
+A close is issued by the merge and needs a result credit. It travels down the lane pipeline as a token beside the
+hits of its cycle, so every hit issued before it reaches the bin first. A hit issued in the same cycle as the close of
+its bin is added to that closing result.
+
+Each hit is corrected by subtracting its channel's time offset. Its bin is found by the distance of the corrected time
+from the oldest open bin's start, counted before a close issued in the same cycle. A hit whose corrected time lies
+before the oldest open bin is late: it adds one to the late count of the oldest open bin and nothing else. An offset
+above 500 is outside the specification, and its hits may be counted as late.
+
+In its bin a hit adds one to the multiplicity and one to the vote count of every candidate whose bit is set in its
+channel's vote mask. Counts saturate: votes at 63, multiplicity at 1023, the late count at 63.
+
+Result format
+~~~~~~~~~~~~~
+
+A closed bin leaves as one result on ``res_data``, with ``res_valid`` high for one cycle.
+
+==========  ============  ===================================================================
+bits        field         meaning
+==========  ============  ===================================================================
+223:212     bin           bin number, counted from 0 at the start marker, with wrap
+211:206     late          late hits counted while this bin was the oldest open bin
+205:202     link flags    bit n set when link n was dropped by its watchdog as the bin closed
+201:192     multiplicity  hits in the bin
+191:0       votes         vote count of candidate c at bits 6c+5:6c
+==========  ============  ===================================================================
+
+Result credits
+~~~~~~~~~~~~~~
+
+The sector holds four result credits after reset, one for each entry of its result FIFO at the top. Issuing a close
+takes one. A pulse on ``res_credit`` returns one. With no credit left no close issues, so the merge stops at the end of
+the newest open bin and the links fill and drop ``link_ready``. No result is lost, and the FIFO at the top cannot
+overflow.
+
+Configuration
+~~~~~~~~~~~~~
+
+Each link assembles its own packets. A write to a sector table takes one merge cycle in which neither lane issues a
+hit, and is made through port A of the addressed bank. A hit issued by the merge before that cycle reads the old
+entry and one issued after it reads the new one. Hits accepted on any link after the packet's last data word read
+the new entry. Hits already waiting in a FIFO when the last data word arrives may read either, so the order between
+them is free.
+
+A write to a sector register takes effect in the cycle after its last data word. A write for the top needs a
+configuration credit, of which the sector holds four after reset, and leaves on ``cfg_valid`` and ``cfg_data``. A pulse
+on ``cfg_credit`` returns one. While a link's completed write is waiting, its next configuration word waits in the
+skid register and ``link_ready`` drops.
+
+Sector registers
+~~~~~~~~~~~~~~~~
+
+=========  =================  =====  ========  ================================================
+register   name               bits   reset     meaning
+=========  =================  =====  ========  ================================================
+0          link enable        3:0    1111      bit n enables link n
+1          watchdog limit     7:0    16        cycles without a word before a drop; 0 turns it off
+=========  =================  =====  ========  ================================================
+
+Tables
+~~~~~~
+
+==============  ====================  ==========  ================================================
+table           macro                 entries     content
+==============  ====================  ==========  ================================================
+offset even     256x16, two-port      256         time offset of the even channel 2e
+offset odd      256x16, two-port      256         time offset of the odd channel 2e+1
+mask even       256x32, two-port      256         vote mask of channel 2e
+mask odd        256x32, two-port      256         vote mask of channel 2e+1
+==============  ====================  ==========  ================================================
+
+Lane 0 reads through port A and lane 1 through port B, so two hits of one parity never conflict. A table write and a
+hit read never meet, because the write cycle issues no hits. Reset keeps the table contents. MBIST overwrites them, so
+they must be loaded again after a test.
+
+BIST bus
+~~~~~~~~
+
+The bus is registered at the sector's pins. One cycle later the registered values drive the ``*_BIST_*`` pins of all
+four macros: ``bist_enable`` drives ``A_BIST_EN`` and ``B_BIST_EN``, and a write or read goes to the port that
+``bist_port`` selects. Write data and expected read data are ``bist_data`` in every bit. A read taken at the pins in
+cycle n gives ``bist_fail`` for that read in cycle n + 3. Bit m of ``bist_fail`` is set when macro m read anything
+other than the background: 0 offset even, 1 offset odd, 2 mask even, 3 mask odd. The BIST enables change only with
+two idle cycles on each side.
+
+Top ``tpg_top``
+---------------
+
+Ports
+~~~~~
+
+Functional pins lie on the south edge, west to east: sector 0 links 0 to 3, sector 1 links 0 to 3, ``clk``,
+``rst_n``, ``prim_ready``, ``prim_valid``, ``prim_data[0..63]``, sector 2 links, sector 3 links. Each link is
+``hit_valid``, ``hit_data`` (32 bits) and ``hit_ready``, with index 4s + n for link n of sector s. Test and MBIST pins
+are on the west and east edges of the southern strip.
+
+================  ===  =====  =================================================================
+port              dir  width  function
+================  ===  =====  =================================================================
+hit_valid         in   16     link word valid
+hit_data          in   512    link word, link i at bits 32i+31:32i
+hit_ready         out  16     link can take a word
+prim_ready        in   1      the L0 serializer takes a primitive
+prim_valid        out  1      primitive valid
+prim_data         out  64     primitive, see Primitive format
+mbist_mode        in   1      MBIST mode, holds the functional logic of both levels in reset
+mbist_start       in   1      a rising edge starts the test while ``mbist_mode`` is high
+mbist_done        out  1      the test has ended
+mbist_fail        out  1      the test found a miscompare
+mbist_fail_macro  out  5      id of the failing macro
+mbist_fail_addr   out  8      address of the failing read
+clk               in   1      clock, 137.5 MHz
+rst_n             in   1      reset, active low, asynchronous assertion
+test_mode         in   1      scan test
+scan_en           in   1      scan shift
+scan_in           in   44     chain inputs, 8 for each sector, then 12 of the top
+scan_out          out  44     chain outputs, in the same order
+================  ===  =====  =================================================================
+
+Alignment
+~~~~~~~~~
+
+Each sector's results enter a four-entry FIFO at the top, and each pop returns a credit on ``res_credit``. Alignment
+looks at the heads of the sectors whose ``res_live`` is high. When they all carry the same bin number, it pops them
+together, and a sector that is not live counts with zero votes and zero multiplicity. When the heads differ, the head
+that is oldest by bin number (12 bits, with wrap) is dropped without a primitive. No bin is popped while the
+primitive buffer lacks room for every bin already popped and not yet written (see Primitive buffer).
+
+A sector whose ``res_live`` stays low, because it was never cabled or got no start marker, therefore cannot stop the
+others. It joins at the next reset.
+
+Sum, select and table
+~~~~~~~~~~~~~~~~~~~~~
+
+The top adds the four vote counts of each candidate (8 bits) and the multiplicities (12 bits). The best candidate
+is the one with the most votes, the lowest index on a tie. Its entry in the ring centre table is read at address
+``{page, candidate}``, where ``page`` is top register 0 and the candidate index fills the low five bits.
+
+Primitive format
+~~~~~~~~~~~~~~~~
+
+A bin makes a primitive when its summed multiplicity is at least the threshold in top register 1.
+
+=======  ============  ===================================================
+bits     field         meaning
+=======  ============  ===================================================
+63:52    bin           bin number
+51:44    multiplicity  summed multiplicity, saturated at 255
+43:36    vote          summed votes of the best candidate
+35:24    centre x      table bits 15:4
+23:12    centre y      table bits 31:20
+11:0     radius        table bits 47:36
+=======  ============  ===================================================
+
+Primitive buffer
+~~~~~~~~~~~~~~~~
+
+Primitives are written into a 256-entry buffer and read ahead into a two-entry output register, which drives
+``prim_valid`` and ``prim_data``. While the buffer is empty a primitive passes straight to the output register. A
+write has priority over a read. ``prim_valid`` stays high with unchanged data until ``prim_ready`` takes it.
+Alignment stops when the buffer and output register have no room for every bin in flight, so a full buffer stalls the
+sectors through their credits and loses nothing.
+
+Configuration at the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each sector's writes enter a four-entry FIFO, and each pop returns a credit on ``cfg_credit``. The four FIFOs are
+served round robin, one write per cycle. Writes from one sector keep their order. Two sectors writing one top address
+in the same period are served in round-robin order, so the order between them is free.
+
+=========  ===============  =====  ======  ==========================================
+register   name             bits   reset   meaning
+=========  ===============  =====  ======  ==========================================
+0          page             2:0    0       ring centre table page
+1          threshold        11:0   1       least summed multiplicity for a primitive
+=========  ===============  =====  ======  ==========================================
+
+A ring centre table entry holds centre x (payload 15:0), centre y (31:16) and radius (47:32). A table write takes
+one cycle of the table's single port, and the read of a bin in that cycle waits one cycle.
+
+MBIST
+~~~~~
+
+While ``mbist_mode`` is high the functional logic of both levels is held in reset, within four cycles of its rise,
+and released from reset within six cycles of its fall. A rising edge of ``mbist_start`` while ``mbist_mode`` is high
+starts March C- with a solid background on all 18 macros at once, on port A and then on port B of the two-port
+macros. ``mbist_done`` rises when the test ends and stays high until the next start or until ``mbist_mode`` falls. At
+the first miscompare the test stops, ``mbist_fail`` rises, and ``mbist_fail_macro`` and ``mbist_fail_addr`` give the
+macro and address of that read. When several macros fail in one read, the lowest id is given.
+
+=====  =====================================
+id     macro
+=====  =====================================
+4s+0   sector s, offset even
+4s+1   sector s, offset odd
+4s+2   sector s, mask even
+4s+3   sector s, mask odd
+16     ring centre table
+17     primitive buffer
+=====  =====================================
+
+A fall of ``mbist_mode`` during a test stops it. The tables then hold test patterns and must be loaded again.
+
+Reset
+-----
+
+``rst_n`` asserts asynchronously. Each level releases it through its own two-flop synchronizer, which ``test_mode``
+bypasses. A reset clears every register and keeps the SRAM contents. While the logic behind a port is in reset,
+``link_ready``, ``hit_ready``, ``res_valid``, ``cfg_valid`` and ``prim_valid`` are low, so no port accepts or offers a
+transfer. After reset the sector discards hits until a start marker, and the credits return to four.
+
+Latency
+-------
+
+The bounds hold without contention, that is with every link sending a word in every cycle, no configuration
+traffic, and ``prim_ready`` high.
+
+- A hit reaches its bin within 11 cycles of its acceptance at the port. Seen at the top, a hit whose bin is closed by
+  the next words on every link leaves in a primitive within 24 cycles of its acceptance.
+- A chip bin closes when the last sector closes it. A sector closes a bin 8 cycles after the acceptance of the word
+  that moved its frontier past the bin's end plus 500, and the primitive leaves within 13 cycles of that close, so
+  within 21 cycles of the last such word on any link.

@@ -1,0 +1,100 @@
+// Single-port 256x48 SRAM with registered read data.
+module tpg_sram_1p_256x48 (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_enable,
+
+  // FUNCTIONAL PORT
+  input  logic read,
+  input  logic write,
+  input  logic [7:0] addr,
+  input  logic [47:0] din,
+  output logic [47:0] dout_q,
+
+  // BIST
+  input  logic bist_enable,
+  input  logic bist_write,
+  input  logic bist_read,
+  input  logic [7:0] bist_addr,
+  input  logic [47:0] bist_din
+);
+
+  logic [47:0] dout;
+  logic loaded;
+  logic read_clk;
+
+  RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(read | write),
+    .A_WEN(write),
+    .A_REN(read),
+    .A_ADDR(addr),
+    .A_DIN(din),
+    .A_DLY(1'b1),
+    .A_DOUT(dout),
+    .A_BM({48{1'b1}}),
+    .A_BIST_CLK(clk),
+    .A_BIST_EN(bist_enable),
+    .A_BIST_MEN(bist_write | bist_read),
+    .A_BIST_WEN(bist_write),
+    .A_BIST_REN(bist_read),
+    .A_BIST_ADDR(bist_addr),
+    .A_BIST_DIN(bist_din),
+    .A_BIST_BM({48{1'b1}})
+  );
+
+  // READ DATA REGISTER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loaded <= 1'b0;
+    end else begin
+      loaded <= bist_enable ? bist_read : read;
+    end
+  end
+
+  tpg_clock_gate u_gate (
+    .clk(clk),
+    .enable(loaded),
+    .test_enable(test_enable),
+    .gated_clk(read_clk)
+  );
+
+  // The flops take the macro pins directly, with no logic between.
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dout_q <= '0;
+    end else begin
+      dout_q <= dout;
+    end
+  end
+
+  // ENABLE CHANGE RULE
+  // BIST_EN must change only with two idle cycles on each side.
+  logic [1:0] enable_history;
+  logic [1:0] access_history;
+  logic access;
+  logic enable_changed;
+  logic enable_changed_recently;
+
+  assign access = read | write | bist_write | bist_read;
+  assign enable_changed = bist_enable != enable_history[0];
+  assign enable_changed_recently = enable_history[1] != enable_history[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_history <= 2'b00;
+      access_history <= 2'b00;
+    end else begin
+      enable_history <= {enable_history[0], bist_enable};
+      access_history <= {access_history[0], access};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(enable_changed && (access || access_history != 2'b00)));
+      assert (!(enable_changed_recently && access));
+    end
+  end
+
+endmodule
