@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and worked only from the requirements
+and the plan. Each finding below was shown with a concrete failing case. A second review of the plan added the cases
+S1 to S5. The fix of each finding is now part of the specification (Interface) and of the plan, and each has the test
+or run named in the last column. Tests are runs of the top-level testbench (``+test=NAME``) unless stated otherwise.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Even hits at time 1000 on links 1 to 3 hold the frontier while lane 1 issues odd hits at 1300 to 2100 from
+       link 0. These lie beyond the newest open bin, their tags alias to retired bins, and they are dropped as late.
+     - serious
+     - A hit issues only when its time lies before the end of the newest open bin.
+     - ``burst_gap``, every hit checked against the model; ring pipeline model.
+   * - R2
+     - With the lanes split by parity and single-port banks, the even/odd balance of random channels drifts and the
+       lane ahead stalls at the ring's edge, giving 1.81 to 1.94 hits per cycle per sector.
+     - serious
+     - Two-port banks, one port per lane, and the merge issues the two earliest hits of any parity.
+     - ``workload``, ``FIGURE hits_per_cycle`` of at least 8.0.
+   * - R3
+     - 2^21 is not a multiple of 250, so after the first wrap a tagger that divides by 250 disagrees with a ring
+       numbered from 0, and hits land one bin off.
+     - serious
+     - The ring keeps its oldest start modulo 2^21 and adds 250 per close. Hits are placed by modular distance and
+       bin numbers come from a counter.
+     - ``time_wrap``, two wraps, checked against the model.
+   * - R4
+     - With the latest time taken from markers only, two links blocked on full FIFOs wait on each other's stale time
+       and the merge deadlocks.
+     - serious
+     - Every accepted hit or marker updates the link's latest time.
+     - Link and merge model (deadlock); ``no_markers``, a long run of busy links without markers.
+   * - R5
+     - With markers only every 25 ns, a lone hit on a quiet sector waits up to four cycles for another link's
+       marker and reaches its bin in 12 to 15 cycles.
+     - serious
+     - A link sends a marker in every cycle without a hit. The pipeline uses eight cycles and at most one of waiting.
+     - ``latency``, a lone hit seen at ``prim_data`` within 24 cycles of its acceptance.
+   * - R6
+     - After a reset in mid-traffic the ring restarts at time 0 while the TDC times continue near 1,200,000, so every
+       hit is late for about 12,000 cycles.
+     - serious
+     - After reset a sector discards hits until a start marker, whose common time becomes bin 0 everywhere.
+     - ``reset``, with a word offered in the first cycle after reset, then a start marker and checked traffic.
+   * - R7
+     - A TDC board stops. Its latest time freezes, the frontier stops, and all 16 links stall, so the packet that
+       would disable the link cannot get in.
+     - serious
+     - A watchdog drops a silent enabled link from the frontier and flags it, and the next hit or marker restores it.
+     - ``silent_link``, silenced in mid-traffic and then disabled.
+   * - R8
+     - With registered valid and ready, a two-entry result FIFO at the top receives two more results after it fills.
+     - serious
+     - Four-entry FIFOs at the top with one credit per entry (see S3).
+     - ``backpressure``, with sector skew, and the overflow assertion in the FIFO.
+   * - R9
+     - On entry to MBIST the BIST enables rise while the merge still reads the tables, and afterwards the tables hold
+       test patterns.
+     - serious
+     - ``mbist_mode`` holds the functional logic in reset, the BIST enables change with two idle cycles on each side,
+       and the tables are loaded again afterwards.
+     - ``mbist``, entered in mid-traffic and left, with the assertion in the SRAM wrappers.
+   * - R10
+     - A quiet sector closes a bin up to four cycles after the others, so the primitive leaves 16 or more cycles
+       after the first close.
+     - serious
+     - The 13 cycles count from the last sector's close, and markers in every idle cycle keep the sectors together.
+     - ``latency``, within 21 cycles of the last closing word.
+   * - R11
+     - The vote ring's flops and adders fill about 85% of a 282 um band between the mask rows.
+     - serious
+     - A band of about 400 um at no more than 60% density.
+     - Placement run and the floorplan check.
+   * - R12
+     - At 48 candidates the mask banks would need 256x48 two-port macros, which the kit lacks.
+     - serious
+     - ``CANDIDATES`` stays within 24 to 32.
+     - Trial synthesis record in runs/.
+   * - R13
+     - Bin, multiplicity, vote, candidate and a 48-bit table word need 85 bits, not 64.
+     - minor
+     - Bin 12, multiplicity 8 (saturating), vote 8, and 12 bits each of centre x, centre y and radius.
+     - Every primitive of every run compared with the model.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - All links of one sector go silent or are disabled. Its frontier is a minimum over no links, no bin closes,
+       alignment waits for its head, and the whole chip stops. A sector never cabled gets no start marker at all.
+     - serious
+     - With no link bound the frontier follows a local time estimate, so the sector keeps closing bins on time. A
+       sector reports ``res_live`` once started, and alignment ignores a sector that is not live.
+     - ``silent_sector``.
+   * - S2
+     - Long back-pressure stops every word on a healthy sector for 16 cycles, all four watchdogs drop their links,
+       and with no link in the frontier the sector hangs.
+     - serious
+     - The watchdog counts only cycles with ``link_ready`` high and ``link_valid`` low. A dropped link's queued hits
+       stay in the frontier.
+     - ``backpressure``, with ``prim_ready`` low for longer than the buffer takes to fill.
+   * - S3
+     - A dropped link makes the frontier jump 18 bins, the merge issues a close per cycle, and the results already in
+       the lane pipeline overflow the top's result FIFO before ``res_ready`` can act.
+     - serious
+     - One credit per entry of the top's result FIFO. A close needs a credit and every pop returns one.
+     - ``silent_link``, with a watchdog limit of 64 on a sector that receives only markers.
+   * - S4
+     - The primitive buffer fills under a held ``prim_ready`` while bins are still in the stages between alignment
+       and the buffer write, so they overwrite entries or vanish.
+     - serious
+     - Alignment pops only while the buffer and output register have room for every bin in flight.
+     - ``backpressure``, with every bin making a primitive.
+   * - S5
+     - A configuration packet's payload taken as link time moves the frontier by up to 2,180 units, and the hits the
+       board held back during the packet then count as late.
+     - serious
+     - Only hits and markers carry time. After each packet the link sends a hit or marker, so a packet holds the
+       frontier for at most four cycles.
+     - ``config_traffic``, a three-word packet on a link with an empty FIFO while the others carry hits.
