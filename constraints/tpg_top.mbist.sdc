@@ -1,0 +1,65 @@
+# CLOCK
+set period 7.2727
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 0.22 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# MODE
+# MBIST mode runs the controller at full speed and holds the functional logic of both levels in reset.
+set_case_analysis 1 [get_ports mbist_mode]
+# The reset synchronizers are in use and not bypassed outside scan test.
+set_case_analysis 0 [get_ports test_mode]
+# Scan flops take their functional data.
+set_case_analysis 0 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {hit_valid[*] hit_data[*] prim_ready rst_n}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {mbist_mode mbist_start test_mode scan_en scan_in[*]}]
+set_load 0.01 [get_ports {hit_ready[*] prim_valid prim_data[*]}]
+set_load 0.01 [get_ports {mbist_done mbist_fail mbist_fail_macro[*] mbist_fail_addr[*] scan_out[*]}]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# HIT LINKS
+set hit_inputs [get_ports {hit_valid[*] hit_data[*]}]
+set_input_delay {*}$outside -max 2.9 $hit_inputs
+set_input_delay {*}$outside -min 0.0 $hit_inputs
+set_output_delay {*}$outside -max 2.9 [get_ports {hit_ready[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {hit_ready[*]}]
+
+# PRIMITIVES
+set_input_delay {*}$outside -max 3.3 [get_ports prim_ready]
+set_input_delay {*}$outside -min 0.0 [get_ports prim_ready]
+set prim_outputs [get_ports {prim_valid prim_data[*]}]
+set_output_delay {*}$outside -max 3.3 $prim_outputs
+set_output_delay {*}$outside -min 0.0 $prim_outputs
+
+# MBIST
+set control_budget [expr {0.3 * $period}]
+set_input_delay {*}$outside -max $control_budget [get_ports {mbist_mode mbist_start}]
+set_input_delay {*}$outside -min 0.0 [get_ports {mbist_mode mbist_start}]
+set mbist_outputs [get_ports {mbist_done mbist_fail mbist_fail_macro[*] mbist_fail_addr[*]}]
+set_output_delay {*}$outside -max $control_budget $mbist_outputs
+set_output_delay {*}$outside -min 0.0 $mbist_outputs
+
+# SCAN
+set_input_delay {*}$outside -max $control_budget [get_ports {test_mode scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {test_mode scan_en scan_in[*]}]
+set_output_delay {*}$outside -max $control_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
+# RESET
+set_input_delay {*}$outside 0.0 [get_ports rst_n]
+# rst_n has no timing relation to clk. It clears asynchronously and each level releases it through its own
+# synchronizer, so only its wire to the synchronizers and the partition pins is bounded.
+set_max_delay 3.6 -ignore_clock_latency -from [get_ports rst_n]
+# The synchronizers take the release, so hold does not apply to the asynchronous input.
+set_false_path -hold -from [get_ports rst_n]
