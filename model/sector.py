@@ -1,0 +1,261 @@
+from dataclasses import dataclass, field
+
+from link_words import (
+    CANDIDATES, CHANNELS, DATA_WORDS, HALF_TIME, LINKS, REGISTER_LINK_ENABLE, REGISTER_WATCHDOG_LIMIT,
+    TARGET_MASK, TARGET_OFFSET, TARGET_SECTOR_REGISTER, TIME_MASK, TIME_MODULUS, TOP_TARGETS, TYPE_HEADER,
+    TYPE_HIT, TYPE_MARKER, decode_word, pack_cfg,
+)
+
+# RING
+BIN_WIDTH = 250
+OPEN_BINS = 4
+CLOSE_MARGIN = 500
+BIN_NUMBER_MASK = 0xFFF
+VOTE_LIMIT = 63
+MULTIPLICITY_LIMIT = 1023
+LATE_LIMIT = 63
+
+RESULT_BITS = 12 + 6 + LINKS + 10 + 6 * CANDIDATES
+PACKET = 4                   # event kind of a completed configuration packet
+
+
+@dataclass
+class SectorResult:
+    bin: int
+    late: int = 0
+    link_flags: int = 0
+    multiplicity: int = 0
+    votes: list = field(default_factory=lambda: [0] * CANDIDATES)
+    sequence: int = field(default=0, compare=False)   # bin number without wrap
+
+    def pack(self):
+        value = (self.bin << 212) | (self.late << 206) | (self.link_flags << 202) | (self.multiplicity << 192)
+        for candidate, votes in enumerate(self.votes):
+            value |= votes << (6 * candidate)
+        return value
+
+    @classmethod
+    def unpack(cls, value):
+        return cls(
+            bin=(value >> 212) & 0xFFF,
+            late=(value >> 206) & 0x3F,
+            link_flags=(value >> 202) & 0xF,
+            multiplicity=(value >> 192) & 0x3FF,
+            votes=[(value >> (6 * c)) & 0x3F for c in range(CANDIDATES)],
+        )
+
+
+@dataclass
+class TopWrite:
+    target: int
+    address: int
+    payload: int
+    sequence: int            # oldest open bin of the sector when the write was made
+    link: int = 0
+    index: int = 0
+
+    @property
+    def cfg_data(self):
+        return pack_cfg(self.target, self.address, self.payload)
+
+
+@dataclass
+class HitCounts:
+    discarded: int = 0       # before the start, or on a disabled link
+    late: int = 0
+    binned: int = 0          # in emitted results
+    open: int = 0            # in bins still open at the end
+    waiting: int = 0         # after the final frontier, still in a FIFO
+
+    @property
+    def accepted(self):
+        return self.late + self.binned + self.open + self.waiting
+
+    def __add__(self, other):
+        return HitCounts(*(getattr(self, name) + getattr(other, name)
+                           for name in ("discarded", "late", "binned", "open", "waiting")))
+
+
+@dataclass
+class SectorOutput:
+    results: list
+    top_writes: list
+    live: bool
+    start_time: int | None
+    frontier: int | None
+    counts: HitCounts
+    offsets: list
+    masks: list
+    link_enable: int
+    watchdog_limit: int
+
+
+@dataclass
+class _Event:
+    time: float              # unwrapped; -inf for configuration before any time word
+    link: int
+    index: int
+    kind: int
+    word: object = None
+    payload: int = 0
+
+    def key(self):
+        return (self.time, self.link, self.index)
+
+
+class _Bin:
+    def __init__(self):
+        self.late = 0
+        self.multiplicity = 0
+        self.votes = [0] * CANDIDATES
+        self.late_hits = 0       # before saturation
+        self.hits = 0
+
+
+def _decode_links(link_streams):
+    first_times = []
+    for link, words in enumerate(link_streams):
+        for index, word in enumerate(words):
+            if (word >> 30) & 3 in (TYPE_HIT, TYPE_MARKER):
+                first_times.append((index, link, word & TIME_MASK))
+                break
+    reference = min(first_times)[2] if first_times else 0
+
+    events = []
+    last_times = [None] * LINKS
+    start = None
+    for link, words in enumerate(link_streams):
+        latest = None
+        packet = None
+        for index, raw in enumerate(words):
+            word = decode_word(raw)
+
+            # time words
+            if word.kind in (TYPE_HIT, TYPE_MARKER):
+                packet = None
+                if latest is None:
+                    distance = (word.time - reference) % TIME_MODULUS
+                    if distance >= HALF_TIME:
+                        distance -= TIME_MODULUS
+                    latest = reference + distance
+                else:
+                    step = (word.time - latest) % TIME_MODULUS
+                    if step >= HALF_TIME:
+                        raise ValueError(f"link {link} word {index}: time {word.time} goes back")
+                    latest += step
+                events.append(_Event(latest, link, index, word.kind, word))
+                if word.kind == TYPE_MARKER and word.start:
+                    if start is None or (index, link) < start[:2]:
+                        start = (index, link, latest)
+                continue
+
+            # configuration packets
+            if word.kind == TYPE_HEADER:
+                packet = [word.target, word.address, []] if word.target in DATA_WORDS else None
+                continue
+            if packet is None:
+                continue
+            packet[2].append(word.payload)
+            if len(packet[2]) == DATA_WORDS[packet[0]]:
+                payload = sum(part << (16 * i) for i, part in enumerate(packet[2]))
+                time = latest if latest is not None else float("-inf")
+                events.append(_Event(time, link, index, PACKET, (packet[0], packet[1]), payload))
+                packet = None
+        last_times[link] = latest
+
+    events.sort(key=_Event.key)
+    return events, last_times, start
+
+
+def simulate_sector(link_streams, offsets=None, masks=None, link_enable=0b1111, watchdog_limit=16):
+    """Results of one sector for its four link streams (lists of 32-bit words)."""
+    link_streams = list(link_streams) + [[]] * (LINKS - len(link_streams))
+    offsets = list(offsets) if offsets is not None else [0] * CHANNELS
+    masks = list(masks) if masks is not None else [0] * CHANNELS
+    events, last_times, start = _decode_links(link_streams)
+
+    # final frontier
+    enable = link_enable
+    for event in events:
+        if event.kind == PACKET and event.word == (TARGET_SECTOR_REGISTER, REGISTER_LINK_ENABLE):
+            enable = event.payload & 0xF
+    bounds = [last_times[n] for n in range(LINKS) if enable >> n & 1 and last_times[n] is not None]
+    known = [time for time in last_times if time is not None]
+    frontier = min(bounds) if bounds else (max(known) if known else None)
+
+    # ring state
+    start_index = start[0] if start else None
+    start_time = start[2] if start else None
+    bins = {}
+    results = []
+    closed = 0
+    counts = HitCounts()
+    top_writes = []
+
+    def bins_closed_by(time):
+        if start_time is None or time == float("-inf"):
+            return 0
+        return max(0, (time - CLOSE_MARGIN - start_time) // BIN_WIDTH)
+
+    def close_until(time):
+        nonlocal closed
+        while closed < bins_closed_by(time):
+            accumulator = bins.pop(closed, None) or _Bin()
+            results.append(SectorResult(
+                bin=closed & BIN_NUMBER_MASK, late=accumulator.late, multiplicity=accumulator.multiplicity,
+                votes=accumulator.votes, sequence=closed))
+            counts.binned += accumulator.hits
+            counts.late += accumulator.late_hits
+            closed += 1
+
+    for event in events:
+
+        # configuration
+        if event.kind == PACKET:
+            target, address = event.word
+            if target == TARGET_OFFSET:
+                offsets[address & 0x1FF] = event.payload
+            elif target == TARGET_MASK:
+                masks[address & 0x1FF] = event.payload
+            elif target == TARGET_SECTOR_REGISTER and address == REGISTER_LINK_ENABLE:
+                link_enable = event.payload & 0xF
+            elif target == TARGET_SECTOR_REGISTER and address == REGISTER_WATCHDOG_LIMIT:
+                watchdog_limit = event.payload & 0xFF
+            elif target in TOP_TARGETS:
+                top_writes.append(TopWrite(target, address, event.payload, bins_closed_by(event.time),
+                                           event.link, event.index))
+            continue
+        if event.kind == TYPE_MARKER:
+            continue
+
+        # hits
+        if start is None or event.index < start_index or not link_enable >> event.link & 1:
+            counts.discarded += 1
+            continue
+        if event.time > frontier:
+            counts.waiting += 1
+            continue
+        close_until(event.time)
+        corrected = event.time - offsets[event.word.channel]
+        if corrected < start_time + closed * BIN_WIDTH:
+            accumulator = bins.setdefault(closed, _Bin())
+            accumulator.late = min(accumulator.late + 1, LATE_LIMIT)
+            accumulator.late_hits += 1
+            continue
+        accumulator = bins.setdefault((corrected - start_time) // BIN_WIDTH, _Bin())
+        accumulator.hits += 1
+        accumulator.multiplicity = min(accumulator.multiplicity + 1, MULTIPLICITY_LIMIT)
+        mask = masks[event.word.channel]
+        for candidate in range(CANDIDATES):
+            if mask >> candidate & 1:
+                accumulator.votes[candidate] = min(accumulator.votes[candidate] + 1, VOTE_LIMIT)
+
+    if start is not None:
+        close_until(frontier)
+    counts.open = sum(accumulator.hits + accumulator.late_hits for accumulator in bins.values())
+
+    return SectorOutput(
+        results=results, top_writes=top_writes, live=start is not None,
+        start_time=None if start_time is None else start_time & TIME_MASK,
+        frontier=None if frontier is None else frontier & TIME_MASK,
+        counts=counts, offsets=offsets, masks=masks, link_enable=link_enable, watchdog_limit=watchdog_limit)
