@@ -14,6 +14,7 @@ BIN_NUMBER_MASK = 0xFFF
 VOTE_LIMIT = 63
 MULTIPLICITY_LIMIT = 1023
 LATE_LIMIT = 63
+VOTE_FIELD = 24
 
 RESULT_BITS = 12 + 6 + LINKS + 10 + 6 * CANDIDATES
 PACKET = 4                   # event kind of a completed configuration packet
@@ -90,37 +91,39 @@ class SectorOutput:
     watchdog_limit: int
 
 
-@dataclass
-class _Event:
-    time: float              # unwrapped; -inf for configuration before any time word
-    link: int
-    index: int
-    kind: int
-    word: object = None
-    payload: int = 0
-
-    def key(self):
-        return (self.time, self.link, self.index)
-
-
+# Counts are kept whole and saturated when the bin closes, which gives the same value as a saturating counter.
+# The votes of all candidates add as one integer with a 24-bit field each, to keep long runs fast.
 class _Bin:
     def __init__(self):
-        self.late = 0
-        self.multiplicity = 0
-        self.votes = [0] * CANDIDATES
-        self.late_hits = 0       # before saturation
+        self.late_hits = 0
         self.hits = 0
+        self.votes = 0
+
+    def result(self, sequence):
+        field_mask = (1 << VOTE_FIELD) - 1
+        votes = [min((self.votes >> (VOTE_FIELD * c)) & field_mask, VOTE_LIMIT) for c in range(CANDIDATES)]
+        return SectorResult(bin=sequence & BIN_NUMBER_MASK, late=min(self.late_hits, LATE_LIMIT),
+                            multiplicity=min(self.hits, MULTIPLICITY_LIMIT), votes=votes, sequence=sequence)
+
+
+def _spread(mask):
+    value = 0
+    for candidate in range(CANDIDATES):
+        if mask >> candidate & 1:
+            value |= 1 << (VOTE_FIELD * candidate)
+    return value
 
 
 def _decode_links(link_streams):
     first_times = []
     for link, words in enumerate(link_streams):
         for index, word in enumerate(words):
-            if (word >> 30) & 3 in (TYPE_HIT, TYPE_MARKER):
+            if word >> 30 in (TYPE_HIT, TYPE_MARKER):
                 first_times.append((index, link, word & TIME_MASK))
                 break
     reference = min(first_times)[2] if first_times else 0
 
+    # events are (unwrapped time, link, index, kind, detail, payload)
     events = []
     last_times = [None] * LINKS
     start = None
@@ -128,29 +131,33 @@ def _decode_links(link_streams):
         latest = None
         packet = None
         for index, raw in enumerate(words):
-            word = decode_word(raw)
+            kind = raw >> 30
 
             # time words
-            if word.kind in (TYPE_HIT, TYPE_MARKER):
+            if kind == TYPE_HIT or kind == TYPE_MARKER:
                 packet = None
+                time = raw & TIME_MASK
                 if latest is None:
-                    distance = (word.time - reference) % TIME_MODULUS
+                    distance = (time - reference) % TIME_MODULUS
                     if distance >= HALF_TIME:
                         distance -= TIME_MODULUS
                     latest = reference + distance
                 else:
-                    step = (word.time - latest) % TIME_MODULUS
+                    step = (time - latest) % TIME_MODULUS
                     if step >= HALF_TIME:
-                        raise ValueError(f"link {link} word {index}: time {word.time} goes back")
+                        raise ValueError(f"link {link} word {index}: time {time} goes back")
                     latest += step
-                events.append(_Event(latest, link, index, word.kind, word))
-                if word.kind == TYPE_MARKER and word.start:
-                    if start is None or (index, link) < start[:2]:
-                        start = (index, link, latest)
+                if kind == TYPE_HIT:
+                    events.append((latest, link, index, TYPE_HIT, (raw >> 21) & 0x1FF, 0))
+                    continue
+                events.append((latest, link, index, TYPE_MARKER, 0, 0))
+                if raw >> 29 & 1 and (start is None or (index, link) < start[:2]):
+                    start = (index, link, latest)
                 continue
 
             # configuration packets
-            if word.kind == TYPE_HEADER:
+            word = decode_word(raw)
+            if kind == TYPE_HEADER:
                 packet = [word.target, word.address, []] if word.target in DATA_WORDS else None
                 continue
             if packet is None:
@@ -159,11 +166,12 @@ def _decode_links(link_streams):
             if len(packet[2]) == DATA_WORDS[packet[0]]:
                 payload = sum(part << (16 * i) for i, part in enumerate(packet[2]))
                 time = latest if latest is not None else float("-inf")
-                events.append(_Event(time, link, index, PACKET, (packet[0], packet[1]), payload))
+                events.append((time, link, index, PACKET, (packet[0], packet[1]), payload))
                 packet = None
         last_times[link] = latest
 
-    events.sort(key=_Event.key)
+    # (time, link, index) is unique, so the sort never compares the rest
+    events.sort()
     return events, last_times, start
 
 
@@ -176,9 +184,9 @@ def simulate_sector(link_streams, offsets=None, masks=None, link_enable=0b1111, 
 
     # final frontier
     enable = link_enable
-    for event in events:
-        if event.kind == PACKET and event.word == (TARGET_SECTOR_REGISTER, REGISTER_LINK_ENABLE):
-            enable = event.payload & 0xF
+    for _, _, _, kind, detail, payload in events:
+        if kind == PACKET and detail == (TARGET_SECTOR_REGISTER, REGISTER_LINK_ENABLE):
+            enable = payload & 0xF
     bounds = [last_times[n] for n in range(LINKS) if enable >> n & 1 and last_times[n] is not None]
     known = [time for time in last_times if time is not None]
     frontier = min(bounds) if bounds else (max(known) if known else None)
@@ -191,6 +199,7 @@ def simulate_sector(link_streams, offsets=None, masks=None, link_enable=0b1111, 
     closed = 0
     counts = HitCounts()
     top_writes = []
+    spread = {}
 
     def bins_closed_by(time):
         if start_time is None or time == float("-inf"):
@@ -201,54 +210,48 @@ def simulate_sector(link_streams, offsets=None, masks=None, link_enable=0b1111, 
         nonlocal closed
         while closed < bins_closed_by(time):
             accumulator = bins.pop(closed, None) or _Bin()
-            results.append(SectorResult(
-                bin=closed & BIN_NUMBER_MASK, late=accumulator.late, multiplicity=accumulator.multiplicity,
-                votes=accumulator.votes, sequence=closed))
+            results.append(accumulator.result(closed))
             counts.binned += accumulator.hits
             counts.late += accumulator.late_hits
             closed += 1
 
-    for event in events:
+    for time, link, index, kind, detail, payload in events:
 
         # configuration
-        if event.kind == PACKET:
-            target, address = event.word
+        if kind == PACKET:
+            target, address = detail
             if target == TARGET_OFFSET:
-                offsets[address & 0x1FF] = event.payload
+                offsets[address & 0x1FF] = payload
             elif target == TARGET_MASK:
-                masks[address & 0x1FF] = event.payload
+                masks[address & 0x1FF] = payload
             elif target == TARGET_SECTOR_REGISTER and address == REGISTER_LINK_ENABLE:
-                link_enable = event.payload & 0xF
+                link_enable = payload & 0xF
             elif target == TARGET_SECTOR_REGISTER and address == REGISTER_WATCHDOG_LIMIT:
-                watchdog_limit = event.payload & 0xFF
+                watchdog_limit = payload & 0xFF
             elif target in TOP_TARGETS:
-                top_writes.append(TopWrite(target, address, event.payload, bins_closed_by(event.time),
-                                           event.link, event.index))
+                top_writes.append(TopWrite(target, address, payload, bins_closed_by(time), link, index))
             continue
-        if event.kind == TYPE_MARKER:
+        if kind == TYPE_MARKER:
             continue
 
         # hits
-        if start is None or event.index < start_index or not link_enable >> event.link & 1:
+        if start is None or index < start_index or not link_enable >> link & 1:
             counts.discarded += 1
             continue
-        if event.time > frontier:
+        if time > frontier:
             counts.waiting += 1
             continue
-        close_until(event.time)
-        corrected = event.time - offsets[event.word.channel]
+        close_until(time)
+        corrected = time - offsets[detail]
         if corrected < start_time + closed * BIN_WIDTH:
-            accumulator = bins.setdefault(closed, _Bin())
-            accumulator.late = min(accumulator.late + 1, LATE_LIMIT)
-            accumulator.late_hits += 1
+            bins.setdefault(closed, _Bin()).late_hits += 1
             continue
         accumulator = bins.setdefault((corrected - start_time) // BIN_WIDTH, _Bin())
         accumulator.hits += 1
-        accumulator.multiplicity = min(accumulator.multiplicity + 1, MULTIPLICITY_LIMIT)
-        mask = masks[event.word.channel]
-        for candidate in range(CANDIDATES):
-            if mask >> candidate & 1:
-                accumulator.votes[candidate] = min(accumulator.votes[candidate] + 1, VOTE_LIMIT)
+        mask = masks[detail]
+        if mask not in spread:
+            spread[mask] = _spread(mask)
+        accumulator.votes += spread[mask]
 
     if start is not None:
         close_until(frontier)

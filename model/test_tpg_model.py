@@ -277,3 +277,51 @@ def test_chip():
     assert [(p.bin, p.multiplicity, p.candidate, p.vote) for p in primitives] == [(0, 4, 9, 4)]
     assert expected_primitive_words(link_streams, tables={"masks": masks}) == [0x0000404100200015]
     assert expected_hits_accepted(link_streams, tables={"masks": masks}) == 5
+
+
+def test_random_traffic_against_direct_count():
+    import random
+
+    generator = random.Random(7)
+    offsets = [generator.randint(0, 500) for _ in range(CHANNELS)]
+    masks = [generator.getrandbits(32) for _ in range(CHANNELS)]
+    start = TIME_MODULUS - 20000
+    final = start + 60000
+    links = []
+    hits = []
+    for n in range(4):
+        words = [encode_start(start)]
+        time = start
+        while time < final - 100:
+            time += generator.randint(0, 60)
+            if generator.random() < 0.6:
+                channel = generator.randrange(CHANNELS)
+                words.append(encode_hit(channel, time))
+                hits.append((time - offsets[channel], masks[channel]))
+            else:
+                words.append(encode_marker(time))
+        links.append(words + [encode_marker(final)])
+
+    # count each bin directly from the corrected times
+    bins = (final - 500 - start) // 250
+    multiplicity = [0] * bins
+    counts = [[0] * 32 for _ in range(bins)]
+    late = 0
+    for corrected, mask in hits:
+        if corrected < start:
+            late += 1
+            continue
+        k = (corrected - start) // 250
+        if k < bins:
+            multiplicity[k] += 1
+            for c in range(32):
+                counts[k][c] += mask >> c & 1
+
+    results = simulate_sector(links, offsets, masks).results
+    assert len(results) == bins
+    assert late > 0 and max(multiplicity) < 1023
+    for k, result in enumerate(results):
+        assert result.bin == k & 0xFFF
+        assert result.late == (min(late, 63) if k == 0 else 0)
+        assert result.multiplicity == multiplicity[k]
+        assert result.votes == [min(count, 63) for count in counts[k]]
