@@ -325,3 +325,30 @@ def test_random_traffic_against_direct_count():
         assert result.late == (min(late, 63) if k == 0 else 0)
         assert result.multiplicity == multiplicity[k]
         assert result.votes == [min(count, 63) for count in counts[k]]
+
+
+def test_hits_after_final_frontier():
+    offsets, masks = tables()
+    links = [[encode_start(0), encode_hit(1, 100), encode_hit(1, 1600), encode_marker(1700)],
+             [encode_start(0), encode_hit(1, 1550), encode_marker(1550)],
+             [encode_start(0), encode_marker(1600)],
+             [encode_start(0), encode_marker(1600)]]
+    output = simulate_sector(links, offsets, masks)
+    assert [(r.bin, r.multiplicity) for r in output.results] == [(0, 1), (1, 0), (2, 0), (3, 0)]
+    assert (output.counts.binned, output.counts.open, output.counts.waiting) == (1, 1, 1)
+    assert output.frontier == 1550
+
+
+def test_top_write_during_traffic():
+    link_streams = []
+    for s in range(4):
+        for n in range(4):
+            words = [encode_start(0)]
+            for k in range(4):
+                words += [encode_hit(0, 250 * k + 10), encode_marker(250 * k + 200)]
+                if (s, n, k) == (1, 2, 3):
+                    words += top_register_packet(1, 17)                   # frontier 950: bin 1 oldest open
+            link_streams.append(words + [encode_marker(1500)])
+    results, primitives = simulate_chip(link_streams)
+    assert [len(r) for r in results] == [4, 4, 4, 4]
+    assert [(p.bin, p.multiplicity) for p in primitives] == [(0, 16)]
