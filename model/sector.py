@@ -8,7 +8,6 @@ from link_words import (
 
 # RING
 BIN_WIDTH = 250
-OPEN_BINS = 4
 CLOSE_MARGIN = 500
 BIN_NUMBER_MASK = 0xFFF
 VOTE_LIMIT = 63
