@@ -14,13 +14,16 @@ Link words
 
 Every link word is 32 bits.
 
-========  ===================  ===================================  ==============================================
-bits      hit (type 0)         time marker (type 1)                 configuration (type 2 header, type 3 data)
-========  ===================  ===================================  ==============================================
-31:30     0                    1                                    2 or 3
-29:21     channel              bit 29 set: start marker              header: target (29:26), address (25:16)
-20:0      time                 time                                 header: zero. data: payload (15:0), 29:16 zero
-========  ===================  ===================================  ==============================================
+=====  ============  =====================  ==================  ===================
+bits   hit (type 0)  time marker (type 1)   header (type 2)     data (type 3)
+=====  ============  =====================  ==================  ===================
+31:30  0             1                      2                   3
+29     channel       start marker when set  target (29:26)      zero
+28:26  channel       zero                   target              zero
+25:21  channel       zero                   address (25:16)     zero
+20:16  time          time                   address             zero
+15:0   time          time                   zero                payload
+=====  ============  =====================  ==================  ===================
 
 Channel bit 21 selects the odd bank and channel bits 29:22 address the entry. A link delivers hits and markers in
 nondecreasing time order. While a link is enabled it is never idle: in a cycle without a hit the TDC board sends a
@@ -41,7 +44,10 @@ target  name                     address                    data words  payload
 ======  =======================  =========================  ==========  ===================================
 
 Targets 8 and 9 are forwarded to the top on ``cfg_data``. A header with any other target, a data word without a
-header, and a packet cut short by a hit or marker are discarded. Only hits and markers carry time: configuration
+header, and a packet cut short by a hit or marker are discarded. A header that arrives before the previous packet is
+complete discards that packet and starts a new one. Fields marked zero are ignored on input. A table address uses
+only the bits it needs (8:0 for a channel, 7:0 for a ring entry), and a write to an undefined register number is
+ignored. Only hits and markers carry time: configuration
 words never change a link's latest time.
 
 Partition ``tpg_sector``
@@ -93,8 +99,10 @@ the next cycle. It is low during reset and while ``bist_mode`` holds the logic i
 Each link keeps its latest time, taken from every accepted hit and marker. Configuration words leave it unchanged.
 
 Words accepted before the first start marker since reset are handled as follows: hits are discarded, markers set the
-latest time, configuration packets are carried out. The first start marker on any link starts the sector. Its time
-becomes the start of bin 0 and ``res_live`` rises. A later start marker is an ordinary marker.
+latest time, configuration packets are carried out. The first start marker on any link, enabled or
+not, starts the sector. Its time becomes the start of bin 0 and ``res_live`` rises. Hits that reach the FIFO stage in
+the same cycle as the start marker or later are kept. When start markers reach that stage on several links in one
+cycle, the lowest link's time is taken. A later start marker is an ordinary marker.
 
 A disabled link (see Sector registers) still takes words. Its hits are discarded, its markers leave the frontier
 alone, its watchdog stops, and its configuration packets are carried out.
@@ -138,7 +146,7 @@ Bins and the ring
 ~~~~~~~~~~~~~~~~~
 
 The sector has four open bins, each 250 units wide. The ring keeps the start of the oldest open bin modulo 2^21 and
-its 12-bit bin number. The oldest bin closes when the frontier less 500 has passed its end. At most one bin closes per
+its 12-bit bin number. The oldest bin closes when the frontier less 500 has reached its end (equal counts). At most one bin closes per
 cycle. Each close adds 250 to the start and one to the bin number, both with wrap. Every bin closes in order, empty or
 not.
 
@@ -266,12 +274,14 @@ Alignment
 
 Each sector's results enter a four-entry FIFO at the top, and each pop returns a credit on ``res_credit``. Alignment
 looks at the heads of the sectors whose ``res_live`` is high. When they all carry the same bin number, it pops them
-together, and a sector that is not live counts with zero votes and zero multiplicity. When the heads differ, the head
-that is oldest by bin number (12 bits, with wrap) is dropped without a primitive. No bin is popped while the
+together, and a sector that is not live counts with zero votes and zero multiplicity. When the heads differ, every head
+that carries the oldest bin number (12 bits, with wrap) is dropped without a primitive. No bin is popped while the
 primitive buffer lacks room for every bin already popped and not yet written (see Primitive buffer).
 
 A sector whose ``res_live`` stays low, because it was never cabled or got no start marker, therefore cannot stop the
-others. It joins at the next reset.
+others. It joins at the next reset. The TDC boards must send their start markers with one common time: sectors
+started at different times number their bins apart, and every mismatch then drops heads, so such bins make no
+primitive.
 
 Sum, select and table
 ~~~~~~~~~~~~~~~~~~~~~
