@@ -1,0 +1,14 @@
+FLOW_BLOCKS += tpg_top
+
+tpg_top_RTL = rtl/tpg_pkg.sv rtl/tpg_clock_gate.sv rtl/tpg_reset_sync.sv \
+    rtl/tpg_sram_1p_256x48.sv rtl/tpg_sram_1p_256x64.sv $(sort $(wildcard rtl/top_*.sv)) rtl/tpg_top.sv
+tpg_top_MACROS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# The partition enters the top as a hardened block, by its abstract and its timing views at each corner.
+PARTITION_VIEWS ?= $(BUILD)/tpg_sector/views
+tpg_top_MACRO_LEFS = $(foreach macro,$(tpg_top_MACROS),$(SRAM_VIEWS)/lef/$(macro).lef) $(PARTITION_VIEWS)/tpg_sector.lef
+tpg_top_MACRO_LIBS_SLOW = $(foreach macro,$(tpg_top_MACROS),$(SRAM_VIEWS)/lib/$(macro)_slow_1p08V_125C.lib) \
+    $(PARTITION_VIEWS)/tpg_sector_slow.lib
+tpg_top_MACRO_LIBS_FAST = $(foreach macro,$(tpg_top_MACROS),$(SRAM_VIEWS)/lib/$(macro)_fast_1p32V_m55C.lib) \
+    $(PARTITION_VIEWS)/tpg_sector_fast.lib
+tpg_top_KEEP =

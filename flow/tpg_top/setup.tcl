@@ -1,0 +1,55 @@
+# MACROS
+set partition tpg_sector
+set ring_table RM_IHPSG13_1P_256x48_c2_bm_bist
+set prim_buffer RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# OUTLINE
+# The partition row sets the width and the 2:1 outline the height, so the top takes a fixed outline.
+set outline {4200 2100}
+set core_margin {4.80 7.56}
+set partition_gap 30                ;# between partitions, and between the row and the strip
+set partition_north 30              ;# above the row
+set halo 20
+set macro_south 60                  ;# under the top macros, for the port buffers and output registers
+set fence_density 0.4               ;# of the synthesized cells, before the scan swap grows the flops
+
+# PINS
+set pin_layer Metal4
+set side_pin_layer Metal3
+set side_pin_pitch 8.4
+set centre_pins {clk rst_n prim_ready prim_valid prim_data[0:63]}
+set west_pins {
+    mbist_mode mbist_start mbist_done mbist_fail mbist_fail_macro[0:4] mbist_fail_addr[0:7]
+    scan_in[0:15] scan_out[0:15] scan_in[32:37] scan_out[32:37]
+}
+set east_pins {
+    test_mode scan_en
+    scan_in[16:31] scan_out[16:31] scan_in[38:43] scan_out[38:43]
+}
+
+# POWER GRID
+set rail_width 0.44
+set stripe_width 2.0
+set stripe_pitch 50.4
+set strap_layer TopMetal2
+set strap_width 10.0
+set strap_pitch 100.8
+set macro_strap_layer Metal5
+set macro_strap_width 4.0
+set macro_strap_pitch 20.0
+set macro_strap_offset 3.0
+
+# ROUTING
+set signal_layers Metal2-TopMetal1
+set top_supply_layer TopMetal2
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# SCAN
+set scan_chains 12
+set scan_first_chain 32             ;# chains 0 to 31 belong to the partitions
+set scan_chain_limit 500
+set scan_chain_aim 450
+set scan_first_stages {*reset_sync/stages\[0\]*}
+
+# PLACEMENT
+set place_density 0.55
