@@ -39,4 +39,315 @@ module tpg_sector
   output logic [SECTOR_CHAINS-1:0] scan_out
 );
 
+  // RESETS
+  // The read data registers and the BIST logic run on their own reset, so MBIST works while the functional
+  // logic is held in reset.
+  logic rst_memory_n;
+  logic rst_function_n;
+  logic bist_hold;
+
+  tpg_reset_sync u_reset_memory (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .hold(1'b0),
+    .rst_sync_n(rst_memory_n)
+  );
+
+  tpg_reset_sync u_reset_function (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .hold(bist_hold),
+    .rst_sync_n(rst_function_n)
+  );
+
+  // SCAN
+  // Chains are stitched in layout.
+  logic unused_scan;
+
+  assign unused_scan = ^scan_in;
+  assign scan_out = '0;
+
+  // LINKS
+  logic running;
+  logic [LINKS-1:0] link_enable;
+  logic [7:0] watchdog_limit;
+  logic [LINKS-1:0] head_valid;
+  logic [LINKS-1:0][CHANNEL_BITS-1:0] head_channel;
+  logic [LINKS-1:0][TIME_BITS-1:0] head_time;
+  logic [LINKS-1:0] second_valid;
+  logic [LINKS-1:0][CHANNEL_BITS-1:0] second_channel;
+  logic [LINKS-1:0][TIME_BITS-1:0] second_time;
+  logic [LINKS-1:0] latest_valid;
+  logic [LINKS-1:0][TIME_BITS-1:0] latest_time;
+  logic [LINKS-1:0] dropped;
+  logic [LINKS-1:0][1:0] pop_count;
+  logic [LINKS-1:0] time_valid;
+  logic [LINKS-1:0][TIME_BITS-1:0] word_time;
+  logic [LINKS-1:0] start_marker;
+  logic [LINKS-1:0] config_valid;
+  logic [LINKS-1:0][WORD_BITS-1:0] config_word;
+  logic [LINKS-1:0] packet_abort;
+  logic [LINKS-1:0] config_busy;
+  logic [LINKS-1:0] config_busy_next;
+
+  for (genvar n = 0; n < LINKS; n++) begin : g_link
+    sector_link_in u_link (
+      .clk(clk),
+      .rst_n(rst_function_n),
+      .test_enable(scan_en),
+      .link_valid(link_valid[n]),
+      .link_data(link_data[WORD_BITS*n +: WORD_BITS]),
+      .link_ready(link_ready[n]),
+      .started(running),
+      .enabled(link_enable[n]),
+      .watchdog_limit(watchdog_limit),
+      .head_valid(head_valid[n]),
+      .head_channel(head_channel[n]),
+      .head_time(head_time[n]),
+      .second_valid(second_valid[n]),
+      .second_channel(second_channel[n]),
+      .second_time(second_time[n]),
+      .latest_valid(latest_valid[n]),
+      .latest_time(latest_time[n]),
+      .dropped(dropped[n]),
+      .pop_count(pop_count[n]),
+      .time_valid(time_valid[n]),
+      .word_time(word_time[n]),
+      .start_marker(start_marker[n]),
+      .config_valid(config_valid[n]),
+      .config_word(config_word[n]),
+      .packet_abort(packet_abort[n]),
+      .config_busy(config_busy[n]),
+      .config_busy_next(config_busy_next[n])
+    );
+  end
+
+  // CONFIGURATION
+  logic table_write_valid;
+  logic table_write_mask;
+  logic [CHANNEL_BITS-1:0] table_write_channel;
+  logic [31:0] table_write_data;
+
+  sector_config u_config (
+    .clk(clk),
+    .rst_n(rst_function_n),
+    .test_enable(scan_en),
+    .config_valid(config_valid),
+    .config_word(config_word),
+    .packet_abort(packet_abort),
+    .config_busy(config_busy),
+    .config_busy_next(config_busy_next),
+    .link_enable(link_enable),
+    .watchdog_limit(watchdog_limit),
+    .table_write_valid(table_write_valid),
+    .table_write_mask(table_write_mask),
+    .table_write_channel(table_write_channel),
+    .table_write_data(table_write_data),
+    .cfg_valid(cfg_valid),
+    .cfg_data(cfg_data),
+    .cfg_credit(cfg_credit)
+  );
+
+  // MERGE
+  logic credit_return;
+  logic [1:0] lane_valid;
+  logic [1:0][CHANNEL_BITS-1:0] lane_channel;
+  logic [1:0][TIME_BITS-1:0] lane_time;
+  logic close;
+  logic [LINKS-1:0] close_flags;
+  logic [TIME_BITS-1:0] oldest_start;
+  logic [2:0] oldest_index;
+  logic started;
+
+  sector_merge u_merge (
+    .clk(clk),
+    .rst_n(rst_function_n),
+    .head_valid(head_valid),
+    .head_channel(head_channel),
+    .head_time(head_time),
+    .second_valid(second_valid),
+    .second_channel(second_channel),
+    .second_time(second_time),
+    .latest_valid(latest_valid),
+    .latest_time(latest_time),
+    .dropped(dropped),
+    .pop_count(pop_count),
+    .time_valid(time_valid),
+    .word_time(word_time),
+    .start_marker(start_marker),
+    .table_write_valid(table_write_valid),
+    .credit_return(credit_return),
+    .lane_valid(lane_valid),
+    .lane_channel(lane_channel),
+    .lane_time(lane_time),
+    .close(close),
+    .close_flags(close_flags),
+    .oldest_start(oldest_start),
+    .oldest_index(oldest_index),
+    .started(started),
+    .running(running)
+  );
+
+  // TABLES
+  logic macro_enable;
+  logic macro_a_write;
+  logic macro_a_read;
+  logic macro_b_write;
+  logic macro_b_read;
+  logic [ENTRY_BITS-1:0] macro_addr;
+  logic macro_data;
+  logic [1:0] hit_valid;
+  logic [1:0] hit_parity;
+  logic [1:0][TIME_BITS-1:0] hit_distance;
+  logic [2:0] hit_index;
+  logic token;
+  logic [LINKS-1:0] token_flags;
+  logic [1:0][15:0] offset_a;
+  logic [1:0][15:0] offset_b;
+  logic [1:0][31:0] mask_a;
+  logic [1:0][31:0] mask_b;
+
+  sector_tables u_tables (
+    .clk(clk),
+    .rst_n(rst_function_n),
+    .memory_rst_n(rst_memory_n),
+    .test_enable(scan_en),
+    .lane_valid(lane_valid),
+    .lane_channel(lane_channel),
+    .lane_time(lane_time),
+    .close(close),
+    .close_flags(close_flags),
+    .oldest_start(oldest_start),
+    .oldest_index(oldest_index),
+    .write_valid(table_write_valid),
+    .write_mask(table_write_mask),
+    .write_channel(table_write_channel),
+    .write_data(table_write_data),
+    .bist_enable(macro_enable),
+    .bist_a_write(macro_a_write),
+    .bist_a_read(macro_a_read),
+    .bist_b_write(macro_b_write),
+    .bist_b_read(macro_b_read),
+    .bist_addr(macro_addr),
+    .bist_data(macro_data),
+    .hit_valid(hit_valid),
+    .hit_parity(hit_parity),
+    .hit_distance(hit_distance),
+    .hit_index(hit_index),
+    .token(token),
+    .token_flags(token_flags),
+    .offset_a(offset_a),
+    .offset_b(offset_b),
+    .mask_a(mask_a),
+    .mask_b(mask_b)
+  );
+
+  // TAGGERS
+  // Lane 0 reads through port A and lane 1 through port B.
+  logic [1:0] in_bin;
+  logic [1:0] late;
+  logic [1:0][2:0] tag;
+  logic [1:0][CANDIDATES-1:0] votes;
+
+  sector_tagger u_tagger0 (
+    .clk(clk),
+    .rst_n(rst_function_n),
+    .valid(hit_valid[0]),
+    .parity(hit_parity[0]),
+    .hit_distance(hit_distance[0]),
+    .oldest_index(hit_index),
+    .offset(offset_a),
+    .mask(mask_a),
+    .in_bin(in_bin[0]),
+    .late(late[0]),
+    .tag(tag[0]),
+    .votes(votes[0])
+  );
+
+  sector_tagger u_tagger1 (
+    .clk(clk),
+    .rst_n(rst_function_n),
+    .valid(hit_valid[1]),
+    .parity(hit_parity[1]),
+    .hit_distance(hit_distance[1]),
+    .oldest_index(hit_index),
+    .offset(offset_b),
+    .mask(mask_b),
+    .in_bin(in_bin[1]),
+    .late(late[1]),
+    .tag(tag[1]),
+    .votes(votes[1])
+  );
+
+  // VOTE RING
+  logic ring_close;
+  logic [CANDIDATES-1:0][VOTE_BITS-1:0] close_votes;
+  logic [MULT_BITS-1:0] close_mult;
+  logic [LATE_BITS-1:0] close_late;
+  logic [LINKS-1:0] result_flags;
+
+  sector_vote_ring u_vote_ring (
+    .clk(clk),
+    .rst_n(rst_function_n),
+    .test_enable(scan_en),
+    .in_bin(in_bin),
+    .late(late),
+    .tag(tag),
+    .votes(votes),
+    .token(token),
+    .token_flags(token_flags),
+    .close(ring_close),
+    .close_votes(close_votes),
+    .close_mult(close_mult),
+    .close_late(close_late),
+    .close_flags(result_flags)
+  );
+
+  // RESULT
+  sector_result u_result (
+    .clk(clk),
+    .rst_n(rst_function_n),
+    .test_enable(scan_en),
+    .close(ring_close),
+    .close_votes(close_votes),
+    .close_mult(close_mult),
+    .close_late(close_late),
+    .close_flags(result_flags),
+    .started(started),
+    .res_valid(res_valid),
+    .res_data(res_data),
+    .res_credit(res_credit),
+    .res_live(res_live),
+    .credit_return(credit_return)
+  );
+
+  // BIST
+  sector_bist u_bist (
+    .clk(clk),
+    .rst_n(rst_memory_n),
+    .test_enable(scan_en),
+    .bist_mode(bist_mode),
+    .bist_enable(bist_enable),
+    .bist_write(bist_write),
+    .bist_read(bist_read),
+    .bist_port(bist_port),
+    .bist_addr(bist_addr),
+    .bist_data(bist_data),
+    .bist_fail(bist_fail),
+    .mode(bist_hold),
+    .macro_enable(macro_enable),
+    .macro_a_write(macro_a_write),
+    .macro_a_read(macro_a_read),
+    .macro_b_write(macro_b_write),
+    .macro_b_read(macro_b_read),
+    .macro_addr(macro_addr),
+    .macro_data(macro_data),
+    .offset_a(offset_a),
+    .offset_b(offset_b),
+    .mask_a(mask_a),
+    .mask_b(mask_b)
+  );
+
 endmodule

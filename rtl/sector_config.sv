@@ -1,0 +1,248 @@
+// Configuration packets of the four links: sector registers, table writes and writes for the top.
+module sector_config
+  import tpg_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_enable,
+
+  // WORDS FROM THE LINKS
+  input  logic [LINKS-1:0] config_valid,
+  input  logic [LINKS-1:0][WORD_BITS-1:0] config_word,
+  input  logic [LINKS-1:0] packet_abort,
+  output logic [LINKS-1:0] config_busy,
+  output logic [LINKS-1:0] config_busy_next,
+
+  // SECTOR REGISTERS
+  output logic [LINKS-1:0] link_enable,
+  output logic [7:0] watchdog_limit,
+
+  // TABLE WRITE
+  output logic table_write_valid,
+  output logic table_write_mask,
+  output logic [CHANNEL_BITS-1:0] table_write_channel,
+  output logic [31:0] table_write_data,
+
+  // PORT TOWARD THE TOP
+  output logic cfg_valid,
+  output logic [CFG_BITS-1:0] cfg_data,
+  input  logic cfg_credit
+);
+
+  // PACKET DECODE
+  logic [LINKS-1:0] take_word;
+  logic [LINKS-1:0] is_header;
+  logic [LINKS-1:0] is_data;
+  logic [LINKS-1:0][TARGET_BITS-1:0] header_target;
+  logic [LINKS-1:0][1:0] header_length;
+
+  always_comb begin
+    for (int n = 0; n < LINKS; n++) begin
+      take_word[n] = config_valid[n] && !config_busy[n];
+      is_header[n] = take_word[n] && config_word[n][31:30] == TYPE_HEADER;
+      is_data[n] = take_word[n] && config_word[n][31:30] == TYPE_DATA;
+      header_target[n] = config_word[n][29:26];
+      case (header_target[n])
+        TARGET_OFFSET: header_length[n] = 2'd1;
+        TARGET_MASK: header_length[n] = 2'd2;
+        TARGET_SECTOR_REG: header_length[n] = 2'd1;
+        TARGET_RING_TABLE: header_length[n] = 2'd3;
+        TARGET_TOP_REG: header_length[n] = 2'd1;
+        default: header_length[n] = 2'd0;
+      endcase
+    end
+  end
+
+  // PACKET ASSEMBLY
+  logic [LINKS-1:0] packet_open;
+  logic [LINKS-1:0][1:0] words_left;
+  logic [LINKS-1:0][TARGET_BITS-1:0] target;
+  logic [LINKS-1:0][CFG_ADDR_BITS-1:0] address;
+  logic [LINKS-1:0][CFG_PAYLOAD_BITS-1:0] payload;
+  logic [LINKS-1:0] last_word;
+  logic [LINKS-1:0] to_table;
+  logic [LINKS-1:0] to_top;
+  logic [LINKS-1:0] to_register;
+
+  always_comb begin
+    for (int n = 0; n < LINKS; n++) begin
+      last_word[n] = is_data[n] && packet_open[n] && words_left[n] == 2'd1;
+      to_table[n] = target[n] == TARGET_OFFSET || target[n] == TARGET_MASK;
+      to_top[n] = target[n] == TARGET_RING_TABLE || target[n] == TARGET_TOP_REG;
+      to_register[n] = target[n] == TARGET_SECTOR_REG;
+    end
+  end
+
+  for (genvar n = 0; n < LINKS; n++) begin : g_link
+    logic packet_clock;
+
+    tpg_clock_gate u_gate (
+      .clk(clk),
+      .enable(take_word[n]),
+      .test_enable(test_enable),
+      .gated_clk(packet_clock)
+    );
+
+    logic [TARGET_BITS-1:0] held_target;
+    logic [CFG_ADDR_BITS-1:0] held_address;
+    logic [CFG_PAYLOAD_BITS-1:0] held_payload;
+    logic [1:0] held_index;
+
+    // Held fields change only with a configuration word, so they sit behind the gate.
+    always_ff @(posedge packet_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        held_target <= '0;
+        held_address <= '0;
+        held_payload <= '0;
+        held_index <= '0;
+      end else if (is_header[n]) begin
+        held_target <= header_target[n];
+        held_address <= config_word[n][25:16];
+        held_index <= '0;
+      end else if (is_data[n]) begin
+        held_payload[16*held_index +: 16] <= config_word[n][15:0];
+        held_index <= held_index + 2'd1;
+      end
+    end
+
+    assign target[n] = held_target;
+    assign address[n] = held_address;
+    assign payload[n] = held_payload;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        packet_open[n] <= 1'b0;
+        words_left[n] <= '0;
+      end else if (is_header[n]) begin
+        packet_open[n] <= header_length[n] != 2'd0;
+        words_left[n] <= header_length[n];
+      end else if (packet_abort[n] || last_word[n]) begin
+        packet_open[n] <= 1'b0;
+      end else if (is_data[n]) begin
+        words_left[n] <= words_left[n] - 2'd1;
+      end
+    end
+  end
+
+  // PENDING WRITES
+  logic [LINKS-1:0] table_pending;
+  logic [LINKS-1:0] top_pending;
+  logic [LINKS-1:0] table_grant;
+  logic [LINKS-1:0] top_grant;
+  logic [2:0] credits;
+  logic credit_return;
+
+  always_comb begin
+    table_grant = '0;
+    top_grant = '0;
+    for (int n = LINKS - 1; n >= 0; n--) begin
+      if (table_pending[n]) begin
+        table_grant = LINKS'(1) << n;
+      end
+      if (top_pending[n] && credits != 3'd0) begin
+        top_grant = LINKS'(1) << n;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_pending <= '0;
+      top_pending <= '0;
+    end else begin
+      table_pending <= (table_pending & ~table_grant) | (last_word & to_table);
+      top_pending <= (top_pending & ~top_grant) | (last_word & to_top);
+    end
+  end
+
+  assign config_busy = table_pending | top_pending;
+  assign config_busy_next = (table_pending & ~table_grant) | (top_pending & ~top_grant) | (last_word & (to_table | to_top));
+
+  // TABLE WRITE
+  // The merge gives the write its own cycle as soon as it is pending, so the lowest link goes first.
+  always_comb begin
+    table_write_mask = 1'b0;
+    table_write_channel = '0;
+    table_write_data = '0;
+    for (int n = 0; n < LINKS; n++) begin
+      if (table_grant[n]) begin
+        table_write_mask = target[n] == TARGET_MASK;
+        table_write_channel = address[n][CHANNEL_BITS-1:0];
+        table_write_data = payload[n][31:0];
+      end
+    end
+  end
+
+  assign table_write_valid = |table_pending;
+
+  // SECTOR REGISTERS
+  // Writes in one cycle from several links take effect in link order.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_enable <= '1;
+      watchdog_limit <= 8'd16;
+    end else begin
+      for (int n = 0; n < LINKS; n++) begin
+        if (last_word[n] && to_register[n]) begin
+          if (address[n] == REG_LINK_ENABLE) begin
+            link_enable <= config_word[n][LINKS-1:0];
+          end else if (address[n] == REG_WATCHDOG_LIMIT) begin
+            watchdog_limit <= config_word[n][7:0];
+          end
+        end
+      end
+    end
+  end
+
+  // PORT TOWARD THE TOP
+  logic cfg_clock;
+  logic send;
+  logic [CFG_BITS-1:0] send_data;
+
+  assign send = |top_grant;
+
+  always_comb begin
+    send_data = '0;
+    for (int n = 0; n < LINKS; n++) begin
+      if (top_grant[n]) begin
+        send_data = {target[n], address[n], payload[n]};
+      end
+    end
+  end
+
+  tpg_clock_gate u_cfg_gate (
+    .clk(clk),
+    .enable(send),
+    .test_enable(test_enable),
+    .gated_clk(cfg_clock)
+  );
+
+  always_ff @(posedge cfg_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_data <= '0;
+    end else begin
+      cfg_data <= send_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_valid <= 1'b0;
+      credit_return <= 1'b0;
+      credits <= 3'(CFG_CREDITS);
+    end else begin
+      cfg_valid <= send;
+      credit_return <= cfg_credit;
+      credits <= credits - 3'(send) + 3'(credit_return);
+    end
+  end
+
+  // HAZARDS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (credits <= 3'(CFG_CREDITS));
+      assert ((last_word & config_busy) == '0);
+    end
+  end
+
+endmodule
