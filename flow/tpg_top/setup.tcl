@@ -3,6 +3,7 @@ set partition tpg_sector
 set ring_table RM_IHPSG13_1P_256x48_c2_bm_bist
 set prim_buffer RM_IHPSG13_1P_256x64_c2_bm_bist
 
+
 # OUTLINE
 # The partition row sets the width and the 2:1 outline the height, so the top takes a fixed outline.
 set outline {4200 2100}
@@ -12,6 +13,7 @@ set partition_north 30              ;# above the row
 set halo 20
 set macro_south 60                  ;# under the top macros, for the port buffers and output registers
 set fence_density 0.4               ;# of the synthesized cells, before the scan swap grows the flops
+
 
 # PINS
 set pin_layer Metal4
@@ -27,6 +29,7 @@ set east_pins {
     scan_in[16:31] scan_out[16:31] scan_in[38:43] scan_out[38:43]
 }
 
+
 # POWER GRID
 set rail_width 0.44
 set stripe_width 2.0
@@ -39,10 +42,6 @@ set macro_strap_width 4.0
 set macro_strap_pitch 20.0
 set macro_strap_offset 3.0
 
-# ROUTING
-set signal_layers Metal2-TopMetal1
-set top_supply_layer TopMetal2
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 
 # SCAN
 set scan_chains 12
@@ -51,5 +50,29 @@ set scan_chain_limit 500
 set scan_chain_aim 450
 set scan_first_stages {*reset_sync/stages\[0\]*}
 
+
 # PLACEMENT
 set place_density 0.55
+
+
+# CLOCK TREE
+set tree_cluster_size 8             ;# the kit's fanout limit
+set tree_buffer_distance 150
+set clock_gate_cell sg13g2_slgcp_1
+set sram_clock_lead 0.4             ;# at the slow corner
+set sram_lead_cell sg13g2_dlygate4sd3_1
+set sram_lead_cells 4               ;# most delay cells in front of one gate
+
+
+# ROUTING
+set signal_layers Metal2-TopMetal1
+set top_supply_layer TopMetal2
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+
+# ECO
+set eco_parasitics $::env(BUILD_DIR)/../signoff/tpg_top/parasitics
+set eco_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
+set eco_hold_margin 0.03
+set eco_setup_margin 0.0
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}     ;# decap cells break the kit's rule M1.b

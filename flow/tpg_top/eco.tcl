@@ -1,0 +1,61 @@
+set db_block [ord::get_db_block]
+
+# PARASITICS
+# The round starts from the sign-off extraction of the routed top, so that it repairs what sign-off sees.
+foreach {corner extraction} $eco_corners {
+    read_spef -corner $corner $eco_parasitics/$extraction.spef
+}
+
+# REPAIR
+set before {}
+foreach inst [$db_block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+
+# LEGALIZATION
+# Cells that the repair left alone are locked, so that only new and resized cells move.
+set held {}
+foreach inst [$db_block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+
+# ROUTING
+# Only the nets that reach a new, resized or moved cell lose their wires. The rest of the top, the link corridors
+# included, keeps its routing.
+set changed {}
+foreach inst [$db_block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        dict set changed $name 1
+    }
+}
+set rerouted 0
+foreach net [$db_block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {[dict exists $changed [[$iterm getInst] getName]]} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+            break
+        }
+    }
+}
+global_route -end_incremental
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+filler_placement $fill_cells
+global_connect
+puts "ECO: [dict size $changed] cells changed, $rerouted nets routed again"
