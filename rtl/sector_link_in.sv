@@ -26,7 +26,8 @@ module sector_link_in
   output logic latest_valid,                // latest time bounds the frontier
   output logic [TIME_BITS-1:0] latest_time,
   output logic dropped,
-  input  logic [1:0] pop_count,
+  input  logic pop_one,
+  input  logic pop_two,
 
   // TIME WORDS
   output logic time_valid,                  // hit or marker of an enabled link
@@ -88,6 +89,11 @@ module sector_link_in
   assign port_consumed = !is_config || !config_busy;
   assign port_hold = port_valid && !port_consumed;
 
+  // A word may sit in the port register next cycle.
+  logic port_may_hold;
+
+  assign port_may_hold = link_ready || port_hold;
+
   assign time_valid = (keep_hit || is_marker) && enabled;
   assign word_time = port_time;
   assign start_marker = is_marker && port_word[29];
@@ -97,7 +103,8 @@ module sector_link_in
   assign packet_abort = is_hit || is_marker;
 
   // HIT FIFO
-  // Entry 0 is always the head, so the merge compares straight from flops.
+  // Entry 0 is always the head, so the merge compares straight from flops. The valid flags are registers of
+  // their own, because they steer the merge's first multiplexers.
   logic [DEPTH-1:0][ENTRY_WIDTH-1:0] entries;
   logic [DEPTH-1:0][ENTRY_WIDTH-1:0] entries_next;
   logic [2:0] count;
@@ -105,22 +112,54 @@ module sector_link_in
   logic [ENTRY_WIDTH-1:0] new_entry;
   logic fifo_clock;
   logic fifo_enable;
+  logic pop_none;
 
   assign new_entry = {port_word[29:21], port_time};
-  assign count_next = count - {1'b0, pop_count} + {2'b00, keep_hit};
-  assign fifo_enable = keep_hit || pop_count != 2'd0;
+  assign pop_none = !pop_one && !pop_two;
+  // Fill level after each number of pops, formed before the pops are known.
+  logic [2:0][2:0] count_after;
+  logic [2:0] pops_taken;
+
+  assign pops_taken = {pop_two, pop_one, pop_none};
 
   always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      count_after[k] = count + {2'b00, keep_hit} - 3'(k);
+    end
+  end
+
+  always_comb begin
+    count_next = '0;
+    for (int k = 0; k < 3; k++) begin
+      if (pops_taken[k]) begin
+        count_next = count_next | count_after[k];
+      end
+    end
+  end
+
+  assign fifo_enable = keep_hit || pop_one || pop_two;
+
+  // Each entry takes its own value, the next or the one after, or the new hit. The place of the new hit for
+  // each number of pops is known early, so the late pops only steer one level of selects.
+  always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (pop_count == 2'd2 && i + 2 < DEPTH) begin
-        entries_next[i] = entries[i+2];
-      end else if (pop_count == 2'd1 && i + 1 < DEPTH) begin
-        entries_next[i] = entries[i+1];
+      logic new_if_none;
+      logic new_if_one;
+      logic new_if_two;
+      logic take_new;
+      new_if_none = keep_hit && count == 3'(i);
+      new_if_one = keep_hit && count == 3'(i + 1);
+      new_if_two = keep_hit && count == 3'(i + 2);
+      take_new = (pop_none && new_if_none) || (pop_one && new_if_one) || (pop_two && new_if_two);
+      entries_next[i] = '0;
+      if (take_new) begin
+        entries_next[i] = new_entry;
+      end else if (pop_two) begin
+        entries_next[i] = i + 2 < DEPTH ? entries[(i + 2) % DEPTH] : entries[i];
+      end else if (pop_one) begin
+        entries_next[i] = i + 1 < DEPTH ? entries[(i + 1) % DEPTH] : entries[i];
       end else begin
         entries_next[i] = entries[i];
-      end
-      if (keep_hit && 3'(i) == count - {1'b0, pop_count}) begin
-        entries_next[i] = new_entry;
       end
     end
   end
@@ -140,16 +179,30 @@ module sector_link_in
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      count <= '0;
-    end else begin
-      count <= count_next;
+  logic [2:0] head_after;
+  logic [2:0] second_after;
+  logic [2:0] room_after;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      head_after[k] = count_after[k] != 3'd0;
+      second_after[k] = count_after[k] > 3'd1;
+      room_after[k] = count_after[k] + {2'b00, port_may_hold} <= 3'(DEPTH - 1);
     end
   end
 
-  assign head_valid = count != 3'd0;
-  assign second_valid = count > 3'd1;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+      head_valid <= 1'b0;
+      second_valid <= 1'b0;
+    end else begin
+      count <= count_next;
+      head_valid <= |(pops_taken & head_after);
+      second_valid <= |(pops_taken & second_after);
+    end
+  end
+
   assign head_channel = entries[0][ENTRY_WIDTH-1:TIME_BITS];
   assign head_time = entries[0][TIME_BITS-1:0];
   assign second_channel = entries[1][ENTRY_WIDTH-1:TIME_BITS];
@@ -206,11 +259,9 @@ module sector_link_in
   // READY
   // The ready register looks one word ahead: a word that may arrive next cycle must find room in the FIFO
   // behind the port word, and a configuration word must not meet a pending write.
-  logic port_may_hold;
   logic ready_next;
 
-  assign port_may_hold = link_ready || port_hold;
-  assign ready_next = !config_busy_next && (count_next + {2'b00, port_may_hold}) <= 3'(DEPTH - 1);
+  assign ready_next = !config_busy_next && |(pops_taken & room_after);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -223,8 +274,8 @@ module sector_link_in
   // HAZARDS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(keep_hit && count - {1'b0, pop_count} >= 3'(DEPTH)));
-      assert ({1'b0, pop_count} <= count);
+      assert (!(keep_hit && count - {1'b0, pop_two, pop_one} >= 3'(DEPTH)));
+      assert ({1'b0, pop_two, pop_one} <= count);
       assert (!(link_ready && port_hold));
     end
   end

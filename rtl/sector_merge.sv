@@ -15,7 +15,8 @@ module sector_merge
   input  logic [LINKS-1:0] latest_valid,
   input  logic [LINKS-1:0][TIME_BITS-1:0] latest_time,
   input  logic [LINKS-1:0] dropped,
-  output logic [LINKS-1:0][1:0] pop_count,
+  output logic [LINKS-1:0] pop_one,
+  output logic [LINKS-1:0] pop_two,
 
   // TIME WORDS
   input  logic [LINKS-1:0] time_valid,
@@ -59,6 +60,7 @@ module sector_merge
   logic [TIME_BITS-1:0] close_point;        // oldest start + 750
   logic [TIME_BITS-1:0] ring_end;           // oldest start + 1000
   logic [2:0] credits;
+  logic ring_loading;
 
   // STREAM ELEMENTS
   // Each link offers its head and second entry. A latest time stands in for a missing entry, and a hit
@@ -174,16 +176,14 @@ module sector_merge
   logic lane0_issue;
   logic lane1_issue;
 
-  assign issue_enable = started && !table_write_valid;
+  assign issue_enable = started && !ring_loading && !table_write_valid;
   assign lane0_issue = issue_enable && |(winner & first_hit & head_in_ring);
   assign lane1_issue = lane0_issue
     && |((take_second & next_hit & second_in_ring) | (take_head & first_hit & head_in_ring));
 
-  always_comb begin
-    for (int n = 0; n < LINKS; n++) begin
-      pop_count[n] = 2'(lane0_issue && winner[n]) + 2'(lane1_issue && (take_second[n] || take_head[n]));
-    end
-  end
+  // Pops go out one-hot, so each FIFO entry picks its next value in one step.
+  assign pop_two = take_second & {LINKS{lane1_issue}};
+  assign pop_one = (winner & {LINKS{lane0_issue}} & ~pop_two) | (take_head & {LINKS{lane1_issue}});
 
   // LANE DATA
   always_comb begin
@@ -255,7 +255,7 @@ module sector_merge
   end
 
   assign frontier_passed = |first_valid ? &bound_passed : !time_before(estimate, close_point, 1'b0);
-  assign close = started && credits != 3'd0 && frontier_passed;
+  assign close = started && !ring_loading && credits != 3'd0 && frontier_passed;
   assign close_flags = dropped;
 
   // START MARKER
@@ -275,19 +275,25 @@ module sector_merge
   end
 
   // RING REGISTERS
+  // The start time is stored first and the two limits follow a cycle later, which keeps the adders off the
+  // path from the port registers. Nothing issues or closes in that cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       started <= 1'b0;
+      ring_loading <= 1'b0;
       oldest_start <= '0;
       close_point <= '0;
       ring_end <= '0;
       oldest_index <= '0;
     end else if (start_now) begin
       started <= 1'b1;
+      ring_loading <= 1'b1;
       oldest_start <= start_time;
-      close_point <= start_time + CLOSE_DISTANCE;
-      ring_end <= start_time + RING_SPAN;
       oldest_index <= '0;
+    end else if (ring_loading) begin
+      ring_loading <= 1'b0;
+      close_point <= oldest_start + CLOSE_DISTANCE;
+      ring_end <= oldest_start + RING_SPAN;
     end else if (close) begin
       oldest_start <= oldest_start + BIN_STEP;
       close_point <= close_point + BIN_STEP;
@@ -310,6 +316,7 @@ module sector_merge
       assert ((winner & (winner - 1'b1)) == '0);
       assert (((take_second | take_head) & ((take_second | take_head) - 1'b1)) == '0);
       assert (credits <= 3'(RESULT_CREDITS));
+      assert ((pop_one & pop_two) == '0);
     end
   end
 

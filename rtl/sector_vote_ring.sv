@@ -64,11 +64,29 @@ module sector_vote_ring
     end
   end
 
-  // SLOT SELECT
+  // CLOSING SLOT
+  // The closing slot is decoded a stage early, because it steers every bit of the result and the clears.
   logic [2:0] oldest;
+  logic [2:0] oldest_next;
+  logic [OPEN_BINS-1:0] closing;
+
+  assign oldest_next = oldest + 3'(add_token);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      oldest <= '0;
+      closing <= '0;
+    end else begin
+      oldest <= oldest_next;
+      for (int s = 0; s < OPEN_BINS; s++) begin
+        closing[s] <= tag_token && oldest_next[1:0] == 2'(s);
+      end
+    end
+  end
+
+  // SLOT SELECT
   logic [1:0][OPEN_BINS-1:0] vote_enable;
   logic [1:0][OPEN_BINS-1:0] late_enable;
-  logic [OPEN_BINS-1:0] closing;
   logic [OPEN_BINS-1:0] slot_enable;
 
   always_comb begin
@@ -77,7 +95,6 @@ module sector_vote_ring
         vote_enable[lane][s] = add_in_bin[lane] && add_tag[lane][1:0] == 2'(s);
         late_enable[lane][s] = add_late[lane] && add_tag[lane][1:0] == 2'(s);
       end
-      closing[s] = add_token && oldest[1:0] == 2'(s);
       slot_enable[s] = vote_enable[0][s] || vote_enable[1][s] || late_enable[0][s] || late_enable[1][s]
         || closing[s];
     end
@@ -151,15 +168,6 @@ module sector_vote_ring
     assign late_count[s] = slot_late;
   end
 
-  // OLDEST BIN
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      oldest <= '0;
-    end else if (add_token) begin
-      oldest <= oldest + 3'd1;
-    end
-  end
-
   // CLOSING BIN
   always_comb begin
     close_votes = '0;
@@ -184,6 +192,7 @@ module sector_vote_ring
       for (int lane = 0; lane < 2; lane++) begin
         assert (!((add_in_bin[lane] || add_late[lane]) && 3'(add_tag[lane] - oldest) >= 3'(OPEN_BINS)));
       end
+      assert (closing == (add_token ? OPEN_BINS'(1) << oldest[1:0] : '0));
     end
   end
 

@@ -82,7 +82,8 @@ module tpg_sector
   logic [LINKS-1:0] latest_valid;
   logic [LINKS-1:0][TIME_BITS-1:0] latest_time;
   logic [LINKS-1:0] dropped;
-  logic [LINKS-1:0][1:0] pop_count;
+  logic [LINKS-1:0] pop_one;
+  logic [LINKS-1:0] pop_two;
   logic [LINKS-1:0] time_valid;
   logic [LINKS-1:0][TIME_BITS-1:0] word_time;
   logic [LINKS-1:0] start_marker;
@@ -112,7 +113,8 @@ module tpg_sector
       .latest_valid(latest_valid[n]),
       .latest_time(latest_time[n]),
       .dropped(dropped[n]),
-      .pop_count(pop_count[n]),
+      .pop_one(pop_one[n]),
+      .pop_two(pop_two[n]),
       .time_valid(time_valid[n]),
       .word_time(word_time[n]),
       .start_marker(start_marker[n]),
@@ -173,7 +175,8 @@ module tpg_sector
     .latest_valid(latest_valid),
     .latest_time(latest_time),
     .dropped(dropped),
-    .pop_count(pop_count),
+    .pop_one(pop_one),
+    .pop_two(pop_two),
     .time_valid(time_valid),
     .word_time(word_time),
     .start_marker(start_marker),
