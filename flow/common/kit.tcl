@@ -1,0 +1,21 @@
+# SITE AND TRACKS
+set site CoreSite
+set row_height 3.78
+# The kit's tracks miss the cell grid, so every signal layer gets the site pitch across and the pin pitch along.
+set track_pitch {0.48 0.42}
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set upper_layers {TopMetal1 TopMetal2}
+
+# SCAN FLOPS
+set scan_flops {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# SUPPLIES
+set supply_pins {
+    VDD {^VDD$ ^VDD!$ ^VDDARRAY!$}
+    VSS {^VSS$ ^VSS!$}
+}

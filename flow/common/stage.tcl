@@ -1,0 +1,77 @@
+set block $::env(BLOCK)
+set build $::env(BUILD_DIR)
+source $::env(FLOW_DIR)/common/kit.tcl
+source $::env(FLOW_DIR)/$block/setup.tcl
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+}
+
+# Reads the libraries at both corners, then the netlist or a saved stage, the constraints and the wire values.
+proc read_stage {stage} {
+    global block build
+    if {$stage eq "synth"} {
+        read_lef $::env(TECH_LEF)
+        read_lef $::env(CELL_LEF)
+        foreach lef $::env(MACRO_LEFS) {
+            read_lef $lef
+        }
+    }
+    define_corners slow fast
+    foreach lib [concat $::env(CELL_LIBS_SLOW) $::env(MACRO_LIBS_SLOW)] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $::env(CELL_LIBS_FAST) $::env(MACRO_LIBS_FAST)] {
+        read_liberty -corner fast $lib
+    }
+    if {$stage eq "synth"} {
+        read_verilog $build/synth.v
+        link_design $block
+    } else {
+        read_db $build/$stage.odb
+    }
+    set ::clock_tree_built [expr {$stage in {cts route final}}]
+    read_sdc $::env(SDC)
+    source $::env(RC_FILE)
+    run_hook after_read
+}
+
+proc write_stage {stage} {
+    global build
+    write_db $build/$stage.odb
+    write_def $build/$stage.def
+    write_verilog $build/$stage.v
+}
+
+# A hook of the tool set, if one is defined under this name.
+proc run_hook {name args} {
+    if {[info procs hook_$name] ne ""} {
+        hook_$name {*}$args
+    }
+}
+
+# Slack and totals at both corners, with the worst paths, into reports/STAGE.timing.txt.
+proc report_stage {stage} {
+    global build
+    file mkdir $build/reports
+    set setup_slack [worst_slack -max -corner slow]
+    set setup_total [total_negative_slack -max -corner slow]
+    set hold_slack [worst_slack -min -corner slow]
+    set hold_fast [worst_slack -min -corner fast]
+    puts [format "TIMING %s: setup WNS %.3f ns TNS %.2f ns at slow, hold WNS %.3f ns at slow and %.3f ns at fast" \
+        $stage $setup_slack $setup_total $hold_slack $hold_fast]
+    set report $build/reports/$stage.timing.txt
+    with_output_to_variable text {
+        report_tns
+        report_wns
+        report_worst_slack -max
+        report_worst_slack -min
+        report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 3
+        report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3
+        report_check_types -max_slew -max_capacitance -max_fanout -violators
+        report_design_area
+    }
+    set channel [open $report w]
+    puts $channel $text
+    close $channel
+    run_hook report $stage
+}

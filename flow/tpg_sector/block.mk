@@ -1,0 +1,9 @@
+FLOW_BLOCKS += tpg_sector
+
+tpg_sector_RTL = rtl/tpg_pkg.sv rtl/tpg_clock_gate.sv rtl/tpg_reset_sync.sv \
+    rtl/tpg_sram_2p_256x16.sv rtl/tpg_sram_2p_256x32.sv $(sort $(wildcard rtl/sector_*.sv)) rtl/tpg_sector.sv
+tpg_sector_MACROS = RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+tpg_sector_MACRO_LEFS = $(foreach macro,$(tpg_sector_MACROS),$(SRAM_VIEWS)/lef/$(macro).lef)
+tpg_sector_MACRO_LIBS_SLOW = $(foreach macro,$(tpg_sector_MACROS),$(SRAM_VIEWS)/lib/$(macro)_slow_1p08V_125C.lib)
+tpg_sector_MACRO_LIBS_FAST = $(foreach macro,$(tpg_sector_MACROS),$(SRAM_VIEWS)/lib/$(macro)_fast_1p32V_m55C.lib)
+tpg_sector_KEEP =

@@ -1,0 +1,55 @@
+# MACROS
+set mask_bank RM_IHPSG13_2P_256x32_c2_bm_bist
+set offset_bank RM_IHPSG13_2P_256x16_c2_bm_bist
+
+# OUTLINE
+set utilization 0.52
+set aspect 1.3                      ;# height over width
+set first_outline {1010 1310}
+# Scan swap, repair buffers and the clock tree grow the synthesized cells by about this factor.
+set growth 1.2
+set core_margin {4.80 7.56}         ;# ten sites and two rows, so tracks and rows share the origin
+set halo 20
+set vote_band 400
+set east_gap 200                    ;# least room east of the mask banks for the address and result wires
+set south_region 300                ;# least room under the offset banks for the lane logic and port registers
+
+# PINS
+set pin_layer Metal4
+set pin_groups {
+    {link_valid[0] link_data[0:31] link_ready[0]}
+    {link_valid[1] link_data[32:63] link_ready[1]}
+    {res_valid res_data[0:223] res_credit res_live}
+    {cfg_valid cfg_data[0:61] cfg_credit}
+    {bist_mode bist_enable bist_write bist_read bist_port bist_addr[0:7] bist_data bist_fail[0:3]}
+    {clk rst_n}
+    {test_mode scan_en scan_in[0:7] scan_out[0:7]}
+    {link_valid[2] link_data[64:95] link_ready[2]}
+    {link_valid[3] link_data[96:127] link_ready[3]}
+}
+
+# POWER GRID
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set macro_strap_layer Metal5
+set macro_strap_width 4.0
+set macro_strap_pitch 20.0
+set macro_strap_offset 3.0
+
+# ROUTING
+set signal_layers Metal2-Metal5
+set top_supply_layer TopMetal1
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# SCAN
+set scan_chains 8
+set scan_chain_limit 500
+set scan_chain_aim 450
+# The release stages of a reset synchronizer; a chain never ends on the first one.
+set scan_first_stages {*reset_sync/stages\[0\]*}
+
+# PLACEMENT
+set place_density 0.62
