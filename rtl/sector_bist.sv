@@ -45,8 +45,8 @@ module sector_bist
   end
 
   // CLOCK GATE
-  // The bus keeps its clock after the mode falls until every register has gone idle, so the macros
-  // never keep a stale BIST enable.
+  // The bus keeps its clock after the mode falls until every register is idle. A stale BIST enable would
+  // otherwise stay on the macros.
   logic bist_clock;
   logic active;
   logic write_q;

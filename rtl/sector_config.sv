@@ -88,7 +88,6 @@ module sector_config
     logic [CFG_PAYLOAD_BITS-1:0] held_payload;
     logic [1:0] held_index;
 
-    // Held fields change only with a configuration word, so they sit behind the gate.
     always_ff @(posedge packet_clock or negedge rst_n) begin
       if (!rst_n) begin
         held_target <= '0;
@@ -159,7 +158,7 @@ module sector_config
   assign config_busy_next = (table_pending & ~table_grant) | (top_pending & ~top_grant) | (last_word & (to_table | to_top));
 
   // TABLE WRITE
-  // The merge gives the write its own cycle as soon as it is pending, so the lowest link goes first.
+  // The merge gives a pending write the next cycle at once, and the lowest link goes first.
   always_comb begin
     table_write_mask = 1'b0;
     table_write_channel = '0;

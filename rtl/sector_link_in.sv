@@ -51,6 +51,7 @@ module sector_link_in
   logic ready_before;                       // link_ready of the cycle that filled port_word
   logic port_hold;
   logic port_consumed;
+  logic port_may_hold;                      // a word may sit here next cycle
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -88,10 +89,6 @@ module sector_link_in
   // A configuration word waits here while this link's completed write is pending.
   assign port_consumed = !is_config || !config_busy;
   assign port_hold = port_valid && !port_consumed;
-
-  // A word may sit in the port register next cycle.
-  logic port_may_hold;
-
   assign port_may_hold = link_ready || port_hold;
 
   assign time_valid = (keep_hit || is_marker) && enabled;
@@ -103,8 +100,8 @@ module sector_link_in
   assign packet_abort = is_hit || is_marker;
 
   // HIT FIFO
-  // Entry 0 is always the head, so the merge compares straight from flops. The valid flags are registers of
-  // their own, because they steer the merge's first multiplexers.
+  // Entry 0 is always the head, and the merge compares straight from its flops. The valid flags are registers
+  // of their own because they steer the merge's first multiplexers.
   logic [DEPTH-1:0][ENTRY_WIDTH-1:0] entries;
   logic [DEPTH-1:0][ENTRY_WIDTH-1:0] entries_next;
   logic [2:0] count;
@@ -116,6 +113,7 @@ module sector_link_in
 
   assign new_entry = {port_word[29:21], port_time};
   assign pop_none = !pop_one && !pop_two;
+
   // Fill level after each number of pops, formed before the pops are known.
   logic [2:0][2:0] count_after;
   logic [2:0] pops_taken;
@@ -140,7 +138,7 @@ module sector_link_in
   assign fifo_enable = keep_hit || pop_one || pop_two;
 
   // Each entry takes its own value, the next or the one after, or the new hit. The place of the new hit for
-  // each number of pops is known early, so the late pops only steer one level of selects.
+  // each number of pops is known early, and the late pops steer only the last level of selects.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       logic new_if_none;

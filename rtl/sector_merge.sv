@@ -181,7 +181,6 @@ module sector_merge
   assign lane1_issue = lane0_issue
     && |((take_second & next_hit & second_in_ring) | (take_head & first_hit & head_in_ring));
 
-  // Pops go out one-hot, so each FIFO entry picks its next value in one step.
   assign pop_two = take_second & {LINKS{lane1_issue}};
   assign pop_one = (winner & {LINKS{lane0_issue}} & ~pop_two) | (take_head & {LINKS{lane1_issue}});
 

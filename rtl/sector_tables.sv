@@ -47,7 +47,7 @@ module sector_tables
 );
 
   // ADDRESS REGISTERS
-  // A table write takes port A in a cycle without hits, so its address shares the lane 0 register.
+  // A table write takes port A in a cycle without hits and shares the lane 0 address register.
   logic [ENTRY_BITS-1:0] offset_a_addr;
   logic [ENTRY_BITS-1:0] offset_b_addr;
   logic [ENTRY_BITS-1:0] mask_a_addr;
@@ -107,8 +107,8 @@ module sector_tables
   end
 
   // LANE REGISTERS, STAGES 4 AND 5
-  // The lanes follow the address register and the macro's own input register, so they meet the read data at
-  // the wrapper registers. The time relative to the oldest bin is formed on the way.
+  // The lanes pass the address register and the macro's input register and meet their read data at the
+  // wrapper registers. The time relative to the oldest bin is formed on the way.
   logic [1:0] issue_valid;
   logic [1:0] issue_parity;
   logic [1:0][TIME_BITS-1:0] issue_time;

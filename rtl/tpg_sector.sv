@@ -40,8 +40,8 @@ module tpg_sector
 );
 
   // RESETS
-  // The read data registers and the BIST logic run on their own reset, so MBIST works while the functional
-  // logic is held in reset.
+  // The read data registers and the BIST logic have a reset of their own and keep working in MBIST while
+  // the functional logic is held in reset.
   logic rst_memory_n;
   logic rst_function_n;
   logic bist_hold;
@@ -248,7 +248,6 @@ module tpg_sector
   );
 
   // TAGGERS
-  // Lane 0 reads through port A and lane 1 through port B.
   logic [1:0] in_bin;
   logic [1:0] late;
   logic [1:0][2:0] tag;
