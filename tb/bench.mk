@@ -1,0 +1,111 @@
+# BENCH SOURCES
+BENCH_ROOT ?= .
+BENCH_BUILD ?= $(BENCH_ROOT)/build/bench
+BENCH_THREADS ?= 4
+BENCH_PERIOD_NS ?= 7.2727
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+BENCH_RTL := rtl/tpg_pkg.sv $(filter-out rtl/tpg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_KIT := \
+	$(SRAM_MODELS)/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(CELL_MODELS)/sg13g2_stdcell.v \
+	$(CELL_MODELS)/sg13g2_udp.v
+BENCH_TB := tb/tpg_tb_link.sv tb/tpg_tb_monitor.sv tb/tpg_tb.sv
+BENCH_FILES := $(BENCH_RTL) $(BENCH_KIT) $(BENCH_TB)
+
+# RUNS
+# One entry per run, words joined by commas; the period is added last as sign-off does.
+BENCH_RUNS ?= \
+	test=workload \
+	test=burst_gap \
+	test=wrap \
+	test=latency \
+	test=reset \
+	test=silent \
+	test=backpressure,seed=1 \
+	test=backpressure,seed=2 \
+	test=mbist \
+	test=config
+
+bench_plusargs = $$(echo +$(1) | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS)
+
+# VERILATOR
+BENCH_BINARY := $(BENCH_BUILD)/verilator/tpg_tb
+
+$(BENCH_BINARY): $(BENCH_FILES) tb/bench.mk
+	@mkdir -p $(BENCH_BUILD)/verilator
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tpg_tb --timescale 1ns/1ps \
+		-DFUNCTIONAL -j $(BENCH_THREADS) --Mdir $(BENCH_BUILD)/verilator -o tpg_tb $(BENCH_FILES) \
+		> $(BENCH_BUILD)/verilator/build.log 2>&1 || (tail -40 $(BENCH_BUILD)/verilator/build.log; exit 1)
+
+.PHONY: bench bench-build bench-run bench-four-state bench-cases bench-bad-input
+
+bench-build: $(BENCH_BINARY)
+
+# Every run, each with its own log; the target fails if any run lacks BENCH PASS on its last line.
+bench: $(BENCH_BINARY)
+	@mkdir -p $(BENCH_BUILD)/logs
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+		log=$(BENCH_BUILD)/logs/$$run.log; \
+		start=$$(date +%s%N); \
+		$(BENCH_BINARY) $(call bench_plusargs,$$run) > $$log 2>&1; \
+		milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+		last=$$(grep -v "^- " $$log | tail -n 1); \
+		if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" $$log; then \
+			printf "%-26s PASS %6d ms  %s\n" $$run $$milliseconds "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+		else \
+			printf "%-26s FAIL %6d ms  %s\n" $$run $$milliseconds "$$last"; failed=1; \
+		fi; \
+	done; \
+	exit $$failed
+
+# One run: make -f tb/bench.mk bench-run RUN=test=reset
+bench-run: $(BENCH_BINARY)
+	$(BENCH_BINARY) $(call bench_plusargs,$(RUN))
+
+# Four-state runs in the simulator whose command tools/simulation.mk gives
+-include tools/simulation.mk
+
+bench-four-state:
+	@test -n "$(FOUR_STATE_SIMULATION)" || (echo "tools/simulation.mk gives no four-state simulator"; exit 1)
+	@mkdir -p $(BENCH_BUILD)/four_state
+	@printf "%s\n" -DFUNCTIONAL --timescale 1ns/1ps $(BENCH_FILES) > $(BENCH_BUILD)/four_state/files.f
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+		log=$(BENCH_BUILD)/four_state/$$run.log; \
+		$(FOUR_STATE_SIMULATION) -f $(BENCH_BUILD)/four_state/files.f --top tpg_tb \
+			$(call bench_plusargs,$$run) > $$log 2>&1; \
+		status=$$?; \
+		last=$$(grep -v "^- " $$log | tail -n 1); \
+		if [ $$status = 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+			echo "$$run PASS"; \
+		else \
+			echo "$$run FAIL ($$last)"; failed=1; \
+		fi; \
+	done; \
+	exit $$failed
+
+# CASES
+bench-cases:
+	python3 tests/gen_cases.py
+
+# A copy of one case with its first expected primitive flipped must fail.
+BAD_CASE ?= backpressure
+bench-bad-input: $(BENCH_BINARY)
+	@rm -rf $(BENCH_BUILD)/bad_input
+	@mkdir -p $(BENCH_BUILD)/bad_input/tests/cases
+	@cp -r tests/cases/$(BAD_CASE) $(BENCH_BUILD)/bad_input/tests/cases/
+	@python3 -c "import sys; path = sys.argv[1]; lines = open(path).read().splitlines(True); \
+		lines[1] = lines[1][:-2] + ('0' if lines[1][-2] != '0' else '1') + '\n'; open(path, 'w').writelines(lines)" \
+		$(BENCH_BUILD)/bad_input/tests/cases/$(BAD_CASE)/expected.hex
+	@cd $(BENCH_BUILD)/bad_input && $(abspath $(BENCH_BINARY)) +test=$(BAD_CASE) +period_ns=$(BENCH_PERIOD_NS) \
+		> run.log 2>&1; grep -m 1 "ERROR" run.log; grep -v "^- " run.log | tail -n 1; \
+		if [ "$$(grep -v '^- ' run.log | tail -n 1)" = "BENCH PASS" ]; then echo "the flipped primitive was not caught"; exit 1; fi
+	@echo "the flipped primitive was caught"

@@ -1,0 +1,477 @@
+// Self-checking top-level testbench of the trigger primitive generator.
+module tpg_tb;
+  import tpg_pkg::*;
+
+  localparam int LINK_COUNT = SECTORS * LINKS;
+
+  // TRIGGER IDS
+  localparam logic [11:0] TRIGGER_EVENT = 12'd1;
+  localparam logic [11:0] TRIGGER_WINDOW_START = 12'd2;
+  localparam logic [11:0] TRIGGER_WINDOW_END = 12'd3;
+
+  // RUN SELECTION
+  string test;
+  int seed;
+  real period_ns;
+  int ready_percent;                    // chance of prim_ready in a cycle
+  longint max_cycles;
+  int drain_cycles;
+
+  // DUT PORTS
+  logic clk;
+  logic rst_n;
+  logic [LINK_COUNT-1:0] hit_valid;
+  logic [LINK_COUNT*WORD_BITS-1:0] hit_data;
+  logic [LINK_COUNT-1:0] hit_ready;
+  logic prim_ready;
+  logic prim_valid;
+  logic [PRIM_BITS-1:0] prim_data;
+  logic mbist_mode;
+  logic mbist_start;
+  logic mbist_done;
+  logic mbist_fail;
+  logic [MACRO_ID_BITS-1:0] mbist_fail_macro;
+  logic [ENTRY_BITS-1:0] mbist_fail_addr;
+  logic test_mode;
+  logic scan_en;
+  logic [ALL_CHAINS-1:0] scan_in;
+  logic [ALL_CHAINS-1:0] scan_out;
+
+  // BENCH STATE
+  logic abort;
+  logic cut;
+  int released_phase;
+  logic ready_hold;
+  logic [31:0] random_state;
+  logic [LINK_COUNT-1:0] accepted;
+  logic [LINK_COUNT*12-1:0] probe;
+  logic [LINK_COUNT*12-1:0] trigger;
+  logic [LINK_COUNT-1:0] waiting;
+  logic [LINK_COUNT-1:0] at_barrier;
+  int link_phase [LINK_COUNT];
+  logic [LINK_COUNT-1:0] finished;
+  int link_errors [LINK_COUNT];
+  logic drained;
+  int received;
+  int monitor_errors;
+  int latency_checks;
+  int worst_hit_latency;
+  int worst_close_latency;
+  int errors;
+  longint cycle;
+  longint last_progress;
+  longint hits;
+  longint words;
+  logic window_open;
+  longint window_hits;
+  longint window_cycles;
+  logic mbist_hold;                     // logic must be held in reset by MBIST
+  logic in_reset;
+  logic reset_done;                     // the first reset has acted
+
+  // DUT
+  tpg_top dut (
+    .hit_valid(hit_valid),
+    .hit_data(hit_data),
+    .hit_ready(hit_ready),
+    .clk(clk),
+    .rst_n(rst_n),
+    .prim_ready(prim_ready),
+    .prim_valid(prim_valid),
+    .prim_data(prim_data),
+    .mbist_mode(mbist_mode),
+    .mbist_start(mbist_start),
+    .mbist_done(mbist_done),
+    .mbist_fail(mbist_fail),
+    .mbist_fail_macro(mbist_fail_macro),
+    .mbist_fail_addr(mbist_fail_addr),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // LINK DRIVERS
+  for (genvar i = 0; i < LINK_COUNT; i++) begin : g_link
+    tpg_tb_link #(
+      .INDEX(i)
+    ) u_link (
+      .clk(clk),
+      .abort(abort),
+      .released_phase(released_phase),
+      .valid(hit_valid[i]),
+      .data(hit_data[WORD_BITS*i +: WORD_BITS]),
+      .ready(hit_ready[i]),
+      .accepted(accepted[i]),
+      .probe(probe[12*i +: 12]),
+      .trigger(trigger[12*i +: 12]),
+      .waiting(waiting[i]),
+      .at_barrier(at_barrier[i]),
+      .phase(link_phase[i]),
+      .finished(finished[i]),
+      .stream_errors(link_errors[i])
+    );
+  end
+
+  // PRIMITIVE MONITOR
+  tpg_tb_monitor #(
+    .LINKS(LINK_COUNT)
+  ) u_monitor (
+    .clk(clk),
+    .cut(cut),
+    .in_reset(in_reset),
+    .prim_valid(prim_valid),
+    .prim_ready(prim_ready),
+    .prim_data(prim_data),
+    .accepted(accepted),
+    .probe(probe),
+    .drained(drained),
+    .received(received),
+    .errors(monitor_errors),
+    .latency_checks(latency_checks),
+    .worst_hit_latency(worst_hit_latency),
+    .worst_close_latency(worst_close_latency)
+  );
+
+  // CLOCK
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 7.2727;
+    end
+    clk = 1'b0;
+    forever begin
+      #(period_ns * 1ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // PRIMITIVE READY
+  // A local xorshift keeps the pattern the same whatever seeds the simulator's own generator.
+  function automatic logic [31:0] next_random(input logic [31:0] value);
+    logic [31:0] mixed;
+
+    mixed = value ^ (value << 13);
+    mixed = mixed ^ (mixed >> 17);
+    mixed = mixed ^ (mixed << 5);
+    return mixed;
+  endfunction
+
+  always @(posedge clk) begin
+    random_state <= next_random(random_state);
+    prim_ready <= reset_done && !ready_hold && (random_state % 100 < ready_percent);
+  end
+
+  // BARRIERS
+  always @(posedge clk) begin
+    if (&at_barrier && released_phase < link_phase[0]) begin
+      released_phase <= link_phase[0];
+    end
+  end
+
+  // COUNTERS
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (|accepted || (prim_valid && prim_ready) || mbist_mode || ready_hold) begin
+      last_progress <= cycle;
+    end
+    words <= words + $countones(accepted);
+    hits <= hits + count_hits();
+    if (window_open) begin
+      window_hits <= window_hits + count_hits();
+      window_cycles <= window_cycles + 1;
+    end
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      if (trigger[12*n +: 12] == TRIGGER_WINDOW_START) begin
+        window_open <= 1'b1;
+      end
+      if (trigger[12*n +: 12] == TRIGGER_WINDOW_END) begin
+        window_open <= 1'b0;
+      end
+    end
+  end
+
+  function automatic int count_hits();
+    int count;
+
+    count = 0;
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      if (accepted[n] && hit_data[WORD_BITS*n + 30 +: 2] == TYPE_HIT) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // PORT CHECKS
+  // No port may accept or offer a transfer while the logic behind it is in reset.
+  assign in_reset = !rst_n || mbist_mode || !reset_done;
+
+  always @(posedge clk) begin
+    if (reset_done && !rst_n && (hit_ready != '0 || prim_valid)) begin
+      error($sformatf("reset is low but hit_ready is %04h and prim_valid %b", hit_ready, prim_valid));
+    end
+    if (mbist_hold && (hit_ready != '0 || prim_valid)) begin
+      error($sformatf("MBIST holds the logic in reset but hit_ready is %04h and prim_valid %b", hit_ready,
+                      prim_valid));
+    end
+    if (reset_done && rst_n && $isunknown({hit_ready, prim_valid, mbist_done, mbist_fail})) begin
+      error("a control output is unknown");
+    end
+  end
+
+  // WATCHDOG
+  always @(posedge clk) begin
+    if (cycle >= max_cycles) begin
+      error($sformatf("watchdog: the run has taken %0d cycles", cycle));
+      finish_run();
+    end
+    if (cycle - last_progress > 5000) begin
+      error("watchdog: no word accepted and no primitive taken for 5000 cycles");
+      finish_run();
+    end
+  end
+
+  task automatic error(input string message);
+    if (errors < 8) begin
+      $display("ERROR: cycle %0d: %s", cycle, message);
+    end
+    errors++;
+  endtask
+
+  task automatic wait_trigger(input logic [11:0] id);
+    logic seen;
+
+    seen = 1'b0;
+    while (!seen) begin
+      @(posedge clk);
+      for (int n = 0; n < LINK_COUNT; n++) begin
+        if (trigger[12*n +: 12] == id) begin
+          seen = 1'b1;
+        end
+      end
+      if (&finished) begin
+        error($sformatf("every link ended before trigger %0d", id));
+        finish_run();
+      end
+    end
+  endtask
+
+  // RESET IN MID-TRAFFIC
+  // The reset changes on the falling edge, as an asynchronous reset would, and phase 1 is presented while it is
+  // still low, so the first ready cycle after it carries a word.
+  task automatic run_reset();
+    longint released;
+
+    wait_trigger(TRIGGER_EVENT);
+    abort <= 1'b1;
+    cut <= 1'b1;
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(posedge clk);
+    abort <= 1'b0;
+    cut <= 1'b0;
+    repeat (4) @(posedge clk);
+    released_phase <= 1;
+    repeat (2) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(posedge clk);
+    released = cycle;
+    while (hit_ready != '1) begin
+      @(posedge clk);
+      if (cycle - released > 64) begin
+        error("hit_ready did not rise after reset");
+        break;
+      end
+    end
+    $display("reset: hit_ready rose %0d cycles after the release", cycle - released);
+  endtask
+
+  // MBIST IN MID-TRAFFIC
+  task automatic run_mbist();
+    longint started;
+    longint released;
+
+    wait_trigger(TRIGGER_EVENT);
+    mbist_mode <= 1'b1;
+    abort <= 1'b1;
+    ready_hold <= 1'b1;
+    @(posedge clk);
+    abort <= 1'b0;
+    repeat (4) @(posedge clk);
+    mbist_hold <= 1'b1;
+    cut <= 1'b1;
+    @(posedge clk);
+    cut <= 1'b0;
+    repeat (4) @(posedge clk);
+
+    mbist_start <= 1'b1;
+    @(posedge clk);
+    mbist_start <= 1'b0;
+    started = cycle;
+    while (!mbist_done) begin
+      @(posedge clk);
+      if (cycle - started > 20000) begin
+        error("mbist_done did not rise within 20000 cycles");
+        break;
+      end
+    end
+    $display("MBIST: done after %0d cycles, fail %b, macro %0d, address %0d", cycle - started, mbist_fail,
+             mbist_fail_macro, mbist_fail_addr);
+    if (mbist_fail) begin
+      error($sformatf("MBIST failed on clean memories, macro %0d address %0d", mbist_fail_macro, mbist_fail_addr));
+    end
+    repeat (16) begin
+      @(posedge clk);
+      if (!mbist_done) begin
+        error("mbist_done fell while mbist_mode was high");
+      end
+    end
+
+    mbist_mode <= 1'b0;
+    mbist_hold <= 1'b0;
+    ready_hold <= 1'b0;
+    released_phase <= 1;
+    released = cycle;
+    @(posedge clk);
+    while (hit_ready != '1) begin
+      @(posedge clk);
+      if (cycle - released > 8) begin
+        error($sformatf("hit_ready is %04h %0d cycles after mbist_mode fell", hit_ready, cycle - released));
+        break;
+      end
+    end
+    $display("MBIST: hit_ready rose %0d cycles after mbist_mode fell", cycle - released);
+    repeat (8) @(posedge clk);
+    if (mbist_done) begin
+      error("mbist_done stayed high after mbist_mode fell");
+    end
+  endtask
+
+  // LONG BACK-PRESSURE
+  task automatic run_backpressure();
+    longint held;
+    longint last_hit;
+
+    wait_trigger(TRIGGER_EVENT);
+    ready_hold <= 1'b1;
+    held = cycle;
+    last_hit = cycle;
+    while (cycle - held < 1200) begin
+      @(posedge clk);
+      if (count_hits() != 0) begin
+        last_hit = cycle;
+      end
+    end
+    $display("back-pressure: prim_ready low for %0d cycles, last hit taken %0d cycles into it, hit_ready %04h",
+             cycle - held, last_hit - held, hit_ready);
+    if (hit_ready != '0 || cycle - last_hit < 64) begin
+      error("the links were still taking hits at the end of the long back-pressure");
+    end
+    ready_hold <= 1'b0;
+  endtask
+
+  // END OF RUN
+  task automatic finish_run();
+    int total;
+
+    total = errors + monitor_errors;
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      total += link_errors[n];
+    end
+    $display("%0d words and %0d hits taken, %0d primitives, %0d latency checks (worst %0d cycles from a hit, %0d from a close)",
+             words, hits, received, latency_checks, worst_hit_latency, worst_close_latency);
+    if (test == "workload") begin
+      $display("FIGURE hits_per_cycle %0.3f", window_cycles > 0 ? real'(window_hits) / real'(window_cycles) : 0.0);
+    end
+    $display("FIGURE cycles %0d", cycle);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", total);
+    end
+    $finish(0);
+  endtask
+
+  // SEQUENCE
+  initial begin
+    longint ended;
+
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("ready_percent=%d", ready_percent)) begin
+      ready_percent = (test == "backpressure") ? 55 : 100;
+    end
+    if (!$value$plusargs("max_cycles=%d", max_cycles)) begin
+      max_cycles = 200000;
+    end
+    if (!$value$plusargs("drain_cycles=%d", drain_cycles)) begin
+      drain_cycles = 20000;
+    end
+    $display("test %s, seed %0d, period %0.4f ns", test, seed, period_ns);
+
+    rst_n = 1'b1;
+    reset_done = 1'b0;
+    abort = 1'b0;
+    cut = 1'b0;
+    released_phase = -1;
+    ready_hold = 1'b0;
+    random_state = 32'h9e3779b9 ^ seed;
+    prim_ready = 1'b0;
+    mbist_mode = 1'b0;
+    mbist_start = 1'b0;
+    mbist_hold = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    errors = 0;
+    cycle = 0;
+    last_progress = 0;
+    hits = 0;
+    words = 0;
+    window_open = 1'b0;
+    window_hits = 0;
+    window_cycles = 0;
+
+    // The reset starts high and falls after the second edge, just as the two-flop synchronizers release it, so
+    // that the synchronized reset falls too: a two-state simulation would otherwise see no edge to reset the
+    // registers behind clock gates, and nothing samples the unknown state in a four-state one.
+    repeat (2) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (10) @(posedge clk);
+    reset_done <= 1'b1;
+    released_phase <= 0;
+    repeat (2) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+
+    case (test)
+      "reset": run_reset();
+      "mbist": run_mbist();
+      "backpressure": run_backpressure();
+      default: begin
+      end
+    endcase
+
+    // drain
+    while (!(&finished)) begin
+      @(posedge clk);
+    end
+    ended = cycle;
+    while (!drained) begin
+      @(posedge clk);
+      if (cycle - ended > drain_cycles) begin
+        error($sformatf("%0d cycles after the streams ended a primitive is still missing", drain_cycles));
+        break;
+      end
+    end
+    repeat (400) @(posedge clk);
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,225 @@
+// Primitive monitor: compares every primitive with the expected list and checks the latency probes.
+module tpg_tb_monitor #(
+  parameter int LINKS = 16,
+  parameter int DEPTH = 16384,
+  parameter int PROBED = 256,
+  parameter int HIT_LATENCY = 24,       // hit acceptance to primitive transfer
+  parameter int CLOSE_LATENCY = 21      // last closing word to primitive transfer
+) (
+  input  logic clk,
+  input  logic cut,                     // a reset dropped the rest of the phase
+  input  logic in_reset,
+  input  logic prim_valid,
+  input  logic prim_ready,
+  input  logic [63:0] prim_data,
+  input  logic [LINKS-1:0] accepted,
+  input  logic [LINKS*12-1:0] probe,
+  output logic drained,                 // no required primitive left
+  output int received,
+  output int errors,
+  output int latency_checks,
+  output int worst_hit_latency,
+  output int worst_close_latency
+);
+
+  // ENTRY FIELDS
+  localparam logic [3:0] KIND_REQUIRED = 4'd0;
+  localparam logic [3:0] KIND_CUT = 4'd2;
+  localparam logic [3:0] KIND_NONE = 4'hf;
+  localparam int MESSAGES = 8;
+
+  logic [67:0] entries [DEPTH];         // kind, primitive
+  logic [219:0] probes [PROBED];        // expected index, hit probe, closing probe of each link
+  int probe_row [DEPTH];
+  int position;
+  longint cycle;
+  longint probe_cycle [4096];
+  logic probe_seen [4096];
+  logic held;
+  logic [63:0] held_data;
+
+  function automatic logic [3:0] kind_of(input int i);
+    if (i < 0 || i >= DEPTH) begin
+      return KIND_NONE;
+    end
+    return entries[i][67:64];
+  endfunction
+
+  function automatic string fields(input logic [63:0] value);
+    return $sformatf("bin %0d mult %0d vote %0d x %03h y %03h r %03h", value[63:52], value[51:44],
+                     value[43:36], value[35:24], value[23:12], value[11:0]);
+  endfunction
+
+  task automatic report(input string message);
+    if (errors < MESSAGES) begin
+      $display("ERROR: cycle %0d: %s", cycle, message);
+    end
+    errors++;
+  endtask
+
+  // EXPECTED LIST
+  initial begin
+    string test;
+
+    for (int i = 0; i < DEPTH; i++) begin
+      entries[i] = {KIND_NONE, 64'd0};
+      probe_row[i] = -1;
+    end
+    for (int i = 0; i < PROBED; i++) begin
+      probes[i] = '1;
+    end
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    $readmemh($sformatf("tests/cases/%s/expected.hex", test), entries);
+    $readmemh($sformatf("tests/cases/%s/latency.hex", test), probes);
+    for (int i = 0; i < PROBED; i++) begin
+      if (probes[i] != '1 && int'(probes[i][219:204]) < DEPTH) begin
+        probe_row[int'(probes[i][219:204])] = i;
+      end
+    end
+  end
+
+  initial begin
+    position = 0;
+    cycle = 0;
+    received = 0;
+    errors = 0;
+    latency_checks = 0;
+    worst_hit_latency = 0;
+    worst_close_latency = 0;
+    held = 1'b0;
+    held_data = 64'd0;
+    for (int i = 0; i < 4096; i++) begin
+      probe_cycle[i] = 0;
+      probe_seen[i] = 1'b0;
+    end
+  end
+
+  always_comb begin
+    int i;
+
+    i = position;
+    while (kind_of(i) == KIND_CUT) begin
+      i++;
+    end
+    drained = kind_of(i) == KIND_NONE;
+  end
+
+  // LATENCY PROBES
+  task automatic check_latency(input int index);
+    logic [219:0] row;
+    logic [11:0] hit;
+    logic [11:0] closing;
+    longint last_close;
+    int latency;
+    logic have_close;
+    string name;
+
+    if (probe_row[index] < 0) begin
+      return;
+    end
+    row = probes[probe_row[index]];
+    name = fields(entries[index][63:0]);
+
+    hit = row[203:192];
+    if (hit != '0) begin
+      latency = int'(cycle - probe_cycle[hit]);
+      latency_checks++;
+      if (!probe_seen[hit]) begin
+        report($sformatf("the hit of %s was never taken", name));
+      end else if (latency > HIT_LATENCY) begin
+        report($sformatf("%s left %0d cycles after its hit, bound %0d", name, latency, HIT_LATENCY));
+      end
+      if (latency > worst_hit_latency) begin
+        worst_hit_latency = latency;
+      end
+    end
+
+    have_close = 1'b0;
+    last_close = 0;
+    for (int n = 0; n < LINKS; n++) begin
+      closing = row[12 * n +: 12];
+      if (closing != '0) begin
+        if (!probe_seen[closing]) begin
+          report($sformatf("a closing word of %s was never taken", name));
+        end else if (probe_cycle[closing] > last_close) begin
+          last_close = probe_cycle[closing];
+        end
+        have_close = 1'b1;
+      end
+    end
+    if (have_close) begin
+      latency = int'(cycle - last_close);
+      latency_checks++;
+      if (latency > CLOSE_LATENCY) begin
+        report($sformatf("%s left %0d cycles after its last closing word, bound %0d", name, latency,
+                         CLOSE_LATENCY));
+      end
+      if (latency > worst_close_latency) begin
+        worst_close_latency = latency;
+      end
+    end
+  endtask
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+
+    for (int n = 0; n < LINKS; n++) begin
+      if (accepted[n] && probe[12 * n +: 12] != '0) begin
+        probe_cycle[probe[12 * n +: 12]] <= cycle;
+        probe_seen[probe[12 * n +: 12]] <= 1'b1;
+      end
+    end
+
+    // HELD PRIMITIVE
+    if (held && !in_reset && !(prim_valid && prim_data == held_data)) begin
+      report($sformatf("primitive %s was withdrawn or changed before it was taken", fields(held_data)));
+    end
+    held <= prim_valid && !prim_ready && !in_reset;
+    held_data <= prim_data;
+
+    // COMPARISON
+    if (cut) begin
+      int i;
+
+      i = position;
+      while (kind_of(i) != KIND_CUT && kind_of(i) != KIND_NONE) begin
+        i++;
+      end
+      position <= (kind_of(i) == KIND_CUT) ? i + 1 : i;
+    end else if (prim_valid && prim_ready) begin
+      int i;
+      logic matched;
+
+      received <= received + 1;
+      i = position;
+      matched = 1'b0;
+      while (!matched) begin
+        case (kind_of(i))
+          KIND_REQUIRED: begin
+            if (entries[i][63:0] != prim_data) begin
+              report($sformatf("primitive %0d is %016h (%s), expected %016h (%s)", received, prim_data,
+                               fields(prim_data), entries[i][63:0], fields(entries[i][63:0])));
+            end else begin
+              check_latency(i);
+            end
+            matched = 1'b1;
+          end
+          KIND_CUT: begin
+          end
+          default: begin
+            report($sformatf("primitive %0d is %016h (%s), none was expected", received, prim_data,
+                             fields(prim_data)));
+            matched = 1'b1;
+          end
+        endcase
+        if (kind_of(i) != KIND_NONE) begin
+          i++;
+        end
+      end
+      position <= i;
+    end
+  end
+
+endmodule
