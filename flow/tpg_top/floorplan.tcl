@@ -135,63 +135,53 @@ foreach {side list} [list west $west_pins east $east_pins] {
 }
 
 # SECTOR FENCES
-# Each sector's result FIFO, configuration FIFO and BIST repeater are fenced under that partition's result,
-# configuration and BIST pins, so that every path across the partition edge is short and the long runs to the
-# centre start from top registers.
+# A fenced unit of each sector stands under that partition's pins of the same interface, so that its stage is the
+# same in every position.
 foreach name $sectors {
     set sector [string index $name end]
-    set pins [lmap iterm [[$db_block findInst $name] getITerms] {
-        if {![string match {res_*} [[$iterm getMTerm] getName]] && ![string match {cfg_*} [[$iterm getMTerm] getName]] &&
-            ![string match {bist_*} [[$iterm getMTerm] getName]]} continue
-        set iterm
-    }]
-    set boxes [lmap iterm $pins { $iterm getBBox }]
-    set left [ord::dbu_to_microns [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]]
-    set right [ord::dbu_to_microns [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]]
-    set members [lmap inst [$db_block getInsts] {
-        if {![regexp "^u_(result_fifo|config_fifo|repeater)$sector\[./\]" [$inst getName]]} continue
-        set inst
-    }]
-    set area 0.0
-    foreach inst $members {
-        set master [$inst getMaster]
-        set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    foreach {unit prefix} $fences {
+        set boxes [lmap iterm [[$db_block findInst $name] getITerms] {
+            if {![string match $prefix* [[$iterm getMTerm] getName]]} continue
+            $iterm getBBox
+        }]
+        set left [expr {[ord::dbu_to_microns [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]] - $halo}]
+        set right [expr {[ord::dbu_to_microns [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]] + $halo}]
+        set members [lmap inst [$db_block getInsts] {
+            if {![string match "u_$unit$sector\[./\]*" [string map {\\ {}} [$inst getName]]]} continue
+            set inst
+        }]
+        set area 0.0
+        foreach inst $members {
+            set master [$inst getMaster]
+            set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        }
+        set depth [expr {$row_height * ceil($area / $fence_density / ($right - $left) / $row_height)}]
+        set region [odb::dbRegion_create $db_block "$unit$sector"]
+        $region setRegionType EXCLUSIVE
+        odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu [expr {$strip_top - $depth}]] \
+            [ord::microns_to_dbu $right] [ord::microns_to_dbu $strip_top]
+        set group [odb::dbGroup_create $region "$unit$sector"]
+        foreach inst $members {
+            $group addInst $inst
+        }
+        puts [format "FENCE: %s%s, %d cells of %.0f um2 in %.2f to %.2f, %.2f um deep" $unit $sector [llength $members] \
+            $area $left $right $depth]
     }
-    set depth [expr {$row_height * ceil($area / $fence_density / ($right - $left) / $row_height)}]
-    set region [odb::dbRegion_create $db_block "sector$sector"]
-    $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu [expr {$strip_top - $depth}]] \
-        [ord::microns_to_dbu $right] [ord::microns_to_dbu $strip_top]
-    set group [odb::dbGroup_create $region "sector$sector"]
-    foreach inst $members {
-        $group addInst $inst
-    }
-    puts [format "FENCE: sector %s, %d cells of %.0f um2 in %.2f to %.2f, %.2f um deep" $sector [llength $members] \
-        $area $left $right $depth]
 }
 
 # TOP MACROS
-# The primitive buffer stands over the centre pins with its pins down, so its read data and the output register
-# lie between it and the prim_* pins. It then covers the corridor of sector 2's links 0 and 1, which pass over it
-# above Metal4. The ring centre table stands between the link corridors of sector 1, mirrored so that its pins face
-# the select logic above it.
+# Both macros stand in the gap between the links of sectors 1 and 2, the primitive buffer over the centre pins
+# with its pins down, so that its read data and the output register lie between it and the prim_* pins. The ring
+# centre table stands on it, mirrored so that its pins face the select logic above. Together they cover the
+# corridor of sector 2's links 0 and 1, whose wires pass over them above Metal4.
 lassign [master_size $prim_buffer] buffer_width buffer_height
-lassign [master_size $ring_table] table_width table_height
-set macro_bottom [expr {$core_bottom + $row_height * round($macro_south / $row_height)}]
-
+set macro_left [snap [expr {$gap_left + $halo}] $pitch_x]
+set buffer_bottom [expr {$core_bottom + $row_height * round($macro_south / $row_height)}]
 set buffer [lindex [instances_of $prim_buffer] 0]
-set buffer_left [snap [expr {$gap_left + $halo}] $pitch_x]
-place_macro -macro_name $buffer -location [list $buffer_left $macro_bottom] -orientation R0
+place_macro -macro_name $buffer -location [list $macro_left $buffer_bottom] -orientation R0
 report_macro $buffer
 
-set sector1_x [lsort -real [dict get $link_x [lindex $sectors 1]]]
-set corridor_west [lindex $sector1_x 67]
-set corridor_east [lindex $sector1_x 68]
-if {$corridor_east - $corridor_west < $table_width + 2 * $halo} {
-    puts [format "MACRO: the ring centre table with its halos is wider than the %.2f um between sector 1's corridors" \
-        [expr {$corridor_east - $corridor_west}]]
-}
+set table_bottom [expr {$core_bottom + $row_height * ceil(($buffer_bottom + $buffer_height + 2 * $halo - $core_bottom) / $row_height)}]
 set table [lindex [instances_of $ring_table] 0]
-set table_left [snap [expr {($corridor_west + $corridor_east - $table_width) / 2}] $pitch_x]
-place_macro -macro_name $table -location [list $table_left $macro_bottom] -orientation MX
+place_macro -macro_name $table -location [list $macro_left $table_bottom] -orientation MX
 report_macro $table

@@ -13,6 +13,10 @@ set partition_north 30              ;# above the row
 set halo 20
 set macro_south 60                  ;# under the top macros, for the port buffers and output registers
 set fence_density 0.4               ;# of the synthesized cells, before the scan swap grows the flops
+# The BIST repeaters are fenced under their partition's BIST pins, so the BIST bus has one depth in every position.
+# The result and configuration FIFOs are not: alignment pops all four in one cycle, and fenced under their
+# partitions they stretched that loop across the row.
+set fences {repeater bist_}
 
 
 # PINS
