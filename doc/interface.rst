@@ -96,7 +96,9 @@ A word enters a skid register at the port and is then written into the link's fo
 configuration unit, or used for its time alone (markers). ``link_ready`` is high while the link can take a word in
 the next cycle. It is low during reset and while ``bist_mode`` holds the logic in reset, so no word is accepted then.
 
-Each link keeps its latest time, taken from every accepted hit and marker. Configuration words leave it unchanged.
+Each link keeps its latest time, taken from every accepted hit and marker that is not discarded. A word counts from
+the cycle after its acceptance, while it still sits in the port register. Configuration words and discarded hits
+leave the latest time unchanged.
 
 Words accepted before the first start marker since reset are handled as follows: hits are discarded, markers set the
 latest time, configuration packets are carried out. The first start marker on any link, enabled or
@@ -105,7 +107,7 @@ the same cycle as the start marker or later are kept. When start markers reach t
 cycle, the lowest link's time is taken. A later start marker is an ordinary marker.
 
 A disabled link (see Sector registers) still takes words. Its hits are discarded, its markers leave the frontier
-alone, its watchdog stops, and its configuration packets are carried out.
+alone, its watchdog count and flag are cleared, and its configuration packets are carried out.
 
 Watchdog
 ~~~~~~~~
@@ -113,7 +115,8 @@ Watchdog
 The watchdog of an enabled link counts the cycles in which ``link_ready`` is high and ``link_valid`` is low. It is
 cleared by every accepted word. When the count reaches the watchdog limit the link is dropped: its flag is set and
 its latest time leaves the frontier. Hits already in its FIFO stay in the frontier and are issued as usual. The next
-accepted hit or marker clears the flag and brings the link back with that word's time. A hit of a returning link
+accepted hit or marker clears the flag and brings the link back with that word's time. A configuration word clears
+the count but not the flag. A hit of a returning link
 whose corrected time lies in a bin that has closed is counted as late.
 
 Cycles with ``link_ready`` low never count, so back-pressure from the top cannot drop a healthy link.
@@ -128,7 +131,8 @@ The frontier is the earliest time that the sector can still issue. Each link giv
 - else nothing.
 
 The frontier is the earliest of these bounds. If no link gives a bound, the frontier is the local time estimate: the
-latest time of the most recently accepted hit or marker on any link, advanced by 800/11 units (one clock period) in
+time of the most recent kept hit or marker on an enabled link (the lowest link's when several arrive in one cycle),
+advanced by 800/11 units (one clock period) in
 every cycle since then. The sector therefore keeps closing bins on time while all its links are silent or disabled,
 and a link that comes back rejoins at the current bin. The estimate is taken from the sector clock, so drift of the
 TDC clock against it during an outage makes the returning link's hits early or late by that drift.
@@ -140,7 +144,9 @@ lane 1. A hit issues only when
 - its time lies before the end of the newest open bin (the start of the oldest open bin plus 1000),
 - no table write is being made in this cycle (see Configuration).
 
-Hits of equal time issue in link order. Lane 1 carries the later of the two.
+Hits of equal time issue in link order, and a link's head before its second entry. At equal times a hit goes
+before another link's latest-time bound. Lane 1 carries the later of the two. Nothing issues or closes in the cycle
+after the start marker.
 
 Bins and the ring
 ~~~~~~~~~~~~~~~~~
@@ -156,8 +162,8 @@ its bin is added to that closing result.
 
 Each hit is corrected by subtracting its channel's time offset. Its bin is found by the distance of the corrected time
 from the oldest open bin's start, counted before a close issued in the same cycle. A hit whose corrected time lies
-before the oldest open bin is late: it adds one to the late count of the oldest open bin and nothing else. An offset
-above 500 is outside the specification, and its hits may be counted as late.
+before the oldest open bin is late: it adds one to the late count of the oldest open bin and nothing else. The offset is
+taken as 16 bits. An offset above 500 is outside the specification, and its hits may be counted as late.
 
 In its bin a hit adds one to the multiplicity and one to the vote count of every candidate whose bit is set in its
 channel's vote mask. Counts saturate: votes at 63, multiplicity at 1023, the late count at 63.
@@ -172,7 +178,7 @@ bits        field         meaning
 ==========  ============  ===================================================================
 223:212     bin           bin number, counted from 0 at the start marker, with wrap
 211:206     late          late hits counted while this bin was the oldest open bin
-205:202     link flags    bit n set when link n was dropped by its watchdog as the bin closed
+205:202     link flags    bit n set when link n was dropped in the cycle the close issued
 201:192     multiplicity  hits in the bin
 191:0       votes         vote count of candidate c at bits 6c+5:6c
 ==========  ============  ===================================================================
@@ -189,10 +195,11 @@ Configuration
 ~~~~~~~~~~~~~
 
 Each link assembles its own packets. A write to a sector table takes one merge cycle in which neither lane issues a
-hit, and is made through port A of the addressed bank. A hit issued by the merge before that cycle reads the old
-entry and one issued after it reads the new one. Hits accepted on any link after the packet's last data word read
-the new entry. Hits already waiting in a FIFO when the last data word arrives may read either, so the order between
-them is free.
+hit, and is made through port A of the addressed bank. No hit issues while a table write is pending, so a hit issued
+before that cycle reads the old entry and one issued after it reads the new one. Hits accepted on any link after the
+packet's last data word read the new entry. Hits already waiting in a FIFO when the last data word arrives may read
+either, so the order between them is free. Writes completed on several links in one cycle are made lowest link
+first, and register writes of one cycle take effect in link order, so the highest link's value stays.
 
 A write to a sector register takes effect in the cycle after its last data word. A write for the top needs a
 configuration credit, of which the sector holds four after reset, and leaves on ``cfg_valid`` and ``cfg_data``. A pulse
@@ -206,7 +213,7 @@ Sector registers
 register   name               bits   reset     meaning
 =========  =================  =====  ========  ================================================
 0          link enable        3:0    1111      bit n enables link n
-1          watchdog limit     7:0    16        cycles without a word before a drop; 0 turns it off
+1          watchdog limit     7:0    16        counted cycles before a drop; 0 turns it off
 =========  =================  =====  ========  ================================================
 
 Tables
@@ -232,7 +239,8 @@ The bus is registered at the sector's pins. One cycle later the registered value
 four macros: ``bist_enable`` drives ``A_BIST_EN`` and ``B_BIST_EN``, and a write or read goes to the port that
 ``bist_port`` selects. Write data and expected read data are ``bist_data`` in every bit. A read taken at the pins in
 cycle n gives ``bist_fail`` for that read in cycle n + 3. Bit m of ``bist_fail`` is set when macro m read anything
-other than the background: 0 offset even, 1 offset odd, 2 mask even, 3 mask odd. The BIST enables change only with
+other than the background: 0 offset even, 1 offset odd, 2 mask even, 3 mask odd. Each bit is a one-cycle pulse for
+one read. The BIST enables change only with
 two idle cycles on each side.
 
 Top ``tpg_top``
