@@ -1,0 +1,44 @@
+include = "signoff/tpg_sector.limits.toml"
+design = "designs/tpg_sector.json"
+
+[files]
+synth = "build/tpg_sector/synth.v"
+def = "build/tpg_sector/final.def"
+gds = "build/tpg_sector/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tpg_sector.func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/tpg_sector.mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tpg_sector.shift.sdc"]
+
+# Partition budgets: half the period each way at speed, 30% of the shift period on the test pins.
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.636]
+output_ns = [0.0, 3.636]
+
+[[timing.port]]
+name = ["test_mode", "scan_en", "scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains by the layout flow"
