@@ -1,0 +1,325 @@
+Plan
+====
+
+The trigger primitive generator is built as a top level, ``tpg_top``, around four copies of one hardened partition,
+``tpg_sector``, in IHP SG13G2 at 137.5 MHz (7.2727 ns). Each partition takes the four hit links of one sector, bins
+and votes the hits, and sends one result per closed bin to the top. The top aligns the four results of a bin, sums
+the votes, selects the best candidate, reads its ring centre and queues a 64-bit primitive. What the ports do is
+specified in Interface. These notes cover how the design is laid out, clocked, powered and budgeted, and derive the
+sizes and margins that the flow scripts use.
+
+Figures marked (est.) rest on an estimate of cell area, power or clock latency, or on a stand-in for the
+partition's views. They are replaced by measured figures as the runs come in.
+
+Partition
+---------
+
+Floorplan
+~~~~~~~~~
+
+The partition holds four two-port SRAMs: the vote masks in two 256x32 banks (even and odd channels) and the time
+offsets in two 256x16 banks. Every macro has all its signal pins on one long edge, and its read data is registered
+right at the pins. We stack the partition from north to south as follows.
+
+- Row A at the north edge: the even mask bank, R0, pins down.
+- The vote band, which holds the four open bins' counters. Candidate ``c`` sits between the two mask banks'
+  ``A_DOUT[c]`` and ``B_DOUT[c]``, which share an x position, so the mask bits reach their counters in a straight
+  vertical run.
+- Row B: the odd mask bank, mirrored (MX), pins up, facing the band.
+- Row C: both offset banks side by side, R0, pins down, facing the taggers.
+- The south region: the taggers, the merge, the link stages behind their pins, and the result, configuration and
+  BIST registers behind theirs.
+
+Rows A and B stand against the west edge. The strip east of them carries the table addresses north and the
+results south.
+
+======================  =================  =========================================
+macro                   size (um)          placement
+======================  =================  =========================================
+2P 256x32 (mask even)   702.83 x 136.97    row A, west edge, R0
+2P 256x32 (mask odd)    702.83 x 136.97    row B, west edge, MX
+2P 256x16 (offset x2)   419.95 x 136.97    row C, side by side, R0
+======================  =================  =========================================
+
+Halos are 20 um on every side of a macro.
+
+Outline
+~~~~~~~
+
+The height follows from the vote band. The design review counted the vote ring at about 168,000 um2 (est.), which
+is 85% of a band 282 um high under a 703 um mask bank. At the 60% density that we allow in the band, it needs
+168,000 / (0.60 x 703) = 398 um, so we take 400 um. The macro rows and halos then take
+
+   3 x 136.97 + 400 + 4 x 20 = 891 um
+
+of the height, and the rest is the south region. Row C needs 2 x 419.95 + 20 = 860 um of the width.
+
+The area follows from 52% utilization, counting the cells after placement growth and the macros over the core.
+Our first estimate was 17,000 cells of 22 um2 on average, with about 2,600 scan flops of 63.5 um2, which gave an
+outline of 1010 x 1310 um (1:1.3). Trial synthesis now gives the partition 16,629 cells, 2,945 of them registers,
+in 266,561 um2. The flow sizes the core from that area:
+
+   core area = (266,561 x 1.2 + 307,574) / 0.52 = 1,206,600 um2,
+
+where 1.2 covers the scan swap, the port buffers, the clock tree and repair, and 307,574 um2 are the four macros.
+At 1:1.3 this is a core of 963.36 x 1251.18 um and a die of 972.96 x 1266.30 um.
+
+==============================  ================================
+item                            value
+==============================  ================================
+die                             972.96 x 1266.30 um
+core                            963.36 x 1251.18 um
+macro area                      307,574 um2 (25.5% of the core)
+cells after growth              319,900 um2 (est.)
+vote band                       703 x 400 um
+south region                    963 x 360 um
+east strip beside rows A, B     about 240 um wide
+==============================  ================================
+
+The south region must keep at least 300 um and the east strip at least 200 um. The flow stops if the outline
+leaves less.
+
+Pins
+~~~~
+
+Every partition port lies on the south edge, west to east: links 0 and 1, ``res_*``, ``cfg_*``, ``bist_*``, ``clk``,
+``rst_n``, the test pins, then links 2 and 3.
+
+======================================================================  =====
+group                                                                   pins
+======================================================================  =====
+links (``link_valid``, ``link_data``, ``link_ready``)                   136
+results (``res_valid``, ``res_data``, ``res_credit``, ``res_live``)     227
+configuration (``cfg_valid``, ``cfg_data``, ``cfg_credit``)             64
+BIST bus (``bist_*``)                                                   18
+``clk``, ``rst_n``                                                      2
+test (``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``)            18
+total                                                                   465
+======================================================================  =====
+
+Pins on a south edge must be on a vertical layer. Metal2 and Metal4 are vertical with a track pitch of 0.48 um.
+Metal3 and Metal5 are horizontal, so a Metal3 pin on the south edge would need a jog at every pin and gains
+nothing. The 465 pins and a gap of 8 pin steps between the 9 groups make 529 steps. Over the 963 um core edge
+this allows 1.82 um a step, so the pins stand every 3 tracks (1.44 um) and take 762 um. Metal4 alone holds them,
+and Metal2 would too, since even every 2 tracks (0.96 um) the pins need only 446 um. We use Metal4 because the
+cells leave it free near the edge. A link group (34 pins) is 48 um wide.
+
+The supply pins are the partition's TopMetal1 stripes.
+
+Top
+---
+
+Floorplan
+~~~~~~~~~
+
+The four partitions stand in a row along the north edge, 30 um apart, ``u_sector0`` at the west. The southern strip
+holds the top logic. Each sector's link pins at the south edge lie right under that partition's link pins, so the
+links run straight north to the partition in narrow corridors, without a register at the top.
+
+- The BIST repeater of each sector is fenced under that partition's BIST pins, so the last top stage of the BIST
+  bus is the same in every position.
+- The result and configuration FIFOs, the alignment, sums, select, configuration merge and the MBIST controller
+  are placed by connectivity, and gather at the centre under partitions 1 and 2.
+- Both top macros stand in the gap between the links of sectors 1 and 2. The primitive buffer (1P 256x64) stands
+  over the ``prim_*`` pins, R0, with its pins facing the south edge. The ring centre table (1P 256x48) stands on
+  it, mirrored (MX), with its pins facing the select logic above.
+
+We first fenced the result and configuration FIFOs under their partitions' pins. The alignment pops all four
+FIFOs in one cycle from their heads, so the fences stretched that loop across the partition row, and placement
+missed by 1.87 ns. Without them it missed by 0.67 ns, on the alignment's inputs from ``res_live`` and on the link
+port buffers, which the fences did not cause. A partition output has the top half of the period, 3.4 ns, which
+covers its run to the centre.
+
+A macro 784 um wide cannot fit between two link corridors of one partition, which lie 544 um apart. The two
+macros therefore cover the corridor of sector 2's links 0 and 1, whose wires pass over them on Metal5 and
+TopMetal1 (the SRAM blocks Metal1 to Metal4 only).
+
+The outline is fixed at 4200 x 2100 um (2:1). It was derived from the first partition estimate:
+
+   width = 4 x 1010 + 3 x 30 + 2 x 35 = 4200 um,
+   height = 30 + 1310 + 30 + 730 = 2100 um,
+
+with 35 um at the west and east ends of the row, 30 um above it, and a 30 um channel between the row and the
+strip. With the partition of the trial synthesis (972.96 x 1266.30 um) the row is 3982 um wide, the ends grow to
+109 um, and the strip to 774 um.
+
+==============================  ====================================================
+item                            value
+==============================  ====================================================
+die                             4200 x 2100 um (2:1)
+partitions, lower left corner   (109.44, 803.70), then every 1002.72 um
+channels between partitions     29.76 um
+southern strip                  4200 x 774 um, rows only here
+macros in the strip             164,000 um2
+top cells                       432,000 um2 after synthesis, 16,770 cells
+==============================  ====================================================
+
+The strip's height comes from the 2:1 outline, not from its logic, which fills 23% of the strip at placement. The
+spare area keeps the link corridors and the BIST nets clear and leaves room for ECOs. Rows exist only in the strip,
+so no cell can be placed in the channels or above the partitions.
+
+Trial synthesis gives the top 6,879 registers. Its 12 chains would then hold 574 flops each, over the limit of
+500. The top needs at least 14 chains, and 16 keep to our aim of 450 (430 each).
+
+Pins
+~~~~
+
+All functional pins lie on the south edge in the I/O team's order, west to east: sector 0 links 0 to 3, sector 1
+links 0 to 3, ``clk``, ``rst_n``, ``prim_ready``, ``prim_valid``, ``prim_data[0..63]``, sector 2 links, sector 3
+links. A link is ``hit_valid``, ``hit_data[0..31]`` and ``hit_ready``. The test and MBIST pins lie on the west and
+east edges of the strip.
+
+=========================================  =====  ==============================================
+group                                      pins   edge
+=========================================  =====  ==============================================
+hit links (16 x 34)                        544    south, under the partitions' link pins
+``clk``, ``rst_n``, ``prim_*``             68     south, between sectors 1 and 2
+``mbist_*``                                17     west
+``scan_in``, ``scan_out`` of sectors 0, 1  32     west
+and of top chains 32 to 37                 12     west
+``test_mode``, ``scan_en``                 2      east
+``scan_in``, ``scan_out`` of sectors 2, 3  32     east
+and of top chains 38 to 43                 12     east
+total                                      719
+=========================================  =====  ==============================================
+
+A link pin stands at the x and on the layer of the partition pin that its net reaches (Metal4, 1.44 um apart), so
+a link is one straight vertical wire of about 800 um. The ``clk``, ``rst_n`` and ``prim_*`` group takes 97 um at
+the same pitch, in the 242 um gap between sector 1's links 2 and 3 and sector 2's links 0 and 1. The west and east
+pins are on Metal3 (horizontal), 8.4 um apart, centred on the strip.
+
+Power grid
+----------
+
+The supply is 1.2 V. The 3% static drop of the specification is shared: 2% (24 mV) inside a partition and 1%
+(12 mV) at the top, because the drops of the two levels add.
+
+=========  =========  =========  ==========  ==========  ===================================================
+level      layer      direction  width (um)  pitch (um)  role
+=========  =========  =========  ==========  ==========  ===================================================
+partition  Metal1     rails      0.44        3.78 rows   cell rails
+partition  Metal5     across     4.0         20.0        over the SRAMs, crossing their Metal4 supply pins
+partition  TopMetal1  up         2.2         75.6        supply pins, joined to the rails and by the top
+top        Metal1     rails      0.44        3.78 rows   cell rails in the strip
+top        Metal4     up         2.0         50.4        strip stripes, joined to the rails and the straps
+top        Metal5     across     4.0         20.0        over the top SRAMs, crossing their Metal4 pins
+top        TopMetal1  up         4.0         100.0       over the top SRAMs, up to the straps
+top        TopMetal2  across     10.0        100.8       straps across the die, fed at both ends
+=========  =========  =========  ==========  ==========  ===================================================
+
+The pitch is that of one net, and VDD and VSS alternate. The TopMetal2 straps join the partitions' TopMetal1 pins
+at every crossing and, in the strip, the Metal4 stripes through stacked vias. TopMetal1 in the strip is used for
+supplies only over the two SRAMs, so it stays free for signals elsewhere. The pad ring feeds both ends of every
+strap.
+
+We estimate the drop of one strap from its resistance and its load. A strap of TopMetal2 (0.0145 ohm/sq) 10 um wide
+and 4200 um long has 6.1 ohm. Fed at both ends with a load spread evenly along it, its drop at the middle is
+I x R / 8. The partitions draw about 100 mA together (est.), shared by the 13 straps of each net over them, so one
+strap carries 7.7 mA and drops 5.9 mV, or 0.49% of the supply. In the strip the top draws about 25 mA (est.) over
+8 straps, which gives 2.4 mV. The top's share of 12 mV therefore holds with about a factor of two to spare. The
+current density in a strap stays below 1 mA/um, against 16 mA/um allowed.
+
+Inside a partition the top feeds every TopMetal1 stripe at each strap, every 100.8 um. A TopMetal1 stripe (2.2 um,
+0.021 ohm/sq) then carries its share of 25 mA (est.) over segments of 0.96 ohm, and the rails between stripes
+75.6 um apart carry a few microamperes each. The estimate stays well under 1 mV, so the partition's 2% is held by
+the via stacks from the rails to TopMetal1, whose count is set by the stripe width.
+
+Clocking
+--------
+
+``clk`` is the only clock. It enters at the south edge between sector 1's and sector 2's links. The top's tree
+drives three kinds of sinks.
+
+- The four partitions' ``clk`` pins, on each partition's south edge. Each partition has its own tree behind its
+  pin, and its timing views give that tree's insertion delay.
+- The top's registers, 6,879 after synthesis.
+- The two top SRAMs and the clock gates of their read data registers.
+
+The top's tree is balanced to the partitions' clock pins with the insertion delay that their views give, so that a
+register inside a partition sees the clock at the same time as the top's own registers. This is what lets the
+partition budgets and the top budgets add up on a path across the boundary.
+
+An SRAM's read path is the tightest in the design. The slow corner's access time is 5.0 to 5.3 ns, which leaves
+about 1.3 ns to the capture flop after the setup uncertainty. We clock each SRAM at least 0.4 ns ahead of its
+capture flops. The gated branch to the read data registers is deeper than the macro's own, and where it does not
+give the lead, delay cells go in front of the registers' clock gate. The SRAMs' negative address setup (about
+-0.7 ns at the slow corner) allows the earlier clock. Their hold of 0.85 ns at the slow corner is met with delay on
+the address and control inputs, which the earlier clock also helps.
+
+In ``shift`` the clock runs at 40 ns on the same tree. The clock gates pass the clock through their test enable.
+
+Budgets
+-------
+
+A path across the partition boundary is split at the partition pin. The partition gets 50% of the period each way
+in ``func`` and ``mbist``, and 30% of 40 ns in ``shift``. Every partition port except ``clk``, ``rst_n`` and the scan
+ports is registered inside the partition next to its pin, so a half period is ample on both sides.
+
+=============================  ========  ==================  ==========  ==================
+port                           dir       func, mbist (ns)    shift (ns)  level
+=============================  ========  ==================  ==========  ==================
+partition ports                in, out   3.636               12.0        partition
+``hit_valid``, ``hit_data``    in        2.9                 12.0        top
+``hit_ready``                  out       2.9                 12.0        top
+``prim_ready``                 in        3.3                 12.0        top
+``prim_valid``, ``prim_data``  out       3.3                 12.0        top
+``mbist_*``                    in, out   2.18                12.0        top
+``test_mode``, ``scan_*``      in, out   2.18                12.0        top
+=============================  ========  ==================  ==========  ==================
+
+Every minimum delay is 0. The hit links pass from the top pins to the partition pins with no register. The path
+from the outside to the partition's skid register is split three ways: 2.9 ns outside, the partition's 3.636 ns
+inside, and the wire at the top, which keeps
+
+   7.2727 - 2.9 - 3.636 = 0.74 ns.
+
+The setup uncertainty is counted once, inside the partition's budget. ``hit_ready`` is split the same way. Of the
+0.74 ns, the straight run of about 800 um takes 0.12 ns at the slow corner (est., placement), and the rest is
+for the port buffer, which must be sized well above the smallest. ``rst_n`` is asynchronous at both levels and is
+bounded by a maximum delay, not budgeted.
+
+Latency
+-------
+
+The specification bounds a hit's path to its bin at 11 cycles and a bin's path from its last close to the
+primitive at 13 cycles. The pipeline uses 8 and 12.
+
+=====  ================================================================
+cycle  partition stage
+=====  ================================================================
+1      skid register at the port
+2      FIFO write, head visible next cycle
+3      merge compare and select
+4      address register, driven to the lane's port of all four banks
+5      SRAM access, read data registered at the macro
+6      parity select, offset subtraction and bin tag
+7      transport of tag and mask to the counters
+8      vote add
+=====  ================================================================
+
+A hit may wait one more cycle for another link's marker, which gives 9 of 11.
+
+=====  ================================================================
+cycle  top stage, from the close in the last sector
+=====  ================================================================
+1      sector result register
+2      top FIFO
+3      alignment
+4, 5   sums
+6, 7   select
+8      table address
+9      table read
+10     packing
+11     buffer write, or bypass when the buffer is empty
+12     output register
+=====  ================================================================
+
+Cycle 7 of the partition is a transport stage only. It carries the tag and mask across the vote band, whose
+height (400 um) sets that wire.
+
+.. figure:: images/tpg_top_placed.png
+   :width: 100%
+
+   The top after global placement, with a stand-in for the partition's abstract: the partitions in a row at the
+   north, the BIST repeaters under their BIST pins, the top logic at the centre of the strip, and both top SRAMs
+   over the ``prim_*`` pins.
