@@ -23,6 +23,7 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {hit_valid[*] hit_data
 set_load 0.01 [get_ports {scan_out[*]}]
 set_load 0.01 [get_ports {hit_ready[*] prim_valid prim_data[*]}]
 set_load 0.01 [get_ports {mbist_done mbist_fail mbist_fail_macro[*] mbist_fail_addr[*]}]
+set_max_fanout 8 [current_design]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
