@@ -38,7 +38,8 @@ foreach inst $held {
 set changed {}
 foreach inst [$db_block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
         dict set changed $name 1
     }
 }

@@ -2,7 +2,6 @@ set db_block [ord::get_db_block]
 set core [$db_block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
-set core_right [ord::dbu_to_microns [$core xMax]]
 set die [$db_block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
@@ -32,8 +31,7 @@ proc report_macro {name} {
 }
 
 # PARTITIONS
-# The four partitions stand in a row along the north edge, sector 0 at the west. The instance names sort in
-# sector order.
+# The instance names sort in sector order, west to east.
 set sectors [instances_of $partition]
 if {[llength $sectors] != 4} {
     error "expected four instances of $partition, found [llength $sectors]"
@@ -84,8 +82,6 @@ foreach bterm [$db_block getBTerms] {
 }
 
 # CENTRE PINS
-# The clock, reset and primitive pins fill the gap between the links of sectors 1 and 2, at the link pitch if the
-# gap allows it.
 proc expand_pins {list} {
     set names {}
     foreach item $list {
@@ -121,7 +117,6 @@ set centre_right [expr {$x - $step}]
 puts [format "PINS: %d centre pins %.2f um apart from %.2f to %.2f" [llength $names] $step $centre_left $centre_right]
 
 # TEST AND MBIST PINS
-# They lie on the west and east edges of the strip, from its middle outwards.
 foreach {side list} [list west $west_pins east $east_pins] {
     set names [expand_pins $list]
     set x [expr {$side eq "west" ? 0 : $die_width}]
@@ -135,8 +130,7 @@ foreach {side list} [list west $west_pins east $east_pins] {
 }
 
 # SECTOR FENCES
-# A fenced unit of each sector stands under that partition's pins of the same interface, so that its stage is the
-# same in every position.
+# A fenced unit stands under its partition's pins of the same interface, so its stage is alike in every position.
 foreach name $sectors {
     set sector [string index $name end]
     foreach {unit prefix} $fences {
@@ -152,8 +146,8 @@ foreach name $sectors {
         }]
         set area 0.0
         foreach inst $members {
-            set master [$inst getMaster]
-            set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+            lassign [master_size [[$inst getMaster] getName]] width height
+            set area [expr {$area + $width * $height}]
         }
         set depth [expr {$row_height * ceil($area / $fence_density / ($right - $left) / $row_height)}]
         set region [odb::dbRegion_create $db_block "$unit$sector"]
@@ -164,16 +158,14 @@ foreach name $sectors {
         foreach inst $members {
             $group addInst $inst
         }
-        puts [format "FENCE: %s%s, %d cells of %.0f um2 in %.2f to %.2f, %.2f um deep" $unit $sector [llength $members] \
-            $area $left $right $depth]
+        puts [format "FENCE: %s%s, %d cells of %.0f um2 in %.2f to %.2f, %.2f um deep" $unit $sector \
+            [llength $members] $area $left $right $depth]
     }
 }
 
 # TOP MACROS
-# Both macros stand in the gap between the links of sectors 1 and 2, the primitive buffer over the centre pins
-# with its pins down, so that its read data and the output register lie between it and the prim_* pins. The ring
-# centre table stands on it, mirrored so that its pins face the select logic above. Together they cover the
-# corridor of sector 2's links 0 and 1, whose wires pass over them above Metal4.
+# Both stand over the centre pins. They cover the corridor of sector 2's links 0 and 1, which pass over them above
+# Metal4, because no gap between corridors is as wide as the primitive buffer.
 lassign [master_size $prim_buffer] buffer_width buffer_height
 set macro_left [snap [expr {$gap_left + $halo}] $pitch_x]
 set buffer_bottom [expr {$core_bottom + $row_height * round($macro_south / $row_height)}]
@@ -181,7 +173,8 @@ set buffer [lindex [instances_of $prim_buffer] 0]
 place_macro -macro_name $buffer -location [list $macro_left $buffer_bottom] -orientation R0
 report_macro $buffer
 
-set table_bottom [expr {$core_bottom + $row_height * ceil(($buffer_bottom + $buffer_height + 2 * $halo - $core_bottom) / $row_height)}]
+set table_bottom [expr {$buffer_bottom + $buffer_height + 2 * $halo}]
+set table_bottom [expr {$core_bottom + $row_height * ceil(($table_bottom - $core_bottom) / $row_height)}]
 set table [lindex [instances_of $ring_table] 0]
 place_macro -macro_name $table -location [list $macro_left $table_bottom] -orientation MX
 report_macro $table
