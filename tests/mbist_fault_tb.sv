@@ -1,0 +1,148 @@
+// MBIST run on the top with one stuck bit held in one SRAM array.
+`timescale 1ns/1ps
+
+module mbist_fault_tb;
+
+  import tpg_pkg::*;
+
+  localparam real PERIOD_NS = 7.2727;
+
+  // DESIGN PINS
+  logic clk;
+  logic rst_n;
+  logic mbist_mode;
+  logic mbist_start;
+  logic mbist_done;
+  logic mbist_fail;
+  logic [MACRO_ID_BITS-1:0] mbist_fail_macro;
+  logic [ENTRY_BITS-1:0] mbist_fail_addr;
+  logic [SECTORS*LINKS-1:0] hit_ready;
+  logic prim_valid;
+  logic [PRIM_BITS-1:0] prim_data;
+  logic [ALL_CHAINS-1:0] scan_out;
+
+  tpg_top dut (
+    .hit_valid('0),
+    .hit_data('0),
+    .hit_ready(hit_ready),
+    .clk(clk),
+    .rst_n(rst_n),
+    .prim_ready(1'b1),
+    .prim_valid(prim_valid),
+    .prim_data(prim_data),
+    .mbist_mode(mbist_mode),
+    .mbist_start(mbist_start),
+    .mbist_done(mbist_done),
+    .mbist_fail(mbist_fail),
+    .mbist_fail_macro(mbist_fail_macro),
+    .mbist_fail_addr(mbist_fail_addr),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in('0),
+    .scan_out(scan_out)
+  );
+
+  // CLOCK
+  initial begin
+    clk = 1'b0;
+    forever begin
+      #(PERIOD_NS / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  longint cycle = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // FAULT
+  int macro = -1;                           // -1 for a clean run
+  int address = 0;
+  int column = 0;
+  logic value = 1'b0;
+  int limit = 10000;
+
+  initial begin
+    int stuck;
+    void'($value$plusargs("macro=%d", macro));
+    void'($value$plusargs("address=%d", address));
+    void'($value$plusargs("bit=%d", column));
+    void'($value$plusargs("limit=%d", limit));
+    if ($value$plusargs("stuck=%d", stuck)) begin
+      value = stuck[0];
+    end
+  end
+
+  // The kit models have no fault hook, so the bit is written back into the array on every falling edge. The
+  // models write on the rising edge and read on the next one, so every read sees the stuck value.
+  `define STICK(id, array) \
+    id: begin \
+      array[address][column] = value; \
+      read_back = array[address][column]; \
+    end
+
+  `define SECTOR_MACROS(s) \
+    `STICK(4*s+0, dut.u_sector``s.u_tables.g_bank[0].u_offset.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr) \
+    `STICK(4*s+1, dut.u_sector``s.u_tables.g_bank[1].u_offset.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr) \
+    `STICK(4*s+2, dut.u_sector``s.u_tables.g_bank[0].u_mask.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr) \
+    `STICK(4*s+3, dut.u_sector``s.u_tables.g_bank[1].u_mask.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr)
+
+  logic read_back;
+
+  always @(negedge clk) begin
+    case (macro)
+      `SECTOR_MACROS(0)
+      `SECTOR_MACROS(1)
+      `SECTOR_MACROS(2)
+      `SECTOR_MACROS(3)
+      `STICK(16, dut.u_ring_table.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory)
+      `STICK(17, dut.u_prim_buffer.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory)
+      default: read_back = value;
+    endcase
+    if (macro >= 0 && read_back !== value) begin
+      $error("stuck bit not held: macro %0d address %0d bit %0d reads %b", macro, address, column, read_back);
+    end
+  end
+
+  // TEST
+  longint started;
+
+  initial begin
+    rst_n = 1'b0;
+    mbist_mode = 1'b0;
+    mbist_start = 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (8) @(negedge clk);
+
+    mbist_mode = 1'b1;
+    repeat (8) @(negedge clk);
+    mbist_start = 1'b1;
+    started = cycle;
+
+    // The cycle counts rising edges from the first one that samples mbist_start high.
+    while (mbist_fail !== 1'b1 && mbist_done !== 1'b1 && cycle - started < limit) begin
+      @(negedge clk);
+      if ($isunknown({mbist_done, mbist_fail})) begin
+        $error("mbist_done or mbist_fail unknown at cycle %0d", cycle - started);
+      end
+    end
+
+    $display("MBIST RESULT macro %0d address %0d bit %0d stuck %0d: done %b fail %b fail_macro %0d fail_address %0d cycles %0d",
+             macro, address, column, value, mbist_done, mbist_fail, mbist_fail_macro, mbist_fail_addr,
+             cycle - started);
+    if (mbist_fail !== 1'b1 && mbist_done !== 1'b1) begin
+      $error("no result within %0d cycles", limit);
+    end
+
+    // The test must end with mbist_done after a fail too.
+    repeat (40) @(negedge clk);
+    if (mbist_done !== 1'b1) begin
+      $error("mbist_done low 40 cycles after the result");
+    end
+    $finish;
+  end
+
+endmodule

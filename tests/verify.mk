@@ -1,0 +1,26 @@
+# SOURCES
+VERIFY_BUILD ?= build/verify
+VERIFY_KIT_ROOT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+VERIFY_SRAM_MODELS = $(addprefix $(VERIFY_KIT_ROOT)/sg13g2_sram/verilog/, \
+	RM_IHPSG13_2P_256x16_c2_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	RM_IHPSG13_1P_256x48_c2_bm_bist.v RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+VERIFY_CELL_MODELS = $(addprefix $(VERIFY_KIT_ROOT)/sg13g2_stdcell/verilog/,sg13g2_stdcell.v sg13g2_udp.v)
+VERIFY_RTL = rtl/tpg_pkg.sv $(filter-out rtl/tpg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+VERIFY_TOP_FILES = $(VERIFY_RTL) $(VERIFY_SRAM_MODELS) $(VERIFY_CELL_MODELS)
+
+.PHONY: verify mbist-faults mbist-faults-bad-input reset-x reset-x-bad-input scan-shift scan-shift-bad-input
+
+verify: mbist-faults reset-x scan-shift
+
+# MBIST FAULT INJECTION
+# Rewrites the committed log.
+mbist-faults:
+	python3 scripts/mbist_faults.py --simulator '$(CHECK_SIMULATION)' --build $(VERIFY_BUILD)/mbist \
+		--log runs/mbist_faults.log $(VERIFY_TOP_FILES) tests/mbist_fault_tb.sv
+
+# Every expected id is shifted by one, so every fault run must fail.
+mbist-faults-bad-input:
+	! python3 scripts/mbist_faults.py --simulator '$(CHECK_SIMULATION)' --build $(VERIFY_BUILD)/mbist_bad \
+		--log $(VERIFY_BUILD)/mbist_bad/mbist_faults.log --shift-expected-id 1 $(VERIFY_TOP_FILES) \
+		tests/mbist_fault_tb.sv
