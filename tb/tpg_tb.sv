@@ -68,6 +68,8 @@ module tpg_tb;
   logic mbist_hold;                     // logic must be held in reset by MBIST
   logic in_reset;
   logic reset_done;                     // the first reset has acted
+  longint mbist_fall;                   // last cycle with mbist_mode high
+  int barrier_cycles;
 
   // DUT
   tpg_top dut (
@@ -162,9 +164,17 @@ module tpg_tb;
   end
 
   // BARRIERS
+  // A barrier opens once every link has waited at it with hit_ready high for four cycles, so that packets still
+  // being written cannot hold back one link while the others go on.
   always @(posedge clk) begin
-    if (&at_barrier && released_phase < link_phase[0]) begin
+    if (&at_barrier && &hit_ready) begin
+      barrier_cycles <= barrier_cycles + 1;
+    end else begin
+      barrier_cycles <= 0;
+    end
+    if (barrier_cycles >= 4 && released_phase < link_phase[0]) begin
       released_phase <= link_phase[0];
+      barrier_cycles <= 0;
     end
   end
 
@@ -217,6 +227,21 @@ module tpg_tb;
     if (reset_done && rst_n && $isunknown({hit_ready, prim_valid, mbist_done, mbist_fail})) begin
       error("a control output is unknown");
     end
+    if (reset_done && rst_n && prim_valid && $isunknown(prim_data)) begin
+      error("prim_data is unknown while prim_valid is high");
+    end
+    if (reset_done && rst_n && mbist_fail === 1'b1) begin
+      error($sformatf("mbist_fail is high, macro %0d address %0d", mbist_fail_macro, mbist_fail_addr));
+    end
+    if (reset_done && rst_n && mbist_done === 1'b1 && cycle - mbist_fall > 8) begin
+      error("mbist_done is high outside MBIST");
+    end
+  end
+
+  always @(posedge clk) begin
+    if (mbist_mode) begin
+      mbist_fall <= cycle;
+    end
   end
 
   // WATCHDOG
@@ -256,12 +281,30 @@ module tpg_tb;
     end
   endtask
 
+  // READY AFTER A RELEASE
+  // Each link must show hit_ready once within the bound; a link may take a word and drop it again before another
+  // one rises.
+  task automatic wait_ready(input int bound, input string what);
+    logic [LINK_COUNT-1:0] seen;
+    longint released;
+
+    seen = '0;
+    released = cycle;
+    while (seen != '1) begin
+      @(posedge clk);
+      seen |= hit_ready;
+      if (cycle - released > bound) begin
+        error($sformatf("hit_ready of links %04h did not rise within %0d cycles after %s", ~seen, bound, what));
+        break;
+      end
+    end
+    $display("%s: every hit_ready rose within %0d cycles", what, cycle - released);
+  endtask
+
   // RESET IN MID-TRAFFIC
   // The reset changes on the falling edge, as an asynchronous reset would, and phase 1 is presented while it is
   // still low, so the first ready cycle after it carries a word.
   task automatic run_reset();
-    longint released;
-
     wait_trigger(TRIGGER_EVENT);
     abort <= 1'b1;
     cut <= 1'b1;
@@ -271,28 +314,15 @@ module tpg_tb;
     abort <= 1'b0;
     cut <= 1'b0;
     repeat (4) @(posedge clk);
-    released_phase <= 1;
+    released_phase <= link_phase[0];
     repeat (2) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
-    @(posedge clk);
-    released = cycle;
-    while (hit_ready != '1) begin
-      @(posedge clk);
-      if (cycle - released > 64) begin
-        error("hit_ready did not rise after reset");
-        break;
-      end
-    end
-    $display("reset: hit_ready rose %0d cycles after the release", cycle - released);
+    wait_ready(16, "the reset");
   endtask
 
-  // MBIST IN MID-TRAFFIC
-  task automatic run_mbist();
-    longint started;
-    longint released;
-
-    wait_trigger(TRIGGER_EVENT);
+  // MBIST STEPS
+  task automatic mbist_enter();
     mbist_mode <= 1'b1;
     abort <= 1'b1;
     ready_hold <= 1'b1;
@@ -304,48 +334,78 @@ module tpg_tb;
     @(posedge clk);
     cut <= 1'b0;
     repeat (4) @(posedge clk);
+  endtask
 
+  task automatic mbist_pulse_start();
     mbist_start <= 1'b1;
     @(posedge clk);
     mbist_start <= 1'b0;
-    started = cycle;
-    while (!mbist_done) begin
-      @(posedge clk);
-      if (cycle - started > 20000) begin
-        error("mbist_done did not rise within 20000 cycles");
-        break;
-      end
+    repeat (4) @(posedge clk);
+    if (mbist_done) begin
+      error("mbist_done is high four cycles after a start");
     end
-    $display("MBIST: done after %0d cycles, fail %b, macro %0d, address %0d", cycle - started, mbist_fail,
-             mbist_fail_macro, mbist_fail_addr);
-    if (mbist_fail) begin
-      error($sformatf("MBIST failed on clean memories, macro %0d address %0d", mbist_fail_macro, mbist_fail_addr));
-    end
-    repeat (16) begin
-      @(posedge clk);
-      if (!mbist_done) begin
-        error("mbist_done fell while mbist_mode was high");
-      end
-    end
+  endtask
 
+  // A test runs for at most the given cycles; it passes when mbist_done rises with mbist_fail low.
+  task automatic mbist_test(input int cycles, input logic to_end);
+    longint started;
+
+    started = cycle;
+    mbist_pulse_start();
+    while (!mbist_done && cycle - started < cycles) begin
+      @(posedge clk);
+    end
+    if (to_end) begin
+      $display("MBIST: done after %0d cycles, fail %b, macro %0d, address %0d", cycle - started, mbist_fail,
+               mbist_fail_macro, mbist_fail_addr);
+      if (!mbist_done) begin
+        error($sformatf("mbist_done did not rise within %0d cycles", cycles));
+      end
+      repeat (16) begin
+        @(posedge clk);
+        if (!mbist_done) begin
+          error("mbist_done fell while mbist_mode was high");
+        end
+      end
+    end else if (mbist_done) begin
+      error($sformatf("mbist_done rose within %0d cycles of a start", cycles));
+    end
+  endtask
+
+  // Logic leaves reset within six cycles and link_ready follows one cycle later.
+  task automatic mbist_exit();
     mbist_mode <= 1'b0;
     mbist_hold <= 1'b0;
     ready_hold <= 1'b0;
-    released_phase <= 1;
-    released = cycle;
-    @(posedge clk);
-    while (hit_ready != '1) begin
-      @(posedge clk);
-      if (cycle - released > 8) begin
-        error($sformatf("hit_ready is %04h %0d cycles after mbist_mode fell", hit_ready, cycle - released));
-        break;
-      end
-    end
-    $display("MBIST: hit_ready rose %0d cycles after mbist_mode fell", cycle - released);
+    released_phase <= link_phase[0];
+    wait_ready(8, "MBIST");
     repeat (8) @(posedge clk);
     if (mbist_done) begin
       error("mbist_done stayed high after mbist_mode fell");
     end
+  endtask
+
+  // MBIST IN MID-TRAFFIC
+  // The second entry stops a test by mbist_mode, runs a full one after it, and stops a restarted one.
+  task automatic run_mbist();
+    wait_trigger(TRIGGER_EVENT);
+    mbist_enter();
+    mbist_test(20000, 1'b1);
+    mbist_exit();
+
+    wait_trigger(TRIGGER_EVENT);
+    mbist_enter();
+    mbist_test(600, 1'b0);
+    mbist_mode <= 1'b0;
+    mbist_hold <= 1'b0;
+    repeat (12) @(posedge clk);
+    mbist_mode <= 1'b1;
+    repeat (4) @(posedge clk);
+    mbist_hold <= 1'b1;
+    repeat (4) @(posedge clk);
+    mbist_test(20000, 1'b1);
+    mbist_test(300, 1'b0);
+    mbist_exit();
   endtask
 
   // LONG BACK-PRESSURE
@@ -430,6 +490,8 @@ module tpg_tb;
     scan_in = '0;
     errors = 0;
     cycle = 0;
+    mbist_fall = 0;
+    barrier_cycles = 0;
     last_progress = 0;
     hits = 0;
     words = 0;

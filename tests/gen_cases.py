@@ -62,9 +62,9 @@ class Link:
         self._take_time(time)
         self._word(link_words.encode_hit(channel, time), probe, model)
 
-    def marker(self, time, start=False, probe=0):
+    def marker(self, time, start=False, probe=0, junk=0):
         self._take_time(time)
-        self._word(link_words.encode_marker(time, start), probe)
+        self._word(link_words.encode_marker(time, start) | (junk << 21), probe)
 
     def configure(self, words):
         for word in words:
@@ -104,6 +104,7 @@ class Case:
         self.expected = []
         self.latency = []
         self.next_probe = 1
+        self.next_phase = 1
         self.summary = []
 
     def probe(self):
@@ -123,18 +124,21 @@ class Case:
             while link.word_count() < longest:
                 link.marker(time)
 
-    def start(self, time):
-        for link in self.links:
-            link.marker(time, start=True)
+    def start(self, time, links=range(LINK_COUNT)):
+        """Start markers on the given links after a barrier, so that no link runs ahead of them."""
+        self.phase(hold=True, barrier=True)
+        for n, link in enumerate(self.links):
+            link.marker(time, start=n in links)
 
     def finish(self, time):
         for link in self.links:
             link.marker(max(time, link.time))
             link.end()
 
-    def phase(self, ident, hold=True, barrier=False):
+    def phase(self, hold=True, barrier=False):
         for link in self.links:
-            link.phase(ident, hold, barrier)
+            link.phase(self.next_phase, hold, barrier)
+        self.next_phase += 1
 
     # EXPECTED PRIMITIVES
     def expect(self, phase, tables=None, registers=None, complete=True, late=0, probes=None):
@@ -270,6 +274,10 @@ def lay(case, first_time, count, step, plan):
                     link.hit(item[1], max(link.time, time + jitter))
                 elif kind == "marker":
                     link.marker(max(link.time, time))
+                elif kind == "noisy marker":
+                    link.marker(max(link.time, time), junk=rng.getrandbits(8))
+                elif kind == "start":
+                    link.marker(max(link.time, time), start=True)
                 elif kind == "silent":
                     link.pause(1)
                 elif kind == "pause":
@@ -450,7 +458,7 @@ def latency():
         time += 70
         for link in case.links:
             link.marker(time)
-    case.phase(1, hold=True, barrier=True)
+    case.phase(hold=True, barrier=True)
 
     probes = {}
     next_bin = (time - start) // BIN_WIDTH + 4
@@ -518,7 +526,7 @@ def reset():
     case.cut()
 
     # after the reset: packets on three links, hits before the start on the others
-    case.phase(1, hold=False)
+    case.phase(hold=False)
     restart = time + 50_000
     new_offset = (tables.offsets[0][tables.channels[0][3]] + 123) % 501
     first = {
@@ -641,7 +649,7 @@ def backpressure():
 
 
 def mbist():
-    """Traffic cut by MBIST, then every table loaded again with new values, a start and traffic."""
+    """Traffic cut twice by MBIST, each time followed by every table loaded again with new values."""
     case = Case("mbist", 8)
     tables = Tables(case.rng, 128)
     tables.random_page(0)
@@ -649,24 +657,50 @@ def mbist():
     load(case, tables, start - 2000, entries=range(32))
     case.start(start)
 
-    def plan(n, p, time):
-        items = [("trigger", TRIGGER_EVENT)] if n == 0 and p == 500 else []
-        return items + mixed(case, tables.channels, 0.4)(n, p, time)
+    def cut_traffic(channels):
+        def plan(n, p, time):
+            items = [("trigger", TRIGGER_EVENT)] if n == 0 and p == 500 else []
+            return items + mixed(case, channels, 0.4)(n, p, time)
+        return plan
 
-    time = lay(case, start + CLOSE_MARGIN + 1, 800, CLOCK_UNITS, plan)
+    time = lay(case, start + CLOSE_MARGIN + 1, 800, CLOCK_UNITS, cut_traffic(tables.channels))
     case.expect(0, complete=False)
     case.cut()
 
-    case.phase(1, hold=False)
-    reloaded = Tables(case.rng, 128, channels=tables.channels)
-    reloaded.random_page(0)
+    # one start marker in each sector, the other links at the same time
+    case.phase(hold=False)
+    tables = Tables(case.rng, 128, channels=tables.channels)
+    tables.random_page(0)
     restart = time + 300_000
-    load(case, reloaded, restart - 2000, entries=range(32))
+    load(case, tables, restart - 2000, entries=range(32))
+    case.start(restart, links=[4 * s + s for s in range(SECTORS)])
+    time = lay(case, restart + CLOSE_MARGIN + 1, 800, CLOCK_UNITS, cut_traffic(tables.channels))
+    case.expect(1, complete=False)
+    case.cut()
+
+    case.phase(hold=False)
+    tables = Tables(case.rng, 128, channels=tables.channels)
+    tables.random_page(0)
+    restart = time + 300_000
+    load(case, tables, restart - 2000, entries=range(32))
     case.start(restart)
-    time = lay(case, restart + CLOSE_MARGIN + 1, 800, CLOCK_UNITS, mixed(case, reloaded.channels, 0.4))
+    time = lay(case, restart + CLOSE_MARGIN + 1, 600, CLOCK_UNITS, mixed(case, tables.channels, 0.4))
     case.finish(time + 1000)
-    case.expect(1)
+    case.expect(2)
     return case
+
+
+def noisy(rng, words):
+    """The same packet with random bits in the fields that the interface marks as zero."""
+    result = []
+    for word in words:
+        kind = word >> 30
+        if kind == link_words.TYPE_HEADER:
+            word |= rng.getrandbits(16)
+        elif kind == link_words.TYPE_DATA:
+            word |= rng.getrandbits(14) << 16
+        result.append(word)
+    return result
 
 
 def config():
@@ -675,9 +709,9 @@ def config():
     rng = case.rng
     tables = Tables(rng, 128)
     tables.random_page(0)
-    tables.random_page(1)
+    tables.random_page(7)
     start = 1_500_000
-    load(case, tables, start - 2000, entries=range(64))
+    load(case, tables, start - 2000, entries=list(range(32)) + list(range(224, 256)))
     case.start(start)
 
     # rewritten channels are hit only away from their writes
@@ -687,55 +721,67 @@ def config():
     stable = [tables.channels[s][32:] for s in range(SECTORS)]
     events = {}
     blocked = set()
+
+    def rewrite(s, n, p, words, channel):
+        events[(n, p)] = packet_items(noisy(rng, words))
+        blocked.update((s, channel, q) for q in range(p - window, p + window))
+
     for s in range(SECTORS):
         for k, p in enumerate(range(150, positions - 150, 45)):
             channel = rewritten[s][(7 * k + s) % 32]
             n = 4 * s + (k % 4)
+            address = channel | (0x200 if k % 3 == 0 else 0)
             if k % 2:
-                words = link_words.offset_packet(channel, rng.randint(0, 500))
+                words = link_words.packet(link_words.TARGET_OFFSET, address, rng.randint(0, 500))
             else:
-                words = link_words.mask_packet(channel, tables.random_mask(0.3))
-            events[(n, p)] = packet_items(words)
-            blocked.update((s, channel, q) for q in range(p - window, p + window))
+                words = link_words.packet(link_words.TARGET_MASK, address, tables.random_mask(0.3))
+            rewrite(s, n, p, words, channel)
 
     # a three-word packet on a link with an empty FIFO, hits on the other links
-    idle_channel = rewritten[1][31]
     for p in range(660, 700):
         events[(4, p)] = [("marker",)]
-    events[(4, 700)] = packet_items(link_words.mask_packet(idle_channel, 0x0F0F_00FF))
-    blocked.update((1, idle_channel, q) for q in range(600, 800))
+    rewrite(1, 4, 700, link_words.mask_packet(rewritten[1][31], 0x0F0F_00FF), rewritten[1][31])
 
-    # packets that must be discarded
+    # packets that must be discarded, and one that a new header replaces
     events[(6, 300)] = packet_items([link_words.encode_header(5, 3), link_words.encode_data(77)])
     events[(10, 350)] = packet_items([link_words.encode_header(link_words.TARGET_OFFSET, stable[2][0])])
     events[(13, 420)] = packet_items([link_words.encode_data(0x1234)])
     events[(11, 480)] = packet_items(link_words.mask_packet(stable[2][1], 0xFFFF_FFFF)[:2])
-    events[(15, 530)] = packet_items(link_words.mask_packet(rewritten[3][30], 0x1111_2222)
-                                     + [link_words.encode_data(0xFFFF)])
-    blocked.update((3, rewritten[3][30], q) for q in range(430, 630))
+    rewrite(3, 15, 530, link_words.mask_packet(rewritten[3][30], 0x1111_2222) + [link_words.encode_data(0xFFFF)],
+            rewritten[3][30])
     events[(2, 560)] = packet_items(link_words.packet(link_words.TARGET_RING_TABLE, 0, 0xFFFF_FFFF_FFFF)[:3])
+    rewrite(0, 1, 610, link_words.mask_packet(stable[0][2], 0xFFFF_FFFF)[:2]
+            + link_words.offset_packet(rewritten[0][29], 123), rewritten[0][29])
 
-    # sector registers during traffic
+    # sector registers during traffic, with undefined numbers and bits beyond each register
     events[(0, 400)] = packet_items(link_words.sector_register_packet(link_words.REGISTER_WATCHDOG_LIMIT, 0))
-    events[(12, 900)] = packet_items(link_words.sector_register_packet(link_words.REGISTER_WATCHDOG_LIMIT, 200))
-    events[(8, 1100)] = packet_items(link_words.sector_register_packet(link_words.REGISTER_LINK_ENABLE, 0b1111))
+    events[(12, 900)] = packet_items(link_words.sector_register_packet(link_words.REGISTER_WATCHDOG_LIMIT, 0xFFC8))
+    events[(8, 1100)] = packet_items(link_words.sector_register_packet(link_words.REGISTER_LINK_ENABLE, 0xFFFF))
+    events[(5, 1150)] = packet_items(link_words.sector_register_packet(5, 0))
     events[(0, 1800)] = packet_items(link_words.sector_register_packet(link_words.REGISTER_WATCHDOG_LIMIT, 16))
+
+    # a start marker in mid-traffic is an ordinary marker
+    events[(9, 1700)] = [("start",)]
 
     # top writes inside quiet windows on every link
     quiet = 50
+    threshold = link_words.REGISTER_THRESHOLD
+    page = link_words.REGISTER_PAGE
     top_writes = {
-        1000: [(2, link_words.top_register_packet(link_words.REGISTER_THRESHOLD, 3))],
-        1300: [(7, link_words.top_register_packet(link_words.REGISTER_PAGE, 1))]
-        + [(4 * s + 1, link_words.packet(link_words.TARGET_RING_TABLE, s, rng.getrandbits(48))) for s in range(4)],
-        1600: [(3, link_words.top_register_packet(link_words.REGISTER_THRESHOLD, 1)),
-               (9, link_words.top_register_packet(link_words.REGISTER_THRESHOLD, 1)),
-               (14, link_words.top_register_packet(link_words.REGISTER_PAGE, 0))],
+        1000: [(2, link_words.top_register_packet(threshold, 5)), (6, link_words.top_register_packet(3, 7))],
+        1001: [(2, link_words.top_register_packet(threshold, 0xF003))],
+        1300: [(7, link_words.top_register_packet(page, 0xFFFF))]
+        + [(4 * s + 1, link_words.packet(link_words.TARGET_RING_TABLE, s | 0x300, rng.getrandbits(48)))
+           for s in range(4)],
+        1600: [(3, link_words.top_register_packet(threshold, 1)),
+               (9, link_words.top_register_packet(threshold, 1)),
+               (14, link_words.top_register_packet(page, 0))],
     }
     quiet_positions = set()
     for p, writes in top_writes.items():
         quiet_positions.update(range(p - quiet, p + quiet))
         for n, words in writes:
-            events[(n, p)] = packet_items(words)
+            events[(n, p)] = packet_items(noisy(rng, words))
 
     def plan(n, p, time):
         if (n, p) in events:
@@ -746,7 +792,7 @@ def config():
             s = n // 4
             choices = stable[s] + [c for c in rewritten[s] if (s, c, p) not in blocked]
             return [("hit", rng.choice(choices))]
-        return [("marker",)]
+        return [("noisy marker",)] if rng.random() < 0.3 else [("marker",)]
 
     time = lay(case, start + CLOSE_MARGIN + 1, positions, CLOCK_UNITS, plan)
     case.finish(time + 1000)
