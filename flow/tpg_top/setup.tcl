@@ -3,7 +3,6 @@ set partition tpg_sector
 set ring_table RM_IHPSG13_1P_256x48_c2_bm_bist
 set prim_buffer RM_IHPSG13_1P_256x64_c2_bm_bist
 
-
 # OUTLINE
 # The partition row sets the width and the 2:1 outline the height, so the top takes a fixed outline.
 set outline {4200 2100}
@@ -17,7 +16,6 @@ set fence_density 0.4               ;# of the synthesized cells, before the scan
 # The result and configuration FIFOs are not: alignment pops all four in one cycle, and fenced under their
 # partitions they stretched that loop across the row.
 set fences {repeater bist_}
-
 
 # PINS
 set pin_layer Metal4
@@ -33,7 +31,6 @@ set east_pins {
     scan_in[16:31] scan_out[16:31] scan_in[38:43] scan_out[38:43]
 }
 
-
 # POWER GRID
 set rail_width 0.44
 set stripe_width 2.0
@@ -46,7 +43,6 @@ set macro_strap_width 4.0
 set macro_strap_pitch 20.0
 set macro_strap_offset 3.0
 
-
 # SCAN
 set scan_chains 12
 set scan_first_chain 32             ;# chains 0 to 31 belong to the partitions
@@ -54,29 +50,33 @@ set scan_chain_limit 500
 set scan_chain_aim 450
 set scan_first_stages {*reset_sync/stages\[0\]*}
 
-
 # PLACEMENT
 set place_density 0.55
-
+set place_seed 1
 
 # CLOCK TREE
 set tree_cluster_size 8             ;# the kit's fanout limit
-set tree_buffer_distance 150
+set tree_max_skew 0.15
 set clock_gate_cell sg13g2_slgcp_1
 set sram_clock_lead 0.4             ;# at the slow corner
 set sram_lead_cell sg13g2_dlygate4sd3_1
 set sram_lead_cells 4               ;# most delay cells in front of one gate
 
+# REPAIR
+set setup_margin 0.0
+# Hold into the SRAMs needs a margin at the slow corner, which the kit's macro views leave thin.
+set hold_margin 0.1
 
 # ROUTING
 set signal_layers Metal2-TopMetal1
 set top_supply_layer TopMetal2
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
-
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30               ;# percent below the allowed ratios
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO
 set eco_parasitics $::env(BUILD_DIR)/../signoff/tpg_top/parasitics
 set eco_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
 set eco_hold_margin 0.03
 set eco_setup_margin 0.0
-set fill_cells {sg13g2_fill_2 sg13g2_fill_1}     ;# decap cells break the kit's rule M1.b
