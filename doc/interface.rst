@@ -273,8 +273,8 @@ clk               in   1      clock, 137.5 MHz
 rst_n             in   1      reset, active low, asynchronous assertion
 test_mode         in   1      scan test
 scan_en           in   1      scan shift
-scan_in           in   44     chain inputs, 8 for each sector, then 12 of the top
-scan_out          out  44     chain outputs, in the same order
+scan_in           in   48     chain inputs, 8 for each sector, then 16 of the top
+scan_out          out  48     chain outputs, in the same order
 ================  ===  =====  =================================================================
 
 Alignment

@@ -56,7 +56,7 @@ package tpg_pkg;
 
   // TEST
   localparam int SECTOR_CHAINS = 8;
-  localparam int TOP_CHAINS = 12;
+  localparam int TOP_CHAINS = 16;
   localparam int ALL_CHAINS = SECTORS * SECTOR_CHAINS + TOP_CHAINS;
   localparam int MACROS = 18;
   localparam int MACRO_ID_BITS = 5;

@@ -42,3 +42,16 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains by the layout flow"
+
+# Control and test pins: 30% of the period at speed, and every port 30% of the shift period.
+[[timing.port]]
+name = ["mbist_mode", "mbist_start", "mbist_done", "mbist_fail", "mbist_fail_macro", "mbist_fail_addr", "test_mode", "scan_en", "scan_in", "scan_out"]
+modes = ["func", "mbist"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
