@@ -25,7 +25,10 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # HIERARCHY
+# Logic is optimized across module borders, and every cell then carries the path of its module, so that the layout
+# can find and group a unit's cells by name.
 set_flatten_separator /
+set_keep_hierarchy -all -across
 foreach module $::env(SYNTH_KEEP_MODULES) {
     set_keep_hierarchy $module
 }

@@ -6,9 +6,6 @@ SYNTHESIS_EFFORT ?= medium
 LAYOUT = laypnr -no_init -no_splash -threads $(THREADS) -exit
 LAYOUT_HOOKS = tools/layout_hooks.tcl
 
-# PICTURES
-PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
-
 # CHECK SIMULATION
 # {files} is a command file and {top} the bench module; the scripts add only plusargs.
 CHECK_SIMULATION = poppy sim --threads 1 --timescale 1ns/1ps -f {files} --top {top}
