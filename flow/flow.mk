@@ -6,11 +6,22 @@ export CELL_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 export CELL_LIBS_SLOW = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export CELL_LIBS_FAST = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export RC_FILE = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+export RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+CELL_GDS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 export FLOW_DIR = flow
 export THREADS
 
 FLOORPLAN_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl scan.tcl grid.tcl floorplan.tcl)
 PLACE_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl scan.tcl place.tcl)
+CTS_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl cts.tcl)
+ROUTE_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl route.tcl)
+FINAL_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl final.tcl)
+VIEW_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl views.tcl)
+
+# OPEN TOOLS
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+GDS_MERGE = $(PYTHON_EXE) flow/common/gds.py
 FLOW_BLOCKS :=
 include $(wildcard flow/*/block.mk)
 
@@ -33,11 +44,12 @@ define layout_stage
 @echo "$(1): $(2)"
 @$(call block_env,$(1)) $(LAYOUT) flow/common/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
     || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
-@grep -E '^(OUTLINE|MACRO|PINS|SCAN|TIMING)' $(BUILD)/$(1)/logs/$(2).log || true
+@grep -E '^(OUTLINE|MACRO|PINS|SCAN|CLOCK|TIMING)' $(BUILD)/$(1)/logs/$(2).log || true
 endef
 
 .PHONY: FORCE
-.PRECIOUS: $(foreach stage,synth floorplan place,$(BUILD)/%/$(stage).stamp) $(BUILD)/%/synth.v $(BUILD)/%/floorplan.odb $(BUILD)/%/place.odb
+.PRECIOUS: $(foreach stage,synth floorplan place cts route final views,$(BUILD)/%/$(stage).stamp) $(BUILD)/%/synth.v \
+    $(foreach stage,floorplan place cts route final,$(BUILD)/%/$(stage).odb) $(BUILD)/%/views/nodrive.sdc
 
 # SYNTHESIS
 $(BUILD)/%/synth.stamp: FORCE
@@ -64,6 +76,53 @@ $(BUILD)/%/place.stamp: $(BUILD)/%/floorplan.odb FORCE
 $(BUILD)/%/place.odb: $(BUILD)/%/place.stamp
 	$(call layout_stage,$*,place)
 
+# CLOCK TREE AND REPAIR
+$(BUILD)/%/cts.stamp: $(BUILD)/%/place.odb FORCE
+	$(call stamp,$< $(CTS_SCRIPTS) flow/$*/setup.tcl flow/$*/clock.tcl $(wildcard constraints/$*.*.sdc) $(LAYOUT_HOOKS),$(LAYOUT))
+
+$(BUILD)/%/cts.odb: $(BUILD)/%/cts.stamp
+	$(call layout_stage,$*,cts)
+
+# ROUTING
+$(BUILD)/%/route.stamp: $(BUILD)/%/cts.odb FORCE
+	$(call stamp,$< $(ROUTE_SCRIPTS) flow/$*/setup.tcl constraints/$*.func.sdc $(LAYOUT_HOOKS),$(LAYOUT))
+
+$(BUILD)/%/route.odb: $(BUILD)/%/route.stamp
+	$(call layout_stage,$*,route)
+
+# FINAL
+$(BUILD)/%/final.stamp: $(BUILD)/%/route.odb FORCE
+	$(call stamp,$< $(FINAL_SCRIPTS) flow/$*/setup.tcl constraints/$*.func.sdc $(LAYOUT_HOOKS),$(LAYOUT))
+
+$(BUILD)/%/final.odb: $(BUILD)/%/final.stamp
+	$(call layout_stage,$*,final)
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/common/gds.py
+	@echo "$*: GDS"
+	@$(GDS_MERGE) --def $(BUILD)/$*/final.def --top $* --map $(LAYER_MAP) --out $@ \
+	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $($*_MACRO_LEFS)) $(addprefix --gds ,$(CELL_GDS) $($*_MACRO_GDS)) \
+	    > $(BUILD)/$*/logs/gds.log 2>&1 || { tail -5 $(BUILD)/$*/logs/gds.log; exit 1; }
+	@grep '^GDS' $(BUILD)/$*/logs/gds.log
+
+# VIEWS
+# Timing views for a level above come from constraints without the driving cells at the ports, which would
+# otherwise count into every arc of the view.
+$(BUILD)/%/views/nodrive.sdc: constraints/%.func.sdc
+	@mkdir -p $(@D)
+	@grep -v '^set_driving_cell' $< > $@
+
+$(BUILD)/%/views.stamp: $(BUILD)/%/final.odb $(BUILD)/%/views/nodrive.sdc FORCE
+	$(call stamp,$< $(BUILD)/$*/final.spef $(BUILD)/$*/views/nodrive.sdc $(VIEW_SCRIPTS) $(LAYOUT_HOOKS),$(LAYOUT))
+
+$(BUILD)/%/views/done: $(BUILD)/%/views.stamp
+	@mkdir -p $(BUILD)/$*/logs
+	@echo "$*: views"
+	@for corner in slow fast; do \
+	    $(call block_env,$*) SDC=$(BUILD)/$*/views/nodrive.sdc VIEW_CORNER=$$corner $(LAYOUT) flow/common/views.tcl \
+	        > $(BUILD)/$*/logs/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/$*/logs/views_$$corner.log; exit 1; }; \
+	done
+	@touch $@
+
 # PICTURE
 IMAGE_WIDTH ?= 600
 doc/images/%_placed.png: $(BUILD)/%/place.odb
@@ -76,10 +135,15 @@ doc/images/%_placed.png: $(BUILD)/%/place.odb
 
 # TARGETS
 define block_targets
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-picture
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-gds $(1)-views $(1)-picture
 $(1)-synth: $(BUILD)/$(1)/synth.v
 $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
 $(1)-place: $(BUILD)/$(1)/place.odb
+$(1)-cts: $(BUILD)/$(1)/cts.odb
+$(1)-route: $(BUILD)/$(1)/route.odb
+$(1)-final: $(BUILD)/$(1)/final.odb
+$(1)-gds: $(BUILD)/$(1)/final.gds
+$(1)-views: $(BUILD)/$(1)/views/done
 $(1)-picture: doc/images/$(1)_placed.png
 endef
 $(foreach block,$(FLOW_BLOCKS),$(eval $(call block_targets,$(block))))

@@ -10,7 +10,7 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
 # SCAN CHAINS
 scan_stitch

@@ -6,8 +6,8 @@ if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
     source $::env(LAYOUT_HOOKS)
 }
 
-# Reads the libraries at both corners, then the netlist or a saved stage, the constraints and the wire values.
-proc read_stage {stage} {
+# Reads the libraries of the corners, then the netlist or a saved stage, the constraints and the wire values.
+proc read_stage {stage {corners {slow fast}}} {
     global block build
     if {$stage eq "synth"} {
         read_lef $::env(TECH_LEF)
@@ -16,12 +16,12 @@ proc read_stage {stage} {
             read_lef $lef
         }
     }
-    define_corners slow fast
-    foreach lib [concat $::env(CELL_LIBS_SLOW) $::env(MACRO_LIBS_SLOW)] {
-        read_liberty -corner slow $lib
-    }
-    foreach lib [concat $::env(CELL_LIBS_FAST) $::env(MACRO_LIBS_FAST)] {
-        read_liberty -corner fast $lib
+    define_corners {*}$corners
+    foreach corner $corners {
+        set kind [string toupper $corner]
+        foreach lib [concat $::env(CELL_LIBS_$kind) $::env(MACRO_LIBS_$kind)] {
+            read_liberty -corner $corner $lib
+        }
     }
     if {$stage eq "synth"} {
         read_verilog $build/synth.v
@@ -42,7 +42,7 @@ proc write_stage {stage} {
     write_verilog $build/$stage.v
 }
 
-# A hook of the tool set, if one is defined under this name.
+# A hook of the tool set, if one is defined under this name, and what it returns.
 proc run_hook {name args} {
     if {[info procs hook_$name] ne ""} {
         hook_$name {*}$args

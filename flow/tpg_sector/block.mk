@@ -6,4 +6,11 @@ tpg_sector_MACROS = RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_b
 tpg_sector_MACRO_LEFS = $(foreach macro,$(tpg_sector_MACROS),$(SRAM_VIEWS)/lef/$(macro).lef)
 tpg_sector_MACRO_LIBS_SLOW = $(foreach macro,$(tpg_sector_MACROS),$(SRAM_VIEWS)/lib/$(macro)_slow_1p08V_125C.lib)
 tpg_sector_MACRO_LIBS_FAST = $(foreach macro,$(tpg_sector_MACROS),$(SRAM_VIEWS)/lib/$(macro)_fast_1p32V_m55C.lib)
+tpg_sector_MACRO_GDS = $(foreach macro,$(tpg_sector_MACROS),$(SRAM_VIEWS)/gds/$(macro).gds)
 tpg_sector_KEEP =
+
+# FLOORPLAN CHECK
+.PHONY: tpg_sector-check
+tpg_sector-check: $(BUILD)/tpg_sector/place.odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/tpg_sector/place.def --setup flow/tpg_sector/setup.tcl \
+	    $(addprefix --lef ,$(CELL_LEF) $(tpg_sector_MACRO_LEFS))

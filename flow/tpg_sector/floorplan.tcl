@@ -35,15 +35,18 @@ place_macro -macro_name $mask_even -location [list $core_left $row_a] -orientati
 place_macro -macro_name $mask_odd -location [list $core_left $row_b] -orientation MX
 
 # ROW C
-# Both offset banks face the taggers in the south region, with a channel of two halos from Row B.
+# The offset banks stand at the west edge as a mirrored pair, the even bank pins down over the odd bank pins up,
+# and face the taggers across a channel. Side by side they would close all but the east end of the core to wires
+# between the south region and the vote band.
 lassign [banks $offset_bank] offset_even offset_odd
 lassign [master_size $offset_bank] offset_width offset_height
 set row_c [expr {$row_b - 2 * $halo - $offset_height}]
-if {$row_c - $halo - $core_bottom < $south_region} {
-    error "the core leaves [expr {$row_c - $halo - $core_bottom}] um under Row C, under $south_region um"
+set row_d [expr {$row_c - $tagger_channel - $offset_height}]
+if {$row_d - $halo - $core_bottom < $south_region} {
+    error "the core leaves [expr {$row_d - $halo - $core_bottom}] um under the offset banks, under $south_region um"
 }
 place_macro -macro_name $offset_even -location [list $core_left $row_c] -orientation R0
-place_macro -macro_name $offset_odd -location [list [expr {$core_left + $offset_width + 2 * $halo}] $row_c] -orientation R0
+place_macro -macro_name $offset_odd -location [list $core_left $row_d] -orientation MX
 
 foreach inst [list $mask_even $mask_odd $offset_even $offset_odd] {
     set placed [[ord::get_db_block] findInst $inst]

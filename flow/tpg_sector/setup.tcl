@@ -12,7 +12,8 @@ set core_margin {4.80 7.56}         ;# ten sites and two rows, so tracks and row
 set halo 20
 set vote_band 400
 set east_gap 200                    ;# least room east of the mask banks for the address and result wires
-set south_region 300                ;# least room under the offset banks for the lane logic and port registers
+set tagger_channel 60               ;# between the pins of the two offset banks
+set south_region 150                ;# least room under the offset banks for the port registers
 
 # PINS
 set pin_layer Metal4
@@ -39,10 +40,26 @@ set macro_strap_width 4.0
 set macro_strap_pitch 20.0
 set macro_strap_offset 3.0
 
+# CLOCK TREE
+set tree_cluster_size 8             ;# the kit's fanout limit
+set tree_max_skew 0.15
+set clock_gate_cell sg13g2_slgcp_1
+set sram_clock_lead 0.4             ;# at the slow corner
+set sram_lead_cell sg13g2_dlygate4sd1_1
+set sram_lead_cells 4               ;# most delay cells in front of one gate
+
+# REPAIR
+set setup_margin 0.0
+# Hold into the SRAMs needs a margin at the slow corner, which the kit's macro views leave thin.
+set hold_margin 0.1
+
 # ROUTING
 set signal_layers Metal2-Metal5
 set top_supply_layer TopMetal1
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30               ;# percent below the allowed ratios
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # SCAN
 set scan_chains 8
@@ -52,4 +69,5 @@ set scan_chain_aim 450
 set scan_first_stages {*reset_sync/stages\[0\]*}
 
 # PLACEMENT
-set place_density 0.62
+set place_density 0.50
+set place_seed 1

@@ -1,0 +1,11 @@
+source $::env(FLOW_DIR)/common/stage.tcl
+read_stage route
+
+# The database and DEF are written ahead of extraction, which drops the router's patches.
+write_stage final
+
+# EXTRACTION
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build/final.spef
+read_spef $build/final.spef
+report_stage final

@@ -1,0 +1,13 @@
+source $::env(FLOW_DIR)/common/stage.tcl
+
+# One corner to a session: with several loaded, the fast view takes the slow clock-to-output.
+set corner $::env(VIEW_CORNER)
+read_stage final [list $corner]
+read_spef $build/final.spef
+
+file mkdir $build/views
+write_timing_model -corner $corner -library_name ${block}_$corner $build/views/${block}_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $build/views/$block.lef
+    write_verilog $build/views/$block.v
+}
