@@ -261,11 +261,14 @@ def load(case, tables, time, entries=(), top_registers=(), sector_registers=()):
 
 
 # POSITIONS
-def lay(case, first_time, count, step, plan):
-    """Lays count positions on every link, plan(n, p, time) giving each link's items for a position."""
+def lay(case, first_time, count, step, plan, barriers=()):
+    """Lays count positions on every link, plan(n, p, time) giving each link's items for a position, with a
+    barrier before the listed positions."""
     rng = case.rng
     for p in range(count):
         time = first_time + p * step
+        if p in barriers:
+            case.phase(hold=True, barrier=True)
         for n, link in enumerate(case.links):
             for item in plan(n, p, time):
                 kind = item[0]
@@ -343,6 +346,7 @@ def burst_gap():
     hot = []
     for s in range(SECTORS):
         channel = tables.channels[s][5]
+        tables.offsets[s][channel] = 0
         tables.masks[s][channel] = (1 << CANDIDATES) - 1
         hot.append(channel)
     edge = [[c for c in tables.channels[s] if tables.offsets[s][c] == 500] for s in range(SECTORS)]
@@ -371,20 +375,33 @@ def burst_gap():
     case.pad(time)
     time = lay(case, time, 100, CLOCK_UNITS, mixed(case, tables.channels, 0.4))
 
-    # saturation: one hot channel with every candidate set, beyond 1023 hits in a bin on sector 1
-    base = time + 300
-    for s in range(SECTORS):
-        count = 1030 if s == 1 else 90
-        case.links[4 * s + 1].marker(base)
-        for _ in range(count):
-            case.links[4 * s + 1].hit(hot[s], base + 10)
-    time = lay(case, base + 20, 60, CLOCK_UNITS, mixed(case, tables.channels, 0.4))
+    # saturation: bins of one hot channel with every candidate set, alone between quiet stretches
+    # The threshold lies between the summed multiplicities with and without saturation at 1023 in sector 1, so
+    # the first bin makes no primitive and the second one does. A barrier keeps the second threshold write behind
+    # the hot bins, which the other links would otherwise overtake.
+    def quiet(writes, position):
+        def plan(n, p, time):
+            return packet_items(writes[n]) if p == position and n in writes else [("marker",)]
+        return plan
+
+    threshold = link_words.REGISTER_THRESHOLD
+    time = lay(case, time, 60, CLOCK_UNITS, quiet({0: link_words.top_register_packet(threshold, 1295)}, 30))
+    for sector_one, others in [(1030, 90), (1023, 92)]:
+        base = start + BIN_WIDTH * ((time - start) // BIN_WIDTH + 2) + 100
+        for s in range(SECTORS):
+            link = case.links[4 * s + 1]
+            link.marker(base)
+            for _ in range(sector_one if s == 1 else others):
+                link.hit(hot[s], base + 10)
+        time = lay(case, base + 300, 20, CLOCK_UNITS, quiet({}, 0))
+    time = lay(case, time, 80, CLOCK_UNITS, quiet({0: link_words.top_register_packet(threshold, 1)}, 60),
+               barriers=[0])
+    time = lay(case, time, 60, CLOCK_UNITS, mixed(case, tables.channels, 0.4))
 
     # a time gap on every link, and a longer one on sector 2
     for s, link in enumerate(case.links):
         link.marker(time + (40_000 if s // 4 == 2 else 30_000))
     time += 40_000
-    case.pad(time)
     time = lay(case, time + 1, 100, CLOCK_UNITS, mixed(case, tables.channels, 0.4))
 
     # closing bins: hits on the last unit of a bin and the first of the next, then every link at the threshold
@@ -401,7 +418,6 @@ def burst_gap():
                 links[(k + 1) % 4].hit(rng.choice(flat[s]), threshold)
             for link in links:
                 link.marker(threshold)
-        case.pad(threshold)
     time = threshold + 10
     time = lay(case, time, 300, CLOCK_UNITS, mixed(case, tables.channels, 0.4))
     case.finish(time + 1000)
@@ -508,7 +524,8 @@ def latency():
 
 
 def reset():
-    """Traffic cut by a reset, then packets and pre-start hits in the first cycles after it, a start and traffic."""
+    """Traffic cut by a reset, then packets and pre-start hits in the first cycles after it, a start and traffic,
+    with sector 2 left without a start marker."""
     case = Case("reset", 5)
     rng = case.rng
     tables = Tables(rng, 128)
@@ -542,7 +559,7 @@ def reset():
             link.hit(rng.choice(tables.channels[n // 4]), restart - 1400 + 10 * k)
         link.marker(restart - 1000)
     case.pad(restart - 1000)
-    case.start(restart)
+    case.start(restart, links=[n for n in range(LINK_COUNT) if n // 4 != 2])
     time = lay(case, restart + CLOSE_MARGIN + 1, 700, CLOCK_UNITS, mixed(case, tables.channels, 0.4))
     case.finish(time + 1000)
     kept = {"offsets": [sector.offsets for sector in chip.sectors],
@@ -667,14 +684,25 @@ def mbist():
     case.expect(0, complete=False)
     case.cut()
 
-    # one start marker in each sector, the other links at the same time
+    # one start marker in each sector, the other links at the same time; in sector 1 it comes on a disabled link
     case.phase(hold=False)
     tables = Tables(case.rng, 128, channels=tables.channels)
     tables.random_page(0)
     restart = time + 300_000
-    load(case, tables, restart - 2000, entries=range(32))
+    load(case, tables, restart - 2000, entries=range(32),
+         sector_registers=[(1, link_words.REGISTER_LINK_ENABLE, 0b1101)])
     case.start(restart, links=[4 * s + s for s in range(SECTORS)])
-    time = lay(case, restart + CLOSE_MARGIN + 1, 800, CLOCK_UNITS, cut_traffic(tables.channels))
+    enable = link_words.sector_register_packet(link_words.REGISTER_LINK_ENABLE, 0b1111)
+    traffic = cut_traffic(tables.channels)
+
+    def disabled_start(n, p, time):
+        if n == 4 and p == 300:
+            return packet_items(enable)
+        if n == 5 and 200 <= p < 400:
+            return [("marker",)]
+        return traffic(n, p, time)
+
+    time = lay(case, restart + CLOSE_MARGIN + 1, 800, CLOCK_UNITS, disabled_start)
     case.expect(1, complete=False)
     case.cut()
 
@@ -794,7 +822,8 @@ def config():
             return [("hit", rng.choice(choices))]
         return [("noisy marker",)] if rng.random() < 0.3 else [("marker",)]
 
-    time = lay(case, start + CLOSE_MARGIN + 1, positions, CLOCK_UNITS, plan)
+    time = lay(case, start + CLOSE_MARGIN + 1, positions, CLOCK_UNITS, plan,
+               barriers={p - quiet for p in top_writes})
     case.finish(time + 1000)
     case.expect(0)
     return case
