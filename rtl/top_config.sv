@@ -25,12 +25,13 @@ module top_config
 
   logic [SECTOR_BITS-1:0] last;
   logic [SECTOR_BITS-1:0] chosen;
+  logic request_valid;
   logic [CFG_BITS-1:0] request;
   logic [TARGET_BITS-1:0] target;
   logic [CFG_ADDR_BITS-1:0] address;
   logic page_write;
   logic threshold_write;
-  logic write_clk;
+  logic request_clk;
   logic page_clk;
   logic threshold_clk;
 
@@ -61,39 +62,39 @@ module top_config
     end
   end
 
-  // DECODE
-  assign request = head_data[chosen];
-  assign target = request[CFG_BITS-1 -: TARGET_BITS];
-  assign address = request[CFG_PAYLOAD_BITS +: CFG_ADDR_BITS];
-
+  // REQUEST REGISTER
+  // The chosen head is registered before it is decoded, so the long wires from the FIFOs end in a register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      table_write <= 1'b0;
-      page_write <= 1'b0;
-      threshold_write <= 1'b0;
+      request_valid <= 1'b0;
     end else begin
-      table_write <= pop != '0 && target == TARGET_RING_TABLE;
-      page_write <= pop != '0 && target == TARGET_TOP_REG && address == REG_PAGE;
-      threshold_write <= pop != '0 && target == TARGET_TOP_REG && address == REG_THRESHOLD;
+      request_valid <= pop != '0;
     end
   end
 
-  tpg_clock_gate u_write_gate (
+  tpg_clock_gate u_request_gate (
     .clk(clk),
     .enable(pop != '0),
     .test_enable(test_enable),
-    .gated_clk(write_clk)
+    .gated_clk(request_clk)
   );
 
-  always_ff @(posedge write_clk or negedge rst_n) begin
+  always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
-      table_addr <= '0;
-      table_data <= '0;
+      request <= '0;
     end else begin
-      table_addr <= address[ENTRY_BITS-1:0];
-      table_data <= request[CFG_PAYLOAD_BITS-1:0];
+      request <= head_data[chosen];
     end
   end
+
+  // DECODE
+  assign target = request[CFG_BITS-1 -: TARGET_BITS];
+  assign address = request[CFG_PAYLOAD_BITS +: CFG_ADDR_BITS];
+  assign table_write = request_valid && target == TARGET_RING_TABLE;
+  assign table_addr = address[ENTRY_BITS-1:0];
+  assign table_data = request[CFG_PAYLOAD_BITS-1:0];
+  assign page_write = request_valid && target == TARGET_TOP_REG && address == REG_PAGE;
+  assign threshold_write = request_valid && target == TARGET_TOP_REG && address == REG_THRESHOLD;
 
   // TOP REGISTERS
   tpg_clock_gate u_page_gate (

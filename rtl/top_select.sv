@@ -1,17 +1,20 @@
 // Choice of the candidate with the most votes, the lowest index on a tie.
 module top_select
   import tpg_pkg::*;
-(
+#(
+  parameter int PAIRS = 1 << ($clog2(CANDIDATES) - 1)
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic test_enable,
   input  logic advance,
 
-  // SUMMED BIN
+  // BETTER CANDIDATE OF EACH PAIR
   input  logic in_valid,
   input  logic [BIN_NUMBER_BITS-1:0] in_bin,
   input  logic [TOP_MULT_BITS-1:0] in_mult,
-  input  logic [CANDIDATES-1:0][SUM_BITS-1:0] in_votes,
+  input  logic [PAIRS-1:0][SUM_BITS-1:0] pair_vote,
+  input  logic [PAIRS-1:0] pair_odd,
 
   // BEST CANDIDATE
   output logic valid,
@@ -23,9 +26,9 @@ module top_select
 
   localparam int GROUPS = 4;
   localparam int GROUP_BITS = $clog2(GROUPS);
-  localparam int MEMBER_BITS = $clog2((CANDIDATES + GROUPS - 1) / GROUPS);
-  localparam int GROUP_SIZE = 1 << MEMBER_BITS;  // the last group is padded with zero votes
-  localparam int CANDIDATE_BITS = $clog2(CANDIDATES);
+  localparam int GROUP_PAIRS = PAIRS / GROUPS;
+  localparam int PAIR_INDEX_BITS = $clog2(GROUP_PAIRS);
+  localparam int MEMBER_BITS = PAIR_INDEX_BITS + 1;
 
   logic group_valid;
   logic [BIN_NUMBER_BITS-1:0] group_bin;
@@ -42,22 +45,20 @@ module top_select
   // GROUP TREES
   // Each level keeps the left entry unless the right one has strictly more votes, so the lower index wins a tie.
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    logic [GROUP_SIZE-1:0][SUM_BITS-1:0] level_vote [MEMBER_BITS+1];
-    logic [GROUP_SIZE-1:0][MEMBER_BITS-1:0] level_member [MEMBER_BITS+1];
+    logic [GROUP_PAIRS-1:0][SUM_BITS-1:0] level_vote [PAIR_INDEX_BITS+1];
+    logic [GROUP_PAIRS-1:0][MEMBER_BITS-1:0] level_member [PAIR_INDEX_BITS+1];
 
     always_comb begin
       level_vote[0] = '0;
       level_member[0] = '0;
-      for (int i = 0; i < GROUP_SIZE; i++) begin
-        if (GROUP_SIZE*g + i < CANDIDATES) begin
-          level_vote[0][i] = in_votes[GROUP_SIZE*g + i];
-        end
-        level_member[0][i] = MEMBER_BITS'(i);
+      for (int i = 0; i < GROUP_PAIRS; i++) begin
+        level_vote[0][i] = pair_vote[GROUP_PAIRS*g + i];
+        level_member[0][i] = {PAIR_INDEX_BITS'(i), pair_odd[GROUP_PAIRS*g + i]};
       end
-      for (int l = 1; l <= MEMBER_BITS; l++) begin
+      for (int l = 1; l <= PAIR_INDEX_BITS; l++) begin
         level_vote[l] = '0;
         level_member[l] = '0;
-        for (int i = 0; i < (GROUP_SIZE >> l); i++) begin
+        for (int i = 0; i < (GROUP_PAIRS >> l); i++) begin
           if (level_vote[l-1][2*i+1] > level_vote[l-1][2*i]) begin
             level_vote[l][i] = level_vote[l-1][2*i+1];
             level_member[l][i] = level_member[l-1][2*i+1];
@@ -69,8 +70,8 @@ module top_select
       end
     end
 
-    assign best_vote[g] = level_vote[MEMBER_BITS][0];
-    assign best_member[g] = level_member[MEMBER_BITS][0];
+    assign best_vote[g] = level_vote[PAIR_INDEX_BITS][0];
+    assign best_member[g] = level_member[PAIR_INDEX_BITS][0];
   end
 
   // STAGE 1
@@ -157,7 +158,7 @@ module top_select
     end else begin
       bin <= group_bin;
       mult <= group_mult;
-      candidate <= CANDIDATE_BITS'({final_group, group_member[final_group]});
+      candidate <= {final_group, group_member[final_group]};
       vote <= final_vote;
     end
   end

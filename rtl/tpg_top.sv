@@ -34,6 +34,7 @@ module tpg_top
   localparam int VOTES_BITS = VOTE_BITS * CANDIDATES;
   localparam int RESULT_ENTRY_BITS = BIN_NUMBER_BITS + MULT_BITS + VOTES_BITS;
   localparam int CANDIDATE_BITS = $clog2(CANDIDATES);
+  localparam int PAIRS = 1 << (CANDIDATE_BITS - 1);
 
   // RESETS
   logic bist_rst_n;
@@ -70,17 +71,15 @@ module tpg_top
   logic advance;
   logic room;
   logic bin_pop;
-  logic aligned_valid;
-  logic [BIN_NUMBER_BITS-1:0] aligned_bin;
-  logic [SECTORS-1:0][MULT_BITS-1:0] aligned_mult;
-  logic [SECTORS-1:0][VOTES_BITS-1:0] aligned_votes;
+  logic [BIN_NUMBER_BITS-1:0] matched_bin;
   logic [SECTORS-1:0][BIN_NUMBER_BITS-1:0] head_bin;
   logic [SECTORS-1:0][MULT_BITS-1:0] head_mult;
   logic [SECTORS-1:0][VOTES_BITS-1:0] head_votes;
   logic summed_valid;
   logic [BIN_NUMBER_BITS-1:0] summed_bin;
   logic [TOP_MULT_BITS-1:0] summed_mult;
-  logic [CANDIDATES-1:0][SUM_BITS-1:0] summed_votes;
+  logic [PAIRS-1:0][SUM_BITS-1:0] pair_vote;
+  logic [PAIRS-1:0] pair_odd;
   logic best_valid;
   logic [BIN_NUMBER_BITS-1:0] best_bin;
   logic [TOP_MULT_BITS-1:0] best_mult;
@@ -458,40 +457,39 @@ module tpg_top
   top_align u_align (
     .clk(clk),
     .rst_n(func_rst_n),
-    .test_enable(scan_en),
     .live(res_live),
     .head_valid(result_valid),
     .head_bin(head_bin),
-    .head_mult(head_mult),
-    .head_votes(head_votes),
     .pop(result_pop),
     .room(room),
     .advance(advance),
     .bin_pop(bin_pop),
-    .valid(aligned_valid),
-    .bin(aligned_bin),
-    .sector_mult(aligned_mult),
-    .sector_votes(aligned_votes)
+    .bin(matched_bin)
   );
 
   // SUMS
-  top_sum u_sum (
+  top_sum #(
+    .PAIRS(PAIRS)
+  ) u_sum (
     .clk(clk),
     .rst_n(func_rst_n),
     .test_enable(scan_en),
     .advance(advance),
-    .in_valid(aligned_valid),
-    .in_bin(aligned_bin),
-    .sector_mult(aligned_mult),
-    .sector_votes(aligned_votes),
+    .bin_pop(bin_pop),
+    .head_bin(matched_bin),
+    .head_mult(head_mult),
+    .head_votes(head_votes),
     .valid(summed_valid),
     .bin(summed_bin),
     .mult(summed_mult),
-    .votes(summed_votes)
+    .pair_vote(pair_vote),
+    .pair_odd(pair_odd)
   );
 
   // SELECT
-  top_select u_select (
+  top_select #(
+    .PAIRS(PAIRS)
+  ) u_select (
     .clk(clk),
     .rst_n(func_rst_n),
     .test_enable(scan_en),
@@ -499,7 +497,8 @@ module tpg_top
     .in_valid(summed_valid),
     .in_bin(summed_bin),
     .in_mult(summed_mult),
-    .in_votes(summed_votes),
+    .pair_vote(pair_vote),
+    .pair_odd(pair_odd),
     .valid(best_valid),
     .bin(best_bin),
     .mult(best_mult),
