@@ -291,6 +291,8 @@ def lay(case, first_time, count, step, plan, barriers=()):
                     link.trigger(item[1])
                 elif kind == "late":
                     link.hit(item[1], max(link.time, item[2]), model=False)
+                elif kind == "old":
+                    link.hit(item[1], max(link.time, item[2]))
                 else:
                     raise ValueError(f"unknown item {item}")
     return first_time + count * step
@@ -570,8 +572,9 @@ def reset():
 
 
 def silent():
-    """A link silenced and then disabled, late hits of a returning link, a sector of markers with a short
-    watchdog and a silent link, and a sector whose four links go silent and are later disabled."""
+    """A link silenced and then disabled, late hits of a returning link, links pausing for less than their
+    watchdog limit or with the watchdog off, a sector of markers with a silent link, and a sector whose four
+    links go silent and are later disabled."""
     case = Case("silent", 6)
     rng = case.rng
     tables = Tables(rng, 128)
@@ -584,8 +587,15 @@ def silent():
     disable_link1 = link_words.sector_register_packet(link_words.REGISTER_LINK_ENABLE, 0b1101)
     enable_all = link_words.sector_register_packet(link_words.REGISTER_LINK_ENABLE, 0b1111)
     disable_all = link_words.sector_register_packet(link_words.REGISTER_LINK_ENABLE, 0b0000)
+    watchdog_off = link_words.sector_register_packet(link_words.REGISTER_WATCHDOG_LIMIT, 0)
+    watchdog_on = link_words.sector_register_packet(link_words.REGISTER_WATCHDOG_LIMIT, 16)
     late_hits = 6
     late_times = []
+
+    # A link that pauses for less than its limit stays in the frontier, so hits at its old times still count.
+    def old_hits(n, count):
+        old = case.links[n].time
+        return [("old", rng.choice(tables.channels[n // 4]), old + 1 + k) for k in range(count)] + [("marker",)]
 
     def plan(n, p, time):
         # sector 0: link 1 silent, disabled while silent, back disabled, enabled again
@@ -598,6 +608,16 @@ def silent():
         if n == 1 and 1100 <= p < 1300:
             return [("marker",)]
 
+        # sector 0: the watchdog off and link 3 paused for 60 cycles
+        if n == 0 and p == 1400:
+            return packet_items(watchdog_off)
+        if n == 3 and 1500 <= p < 1560:
+            return [("silent",)]
+        if n == 3 and p == 1560:
+            return old_hits(3, 4)
+        if n == 0 and p == 1700:
+            return packet_items(watchdog_on)
+
         # sector 1: link 5 silent, back with hits that its sector has already closed
         if n == 5 and 500 <= p < 700:
             return [("silent",)]
@@ -608,7 +628,11 @@ def silent():
         if n == 5 and 700 < p < 740:
             return [("marker",)]
 
-        # sector 2: markers only, watchdog limit 64, link 9 silent
+        # sector 2: watchdog limit 64, link 10 paused for 40 cycles, then markers only and link 9 silent
+        if n == 10 and 700 <= p < 740:
+            return [("silent",)]
+        if n == 10 and p == 740:
+            return old_hits(10, 4)
         if n // 4 == 2 and 900 <= p < 1500:
             return [("silent",)] if n == 9 and 1000 <= p < 1300 else [("marker",)]
 
