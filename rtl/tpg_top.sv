@@ -133,9 +133,9 @@ module tpg_top
 
   // SECTOR 0
   tpg_sector u_sector0 (
-    .link_valid(hit_valid[LINKS*0 +: LINKS]),
-    .link_data(hit_data[LINKS*WORD_BITS*0 +: LINKS*WORD_BITS]),
-    .link_ready(hit_ready[LINKS*0 +: LINKS]),
+    .link_valid(hit_valid[0 +: LINKS]),
+    .link_data(hit_data[0 +: LINKS*WORD_BITS]),
+    .link_ready(hit_ready[0 +: LINKS]),
     .res_valid(res_valid[0]),
     .res_data(res_data[0]),
     .res_credit(res_credit[0]),
@@ -155,8 +155,8 @@ module tpg_top
     .rst_n(rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[SECTOR_CHAINS*0 +: SECTOR_CHAINS]),
-    .scan_out(scan_out[SECTOR_CHAINS*0 +: SECTOR_CHAINS])
+    .scan_in(scan_in[0 +: SECTOR_CHAINS]),
+    .scan_out(scan_out[0 +: SECTOR_CHAINS])
   );
 
   top_credit_fifo #(
@@ -211,9 +211,9 @@ module tpg_top
 
   // SECTOR 1
   tpg_sector u_sector1 (
-    .link_valid(hit_valid[LINKS*1 +: LINKS]),
-    .link_data(hit_data[LINKS*WORD_BITS*1 +: LINKS*WORD_BITS]),
-    .link_ready(hit_ready[LINKS*1 +: LINKS]),
+    .link_valid(hit_valid[LINKS +: LINKS]),
+    .link_data(hit_data[LINKS*WORD_BITS +: LINKS*WORD_BITS]),
+    .link_ready(hit_ready[LINKS +: LINKS]),
     .res_valid(res_valid[1]),
     .res_data(res_data[1]),
     .res_credit(res_credit[1]),
@@ -233,8 +233,8 @@ module tpg_top
     .rst_n(rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[SECTOR_CHAINS*1 +: SECTOR_CHAINS]),
-    .scan_out(scan_out[SECTOR_CHAINS*1 +: SECTOR_CHAINS])
+    .scan_in(scan_in[SECTOR_CHAINS +: SECTOR_CHAINS]),
+    .scan_out(scan_out[SECTOR_CHAINS +: SECTOR_CHAINS])
   );
 
   top_credit_fifo #(
@@ -289,9 +289,9 @@ module tpg_top
 
   // SECTOR 2
   tpg_sector u_sector2 (
-    .link_valid(hit_valid[LINKS*2 +: LINKS]),
-    .link_data(hit_data[LINKS*WORD_BITS*2 +: LINKS*WORD_BITS]),
-    .link_ready(hit_ready[LINKS*2 +: LINKS]),
+    .link_valid(hit_valid[2*LINKS +: LINKS]),
+    .link_data(hit_data[2*LINKS*WORD_BITS +: LINKS*WORD_BITS]),
+    .link_ready(hit_ready[2*LINKS +: LINKS]),
     .res_valid(res_valid[2]),
     .res_data(res_data[2]),
     .res_credit(res_credit[2]),
@@ -311,8 +311,8 @@ module tpg_top
     .rst_n(rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[SECTOR_CHAINS*2 +: SECTOR_CHAINS]),
-    .scan_out(scan_out[SECTOR_CHAINS*2 +: SECTOR_CHAINS])
+    .scan_in(scan_in[2*SECTOR_CHAINS +: SECTOR_CHAINS]),
+    .scan_out(scan_out[2*SECTOR_CHAINS +: SECTOR_CHAINS])
   );
 
   top_credit_fifo #(
@@ -367,9 +367,9 @@ module tpg_top
 
   // SECTOR 3
   tpg_sector u_sector3 (
-    .link_valid(hit_valid[LINKS*3 +: LINKS]),
-    .link_data(hit_data[LINKS*WORD_BITS*3 +: LINKS*WORD_BITS]),
-    .link_ready(hit_ready[LINKS*3 +: LINKS]),
+    .link_valid(hit_valid[3*LINKS +: LINKS]),
+    .link_data(hit_data[3*LINKS*WORD_BITS +: LINKS*WORD_BITS]),
+    .link_ready(hit_ready[3*LINKS +: LINKS]),
     .res_valid(res_valid[3]),
     .res_data(res_data[3]),
     .res_credit(res_credit[3]),
@@ -389,8 +389,8 @@ module tpg_top
     .rst_n(rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[SECTOR_CHAINS*3 +: SECTOR_CHAINS]),
-    .scan_out(scan_out[SECTOR_CHAINS*3 +: SECTOR_CHAINS])
+    .scan_in(scan_in[3*SECTOR_CHAINS +: SECTOR_CHAINS]),
+    .scan_out(scan_out[3*SECTOR_CHAINS +: SECTOR_CHAINS])
   );
 
   top_credit_fifo #(
