@@ -49,12 +49,10 @@ module top_align
 
   always_comb begin
     first_live = '0;
-    bin = '0;
     for (int s = SECTORS - 1; s >= 0; s--) begin
       if (live[s]) begin
         first_live = '0;
         first_live[s] = 1'b1;
-        bin = head_bin[s];
       end
     end
   end
@@ -97,5 +95,14 @@ module top_align
   // A table write holds the pipeline for a cycle, and the pop with it.
   assign bin_pop = pending && pending_bin && advance;
   assign pop = pending && advance ? pending_pop : '0;
+
+  always_comb begin
+    bin = '0;
+    for (int s = SECTORS - 1; s >= 0; s--) begin
+      if (pending_pop[s]) begin
+        bin = head_bin[s];
+      end
+    end
+  end
 
 endmodule
