@@ -463,8 +463,16 @@ module tpg_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    // prim_ready stays high where throughput or latency is measured
     if (!$value$plusargs("ready_percent=%d", ready_percent)) begin
-      ready_percent = (test == "backpressure") ? 55 : 100;
+      case (test)
+        "backpressure": ready_percent = 55;
+        "reset", "mbist": ready_percent = 75;
+        "burst_gap": ready_percent = 80;
+        "config": ready_percent = 85;
+        "silent": ready_percent = 90;
+        default: ready_percent = 100;
+      endcase
     end
     if (!$value$plusargs("max_cycles=%d", max_cycles)) begin
       max_cycles = 200000;
@@ -472,7 +480,7 @@ module tpg_tb;
     if (!$value$plusargs("drain_cycles=%d", drain_cycles)) begin
       drain_cycles = 20000;
     end
-    $display("test %s, seed %0d, period %0.4f ns", test, seed, period_ns);
+    $display("test %s, seed %0d, period %0.4f ns, prim_ready %0d%%", test, seed, period_ns, ready_percent);
 
     rst_n = 1'b1;
     reset_done = 1'b0;

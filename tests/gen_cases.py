@@ -597,19 +597,21 @@ def silent():
         old = case.links[n].time
         return [("old", rng.choice(tables.channels[n // 4]), old + 1 + k) for k in range(count)] + [("marker",)]
 
+    # Each register write is followed by a barrier before the traffic that depends on it, because links that
+    # carry only markers run ahead of the others; barriers stand where no link is silent.
     def plan(n, p, time):
         # sector 0: link 1 silent, disabled while silent, back disabled, enabled again
-        if n == 1 and 400 <= p < 800:
+        if n == 1 and 400 <= p < 1000:
             return [("silent",)]
         if n == 0 and p == 460:
             return packet_items(disable_link1)
-        if n == 0 and p == 1200:
-            return packet_items(enable_all)
-        if n == 1 and 1100 <= p < 1300:
+        if n == 1 and 1100 <= p < 1400:
             return [("marker",)]
+        if n == 0 and p == 1320:
+            return packet_items(enable_all)
 
         # sector 0: the watchdog off and link 3 paused for 60 cycles
-        if n == 0 and p == 1400:
+        if n == 0 and p == 1420:
             return packet_items(watchdog_off)
         if n == 3 and 1500 <= p < 1560:
             return [("silent",)]
@@ -650,7 +652,7 @@ def silent():
                 return [("marker",)]
         return traffic(n, p, time)
 
-    time = lay(case, start + CLOSE_MARGIN + 1, 2500, CLOCK_UNITS, plan)
+    time = lay(case, start + CLOSE_MARGIN + 1, 2500, CLOCK_UNITS, plan, barriers=[1360, 1460, 2120, 2300])
     case.finish(time + 1000)
     case.expect(0)
     case.summary.append(f"{late_hits} hits on link 5 are late in the chip and left out of the model's streams")
@@ -814,6 +816,12 @@ def config():
 
     # a start marker in mid-traffic is an ordinary marker
     events[(9, 1700)] = [("start",)]
+
+    # page 0 rewritten in busy traffic while page 7 is read, so table writes meet the reads of bins
+    for k, n in enumerate(range(0, LINK_COUNT, 3)):
+        entry = rng.randrange(32)
+        words = link_words.packet(link_words.TARGET_RING_TABLE, entry, rng.getrandbits(48))
+        events[(n, 1380 + 20 * k)] = packet_items(noisy(rng, words))
 
     # top writes inside quiet windows on every link
     quiet = 50
