@@ -25,10 +25,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # HIERARCHY
-# Logic is optimized across module borders, and every cell then carries the path of its module, so that the layout
-# can find and group a unit's cells by name.
+# Every module keeps its borders, so that each cell carries the path of its module and the placer keeps a unit's
+# logic together. Optimized across the borders, a third of the cells fell to the top and placed the deep lane
+# paths across the die.
 set_flatten_separator /
-set_keep_hierarchy -all -across
+set_keep_hierarchy -all
 foreach module $::env(SYNTH_KEEP_MODULES) {
     set_keep_hierarchy $module
 }
