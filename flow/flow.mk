@@ -1,14 +1,16 @@
 # KIT
+# The cells' views are the flow platform's, which sign-off reads too, and the SRAMs' come from the kit.
+PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_VIEWS = $(KIT)/sg13g2_sram
-export TECH_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
-export CELL_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-export CELL_LIBS_SLOW = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-export CELL_LIBS_FAST = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-export RC_FILE = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-export RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+export TECH_LEF = $(PLATFORM)/lef/sg13g2_tech.lef
+export CELL_LEF = $(PLATFORM)/lef/sg13g2_stdcell.lef
+export CELL_LIBS_SLOW = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export CELL_LIBS_FAST = $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export RC_FILE = $(PLATFORM)/setRC.tcl
+export RCX_RULES = $(PLATFORM)/rcx_patterns.rules
 LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
-CELL_GDS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+CELL_GDS = $(PLATFORM)/gds/sg13g2_stdcell.gds
 export FLOW_DIR = flow
 export THREADS
 
@@ -24,6 +26,10 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 GDS_MERGE = $(PYTHON_EXE) flow/common/gds.py
 FLOW_BLOCKS :=
 include $(wildcard flow/*/block.mk)
+
+# Views of the kit and the block's macros, which every stage reads.
+kit_files = $(TECH_LEF) $(CELL_LEF) $(CELL_LIBS_SLOW) $(CELL_LIBS_FAST) $(RC_FILE) $(RCX_RULES) \
+    $($(1)_MACRO_LEFS) $($(1)_MACRO_LIBS_SLOW) $($(1)_MACRO_LIBS_FAST)
 
 # The settings of one block for a tool run.
 block_env = BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=constraints/$(1).func.sdc LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
@@ -44,7 +50,7 @@ define layout_stage
 @echo "$(1): $(2)"
 @$(call block_env,$(1)) $(LAYOUT) flow/common/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
     || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
-@grep -E '^(OUTLINE|MACRO|PINS|SCAN|CLOCK|TIMING)' $(BUILD)/$(1)/logs/$(2).log || true
+@grep -E '^(OUTLINE|MACRO|FENCE|PINS|SCAN|CLOCK|TIMING)' $(BUILD)/$(1)/logs/$(2).log || true
 endef
 
 .PHONY: FORCE
@@ -53,7 +59,7 @@ endef
 
 # SYNTHESIS
 $(BUILD)/%/synth.stamp: FORCE
-	$(call stamp,$($*_RTL) constraints/$*.func.sdc tools/synth.tcl,$(SYNTHESIS) $(SYNTHESIS_EFFORT) $($*_KEEP))
+	$(call stamp,$($*_RTL) constraints/$*.func.sdc tools/synth.tcl $(call kit_files,$*),$(SYNTHESIS) $(SYNTHESIS_EFFORT) $($*_KEEP))
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	@mkdir -p $(@D)/logs
@@ -64,35 +70,35 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 
 # FLOORPLAN
 $(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth.v FORCE
-	$(call stamp,$< $(FLOORPLAN_SCRIPTS) $(wildcard flow/$*/*.tcl) constraints/$*.func.sdc $(LAYOUT_HOOKS),$(LAYOUT))
+	$(call stamp,$< $(FLOORPLAN_SCRIPTS) $(call kit_files,$*) $(wildcard flow/$*/*.tcl) constraints/$*.func.sdc $(LAYOUT_HOOKS),$(LAYOUT))
 
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.stamp
 	$(call layout_stage,$*,floorplan)
 
 # PLACEMENT
 $(BUILD)/%/place.stamp: $(BUILD)/%/floorplan.odb FORCE
-	$(call stamp,$< $(PLACE_SCRIPTS) flow/$*/setup.tcl constraints/$*.func.sdc $(LAYOUT_HOOKS))
+	$(call stamp,$< $(PLACE_SCRIPTS) $(call kit_files,$*) flow/$*/setup.tcl constraints/$*.func.sdc $(LAYOUT_HOOKS))
 
 $(BUILD)/%/place.odb: $(BUILD)/%/place.stamp
 	$(call layout_stage,$*,place)
 
 # CLOCK TREE AND REPAIR
 $(BUILD)/%/cts.stamp: $(BUILD)/%/place.odb FORCE
-	$(call stamp,$< $(CTS_SCRIPTS) flow/$*/setup.tcl flow/$*/clock.tcl $(wildcard constraints/$*.*.sdc) $(LAYOUT_HOOKS),$(LAYOUT))
+	$(call stamp,$< $(CTS_SCRIPTS) $(call kit_files,$*) flow/$*/setup.tcl flow/$*/clock.tcl $(wildcard constraints/$*.*.sdc) $(LAYOUT_HOOKS),$(LAYOUT))
 
 $(BUILD)/%/cts.odb: $(BUILD)/%/cts.stamp
 	$(call layout_stage,$*,cts)
 
 # ROUTING
 $(BUILD)/%/route.stamp: $(BUILD)/%/cts.odb FORCE
-	$(call stamp,$< $(ROUTE_SCRIPTS) flow/$*/setup.tcl constraints/$*.func.sdc $(LAYOUT_HOOKS),$(LAYOUT))
+	$(call stamp,$< $(ROUTE_SCRIPTS) $(call kit_files,$*) flow/$*/setup.tcl constraints/$*.func.sdc $(LAYOUT_HOOKS),$(LAYOUT))
 
 $(BUILD)/%/route.odb: $(BUILD)/%/route.stamp
 	$(call layout_stage,$*,route)
 
 # FINAL
 $(BUILD)/%/final.stamp: $(BUILD)/%/route.odb FORCE
-	$(call stamp,$< $(FINAL_SCRIPTS) flow/$*/setup.tcl constraints/$*.func.sdc $(LAYOUT_HOOKS),$(LAYOUT))
+	$(call stamp,$< $(FINAL_SCRIPTS) $(call kit_files,$*) flow/$*/setup.tcl constraints/$*.func.sdc $(LAYOUT_HOOKS),$(LAYOUT))
 
 $(BUILD)/%/final.odb: $(BUILD)/%/final.stamp
 	$(call layout_stage,$*,final)
@@ -112,7 +118,7 @@ $(BUILD)/%/views/nodrive.sdc: constraints/%.func.sdc
 	@grep -v '^set_driving_cell' $< > $@
 
 $(BUILD)/%/views.stamp: $(BUILD)/%/final.odb $(BUILD)/%/views/nodrive.sdc FORCE
-	$(call stamp,$< $(BUILD)/$*/final.spef $(BUILD)/$*/views/nodrive.sdc $(VIEW_SCRIPTS) $(LAYOUT_HOOKS),$(LAYOUT))
+	$(call stamp,$< $(BUILD)/$*/final.spef $(BUILD)/$*/views/nodrive.sdc $(VIEW_SCRIPTS) $(call kit_files,$*) $(LAYOUT_HOOKS),$(LAYOUT))
 
 $(BUILD)/%/views/done: $(BUILD)/%/views.stamp
 	@mkdir -p $(BUILD)/$*/logs

@@ -212,7 +212,7 @@ def main():
         upper, lower = macros[offsets[0]], macros[offsets[1]]
         check(ORIENT[upper["orient"]] == "R0" and ORIENT[lower["orient"]] == "MX",
               f"Row C: offset banks in R0 over MX, pins facing ({ORIENT[upper['orient']]}, {ORIENT[lower['orient']]})")
-        check(upper["box"][3] <= odd["box"][1] - 2 * HALO_UM + 0.01 and lower["box"][3] < upper["box"][1],
+        check(upper["box"][3] <= odd["box"][1] - HALO_UM + 0.01 and lower["box"][3] < upper["box"][1],
               "Row C lies under Row B, the even offset bank over the odd one")
         check(abs(upper["box"][0] - core[0]) < 1.0 and abs(lower["box"][0] - core[0]) < 1.0,
               f"offset banks against the west edge at x {upper['box'][0]:.2f} and {lower['box'][0]:.2f}")

@@ -9,6 +9,7 @@ proc scan_swap {} {
     foreach inst $flops {
         set master [[ord::get_db] findMaster [dict get $::scan_flops [[$inst getMaster] getName]]]
         set name [$inst getName]
+        set group [$inst getGroup]
         set pins {}
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
@@ -21,6 +22,9 @@ proc scan_swap {} {
             [$flop findITerm $pin] connect $net
         }
         [$flop findITerm SCE] connect $enable
+        if {$group ne "NULL"} {
+            $group addInst $flop
+        }
     }
     puts "SCAN: [llength $flops] flops swapped"
 }

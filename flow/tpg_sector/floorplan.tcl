@@ -37,10 +37,11 @@ place_macro -macro_name $mask_odd -location [list $core_left $row_b] -orientatio
 # ROW C
 # The offset banks stand at the west edge as a mirrored pair, the even bank pins down over the odd bank pins up,
 # and face the taggers across a channel. Side by side they would close all but the east end of the core to wires
-# between the south region and the vote band.
+# between the south region and the vote band. Row B and Row C turn pinless edges to each other, so one halo
+# parts them.
 lassign [banks $offset_bank] offset_even offset_odd
 lassign [master_size $offset_bank] offset_width offset_height
-set row_c [expr {$row_b - 2 * $halo - $offset_height}]
+set row_c [expr {$row_b - $halo - $offset_height}]
 set row_d [expr {$row_c - $tagger_channel - $offset_height}]
 if {$row_d - $halo - $core_bottom < $south_region} {
     error "the core leaves [expr {$row_d - $halo - $core_bottom}] um under the offset banks, under $south_region um"

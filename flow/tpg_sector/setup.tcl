@@ -12,7 +12,7 @@ set core_margin {4.80 7.56}         ;# ten sites and two rows, so tracks and row
 set halo 20
 set vote_band 400
 set east_gap 200                    ;# least room east of the mask banks for the address and result wires
-set tagger_channel 60               ;# between the pins of the two offset banks
+set tagger_channel 100              ;# between the pins of the two offset banks
 set south_region 150                ;# least room under the offset banks for the port registers
 
 # PINS
