@@ -25,9 +25,8 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # HIERARCHY
-# Every module keeps its borders, so that each cell carries the path of its module and the placer keeps a unit's
-# logic together. Optimized across the borders, a third of the cells fell to the top and placed the deep lane
-# paths across the die.
+# Every module keeps its borders, so that each cell carries the path of its module and the layout scripts and
+# reports can find a unit's cells by name.
 set_flatten_separator /
 set_keep_hierarchy -all
 foreach module $::env(SYNTH_KEEP_MODULES) {
