@@ -120,6 +120,7 @@ module tpg_top
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
+    .hold(1'b0),
     .rst_sync_n(bist_rst_n)
   );
 
