@@ -46,7 +46,6 @@ module tpg_tb;
   logic [LINK_COUNT-1:0] accepted;
   logic [LINK_COUNT*12-1:0] probe;
   logic [LINK_COUNT*12-1:0] trigger;
-  logic [LINK_COUNT-1:0] waiting;
   logic [LINK_COUNT-1:0] at_barrier;
   int link_phase [LINK_COUNT];
   logic [LINK_COUNT-1:0] finished;
@@ -107,7 +106,6 @@ module tpg_tb;
       .accepted(accepted[i]),
       .probe(probe[12*i +: 12]),
       .trigger(trigger[12*i +: 12]),
-      .waiting(waiting[i]),
       .at_barrier(at_barrier[i]),
       .phase(link_phase[i]),
       .finished(finished[i]),
@@ -322,13 +320,14 @@ module tpg_tb;
   endtask
 
   // MBIST STEPS
+  // The logic must be in reset four cycles after mbist_mode rises.
   task automatic mbist_enter();
     mbist_mode <= 1'b1;
     abort <= 1'b1;
     ready_hold <= 1'b1;
     @(posedge clk);
     abort <= 1'b0;
-    repeat (4) @(posedge clk);
+    repeat (3) @(posedge clk);
     mbist_hold <= 1'b1;
     cut <= 1'b1;
     @(posedge clk);
@@ -439,8 +438,12 @@ module tpg_tb;
     for (int n = 0; n < LINK_COUNT; n++) begin
       total += link_errors[n];
     end
-    $display("%0d words and %0d hits taken, %0d primitives, %0d latency checks (worst %0d cycles from a hit, %0d from a close)",
-             words, hits, received, latency_checks, worst_hit_latency, worst_close_latency);
+    $display("%0d words and %0d hits taken, %0d primitives, %0d latency checks", words, hits, received,
+             latency_checks);
+    if (latency_checks > 0) begin
+      $display("worst latency %0d cycles from a hit, %0d from the last closing word", worst_hit_latency,
+               worst_close_latency);
+    end
     if (test == "workload") begin
       $display("FIGURE hits_per_cycle %0.3f", window_cycles > 0 ? real'(window_hits) / real'(window_cycles) : 0.0);
     end

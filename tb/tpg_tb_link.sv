@@ -12,7 +12,6 @@ module tpg_tb_link #(
   output logic accepted,
   output logic [11:0] probe,
   output logic [11:0] trigger,          // pulse with the id of a passed trigger
-  output logic waiting,                 // stopped at a phase entry
   output logic at_barrier,              // stopped at a phase that the bench releases by itself
   output int phase,
   output logic finished,
@@ -61,7 +60,6 @@ module tpg_tb_link #(
   end
 
   assign accepted = valid & ready;
-  assign waiting = mode == WAITING;
   assign at_barrier = mode == WAITING && barrier;
   assign finished = mode == FINISHED;
 
@@ -143,18 +141,21 @@ module tpg_tb_link #(
   always @(posedge clk) begin
     trigger <= '0;
 
+    // An abort skips the rest of the phase, barriers included, and waits at the next phase that the bench
+    // releases after its action.
     if (abort) begin
-      if (mode == SENDING || mode == PAUSING) begin
+      if (mode != FINISHED && !(mode == WAITING && !barrier)) begin
         int i;
 
         i = index + 1;
-        while (kind_of(i) != KIND_PHASE && kind_of(i) != KIND_END && kind_of(i) != KIND_NONE) begin
+        while (!(kind_of(i) == KIND_PHASE && !entries[i][FLAG_BARRIER]) && kind_of(i) != KIND_END
+               && kind_of(i) != KIND_NONE) begin
           i++;
         end
         index <= i;
         if (kind_of(i) == KIND_PHASE) begin
           phase <= int'(entries[i][43:32]);
-          barrier <= entries[i][FLAG_BARRIER];
+          barrier <= 1'b0;
           mode <= WAITING;
         end else begin
           mode <= FINISHED;

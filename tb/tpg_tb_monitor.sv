@@ -180,41 +180,44 @@ module tpg_tb_monitor #(
     held_data <= prim_data;
 
     // COMPARISON
-    if (cut) begin
-      int i;
-
-      i = position;
-      while (kind_of(i) != KIND_CUT && kind_of(i) != KIND_NONE) begin
-        i++;
-      end
-      position <= (kind_of(i) == KIND_CUT) ? i + 1 : i;
-    end else if (prim_valid && prim_ready) begin
+    // A primitive taken in the cycle of a cut is still compared before the list moves on.
+    begin
       int i;
       logic matched;
 
-      received <= received + 1;
       i = position;
-      matched = 1'b0;
-      while (!matched) begin
-        case (kind_of(i))
-          KIND_REQUIRED: begin
-            if (entries[i][63:0] != prim_data) begin
-              report($sformatf("primitive %0d is %016h (%s), expected %016h (%s)", received, prim_data,
-                               fields(prim_data), entries[i][63:0], fields(entries[i][63:0])));
-            end else begin
-              check_latency(i);
+      if (prim_valid && prim_ready) begin
+        received <= received + 1;
+        matched = 1'b0;
+        while (!matched) begin
+          case (kind_of(i))
+            KIND_REQUIRED: begin
+              if (entries[i][63:0] != prim_data) begin
+                report($sformatf("primitive %0d is %016h (%s), expected %016h (%s)", received, prim_data,
+                                 fields(prim_data), entries[i][63:0], fields(entries[i][63:0])));
+              end else begin
+                check_latency(i);
+              end
+              matched = 1'b1;
             end
-            matched = 1'b1;
+            KIND_CUT: begin
+            end
+            default: begin
+              report($sformatf("primitive %0d is %016h (%s), none was expected", received, prim_data,
+                               fields(prim_data)));
+              matched = 1'b1;
+            end
+          endcase
+          if (kind_of(i) != KIND_NONE) begin
+            i++;
           end
-          KIND_CUT: begin
-          end
-          default: begin
-            report($sformatf("primitive %0d is %016h (%s), none was expected", received, prim_data,
-                             fields(prim_data)));
-            matched = 1'b1;
-          end
-        endcase
-        if (kind_of(i) != KIND_NONE) begin
+        end
+      end
+      if (cut) begin
+        while (kind_of(i) != KIND_CUT && kind_of(i) != KIND_NONE) begin
+          i++;
+        end
+        if (kind_of(i) == KIND_CUT) begin
           i++;
         end
       end
