@@ -74,7 +74,8 @@
     "RM_IHPSG13_2P_256x16_c2_bm_bist",
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x48_c2_bm_bist",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "tpg_sector"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -99,7 +99,11 @@ module sector_config
         held_address <= config_word[n][25:16];
         held_index <= '0;
       end else if (is_data[n]) begin
-        held_payload[16*held_index +: 16] <= config_word[n][15:0];
+        case (held_index)
+          2'd0: held_payload[15:0] <= config_word[n][15:0];
+          2'd1: held_payload[31:16] <= config_word[n][15:0];
+          default: held_payload[47:32] <= config_word[n][15:0];
+        endcase
         held_index <= held_index + 2'd1;
       end
     end
