@@ -387,7 +387,8 @@ def burst_gap():
         return plan
 
     threshold = link_words.REGISTER_THRESHOLD
-    time = lay(case, time, 60, CLOCK_UNITS, quiet({0: link_words.top_register_packet(threshold, 1295)}, 30))
+    time = lay(case, time, 80, CLOCK_UNITS, quiet({0: link_words.top_register_packet(threshold, 1295)}, 50),
+               barriers=[0])
     for sector_one, others in [(1030, 90), (1023, 92)]:
         base = start + BIN_WIDTH * ((time - start) // BIN_WIDTH + 2) + 100
         for s in range(SECTORS):
@@ -728,7 +729,7 @@ def mbist():
             return [("marker",)]
         return traffic(n, p, time)
 
-    time = lay(case, restart + CLOSE_MARGIN + 1, 800, CLOCK_UNITS, disabled_start)
+    time = lay(case, restart + CLOSE_MARGIN + 1, 800, CLOCK_UNITS, disabled_start, barriers=[350])
     case.expect(1, complete=False)
     case.cut()
 
