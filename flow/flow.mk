@@ -50,7 +50,7 @@ define layout_stage
 @echo "$(1): $(2)"
 @$(call block_env,$(1)) $(LAYOUT) flow/common/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
     || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
-@grep -E '^(OUTLINE|MACRO|FENCE|PINS|SCAN|CLOCK|TIMING)' $(BUILD)/$(1)/logs/$(2).log || true
+@grep -E '^(OUTLINE|MACRO|PINS|SCAN|CLOCK|CHECK|TIMING)' $(BUILD)/$(1)/logs/$(2).log || true
 endef
 
 .PHONY: FORCE

@@ -21,5 +21,6 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
+check_design
 report_stage cts
 write_stage cts

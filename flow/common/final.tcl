@@ -8,4 +8,5 @@ write_stage final
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/final.spef
 read_spef $build/final.spef
+check_design
 report_stage final

@@ -26,5 +26,6 @@ optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
+check_design
 report_stage place
 write_stage place

@@ -30,9 +30,62 @@ proc read_stage {stage {corners {slow fast}}} {
         read_db $build/$stage.odb
     }
     set ::clock_tree_built [expr {$stage in {cts route final}}]
-    read_sdc $::env(SDC)
+    read_constraints $::env(SDC)
     source $::env(RC_FILE)
     run_hook after_read
+}
+
+# A constraint that matches nothing stops the flow.
+proc read_constraints {sdc} {
+    with_output_to_variable text {
+        read_sdc $sdc
+    }
+    if {[regexp {\[(WARNING|ERROR)} $text]} {
+        puts $text
+        error "$sdc does not read cleanly"
+    }
+}
+
+# Stops the flow on an untimed endpoint, an unclocked register, a loop, a macro off the core or on another macro,
+# or a supply pin that reaches no grid.
+proc check_design {} {
+    with_output_to_variable text {
+        check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+    }
+    set findings [lsearch -all -inline -not -regexp [split [string trim $text] "\n"] {^\[INFO|^\s*$}]
+    if {[llength $findings] > 0} {
+        puts [join $findings "\n"]
+        error "the constraints leave parts of the design untimed"
+    }
+
+    set db_block [ord::get_db_block]
+    set core [$db_block getCoreArea]
+    set macros [lmap inst [$db_block getInsts] { if {![[$inst getMaster] isBlock]} continue; set inst }]
+    foreach inst $macros {
+        set box [[$inst getBBox] getBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER} || ![$core contains $box]} {
+            error "macro [$inst getName] is not fixed inside the core"
+        }
+        foreach other $macros {
+            if {$other ne $inst && [$box overlaps [[$other getBBox] getBox]]} {
+                error "macro [$inst getName] overlaps [$other getName]"
+            }
+        }
+    }
+
+    foreach inst [$db_block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+            }
+        }
+    }
+    foreach net [$db_block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            check_power_grid -net [$net getName]
+        }
+    }
+    puts "CHECK: constraints, macros and supplies clean"
 }
 
 proc write_stage {stage} {
