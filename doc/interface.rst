@@ -27,7 +27,8 @@ bits   hit (type 0)  time marker (type 1)   header (type 2)     data (type 3)
 
 Channel bit 21 selects the odd bank and channel bits 29:22 address the entry. A link delivers hits and markers in
 nondecreasing time order. While a link is enabled it is never idle: in a cycle without a hit the TDC board sends a
-time marker.
+time marker. Because times compare modulo 2^21, no word may lead the oldest open bin's start by 2^20 units or more,
+and no link may lag the frontier by as much.
 
 A configuration packet is a header followed by its data words, 16 payload bits each, low half first. The number of
 data words depends on the target. After every packet the link sends a hit or a marker before the next header, so at
@@ -346,7 +347,8 @@ MBIST
 While ``mbist_mode`` is high the functional logic of both levels is held in reset, within four cycles of its rise,
 and released from reset within six cycles of its fall. A rising edge of ``mbist_start`` while ``mbist_mode`` is high
 starts March C- with a solid background on all 18 macros at once, on port A and then on port B of the two-port
-macros. ``mbist_done`` rises when the test ends and stays high until the next start or until ``mbist_mode`` falls. At
+macros. ``mbist_done`` rises when the test ends and stays high until the next start or until ``mbist_mode`` falls, and
+falls within four cycles of either. At
 the first miscompare the test stops, ``mbist_fail`` rises, and ``mbist_fail_macro`` and ``mbist_fail_addr`` give the
 macro and address of that read. When several macros fail in one read, the lowest id is given.
 
@@ -369,7 +371,8 @@ Reset
 ``rst_n`` asserts asynchronously. Each level releases it through its own two-flop synchronizer, which ``test_mode``
 bypasses. A reset clears every register and keeps the SRAM contents. While the logic behind a port is in reset,
 ``link_ready``, ``hit_ready``, ``res_valid``, ``cfg_valid`` and ``prim_valid`` are low, so no port accepts or offers a
-transfer. After reset the sector discards hits until a start marker, and the credits return to four.
+transfer. ``hit_ready`` rises within four cycles of the release of ``rst_n``, and within eight cycles of the fall of
+``mbist_mode``. After reset the sector discards hits until a start marker, and the credits return to four.
 
 Latency
 -------
