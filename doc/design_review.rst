@@ -36,13 +36,13 @@ First review
      - serious
      - The ring keeps its oldest start modulo 2^21 and adds 250 per close. Hits are placed by modular distance and
        bin numbers come from a counter.
-     - ``time_wrap``, two wraps, checked against the model.
+     - ``wrap``, the time and the bin number each wrapped twice, checked against the model.
    * - R4
      - With the latest time taken from markers only, two links blocked on full FIFOs wait on each other's stale time
        and the merge deadlocks.
      - serious
      - Every accepted hit or marker updates the link's latest time.
-     - Link and merge model (deadlock); ``no_markers``, a long run of busy links without markers.
+     - Link and merge model (deadlock); ``workload``, busy links with hits only and no markers.
    * - R5
      - With markers only every 25 ns, a lone hit on a quiet sector waits up to four cycles for another link's
        marker and reaches its bin in 12 to 15 cycles.
@@ -60,7 +60,7 @@ First review
        would disable the link cannot get in.
      - serious
      - A watchdog drops a silent enabled link from the frontier and flags it, and the next hit or marker restores it.
-     - ``silent_link``, silenced in mid-traffic and then disabled.
+     - ``silent``, a link silenced in mid-traffic and then disabled.
    * - R8
      - With registered valid and ready, a two-entry result FIFO at the top receives two more results after it fills.
      - serious
@@ -113,30 +113,30 @@ Second review
      - serious
      - With no link bound the frontier follows a local time estimate, so the sector keeps closing bins on time. A
        sector reports ``res_live`` once started, and alignment ignores a sector that is not live.
-     - ``silent_sector``.
+     - ``silent``, sector 3 with all four links silent and then disabled.
    * - S2
      - Long back-pressure stops every word on a healthy sector for 16 cycles, all four watchdogs drop their links,
        and with no link in the frontier the sector hangs.
      - serious
      - The watchdog counts only cycles with ``link_ready`` high and ``link_valid`` low. A dropped link's queued hits
        stay in the frontier.
-     - ``backpressure``, with ``prim_ready`` low for longer than the buffer takes to fill.
+     - ``backpressure``, with ``prim_ready`` low for 1,200 cycles at full hit rate.
    * - S3
      - A dropped link makes the frontier jump 18 bins, the merge issues a close per cycle, and the results already in
        the lane pipeline overflow the top's result FIFO before ``res_ready`` can act.
      - serious
      - One credit per entry of the top's result FIFO. A close needs a credit and every pop returns one.
-     - ``silent_link``, with a watchdog limit of 64 on a sector that receives only markers.
+     - ``silent``, sector 2 with a watchdog limit of 64, markers only and one link silent.
    * - S4
      - The primitive buffer fills under a held ``prim_ready`` while bins are still in the stages between alignment
        and the buffer write, so they overwrite entries or vanish.
      - serious
      - Alignment pops only while the buffer and output register have room for every bin in flight.
-     - ``backpressure``, with every bin making a primitive.
+     - ``backpressure``, with a threshold of 0 so that every bin makes a primitive.
    * - S5
      - A configuration packet's payload taken as link time moves the frontier by up to 2,180 units, and the hits the
        board held back during the packet then count as late.
      - serious
      - Only hits and markers carry time. After each packet the link sends a hit or marker, so a packet holds the
        frontier for at most four cycles.
-     - ``config_traffic``, a three-word packet on a link with an empty FIFO while the others carry hits.
+     - ``config``, a three-word packet on link 4 with an empty FIFO while the others carry hits.
