@@ -24,11 +24,11 @@ set side_pin_pitch 8.4
 set centre_pins {clk rst_n prim_ready prim_valid prim_data[0:63]}
 set west_pins {
     mbist_mode mbist_start mbist_done mbist_fail mbist_fail_macro[0:4] mbist_fail_addr[0:7]
-    scan_in[0:15] scan_out[0:15] scan_in[32:37] scan_out[32:37]
+    scan_in[0:15] scan_out[0:15] scan_in[32:39] scan_out[32:39]
 }
 set east_pins {
     test_mode scan_en
-    scan_in[16:31] scan_out[16:31] scan_in[38:43] scan_out[38:43]
+    scan_in[16:31] scan_out[16:31] scan_in[40:47] scan_out[40:47]
 }
 
 # POWER GRID
@@ -44,7 +44,7 @@ set macro_strap_pitch 20.0
 set macro_strap_offset 3.0
 
 # SCAN
-set scan_chains 12
+set scan_chains 16
 set scan_first_chain 32             ;# chains 0 to 31 belong to the partitions
 set scan_chain_limit 500
 set scan_chain_aim 450
