@@ -278,7 +278,7 @@ def main():
     chained = set()
 
     def sinks(net):
-        """Pins that a net reaches through buffers."""
+        """Pins that a net reaches through buffers and inverters, which repair may put on a chain."""
         found, queue, seen = [], [net], set()
         while queue:
             current = queue.pop()
@@ -287,9 +287,11 @@ def main():
             seen.add(current)
             for inst, pin in readers.get(current, []):
                 master = design["components"].get(inst, {}).get("master", "")
-                if master.startswith(("sg13g2_buf", "sg13g2_dlygate")) and pin == "A":
-                    if (inst, "X") in output_net:
-                        queue.append(output_net[(inst, "X")])
+                kind = re.match(r"sg13g2_(buf|dlygate|inv)", master)
+                output = ("Y" if kind.group(1) == "inv" else "X") if kind else None
+                if output and pin == "A":
+                    if (inst, output) in output_net:
+                        queue.append(output_net[(inst, output)])
                 else:
                     found.append((inst, pin.replace("\\", "")))
         return found
