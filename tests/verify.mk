@@ -24,3 +24,13 @@ mbist-faults-bad-input:
 	! python3 scripts/mbist_faults.py --simulator '$(CHECK_SIMULATION)' --build $(VERIFY_BUILD)/mbist_bad \
 		--log $(VERIFY_BUILD)/mbist_bad/mbist_faults.log --shift-expected-id 1 $(VERIFY_TOP_FILES) \
 		tests/mbist_fault_tb.sv
+
+# RESET FROM UNKNOWN
+reset-x:
+	python3 scripts/reset_x.py --simulator '$(CHECK_SIMULATION)' --build $(VERIFY_BUILD)/reset_x \
+		$(VERIFY_TOP_FILES) tests/reset_x_tb.sv
+
+# prim_ready stays unknown, so prim_valid must turn unknown once a primitive waits.
+reset-x-bad-input:
+	! python3 scripts/reset_x.py --simulator '$(CHECK_SIMULATION)' --build $(VERIFY_BUILD)/reset_x_bad \
+		--undriven prim_ready $(VERIFY_TOP_FILES) tests/reset_x_tb.sv
