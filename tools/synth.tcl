@@ -29,9 +29,6 @@ set_design_rules -same_polarity
 # reports can find a unit's cells by name.
 set_flatten_separator /
 set_keep_hierarchy -all
-foreach module $::env(SYNTH_KEEP_MODULES) {
-    set_keep_hierarchy $module
-}
 
 # DESIGN
 read_rtl -top $block {*}$sources
