@@ -34,7 +34,7 @@ kit_files = $(TECH_LEF) $(CELL_LEF) $(CELL_LIBS_SLOW) $(CELL_LIBS_FAST) $(RC_FIL
 # The settings of one block for a tool run.
 block_env = BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=constraints/$(1).func.sdc LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
     MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS_SLOW="$($(1)_MACRO_LIBS_SLOW)" \
-    MACRO_LIBS_FAST="$($(1)_MACRO_LIBS_FAST)" SYNTH_KEEP_MODULES="$($(1)_KEEP)" SYNTH_EFFORT=$(SYNTHESIS_EFFORT)
+    MACRO_LIBS_FAST="$($(1)_MACRO_LIBS_FAST)" SYNTH_EFFORT=$(SYNTHESIS_EFFORT)
 
 # Rewrites a stamp only when the digest of its inputs changes, so that a stage follows the content of what it
 # reads and not its date.
@@ -50,7 +50,7 @@ define layout_stage
 @echo "$(1): $(2)"
 @$(call block_env,$(1)) $(LAYOUT) flow/common/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
     || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
-@grep -E '^(OUTLINE|MACRO|PINS|SCAN|CLOCK|CHECK|TIMING)' $(BUILD)/$(1)/logs/$(2).log || true
+@grep -E '^(OUTLINE|MACRO|PINS|PORTS|SCAN|CLOCK|CHECK|TIMING)' $(BUILD)/$(1)/logs/$(2).log || true
 endef
 
 .PHONY: FORCE
@@ -59,7 +59,7 @@ endef
 
 # SYNTHESIS
 $(BUILD)/%/synth.stamp: FORCE
-	$(call stamp,$($*_RTL) constraints/$*.func.sdc tools/synth.tcl $(call kit_files,$*),$(SYNTHESIS) $(SYNTHESIS_EFFORT) $($*_KEEP))
+	$(call stamp,$($*_RTL) constraints/$*.func.sdc tools/synth.tcl $(call kit_files,$*),$(SYNTHESIS) $(SYNTHESIS_EFFORT))
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	@mkdir -p $(@D)/logs

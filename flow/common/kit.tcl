@@ -14,6 +14,10 @@ set scan_flops {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 
+# PORT BUFFERS
+set port_buffer sg13g2_buf_2
+set port_buffer_pattern sg13g2_buf_*
+
 # SUPPLIES
 set supply_pins {
     VDD {^VDD$ ^VDD!$ ^VDDARRAY!$}

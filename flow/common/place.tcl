@@ -18,6 +18,23 @@ scan_stitch
 # PORT BUFFERS AND DESIGN RULES
 estimate_parasitics -placement
 buffer_ports
+
+# Inputs under case analysis in the functional mode get no buffer from buffer_ports, so a port that still meets
+# logic gets its buffer here.
+foreach port [get_ports * -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name in [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]} continue
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    set bare [lmap pin $loads {
+        if {[string match $port_buffer_pattern [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set pin
+    }]
+    if {[llength $bare] > 0} {
+        insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port] -buffer_name port_buffer \
+            -net_name port_net
+        puts "PORTS: buffer on $name"
+    }
+}
 repair_design
 
 # LEGALIZATION

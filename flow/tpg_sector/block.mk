@@ -7,7 +7,6 @@ tpg_sector_MACRO_LEFS = $(foreach macro,$(tpg_sector_MACROS),$(SRAM_VIEWS)/lef/$
 tpg_sector_MACRO_LIBS_SLOW = $(foreach macro,$(tpg_sector_MACROS),$(SRAM_VIEWS)/lib/$(macro)_slow_1p08V_125C.lib)
 tpg_sector_MACRO_LIBS_FAST = $(foreach macro,$(tpg_sector_MACROS),$(SRAM_VIEWS)/lib/$(macro)_fast_1p32V_m55C.lib)
 tpg_sector_MACRO_GDS = $(foreach macro,$(tpg_sector_MACROS),$(SRAM_VIEWS)/gds/$(macro).gds)
-tpg_sector_KEEP =
 
 # FLOORPLAN CHECK
 .PHONY: tpg_sector-check
