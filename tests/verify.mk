@@ -34,3 +34,19 @@ reset-x:
 reset-x-bad-input:
 	! python3 scripts/reset_x.py --simulator '$(CHECK_SIMULATION)' --build $(VERIFY_BUILD)/reset_x_bad \
 		--undriven prim_ready $(VERIFY_TOP_FILES) tests/reset_x_tb.sv
+
+# SCAN SHIFT
+# The newest stitched netlist of the level, and of its partitions for the top.
+BLOCK ?= tpg_sector
+SCAN_PARTITIONS_tpg_top = tpg_sector
+scan_netlist = $(firstword $(wildcard $(addprefix build/$(1)/,route.v cts.v place.v)) build/$(1)/route.v)
+SCAN_NETLISTS ?= $(foreach level,$(BLOCK) $(SCAN_PARTITIONS_$(BLOCK)),$(call scan_netlist,$(level)))
+SCAN_ARGUMENTS = --simulator '$(NETLIST_SIMULATION)' --top $(BLOCK) --bench tests/scan_shift_tb.sv \
+	$(addprefix --netlist ,$(SCAN_NETLISTS)) $(addprefix --cells ,$(VERIFY_CELL_MODELS) $(VERIFY_SRAM_MODELS))
+
+scan-shift:
+	python3 scripts/scan_shift.py --build $(VERIFY_BUILD)/scan_$(BLOCK) $(SCAN_ARGUMENTS)
+
+# One flop in the middle of chain 0 gets its scan enable tied low in the run's copy, so it takes D in shift.
+scan-shift-bad-input:
+	! python3 scripts/scan_shift.py --build $(VERIFY_BUILD)/scan_$(BLOCK)_bad --break-enable $(SCAN_ARGUMENTS)
