@@ -11,4 +11,17 @@ tpg_top_MACRO_LIBS_SLOW = $(foreach macro,$(tpg_top_MACROS),$(SRAM_VIEWS)/lib/$(
     $(PARTITION_VIEWS)/tpg_sector_slow.lib
 tpg_top_MACRO_LIBS_FAST = $(foreach macro,$(tpg_top_MACROS),$(SRAM_VIEWS)/lib/$(macro)_fast_1p32V_m55C.lib) \
     $(PARTITION_VIEWS)/tpg_sector_fast.lib
-tpg_top_KEEP =
+# The partition's GDS is named by its full path, which no stage rule matches, so that the top's GDS is merged
+# again when it changes but make never runs the partition's own stages from here.
+PARTITION_GDS ?= $(abspath $(BUILD)/tpg_sector/final.gds)
+tpg_top_MACRO_GDS = $(foreach macro,$(tpg_top_MACROS),$(SRAM_VIEWS)/gds/$(macro).gds) $(PARTITION_GDS)
+$(BUILD)/tpg_top/final.gds: $(tpg_top_MACRO_GDS)
+
+# CLOCK TREE AND PARTITION PIN DIODES
+# The top's clock tree stage ends with a step of its own, which puts diodes beside the partitions' pins after the
+# repair, so that routing starts from a database that holds them.
+$(BUILD)/tpg_top/cts.odb: $(BUILD)/tpg_top/cts.stamp flow/tpg_top/antennas.tcl
+	$(call layout_stage,tpg_top,cts)
+	@$(call block_env,tpg_top) $(LAYOUT) flow/tpg_top/antennas.tcl > $(BUILD)/tpg_top/logs/antennas.log 2>&1 \
+	    || { tail -20 $(BUILD)/tpg_top/logs/antennas.log; rm -f $@; exit 1; }
+	@grep -E '^(ANTENNA|CHECK|TIMING)' $(BUILD)/tpg_top/logs/antennas.log

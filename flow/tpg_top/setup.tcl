@@ -72,6 +72,7 @@ set signal_layers Metal2-TopMetal1
 set top_supply_layer TopMetal2
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_cell sg13g2_antennanp
+set pin_buffer_cell sg13g2_buf_4      ;# under each partition output
 set antenna_margin 30               ;# percent below the allowed ratios
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
