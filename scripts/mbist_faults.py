@@ -18,7 +18,7 @@ for sector in range(4):
 MACROS += [("u_ring_table.u_sram", 48), ("u_prim_buffer.u_sram", 64)]
 
 ENTRIES = 256
-RESULT = re.compile(r"MBIST RESULT .*: done (\S+) fail (\S+) fail_macro (\d+) fail_address (\d+) cycles (\d+)")
+RESULT = re.compile(r"MBIST RESULT .*: done (\S+) fail (\S+) id (\d+) address (\d+) cycles (\d+)")
 
 
 def parse_arguments():

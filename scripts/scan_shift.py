@@ -286,7 +286,7 @@ def main():
     parser.add_argument("--claim-length-offset", type=int, default=0,
                         help="adds this to every expected length, to see the check fail")
     parser.add_argument("--break-enable", action="store_true",
-                        help="ties low the scan enable of the middle flop of chain 0 in the copy, to see the check fail")
+                        help="ties low the scan enable of the middle flop of chain 0, to see the check fail")
     arguments = parser.parse_args()
 
     # The flow may rewrite its netlists at any time, so the reading and the run both take a copy.

@@ -130,9 +130,8 @@ module mbist_fault_tb;
       end
     end
 
-    $display("MBIST RESULT macro %0d address %0d bit %0d stuck %0d: done %b fail %b fail_macro %0d fail_address %0d cycles %0d",
-             macro, address, column, value, mbist_done, mbist_fail, mbist_fail_macro, mbist_fail_addr,
-             cycle - started);
+    $display("MBIST RESULT macro %0d address %0d bit %0d stuck %0d: done %b fail %b id %0d address %0d cycles %0d",
+             macro, address, column, value, mbist_done, mbist_fail, mbist_fail_macro, mbist_fail_addr, cycle - started);
     if (mbist_fail !== 1'b1 && mbist_done !== 1'b1) begin
       $error("no result within %0d cycles", limit);
     end

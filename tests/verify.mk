@@ -14,10 +14,12 @@ VERIFY_TOP_FILES = $(VERIFY_RTL) $(VERIFY_SRAM_MODELS) $(VERIFY_CELL_MODELS)
 verify: mbist-faults reset-x scan-shift
 
 # MBIST FAULT INJECTION
-# Rewrites the committed log.
+# The default rewrites the committed log; a run that must leave the checkout alone sets MBIST_LOG.
+MBIST_LOG ?= runs/mbist_faults.log
+
 mbist-faults:
 	python3 scripts/mbist_faults.py --simulator '$(CHECK_SIMULATION)' --build $(VERIFY_BUILD)/mbist \
-		--log runs/mbist_faults.log $(VERIFY_TOP_FILES) tests/mbist_fault_tb.sv
+		--log $(MBIST_LOG) $(VERIFY_TOP_FILES) tests/mbist_fault_tb.sv
 
 # Every expected id is shifted by one, so every fault run must fail.
 mbist-faults-bad-input:
@@ -39,7 +41,7 @@ reset-x-bad-input:
 # The newest stitched netlist of the level, and of its partitions for the top.
 BLOCK ?= tpg_sector
 SCAN_PARTITIONS_tpg_top = tpg_sector
-scan_netlist = $(firstword $(wildcard $(addprefix build/$(1)/,route.v cts.v place.v)) build/$(1)/route.v)
+scan_netlist = $(firstword $(wildcard $(addprefix build/$(1)/,final.v route.v cts.v place.v)) build/$(1)/route.v)
 SCAN_NETLISTS ?= $(foreach level,$(BLOCK) $(SCAN_PARTITIONS_$(BLOCK)),$(call scan_netlist,$(level)))
 SCAN_ARGUMENTS = --simulator '$(NETLIST_SIMULATION)' --top $(BLOCK) --bench tests/scan_shift_tb.sv \
 	$(addprefix --netlist ,$(SCAN_NETLISTS)) $(addprefix --cells ,$(VERIFY_CELL_MODELS) $(VERIFY_SRAM_MODELS))
