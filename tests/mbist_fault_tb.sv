@@ -75,8 +75,8 @@ module mbist_fault_tb;
     end
   end
 
-  // The kit models have no fault hook, so the bit is written back into the array on every falling edge. The
-  // models write on the rising edge and read on the next one, so every read sees the stuck value.
+  // A force cannot hold one bit of an array word, so the bit is written back into the array on every falling
+  // edge. The models write on the rising edge and read on the next one, so every read sees the stuck value.
   `define STICK(id, array) \
     id: begin \
       array[address][column] = value; \
