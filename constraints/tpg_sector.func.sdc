@@ -19,7 +19,7 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {link_valid[*] link_data[*] res_credit cfg_credit rst_n}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {bist_mode bist_enable bist_write bist_read bist_port bist_addr[*] bist_data test_mode scan_en scan_in[*]}]
 set_load 0.01 [get_ports {link_ready[*] res_valid res_data[*] res_live cfg_valid cfg_data[*]}]
