@@ -20,7 +20,7 @@ estimate_parasitics -placement
 buffer_ports
 
 # Inputs under case analysis in the functional mode get no buffer from buffer_ports, so a port that still meets
-# logic gets its buffer here.
+# logic gets its buffer here, kept from later repair.
 foreach port [get_ports * -filter "direction == input"] {
     set name [get_full_name $port]
     if {$name in [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]} continue
@@ -30,8 +30,9 @@ foreach port [get_ports * -filter "direction == input"] {
         set pin
     }]
     if {[llength $bare] > 0} {
-        insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port] -buffer_name port_buffer \
-            -net_name port_net
+        set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port] -buffer_name port_buffer \
+            -net_name port_net]
+        set_dont_touch $buffer
         puts "PORTS: buffer on $name"
     }
 }
