@@ -1,0 +1,51 @@
+# Mimulus-TPG build: bench, layout of both levels, hand-off views and sign-off.
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+BUILD := build
+THREADS ?= 4
+
+-include tools/tools.mk
+-include flow/flow.mk
+-include tools/equivalence.mk
+-include tb/bench.mk
+-include tests/verify.mk
+-include model/murphi/model.mk
+
+LEVELS = tpg_sector tpg_top
+CI = $(BUILD)/ci
+
+.PHONY: help ci ci-function ci-flow ci-early ci-floorplan ci-verify signoff signoff-% handoff
+
+help:
+	@echo "make ci               checks of every landing: bench, mutants, flow to placement, equivalence, early sign-off"
+	@echo "make bench            testbench runs in the simulator"
+	@echo "make verify           MBIST fault injection, reset from unknown, scan shift"
+	@echo "make model            protocol models (outside CI)"
+	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
+	@echo "make signoff          every level from a clean checkout to GDS, then sign-off"
+
+# CI
+ci: ci-function ci-flow tpg_sector-equivalence ci-early ci-floorplan
+
+ci-function:
+	signoff run signoff/tpg_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI)/tpg_top.function
+	signoff run signoff/tpg_sector.toml --only lock,design,bench -j $(THREADS) --out $(CI)/tpg_sector.function
+
+ci-flow: tpg_sector-place
+
+ci-early: tpg_sector-place tpg_top-synth
+	signoff run signoff/tpg_sector.toml --early $(BUILD)/tpg_sector/place.def --out $(CI)/tpg_sector.early
+	signoff run signoff/tpg_top.toml --early $(BUILD)/tpg_top/synth.v --out $(CI)/tpg_top.early
+
+ci-floorplan: tpg_sector-check
+
+# HAND-OFF
+handoff: tpg_sector-views tpg_sector-gds tpg_top-gds
+
+# SIGN-OFF
+signoff: handoff verify
+	signoff run signoff/tpg_sector.toml -j $(THREADS)
+	signoff run signoff/tpg_top.toml -j $(THREADS)
+
+signoff-%:
+	signoff run signoff/$*.toml -j $(THREADS)
