@@ -24,12 +24,16 @@ name = "*"
 modes = ["func", "mbist"]
 input_ns = [0.0, 3.636]
 output_ns = [0.0, 3.636]
+driver = "sg13g2_buf_4"
+load_ff = 10
 
 [[timing.port]]
-name = ["test_mode", "scan_en", "scan_in", "scan_out"]
+name = "*"
 modes = ["shift"]
 input_ns = [0.0, 12.0]
 output_ns = [0.0, 12.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
