@@ -140,3 +140,25 @@ Second review
      - Only hits and markers carry time. After each packet the link sends a hit or marker, so a packet holds the
        frontier for at most four cycles.
      - ``config``, a three-word packet on link 4 with an empty FIFO while the others carry hits.
+
+Changes after review
+--------------------
+
+Changes of the plan that came from later runs get the same treatment.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - Both offset banks side by side in row C leave only 337 routing tracks east of them for the 842 nets between
+       the south region and the vote band, since a macro blocks Metal1 to Metal4. Global routing of the partition
+       failed.
+     - serious
+     - The offset banks stand at the west edge as a mirrored pair with a 100 um tagger channel between their pins.
+     - Partition routing run with no violation, and the floorplan check of macro rows and orientations.

@@ -26,22 +26,30 @@ right at the pins. We stack the partition from north to south as follows.
   ``A_DOUT[c]`` and ``B_DOUT[c]``, which share an x position, so the mask bits reach their counters in a straight
   vertical run.
 - Row B: the odd mask bank, mirrored (MX), pins up, facing the band.
-- Row C: both offset banks side by side, R0, pins down, facing the taggers.
-- The south region: the taggers, the merge, the link stages behind their pins, and the result, configuration and
-  BIST registers behind theirs.
+- Row C: both offset banks at the west edge as a mirrored pair, the even bank R0 pins down over the odd bank MX pins
+  up, with a 100 um tagger channel between their pins.
+- The south region: the merge, the link stages behind their pins, and the result, configuration and BIST registers
+  behind theirs.
 
 Rows A and B stand against the west edge. The strip east of them carries the table addresses north and the
 results south.
 
-======================  =================  =========================================
-macro                   size (um)          placement
-======================  =================  =========================================
-2P 256x32 (mask even)   702.83 x 136.97    row A, west edge, R0
-2P 256x32 (mask odd)    702.83 x 136.97    row B, west edge, MX
-2P 256x16 (offset x2)   419.95 x 136.97    row C, side by side, R0
-======================  =================  =========================================
+=======================  =================  ====================================
+macro                    size (um)          placement
+=======================  =================  ====================================
+2P 256x32 (mask even)    702.83 x 136.97    row A, west edge, R0
+2P 256x32 (mask odd)     702.83 x 136.97    row B, west edge, MX
+2P 256x16 (offset even)  419.95 x 136.97    row C, west edge, R0
+2P 256x16 (offset odd)   419.95 x 136.97    row C, under the even bank, MX
+=======================  =================  ====================================
 
 Halos are 20 um on every side of a macro.
+
+The first floorplan put both offset banks side by side in one row, as the first review's plan did. Global routing
+then failed: 842 nets cross from the south region to the vote band and the east strip, and routing over a macro is
+blocked up to Metal4, so only the 337 tracks east of the two banks were left. Stacked at the west edge, the banks
+leave 543 um of the width open to those wires, and the partition routed with no violation. The tagger channel
+between the two banks' pins holds the read data registers and the taggers of both lanes.
 
 Outline
 ~~~~~~~
@@ -50,33 +58,36 @@ The height follows from the vote band. The design review counted the vote ring a
 is 85% of a band 282 um high under a 703 um mask bank. At the 60% density that we allow in the band, it needs
 168,000 / (0.60 x 703) = 398 um, so we take 400 um. The macro rows and halos then take
 
-   3 x 136.97 + 400 + 4 x 20 = 891 um
+   4 x 136.97 + 400 + 20 + 100 = 1068 um
 
-of the height, and the rest is the south region. Row C needs 2 x 419.95 + 20 = 860 um of the width.
+of the height, with the vote band's halos inside its 400 um and one halo between rows B and C. The rest, at least
+150 um under the halo of the odd offset bank, is the south region with the port registers. The flow stops if the
+outline leaves less.
 
 The area follows from 52% utilization, counting the cells after placement growth and the macros over the core.
 Our first estimate was 17,000 cells of 22 um2 on average, with about 2,600 scan flops of 63.5 um2, which gave an
 outline of 1010 x 1310 um (1:1.3). Trial synthesis now gives the partition 16,629 cells, 2,945 of them registers,
-in 266,561 um2. The flow sizes the core from that area:
+in 267,372 um2. The flow sizes the core from that area:
 
-   core area = (266,561 x 1.2 + 307,574) / 0.52 = 1,206,600 um2,
+   core area = (267,372 x 1.2 + 307,574) / 0.52 = 1,208,500 um2,
 
 where 1.2 covers the scan swap, the port buffers, the clock tree and repair, and 307,574 um2 are the four macros.
-At 1:1.3 this is a core of 963.36 x 1251.18 um and a die of 972.96 x 1266.30 um.
+At 1:1.3, on the site and row grid, this is a core of 964.32 x 1254.96 um and a die of 973.92 x 1270.08 um.
 
 ==============================  ================================
 item                            value
 ==============================  ================================
-die                             972.96 x 1266.30 um
-core                            963.36 x 1251.18 um
-macro area                      307,574 um2 (25.5% of the core)
-cells after growth              319,900 um2 (est.)
+die                             973.92 x 1270.08 um
+core                            964.32 x 1254.96 um
+macro area                      307,574 um2 (25.4% of the core)
+cells after growth              320,800 um2 (est.)
 vote band                       703 x 400 um
-south region                    963 x 360 um
-east strip beside rows A, B     about 240 um wide
+tagger channel                  420 x 100 um
+south region                    964 x 167 um
+east strip beside rows A to C   about 260 um wide
 ==============================  ================================
 
-The south region must keep at least 300 um and the east strip at least 200 um. The flow stops if the outline
+The south region must keep at least 150 um and the east strip at least 200 um. The flow stops if the outline
 leaves less.
 
 Pins
