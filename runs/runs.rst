@@ -1,0 +1,92 @@
+Runs
+====
+
+One row for each run that decided something. Setup and hold are the worst slack at the slow and fast corners
+(ns), TNS the total negative setup slack (ns), overflow the global router's, DRC the detailed router's markers, and
+area the cell area without fill (um2). The record of each run is the file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 8 8 8 8 6 10
+
+   * - run
+     - commit
+     - stage
+     - setup
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - :doc:`trial_synthesis` (partition)
+     - ``3dca45d``
+     - synthesis
+     - 0.00 (est.)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 267,372
+   * - :doc:`trial_synthesis` (top)
+     - ``f03cd02``
+     - synthesis
+     - +0.49 (ideal)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`sector_first_layout`, row C side by side
+     - ``93a74bb``
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - failed
+     - n/a
+     - n/a
+   * - :doc:`sector_first_layout`, offset banks stacked
+     - ``f5af223``
+     - placement
+     - -0.595
+     - -2.16
+     - -0.303 / -0.141 (ideal clock)
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`sector_first_layout`, offset banks stacked
+     - ``f5af223``
+     - final
+     - +0.363
+     - 0
+     - +0.174 / +0.066
+     - 0
+     - 0
+     - n/a
+   * - :doc:`top_first_placement`, stand-in partition views, FIFOs fenced
+     - ``8a7372e``
+     - placement
+     - -1.87
+     - -87
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`top_first_placement`, stand-in partition views, repeaters fenced
+     - ``8a7372e``
+     - placement
+     - -0.599
+     - -56.9
+     - -0.508 / -0.214
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`top_first_placement`, partition views
+     - ``a451869``
+     - placement
+     - +0.99
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
