@@ -3,7 +3,7 @@ Runs
 
 One row for each run that decided something. Setup and hold are the worst slack at the slow and fast corners
 (ns), TNS the total negative setup slack (ns), overflow the global router's, DRC the detailed router's markers, and
-area the cell area without fill (um2). The record of each run is the file named in the first column.
+area the cell area without fill (um2). The first column gives the title of the run's record.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +18,7 @@ area the cell area without fill (um2). The record of each run is the file named 
      - overflow
      - DRC
      - area
-   * - :doc:`trial_synthesis` (partition)
+   * - Trial synthesis (partition)
      - ``3dca45d``
      - synthesis
      - 0.00 (est.)
@@ -27,7 +27,7 @@ area the cell area without fill (um2). The record of each run is the file named 
      - n/a
      - n/a
      - 267,372
-   * - :doc:`trial_synthesis` (top)
+   * - Trial synthesis (top)
      - ``f03cd02``
      - synthesis
      - +0.49 (ideal)
@@ -36,7 +36,7 @@ area the cell area without fill (um2). The record of each run is the file named 
      - n/a
      - n/a
      - n/a
-   * - :doc:`sector_first_layout`, row C side by side
+   * - First layout of the partition, row C side by side
      - ``93a74bb``
      - global route
      - n/a
@@ -45,7 +45,7 @@ area the cell area without fill (um2). The record of each run is the file named 
      - failed
      - n/a
      - n/a
-   * - :doc:`sector_first_layout`, offset banks stacked
+   * - First layout of the partition, offset banks stacked
      - ``f5af223``
      - placement
      - -0.595
@@ -54,7 +54,7 @@ area the cell area without fill (um2). The record of each run is the file named 
      - n/a
      - n/a
      - n/a
-   * - :doc:`sector_first_layout`, offset banks stacked
+   * - First layout of the partition, offset banks stacked
      - ``f5af223``
      - final
      - +0.363
@@ -63,7 +63,7 @@ area the cell area without fill (um2). The record of each run is the file named 
      - 0
      - 0
      - n/a
-   * - :doc:`top_first_placement`, stand-in partition views, FIFOs fenced
+   * - First placement of the top, stand-in partition views, FIFOs fenced
      - ``8a7372e``
      - placement
      - -1.87
@@ -72,7 +72,7 @@ area the cell area without fill (um2). The record of each run is the file named 
      - n/a
      - n/a
      - n/a
-   * - :doc:`top_first_placement`, stand-in partition views, repeaters fenced
+   * - First placement of the top, stand-in partition views, repeaters fenced
      - ``8a7372e``
      - placement
      - -0.599
@@ -81,7 +81,7 @@ area the cell area without fill (um2). The record of each run is the file named 
      - n/a
      - n/a
      - n/a
-   * - :doc:`top_first_placement`, partition views
+   * - First placement of the top, partition views
      - ``a451869``
      - placement
      - +0.99
