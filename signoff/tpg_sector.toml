@@ -53,3 +53,17 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains by the layout flow"
+
+# RESET
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_function.stages", "u_reset_memory.stages"]
+modes = ["func", "mbist"]
+reason = "rst_n asserts asynchronously and is released through the level's own two-flop synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan test bypasses the synchronizers, and the tester changes rst_n only while the clock stands"

@@ -83,3 +83,17 @@ sources.VSS = [
     ["TopMetal2", 5.0, 1847.16], ["TopMetal2", 4195.0, 1847.16], ["TopMetal2", 5.0, 1947.96], ["TopMetal2", 4195.0, 1947.96],
     ["TopMetal2", 5.0, 2048.76], ["TopMetal2", 4195.0, 2048.76],
 ]
+
+# RESET
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_bist_reset.stages", "u_func_reset.stages"]
+modes = ["func", "mbist"]
+reason = "rst_n asserts asynchronously and is released through the level's own two-flop synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan test bypasses the synchronizers, and the tester changes rst_n only while the clock stands"
