@@ -28,12 +28,14 @@ module tpg_tb_link #(
 
   localparam int FLAG_HOLD = 44;
   localparam int FLAG_BARRIER = 45;
+  localparam int FLAG_COUNTED = 46;
 
   typedef enum logic [1:0] {SENDING, PAUSING, WAITING, FINISHED} mode_type;
 
   logic [51:0] entries [DEPTH];         // kind, flags, id, word
   int index;
   int pause_left;
+  logic pause_counted;                  // only cycles with ready high count
   logic barrier;
   mode_type mode;
 
@@ -84,6 +86,7 @@ module tpg_tb_link #(
           valid <= 1'b0;
           probe <= '0;
           pause_left <= int'(entry[31:0]);
+          pause_counted <= entry[FLAG_COUNTED];
           mode <= PAUSING;
           break;
         end
@@ -132,6 +135,7 @@ module tpg_tb_link #(
     trigger = '0;
     index = -1;
     pause_left = 0;
+    pause_counted = 1'b0;
     phase = 0;
     barrier = 1'b0;
     mode = WAITING;
@@ -171,10 +175,12 @@ module tpg_tb_link #(
           end
         end
         PAUSING: begin
-          if (pause_left <= 1) begin
-            advance(index + 1);
-          end else begin
-            pause_left <= pause_left - 1;
+          if (!pause_counted || ready) begin
+            if (pause_left <= 1) begin
+              advance(index + 1);
+            end else begin
+              pause_left <= pause_left - 1;
+            end
           end
         end
         WAITING: begin

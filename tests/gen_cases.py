@@ -19,6 +19,7 @@ PHASE = 3
 END = 4
 HOLD = 1                     # flag: repeat the latest marker while stopped
 BARRIER = 2                  # flag: the bench releases the phase once every link waits
+COUNTED = 4                  # flag: a pause counts only cycles with hit_ready high
 
 # EXPECTED ENTRIES
 REQUIRED = 0
@@ -70,11 +71,12 @@ class Link:
         for word in words:
             self._word(word)
 
-    def pause(self, cycles):
-        if self.entries and self.entries[-1][0] == GAP:
-            self.entries[-1] = (GAP, 0, 0, self.entries[-1][3] + cycles)
+    def pause(self, cycles, counted=False):
+        flags = COUNTED if counted else 0
+        if self.entries and self.entries[-1][:2] == (GAP, flags):
+            self.entries[-1] = (GAP, flags, 0, self.entries[-1][3] + cycles)
         else:
-            self.entries.append((GAP, 0, 0, cycles))
+            self.entries.append((GAP, flags, 0, cycles))
 
     def trigger(self, ident):
         self.entries.append((TRIGGER, 0, ident, 0))
@@ -285,6 +287,10 @@ def lay(case, first_time, count, step, plan, barriers=()):
                     link.pause(1)
                 elif kind == "pause":
                     link.pause(item[1])
+                elif kind == "counted pause":
+                    link.pause(item[1], counted=True)
+                elif kind == "ahead":
+                    link.marker(max(link.time, time + item[1]))
                 elif kind == "words":
                     link.configure(item[1])
                 elif kind == "trigger":
