@@ -61,6 +61,7 @@
       "+test=latency",
       "+test=reset",
       "+test=silent",
+      "+test=watchdog",
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
       "+test=mbist",

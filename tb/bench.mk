@@ -28,6 +28,7 @@ BENCH_RUNS ?= \
 	test=latency \
 	test=reset \
 	test=silent \
+	test=watchdog \
 	test=backpressure,seed=1 \
 	test=backpressure,seed=2 \
 	test=mbist \

@@ -666,6 +666,76 @@ def silent():
     return case
 
 
+def watchdog():
+    """A link paused for exactly one counted cycle less than its watchdog limit and for exactly the limit, at limits
+    16, 17 and 5, then sending hits at its own latest time: kept after the shorter pause, late after the longer."""
+    case = Case("watchdog", 10)
+    rng = case.rng
+    tables = Tables(rng, 128)
+    tables.random_page(0)
+    watched = [4 * s + (s + 2) % 4 for s in range(SECTORS)]
+
+    # An offset of 500 puts a returning hit in the oldest open bin, so a single close makes it late.
+    edge = []
+    for s in range(SECTORS):
+        edge.append(tables.channels[s][8:12])
+        for channel in edge[s]:
+            tables.offsets[s][channel] = 500
+    start = 400_000
+    load(case, tables, start - 2000, entries=range(32))
+    case.start(start)
+    traffic = mixed(case, tables.channels, 0.4)
+
+    # A drop lasts only until the link's next hit or marker, which can bring it back before any bin closes. Each
+    # pause is therefore cut in two by a packet, which clears the count but not the flag: only the first part can
+    # drop the link, and the drop lasts through the second. The other links run ahead meanwhile, so the returning
+    # hits' bin can close at once.
+    limits = [16, 17, 5]
+    spacing = 450
+    windows = {}
+    writes = {}
+    barriers = set()
+    for i, limit in enumerate(limits):
+        base = 150 + spacing * i
+        if i > 0:
+            writes[base] = limit
+            barriers.add(base + 60)
+        for position, first, kept in [(base + 150, limit - 1, True), (base + 300, limit, False)]:
+            windows[position] = (limit, first, kept)
+            barriers.add(position - 12)
+
+    def returning(s, n, limit, first, kept):
+        entry = rng.randrange(32)
+        link = case.links[n]
+        items = [("counted pause", first),
+                 ("words", link_words.packet(link_words.TARGET_RING_TABLE, entry, tables.ring[entry])),
+                 ("counted pause", limit - 1)]
+        kind = "old" if kept else "late"
+        items += [(kind, rng.choice(edge[s]), link.time + 1 + k) for k in range(4)]
+        return items + [("marker",)]
+
+    def plan(n, p, time):
+        s = n // 4
+        if p in writes and n == 4 * s + (watched[s] + 1) % 4:
+            return packet_items(link_words.sector_register_packet(link_words.REGISTER_WATCHDOG_LIMIT, writes[p]))
+        for position, (limit, first, kept) in windows.items():
+            if position - 10 <= p < position + 60:
+                if n != watched[s]:
+                    return [("ahead", 600)] if p >= position else [("marker",)]
+                if p == position:
+                    return returning(s, n, limit, first, kept)
+                return [("marker",)]
+        return traffic(n, p, time)
+
+    time = lay(case, start + CLOSE_MARGIN + 1, 150 + spacing * len(limits) + 100, CLOCK_UNITS, plan,
+               barriers=barriers)
+    case.finish(time + 1000)
+    case.expect(0)
+    case.summary.append(f"{4 * SECTORS * len(limits)} hits after the pauses of the limit are late in the chip "
+                        "and left out of the model's streams")
+    return case
+
+
 def backpressure():
     """Every bin makes a primitive, one sector lags, and prim_ready stays low while every link sends hits."""
     case = Case("backpressure", 7)
@@ -875,6 +945,7 @@ RUNS = {
     "latency": latency,
     "reset": reset,
     "silent": silent,
+    "watchdog": watchdog,
     "backpressure": backpressure,
     "mbist": mbist,
     "config": config,
