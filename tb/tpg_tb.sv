@@ -299,9 +299,34 @@ module tpg_tb;
     $display("%s: every hit_ready rose within %0d cycles", what, cycle - released);
   endtask
 
+  // RELEASE IN TEST MODE
+  // test_mode may change only while rst_n is low. The links wait at their next phase with valid low, so no word
+  // is taken while the logic is out of reset.
+  task automatic test_mode_release();
+    @(negedge clk);
+    test_mode = 1'b1;
+    repeat (8) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_ready(4, "the release in test mode");
+    repeat (8) begin
+      @(posedge clk);
+      if (prim_valid) begin
+        error("prim_valid is high after a release in test mode with no traffic");
+      end
+    end
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (2) @(posedge clk);
+    @(negedge clk);
+    test_mode = 1'b0;
+    repeat (4) @(posedge clk);
+  endtask
+
   // RESET IN MID-TRAFFIC
   // The reset changes on the falling edge, as an asynchronous reset would, and phase 1 is presented while it is
-  // still low, so the first ready cycle after it carries a word.
+  // still low, so the first ready cycle after it carries a word. Between the two, the logic is released and reset
+  // again with test_mode high.
   task automatic run_reset();
     wait_trigger(TRIGGER_EVENT);
     abort <= 1'b1;
@@ -312,6 +337,7 @@ module tpg_tb;
     abort <= 1'b0;
     cut <= 1'b0;
     repeat (4) @(posedge clk);
+    test_mode_release();
     released_phase <= link_phase[0];
     repeat (2) @(posedge clk);
     @(negedge clk);
