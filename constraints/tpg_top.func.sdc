@@ -58,7 +58,9 @@ set_output_delay {*}$outside -max $control_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # RESET
-set_input_delay {*}$outside 0.0 [get_ports rst_n]
+# The reset counts from the clock's edge at the pin, not from the registers' mean arrival behind the tree, so that
+# its bound below covers its wire alone.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
 # rst_n has no timing relation to clk. It clears asynchronously and each level releases it through its own
 # synchronizer, so only its wire to the synchronizers and the partition pins is bounded.
 set_max_delay 3.6 -ignore_clock_latency -from [get_ports rst_n]
