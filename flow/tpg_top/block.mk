@@ -17,9 +17,9 @@ PARTITION_GDS ?= $(abspath $(BUILD)/tpg_sector/final.gds)
 tpg_top_MACRO_GDS = $(foreach macro,$(tpg_top_MACROS),$(SRAM_VIEWS)/gds/$(macro).gds) $(PARTITION_GDS)
 $(BUILD)/tpg_top/final.gds: $(tpg_top_MACRO_GDS)
 
-# CLOCK TREE AND PARTITION PIN DIODES
-# The top's clock tree stage ends with a step of its own, which puts diodes beside the partitions' pins after the
-# repair, so that routing starts from a database that holds them.
+# CLOCK TREE AND PARTITION PINS
+# The top's clock tree stage ends with a step of its own, which buffers the partitions' outputs under their pins
+# and puts diodes beside their inputs after the repair, so that routing starts from a database that holds them.
 $(BUILD)/tpg_top/cts.odb: $(BUILD)/tpg_top/cts.stamp flow/tpg_top/antennas.tcl
 	$(call layout_stage,tpg_top,cts)
 	@$(call block_env,tpg_top) $(LAYOUT) flow/tpg_top/antennas.tcl > $(BUILD)/tpg_top/logs/antennas.log 2>&1 \

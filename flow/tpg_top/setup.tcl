@@ -63,7 +63,9 @@ set sram_lead_cell sg13g2_dlygate4sd3_1
 set sram_lead_cells 4               ;# most delay cells in front of one gate
 
 # REPAIR
-set setup_margin 0.0
+# Setup repair keeps 0.4 ns in hand, because sign-off's slow extraction read the top's long wires up to 0.45 ns
+# slower than the flow's own.
+set setup_margin 0.4
 # Hold into the SRAMs needs a margin at the slow corner, which the kit's macro views leave thin.
 set hold_margin 0.1
 
