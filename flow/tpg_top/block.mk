@@ -11,6 +11,9 @@ tpg_top_MACRO_LIBS_SLOW = $(foreach macro,$(tpg_top_MACROS),$(SRAM_VIEWS)/lib/$(
     $(PARTITION_VIEWS)/tpg_sector_slow.lib
 tpg_top_MACRO_LIBS_FAST = $(foreach macro,$(tpg_top_MACROS),$(SRAM_VIEWS)/lib/$(macro)_fast_1p32V_m55C.lib) \
     $(PARTITION_VIEWS)/tpg_sector_fast.lib
+tpg_top_MACRO_LIBS_TYP = $(foreach macro,$(tpg_top_MACROS),$(SRAM_VIEWS)/lib/$(macro)_typ_1p20V_25C.lib) \
+    $(PARTITION_VIEWS)/tpg_sector_typ.lib
+
 # The partition's GDS is named by its full path, which no stage rule matches, so that the top's GDS is merged
 # again when it changes but make never runs the partition's own stages from here.
 PARTITION_GDS ?= $(abspath $(BUILD)/tpg_sector/final.gds)
