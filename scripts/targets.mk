@@ -1,0 +1,43 @@
+TARGETS_BUILD ?= $(BUILD)/targets
+FLAT_TOP = tpg_top
+FLAT_PARTITION = tpg_sector
+
+.PHONY: flat-timing flat-timing-bad-input
+
+# FLAT TIMING
+# Each level's netlist and parasitics come from its own full sign-off run, which extracts every corner from the
+# netlist it exports. FLAT_FROM=flow takes the flow's final netlists and their one extraction for both corners.
+FLAT_FROM ?= signoff
+FLAT_SIGNOFF_tpg_top ?= $(BUILD)/signoff/tpg_top
+FLAT_SIGNOFF_tpg_sector ?= $(BUILD)/signoff/tpg_sector
+FLAT_CORNERS = slow fast
+FLAT_MODES = func mbist shift
+FLAT_EXTRACTION_slow = slow_1p08V_125C
+FLAT_EXTRACTION_fast = fast_1p32V_m40C
+flat_netlist = $(if $(filter flow,$(FLAT_FROM)),$(BUILD)/$(1)/final.v,$(FLAT_SIGNOFF_$(1))/layout/final.v)
+flat_spef = $(if $(filter flow,$(FLAT_FROM)),$(BUILD)/$(1)/final.spef,$(FLAT_SIGNOFF_$(1))/parasitics/$(FLAT_EXTRACTION_$(2)).spef)
+
+# The partition is linked from its netlist, so its own timing views stay out of the libraries.
+FLAT_MACRO_LIBS_SLOW = $(tpg_sector_MACRO_LIBS_SLOW) $(filter-out $(PARTITION_VIEWS)/%,$(tpg_top_MACRO_LIBS_SLOW))
+FLAT_MACRO_LIBS_FAST = $(tpg_sector_MACRO_LIBS_FAST) $(filter-out $(PARTITION_VIEWS)/%,$(tpg_top_MACRO_LIBS_FAST))
+FLAT_LIBS = $(foreach lib,$(CELL_LIBS_SLOW) $(FLAT_MACRO_LIBS_SLOW),--lib slow=$(lib)) \
+    $(foreach lib,$(CELL_LIBS_FAST) $(FLAT_MACRO_LIBS_FAST),--lib fast=$(lib))
+
+FLAT_TOP_SDC ?= $(foreach mode,$(FLAT_MODES),--sdc $(mode)=constraints/$(FLAT_TOP).$(mode).sdc)
+FLAT_ARGUMENTS = --timer '$(LAYOUT)' --top $(FLAT_TOP) --partition $(FLAT_PARTITION) $(FLAT_LIBS) \
+    --top-netlist $(call flat_netlist,$(FLAT_TOP)) --partition-netlist $(call flat_netlist,$(FLAT_PARTITION)) \
+    $(foreach corner,$(FLAT_CORNERS),--top-spef $(corner)=$(call flat_spef,$(FLAT_TOP),$(corner)) \
+        --partition-spef $(corner)=$(call flat_spef,$(FLAT_PARTITION),$(corner)))
+
+flat-timing:
+	@python3 scripts/flat_timing.py $(FLAT_ARGUMENTS) $(FLAT_TOP_SDC) \
+	    --build $(TARGETS_BUILD)/flat --results $(TARGETS_BUILD)/flat_timing.txt
+
+# The run's copy of the functional constraints has its period cut to 5 ns, which the design cannot meet.
+flat-timing-bad-input:
+	@mkdir -p $(TARGETS_BUILD)/flat_bad
+	@sed 's/^set period 7.2727/set period 5.0/' constraints/$(FLAT_TOP).func.sdc > $(TARGETS_BUILD)/flat_bad/func.sdc
+	@grep -q '^set period 5.0' $(TARGETS_BUILD)/flat_bad/func.sdc
+	@! python3 scripts/flat_timing.py $(FLAT_ARGUMENTS) --sdc func=$(TARGETS_BUILD)/flat_bad/func.sdc \
+	    --build $(TARGETS_BUILD)/flat_bad --results $(TARGETS_BUILD)/flat_bad/flat_timing.txt
+	@grep '^problem: func slow: setup slack -' $(TARGETS_BUILD)/flat_bad/flat_timing.txt
