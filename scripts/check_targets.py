@@ -23,7 +23,6 @@ CLOSE_TO_PRIMITIVE = 13
 # The bench sees both bounds at the top's ports. A hit whose bin the next words close leaves within 11 + 13 cycles,
 # and a sector closes a bin 8 cycles after the word that moves its frontier past it.
 WORD_TO_CLOSE = 8
-PARTITION_LAYERS = ("Metal1", "Metal5")
 TOP_LAYERS = ("Metal1", "TopMetal1")
 TOP_SUPPLY_LAYER = "TopMetal2"
 PARTITION_GRID_LAYERS = ("Metal5", "TopMetal1")
@@ -102,6 +101,10 @@ def partition_floorplan(checks, arguments):
     checks.check(result.returncode == 0 and not failed,
                  f"partition floorplan check on its final DEF: {len(failed)} failed"
                  + (f" ({failed[0]})" if failed else "") + (f", exit {result.returncode}" if result.returncode else ""))
+    for pattern in (r"signal pins on the south edge", r"pins run west to east", r"signal wires on"):
+        line = next((line for line in text.splitlines() if re.search(pattern, line)), None)
+        checks.check(line is not None and line.startswith("ok"),
+                     "partition " + (line[6:] if line else f"floorplan check printed no line on '{pattern}'"))
     checks.check(aspect is not None, "partition aspect " + (
         f"1:{aspect.group(3)} ({aspect.group(1)} x {aspect.group(2)} um core, about 1:1.3)" if aspect
         else "not in the floorplan check's output"))
@@ -189,10 +192,6 @@ def top_floorplan(checks, arguments):
         found = supplies.get(net, set())
         checks.check(TOP_SUPPLY_LAYER in found,
                      f"top {net} on {sorted(found, key=LAYERS.index)}, carried on {TOP_SUPPLY_LAYER}")
-    partition_wires = partition["wire_layers"]
-    checks.check(bool(partition_wires) and partition_wires <= set(layer_range(*PARTITION_LAYERS)),
-                 f"partition signal wires on {sorted(partition_wires, key=LAYERS.index)}"
-                 f" ({PARTITION_LAYERS[0]} to {PARTITION_LAYERS[1]})")
 
 
 # SCAN CHAINS
