@@ -9,6 +9,7 @@
     "rtl/sector_link_in.sv",
     "rtl/sector_merge.sv",
     "rtl/sector_tables.sv",
+    "rtl/sector_bin_compare.sv",
     "rtl/sector_tagger.sv",
     "rtl/sector_vote_ring.sv",
     "rtl/sector_result.sv",

@@ -1,7 +1,9 @@
 // Offset and vote mask banks of the sector with the address and lane registers around them.
 module sector_tables
   import tpg_pkg::*;
-(
+#(
+  parameter int BIN_DISTANCE_BITS = $clog2(OPEN_BINS * BIN_WIDTH) + 1
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic memory_rst_n,
@@ -33,9 +35,11 @@ module sector_tables
 
   // LANES AT THE READ DATA REGISTERS
   output logic [1:0] hit_valid,
-  output logic [1:0] hit_parity,
+  output logic [1:0] hit_offset_parity,
+  output logic [1:0] hit_mask_parity,
   output logic [1:0][TIME_BITS-1:0] hit_distance,   // time less the oldest bin's start
-  output logic [2:0] hit_index,
+  output logic [1:0][OPEN_BINS-1:1][BIN_DISTANCE_BITS-1:0] hit_bin_distance,
+  output logic [OPEN_BINS-1:0][2:0] hit_bin_index,
   output logic token,
   output logic [LINKS-1:0] token_flags,
 
@@ -108,7 +112,8 @@ module sector_tables
 
   // LANE REGISTERS, STAGES 4 AND 5
   // The lanes pass the address register and the macro's input register and meet their read data at the
-  // wrapper registers. The time relative to the oldest bin is formed on the way.
+  // wrapper registers. The time relative to the oldest bin is formed on the way, and from it the distance
+  // to the start of each later bin and the ring index of each bin, so the tagger only compares.
   logic [1:0] issue_valid;
   logic [1:0] issue_parity;
   logic [1:0][TIME_BITS-1:0] issue_time;
@@ -139,9 +144,11 @@ module sector_tables
       access_token <= 1'b0;
       access_flags <= '0;
       hit_valid <= '0;
-      hit_parity <= '0;
+      hit_offset_parity <= '0;
+      hit_mask_parity <= '0;
       hit_distance <= '0;
-      hit_index <= '0;
+      hit_bin_distance <= '0;
+      hit_bin_index <= '0;
       token <= 1'b0;
       token_flags <= '0;
     end else begin
@@ -160,9 +167,18 @@ module sector_tables
       access_token <= issue_token;
       access_flags <= issue_flags;
       hit_valid <= access_valid;
-      hit_parity <= access_parity;
+      hit_offset_parity <= access_parity;
+      hit_mask_parity <= access_parity;
       hit_distance <= access_distance;
-      hit_index <= access_index;
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int bin = 1; bin < OPEN_BINS; bin++) begin
+          hit_bin_distance[lane][bin] <= access_distance[lane][BIN_DISTANCE_BITS-1:0]
+            - BIN_DISTANCE_BITS'(bin * BIN_WIDTH);
+        end
+      end
+      for (int bin = 0; bin < OPEN_BINS; bin++) begin
+        hit_bin_index[bin] <= access_index + 3'(bin);
+      end
       token <= access_token;
       token_flags <= access_flags;
     end

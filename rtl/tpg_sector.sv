@@ -194,6 +194,8 @@ module tpg_sector
   );
 
   // TABLES
+  localparam int BIN_DISTANCE_BITS = $clog2(OPEN_BINS * BIN_WIDTH) + 1;
+
   logic macro_enable;
   logic macro_a_write;
   logic macro_a_read;
@@ -202,9 +204,11 @@ module tpg_sector
   logic [ENTRY_BITS-1:0] macro_addr;
   logic macro_data;
   logic [1:0] hit_valid;
-  logic [1:0] hit_parity;
+  logic [1:0] hit_offset_parity;
+  logic [1:0] hit_mask_parity;
   logic [1:0][TIME_BITS-1:0] hit_distance;
-  logic [2:0] hit_index;
+  logic [1:0][OPEN_BINS-1:1][BIN_DISTANCE_BITS-1:0] hit_bin_distance;
+  logic [OPEN_BINS-1:0][2:0] hit_bin_index;
   logic token;
   logic [LINKS-1:0] token_flags;
   logic [1:0][15:0] offset_a;
@@ -212,7 +216,9 @@ module tpg_sector
   logic [1:0][31:0] mask_a;
   logic [1:0][31:0] mask_b;
 
-  sector_tables u_tables (
+  sector_tables #(
+    .BIN_DISTANCE_BITS(BIN_DISTANCE_BITS)
+  ) u_tables (
     .clk(clk),
     .rst_n(rst_function_n),
     .memory_rst_n(rst_memory_n),
@@ -236,9 +242,11 @@ module tpg_sector
     .bist_addr(macro_addr),
     .bist_data(macro_data),
     .hit_valid(hit_valid),
-    .hit_parity(hit_parity),
+    .hit_offset_parity(hit_offset_parity),
+    .hit_mask_parity(hit_mask_parity),
     .hit_distance(hit_distance),
-    .hit_index(hit_index),
+    .hit_bin_distance(hit_bin_distance),
+    .hit_bin_index(hit_bin_index),
     .token(token),
     .token_flags(token_flags),
     .offset_a(offset_a),
@@ -253,13 +261,17 @@ module tpg_sector
   logic [1:0][2:0] tag;
   logic [1:0][CANDIDATES-1:0] votes;
 
-  sector_tagger u_tagger0 (
+  sector_tagger #(
+    .BIN_DISTANCE_BITS(BIN_DISTANCE_BITS)
+  ) u_tagger0 (
     .clk(clk),
     .rst_n(rst_function_n),
     .valid(hit_valid[0]),
-    .parity(hit_parity[0]),
+    .offset_parity(hit_offset_parity[0]),
+    .mask_parity(hit_mask_parity[0]),
     .hit_distance(hit_distance[0]),
-    .oldest_index(hit_index),
+    .bin_distance(hit_bin_distance[0]),
+    .bin_index(hit_bin_index),
     .offset(offset_a),
     .mask(mask_a),
     .in_bin(in_bin[0]),
@@ -268,13 +280,17 @@ module tpg_sector
     .votes(votes[0])
   );
 
-  sector_tagger u_tagger1 (
+  sector_tagger #(
+    .BIN_DISTANCE_BITS(BIN_DISTANCE_BITS)
+  ) u_tagger1 (
     .clk(clk),
     .rst_n(rst_function_n),
     .valid(hit_valid[1]),
-    .parity(hit_parity[1]),
+    .offset_parity(hit_offset_parity[1]),
+    .mask_parity(hit_mask_parity[1]),
     .hit_distance(hit_distance[1]),
-    .oldest_index(hit_index),
+    .bin_distance(hit_bin_distance[1]),
+    .bin_index(hit_bin_index),
     .offset(offset_b),
     .mask(mask_b),
     .in_bin(in_bin[1]),
