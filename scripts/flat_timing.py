@@ -142,10 +142,7 @@ def main():
     if not corners or not modes:
         missing.append("libraries of a corner and the constraints of a mode")
     if missing:
-        for item in missing:
-            print(f"missing: {item}")
-        print("flat-timing FAIL: inputs missing")
-        return 1
+        return finish(arguments.results, [], [f"missing: {item}" for item in missing])
     # The flow and sign-off may rewrite these files during the run, so every session reads the same copies.
     copies = Path(arguments.build) / "inputs"
     copies.mkdir(parents=True, exist_ok=True)
@@ -164,8 +161,7 @@ def main():
         partition_spef[corner] = [copy(partition_spef[corner][0], f"{arguments.partition}_{corner}.spef")]
     instances = partition_instances(arguments.top_netlist, arguments.partition)
     if not instances:
-        print(f"flat-timing FAIL: no instance of {arguments.partition} in {arguments.top_netlist}")
-        return 1
+        return finish(arguments.results, [], [f"no instance of {arguments.partition} in {arguments.top_netlist}"])
 
     # SESSIONS
     rows = []
@@ -199,13 +195,15 @@ def main():
                 label = key.replace("boundary_", "").replace("_", " ")
                 lines.append(f"{mode:<6} {corner:<6} {label:<13} {entry[0]:>7.3f}  {entry[1]} -> {entry[2]}")
     lines.append("")
-    lines += [f"problem: {failure}" for failure in failures]
-    lines.append(f"flat-timing {'FAIL' if failures else 'PASS'}")
-    Path(arguments.results).parent.mkdir(parents=True, exist_ok=True)
-    Path(arguments.results).write_text("\n".join(lines) + "\n")
-    for failure in failures:
-        print(f"problem: {failure}")
-    print(f"flat-timing {'FAIL' if failures else 'PASS'} ({arguments.results})")
+    return finish(arguments.results, lines, failures)
+
+
+def finish(results, lines, failures):
+    verdict = f"flat-timing {'FAIL' if failures else 'PASS'}"
+    problems = [f"problem: {failure}" for failure in failures]
+    Path(results).parent.mkdir(parents=True, exist_ok=True)
+    Path(results).write_text("\n".join(lines + problems + [verdict]) + "\n")
+    print("\n".join(problems + [f"{verdict} ({results})"]))
     return 1 if failures else 0
 
 
