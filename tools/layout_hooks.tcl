@@ -8,3 +8,12 @@ proc hook_report {stage} {
 proc hook_tree_options {} {
     list -max_skew $::tree_max_skew
 }
+
+# An ECO round repairs only the ends that miss and moves no cell that it leaves alone. Without -hold_missed_only the
+# repair also pads ends that meet hold narrowly (RSZ-9495), so a clean design would still change.
+proc hook_eco_repair_options {check} {
+    if {$check eq "hold"} {
+        return {-hold_missed_only -skip_cell_moves}
+    }
+    return {-skip_cell_moves}
+}

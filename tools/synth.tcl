@@ -31,7 +31,15 @@ set_flatten_separator /
 set_keep_hierarchy -all
 
 # DESIGN
-read_rtl -top $block {*}$sources
+# A hardened block named in SYNTH_BOXES stays an instance with the ports of its RTL, for a level synthesized before
+# that block has its views.
+set boxes {}
+if {[info exists ::env(SYNTH_BOXES)]} {
+    foreach box $::env(SYNTH_BOXES) {
+        lappend boxes -blackbox $box
+    }
+}
+read_rtl -top $block {*}$boxes {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # BUILD
