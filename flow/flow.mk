@@ -7,6 +7,7 @@ export TECH_LEF = $(PLATFORM)/lef/sg13g2_tech.lef
 export CELL_LEF = $(PLATFORM)/lef/sg13g2_stdcell.lef
 export CELL_LIBS_SLOW = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export CELL_LIBS_FAST = $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export CELL_LIBS_TYP = $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 export RC_FILE = $(PLATFORM)/setRC.tcl
 export RCX_RULES = $(PLATFORM)/rcx_patterns.rules
 LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
@@ -19,7 +20,7 @@ PLACE_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl scan.tcl place.tcl)
 CTS_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl cts.tcl)
 ROUTE_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl route.tcl)
 FINAL_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl final.tcl)
-VIEW_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl views.tcl)
+VIEW_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl views.tcl constraints.tcl check_views.py)
 
 # OPEN TOOLS
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
@@ -34,7 +35,13 @@ kit_files = $(TECH_LEF) $(CELL_LEF) $(CELL_LIBS_SLOW) $(CELL_LIBS_FAST) $(RC_FIL
 # The settings of one block for a tool run.
 block_env = BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=constraints/$(1).func.sdc LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
     MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS_SLOW="$($(1)_MACRO_LIBS_SLOW)" \
-    MACRO_LIBS_FAST="$($(1)_MACRO_LIBS_FAST)" SYNTH_EFFORT=$(SYNTHESIS_EFFORT)
+    MACRO_LIBS_FAST="$($(1)_MACRO_LIBS_FAST)" MACRO_LIBS_TYP="$($(1)_MACRO_LIBS_TYP)" SYNTH_EFFORT=$(SYNTHESIS_EFFORT)
+
+# HARDENED BLOCKS
+# A block of the flow that another one reads as a macro is hardened there, and it gets timing views and an
+# abstract.
+boxes_of = $(filter-out $(1),$(filter $(FLOW_BLOCKS),$(basename $(notdir $($(1)_MACRO_LEFS)))))
+HARDENED_BLOCKS = $(sort $(foreach block,$(FLOW_BLOCKS),$(call boxes_of,$(block))))
 
 # Rewrites a stamp only when the digest of its inputs changes, so that a stage follows the content of what it
 # reads and not its date.
@@ -54,8 +61,9 @@ define layout_stage
 endef
 
 .PHONY: FORCE
-.PRECIOUS: $(foreach stage,synth floorplan place cts route final views,$(BUILD)/%/$(stage).stamp) $(BUILD)/%/synth.v \
-    $(foreach stage,floorplan place cts route final,$(BUILD)/%/$(stage).odb) $(BUILD)/%/views/nodrive.sdc
+.PRECIOUS: $(foreach stage,synth floorplan place cts route final views,$(BUILD)/%/$(stage).stamp) \
+    $(BUILD)/%/synth.v $(foreach stage,floorplan place cts route final,$(BUILD)/%/$(stage).odb) \
+    $(BUILD)/%/nodrive.sdc
 
 # SYNTHESIS
 $(BUILD)/%/synth.stamp: FORCE
@@ -113,20 +121,37 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/common/gds.py
 # VIEWS
 # Timing views for a level above come from constraints without the driving cells at the ports, which would
 # otherwise count into every arc of the view.
-$(BUILD)/%/views/nodrive.sdc: constraints/%.func.sdc
+$(BUILD)/%/nodrive.sdc: constraints/%.func.sdc
 	@mkdir -p $(@D)
 	@grep -v '^set_driving_cell' $< > $@
 
-$(BUILD)/%/views.stamp: $(BUILD)/%/final.odb $(BUILD)/%/views/nodrive.sdc FORCE
-	$(call stamp,$< $(BUILD)/$*/final.spef $(BUILD)/$*/views/nodrive.sdc $(VIEW_SCRIPTS) $(call kit_files,$*) $(LAYOUT_HOOKS),$(LAYOUT))
+VIEW_CORNERS = slow typ fast
+view_modes = $(patsubst constraints/$(1).%.sdc,%,$(wildcard constraints/$(1).*.sdc))
 
+$(BUILD)/%/views.stamp: $(BUILD)/%/final.odb $(BUILD)/%/nodrive.sdc FORCE
+	$(call stamp,$< $(BUILD)/$*/final.spef $(BUILD)/$*/final.v $(BUILD)/$*/nodrive.sdc \
+	    $(wildcard constraints/$*.*.sdc) $(VIEW_SCRIPTS) $(call kit_files,$*) $(CELL_LIBS_TYP) $($*_MACRO_LIBS_TYP) \
+	    $(LAYOUT_HOOKS),$(LAYOUT) $(if $(filter $*,$(HARDENED_BLOCKS)),hardened))
+
+# A hardened block gets Liberty at each corner, every one written in a session of its own, and its abstract. Every
+# block gets its netlist, the final extraction under each corner's name and the constraints of each mode.
 $(BUILD)/%/views/done: $(BUILD)/%/views.stamp
 	@mkdir -p $(BUILD)/$*/logs
 	@echo "$*: views"
-	@for corner in slow fast; do \
-	    $(call block_env,$*) SDC=$(BUILD)/$*/views/nodrive.sdc VIEW_CORNER=$$corner $(LAYOUT) flow/common/views.tcl \
+	@rm -f $@
+	@for corner in $(if $(filter $*,$(HARDENED_BLOCKS)),$(VIEW_CORNERS)); do \
+	    $(call block_env,$*) SDC=$(BUILD)/$*/nodrive.sdc VIEW_CORNER=$$corner $(LAYOUT) flow/common/views.tcl \
 	        > $(BUILD)/$*/logs/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/$*/logs/views_$$corner.log; exit 1; }; \
 	done
+	@for mode in $(call view_modes,$*); do \
+	    $(call block_env,$*) SDC=constraints/$*.$$mode.sdc VIEW_MODE=$$mode $(LAYOUT) flow/common/constraints.tcl \
+	        > $(BUILD)/$*/logs/views_$$mode.log 2>&1 || { tail -20 $(BUILD)/$*/logs/views_$$mode.log; exit 1; }; \
+	done
+	@# The kit's extraction rules hold one model, so every corner's SPEF is the final extraction itself.
+	@for corner in $(VIEW_CORNERS); do cp $(BUILD)/$*/final.spef $(BUILD)/$*/views/$*_$$corner.spef; done
+	@cp $(BUILD)/$*/final.v $(BUILD)/$*/views/$*.v
+	$(if $(filter $*,$(HARDENED_BLOCKS)),@python3 flow/common/check_views.py --block $* \
+	    $(foreach corner,$(VIEW_CORNERS),--lib $(corner)=$(BUILD)/$*/views/$*_$(corner).lib))
 	@touch $@
 
 # PICTURE
@@ -142,6 +167,7 @@ doc/images/%_placed.png: $(BUILD)/%/place.odb
 # TARGETS
 define block_targets
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-gds $(1)-views $(1)-picture
+.PHONY: $(1)-handoff
 $(1)-synth: $(BUILD)/$(1)/synth.v
 $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
 $(1)-place: $(BUILD)/$(1)/place.odb
@@ -151,5 +177,13 @@ $(1)-final: $(BUILD)/$(1)/final.odb
 $(1)-gds: $(BUILD)/$(1)/final.gds
 $(1)-views: $(BUILD)/$(1)/views/done
 $(1)-picture: doc/images/$(1)_placed.png
+$(1)-handoff: $(BUILD)/$(1)/views/done $(BUILD)/$(1)/views/$(1).gds
+
+$(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/final.gds
+	@mkdir -p $$(@D)
+	@cp $$< $$@
 endef
 $(foreach block,$(FLOW_BLOCKS),$(eval $(call block_targets,$(block))))
+
+# Every block's hand-off views, GDS included.
+handoff: $(addsuffix -handoff,$(FLOW_BLOCKS))

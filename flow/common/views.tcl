@@ -6,8 +6,7 @@ read_stage final [list $corner]
 read_spef $build/final.spef
 
 file mkdir $build/views
-write_timing_model -corner $corner -library_name ${block}_$corner $build/views/${block}_$corner.lib
+write_timing_model -scene $corner -library_name ${block}_$corner $build/views/${block}_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build/views/$block.lef
-    write_verilog $build/views/$block.v
 }

@@ -6,6 +6,7 @@ tpg_sector_MACROS = RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_b
 tpg_sector_MACRO_LEFS = $(foreach macro,$(tpg_sector_MACROS),$(SRAM_VIEWS)/lef/$(macro).lef)
 tpg_sector_MACRO_LIBS_SLOW = $(foreach macro,$(tpg_sector_MACROS),$(SRAM_VIEWS)/lib/$(macro)_slow_1p08V_125C.lib)
 tpg_sector_MACRO_LIBS_FAST = $(foreach macro,$(tpg_sector_MACROS),$(SRAM_VIEWS)/lib/$(macro)_fast_1p32V_m55C.lib)
+tpg_sector_MACRO_LIBS_TYP = $(foreach macro,$(tpg_sector_MACROS),$(SRAM_VIEWS)/lib/$(macro)_typ_1p20V_25C.lib)
 tpg_sector_MACRO_GDS = $(foreach macro,$(tpg_sector_MACROS),$(SRAM_VIEWS)/gds/$(macro).gds)
 
 # FLOORPLAN CHECK
