@@ -21,6 +21,7 @@ CTS_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl cts.tcl)
 ROUTE_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl route.tcl)
 FINAL_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl final.tcl)
 VIEW_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl views.tcl constraints.tcl check_views.py)
+ECO_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl eco.tcl)
 
 # OPEN TOOLS
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
@@ -57,12 +58,21 @@ define layout_stage
 @echo "$(1): $(2)"
 @$(call block_env,$(1)) $(LAYOUT) flow/common/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
     || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
-@grep -E '^(OUTLINE|MACRO|PINS|PORTS|SCAN|CLOCK|CHECK|TIMING)' $(BUILD)/$(1)/logs/$(2).log || true
+@grep -E '^(OUTLINE|MACRO|PINS|PORTS|SCAN|CLOCK|CHECK|TIMING|ECO)' $(BUILD)/$(1)/logs/$(2).log || true
+endef
+
+# Merges the GDS of a stage's DEF with the cells and macros.
+define gds_merge
+@echo "$(1): GDS of $(2)"
+@$(GDS_MERGE) --def $(BUILD)/$(1)/$(2).def --top $(1) --map $(LAYER_MAP) --out $@ \
+    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $($(1)_MACRO_LEFS)) $(addprefix --gds ,$(CELL_GDS) $($(1)_MACRO_GDS)) \
+    > $(BUILD)/$(1)/logs/$(2)_gds.log 2>&1 || { tail -5 $(BUILD)/$(1)/logs/$(2)_gds.log; exit 1; }
+@grep '^GDS' $(BUILD)/$(1)/logs/$(2)_gds.log
 endef
 
 .PHONY: FORCE
-.PRECIOUS: $(foreach stage,synth floorplan place cts route final views,$(BUILD)/%/$(stage).stamp) \
-    $(BUILD)/%/synth.v $(foreach stage,floorplan place cts route final,$(BUILD)/%/$(stage).odb) \
+.PRECIOUS: $(foreach stage,synth floorplan place cts route final views eco,$(BUILD)/%/$(stage).stamp) \
+    $(BUILD)/%/synth.v $(foreach stage,floorplan place cts route final eco,$(BUILD)/%/$(stage).odb) \
     $(BUILD)/%/nodrive.sdc
 
 # SYNTHESIS
@@ -78,7 +88,8 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 
 # FLOORPLAN
 $(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth.v FORCE
-	$(call stamp,$< $(FLOORPLAN_SCRIPTS) $(call kit_files,$*) $(wildcard flow/$*/*.tcl) constraints/$*.func.sdc $(LAYOUT_HOOKS),$(LAYOUT))
+	$(call stamp,$< $(FLOORPLAN_SCRIPTS) $(call kit_files,$*) $(filter-out flow/$*/eco.tcl,$(wildcard flow/$*/*.tcl)) \
+	    constraints/$*.func.sdc $(LAYOUT_HOOKS),$(LAYOUT))
 
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.stamp
 	$(call layout_stage,$*,floorplan)
@@ -112,11 +123,7 @@ $(BUILD)/%/final.odb: $(BUILD)/%/final.stamp
 	$(call layout_stage,$*,final)
 
 $(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/common/gds.py
-	@echo "$*: GDS"
-	@$(GDS_MERGE) --def $(BUILD)/$*/final.def --top $* --map $(LAYER_MAP) --out $@ \
-	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $($*_MACRO_LEFS)) $(addprefix --gds ,$(CELL_GDS) $($*_MACRO_GDS)) \
-	    > $(BUILD)/$*/logs/gds.log 2>&1 || { tail -5 $(BUILD)/$*/logs/gds.log; exit 1; }
-	@grep '^GDS' $(BUILD)/$*/logs/gds.log
+	$(call gds_merge,$*,final)
 
 # VIEWS
 # Timing views for a level above come from constraints without the driving cells at the ports, which would
@@ -154,6 +161,19 @@ $(BUILD)/%/views/done: $(BUILD)/%/views.stamp
 	    $(foreach corner,$(VIEW_CORNERS),--lib $(corner)=$(BUILD)/$*/views/$*_$(corner).lib))
 	@touch $@
 
+# ECO
+# A repair round on the routed database and its final extraction, in the block's own eco.tcl. Files that a round
+# reads beyond these are listed in BLOCK_ECO_INPUTS, so that the stage follows them too.
+$(BUILD)/%/eco.stamp: $(BUILD)/%/final.odb FORCE
+	$(call stamp,$< $(BUILD)/$*/final.spef $(ECO_SCRIPTS) flow/$*/eco.tcl $(call kit_files,$*) flow/$*/setup.tcl \
+	    constraints/$*.func.sdc $(LAYOUT_HOOKS) $($*_ECO_INPUTS),$(LAYOUT))
+
+$(BUILD)/%/eco.odb: $(BUILD)/%/eco.stamp
+	$(call layout_stage,$*,eco)
+
+$(BUILD)/%/eco.gds: $(BUILD)/%/eco.odb flow/common/gds.py
+	$(call gds_merge,$*,eco)
+
 # PICTURE
 IMAGE_WIDTH ?= 600
 doc/images/%_placed.png: $(BUILD)/%/place.odb
@@ -167,7 +187,7 @@ doc/images/%_placed.png: $(BUILD)/%/place.odb
 # TARGETS
 define block_targets
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-gds $(1)-views $(1)-picture
-.PHONY: $(1)-handoff
+.PHONY: $(1)-eco $(1)-handoff
 $(1)-synth: $(BUILD)/$(1)/synth.v
 $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
 $(1)-place: $(BUILD)/$(1)/place.odb
@@ -177,8 +197,10 @@ $(1)-final: $(BUILD)/$(1)/final.odb
 $(1)-gds: $(BUILD)/$(1)/final.gds
 $(1)-views: $(BUILD)/$(1)/views/done
 $(1)-picture: doc/images/$(1)_placed.png
+$(1)-eco: $(BUILD)/$(1)/eco.gds
 $(1)-handoff: $(BUILD)/$(1)/views/done $(BUILD)/$(1)/views/$(1).gds
 
+$(BUILD)/$(1)/eco.gds: $($(1)_MACRO_GDS)
 $(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/final.gds
 	@mkdir -p $$(@D)
 	@cp $$< $$@
