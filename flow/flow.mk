@@ -39,10 +39,13 @@ block_env = BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=constraints/$(1).func.sdc LAY
     MACRO_LIBS_FAST="$($(1)_MACRO_LIBS_FAST)" MACRO_LIBS_TYP="$($(1)_MACRO_LIBS_TYP)" SYNTH_EFFORT=$(SYNTHESIS_EFFORT)
 
 # HARDENED BLOCKS
-# A block of the flow that another one reads as a macro is hardened there, and it gets timing views and an
-# abstract.
+# A block of the flow that another one reads as a macro is hardened there: it gets timing views and an abstract,
+# and the level above can be synthesized with it as a black box.
 boxes_of = $(filter-out $(1),$(filter $(FLOW_BLOCKS),$(basename $(notdir $($(1)_MACRO_LEFS)))))
 HARDENED_BLOCKS = $(sort $(foreach block,$(FLOW_BLOCKS),$(call boxes_of,$(block))))
+box_views = $(foreach box,$(call boxes_of,$(1)),$(box).% $(box)_%)
+without_boxes = $(foreach file,$(2),$(if $(filter $(call box_views,$(1)),$(notdir $(file))),,$(file)))
+box_sources = $(foreach box,$(call boxes_of,$(1)),$(shell grep -l -E '^module $(box)\b' $($(box)_RTL)))
 
 # Rewrites a stamp only when the digest of its inputs changes, so that a stage follows the content of what it
 # reads and not its date.
@@ -71,7 +74,7 @@ define gds_merge
 endef
 
 .PHONY: FORCE
-.PRECIOUS: $(foreach stage,synth floorplan place cts route final views eco,$(BUILD)/%/$(stage).stamp) \
+.PRECIOUS: $(foreach stage,synth synth_boxed floorplan place cts route final views eco,$(BUILD)/%/$(stage).stamp) \
     $(BUILD)/%/synth.v $(foreach stage,floorplan place cts route final eco,$(BUILD)/%/$(stage).odb) \
     $(BUILD)/%/nodrive.sdc
 
@@ -85,6 +88,25 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	@$(call block_env,$*) $(SYNTHESIS) $* constraints/$*.func.sdc $(@D) $($*_RTL) > $(@D)/logs/synth.log 2>&1 \
 	    || { tail -20 $(@D)/logs/synth.log; exit 1; }
 	@grep -E 'FLOW-04[0-6]' $(@D)/logs/synth.log || true
+
+# SYNTHESIS WITH BLACK BOXES
+# The level above a hardened block can be synthesized before that block has views. Each block that it reads as a
+# macro then stays a black box with the ports of its RTL, and the boxes' views are left out.
+boxed_env = $(call block_env,$(1)) SYNTH_BOXES="$(call boxes_of,$(1))" \
+    MACRO_LEFS="$(call without_boxes,$(1),$($(1)_MACRO_LEFS))" \
+    MACRO_LIBS_SLOW="$(call without_boxes,$(1),$($(1)_MACRO_LIBS_SLOW))"
+
+$(BUILD)/%/synth_boxed.stamp: FORCE
+	$(call stamp,$($*_RTL) $(call box_sources,$*) constraints/$*.func.sdc tools/synth.tcl \
+	    $(call without_boxes,$*,$(call kit_files,$*)),$(SYNTHESIS) $(SYNTHESIS_EFFORT) $(call boxes_of,$*))
+
+$(BUILD)/%/synth_boxed.v: $(BUILD)/%/synth_boxed.stamp
+	@mkdir -p $(@D)/boxed/logs
+	@echo "$*: synthesis with $(call boxes_of,$*) as black boxes"
+	@$(call boxed_env,$*) $(SYNTHESIS) $* constraints/$*.func.sdc $(@D)/boxed $($*_RTL) $(call box_sources,$*) \
+	    > $(@D)/boxed/logs/synth.log 2>&1 || { tail -20 $(@D)/boxed/logs/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-6]' $(@D)/boxed/logs/synth.log || true
+	@cp $(@D)/boxed/synth.v $@
 
 # FLOORPLAN
 $(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth.v FORCE
@@ -187,8 +209,9 @@ doc/images/%_placed.png: $(BUILD)/%/place.odb
 # TARGETS
 define block_targets
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-gds $(1)-views $(1)-picture
-.PHONY: $(1)-eco $(1)-handoff
+.PHONY: $(1)-synth-boxed $(1)-eco $(1)-handoff
 $(1)-synth: $(BUILD)/$(1)/synth.v
+$(1)-synth-boxed: $(BUILD)/$(1)/synth_boxed.v
 $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
 $(1)-place: $(BUILD)/$(1)/place.odb
 $(1)-cts: $(BUILD)/$(1)/cts.odb
