@@ -90,3 +90,12 @@ area the cell area without fill (um2). The first column gives the title of the r
      - n/a
      - n/a
      - n/a
+   * - First full sign-off of the partition
+     - ``f5af223``
+     - sign-off
+     - +0.103
+     - 0
+     - +0.074 (fast, shift)
+     - 0
+     - 0
+     - 349,829
