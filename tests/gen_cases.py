@@ -291,6 +291,8 @@ def lay(case, first_time, count, step, plan, barriers=()):
                     link.pause(item[1], counted=True)
                 elif kind == "ahead":
                     link.marker(max(link.time, time + item[1]))
+                elif kind == "hold":
+                    link.marker(link.time)
                 elif kind == "words":
                     link.configure(item[1])
                 elif kind == "trigger":
@@ -714,17 +716,23 @@ def watchdog():
         items += [(kind, rng.choice(edge[s]), link.time + 1 + k) for k in range(4)]
         return items + [("marker",)]
 
+    # The watched link's last four hits wait behind a sibling that holds its time, so its FIFO is full and
+    # hit_ready is low when the pause begins. Those cycles must not count.
     def plan(n, p, time):
         s = n // 4
         if p in writes and n == 4 * s + (watched[s] + 1) % 4:
             return packet_items(link_words.sector_register_packet(link_words.REGISTER_WATCHDOG_LIMIT, writes[p]))
         for position, (limit, first, kept) in windows.items():
             if position - 10 <= p < position + 60:
-                if n != watched[s]:
-                    return [("ahead", 600)] if p >= position else [("marker",)]
-                if p == position:
-                    return returning(s, n, limit, first, kept)
-                return [("marker",)]
+                if n == watched[s]:
+                    if p == position:
+                        return returning(s, n, limit, first, kept)
+                    if position - 4 <= p < position:
+                        return [("hit", rng.choice(tables.channels[s]))]
+                    return [("marker",)]
+                if n == 4 * s + (watched[s] + 2) % 4 and position - 8 <= p < position + 8:
+                    return [("hold",)]
+                return [("ahead", 600)] if p >= position else [("marker",)]
         return traffic(n, p, time)
 
     time = lay(case, start + CLOSE_MARGIN + 1, 150 + spacing * len(limits) + 100, CLOCK_UNITS, plan,
