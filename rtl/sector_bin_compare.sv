@@ -11,20 +11,36 @@ module sector_bin_compare
   output logic [OPEN_BINS-1:1] reached      // corrected time at or past the start of each later bin
 );
 
-  // OLDEST BIN
-  logic [TIME_BITS-1:0] distance;
+  // The offset arrives late from its bank, and synthesis sees too little of that wire to build a fast compare
+  // on its own. Each compare is therefore written in groups of four bits that are joined from the top.
+  function automatic logic below(input logic [15:0] a, input logic [15:0] b);
+    logic result;
+    result = 1'b0;
+    for (int group = 0; group < 4; group++) begin
+      if (a[4*group +: 4] != b[4*group +: 4]) begin
+        result = a[4*group +: 4] < b[4*group +: 4];
+      end
+    end
+    return result;
+  endfunction
 
-  assign distance = hit_distance - TIME_BITS'(offset);
-  assign before_ring = distance[TIME_BITS-1];
+  // OLDEST BIN
+  // The offset has 16 bits, so the difference is negative when the time is, or when its bits 19:16 are zero
+  // and its low half lies below the offset.
+  assign before_ring = hit_distance[TIME_BITS-1]
+    ^ (hit_distance[TIME_BITS-2:16] == '0 && below(hit_distance[15:0], offset));
 
   // LATER BINS
   // Inside the ring the corrected distance less the start of a later bin lies within 1000 of zero, so its sign
   // needs only the low bits, which do not depend on the high bits of the offset.
+  localparam int LOW_BITS = BIN_DISTANCE_BITS - 1;
+
   always_comb begin
     for (int bin = 1; bin < OPEN_BINS; bin++) begin
-      logic [BIN_DISTANCE_BITS-1:0] remainder;
-      remainder = bin_distance[bin] - offset[BIN_DISTANCE_BITS-1:0];
-      reached[bin] = !remainder[BIN_DISTANCE_BITS-1];
+      logic sign;
+      sign = bin_distance[bin][LOW_BITS] ^ offset[LOW_BITS]
+        ^ below(16'(bin_distance[bin][LOW_BITS-1:0]), 16'(offset[LOW_BITS-1:0]));
+      reached[bin] = !sign;
     end
   end
 
