@@ -72,7 +72,7 @@ First review
      - serious
      - ``mbist_mode`` holds the functional logic in reset, the BIST enables change with two idle cycles on each side,
        and the tables are loaded again afterwards.
-     - ``mbist``, entered in mid-traffic and left, with the assertion in the SRAM wrappers.
+     - ``mbist``, entered in mid-traffic and left, with the enable-rule checker bound to every SRAM wrapper in the project's own runs.
    * - R10
      - A quiet sector closes a bin up to four cycles after the others, so the primitive leaves 16 or more cycles
        after the first close.

@@ -68,33 +68,4 @@ module tpg_sram_1p_256x64 (
     end
   end
 
-  // ENABLE CHANGE RULE
-  // BIST_EN must change only with two idle cycles on each side.
-  logic [1:0] enable_history;
-  logic [1:0] access_history;
-  logic access;
-  logic enable_changed;
-  logic enable_changed_recently;
-
-  assign access = read | write | bist_write | bist_read;
-  assign enable_changed = bist_enable != enable_history[0];
-  assign enable_changed_recently = enable_history[1] != enable_history[0];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      enable_history <= 2'b00;
-      access_history <= 2'b00;
-    end else begin
-      enable_history <= {enable_history[0], bist_enable};
-      access_history <= {access_history[0], access};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(enable_changed && (access || access_history != 2'b00)));
-      assert (!(enable_changed_recently && access));
-    end
-  end
-
 endmodule

@@ -112,34 +112,4 @@ module tpg_sram_2p_256x32 (
     end
   end
 
-  // ENABLE CHANGE RULE
-  // BIST_EN must change only with two idle cycles on each side.
-  logic [1:0] enable_history;
-  logic [1:0] access_history;
-  logic access;
-  logic enable_changed;
-
-  assign access = a_read | a_write | b_read | bist_a_write | bist_a_read | bist_b_write | bist_b_read;
-  assign enable_changed = bist_enable != enable_history[0];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      enable_history <= 2'b00;
-      access_history <= 2'b00;
-    end else begin
-      enable_history <= {enable_history[0], bist_enable};
-      access_history <= {access_history[0], access};
-    end
-  end
-
-  logic enable_changed_recently;
-  assign enable_changed_recently = enable_history[1] != enable_history[0];
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(enable_changed && (access || access_history != 2'b00)));
-      assert (!(enable_changed_recently && access));
-    end
-  end
-
 endmodule
