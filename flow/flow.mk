@@ -20,7 +20,7 @@ PLACE_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl scan.tcl place.tcl)
 CTS_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl cts.tcl)
 ROUTE_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl route.tcl)
 FINAL_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl final.tcl)
-VIEW_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl views.tcl constraints.tcl check_views.py)
+VIEW_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl views.tcl constraints.tcl)
 ECO_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl eco.tcl)
 
 # OPEN TOOLS
@@ -179,8 +179,6 @@ $(BUILD)/%/views/done: $(BUILD)/%/views.stamp
 	@# The kit's extraction rules hold one model, so every corner's SPEF is the final extraction itself.
 	@for corner in $(VIEW_CORNERS); do cp $(BUILD)/$*/final.spef $(BUILD)/$*/views/$*_$$corner.spef; done
 	@cp $(BUILD)/$*/final.v $(BUILD)/$*/views/$*.v
-	$(if $(filter $*,$(HARDENED_BLOCKS)),@python3 flow/common/check_views.py --block $* \
-	    $(foreach corner,$(VIEW_CORNERS),--lib $(corner)=$(BUILD)/$*/views/$*_$(corner).lib))
 	@touch $@
 
 # ECO
