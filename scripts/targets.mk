@@ -43,17 +43,20 @@ flat-timing-bad-input:
 	@grep '^problem: func slow: setup slack -' $(TARGETS_BUILD)/flat_bad/flat_timing.txt
 
 # TARGETS THAT SIGN-OFF DOES NOT MEASURE
-# Both levels' final layouts and netlists, the partition's own floorplan check, each level's sign-off report for
-# the IR drop and the bench's latency run in a build folder of its own.
+# Both levels' final layouts and netlists (TARGETS_LAYOUT_<level> names another stage, such as an ECO), the
+# partition's own floorplan check, each level's sign-off report for the IR drop and the bench's latency run in a
+# build folder of its own.
 TARGETS_SIGNOFF_tpg_top ?= $(BUILD)/signoff/tpg_top
 TARGETS_SIGNOFF_tpg_sector ?= $(BUILD)/signoff/tpg_sector
-TARGETS_PARTITION_CHECK = python3 scripts/check_floorplan.py --def $(BUILD)/$(FLAT_PARTITION)/final.def \
+TARGETS_LAYOUT_tpg_top ?= $(BUILD)/tpg_top/final
+TARGETS_LAYOUT_tpg_sector ?= $(BUILD)/tpg_sector/final
+TARGETS_PARTITION_CHECK = python3 scripts/check_floorplan.py --def $(TARGETS_LAYOUT_$(FLAT_PARTITION)).def \
     --setup flow/$(FLAT_PARTITION)/setup.tcl $(addprefix --lef ,$(CELL_LEF) $($(FLAT_PARTITION)_MACRO_LEFS))
 TARGETS_LATENCY_RUN = $(MAKE) -s --no-print-directory -f tb/bench.mk bench-run RUN=test=latency \
     BENCH_BUILD=$(TARGETS_BUILD)/bench
 TARGETS_ARGUMENTS = --top $(FLAT_TOP) --partition $(FLAT_PARTITION) \
-    --top-def $(BUILD)/$(FLAT_TOP)/final.def --partition-def $(BUILD)/$(FLAT_PARTITION)/final.def \
-    --top-netlist $(BUILD)/$(FLAT_TOP)/final.v --partition-netlist $(BUILD)/$(FLAT_PARTITION)/final.v \
+    --top-def $(TARGETS_LAYOUT_$(FLAT_TOP)).def --partition-def $(TARGETS_LAYOUT_$(FLAT_PARTITION)).def \
+    --top-netlist $(TARGETS_LAYOUT_$(FLAT_TOP)).v --partition-netlist $(TARGETS_LAYOUT_$(FLAT_PARTITION)).v \
     $(addprefix --cells ,$(VERIFY_CELL_MODELS)) --partition-check '$(TARGETS_PARTITION_CHECK)' \
     --ir partition=$(TARGETS_SIGNOFF_$(FLAT_PARTITION))/report.json --ir top=$(TARGETS_SIGNOFF_$(FLAT_TOP))/report.json
 
@@ -66,7 +69,7 @@ check-targets:
 # The run's copy of the top DEF has u_sector1 moved 10 um east, which widens its west channel past 30 um.
 check-targets-bad-input:
 	@mkdir -p $(TARGETS_BUILD)/targets_bad
-	@perl -pe 's/^(\s*- u_sector1 \S+ \+ FIXED \( )(\d+)/$$1.($$2 + 10000)/e' $(BUILD)/$(FLAT_TOP)/final.def \
+	@perl -pe 's/^(\s*- u_sector1 \S+ \+ FIXED \( )(\d+)/$$1.($$2 + 10000)/e' $(TARGETS_LAYOUT_$(FLAT_TOP)).def \
 	    > $(TARGETS_BUILD)/targets_bad/$(FLAT_TOP).def
 	@! python3 scripts/check_targets.py $(TARGETS_ARGUMENTS) --top-def $(TARGETS_BUILD)/targets_bad/$(FLAT_TOP).def \
 	    --latency-log $(TARGETS_BUILD)/latency.log --results $(TARGETS_BUILD)/targets_bad/targets.txt > /dev/null
