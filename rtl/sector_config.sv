@@ -132,7 +132,11 @@ module sector_config
   logic [LINKS-1:0] top_pending;
   logic [LINKS-1:0] table_grant;
   logic [LINKS-1:0] top_grant;
+  logic [LINKS-1:0] table_pending_next;
+  logic [LINKS-1:0] top_pending_next;
   logic [2:0] credits;
+  logic [2:0] credits_next;
+  logic send;
   logic credit_return;
 
   always_comb begin
@@ -148,18 +152,57 @@ module sector_config
     end
   end
 
+  assign table_pending_next = (table_pending & ~table_grant) | (last_word & to_table);
+  assign top_pending_next = (top_pending & ~top_grant) | (last_word & to_top);
+  assign send = |top_grant;
+  assign credits_next = credits - 3'(send) + 3'(credit_return);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       table_pending <= '0;
       top_pending <= '0;
     end else begin
-      table_pending <= (table_pending & ~table_grant) | (last_word & to_table);
-      top_pending <= (top_pending & ~top_grant) | (last_word & to_top);
+      table_pending <= table_pending_next;
+      top_pending <= top_pending_next;
     end
   end
 
-  assign config_busy = table_pending | top_pending;
-  assign config_busy_next = (table_pending & ~table_grant) | (top_pending & ~top_grant) | (last_word & (to_table | to_top));
+  // LINK COPIES
+  // The shared flags only arbitrate. Each link reads its own registered copy of its flag, and of whether the
+  // flag outlasts this cycle's grants, so the grants are not on the paths into the links' ports.
+  logic [LINKS-1:0] link_busy;
+  logic [LINKS-1:0] link_waiting;           // pending and not granted in this cycle
+  logic [LINKS-1:0] waiting_next;
+
+  always_comb begin
+    for (int n = 0; n < LINKS; n++) begin
+      logic table_lower;
+      logic top_lower;
+      table_lower = 1'b0;
+      top_lower = 1'b0;
+      for (int m = 0; m < n; m++) begin
+        table_lower = table_lower || table_pending_next[m];
+        top_lower = top_lower || top_pending_next[m];
+      end
+      waiting_next[n] = (table_pending_next[n] && table_lower)
+        || (top_pending_next[n] && (credits_next == 3'd0 || top_lower));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_busy <= '0;
+      link_waiting <= '0;
+      table_write_valid <= 1'b0;
+    end else begin
+      link_busy <= table_pending_next | top_pending_next;
+      link_waiting <= waiting_next;
+      table_write_valid <= |table_pending_next;
+    end
+  end
+
+  assign config_busy = link_busy;
+  assign config_busy_next = link_waiting | (last_word & (to_table | to_top));
 
   // TABLE WRITE
   // The merge gives a pending write the next cycle at once, and the lowest link goes first.
@@ -175,8 +218,6 @@ module sector_config
       end
     end
   end
-
-  assign table_write_valid = |table_pending;
 
   // SECTOR REGISTERS
   // Writes in one cycle from several links take effect in link order.
@@ -199,10 +240,7 @@ module sector_config
 
   // PORT TOWARD THE TOP
   logic cfg_clock;
-  logic send;
   logic [CFG_BITS-1:0] send_data;
-
-  assign send = |top_grant;
 
   always_comb begin
     send_data = '0;
@@ -236,7 +274,7 @@ module sector_config
     end else begin
       cfg_valid <= send;
       credit_return <= cfg_credit;
-      credits <= credits - 3'(send) + 3'(credit_return);
+      credits <= credits_next;
     end
   end
 
@@ -245,6 +283,9 @@ module sector_config
     if (rst_n) begin
       assert (credits <= 3'(CFG_CREDITS));
       assert ((last_word & config_busy) == '0);
+      assert (link_busy == (table_pending | top_pending));
+      assert (link_waiting == ((table_pending & ~table_grant) | (top_pending & ~top_grant)));
+      assert (table_write_valid == |table_pending);
     end
   end
 
