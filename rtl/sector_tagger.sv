@@ -17,7 +17,7 @@ module sector_tagger
   input  logic [1:0][15:0] offset,
   input  logic [1:0][31:0] mask,
 
-  // TAGGED HIT
+  // TAGGED HIT, FORMED BEHIND THE STAGE'S REGISTERS
   output logic in_bin,
   output logic late,
   output logic [2:0] tag,                   // ring index with wrap bit
@@ -42,42 +42,53 @@ module sector_tagger
     );
   end
 
+  // COMPARE REGISTERS
+  // The stage ends at the compares, next to the offset banks. The parity picks a bank's results and the tag is
+  // formed behind these registers, in the transport stage, where the wire to the counters leaves time for it.
+  logic tag_valid;
+  logic tag_parity;
+  logic [1:0] tag_before_ring;
+  logic [1:0][OPEN_BINS-1:1] tag_reached;
+  logic [OPEN_BINS-1:0][2:0] tag_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_valid <= 1'b0;
+      tag_parity <= 1'b0;
+      tag_before_ring <= '0;
+      tag_reached <= '0;
+      tag_index <= '0;
+      votes <= '0;
+    end else begin
+      tag_valid <= valid;
+      tag_parity <= offset_parity;
+      tag_before_ring <= bank_before_ring;
+      tag_reached <= bank_reached;
+      tag_index <= bin_index;
+      votes <= mask[mask_parity][CANDIDATES-1:0];
+    end
+  end
+
   // PARITY SELECT
   logic before_ring;
   logic [OPEN_BINS-1:1] reached;
-  logic [CANDIDATES-1:0] channel_mask;
 
-  assign before_ring = bank_before_ring[offset_parity];
-  assign reached = bank_reached[offset_parity];
-  assign channel_mask = mask[mask_parity][CANDIDATES-1:0];
+  assign before_ring = tag_before_ring[tag_parity];
+  assign reached = tag_reached[tag_parity];
 
   // BIN TAG
   // A late hit is tagged with the oldest bin, whose late count it goes to.
-  logic [2:0] bin_tag;
-
   always_comb begin
-    bin_tag = bin_index[0];
+    tag = tag_index[0];
     for (int bin = 1; bin < OPEN_BINS; bin++) begin
       if (reached[bin] && !before_ring) begin
-        bin_tag = bin_index[bin];
+        tag = tag_index[bin];
       end
     end
   end
 
-  // TAG REGISTER
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      in_bin <= 1'b0;
-      late <= 1'b0;
-      tag <= '0;
-      votes <= '0;
-    end else begin
-      in_bin <= valid && !before_ring;
-      late <= valid && before_ring;
-      tag <= bin_tag;
-      votes <= channel_mask;
-    end
-  end
+  assign in_bin = tag_valid && !before_ring;
+  assign late = tag_valid && before_ring;
 
   // HAZARDS
   // The merge issues only hits before the end of the newest open bin.
@@ -87,7 +98,7 @@ module sector_tagger
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(valid && !before_ring && corrected >= TIME_BITS'(OPEN_BINS * BIN_WIDTH)));
+      assert (!(valid && !bank_before_ring[offset_parity] && corrected >= TIME_BITS'(OPEN_BINS * BIN_WIDTH)));
     end
   end
 
