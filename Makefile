@@ -9,6 +9,7 @@ THREADS ?= 4
 -include tools/equivalence.mk
 -include tb/bench.mk
 -include tests/verify.mk
+-include scripts/targets.mk
 -include model/murphi/model.mk
 
 LEVELS = tpg_sector tpg_top
@@ -20,6 +21,8 @@ help:
 	@echo "make ci               checks of every landing: bench, mutants, flow to placement, equivalence, early sign-off"
 	@echo "make bench            testbench runs in the simulator"
 	@echo "make verify           MBIST fault injection, reset from unknown, scan shift"
+	@echo "make flat-timing      timing across both levels in every mode at the slow and fast corners"
+	@echo "make check-targets    the targets that sign-off does not measure"
 	@echo "make model            protocol models (outside CI)"
 	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 	@echo "make signoff          every level from a clean checkout to GDS, then sign-off"
@@ -46,6 +49,7 @@ handoff: tpg_sector-views tpg_sector-gds tpg_top-gds
 signoff: handoff verify
 	signoff run signoff/tpg_sector.toml -j $(THREADS)
 	signoff run signoff/tpg_top.toml -j $(THREADS)
+	$(MAKE) flat-timing check-targets
 
 signoff-%:
 	signoff run signoff/$*.toml -j $(THREADS)
