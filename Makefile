@@ -36,10 +36,11 @@ ci-function:
 
 ci-flow: tpg_sector-place
 
-# The top is not placed in CI, so its early run takes its netlist synthesized with the partitions as black boxes.
-ci-early: tpg_sector-place tpg_top-synth-boxed
+# The top is not placed in CI. Its early run takes its synthesized netlist and the partition's views, which the
+# partition's flow writes in a few minutes.
+ci-early: tpg_sector-place tpg_sector-views tpg_top-synth
 	signoff run signoff/tpg_sector.toml --early $(BUILD)/tpg_sector/place.def --out $(CI)/tpg_sector.early
-	signoff run signoff/tpg_top.toml --early $(BUILD)/tpg_top/synth_boxed.v --out $(CI)/tpg_top.early
+	signoff run signoff/tpg_top.toml --early $(BUILD)/tpg_top/synth.v --out $(CI)/tpg_top.early
 
 ci-floorplan: tpg_sector-check
 

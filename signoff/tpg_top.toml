@@ -43,6 +43,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains by the layout flow"
 
+# The clock comes from a strong buffer of the clock pad's driver; every other port from a drive-4 buffer.
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_8"
+
 # Control and test pins: 30% of the period at speed, and every port 30% of the shift period.
 [[timing.port]]
 name = ["mbist_mode", "mbist_start", "mbist_done", "mbist_fail", "mbist_fail_macro", "mbist_fail_addr", "test_mode", "scan_en", "scan_in", "scan_out"]
@@ -55,6 +60,11 @@ name = "*"
 modes = ["shift"]
 input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
 
 # Both ends of every TopMetal2 strap, where the pad ring feeds it.
 [power]
