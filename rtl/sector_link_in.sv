@@ -24,7 +24,8 @@ module sector_link_in
   output logic [CHANNEL_BITS-1:0] second_channel,
   output logic [TIME_BITS-1:0] second_time,
   output logic latest_valid,                // latest time bounds the frontier
-  output logic [TIME_BITS-1:0] latest_time,
+  output logic [TIME_BITS-1:0] first_time,  // head time, else latest time
+  output logic [TIME_BITS-1:0] next_time,   // second entry's time, else latest time
   output logic dropped,
   input  logic pop_one,
   input  logic pop_two,
@@ -61,29 +62,40 @@ module sector_link_in
     end
   end
 
+  // WORD DECODE
+  // The type of a word is decoded as it enters, so the port's flags come straight from registers. A word that is
+  // held is a configuration word.
+  logic is_hit;
+  logic is_marker;
+  logic is_config;
+  logic is_start;
+  logic keep_hit;
+  logic [TIME_BITS-1:0] port_time;
+  logic [1:0] link_type;
+  logic link_word;
+
+  assign link_type = link_data[31:30];
+  assign link_word = link_ready && link_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
       ready_before <= 1'b0;
+      is_hit <= 1'b0;
+      is_marker <= 1'b0;
+      is_config <= 1'b0;
+      is_start <= 1'b0;
     end else begin
       port_valid <= link_ready ? link_valid : port_hold;
       ready_before <= link_ready;
+      is_hit <= link_word && link_type == TYPE_HIT;
+      is_marker <= link_word && link_type == TYPE_MARKER;
+      is_config <= link_ready ? link_valid && link_type[1] : port_hold;
+      is_start <= link_word && link_type == TYPE_MARKER && link_data[29];
     end
   end
 
-  // WORD DECODE
-  logic [1:0] word_type;
-  logic is_hit;
-  logic is_marker;
-  logic is_config;
-  logic keep_hit;
-  logic [TIME_BITS-1:0] port_time;
-
-  assign word_type = port_word[31:30];
   assign port_time = port_word[TIME_BITS-1:0];
-  assign is_hit = port_valid && word_type == TYPE_HIT;
-  assign is_marker = port_valid && word_type == TYPE_MARKER;
-  assign is_config = port_valid && word_type[1];
   assign keep_hit = is_hit && started && enabled;
 
   // A configuration word waits here while this link's completed write is pending.
@@ -93,7 +105,7 @@ module sector_link_in
 
   assign time_valid = (keep_hit || is_marker) && enabled;
   assign word_time = port_time;
-  assign start_marker = is_marker && port_word[29];
+  assign start_marker = is_start;
 
   assign config_valid = is_config;
   assign config_word = port_word;
@@ -189,6 +201,12 @@ module sector_link_in
     end
   end
 
+  logic head_valid_next;
+  logic second_valid_next;
+
+  assign head_valid_next = |(pops_taken & head_after);
+  assign second_valid_next = |(pops_taken & second_after);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
@@ -196,8 +214,8 @@ module sector_link_in
       second_valid <= 1'b0;
     end else begin
       count <= count_next;
-      head_valid <= |(pops_taken & head_after);
-      second_valid <= |(pops_taken & second_after);
+      head_valid <= head_valid_next;
+      second_valid <= second_valid_next;
     end
   end
 
@@ -210,8 +228,10 @@ module sector_link_in
   // A hit or marker waiting in the port register already bounds the link, one cycle before it updates the
   // latest time, which keeps a lagging link from holding back the second lane.
   logic [TIME_BITS-1:0] latest_stored;
+  logic [TIME_BITS-1:0] latest_stored_next;
   logic seen;
-  logic port_has_time;
+
+  assign latest_stored_next = keep_hit || is_marker ? port_time : latest_stored;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -223,9 +243,36 @@ module sector_link_in
     end
   end
 
-  assign port_has_time = port_valid && !word_type[1];
-  assign latest_time = port_has_time ? port_time : latest_stored;
-  assign latest_valid = enabled && (port_has_time || (!dropped && seen));
+  assign latest_valid = enabled && (is_hit || is_marker || (!dropped && seen));
+
+  // BOUNDS
+  // The merge compares the link's two stream elements almost straight from registers. Each is the next head or
+  // second entry, else the latest stored time, unless a flag picks the time of the word in the port register.
+  // Only the flag comes from the port's inputs, so the select of all the time bits stays off the input path.
+  logic [TIME_BITS-1:0] first_stored;
+  logic [TIME_BITS-1:0] next_stored;
+  logic first_from_port;
+  logic next_from_port;
+  logic link_timed;
+
+  assign link_timed = link_word && !link_data[31];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_stored <= '0;
+      next_stored <= '0;
+      first_from_port <= 1'b0;
+      next_from_port <= 1'b0;
+    end else begin
+      first_stored <= head_valid_next ? entries_next[0][TIME_BITS-1:0] : latest_stored_next;
+      next_stored <= second_valid_next ? entries_next[1][TIME_BITS-1:0] : latest_stored_next;
+      first_from_port <= link_timed && !head_valid_next;
+      next_from_port <= link_timed && !second_valid_next;
+    end
+  end
+
+  assign first_time = first_from_port ? port_time : first_stored;
+  assign next_time = next_from_port ? port_time : next_stored;
 
   // WATCHDOG
   logic [7:0] idle_count;
@@ -275,6 +322,11 @@ module sector_link_in
       assert (!(keep_hit && count - {1'b0, pop_two, pop_one} >= 3'(DEPTH)));
       assert ({1'b0, pop_two, pop_one} <= count);
       assert (!(link_ready && port_hold));
+      assert (first_time == (head_valid ? head_time : is_hit || is_marker ? port_time : latest_stored));
+      assert (next_time == (second_valid ? second_time : is_hit || is_marker ? port_time : latest_stored));
+      assert (is_hit == (port_valid && port_word[31:30] == TYPE_HIT));
+      assert (is_marker == (port_valid && port_word[31:30] == TYPE_MARKER));
+      assert (is_config == (port_valid && port_word[31]));
     end
   end
 

@@ -13,7 +13,8 @@ module sector_merge
   input  logic [LINKS-1:0][CHANNEL_BITS-1:0] second_channel,
   input  logic [LINKS-1:0][TIME_BITS-1:0] second_time,
   input  logic [LINKS-1:0] latest_valid,
-  input  logic [LINKS-1:0][TIME_BITS-1:0] latest_time,
+  input  logic [LINKS-1:0][TIME_BITS-1:0] first_time,    // head time, else latest time
+  input  logic [LINKS-1:0][TIME_BITS-1:0] next_time,     // second entry's time, else latest time
   input  logic [LINKS-1:0] dropped,
   output logic [LINKS-1:0] pop_one,
   output logic [LINKS-1:0] pop_two,
@@ -64,22 +65,19 @@ module sector_merge
 
   // STREAM ELEMENTS
   // Each link offers its head and second entry. A latest time stands in for a missing entry, and a hit
-  // sorts before a latest time at equal time, because the link can only add hits at or after it.
+  // sorts before a latest time at equal time, because the link can only add hits at or after it. The links
+  // give the times of both elements from registers.
   logic [LINKS-1:0] first_valid;
   logic [LINKS-1:0] first_hit;
-  logic [LINKS-1:0][TIME_BITS-1:0] first_time;
   logic [LINKS-1:0] next_valid;
   logic [LINKS-1:0] next_hit;
-  logic [LINKS-1:0][TIME_BITS-1:0] next_time;
 
   always_comb begin
     for (int n = 0; n < LINKS; n++) begin
       first_valid[n] = head_valid[n] || latest_valid[n];
       first_hit[n] = head_valid[n];
-      first_time[n] = head_valid[n] ? head_time[n] : latest_time[n];
       next_valid[n] = second_valid[n] || (head_valid[n] && latest_valid[n]);
       next_hit[n] = second_valid[n];
-      next_time[n] = second_valid[n] ? second_time[n] : latest_time[n];
     end
   end
 

@@ -80,7 +80,8 @@ module tpg_sector
   logic [LINKS-1:0][CHANNEL_BITS-1:0] second_channel;
   logic [LINKS-1:0][TIME_BITS-1:0] second_time;
   logic [LINKS-1:0] latest_valid;
-  logic [LINKS-1:0][TIME_BITS-1:0] latest_time;
+  logic [LINKS-1:0][TIME_BITS-1:0] first_time;
+  logic [LINKS-1:0][TIME_BITS-1:0] next_time;
   logic [LINKS-1:0] dropped;
   logic [LINKS-1:0] pop_one;
   logic [LINKS-1:0] pop_two;
@@ -111,7 +112,8 @@ module tpg_sector
       .second_channel(second_channel[n]),
       .second_time(second_time[n]),
       .latest_valid(latest_valid[n]),
-      .latest_time(latest_time[n]),
+      .first_time(first_time[n]),
+      .next_time(next_time[n]),
       .dropped(dropped[n]),
       .pop_one(pop_one[n]),
       .pop_two(pop_two[n]),
@@ -173,7 +175,8 @@ module tpg_sector
     .second_channel(second_channel),
     .second_time(second_time),
     .latest_valid(latest_valid),
-    .latest_time(latest_time),
+    .first_time(first_time),
+    .next_time(next_time),
     .dropped(dropped),
     .pop_one(pop_one),
     .pop_two(pop_two),
