@@ -39,9 +39,12 @@ module sector_vote_ring
   end
 
   // TRANSPORT, STAGE 7
+  // The slot that each lane adds to is decoded here, a stage early, because it steers every counter of the slot.
   logic [1:0] add_in_bin;
   logic [1:0] add_late;
   logic [1:0][2:0] add_tag;
+  logic [1:0][OPEN_BINS-1:0] vote_enable;
+  logic [1:0][OPEN_BINS-1:0] late_enable;
   logic [1:0][CANDIDATES-1:0] add_votes;
   logic add_token;
   logic [LINKS-1:0] add_flags;
@@ -51,6 +54,8 @@ module sector_vote_ring
       add_in_bin <= '0;
       add_late <= '0;
       add_tag <= '0;
+      vote_enable <= '0;
+      late_enable <= '0;
       add_votes <= '0;
       add_token <= 1'b0;
       add_flags <= '0;
@@ -58,6 +63,12 @@ module sector_vote_ring
       add_in_bin <= in_bin;
       add_late <= late;
       add_tag <= tag;
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int s = 0; s < OPEN_BINS; s++) begin
+          vote_enable[lane][s] <= in_bin[lane] && tag[lane][1:0] == 2'(s);
+          late_enable[lane][s] <= late[lane] && tag[lane][1:0] == 2'(s);
+        end
+      end
       add_votes <= votes;
       add_token <= tag_token;
       add_flags <= tag_flags;
@@ -85,16 +96,10 @@ module sector_vote_ring
   end
 
   // SLOT SELECT
-  logic [1:0][OPEN_BINS-1:0] vote_enable;
-  logic [1:0][OPEN_BINS-1:0] late_enable;
   logic [OPEN_BINS-1:0] slot_enable;
 
   always_comb begin
     for (int s = 0; s < OPEN_BINS; s++) begin
-      for (int lane = 0; lane < 2; lane++) begin
-        vote_enable[lane][s] = add_in_bin[lane] && add_tag[lane][1:0] == 2'(s);
-        late_enable[lane][s] = add_late[lane] && add_tag[lane][1:0] == 2'(s);
-      end
       slot_enable[s] = vote_enable[0][s] || vote_enable[1][s] || late_enable[0][s] || late_enable[1][s]
         || closing[s];
     end
@@ -191,6 +196,8 @@ module sector_vote_ring
     if (rst_n) begin
       for (int lane = 0; lane < 2; lane++) begin
         assert (!((add_in_bin[lane] || add_late[lane]) && 3'(add_tag[lane] - oldest) >= 3'(OPEN_BINS)));
+        assert (vote_enable[lane] == (add_in_bin[lane] ? OPEN_BINS'(1) << add_tag[lane][1:0] : '0));
+        assert (late_enable[lane] == (add_late[lane] ? OPEN_BINS'(1) << add_tag[lane][1:0] : '0));
       end
       assert (closing == (add_token ? OPEN_BINS'(1) << oldest[1:0] : '0));
     end
