@@ -170,17 +170,26 @@ module sector_merge
   end
 
   // ISSUE RULES
+  // The winner and the lane 1 choice are each one-hot, so a link's pops are formed from its own terms, and only
+  // the issue on lane 0 is gathered over the links.
   logic issue_enable;
+  logic [LINKS-1:0] head_issues;            // head is a hit inside the ring
+  logic [LINKS-1:0] second_issues;
+  logic [LINKS-1:0] lane0_from;
+  logic [LINKS-1:0] lane1_head_from;
   logic lane0_issue;
   logic lane1_issue;
 
   assign issue_enable = started && !ring_loading && !table_write_valid;
-  assign lane0_issue = issue_enable && |(winner & first_hit & head_in_ring);
-  assign lane1_issue = lane0_issue
-    && |((take_second & next_hit & second_in_ring) | (take_head & first_hit & head_in_ring));
+  assign head_issues = first_hit & head_in_ring;
+  assign second_issues = next_hit & second_in_ring;
+  assign lane0_from = winner & head_issues & {LINKS{issue_enable}};
+  assign lane0_issue = |lane0_from;
 
-  assign pop_two = take_second & {LINKS{lane1_issue}};
-  assign pop_one = (winner & {LINKS{lane0_issue}} & ~pop_two) | (take_head & {LINKS{lane1_issue}});
+  assign pop_two = take_second & second_issues & lane0_from;
+  assign lane1_head_from = take_head & head_issues & {LINKS{lane0_issue}};
+  assign pop_one = (lane0_from & ~pop_two) | lane1_head_from;
+  assign lane1_issue = |(pop_two | lane1_head_from);
 
   // LANE DATA
   always_comb begin
@@ -314,6 +323,7 @@ module sector_merge
       assert (((take_second | take_head) & ((take_second | take_head) - 1'b1)) == '0);
       assert (credits <= 3'(RESULT_CREDITS));
       assert ((pop_one & pop_two) == '0);
+      assert ((take_second & ~winner) == '0);
     end
   end
 
