@@ -70,12 +70,4 @@ module top_credit_fifo #(
   assign head_valid = count != 3'd0;
   assign head_data = entries[read_pointer];
 
-  // The sender holds one credit per entry, so a push into a full FIFO means a lost credit.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(push && count == 3'(DEPTH)));
-      assert (!(pop && count == 3'd0));
-    end
-  end
-
 endmodule

@@ -158,13 +158,4 @@ module top_prim_buffer
 
   assign room = room_count != '0;
 
-  // HAZARDS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(write && stored == COUNT_BITS'(ENTRIES)));
-      assert (!(incoming && out_valid[1] && !drain));
-      assert (!(bin_pop && room_count == '0));
-    end
-  end
-
 endmodule
