@@ -675,12 +675,14 @@ def watchdog():
     rng = case.rng
     tables = Tables(rng, 128)
     tables.random_page(0)
-    watched = [4 * s + (s + 2) % 4 for s in range(SECTORS)]
 
-    # An offset of 500 puts a returning hit in the oldest open bin, so a single close makes it late.
+    # An offset of 500 puts a returning hit in the oldest open bin, so a single close makes it late. Both parities
+    # are used, so that late hits reach both banks.
     edge = []
     for s in range(SECTORS):
-        edge.append(tables.channels[s][8:12])
+        even = [c for c in tables.channels[s] if c % 2 == 0]
+        odd = [c for c in tables.channels[s] if c % 2 == 1]
+        edge.append(even[4:6] + odd[4:6])
         for channel in edge[s]:
             tables.offsets[s][channel] = 500
     start = 400_000
@@ -691,7 +693,7 @@ def watchdog():
     # A drop lasts only until the link's next hit or marker, which can bring it back before any bin closes. Each
     # pause is therefore cut in two by a packet, which clears the count but not the flag: only the first part can
     # drop the link, and the drop lasts through the second. The other links run ahead meanwhile, so the returning
-    # hits' bin can close at once.
+    # hits' bin can close at once. Every pause is on another link of its sector than the one before.
     limits = [16, 17, 5]
     spacing = 450
     windows = {}
@@ -702,8 +704,8 @@ def watchdog():
         if i > 0:
             writes[base] = limit
             barriers.add(base + 60)
-        for position, first, kept in [(base + 150, limit - 1, True), (base + 300, limit, False)]:
-            windows[position] = (limit, first, kept)
+        for position, first, kept, shift in [(base + 150, limit - 1, True, i), (base + 300, limit, False, i + 1)]:
+            windows[position] = (limit, first, kept, [(s + 2 + shift) % 4 for s in range(SECTORS)])
             barriers.add(position - 12)
 
     def returning(s, n, limit, first, kept):
@@ -713,24 +715,26 @@ def watchdog():
                  ("words", link_words.packet(link_words.TARGET_RING_TABLE, entry, tables.ring[entry])),
                  ("counted pause", limit - 1)]
         kind = "old" if kept else "late"
-        items += [(kind, rng.choice(edge[s]), link.time + 1 + k) for k in range(4)]
+        items += [(kind, channel, link.time + 1 + k) for k, channel in enumerate(rng.sample(edge[s], 4))]
         return items + [("marker",)]
 
-    # The watched link's last four hits wait behind a sibling that holds its time, so its FIFO is full and
-    # hit_ready is low when the pause begins. Those cycles must not count.
+    # Two links of a sector pause alike, so that their returning hits issue in pairs and reach both lanes. Their
+    # last four hits wait behind a third link that holds its time, so their FIFOs are full and hit_ready is low
+    # when the pauses begin. Those cycles must not count.
     def plan(n, p, time):
         s = n // 4
-        if p in writes and n == 4 * s + (watched[s] + 1) % 4:
+        if p in writes and n == 4 * s + (s + 3) % 4:
             return packet_items(link_words.sector_register_packet(link_words.REGISTER_WATCHDOG_LIMIT, writes[p]))
-        for position, (limit, first, kept) in windows.items():
+        for position, (limit, first, kept, watched) in windows.items():
             if position - 10 <= p < position + 60:
-                if n == watched[s]:
+                role = (n % 4 - watched[s]) % 4
+                if role < 2:
                     if p == position:
                         return returning(s, n, limit, first, kept)
                     if position - 4 <= p < position:
                         return [("hit", rng.choice(tables.channels[s]))]
                     return [("marker",)]
-                if n == 4 * s + (watched[s] + 2) % 4 and position - 8 <= p < position + 8:
+                if role == 2 and position - 8 <= p < position + 8:
                     return [("hold",)]
                 return [("ahead", 600)] if p >= position else [("marker",)]
         return traffic(n, p, time)
@@ -739,7 +743,7 @@ def watchdog():
                barriers=barriers)
     case.finish(time + 1000)
     case.expect(0)
-    case.summary.append(f"{4 * SECTORS * len(limits)} hits after the pauses of the limit are late in the chip "
+    case.summary.append(f"{8 * SECTORS * len(limits)} hits after the pauses of the limit are late in the chip "
                         "and left out of the model's streams")
     return case
 
