@@ -11,8 +11,8 @@ module sector_bin_compare
   output logic [OPEN_BINS-1:1] reached      // corrected time at or past the start of each later bin
 );
 
-  // The offset arrives late from its bank, and synthesis sees too little of that wire to build a fast compare
-  // on its own. Each compare is therefore written in groups of four bits that are joined from the top.
+  // Synthesis builds a compare as a chain where its estimate shows time to spare, and the estimate does not see
+  // the wires of this stage. Each compare is therefore written in groups of four bits that are joined from the top.
   function automatic logic below(input logic [15:0] a, input logic [15:0] b);
     logic result;
     result = 1'b0;

@@ -246,9 +246,9 @@ module sector_link_in
   assign latest_valid = enabled && (is_hit || is_marker || (!dropped && seen));
 
   // BOUNDS
-  // The merge compares the link's two stream elements almost straight from registers. Each is the next head or
-  // second entry, else the latest stored time, unless a flag picks the time of the word in the port register.
-  // Only the flag comes from the port's inputs, so the select of all the time bits stays off the input path.
+  // The time of each stream element is registered from the next head or second entry, else from the next latest
+  // stored time, and a registered flag picks the port word's time instead. Only the flag depends on the port's
+  // inputs, which keeps the select of the time bits off the input path.
   logic [TIME_BITS-1:0] first_stored;
   logic [TIME_BITS-1:0] next_stored;
   logic first_from_port;

@@ -65,8 +65,7 @@ module sector_merge
 
   // STREAM ELEMENTS
   // Each link offers its head and second entry. A latest time stands in for a missing entry, and a hit
-  // sorts before a latest time at equal time, because the link can only add hits at or after it. The links
-  // give the times of both elements from registers.
+  // sorts before a latest time at equal time, because the link can only add hits at or after it.
   logic [LINKS-1:0] first_valid;
   logic [LINKS-1:0] first_hit;
   logic [LINKS-1:0] next_valid;

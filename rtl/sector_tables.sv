@@ -36,7 +36,7 @@ module sector_tables
   // LANES AT THE READ DATA REGISTERS
   output logic [1:0] hit_valid,
   output logic [1:0] hit_offset_parity,
-  output logic [1:0] hit_mask_parity,
+  output logic [1:0] hit_mask_parity,       // a copy of its own for the mask banks, which lie apart
   output logic [1:0][TIME_BITS-1:0] hit_distance,   // time less the oldest bin's start
   output logic [1:0][OPEN_BINS-1:1][BIN_DISTANCE_BITS-1:0] hit_bin_distance,
   output logic [OPEN_BINS-1:0][2:0] hit_bin_index,
