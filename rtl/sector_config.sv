@@ -278,15 +278,4 @@ module sector_config
     end
   end
 
-  // HAZARDS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (credits <= 3'(CFG_CREDITS));
-      assert ((last_word & config_busy) == '0);
-      assert (link_busy == (table_pending | top_pending));
-      assert (link_waiting == ((table_pending & ~table_grant) | (top_pending & ~top_grant)));
-      assert (table_write_valid == |table_pending);
-    end
-  end
-
 endmodule

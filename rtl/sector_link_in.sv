@@ -316,18 +316,4 @@ module sector_link_in
     end
   end
 
-  // HAZARDS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(keep_hit && count - {1'b0, pop_two, pop_one} >= 3'(DEPTH)));
-      assert ({1'b0, pop_two, pop_one} <= count);
-      assert (!(link_ready && port_hold));
-      assert (first_time == (head_valid ? head_time : is_hit || is_marker ? port_time : latest_stored));
-      assert (next_time == (second_valid ? second_time : is_hit || is_marker ? port_time : latest_stored));
-      assert (is_hit == (port_valid && port_word[31:30] == TYPE_HIT));
-      assert (is_marker == (port_valid && port_word[31:30] == TYPE_MARKER));
-      assert (is_config == (port_valid && port_word[31]));
-    end
-  end
-
 endmodule

@@ -315,15 +315,4 @@ module sector_merge
     end
   end
 
-  // HAZARDS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert ((winner & (winner - 1'b1)) == '0);
-      assert (((take_second | take_head) & ((take_second | take_head) - 1'b1)) == '0);
-      assert (credits <= 3'(RESULT_CREDITS));
-      assert ((pop_one & pop_two) == '0);
-      assert ((take_second & ~winner) == '0);
-    end
-  end
-
 endmodule

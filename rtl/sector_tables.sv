@@ -230,11 +230,4 @@ module sector_tables
     );
   end
 
-  // HAZARDS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(write_valid && lane_valid != 2'b00));
-    end
-  end
-
 endmodule

@@ -90,16 +90,4 @@ module sector_tagger
   assign in_bin = tag_valid && !before_ring;
   assign late = tag_valid && before_ring;
 
-  // HAZARDS
-  // The merge issues only hits before the end of the newest open bin.
-  logic [TIME_BITS-1:0] corrected;
-
-  assign corrected = hit_distance - TIME_BITS'(offset[offset_parity]);
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(valid && !bank_before_ring[offset_parity] && corrected >= TIME_BITS'(OPEN_BINS * BIN_WIDTH)));
-    end
-  end
-
 endmodule

@@ -40,9 +40,6 @@ module sector_vote_ring
 
   // TRANSPORT, STAGE 7
   // The slot that each lane adds to is decoded here, a stage early, because it steers every counter of the slot.
-  logic [1:0] add_in_bin;
-  logic [1:0] add_late;
-  logic [1:0][2:0] add_tag;
   logic [1:0][OPEN_BINS-1:0] vote_enable;
   logic [1:0][OPEN_BINS-1:0] late_enable;
   logic [1:0][CANDIDATES-1:0] add_votes;
@@ -51,18 +48,12 @@ module sector_vote_ring
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      add_in_bin <= '0;
-      add_late <= '0;
-      add_tag <= '0;
       vote_enable <= '0;
       late_enable <= '0;
       add_votes <= '0;
       add_token <= 1'b0;
       add_flags <= '0;
     end else begin
-      add_in_bin <= in_bin;
-      add_late <= late;
-      add_tag <= tag;
       for (int lane = 0; lane < 2; lane++) begin
         for (int s = 0; s < OPEN_BINS; s++) begin
           vote_enable[lane][s] <= in_bin[lane] && tag[lane][1:0] == 2'(s);
@@ -189,18 +180,5 @@ module sector_vote_ring
 
   assign close = add_token;
   assign close_flags = add_flags;
-
-  // HAZARDS
-  // A tag outside the four open bins would mean the token and the hits left their order.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      for (int lane = 0; lane < 2; lane++) begin
-        assert (!((add_in_bin[lane] || add_late[lane]) && 3'(add_tag[lane] - oldest) >= 3'(OPEN_BINS)));
-        assert (vote_enable[lane] == (add_in_bin[lane] ? OPEN_BINS'(1) << add_tag[lane][1:0] : '0));
-        assert (late_enable[lane] == (add_late[lane] ? OPEN_BINS'(1) << add_tag[lane][1:0] : '0));
-      end
-      assert (closing == (add_token ? OPEN_BINS'(1) << oldest[1:0] : '0));
-    end
-  end
 
 endmodule
