@@ -17,7 +17,10 @@ BENCH_KIT := \
 	$(CELL_MODELS)/sg13g2_stdcell.v \
 	$(CELL_MODELS)/sg13g2_udp.v
 BENCH_TB := tb/tpg_tb_link.sv tb/tpg_tb_monitor.sv tb/tpg_tb.sv
-BENCH_FILES := $(BENCH_RTL) $(BENCH_KIT) $(BENCH_TB)
+# The design's invariants and the SRAM enable rule, bound into the design for the project's own runs
+BENCH_CHECKS := tests/checks/sram_enable_rule.sv tests/checks/invariant.sv tests/checks/ring_tag_check.sv \
+	tests/checks/bind_checks.sv
+BENCH_FILES := $(BENCH_RTL) $(BENCH_KIT) $(BENCH_TB) $(BENCH_CHECKS)
 
 # RUNS
 # One entry per run, words joined by commas; the period is added last as sign-off does.
