@@ -31,7 +31,7 @@ help:
 ci: ci-function ci-flow tpg_sector-equivalence ci-early ci-floorplan
 
 ci-function:
-	signoff run signoff/tpg_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI)/tpg_top.function
+	signoff run signoff/tpg_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/tpg_top.function
 	signoff run signoff/tpg_sector.toml --only lock,design,bench -j $(THREADS) --out $(CI)/tpg_sector.function
 
 ci-flow: tpg_sector-place
