@@ -669,8 +669,8 @@ def silent():
 
 
 def watchdog():
-    """A link paused for exactly one counted cycle less than its watchdog limit and for exactly the limit, at limits
-    16, 17 and 5, then sending hits at its own latest time: kept after the shorter pause, late after the longer."""
+    """Links paused for exactly one counted cycle less than the watchdog limit and for exactly the limit, at limits
+    16, 17 and 5, then sending hits at their own latest time: kept after the shorter pause, late after the longer."""
     case = Case("watchdog", 10)
     rng = case.rng
     tables = Tables(rng, 128)
