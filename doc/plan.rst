@@ -66,21 +66,21 @@ outline leaves less.
 
 The area follows from 52% utilization, counting the cells after placement growth and the macros over the core.
 Our first estimate was 17,000 cells of 22 um2 on average, with about 2,600 scan flops of 63.5 um2, which gave an
-outline of 1010 x 1310 um (1:1.3). Trial synthesis now gives the partition 16,629 cells, 2,945 of them registers,
-in 267,372 um2. The flow sizes the core from that area:
+outline of 1010 x 1310 um (1:1.3). Synthesis of the frozen RTL gives the partition 18,274 cells, 3,256 of them registers,
+in 291,670 um2. The flow sizes the core from that area:
 
-   core area = (267,372 x 1.2 + 307,574) / 0.52 = 1,208,500 um2,
+   core area = (291,670 x 1.2 + 307,574) / 0.52 = 1,264,000 um2,
 
 where 1.2 covers the scan swap, the port buffers, the clock tree and repair, and 307,574 um2 are the four macros.
-At 1:1.3, on the site and row grid, this is a core of 964.32 x 1254.96 um and a die of 973.92 x 1270.08 um.
+At 1:1.3, on the site and row grid, this is a core of 986.40 x 1281.42 um and a die of 996.00 x 1296.54 um.
 
 ==============================  ================================
 item                            value
 ==============================  ================================
-die                             973.92 x 1270.08 um
-core                            964.32 x 1254.96 um
-macro area                      307,574 um2 (25.4% of the core)
-cells after growth              320,800 um2 (est.)
+die                             996.00 x 1296.54 um
+core                            986.40 x 1281.42 um
+macro area                      307,574 um2 (24.3% of the core)
+cells after growth              350,000 um2 (est.)
 vote band                       703 x 400 um
 tagger channel                  420 x 100 um
 south region                    964 x 167 um
@@ -151,26 +151,26 @@ The outline is fixed at 4200 x 2100 um (2:1). It was derived from the first part
    height = 30 + 1310 + 30 + 730 = 2100 um,
 
 with 35 um at the west and east ends of the row, 30 um above it, and a 30 um channel between the row and the
-strip. With the partition of the trial synthesis (972.96 x 1266.30 um) the row is 3982 um wide, the ends grow to
-109 um, and the strip to 774 um.
+strip. With the partition of the frozen RTL (996.00 x 1296.54 um) the row is 4073 um wide, the ends shrink to
+63 um, and the strip is about 740 um high.
 
 ==============================  ====================================================
 item                            value
 ==============================  ====================================================
 die                             4200 x 2100 um (2:1)
-partitions, lower left corner   (109.44, 803.70), then every 1002.72 um
+partitions, lower left corner   (63.36, 773.46), then every 1025.76 um
 channels between partitions     29.76 um
-southern strip                  4200 x 774 um, rows only here
+southern strip                  4200 x 740 um, rows only here
 macros in the strip             164,000 um2
-top cells                       432,000 um2 after synthesis, 16,770 cells
+top cells                       15,681 cells after synthesis, 5,951 registers
 ==============================  ====================================================
 
 The strip's height comes from the 2:1 outline, not from its logic, which fills 23% of the strip at placement. The
 spare area keeps the link corridors and the BIST nets clear and leaves room for ECOs. Rows exist only in the strip,
 so no cell can be placed in the channels or above the partitions.
 
-Trial synthesis gives the top 6,879 registers. Its 12 chains would then hold 574 flops each, over the limit of
-500. The top needs at least 14 chains, and 16 keep to our aim of 450 (430 each).
+The first top RTL had 6,879 registers, which 12 chains would have held at 574 flops each, over the limit of 500.
+The top therefore has 16 chains. With the 5,951 registers of the frozen RTL they hold 372 flops each.
 
 Pins
 ~~~~
@@ -187,11 +187,11 @@ hit links (16 x 34)                        544    south, under the partitions' l
 ``clk``, ``rst_n``, ``prim_*``             68     south, between sectors 1 and 2
 ``mbist_*``                                17     west
 ``scan_in``, ``scan_out`` of sectors 0, 1  32     west
-and of top chains 32 to 37                 12     west
+and of top chains 32 to 39                 16     west
 ``test_mode``, ``scan_en``                 2      east
 ``scan_in``, ``scan_out`` of sectors 2, 3  32     east
-and of top chains 38 to 43                 12     east
-total                                      719
+and of top chains 40 to 47                 16     east
+total                                      727
 =========================================  =====  ==============================================
 
 A link pin stands at the x and on the layer of the partition pin that its net reaches (Metal4, 1.44 um apart), so
@@ -298,13 +298,13 @@ primitive at 13 cycles. The pipeline uses 8 and 12.
 =====  ================================================================
 cycle  partition stage
 =====  ================================================================
-1      skid register at the port
-2      FIFO write, head visible next cycle
+1      skid register at the port, word type decoded into registers
+2      FIFO write, the link's bound registers load the next head or latest time
 3      merge compare and select
 4      address register, driven to the lane's port of all four banks
-5      SRAM access, read data registered at the macro
-6      parity select, offset subtraction and bin tag
-7      transport of tag and mask to the counters
+5      SRAM access, read data registered at the macro, distance to each bin start
+6      offset compares of both banks, registered beside the offset banks
+7      parity select, bin tag and slot decode on the way to the counters
 8      vote add
 =====  ================================================================
 
@@ -325,12 +325,12 @@ cycle  top stage, from the close in the last sector
 12     output register
 =====  ================================================================
 
-Cycle 7 of the partition is a transport stage only. It carries the tag and mask across the vote band, whose
-height (400 um) sets that wire.
+The offset compares of cycle 6 are made for both banks and registered next to them, so the parity select of cycle
+7 is the only logic in the run across the vote band (400 um) to the counters. The first pipeline formed the tag in
+one cycle from the parity select through the subtraction and the bin compare, and missed the period at placement.
 
 .. figure:: images/tpg_top_placed.png
    :width: 100%
 
-   The top after global placement, with a stand-in for the partition's abstract: the partitions in a row at the
-   north, the BIST repeaters under their BIST pins, the top logic at the centre of the strip, and both top SRAMs
+   The top after global placement on the partition's views: the partitions in a row at the north, the BIST repeaters under their BIST pins, the top logic at the centre of the strip, and both top SRAMs
    over the ``prim_*`` pins.
