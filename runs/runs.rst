@@ -99,3 +99,21 @@ area the cell area without fill (um2). The first column gives the title of the r
      - 0
      - 0
      - 349,829
+   * - Placed timing of the partition, fixed in the RTL
+     - ``a70eba6``
+     - placement
+     - +0.382
+     - 0
+     - -0.265 / -0.131 (ideal clock)
+     - 0
+     - n/a
+     - n/a
+   * - Placed timing of the partition, fixed in the RTL
+     - ``a70eba6``
+     - final
+     - +0.879
+     - 0
+     - +0.210 / +0.079
+     - 0
+     - 0
+     - n/a
