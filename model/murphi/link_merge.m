@@ -1,5 +1,3 @@
--- Link and merge messages of one sector, one rule firing per clock cycle
-
 const
   LINKS: 2;
   DEPTH: 2;               -- hit FIFO entries
@@ -159,7 +157,7 @@ begin
   return estimate;
 end;
 
--- earlier in issue order: time, then link, then FIFO position
+-- issue order by time, link and FIFO position
 function precedes(t1: time_t; l1: link_t; s1: slot_t; t2: time_t; l2: link_t; s2: slot_t): boolean;
 begin
   if before(t1, t2) then return true; end;

@@ -1,5 +1,3 @@
-# Murphi models, run by make model outside CI
-
 MODEL_DIR := model/murphi
 MODEL_BUILD ?= build/murphi
 MODELS := link_merge ring

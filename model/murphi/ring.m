@@ -1,5 +1,3 @@
--- Sector ring pipeline from merge issue to vote add, one rule firing per clock cycle
-
 const
   SPAN: 16;               -- time wraps here
   HALF: 8;
