@@ -120,7 +120,8 @@ Second review
      - serious
      - The watchdog counts only cycles with ``link_ready`` high and ``link_valid`` low. A dropped link's queued hits
        stay in the frontier.
-     - ``backpressure``, with ``prim_ready`` low for 1,200 cycles at full hit rate.
+     - ``backpressure``, with ``prim_ready`` low for 1,200 cycles at full hit rate, and ``watchdog``, with pauses of
+       exactly the limit less one and the limit while ``hit_ready`` is low around them.
    * - S3
      - A dropped link makes the frontier jump 18 bins, the merge issues a close per cycle, and the results already in
        the lane pipeline overflow the top's result FIFO before ``res_ready`` can act.

@@ -128,7 +128,7 @@ Frontier and merge
 The frontier is the earliest time that the sector can still issue. Each link gives one bound:
 
 - the time of its FIFO head, if its FIFO holds a hit;
-- else its latest time, if it is enabled, not dropped, and has accepted a hit or marker since reset;
+- else its latest time, if it is enabled, not dropped, and has kept a hit or marker since reset;
 - else nothing.
 
 The frontier is the earliest of these bounds. If no link gives a bound, the frontier is the local time estimate: the

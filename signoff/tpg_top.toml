@@ -107,3 +107,10 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "scan test bypasses the synchronizers, and the tester changes rst_n only while the clock stands"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_sector*.rst_n"]
+modes = ["func", "mbist"]
+reason = "each partition releases rst_n through its own two-flop synchronizer, which the partition's sign-off checks"
