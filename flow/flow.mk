@@ -61,7 +61,7 @@ define layout_stage
 @echo "$(1): $(2)"
 @$(call block_env,$(1)) $(LAYOUT) flow/common/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
     || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
-@grep -E '^(OUTLINE|MACRO|PINS|PORTS|SCAN|CLOCK|CHECK|TIMING|ECO)' $(BUILD)/$(1)/logs/$(2).log || true
+@grep -E '^(OUTLINE|MACRO|PINS|PORTS|SCAN|CLOCK|ANTENNA|CHECK|TIMING|ECO)' $(BUILD)/$(1)/logs/$(2).log || true
 endef
 
 # Merges the GDS of a stage's DEF with the cells and macros.
@@ -110,7 +110,8 @@ $(BUILD)/%/synth_boxed.v: $(BUILD)/%/synth_boxed.stamp
 
 # FLOORPLAN
 $(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth.v FORCE
-	$(call stamp,$< $(FLOORPLAN_SCRIPTS) $(call kit_files,$*) $(filter-out flow/$*/eco.tcl,$(wildcard flow/$*/*.tcl)) \
+	$(call stamp,$< $(FLOORPLAN_SCRIPTS) $(call kit_files,$*) \
+	    $(filter-out flow/$*/eco.tcl flow/$*/route.tcl,$(wildcard flow/$*/*.tcl)) \
 	    constraints/$*.func.sdc $(LAYOUT_HOOKS),$(LAYOUT))
 
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.stamp
@@ -131,8 +132,10 @@ $(BUILD)/%/cts.odb: $(BUILD)/%/cts.stamp
 	$(call layout_stage,$*,cts)
 
 # ROUTING
+# A block's own step in the routing stage, flow/BLOCK/route.tcl, counts into this stage alone.
 $(BUILD)/%/route.stamp: $(BUILD)/%/cts.odb FORCE
-	$(call stamp,$< $(ROUTE_SCRIPTS) $(call kit_files,$*) flow/$*/setup.tcl constraints/$*.func.sdc $(LAYOUT_HOOKS),$(LAYOUT))
+	$(call stamp,$< $(ROUTE_SCRIPTS) $(call kit_files,$*) flow/$*/setup.tcl $(wildcard flow/$*/route.tcl) \
+	    constraints/$*.func.sdc $(LAYOUT_HOOKS),$(LAYOUT))
 
 $(BUILD)/%/route.odb: $(BUILD)/%/route.stamp
 	$(call layout_stage,$*,route)

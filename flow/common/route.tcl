@@ -21,6 +21,13 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 
+# BLOCK STEP
+# A block's own cells that no repair may move, such as those at a hardened block's pins, go in here, after the last
+# repair on global routes and ahead of the antenna repair.
+if {[file exists $::env(FLOW_DIR)/$block/route.tcl]} {
+    source $::env(FLOW_DIR)/$block/route.tcl
+}
+
 # ANTENNAS
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 detailed_placement

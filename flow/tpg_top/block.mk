@@ -19,12 +19,3 @@ tpg_top_MACRO_LIBS_TYP = $(foreach macro,$(tpg_top_MACROS),$(SRAM_VIEWS)/lib/$(m
 PARTITION_GDS ?= $(abspath $(BUILD)/tpg_sector/final.gds)
 tpg_top_MACRO_GDS = $(foreach macro,$(tpg_top_MACROS),$(SRAM_VIEWS)/gds/$(macro).gds) $(PARTITION_GDS)
 $(BUILD)/tpg_top/final.gds: $(tpg_top_MACRO_GDS)
-
-# CLOCK TREE AND PARTITION PINS
-# The top's clock tree stage ends with a step of its own, which buffers the partitions' outputs under their pins
-# and puts diodes beside their inputs after the repair, so that routing starts from a database that holds them.
-$(BUILD)/tpg_top/cts.odb: $(BUILD)/tpg_top/cts.stamp flow/tpg_top/antennas.tcl
-	$(call layout_stage,tpg_top,cts)
-	@$(call block_env,tpg_top) $(LAYOUT) flow/tpg_top/antennas.tcl > $(BUILD)/tpg_top/logs/antennas.log 2>&1 \
-	    || { tail -20 $(BUILD)/tpg_top/logs/antennas.log; rm -f $@; exit 1; }
-	@grep -E '^(ANTENNA|CHECK|TIMING)' $(BUILD)/tpg_top/logs/antennas.log
