@@ -145,7 +145,9 @@ lane 1. A hit issues only when
 - its time lies before the end of the newest open bin (the start of the oldest open bin plus 1000),
 - no table write is being made in this cycle (see Configuration).
 
-Hits of equal time issue in link order, and a link's head before its second entry. At equal times a hit goes
+Within one cycle, hits of equal time issue in link order, and a link's head before its second entry. Across
+cycles the order of equal times is free, because a link's latest time is an inclusive bound and the link may still
+send a hit at that time. At equal times a hit goes
 before another link's latest-time bound. Lane 1 carries the later of the two. Nothing issues or closes in the cycle
 after the start marker.
 
@@ -159,7 +161,8 @@ not.
 
 A close is issued by the merge and needs a result credit. It travels down the lane pipeline as a token beside the
 hits of its cycle, so every hit issued before it reaches the bin first. A hit issued in the same cycle as the close of
-its bin is added to that closing result.
+its bin is added to that closing result. With offsets of at most 500 this cannot happen, because the close needs the
+frontier 750 past the oldest start, so the bypass serves only offsets outside the specification.
 
 Each hit is corrected by subtracting its channel's time offset. Its bin is found by the distance of the corrected time
 from the oldest open bin's start, counted before a close issued in the same cycle. A hit whose corrected time lies
