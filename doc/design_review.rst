@@ -163,3 +163,28 @@ Changes of the plan that came from later runs get the same treatment.
      - serious
      - The offset banks stand at the west edge as a mirrored pair with a 100 um tagger channel between their pins.
      - Partition routing run with no violation, and the floorplan check of macro rows and orientations.
+   * - M1
+     - The message model issued two hits of equal time from links 0 and 1 in one cycle, then a second hit at the
+       same time from link 0, after link 1's. The specification had promised link order for equal times.
+     - minor
+     - Link order of equal times holds within one cycle; across cycles it is free. The bins are unaffected.
+     - Message model. The bench has no run for it yet (listed in signoff/pending).
+   * - M2
+     - The ring model showed that the bypass into a closing result is never used with offsets of at most 500,
+       since a close needs the frontier 750 past the oldest start.
+     - minor
+     - None needed. The bypass stays for offsets above 500, and the specification says so.
+     - Ring model, with a copy that reports the bypass as an error passing on legal offsets.
+   * - M3
+     - With the local estimate fed by any link, a disabled link's word three bins ahead closed bin 0 before an
+       enabled link's first hits, which then counted as late.
+     - serious
+     - The estimate takes only kept words of enabled links.
+     - Message model on the earlier rule. The bench has no run for it yet (listed in signoff/pending).
+   * - M4
+     - During a stall from the top, a link whose FIFO is empty keeps taking markers, and after about 104.9 us
+       (14,400 cycles) its latest time leads the ring by 2^20 units, where modular compares turn.
+     - minor
+     - None in the design. The specification bounds the lead to 2^20 units, so the L0 serializer must not hold
+       ``prim_ready`` low that long.
+     - Not tested. Listed as a weakness.
