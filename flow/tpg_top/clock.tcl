@@ -59,5 +59,53 @@ foreach macro [list $ring_table $prim_buffer] {
         puts [format "CLOCK: %s leads its read data registers by %.3f ns with %d delay cells" $name $lead $added]
     }
 }
+
+# PARTITION CLOCK PINS
+# The views give only a partition's earliest and latest register behind its clk pin, and the tree reaches the pins
+# so early that the partitions' registers see the clock about 0.5 ns (slow corner) before the top's own. The port
+# budgets count from the mean arrival over both levels, so delay cells go in front of each partition's clk pin
+# until its mean register meets the mean of the top's registers. Each step keeps the cell that lands nearest without
+# passing that mean, because the placement estimate reads the top's deeper branches slower than the routed wires
+# (2.48 against 2.22 ns at the slow corner), and a partition behind the mean costs hold on the top's outputs.
+proc top_register_mean {} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+        set sum [expr {$sum + [clock_arrival $pin]}]
+        incr count
+    }
+    expr {$sum / $count}
+}
+
+set top_mean [top_register_mean]
+foreach inst [get_cells -filter "ref_name == $partition" *] {
+    set pin [get_full_name $inst]/clk
+    set gap [expr {$top_mean - [clock_arrival $pin] - $partition_clock_latency}]
+    set added {}
+    while {[llength $added] < $partition_delay_limit} {
+        set best ""
+        foreach cell $partition_delay_cells {
+            set trial [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name partition_clock_delay \
+                -net_name partition_clock_delay]
+            estimate_parasitics -placement
+            set left [expr {$top_mean - [clock_arrival $pin] - $partition_clock_latency}]
+            if {$left >= 0 && $left < $gap} {
+                set gap $left
+                set best $cell
+            }
+            remove_buffers $trial
+        }
+        if {$best eq ""} break
+        insert_buffer -buffer_cell $best -load_pins [get_pins $pin] -buffer_name partition_clock_delay \
+            -net_name partition_clock_delay
+        estimate_parasitics -placement
+        lappend added $best
+    }
+    puts [format "CLOCK: %s clk at %.3f ns, its mean register %.3f ns from the top's, with %s" [get_full_name $inst] \
+        [clock_arrival $pin] [expr {-$gap}] [expr {[llength $added] ? [join $added ", "] : "no delay cells"}]]
+}
+puts [format "CLOCK: top registers' mean arrival %.3f ns" $top_mean]
+
 detailed_placement
 estimate_parasitics -placement
