@@ -13,27 +13,30 @@ banks stacked below, and the link, result and configuration logic along the sout
 
 ## Status
 
-The design is not signed off. Both levels have been taken from RTL to GDS once; the sign-off command has run on
-parts of them (see the table). Figures name the run record in `runs/` and the commit they come from.
+The design is not signed off. Both levels have been taken from the frozen RTL to GDS, and the sign-off command has
+run in full on both. Figures name the run record in `runs/` and the commit they come from; open items stand in
+`signoff/pending`.
+
+**RTL freeze:** commit `df0401b`. Every later change of `rtl/` names its reason (a report, a review finding or a
+failing test) in its commit.
 
 | target | specification | measured | from | status |
 |---|---|---|---|---|
-| clock, slow corner with OCV | 137.5 MHz (7.2727 ns) | partition +0.103 ns setup, +0.074 ns hold (sign-off, all modes and corners) | First layout of the partition, `f5af223` | met on the partition |
-| placed timing | within 5% of the period (-0.36 ns) | partition -0.595 ns at seed 1; top +0.99 ns | First layout of the partition; First placement of the top | open on the partition |
-| modes | functional, MBIST, scan shift at 25 MHz | three SDCs per level; partition timed in all three | sign-off slack check | met on the partition |
-| scan chains | at most 500 flops | partition 8 x 369; top 16 x 372 | scan shift simulation | met |
+| clock, slow corner with 5% OCV | 137.5 MHz (7.2727 ns), 0.22 ns setup and 0.05 ns hold uncertainty | partition +0.734 ns setup, +0.037 ns hold in all modes and corners (sign-off) | Second sign-off of the partition, `6dc362c` | met on the partition |
+| placed timing | within 5% of the period (-0.36 ns) | partition +0.382 ns (seed 1, worst of 20 seeds -0.075 ns); top +1.03 ns | Placed timing of the partition, fixed in the RTL | met |
+| modes | functional, MBIST, scan shift at 25 MHz | three SDCs per level, every mode timed at every corner | sign-off slack check | met on the partition |
+| scan chains | at most 500 flops | partition 8 x 407; top 16 x 372 | scan shift simulation, floorplan check | met |
 | throughput | 8.0 hits per cycle (1.1 G hits/s) | 8.000 | testbench workload run | met |
 | latency, hit to bin | 11 cycles | worst 19 of the 24-cycle end-to-end bound | testbench latency run | met |
 | latency, close to primitive | 13 cycles | worst 18 of the 21-cycle bound | testbench latency run | met |
-| partition aspect and utilization | about 1:1.3 at 52% | 973.92 x 1270.08 um, 53.2% placed | First layout of the partition | met |
-| top aspect, channels | about 2:1, at most 30 um | 4200 x 2100 um, 29.76 um | plan | met |
-| pins | south edges in the stated order | partition checked by the floorplan check | `make tpg_sector-check` | met on the partition |
-| static IR drop | 3% (2% partition, 1% top) | not measured yet | | open |
+| partition aspect and utilization | about 1:1.3 at 52% | 996.00 x 1296.54 um (1:1.30), 54.2% | Second sign-off of the partition | met |
+| top aspect, channels | about 2:1, at most 30 um | 4200 x 2100 um, 29.76 um | target check | met |
+| pins | south edges in the stated order | both levels in order | target check, floorplan check | met |
+| static IR drop | 3% (2% partition, 1% top) | partition 0.12% | Second sign-off of the partition | open at the top |
+| flat timing | setup and hold met across both levels in all modes | hold -0.084 ns on top input ports | flat timing | open |
 | MBIST | stuck bit found within 10,000 cycles | 36 of 36 faults, at most 1,294 cycles; clean test 5,143 cycles | `runs/mbist_faults.log` | met |
-| size | about 83,000 cells, 18 SRAMs | 81,745 cells at synthesis | Trial synthesis | met |
-| sign-off | SIGNOFF PASS at every level | not run in full yet | | open |
-
-Open items stand in `signoff/pending`.
+| size | about 83,000 cells, 18 SRAMs | 88,777 cells at synthesis (4 x 18,274 + 15,681) | Placed timing of the partition, fixed in the RTL | met |
+| sign-off | SIGNOFF PASS at every level | partition: 27 checks pass, mutants and the record open | Second sign-off of the partition | open |
 
 ## Using it
 
