@@ -117,3 +117,12 @@ area the cell area without fill (um2). The first column gives the title of the r
      - 0
      - 0
      - n/a
+   * - Second sign-off of the partition
+     - ``6dc362c``
+     - sign-off
+     - +0.734
+     - 0
+     - +0.037 (fast, shift)
+     - 0
+     - 0
+     - 377,350
