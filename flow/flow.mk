@@ -64,6 +64,11 @@ define layout_stage
 @grep -E '^(OUTLINE|MACRO|PINS|PORTS|SCAN|CLOCK|ANTENNA|CHECK|TIMING|ECO)' $(BUILD)/$(1)/logs/$(2).log || true
 endef
 
+# What a merge reads. Its stamp follows the content of a hardened block's GDS and abstract as well, which make
+# never builds from the level above.
+gds_inputs = $(BUILD)/$(1)/$(2).def flow/common/gds.py $(LAYER_MAP) $(TECH_LEF) $(CELL_LEF) $($(1)_MACRO_LEFS) \
+    $(CELL_GDS) $($(1)_MACRO_GDS)
+
 # Merges the GDS of a stage's DEF with the cells and macros.
 define gds_merge
 @echo "$(1): GDS of $(2)"
@@ -74,7 +79,8 @@ define gds_merge
 endef
 
 .PHONY: FORCE
-.PRECIOUS: $(foreach stage,synth synth_boxed floorplan place cts route final views eco,$(BUILD)/%/$(stage).stamp) \
+.PRECIOUS: $(foreach stage,synth synth_boxed floorplan place cts route final views eco final_gds eco_gds, \
+    $(BUILD)/%/$(stage).stamp) \
     $(BUILD)/%/synth.v $(foreach stage,floorplan place cts route final eco,$(BUILD)/%/$(stage).odb) \
     $(BUILD)/%/nodrive.sdc
 
@@ -147,7 +153,10 @@ $(BUILD)/%/final.stamp: $(BUILD)/%/route.odb FORCE
 $(BUILD)/%/final.odb: $(BUILD)/%/final.stamp
 	$(call layout_stage,$*,final)
 
-$(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/common/gds.py
+$(BUILD)/%/final_gds.stamp: $(BUILD)/%/final.odb FORCE
+	$(call stamp,$(call gds_inputs,$*,final),$(GDS_MERGE))
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final_gds.stamp
 	$(call gds_merge,$*,final)
 
 # VIEWS
@@ -194,7 +203,10 @@ $(BUILD)/%/eco.stamp: $(BUILD)/%/final.odb FORCE
 $(BUILD)/%/eco.odb: $(BUILD)/%/eco.stamp
 	$(call layout_stage,$*,eco)
 
-$(BUILD)/%/eco.gds: $(BUILD)/%/eco.odb flow/common/gds.py
+$(BUILD)/%/eco_gds.stamp: $(BUILD)/%/eco.odb FORCE
+	$(call stamp,$(call gds_inputs,$*,eco),$(GDS_MERGE))
+
+$(BUILD)/%/eco.gds: $(BUILD)/%/eco_gds.stamp
 	$(call gds_merge,$*,eco)
 
 # PICTURE
@@ -224,7 +236,6 @@ $(1)-picture: doc/images/$(1)_placed.png
 $(1)-eco: $(BUILD)/$(1)/eco.gds
 $(1)-handoff: $(BUILD)/$(1)/views/done $(BUILD)/$(1)/views/$(1).gds
 
-$(BUILD)/$(1)/eco.gds: $($(1)_MACRO_GDS)
 $(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/final.gds
 	@mkdir -p $$(@D)
 	@cp $$< $$@
