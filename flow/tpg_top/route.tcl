@@ -44,7 +44,9 @@ proc add_input_diodes {} {
             # has no check, and not at the partition's pin.
             if {[[$iterm getMTerm] getName] eq "rst_n"} continue
             set pin [$inst getName]/[[$iterm getMTerm] getName]
-            if {[dict exists $input_diodes $pin] && [[[dict get $input_diodes $pin] findITerm A] getNet] eq $net} continue
+            if {[dict exists $input_diodes $pin]} {
+                if {[[[dict get $input_diodes $pin] findITerm A] getNet] eq $net} continue
+            }
             set group NULL
             foreach other [$net getITerms] {
                 if {[$other isOutputSignal]} {
