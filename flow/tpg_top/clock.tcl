@@ -64,9 +64,9 @@ foreach macro [list $ring_table $prim_buffer] {
 # The views give only a partition's earliest and latest register behind its clk pin, and the tree reaches the pins
 # so early that the partitions' registers see the clock about 0.5 ns (slow corner) before the top's own. The port
 # budgets count from the mean arrival over both levels, so delay cells go in front of each partition's clk pin
-# until its mean register meets the mean of the top's registers. Each step keeps the cell that lands nearest without
-# passing that mean, because the placement estimate reads the top's deeper branches slower than the routed wires
-# (2.48 against 2.22 ns at the slow corner), and a partition behind the mean costs hold on the top's outputs.
+# until its mean register meets the mean of the top's registers. Each step keeps the cell that lands nearest.
+# The placement estimate reads the top's registers 0.25 ns later than the routed tree does, and a partition's pin
+# only 0.13 ns later, so the pins aim that much earlier than the estimate's balance.
 proc top_register_mean {} {
     set sum 0.0
     set count 0
@@ -78,7 +78,7 @@ proc top_register_mean {} {
     expr {$sum / $count}
 }
 
-set top_mean [top_register_mean]
+set top_mean [expr {[top_register_mean] - $partition_clock_allowance}]
 foreach inst [get_cells -filter "ref_name == $partition" *] {
     set pin [get_full_name $inst]/clk
     set gap [expr {$top_mean - [clock_arrival $pin] - $partition_clock_latency}]
@@ -90,7 +90,7 @@ foreach inst [get_cells -filter "ref_name == $partition" *] {
                 -net_name partition_clock_delay]
             estimate_parasitics -placement
             set left [expr {$top_mean - [clock_arrival $pin] - $partition_clock_latency}]
-            if {$left >= 0 && $left < $gap} {
+            if {abs($left) < abs($gap)} {
                 set gap $left
                 set best $cell
             }
@@ -105,7 +105,7 @@ foreach inst [get_cells -filter "ref_name == $partition" *] {
     puts [format "CLOCK: %s clk at %.3f ns, its mean register %.3f ns from the top's, with %s" [get_full_name $inst] \
         [clock_arrival $pin] [expr {-$gap}] [expr {[llength $added] ? [join $added ", "] : "no delay cells"}]]
 }
-puts [format "CLOCK: top registers' mean arrival %.3f ns" $top_mean]
+puts [format "CLOCK: top registers' mean arrival %.3f ns" [top_register_mean]]
 
 detailed_placement
 estimate_parasitics -placement
