@@ -705,8 +705,16 @@ def watchdog():
             writes[base] = limit
             barriers.add(base + 60)
         for position, first, kept, shift in [(base + 150, limit - 1, True, i), (base + 300, limit, False, i + 1)]:
-            windows[position] = (limit, first, kept, [(s + 2 + shift) % 4 for s in range(SECTORS)])
+            windows[position] = (limit, first, kept, 2, [(s + 2 + shift) % 4 for s in range(SECTORS)])
             barriers.add(position - 12)
+
+    # A link that pauses alone, with no partner to hold the frontier at the same time, is late if the cycles of
+    # its full FIFO count. Each link of a sector takes a turn, at the last limit.
+    singles = 150 + spacing * len(limits)
+    for turn in range(4):
+        position = singles + 150 * turn
+        windows[position] = (limits[-1], limits[-1] - 1, True, 1, [(s + turn) % 4 for s in range(SECTORS)])
+        barriers.add(position - 12)
 
     def returning(s, n, limit, first, kept):
         entry = rng.randrange(32)
@@ -725,10 +733,10 @@ def watchdog():
         s = n // 4
         if p in writes and n == 4 * s + (s + 3) % 4:
             return packet_items(link_words.sector_register_packet(link_words.REGISTER_WATCHDOG_LIMIT, writes[p]))
-        for position, (limit, first, kept, watched) in windows.items():
+        for position, (limit, first, kept, paused, watched) in windows.items():
             if position - 10 <= p < position + 60:
                 role = (n % 4 - watched[s]) % 4
-                if role < 2:
+                if role < paused:
                     if p == position:
                         return returning(s, n, limit, first, kept)
                     if position - 4 <= p < position:
@@ -739,8 +747,7 @@ def watchdog():
                 return [("ahead", 600)] if p >= position else [("marker",)]
         return traffic(n, p, time)
 
-    time = lay(case, start + CLOSE_MARGIN + 1, 150 + spacing * len(limits) + 100, CLOCK_UNITS, plan,
-               barriers=barriers)
+    time = lay(case, start + CLOSE_MARGIN + 1, singles + 150 * 3 + 100, CLOCK_UNITS, plan, barriers=barriers)
     case.finish(time + 1000)
     case.expect(0)
     case.summary.append(f"{8 * SECTORS * len(limits)} hits after the pauses of the limit are late in the chip "
@@ -854,7 +861,24 @@ def config():
     tables.random_page(0)
     tables.random_page(7)
     start = 1_500_000
-    load(case, tables, start - 2000, entries=list(range(32)) + list(range(224, 256)))
+    load(case, tables, start - 2000, entries=range(224, 256))
+
+    # TOP WRITES BEYOND THE CREDITS
+    # Every link sends ring entry packets back to back, each of its two own entries of page 0 twice with the final
+    # value last, so that the configuration credits run out and the writes wait. A stray data word right after
+    # each final packet must wait in the port register until its write has left, and is then discarded. No other
+    # sector writes these entries before the start, because the order between sectors is free.
+    burst = random.Random(91)
+    for n, link in enumerate(case.links):
+        own = [8 * (n // 4) + 2 * (n % 4) + k for k in range(2)]
+        for i, entry in enumerate(own + own):
+            link.configure(link_words.packet(link_words.TARGET_RING_TABLE, entry, burst.getrandbits(48)))
+            if i >= 2:
+                link.configure([link_words.encode_data(burst.getrandbits(16))])
+            link.marker(start - 1500)
+    for _ in range(40):
+        for link in case.links:
+            link.marker(start - 1000)
     case.start(start)
 
     # rewritten channels are hit only away from their writes
@@ -931,6 +955,30 @@ def config():
         quiet_positions.update(range(p - quiet, p + quiet))
         for n, words in writes:
             events[(n, p)] = packet_items(noisy(rng, words))
+
+    # a mask packet split by a pause on every link, which must still complete
+    for n in range(LINK_COUNT):
+        s = n // 4
+        p = 1110 + 4 * n
+        while (n, p) in events:
+            p += 1
+        channel = rewritten[s][(5 * n + 3) % 32]
+        split = [("words", [link_words.encode_header(link_words.TARGET_MASK, channel),
+                            link_words.encode_data(0xFFFF)]),
+                 ("pause", 8), ("words", [link_words.encode_data(0)]), ("marker",)]
+        rewrite(s, n, p, [], channel)
+        events[(n, p)] = split
+
+    # packets cut short by a marker or a hit on every link, each followed by the data word that would complete it
+    for n in range(LINK_COUNT):
+        s = n // 4
+        channel = stable[s][10 + n % 4]
+        p = 1850 + 5 * n
+        cut = [link_words.encode_header(link_words.TARGET_MASK, channel), link_words.encode_data(0xFFFF)]
+        breaker = ("marker",) if n % 2 else ("hit", stable[s][20])
+        events[(n, p)] = [("words", cut), breaker, ("words", [link_words.encode_data(0xFFFF)]), ("marker",)]
+        for k in range(1, 4):
+            events[(4 * s + (n + k) % 4, p + 5 * k + 2)] = [("hit", channel)]
 
     def plan(n, p, time):
         if (n, p) in events:
