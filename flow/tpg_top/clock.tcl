@@ -64,24 +64,20 @@ foreach macro [list $ring_table $prim_buffer] {
 # The views give only a partition's earliest and latest register behind its clk pin, and the tree reaches the pins
 # so early that the partitions' registers see the clock about 0.5 ns (slow corner) before the top's own. The port
 # budgets count from the mean arrival over both levels, so delay cells go in front of each partition's clk pin
-# until its mean register meets the mean of the top's registers. Each step keeps the cell that lands nearest.
-# The placement estimate reads the top's registers 0.25 ns later than the routed tree does, and a partition's pin
-# only 0.13 ns later, so the pins aim that much earlier than the estimate's balance.
-proc top_register_mean {} {
-    set sum 0.0
-    set count 0
-    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
-        if {[get_property [get_cells -of_objects $pin] is_macro]} continue
-        set sum [expr {$sum + [clock_arrival $pin]}]
-        incr count
-    }
-    expr {$sum / $count}
+# until its mean register meets the mean of the top's registers, one cell at a time, keeping the one that lands
+# nearest. The pins aim 0.12 ns below the estimate's balance, because the placement estimate reads the top's
+# registers 0.25 ns later than the routed tree does, and a partition pin only 0.13 ns later.
+set arrivals {}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    lappend arrivals [clock_arrival $pin]
 }
-
-set top_mean [expr {[top_register_mean] - $partition_clock_allowance}]
+set top_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set pin_aim [expr {$top_mean - $partition_clock_allowance - $partition_clock_latency}]
+puts [format "CLOCK: top registers' mean arrival %.3f ns, partition clk pins aimed at %.3f ns" $top_mean $pin_aim]
 foreach inst [get_cells -filter "ref_name == $partition" *] {
     set pin [get_full_name $inst]/clk
-    set gap [expr {$top_mean - [clock_arrival $pin] - $partition_clock_latency}]
+    set gap [expr {$pin_aim - [clock_arrival $pin]}]
     set added {}
     while {[llength $added] < $partition_delay_limit} {
         set best ""
@@ -89,7 +85,7 @@ foreach inst [get_cells -filter "ref_name == $partition" *] {
             set trial [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name partition_clock_delay \
                 -net_name partition_clock_delay]
             estimate_parasitics -placement
-            set left [expr {$top_mean - [clock_arrival $pin] - $partition_clock_latency}]
+            set left [expr {$pin_aim - [clock_arrival $pin]}]
             if {abs($left) < abs($gap)} {
                 set gap $left
                 set best $cell
@@ -102,10 +98,9 @@ foreach inst [get_cells -filter "ref_name == $partition" *] {
         estimate_parasitics -placement
         lappend added $best
     }
-    puts [format "CLOCK: %s clk at %.3f ns, its mean register %.3f ns from the top's, with %s" [get_full_name $inst] \
-        [clock_arrival $pin] [expr {-$gap}] [expr {[llength $added] ? [join $added ", "] : "no delay cells"}]]
+    puts [format "CLOCK: %s clk at %.3f ns with %s" [get_full_name $inst] [clock_arrival $pin] \
+        [expr {[llength $added] ? [join $added ", "] : "no delay cells"}]]
 }
-puts [format "CLOCK: top registers' mean arrival %.3f ns" [top_register_mean]]
 
 detailed_placement
 estimate_parasitics -placement
