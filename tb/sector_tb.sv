@@ -1,0 +1,509 @@
+// Testbench of the partition tpg_sector, checked against the reference model's results.
+module sector_tb;
+  import tpg_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int ENTRIES = 16384;           // per link
+  localparam int RESULT_ENTRIES = 8192;
+  localparam int WRITE_ENTRIES = 1024;
+  localparam int SETTINGS = 8;
+  localparam int STALL_LIMIT = 4000;        // cycles without any progress
+  localparam int CYCLE_LIMIT = 400000;
+  localparam int DRAIN_CYCLES = 400;        // after the last expected entry, nothing more may come
+  localparam int QUEUE = 64;
+
+  // entry kinds
+  localparam logic [3:0] KIND_WORD = 4'd0;
+  localparam logic [3:0] KIND_IDLE = 4'd1;
+  localparam logic [3:0] KIND_COUNTED = 4'd2;
+  localparam logic [3:0] KIND_HOLD = 4'd3;
+  localparam logic [3:0] KIND_BARRIER = 4'd4;
+  localparam logic [3:0] KIND_EVENT = 4'd5;
+  localparam logic [3:0] KIND_END = 4'd6;
+
+  localparam int EVENT_RESET = 1;
+  localparam int EVENT_BIST = 2;
+
+  // expected entry kinds
+  localparam logic [3:0] REQUIRED = 4'd0;
+  localparam logic [3:0] OPTIONAL = 4'd1;
+  localparam logic [3:0] CUT = 4'd2;
+  localparam logic [3:0] NONE = 4'hF;
+
+  // PORTS
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic [LINKS-1:0] link_valid = '0;
+  logic [LINKS*WORD_BITS-1:0] link_data = '0;
+  logic [LINKS-1:0] link_ready;
+  logic res_valid;
+  logic [RESULT_BITS-1:0] res_data;
+  logic res_credit = 1'b0;
+  logic res_live;
+  logic cfg_valid;
+  logic [CFG_BITS-1:0] cfg_data;
+  logic cfg_credit = 1'b0;
+  logic bist_mode = 1'b0;
+  logic bist_enable = 1'b0;
+  logic bist_write = 1'b0;
+  logic bist_read = 1'b0;
+  logic bist_port = 1'b0;
+  logic [ENTRY_BITS-1:0] bist_addr = '0;
+  logic bist_data = 1'b0;
+  logic [3:0] bist_fail;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [SECTOR_CHAINS-1:0] scan_in = '0;
+  logic [SECTOR_CHAINS-1:0] scan_out;
+
+  tpg_sector dut (.*);
+
+  // CLOCK
+  real period_ns = 7.2727;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // CASE FILES
+  string test = "traffic";
+  logic [47:0] streams [LINKS*ENTRIES];
+  logic [227:0] results [RESULT_ENTRIES];
+  logic [67:0] writes [WRITE_ENTRIES];
+  logic [31:0] settings [SETTINGS];
+  int result_count;
+  int write_count;
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    for (int i = 0; i < LINKS * ENTRIES; i++) streams[i] = {KIND_END, 44'd0};
+    for (int i = 0; i < RESULT_ENTRIES; i++) results[i] = {NONE, 224'd0};
+    for (int i = 0; i < WRITE_ENTRIES; i++) writes[i] = {NONE, 64'd0};
+    for (int i = 0; i < SETTINGS; i++) settings[i] = '0;
+    for (int n = 0; n < LINKS; n++)
+      $readmemh($sformatf("tests/sector_cases/%s/link_%0d.hex", test, n), streams, n * ENTRIES, n * ENTRIES + ENTRIES - 1);
+    $readmemh($sformatf("tests/sector_cases/%s/results.hex", test), results);
+    $readmemh($sformatf("tests/sector_cases/%s/writes.hex", test), writes);
+    $readmemh($sformatf("tests/sector_cases/%s/settings.hex", test), settings);
+    result_count = 0;
+    while (result_count < RESULT_ENTRIES && results[result_count][227:224] != NONE) result_count++;
+    write_count = 0;
+    while (write_count < WRITE_ENTRIES && writes[write_count][67:64] != NONE) write_count++;
+    if (streams[0][47:44] == KIND_END) begin
+      $display("BENCH FAIL no case named %s", test);
+      $finish;
+    end
+  end
+
+  // FAILURES
+  int errors = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR %0t: %s", $time, message);
+    if (errors >= 5) begin
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  function automatic string describe(input logic [RESULT_BITS-1:0] value);
+    string text;
+    text = $sformatf("bin %0d late %0d flags %b multiplicity %0d votes", value[223:212], value[211:206],
+                     value[205:202], value[201:192]);
+    for (int c = 0; c < CANDIDATES; c++) text = {text, $sformatf(" %0d", value[6*c +: 6])};
+    return text;
+  endfunction
+
+  // EVENTS
+  int event_requests = 0;
+  int events_done = 0;
+  int event_code = 0;
+  logic [3:0] expected_fail [16];
+  longint cycle = 0;
+
+  initial for (int i = 0; i < 16; i++) expected_fail[i] = '0;
+
+  // One access on the BIST bus. A read told to miss expects a fail on every macro three cycles after the pins take it.
+  task automatic bist_access(input logic write, input logic port, input int address, input logic data,
+                             input logic miss);
+    @(posedge clk);
+    bist_write <= write;
+    bist_read <= !write;
+    bist_port <= port;
+    bist_addr <= ENTRY_BITS'(address);
+    bist_data <= data;
+    if (!write && miss) expected_fail[(cycle + 4) % 16] = 4'b1111;
+  endtask
+
+  task automatic bist_idle(input int cycles);
+    repeat (cycles) begin
+      @(posedge clk);
+      bist_write <= 1'b0;
+      bist_read <= 1'b0;
+    end
+  endtask
+
+  function automatic logic pattern(input int address);
+    return (address % 3 == 0) || (address % 7 == 2);
+  endfunction
+
+  task automatic bist_test();
+    repeat (40) @(posedge clk);
+    bist_mode <= 1'b1;
+    bist_idle(10);
+    bist_enable <= 1'b1;
+    bist_idle(3);
+
+    // backgrounds through both ports
+    for (int a = 0; a < 256; a++) bist_access(1'b1, 1'b0, a, 1'b0, 1'b0);
+    for (int a = 0; a < 256; a++) if (pattern(a)) bist_access(1'b1, 1'b1, a, 1'b1, 1'b0);
+    for (int a = 0; a < 256; a++) bist_access(1'b0, 1'b0, a, pattern(a), 1'b0);
+    for (int a = 255; a >= 0; a--) bist_access(1'b0, 1'b1, a, pattern(a), 1'b0);
+    for (int a = 0; a < 256; a += 5) bist_access(1'b1, 1'b0, a, !pattern(a), 1'b0);
+    for (int a = 0; a < 256; a++) bist_access(1'b0, 1'b1, a, (a % 5 == 0) ? !pattern(a) : pattern(a), 1'b0);
+
+    // misses, alone and back to back
+    for (int a = 0; a < 256; a += 17) begin
+      bist_access(1'b0, a % 2 == 1, a, (a % 5 == 0) ? pattern(a) : !pattern(a), 1'b1);
+      bist_idle(a % 4);
+    end
+    for (int a = 100; a < 106; a++) bist_access(1'b0, a % 2 == 0, a, (a % 5 == 0) ? pattern(a) : !pattern(a), 1'b1);
+
+    // zero everywhere, read back through the other port
+    for (int a = 0; a < 256; a++) bist_access(1'b1, a % 2 == 1, a, 1'b0, 1'b0);
+    for (int a = 0; a < 256; a++) bist_access(1'b0, a % 2 == 0, a, 1'b0, 1'b0);
+    for (int a = 0; a < 256; a += 9) bist_access(1'b0, a % 2 == 1, a, 1'b1, 1'b1);
+    bist_idle(6);
+    bist_enable <= 1'b0;
+    bist_idle(3);
+    bist_mode <= 1'b0;
+    bist_idle(2);
+  endtask
+
+  task automatic reset_pulse();
+    repeat (3) @(posedge clk);
+    #(period_ns / 3.0);
+    rst_n = 1'b0;
+    repeat (5) @(posedge clk);
+    #(period_ns / 2.0);
+    rst_n = 1'b1;
+    @(posedge clk);
+  endtask
+
+  initial begin
+    rst_n = 1'b0;
+    repeat (5) @(posedge clk);
+    #(period_ns / 2.0);
+    rst_n = 1'b1;
+    forever begin
+      wait (event_requests > events_done);
+      if (event_code == EVENT_RESET) reset_pulse();
+      else if (event_code == EVENT_BIST) bist_test();
+      events_done++;
+    end
+  end
+
+  // LINK DRIVERS
+  int pointer [LINKS];
+  int remaining [LINKS];
+  logic busy [LINKS];                       // inside an idle, counted or hold entry
+  logic waiting [LINKS];
+  logic released [LINKS];
+  logic done [LINKS];
+  logic timed [LINKS];
+  logic [WORD_BITS-1:0] hold_word [LINKS];
+  logic event_busy = 1'b0;
+
+  initial for (int n = 0; n < LINKS; n++) begin
+    pointer[n] = n * ENTRIES;
+    remaining[n] = 0;
+    busy[n] = 1'b0;
+    waiting[n] = 1'b0;
+    released[n] = 1'b0;
+    done[n] = 1'b0;
+    timed[n] = 1'b0;
+    hold_word[n] = '0;
+  end
+
+  // RESULT AND WRITE CHECKS
+  int result_index = 0;
+  int write_index = 0;
+  int results_seen = 0;
+  int writes_seen = 0;
+  int result_outstanding = 0;
+  int write_outstanding = 0;
+  int result_peak = 0;
+  int write_peak = 0;
+  longint result_due [$];
+  longint write_due [$];
+  logic start_seen = 1'b0;
+  int live_age = 0;
+  int bist_age = 0;
+  int stall = 0;
+  int drain = 0;
+  logic rst_seen = 1'b1;
+
+  // Entries up to the next cut may be lost to a reset or BIST, unless required.
+  task automatic cut_expected();
+    while (result_index < result_count && results[result_index][227:224] != CUT) begin
+      if (results[result_index][227:224] == REQUIRED)
+        fail($sformatf("result %0d missing before the cut: %s", result_index, describe(results[result_index][223:0])));
+      result_index++;
+    end
+    if (result_index < result_count) result_index++;
+    while (write_index < write_count && writes[write_index][67:64] != CUT) begin
+      if (writes[write_index][67:64] == REQUIRED)
+        fail($sformatf("write %0d missing before the cut: %h", write_index, writes[write_index][61:0]));
+      write_index++;
+    end
+    if (write_index < write_count) write_index++;
+  endtask
+
+  task automatic check_result(input logic [RESULT_BITS-1:0] value);
+    if (result_index >= result_count || results[result_index][227:224] == CUT) begin
+      fail($sformatf("unexpected result: %s", describe(value)));
+      return;
+    end
+    if (value !== results[result_index][223:0])
+      fail($sformatf("result %0d\n  expected %s\n  received %s", result_index,
+                     describe(results[result_index][223:0]), describe(value)));
+    result_index++;
+  endtask
+
+  task automatic check_write(input logic [CFG_BITS-1:0] value);
+    if (write_index >= write_count || writes[write_index][67:64] == CUT) begin
+      fail($sformatf("unexpected write %h", value));
+      return;
+    end
+    if (value !== writes[write_index][61:0])
+      fail($sformatf("write %0d expected %h received %h", write_index, writes[write_index][61:0], value));
+    write_index++;
+  endtask
+
+  function automatic longint due(input longint last, input int delay, input int jitter);
+    longint next;
+    next = cycle + 1 + delay + (jitter > 0 ? $urandom_range(jitter) : 0);
+    return next > last ? next : last + 1;
+  endfunction
+
+  always @(posedge clk) begin
+    logic [LINKS-1:0] valid_next;
+    logic [LINKS*WORD_BITS-1:0] data_next;
+    logic progress;
+    logic all_waiting;
+    logic all_events;
+    logic [WORD_BITS-1:0] word;
+    logic [47:0] entry;
+    logic in_reset;
+
+    cycle <= cycle + 1;
+    progress = 1'b0;
+    in_reset = !rst_n || bist_mode;
+
+    // BIST FAIL
+    if (bist_fail !== expected_fail[cycle % 16])
+      fail($sformatf("bist_fail %b, expected %b", bist_fail, expected_fail[cycle % 16]));
+    expected_fail[cycle % 16] = '0;
+
+    // RESET AND LIVE
+    if (!rst_n && !rst_seen) cut_expected();
+    rst_seen = !rst_n;
+    bist_age = bist_mode ? bist_age + 1 : 0;
+    if (bist_age == 8) cut_expected();
+    if (!rst_n || bist_age >= 8) begin
+      if (link_ready !== '0 || res_valid !== 1'b0 || cfg_valid !== 1'b0 || res_live !== 1'b0)
+        fail($sformatf("held in reset, but link_ready %b res_valid %b cfg_valid %b res_live %b", link_ready,
+                       res_valid, cfg_valid, res_live));
+    end
+    if (in_reset) begin
+      start_seen = 1'b0;
+      live_age = 0;
+      result_outstanding = 0;
+      write_outstanding = 0;
+      result_due.delete();
+      write_due.delete();
+    end else begin
+      if (res_live && !start_seen) fail("res_live high before a start marker since reset");
+      live_age = start_seen ? live_age + 1 : 0;
+      if (live_age > 12 && !res_live) fail("res_live low after a start marker");
+    end
+
+    // CREDITS
+    if (res_credit === 1'b1) result_outstanding--;
+    if (cfg_credit === 1'b1) write_outstanding--;
+    if (res_valid === 1'b1) begin
+      check_result(res_data);
+      results_seen++;
+      result_outstanding++;
+      if (result_outstanding > RESULT_CREDITS) fail($sformatf("%0d results outstanding", result_outstanding));
+      if (result_outstanding > result_peak) result_peak = result_outstanding;
+      result_due.push_back(due(result_due.size() > 0 ? result_due[$] : 0, settings[0], settings[1]));
+      progress = 1'b1;
+    end
+    if (cfg_valid === 1'b1) begin
+      check_write(cfg_data);
+      writes_seen++;
+      write_outstanding++;
+      if (write_outstanding > CFG_CREDITS) fail($sformatf("%0d writes outstanding", write_outstanding));
+      if (write_outstanding > write_peak) write_peak = write_outstanding;
+      write_due.push_back(due(write_due.size() > 0 ? write_due[$] : 0, settings[2], settings[3]));
+      progress = 1'b1;
+    end
+    res_credit <= 1'b0;
+    if (result_due.size() > 0 && result_due[0] <= cycle && !in_reset) begin
+      res_credit <= 1'b1;
+      void'(result_due.pop_front());
+    end
+    cfg_credit <= 1'b0;
+    if (write_due.size() > 0 && write_due[0] <= cycle && !in_reset) begin
+      cfg_credit <= 1'b1;
+      void'(write_due.pop_front());
+    end
+
+    // BARRIERS AND EVENTS
+    all_waiting = 1'b1;
+    all_events = 1'b1;
+    for (int n = 0; n < LINKS; n++) begin
+      all_waiting &= waiting[n] && streams[pointer[n]][47:44] == KIND_BARRIER;
+      all_events &= waiting[n] && streams[pointer[n]][47:44] == KIND_EVENT;
+    end
+    if (all_waiting) for (int n = 0; n < LINKS; n++) begin
+      waiting[n] = 1'b0;
+      released[n] = 1'b1;
+    end
+    if (all_events && !event_busy) begin
+      event_busy = 1'b1;
+      event_code = int'(streams[pointer[0]][43:32]);
+      event_requests++;
+    end
+    if (event_busy && events_done == event_requests) begin
+      event_busy = 1'b0;
+      for (int n = 0; n < LINKS; n++) begin
+        waiting[n] = 1'b0;
+        released[n] = 1'b1;
+      end
+    end
+
+    // LINKS
+    valid_next = link_valid;
+    data_next = link_data;
+    for (int n = 0; n < LINKS; n++) begin
+      logic transfer;
+      logic decided;
+      transfer = link_valid[n] && link_ready[n];
+      if (transfer) begin
+        word = link_data[WORD_BITS*n +: WORD_BITS];
+        if (word[31:30] == TYPE_MARKER && word[29]) start_seen = 1'b1;
+        progress = 1'b1;
+      end
+      if (link_valid[n] && !transfer) continue;
+      valid_next[n] = 1'b0;
+      decided = 1'b0;
+      for (int step = 0; step < 8 && !decided; step++) begin
+        entry = streams[pointer[n]];
+        word = entry[31:0];
+        case (entry[47:44])
+          KIND_WORD: begin
+            valid_next[n] = 1'b1;
+            data_next[WORD_BITS*n +: WORD_BITS] = word;
+            if (word[31:30] == TYPE_HIT || word[31:30] == TYPE_MARKER) begin
+              hold_word[n] = {TYPE_MARKER, 9'd0, word[TIME_BITS-1:0]};
+              timed[n] = 1'b1;
+            end
+            pointer[n]++;
+            decided = 1'b1;
+          end
+          KIND_IDLE: begin
+            if (!busy[n]) begin
+              busy[n] = 1'b1;
+              remaining[n] = int'(entry[43:32]);
+            end
+            if (remaining[n] > 0) begin
+              remaining[n]--;
+              decided = 1'b1;
+            end else begin
+              busy[n] = 1'b0;
+              pointer[n]++;
+            end
+          end
+          KIND_COUNTED: begin
+            if (!busy[n]) begin
+              busy[n] = 1'b1;
+              remaining[n] = int'(entry[43:32]);
+            end else if (link_ready[n]) begin
+              remaining[n]--;
+            end
+            if (remaining[n] > 0) begin
+              decided = 1'b1;
+            end else begin
+              busy[n] = 1'b0;
+              pointer[n]++;
+            end
+          end
+          KIND_HOLD: begin
+            if (!busy[n]) begin
+              busy[n] = 1'b1;
+              remaining[n] = int'(entry[43:32]);
+            end
+            if (remaining[n] > 0) begin
+              remaining[n]--;
+              valid_next[n] = timed[n];
+              data_next[WORD_BITS*n +: WORD_BITS] = hold_word[n];
+              decided = 1'b1;
+            end else begin
+              busy[n] = 1'b0;
+              pointer[n]++;
+            end
+          end
+          KIND_BARRIER, KIND_EVENT: begin
+            if (released[n]) begin
+              released[n] = 1'b0;
+              pointer[n]++;
+            end else begin
+              waiting[n] = 1'b1;
+              valid_next[n] = timed[n];
+              data_next[WORD_BITS*n +: WORD_BITS] = hold_word[n];
+              decided = 1'b1;
+            end
+          end
+          default: begin
+            done[n] = 1'b1;
+            valid_next[n] = timed[n];
+            data_next[WORD_BITS*n +: WORD_BITS] = hold_word[n];
+            decided = 1'b1;
+          end
+        endcase
+      end
+    end
+    link_valid <= valid_next;
+    link_data <= data_next;
+
+    // END OF RUN
+    stall = progress || event_busy ? 0 : stall + 1;
+    if (stall > STALL_LIMIT || cycle > CYCLE_LIMIT) begin
+      $display("ERROR %0t: %s, result %0d of %0d, write %0d of %0d, links at entries %0d %0d %0d %0d", $time,
+               stall > STALL_LIMIT ? "no progress" : "cycle limit", result_index, result_count, write_index,
+               write_count, pointer[0], pointer[1] - ENTRIES, pointer[2] - 2 * ENTRIES, pointer[3] - 3 * ENTRIES);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (done[0] && done[1] && done[2] && done[3] && result_index == result_count && write_index == write_count)
+      drain++;
+    if (drain > DRAIN_CYCLES) begin
+      if (settings[4] != 0 && (result_peak < RESULT_CREDITS || write_peak < CFG_CREDITS))
+        fail($sformatf("credits never ran out: %0d results and %0d writes outstanding at most", result_peak,
+                       write_peak));
+      $display("%0d results and %0d writes checked in %0d cycles, at most %0d and %0d outstanding", results_seen,
+               writes_seen, cycle, result_peak, write_peak);
+      $display("FIGURE cycles %0d", cycle);
+      if (errors == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+endmodule
