@@ -67,3 +67,9 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "scan test bypasses the synchronizers, and the tester changes rst_n only while the clock stands"
+
+[[extra_bench]]
+top = "sector_tb"
+files = ["tb/sector_tb.sv"]
+plusargs = ["+test=traffic", "+test=wrap", "+test=watchdog", "+test=credits", "+test=config", "+test=reset",
+            "+test=bist", "+test=forward"]
