@@ -429,7 +429,7 @@ module tpg_tb;
     mbist_hold <= 1'b1;
     repeat (4) @(posedge clk);
     mbist_test(20000, 1'b1);
-    mbist_test(300, 1'b0);
+    mbist_test(302, 1'b0);
     mbist_exit();
   endtask
 
