@@ -209,13 +209,17 @@ class Tables:
         case.pad()
 
 
-def traffic(case, time, positions, channels, fraction=0.5, step=CLOCK_UNITS, links=range(LINKS), quiet=()):
-    """Every listed link sends a hit or a marker at each position; quiet links send markers only."""
+def traffic(case, time, positions, channels, fraction=0.5, step=CLOCK_UNITS, links=range(LINKS), quiet=(),
+            bubbles=0.05):
+    """Every listed link sends a hit or a marker at each position, now and then after a cycle or two with valid
+    low; quiet links send markers only."""
     rng = case.rng
     for p in range(positions):
         base = time + p * step
         for n in links:
             link = case.links[n]
+            if rng.random() < bubbles:
+                link.idle(rng.randint(1, 2))
             if n not in quiet and rng.random() < fraction:
                 link.hit(rng.choice(channels), max(link.time, base + rng.randrange(step)))
             else:
@@ -302,9 +306,9 @@ def wrap_run():
 
 
 def watchdog_run():
-    """Drops at the watchdog limit and none one cycle short of it, at limits 16 and 5; flags in the results of the
-    bins closed during a drop; returning old hits counted late, saturated, on both lanes; full FIFO cycles that do
-    not count; a disabled link that is never watched; and limit 0, which turns the watchdog off."""
+    """Drops at the watchdog limit and none one cycle short of it, at limits 16 and 5, on every link; flags in the
+    results of the bins closed during a drop; returning old hits counted late, saturated, on both lanes; full FIFO
+    cycles that do not count; disabled links that are never watched; and limit 0, which turns the watchdog off."""
     case = Case("watchdog", 13)
     rng = case.rng
     tables = Tables(rng, 48)
@@ -314,119 +318,127 @@ def watchdog_run():
     tables.load(case, start - 3000)
     case.start(start)
     time = traffic(case, start + 600, 100, tables.channels, 0.5)
-    patches = []                 # (first flagged bin, first bin after them, flag bits, late hits)
+    patches = []                 # (time of the drop, time that the others reach, flag bits, late hits)
+    values = iter(range(0x101, 0x200))
 
-    def top_write(link, value):
+    def top_write(link):
+        value = next(values)
         link.configure(ring_entry_packet(value & 0xFF, value, ~value & 0xFFFF, value >> 4))
 
-    # Links 2 and 3 pause for exactly the limit of 16 while links 0 and 1 move 2000 units ahead. A packet then
-    # clears the count but not the flag, and the drop lasts while the bins between close.
-    low = time + 200
-    high = low + 2000
-    case.sync(low, hold=16)
-    for link in case.links[:2]:
-        link.marker(high)
-    for n, link in enumerate(case.links[2:], start=2):
-        link.counted(16)
-        if n == 3:
-            top_write(link, 0x111)
-        else:
-            link.configure(sector_register_packet(7, 0x55))
-        link.counted(40)
-        for k in range(36):
-            link.hit(rng.choice(tables.channels), low + k, model=False)
-        link.marker(high)
-    case.barrier()
-    patches.append((low, high, 0b1100, 72))
-    time = traffic(case, high + 100, 60, tables.channels, 0.5)
+    def drop(paused, limit, span, late, parts=3):
+        """The paused links stop for exactly the limit while the others move span units ahead. Packets then clear
+        the count but not the flag, so the drop lasts while the bins between close, and the paused links come
+        back with late hits."""
+        low = time + 200
+        high = low + span
+        case.sync(low, hold=16)
+        for n, link in enumerate(case.links):
+            if n not in paused:
+                link.marker(high)
+        for n in paused:
+            link = case.links[n]
+            link.counted(limit)
+            for _ in range(parts):
+                if n == max(paused):
+                    top_write(link)
+                else:
+                    link.configure(sector_register_packet(7, 0x55))
+                link.counted(limit - 1)
+            for k in range(late):
+                link.hit(rng.choice(tables.channels), low + k, model=False)
+            link.marker(high)
+        case.barrier()
+        patches.append((low, high, sum(1 << n for n in paused), late * len(paused)))
+        return traffic(case, high + 100, 30, tables.channels, 0.5)
 
-    # limit 5: one cycle short of it keeps link 3, the full limit drops link 2
+    def short(n, limit):
+        """Link n stops one cycle short of the limit, twice, and its hits at its own latest time are kept."""
+        low = time + 100
+        high = low + 1000
+        case.sync(low, hold=16)
+        for m, link in enumerate(case.links):
+            if m != n:
+                link.marker(high)
+        link = case.links[n]
+        link.counted(limit - 1)
+        top_write(link)
+        link.counted(limit - 1)
+        for k in range(4):
+            link.hit(rng.choice(tables.channels), low + k)
+        link.marker(high)
+        case.barrier()
+        return traffic(case, high + 100, 30, tables.channels, 0.5)
+
+    def full(n, holder, limit):
+        """Link n fills its FIFO behind the holder, which keeps its time, and then stops one cycle short of the
+        limit in cycles with link_ready high. The cycles of the full FIFO must not count."""
+        low = time + 100
+        high = low + 1000
+        case.sync(low, hold=16)
+        for m, link in enumerate(case.links):
+            if m not in (n, holder):
+                link.marker(high)
+        case.links[holder].hold(40)
+        case.links[holder].marker(high)
+        link = case.links[n]
+        for k in range(5):
+            link.hit(rng.choice(tables.channels), low + 100 + k)
+        link.counted(limit - 1)
+        for _ in range(2):
+            top_write(link)
+            link.counted(limit - 1)
+        link.marker(high)
+        case.barrier()
+        return traffic(case, high + 100, 30, tables.channels, 0.5)
+
+    # limit 16
+    time = drop((2, 3), 16, 2000, 36)
+    time = drop((0, 1), 16, 1500, 5)
+    time = short(1, 16)
+
+    # limit 5
     case.links[0].configure(sector_register_packet(REGISTER_WATCHDOG_LIMIT, 5))
     case.links[0].marker()
-    low = time + 100
-    high = low + 1000
-    case.sync(low, hold=16)
-    for link in case.links[:3]:
-        link.marker(high)
-    link = case.links[3]
-    link.counted(4)
-    top_write(link, 0x222)
-    link.counted(4)
-    for k in range(4):
-        link.hit(rng.choice(tables.channels), low + k)
-    link.marker(high)
-    case.barrier()
-    time = traffic(case, high + 100, 40, tables.channels, 0.5)
+    for n in range(LINKS):
+        time = short(n, 5)
+        time = drop((n,), 5, 750, 3)
+        time = full(n, (n + 1) % LINKS, 5)
 
-    low = time + 100
-    high = low + 750
-    case.sync(low, hold=16)
-    for n in (0, 1, 3):
-        case.links[n].marker(high)
-    link = case.links[2]
-    link.counted(5)
-    for value in (0x333, 0x334, 0x335):
-        top_write(link, value)
-        link.counted(4)
-    for k in range(3):
-        link.hit(rng.choice(tables.channels), low + k, model=False)
-    link.marker(high)
-    case.barrier()
-    patches.append((low, high, 0b0100, 3))
-    time = traffic(case, high + 100, 40, tables.channels, 0.5)
+    # each link disabled in turn: its hits are discarded and a long silence does not drop it
+    for n in range(LINKS):
+        case.sync(time)
+        case.links[0].configure(sector_register_packet(REGISTER_LINK_ENABLE, 0b1111 & ~(1 << n)))
+        case.links[0].marker()
+        case.sync(time)
+        link = case.links[n]
+        for k in range(10):
+            link.hit(rng.choice(tables.channels), time + 10 * k)
+        link.idle(60)
+        time = traffic(case, time + 100, 60, tables.channels, 0.5, links=[m for m in range(LINKS) if m != n])
+        link.marker(time)
+        case.sync(time)
+        case.links[0].configure(sector_register_packet(REGISTER_LINK_ENABLE, 0b1111))
+        case.links[0].marker()
+        case.sync(time)
+        time = traffic(case, time + 1, 30, tables.channels, 0.5)
 
-    # Link 3 fills its FIFO behind link 0, which holds its time, and then pauses one cycle short of the limit in
-    # cycles with link_ready high. The cycles of the full FIFO must not count.
-    low = time + 100
-    high = low + 1000
-    case.sync(low, hold=16)
-    case.links[0].hold(40)
-    case.links[0].marker(high)
-    for n in (1, 2):
-        case.links[n].marker(high)
-    link = case.links[3]
-    for k in range(5):
-        link.hit(rng.choice(tables.channels), low + 100 + k)
-    link.counted(4)
-    for value in (0x444, 0x445):
-        top_write(link, value)
-        link.counted(4)
-    link.marker(high)
-    case.barrier()
-    time = traffic(case, high + 100, 40, tables.channels, 0.5)
-
-    # link 2 disabled: its hits are discarded and a long silence does not drop it
-    case.sync(time)
-    case.links[0].configure(sector_register_packet(REGISTER_LINK_ENABLE, 0b1011))
-    case.links[0].marker()
-    case.sync(time)
-    link = case.links[2]
-    for k in range(10):
-        link.hit(rng.choice(tables.channels), time + 10 * k)
-    link.idle(60)
-    time = traffic(case, time + 100, 60, tables.channels, 0.5, links=(0, 1, 3))
-    link.marker(time)
-    case.sync(time)
-    case.links[0].configure(sector_register_packet(REGISTER_LINK_ENABLE, 0b1111))
-    case.links[0].marker()
-    case.sync(time)
-    time = traffic(case, time + 1, 40, tables.channels, 0.5)
-
-    # limit 0: a silence of 60 cycles drops nothing, so no bin closes and the returning hits are kept
+    # limit 0: a silence of 300 cycles on each link drops nothing, so no bin closes and the returning hits are kept
     case.links[0].configure(sector_register_packet(REGISTER_WATCHDOG_LIMIT, 0))
     case.links[0].marker()
-    low = time + 100
-    high = low + 1500
-    case.sync(low, hold=16)
-    for n in (0, 2, 3):
-        case.links[n].marker(high)
-    link = case.links[1]
-    link.idle(60)
-    for k in range(5):
-        link.hit(rng.choice(tables.channels), low + k)
-    link.marker(high)
-    case.barrier()
-    time = traffic(case, high + 100, 60, tables.channels, 0.5)
+    for n in range(LINKS):
+        low = time + 100
+        high = low + 1500
+        case.sync(low, hold=16)
+        for m in range(LINKS):
+            if m != n:
+                case.links[m].marker(high)
+        link = case.links[n]
+        link.idle(300)
+        for k in range(5):
+            link.hit(rng.choice(tables.channels), low + k)
+        link.marker(high)
+        case.barrier()
+        time = traffic(case, high + 100, 30, tables.channels, 0.5)
     case.finish(time + 1000)
 
     def patch(results, start_time):
@@ -459,11 +471,11 @@ def credits_run():
         time = traffic(case, time, 80, tables.channels, 0.7, step=2 * CLOCK_UNITS)
         for k in range(5):
             entry = rng.randrange(256)
-            case.links[1].configure(ring_entry_packet(entry, rng.getrandbits(16), rng.getrandbits(16),
+            case.links[0].configure(ring_entry_packet(entry, rng.getrandbits(16), rng.getrandbits(16),
                                                       rng.getrandbits(16)))
-            case.links[1].marker()
-            case.links[1].configure(ring_entry_packet(k, k, 0, rng.getrandbits(16)))
-            case.links[1].marker()
+            case.links[0].marker()
+            case.links[0].configure(ring_entry_packet(k, k, 0, rng.getrandbits(16)))
+            case.links[0].marker()
     case.finish(time + 1000)
     case.expect(0)
     return case
@@ -478,9 +490,24 @@ def config_run():
     start = 900_000
     for link in case.links:
         link.marker(start - 3000)
-    case.links[1].configure(sector_register_packet(REGISTER_LINK_ENABLE, 0b1101))
+    case.links[1].configure(sector_register_packet(REGISTER_LINK_ENABLE, 0b1100))
     case.links[1].marker()
+    case.pad()
     tables.load(case, start - 3000)
+
+    # A disabled link may pause within a packet.
+    for n, channel in [(0, tables.channels[8]), (1, tables.channels[9])]:
+        link = case.links[n]
+        tables.masks[channel] = 0x1234ABCD + n
+        for word in mask_packet(channel, tables.masks[channel]):
+            link.configure([word])
+            link.idle(3)
+        link.marker()
+        for word in ring_entry_packet(0x40 + n, 0xC001 + n, 0x0C01 + n, 0x00C1 + n):
+            link.idle(2)
+            link.configure([word])
+        link.marker()
+    case.pad()
 
     # discarded: unknown targets, data without a header, packets cut by a marker or a hit
     link = case.links[2]
@@ -537,7 +564,7 @@ def config_run():
         time = traffic(case, time + 1, 100, tables.channels, 0.6)
         if round_ == 0:
             case.sync(time)
-            case.links[0].configure(sector_register_packet(REGISTER_LINK_ENABLE, 0b1111))
+            case.links[1].configure(sector_register_packet(REGISTER_LINK_ENABLE, 0b1111))
             case.links[0].marker()
             case.sync(time)
             time = traffic(case, time + 1, 20, tables.channels, 0.6)
@@ -683,6 +710,55 @@ def forward_run():
     return case
 
 
+def bursts_run():
+    """Bursts of hits on one or two links that fill their FIFOs behind a link holding its time, then drain two a
+    cycle while new hits arrive. Most channels have an offset of 0 or 500, so a bound taken too late closes a bin
+    early and its hits turn late."""
+    case = Case("bursts", 19)
+    rng = case.rng
+    tables = Tables(rng, 64)
+    for i, channel in enumerate(tables.channels):
+        if i % 3:
+            tables.offsets[channel] = 500 if i % 3 == 1 else 0
+    start = 2_000_000
+    for link in case.links:
+        link.marker(start - 3000)
+    tables.load(case, start - 3000)
+    case.start(start)
+    time = traffic(case, start + 600, 60, tables.channels, 0.6)
+
+    def burst(senders, holder, count, hold):
+        low = time + 100
+        high = low + 40 * count + 1000
+        case.sync(low, hold=16)
+        for n, link in enumerate(case.links):
+            if n not in senders and n != holder:
+                link.marker(high)
+        case.links[holder].hold(hold)
+        case.links[holder].marker(high)
+        for n in senders:
+            link = case.links[n]
+            at = low
+            for k in range(count):
+                at += rng.choice((0, 1, 7, 40, 60))
+                if rng.random() < 0.15:
+                    link.idle(rng.randint(1, 2))
+                link.hit(rng.choice(tables.channels), at)
+            link.marker(high)
+        case.barrier()
+        return traffic(case, high + 100, 20, tables.channels, 0.6)
+
+    for n in range(LINKS):
+        time = burst((n,), (n + 1) % LINKS, 30, 12)
+        time = burst((n,), (n + 2) % LINKS, 30, 0)
+        time = burst((n, (n + 1) % LINKS), (n + 2) % LINKS, 24, 10)
+        time = burst((n, (n + 3) % LINKS), (n + 1) % LINKS, 24, 4)
+    time = traffic(case, time, 200, tables.channels, 0.9, step=CLOCK_UNITS // 2, bubbles=0.2)
+    case.finish(time + 1000)
+    case.expect(0)
+    return case
+
+
 RUNS = {
     "traffic": traffic_run,
     "wrap": wrap_run,
@@ -691,6 +767,7 @@ RUNS = {
     "config": config_run,
     "reset": reset_run,
     "bist": bist_run,
+    "bursts": bursts_run,
     "forward": forward_run,
 }
 
