@@ -472,7 +472,7 @@ module sector_tb;
           end
           default: begin
             done[n] = 1'b1;
-            valid_next[n] = timed[n];
+            valid_next[n] = timed[n] && entry[43:32] == '0;
             data_next[WORD_BITS*n +: WORD_BITS] = hold_word[n];
             decided = 1'b1;
           end

@@ -128,11 +128,12 @@ class Case:
             link._entry(EVENT, code)
             link.words.append([])
 
-    def finish(self, time):
+    def finish(self, time, silent=False):
+        """Last markers, then the links repeat them, or stay silent, which only a watchdog limit of 0 allows."""
         self.barrier()
         for link in self.links:
             link.marker(max(time, link.time))
-            link._entry(END)
+            link._entry(END, int(silent))
 
     def streams(self, phase):
         return [link.words[phase] for link in self.links]
@@ -439,7 +440,9 @@ def watchdog_run():
         link.marker(high)
         case.barrier()
         time = traffic(case, high + 100, 30, tables.channels, 0.5)
-    case.finish(time + 1000)
+
+    # With the watchdog off, silent links hold the frontier at their last markers.
+    case.finish(time + 1000, silent=True)
 
     def patch(results, start_time):
         for low, high, flags, late in patches:
