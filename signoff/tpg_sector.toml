@@ -72,4 +72,4 @@ reason = "scan test bypasses the synchronizers, and the tester changes rst_n onl
 top = "sector_tb"
 files = ["tb/sector_tb.sv"]
 plusargs = ["+test=traffic", "+test=wrap", "+test=watchdog", "+test=credits", "+test=config", "+test=reset",
-            "+test=bist", "+test=forward"]
+            "+test=bist", "+test=bursts", "+test=forward"]
