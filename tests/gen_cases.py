@@ -670,7 +670,8 @@ def silent():
 
 def watchdog():
     """Links paused for exactly one counted cycle less than the watchdog limit and for exactly the limit, at limits
-    16, 17 and 5, then sending hits at their own latest time: kept after the shorter pause, late after the longer."""
+    16, 17 and 5, then sending hits at their own latest time: kept after the shorter pause, late after the longer.
+    Last, every link in turn pauses alone for one cycle less than the limit, starting behind a full FIFO."""
     case = Case("watchdog", 10)
     rng = case.rng
     tables = Tables(rng, 128)
@@ -854,7 +855,8 @@ def noisy(rng, words):
 
 
 def config():
-    """Table, register and top writes during traffic, malformed packets, and a mask packet on an idle link."""
+    """Top writes beyond the credits before the start, table, register and top writes during traffic, malformed,
+    split and cut packets on every link, and a mask packet on an idle link."""
     case = Case("config", 9)
     rng = case.rng
     tables = Tables(rng, 128)
