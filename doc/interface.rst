@@ -30,7 +30,8 @@ nondecreasing time order. While a link is enabled it is never idle: in a cycle w
 time marker. Because times compare modulo 2^21, no word may lead the oldest open bin's start by 2^20 units or more,
 and no link may lag the frontier by as much.
 
-A configuration packet is a header followed by its data words, 16 payload bits each, low half first. The number of
+A configuration packet is a header followed by its data words, 16 payload bits each, low half first. Payload bits
+above the packet's own data words are zero. The number of
 data words depends on the target. After every packet the link sends a hit or a marker before the next header, so at
 most four configuration words come in a row.
 

@@ -97,6 +97,7 @@ module sector_config
       end else if (is_header[n]) begin
         held_target <= header_target[n];
         held_address <= config_word[n][25:16];
+        held_payload <= '0;
         held_index <= '0;
       end else if (is_data[n]) begin
         case (held_index)
