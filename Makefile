@@ -8,6 +8,7 @@ THREADS ?= 4
 -include flow/flow.mk
 -include tools/equivalence.mk
 -include tb/bench.mk
+-include tb/sector_bench.mk
 -include tests/verify.mk
 -include scripts/targets.mk
 -include model/murphi/model.mk
@@ -19,7 +20,8 @@ CI = $(BUILD)/ci
 
 help:
 	@echo "make ci               checks of every landing: bench, mutants, flow to placement, equivalence, early sign-off"
-	@echo "make bench            testbench runs in the simulator"
+	@echo "make bench            chip testbench runs in the simulator"
+	@echo "make sector-bench     partition testbench runs at the partition's own ports"
 	@echo "make verify           MBIST fault injection, reset from unknown, scan shift"
 	@echo "make flat-timing      timing across both levels in every mode at the slow and fast corners"
 	@echo "make check-targets    the targets that sign-off does not measure"
