@@ -34,7 +34,7 @@ module sector_tb;
 
   // PORTS
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic [LINKS-1:0] link_valid = '0;
   logic [LINKS*WORD_BITS-1:0] link_data = '0;
   logic [LINKS-1:0] link_ready;
@@ -194,7 +194,12 @@ module sector_tb;
     @(posedge clk);
   endtask
 
+  // The reset falls only after every synchronizer has released, so that each synchronized reset falls too: a
+  // two-state simulation would otherwise see no edge to reset the registers behind clock gates. From a random start
+  // the functional synchronizer is held by the registered bist_mode, so eight edges leave margin.
   initial begin
+    repeat (8) @(posedge clk);
+    @(negedge clk);
     rst_n = 1'b0;
     repeat (5) @(posedge clk);
     #(period_ns / 2.0);
@@ -246,6 +251,7 @@ module sector_tb;
   int stall = 0;
   int drain = 0;
   logic rst_seen = 1'b1;
+  logic power_up = 1'b1;
 
   // Entries up to the next cut may be lost to a reset or BIST, unless required.
   task automatic cut_expected();
@@ -300,209 +306,216 @@ module sector_tb;
     logic [47:0] entry;
     logic in_reset;
 
-    cycle <= cycle + 1;
-    progress = 1'b0;
-    in_reset = !rst_n || bist_mode;
-
-    // BIST FAIL
-    if (bist_fail !== expected_fail[cycle % 16])
-      fail($sformatf("bist_fail %b, expected %b", bist_fail, expected_fail[cycle % 16]));
-    expected_fail[cycle % 16] = '0;
-
-    // RESET AND LIVE
-    if (!rst_n && !rst_seen) cut_expected();
-    rst_seen = !rst_n;
-    bist_age = bist_mode ? bist_age + 1 : 0;
-    if (bist_age == 8) cut_expected();
-    if (!rst_n || bist_age >= 8) begin
-      if (link_ready !== '0 || res_valid !== 1'b0 || cfg_valid !== 1'b0 || res_live !== 1'b0)
-        fail($sformatf("held in reset, but link_ready %b res_valid %b cfg_valid %b res_live %b", link_ready,
-                       res_valid, cfg_valid, res_live));
-    end
-    if (in_reset) begin
-      start_seen = 1'b0;
-      live_age = 0;
-      result_outstanding = 0;
-      write_outstanding = 0;
-      result_due.delete();
-      write_due.delete();
+    // Nothing is driven or judged before the first reset, since a random start leaves every output unknown.
+    if (power_up) begin
+      if (!rst_n) begin
+        power_up = 1'b0;
+      end
     end else begin
-      if (res_live && !start_seen) fail("res_live high before a start marker since reset");
-      live_age = start_seen ? live_age + 1 : 0;
-      if (live_age > 12 && !res_live) fail("res_live low after a start marker");
-    end
+      cycle <= cycle + 1;
+      progress = 1'b0;
+      in_reset = !rst_n || bist_mode;
 
-    // CREDITS
-    if (res_credit === 1'b1) result_outstanding--;
-    if (cfg_credit === 1'b1) write_outstanding--;
-    if (res_valid === 1'b1) begin
-      check_result(res_data);
-      results_seen++;
-      result_outstanding++;
-      if (result_outstanding > RESULT_CREDITS) fail($sformatf("%0d results outstanding", result_outstanding));
-      if (result_outstanding > result_peak) result_peak = result_outstanding;
-      result_due.push_back(due(result_due.size() > 0 ? result_due[$] : 0, settings[0], settings[1]));
-      progress = 1'b1;
-    end
-    if (cfg_valid === 1'b1) begin
-      check_write(cfg_data);
-      writes_seen++;
-      write_outstanding++;
-      if (write_outstanding > CFG_CREDITS) fail($sformatf("%0d writes outstanding", write_outstanding));
-      if (write_outstanding > write_peak) write_peak = write_outstanding;
-      write_due.push_back(due(write_due.size() > 0 ? write_due[$] : 0, settings[2], settings[3]));
-      progress = 1'b1;
-    end
-    res_credit <= 1'b0;
-    if (result_due.size() > 0 && result_due[0] <= cycle && !in_reset) begin
-      res_credit <= 1'b1;
-      void'(result_due.pop_front());
-    end
-    cfg_credit <= 1'b0;
-    if (write_due.size() > 0 && write_due[0] <= cycle && !in_reset) begin
-      cfg_credit <= 1'b1;
-      void'(write_due.pop_front());
-    end
+      // BIST FAIL
+      if (bist_fail !== expected_fail[cycle % 16])
+        fail($sformatf("bist_fail %b, expected %b", bist_fail, expected_fail[cycle % 16]));
+      expected_fail[cycle % 16] = '0;
 
-    // BARRIERS AND EVENTS
-    all_waiting = 1'b1;
-    all_events = 1'b1;
-    for (int n = 0; n < LINKS; n++) begin
-      all_waiting &= waiting[n] && streams[pointer[n]][47:44] == KIND_BARRIER;
-      all_events &= waiting[n] && streams[pointer[n]][47:44] == KIND_EVENT;
-    end
-    if (all_waiting) for (int n = 0; n < LINKS; n++) begin
-      waiting[n] = 1'b0;
-      released[n] = 1'b1;
-    end
-    if (all_events && !event_busy) begin
-      event_busy = 1'b1;
-      event_code = int'(streams[pointer[0]][43:32]);
-      event_requests++;
-    end
-    if (event_busy && events_done == event_requests) begin
-      event_busy = 1'b0;
+      // RESET AND LIVE
+      if (!rst_n && !rst_seen) cut_expected();
+      rst_seen = !rst_n;
+      bist_age = bist_mode ? bist_age + 1 : 0;
+      if (bist_age == 8) cut_expected();
+      if (!rst_n || bist_age >= 8) begin
+        if (link_ready !== '0 || res_valid !== 1'b0 || cfg_valid !== 1'b0 || res_live !== 1'b0)
+          fail($sformatf("held in reset, but link_ready %b res_valid %b cfg_valid %b res_live %b", link_ready,
+                         res_valid, cfg_valid, res_live));
+      end
+      if (in_reset) begin
+        start_seen = 1'b0;
+        live_age = 0;
+        result_outstanding = 0;
+        write_outstanding = 0;
+        result_due.delete();
+        write_due.delete();
+      end else begin
+        if (res_live && !start_seen) fail("res_live high before a start marker since reset");
+        live_age = start_seen ? live_age + 1 : 0;
+        if (live_age > 12 && !res_live) fail("res_live low after a start marker");
+      end
+
+      // CREDITS
+      if (res_credit === 1'b1) result_outstanding--;
+      if (cfg_credit === 1'b1) write_outstanding--;
+      if (res_valid === 1'b1) begin
+        check_result(res_data);
+        results_seen++;
+        result_outstanding++;
+        if (result_outstanding > RESULT_CREDITS) fail($sformatf("%0d results outstanding", result_outstanding));
+        if (result_outstanding > result_peak) result_peak = result_outstanding;
+        result_due.push_back(due(result_due.size() > 0 ? result_due[$] : 0, settings[0], settings[1]));
+        progress = 1'b1;
+      end
+      if (cfg_valid === 1'b1) begin
+        check_write(cfg_data);
+        writes_seen++;
+        write_outstanding++;
+        if (write_outstanding > CFG_CREDITS) fail($sformatf("%0d writes outstanding", write_outstanding));
+        if (write_outstanding > write_peak) write_peak = write_outstanding;
+        write_due.push_back(due(write_due.size() > 0 ? write_due[$] : 0, settings[2], settings[3]));
+        progress = 1'b1;
+      end
+      res_credit <= 1'b0;
+      if (result_due.size() > 0 && result_due[0] <= cycle && !in_reset) begin
+        res_credit <= 1'b1;
+        void'(result_due.pop_front());
+      end
+      cfg_credit <= 1'b0;
+      if (write_due.size() > 0 && write_due[0] <= cycle && !in_reset) begin
+        cfg_credit <= 1'b1;
+        void'(write_due.pop_front());
+      end
+
+      // BARRIERS AND EVENTS
+      all_waiting = 1'b1;
+      all_events = 1'b1;
       for (int n = 0; n < LINKS; n++) begin
+        all_waiting &= waiting[n] && streams[pointer[n]][47:44] == KIND_BARRIER;
+        all_events &= waiting[n] && streams[pointer[n]][47:44] == KIND_EVENT;
+      end
+      if (all_waiting) for (int n = 0; n < LINKS; n++) begin
         waiting[n] = 1'b0;
         released[n] = 1'b1;
       end
-    end
-
-    // LINKS
-    valid_next = link_valid;
-    data_next = link_data;
-    for (int n = 0; n < LINKS; n++) begin
-      logic transfer;
-      logic decided;
-      transfer = link_valid[n] && link_ready[n];
-      if (transfer) begin
-        word = link_data[WORD_BITS*n +: WORD_BITS];
-        if (word[31:30] == TYPE_MARKER && word[29]) start_seen = 1'b1;
-        progress = 1'b1;
+      if (all_events && !event_busy) begin
+        event_busy = 1'b1;
+        event_code = int'(streams[pointer[0]][43:32]);
+        event_requests++;
       end
-      if (link_valid[n] && !transfer) continue;
-      valid_next[n] = 1'b0;
-      decided = 1'b0;
-      for (int step = 0; step < 8 && !decided; step++) begin
-        entry = streams[pointer[n]];
-        word = entry[31:0];
-        case (entry[47:44])
-          KIND_WORD: begin
-            valid_next[n] = 1'b1;
-            data_next[WORD_BITS*n +: WORD_BITS] = word;
-            if (word[31:30] == TYPE_HIT || word[31:30] == TYPE_MARKER) begin
-              hold_word[n] = {TYPE_MARKER, 9'd0, word[TIME_BITS-1:0]};
-              timed[n] = 1'b1;
-            end
-            pointer[n]++;
-            decided = 1'b1;
-          end
-          KIND_IDLE: begin
-            if (!busy[n]) begin
-              busy[n] = 1'b1;
-              remaining[n] = int'(entry[43:32]);
-            end
-            if (remaining[n] > 0) begin
-              remaining[n]--;
-              decided = 1'b1;
-            end else begin
-              busy[n] = 1'b0;
+      if (event_busy && events_done == event_requests) begin
+        event_busy = 1'b0;
+        for (int n = 0; n < LINKS; n++) begin
+          waiting[n] = 1'b0;
+          released[n] = 1'b1;
+        end
+      end
+
+      // LINKS
+      valid_next = link_valid;
+      data_next = link_data;
+      for (int n = 0; n < LINKS; n++) begin
+        logic transfer;
+        logic decided;
+        transfer = link_valid[n] && link_ready[n];
+        if (transfer) begin
+          word = link_data[WORD_BITS*n +: WORD_BITS];
+          if (word[31:30] == TYPE_MARKER && word[29]) start_seen = 1'b1;
+          progress = 1'b1;
+        end
+        if (link_valid[n] && !transfer) continue;
+        valid_next[n] = 1'b0;
+        decided = 1'b0;
+        for (int step = 0; step < 8 && !decided; step++) begin
+          entry = streams[pointer[n]];
+          word = entry[31:0];
+          case (entry[47:44])
+            KIND_WORD: begin
+              valid_next[n] = 1'b1;
+              data_next[WORD_BITS*n +: WORD_BITS] = word;
+              if (word[31:30] == TYPE_HIT || word[31:30] == TYPE_MARKER) begin
+                hold_word[n] = {TYPE_MARKER, 9'd0, word[TIME_BITS-1:0]};
+                timed[n] = 1'b1;
+              end
               pointer[n]++;
-            end
-          end
-          KIND_COUNTED: begin
-            if (!busy[n]) begin
-              busy[n] = 1'b1;
-              remaining[n] = int'(entry[43:32]);
-            end else if (link_ready[n]) begin
-              remaining[n]--;
-            end
-            if (remaining[n] > 0) begin
               decided = 1'b1;
-            end else begin
-              busy[n] = 1'b0;
-              pointer[n]++;
             end
-          end
-          KIND_HOLD: begin
-            if (!busy[n]) begin
-              busy[n] = 1'b1;
-              remaining[n] = int'(entry[43:32]);
+            KIND_IDLE: begin
+              if (!busy[n]) begin
+                busy[n] = 1'b1;
+                remaining[n] = int'(entry[43:32]);
+              end
+              if (remaining[n] > 0) begin
+                remaining[n]--;
+                decided = 1'b1;
+              end else begin
+                busy[n] = 1'b0;
+                pointer[n]++;
+              end
             end
-            if (remaining[n] > 0) begin
-              remaining[n]--;
-              valid_next[n] = timed[n];
+            KIND_COUNTED: begin
+              if (!busy[n]) begin
+                busy[n] = 1'b1;
+                remaining[n] = int'(entry[43:32]);
+              end else if (link_ready[n]) begin
+                remaining[n]--;
+              end
+              if (remaining[n] > 0) begin
+                decided = 1'b1;
+              end else begin
+                busy[n] = 1'b0;
+                pointer[n]++;
+              end
+            end
+            KIND_HOLD: begin
+              if (!busy[n]) begin
+                busy[n] = 1'b1;
+                remaining[n] = int'(entry[43:32]);
+              end
+              if (remaining[n] > 0) begin
+                remaining[n]--;
+                valid_next[n] = timed[n];
+                data_next[WORD_BITS*n +: WORD_BITS] = hold_word[n];
+                decided = 1'b1;
+              end else begin
+                busy[n] = 1'b0;
+                pointer[n]++;
+              end
+            end
+            KIND_BARRIER, KIND_EVENT: begin
+              if (released[n]) begin
+                released[n] = 1'b0;
+                pointer[n]++;
+              end else begin
+                waiting[n] = 1'b1;
+                valid_next[n] = timed[n];
+                data_next[WORD_BITS*n +: WORD_BITS] = hold_word[n];
+                decided = 1'b1;
+              end
+            end
+            default: begin
+              done[n] = 1'b1;
+              valid_next[n] = timed[n] && entry[43:32] == '0;
               data_next[WORD_BITS*n +: WORD_BITS] = hold_word[n];
               decided = 1'b1;
-            end else begin
-              busy[n] = 1'b0;
-              pointer[n]++;
             end
-          end
-          KIND_BARRIER, KIND_EVENT: begin
-            if (released[n]) begin
-              released[n] = 1'b0;
-              pointer[n]++;
-            end else begin
-              waiting[n] = 1'b1;
-              valid_next[n] = timed[n];
-              data_next[WORD_BITS*n +: WORD_BITS] = hold_word[n];
-              decided = 1'b1;
-            end
-          end
-          default: begin
-            done[n] = 1'b1;
-            valid_next[n] = timed[n] && entry[43:32] == '0;
-            data_next[WORD_BITS*n +: WORD_BITS] = hold_word[n];
-            decided = 1'b1;
-          end
-        endcase
+          endcase
+        end
       end
-    end
-    link_valid <= valid_next;
-    link_data <= data_next;
+      link_valid <= valid_next;
+      link_data <= data_next;
 
-    // END OF RUN
-    stall = progress || event_busy ? 0 : stall + 1;
-    if (stall > STALL_LIMIT || cycle > CYCLE_LIMIT) begin
-      $display("ERROR %0t: %s, result %0d of %0d, write %0d of %0d, links at entries %0d %0d %0d %0d", $time,
-               stall > STALL_LIMIT ? "no progress" : "cycle limit", result_index, result_count, write_index,
-               write_count, pointer[0], pointer[1] - ENTRIES, pointer[2] - 2 * ENTRIES, pointer[3] - 3 * ENTRIES);
-      $display("BENCH FAIL");
-      $finish;
-    end
-    if (done[0] && done[1] && done[2] && done[3] && result_index == result_count && write_index == write_count)
-      drain++;
-    if (drain > DRAIN_CYCLES) begin
-      if (settings[4] != 0 && (result_peak < RESULT_CREDITS || write_peak < CFG_CREDITS))
-        fail($sformatf("credits never ran out: %0d results and %0d writes outstanding at most", result_peak,
-                       write_peak));
-      $display("%0d results and %0d writes checked in %0d cycles, at most %0d and %0d outstanding", results_seen,
-               writes_seen, cycle, result_peak, write_peak);
-      $display("FIGURE cycles %0d", cycle);
-      if (errors == 0) $display("BENCH PASS");
-      else $display("BENCH FAIL");
-      $finish;
+      // END OF RUN
+      stall = progress || event_busy ? 0 : stall + 1;
+      if (stall > STALL_LIMIT || cycle > CYCLE_LIMIT) begin
+        $display("ERROR %0t: %s, result %0d of %0d, write %0d of %0d, links at entries %0d %0d %0d %0d", $time,
+                 stall > STALL_LIMIT ? "no progress" : "cycle limit", result_index, result_count, write_index,
+                 write_count, pointer[0], pointer[1] - ENTRIES, pointer[2] - 2 * ENTRIES, pointer[3] - 3 * ENTRIES);
+        $display("BENCH FAIL");
+        $finish;
+      end
+      if (done[0] && done[1] && done[2] && done[3] && result_index == result_count && write_index == write_count)
+        drain++;
+      if (drain > DRAIN_CYCLES) begin
+        if (settings[4] != 0 && (result_peak < RESULT_CREDITS || write_peak < CFG_CREDITS))
+          fail($sformatf("credits never ran out: %0d results and %0d writes outstanding at most", result_peak,
+                         write_peak));
+        $display("%0d results and %0d writes checked in %0d cycles, at most %0d and %0d outstanding", results_seen,
+                 writes_seen, cycle, result_peak, write_peak);
+        $display("FIGURE cycles %0d", cycle);
+        if (errors == 0) $display("BENCH PASS");
+        else $display("BENCH FAIL");
+        $finish;
+      end
     end
   end
 

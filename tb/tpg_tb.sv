@@ -536,10 +536,11 @@ module tpg_tb;
     window_hits = 0;
     window_cycles = 0;
 
-    // The reset starts high and falls after the second edge, just as the two-flop synchronizers release it, so
-    // that the synchronized reset falls too: a two-state simulation would otherwise see no edge to reset the
-    // registers behind clock gates, and nothing samples the unknown state in a four-state one.
-    repeat (2) @(posedge clk);
+    // The reset starts high and falls only after every synchronizer has released, so that each synchronized reset
+    // falls too: a two-state simulation would otherwise see no edge to reset the registers behind clock gates. From
+    // a random start a partition's functional synchronizer is held by MBIST mode through three registers, so it can
+    // release as late as the fifth edge; eight edges leave margin.
+    repeat (8) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b0;
     repeat (10) @(posedge clk);

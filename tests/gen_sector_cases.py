@@ -690,9 +690,11 @@ def forward_run():
     """Top register writes, alone and after longer or discarded packets, beside ring table entries: each leaves
     on cfg_data with its 16 payload bits and zeros above them."""
     case = Case("forward", 18)
+    tables = Tables(case.rng, 16)
     start = 1_800_000
     for link in case.links:
         link.marker(start - 3000)
+    tables.load(case, start - 3000)
     link = case.links[0]
     link.configure(top_register_packet(1, 0x0FF))
     link.marker()
@@ -707,7 +709,7 @@ def forward_run():
     link.configure([encode_data(0x3333)] + top_register_packet(0, 0x0001))
     link.marker()
     case.start(start)
-    time = traffic(case, start + 600, 40, list(range(CHANNELS)), 0.5)
+    time = traffic(case, start + 600, 40, tables.channels, 0.5)
     case.finish(time + 1000)
     case.expect(0)
     return case
