@@ -27,6 +27,8 @@ ECO_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl eco.tcl)
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 GDS_MERGE = $(PYTHON_EXE) flow/common/gds.py
 FLOW_BLOCKS :=
+# The stage whose layout a block hands off: the ECO round where the block has one, else the final stage.
+handoff_stage = $(or $($(1)_HANDOFF_STAGE),final)
 include $(wildcard flow/*/block.mk)
 
 # Views of the kit and the block's macros, which every stage reads.
@@ -167,10 +169,12 @@ $(BUILD)/%/nodrive.sdc: constraints/%.func.sdc
 	@grep -v '^set_driving_cell' $< > $@
 
 VIEW_CORNERS = slow typ fast
+
 view_modes = $(patsubst constraints/$(1).%.sdc,%,$(wildcard constraints/$(1).*.sdc))
 
+# A block whose hand-off stage is its ECO names that stage's database as a further prerequisite.
 $(BUILD)/%/views.stamp: $(BUILD)/%/final.odb $(BUILD)/%/nodrive.sdc FORCE
-	$(call stamp,$< $(BUILD)/$*/final.spef $(BUILD)/$*/final.v $(BUILD)/$*/nodrive.sdc \
+	$(call stamp,$(BUILD)/$*/$(call handoff_stage,$*).odb $(BUILD)/$*/$(call handoff_stage,$*).spef $(BUILD)/$*/$(call handoff_stage,$*).v $(BUILD)/$*/nodrive.sdc \
 	    $(wildcard constraints/$*.*.sdc) $(VIEW_SCRIPTS) $(call kit_files,$*) $(CELL_LIBS_TYP) $($*_MACRO_LIBS_TYP) \
 	    $(LAYOUT_HOOKS),$(LAYOUT) $(if $(filter $*,$(HARDENED_BLOCKS)),hardened))
 
@@ -181,16 +185,18 @@ $(BUILD)/%/views/done: $(BUILD)/%/views.stamp
 	@echo "$*: views"
 	@rm -f $@
 	@for corner in $(if $(filter $*,$(HARDENED_BLOCKS)),$(VIEW_CORNERS)); do \
-	    $(call block_env,$*) SDC=$(BUILD)/$*/nodrive.sdc VIEW_CORNER=$$corner $(LAYOUT) flow/common/views.tcl \
+	    $(call block_env,$*) SDC=$(BUILD)/$*/nodrive.sdc VIEW_STAGE=$(call handoff_stage,$*) VIEW_CORNER=$$corner \
+	        $(LAYOUT) flow/common/views.tcl \
 	        > $(BUILD)/$*/logs/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/$*/logs/views_$$corner.log; exit 1; }; \
 	done
 	@for mode in $(call view_modes,$*); do \
-	    $(call block_env,$*) SDC=constraints/$*.$$mode.sdc VIEW_MODE=$$mode $(LAYOUT) flow/common/constraints.tcl \
+	    $(call block_env,$*) SDC=constraints/$*.$$mode.sdc VIEW_STAGE=$(call handoff_stage,$*) VIEW_MODE=$$mode \
+	        $(LAYOUT) flow/common/constraints.tcl \
 	        > $(BUILD)/$*/logs/views_$$mode.log 2>&1 || { tail -20 $(BUILD)/$*/logs/views_$$mode.log; exit 1; }; \
 	done
 	@# The kit's extraction rules hold one model, so every corner's SPEF is the final extraction itself.
-	@for corner in $(VIEW_CORNERS); do cp $(BUILD)/$*/final.spef $(BUILD)/$*/views/$*_$$corner.spef; done
-	@cp $(BUILD)/$*/final.v $(BUILD)/$*/views/$*.v
+	@for corner in $(VIEW_CORNERS); do cp $(BUILD)/$*/$(call handoff_stage,$*).spef $(BUILD)/$*/views/$*_$$corner.spef; done
+	@cp $(BUILD)/$*/$(call handoff_stage,$*).v $(BUILD)/$*/views/$*.v
 	@touch $@
 
 # ECO
@@ -236,7 +242,7 @@ $(1)-picture: doc/images/$(1)_placed.png
 $(1)-eco: $(BUILD)/$(1)/eco.gds
 $(1)-handoff: $(BUILD)/$(1)/views/done $(BUILD)/$(1)/views/$(1).gds
 
-$(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/final.gds
+$(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/$(call handoff_stage,$(1)).gds
 	@mkdir -p $$(@D)
 	@cp $$< $$@
 endef

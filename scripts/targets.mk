@@ -14,8 +14,8 @@ FLAT_CORNERS = slow fast
 FLAT_MODES = func mbist shift
 FLAT_EXTRACTION_slow = slow_1p08V_125C
 FLAT_EXTRACTION_fast = fast_1p32V_m40C
-flat_netlist = $(if $(filter flow,$(FLAT_FROM)),$(BUILD)/$(1)/final.v,$(FLAT_SIGNOFF_$(1))/layout/final.v)
-flat_spef = $(if $(filter flow,$(FLAT_FROM)),$(BUILD)/$(1)/final.spef,$(FLAT_SIGNOFF_$(1))/parasitics/$(FLAT_EXTRACTION_$(2)).spef)
+flat_netlist = $(if $(filter flow,$(FLAT_FROM)),$(BUILD)/$(1)/$(call handoff_stage,$(1)).v,$(FLAT_SIGNOFF_$(1))/layout/final.v)
+flat_spef = $(if $(filter flow,$(FLAT_FROM)),$(BUILD)/$(1)/$(call handoff_stage,$(1)).spef,$(FLAT_SIGNOFF_$(1))/parasitics/$(FLAT_EXTRACTION_$(2)).spef)
 
 # The partition is linked from its netlist, so its own timing views stay out of the libraries.
 FLAT_MACRO_LIBS_SLOW = $(tpg_sector_MACRO_LIBS_SLOW) $(filter-out $(PARTITION_VIEWS)/%,$(tpg_top_MACRO_LIBS_SLOW))
@@ -49,7 +49,7 @@ flat-timing-bad-input:
 TARGETS_SIGNOFF_tpg_top ?= $(BUILD)/signoff/tpg_top
 TARGETS_SIGNOFF_tpg_sector ?= $(BUILD)/signoff/tpg_sector
 TARGETS_LAYOUT_tpg_top ?= $(BUILD)/tpg_top/final
-TARGETS_LAYOUT_tpg_sector ?= $(BUILD)/tpg_sector/final
+TARGETS_LAYOUT_tpg_sector ?= $(BUILD)/tpg_sector/$(call handoff_stage,tpg_sector)
 TARGETS_PARTITION_CHECK = python3 scripts/check_floorplan.py --def $(TARGETS_LAYOUT_$(FLAT_PARTITION)).def \
     --setup flow/$(FLAT_PARTITION)/setup.tcl $(addprefix --lef ,$(CELL_LEF) $($(FLAT_PARTITION)_MACRO_LEFS))
 TARGETS_LATENCY_RUN = $(MAKE) -s --no-print-directory -f tb/bench.mk bench-run RUN=test=latency \

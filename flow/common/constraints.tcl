@@ -4,8 +4,9 @@ source $::env(FLOW_DIR)/common/stage.tcl
 # budget counts from the register clock pin that the mean arrival chose, so the file reads without the sign-off
 # helper that the source constraints call.
 set mode $::env(VIEW_MODE)
-read_stage final slow
-read_spef $build/final.spef
+set stage $::env(VIEW_STAGE)
+read_stage $stage slow
+read_spef $build/$stage.spef
 
 file mkdir $build/views
 write_sdc -digits 4 $build/views/${block}_$mode.sdc

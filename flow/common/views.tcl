@@ -2,8 +2,9 @@ source $::env(FLOW_DIR)/common/stage.tcl
 
 # One corner to a session: with several loaded, the fast view takes the slow clock-to-output.
 set corner $::env(VIEW_CORNER)
-read_stage final [list $corner]
-read_spef $build/final.spef
+set stage $::env(VIEW_STAGE)
+read_stage $stage [list $corner]
+read_spef $build/$stage.spef
 
 file mkdir $build/views
 write_timing_model -scene $corner -library_name ${block}_$corner $build/views/${block}_$corner.lib

@@ -14,3 +14,8 @@ tpg_sector_MACRO_GDS = $(foreach macro,$(tpg_sector_MACROS),$(SRAM_VIEWS)/gds/$(
 tpg_sector-check: $(BUILD)/tpg_sector/place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/tpg_sector/place.def --setup flow/tpg_sector/setup.tcl \
 	    $(addprefix --lef ,$(CELL_LEF) $(tpg_sector_MACRO_LEFS))
+
+# HAND-OFF
+# The partition is handed off from its ECO round, which mends the last hold misses on the routed database.
+tpg_sector_HANDOFF_STAGE = eco
+$(BUILD)/tpg_sector/views.stamp: $(BUILD)/tpg_sector/eco.odb

@@ -16,6 +16,6 @@ tpg_top_MACRO_LIBS_TYP = $(foreach macro,$(tpg_top_MACROS),$(SRAM_VIEWS)/lib/$(m
 
 # The partition's GDS is named by its full path, which no stage rule matches, so that the top's GDS is merged
 # again when it changes but make never runs the partition's own stages from here.
-PARTITION_GDS ?= $(abspath $(BUILD)/tpg_sector/final.gds)
+PARTITION_GDS ?= $(abspath $(BUILD)/tpg_sector/$(call handoff_stage,tpg_sector).gds)
 tpg_top_MACRO_GDS = $(foreach macro,$(tpg_top_MACROS),$(SRAM_VIEWS)/gds/$(macro).gds) $(PARTITION_GDS)
 $(BUILD)/tpg_top/final.gds: $(tpg_top_MACRO_GDS)
