@@ -126,3 +126,21 @@ area the cell area without fill (um2). The first column gives the title of the r
      - 0
      - 0
      - 377,350
+   * - Layout of the top
+     - ``9d4bf0d``
+     - final
+     - +0.775
+     - 0
+     - +0.183 / +0.095
+     - 0
+     - 0
+     - n/a
+   * - Layout of the top, flat timing across both levels
+     - ``9d4bf0d``
+     - flat
+     - +0.208
+     - 0
+     - +0.121 / -0.006
+     - n/a
+     - n/a
+     - n/a
