@@ -144,3 +144,12 @@ area the cell area without fill (um2). The first column gives the title of the r
      - n/a
      - n/a
      - n/a
+   * - Third sign-off of the partition
+     - ``9d4bf0d``
+     - sign-off
+     - +0.444
+     - 0
+     - +0.056 (fast)
+     - 0
+     - 0
+     - 383,138
