@@ -153,3 +153,12 @@ area the cell area without fill (um2). The first column gives the title of the r
      - 0
      - 0
      - 383,138
+   * - Sign-off of the top
+     - ``9d4bf0d``
+     - sign-off
+     - +0.644
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 562,420

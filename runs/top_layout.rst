@@ -60,8 +60,10 @@ constraints of each mode, one corner a session.
    shift  slow       0.208     0.000     0.121     0.000           0
    shift  fast       7.082     0.000    -0.006    -0.006           0
 
-The one miss left is the output hold of ``prim_data[26]`` at the fast corner, 6 ps, measured with the flow's own
-extraction. At the top alone the same output meets hold, since the mean arrival it counts from is the top registers'
+The one miss left with the flow's own extraction is the output hold of ``prim_data[26]`` at the fast corner, 6 ps.
+With the sign-off command's extraction of both levels the flat run misses output hold on ``prim_data`` by up to 43 ps
+at the fast corner (TNS -0.52 ns), and in ``shift`` the 12 ns bound on ``rst_n`` by 0.26 ns, because the top's bound
+then covers the partitions' reset trees, which the partition's own constraints bound separately. At the top alone the same output meets hold, since the mean arrival it counts from is the top registers'
 own; in the flat run the partitions' registers move that mean. The fix that follows is a hold margin on the top's
 outputs in its ECO round.
 
