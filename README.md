@@ -15,8 +15,8 @@ banks stacked below, and the link, result and configuration logic along the sout
 
 The design is not signed off. Both levels have been taken from the frozen RTL to GDS, the partition through a
 scripted ECO round on its routed database, and the sign-off command has run in full on both: SIGNOFF OPEN at each
-level. Every check passes but the mutants of both levels (one and three short of the bar after three rounds of new
-tests) and, at the top, the levels check that follows from the partition's open run. These, the flat run's hold
+level. Every check passes but the mutants (three short of the bar at the partition and one at the top, after three rounds
+of new tests) and, at the top, the levels check that follows from the partition's open run. These, the flat run's hold
 miss and the model counterexamples without a bench run stand in `signoff/pending`. Figures name the run record in
 `runs/` and the layout commit they come from.
 
@@ -29,7 +29,7 @@ miss and the model counterexamples without a bench run stand in `signoff/pending
 | placed timing | within 5% of the period (-0.36 ns) | partition +0.378 ns (worst of 20 seeds -0.075 ns); top +0.879 ns | Placed timing of the partition, fixed in the RTL; Layout of the top | met |
 | modes | functional, MBIST, scan shift at 25 MHz | three SDCs per level, every mode timed at every corner | sign-off slack check | met |
 | flat timing | setup and hold across both levels in all modes | prim_data output hold -0.043 ns at the fast corner, rst_n bound in shift -0.258 ns; all else met | Layout of the top | open |
-| scan chains | at most 500 flops | partition 8 x 407; top 16 x 372 (48 chains, 17,732 flops shifted) | scan shift simulation | met |
+| scan chains | at most 500 flops | partition 8 x 407; top 16 x 372 (48 chains, 18,975 flops shifted) | scan shift simulation | met |
 | throughput | 8.0 hits per cycle (1.1 G hits/s) | 8.000 | testbench workload run | met |
 | latency, hit to bin | 11 cycles | worst 19 of the 24-cycle end-to-end bound | testbench latency run | met |
 | latency, close to primitive | 13 cycles | worst 18 of the 21-cycle bound | testbench latency run | met |
