@@ -20,6 +20,9 @@ of new tests) and, at the top, the levels check that follows from the partition'
 miss and the model counterexamples without a bench run stand in `signoff/pending`. Figures name the run record in
 `runs/` and the layout commit they come from.
 
+The locked planned sizes in the limits (34,000 cells for the partition, 30,000 for the top) are twice the estimates
+of the requirements (17,000 and 15,000); the size check passes against either.
+
 **RTL freeze:** commit `df0401b`. Every later change of `rtl/` names its reason in its commit; the only one so far
 (`8cfd397`) answers a failing run of the partition's own testbench.
 
