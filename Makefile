@@ -30,7 +30,17 @@ help:
 	@echo "make signoff          every level from a clean checkout to GDS, then sign-off"
 
 # CI
-ci: ci-function ci-flow tpg_sector-equivalence ci-early ci-floorplan
+# Each step runs even when one before it fails, and the last line counts them.
+CI_STEPS = ci-function ci-flow tpg_sector-equivalence ci-early ci-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else echo "FAILED: $$step"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 ci-function:
 	signoff run signoff/tpg_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/tpg_top.function
