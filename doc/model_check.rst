@@ -78,7 +78,7 @@ one.
 Findings
 --------
 
-Hits of equal time do not always issue in link order. The specification says that they do, but a link's latest
+Hits of equal time do not always issue in link order. The specification said that they do, but a link's latest
 time is an inclusive bound, since the link may still send a hit at that time. Trace (times after the shift):
 
 #. link 1 sends a marker, link 0 the start marker, so bin 0 starts at 0;
@@ -86,17 +86,15 @@ time is an inclusive bound, since the link may still send a hit at that time. Tr
 #. both hits issue, link 0 on lane 0 and link 1 on lane 1, and link 0 sends a second hit at 1;
 #. link 0's second hit issues after link 1's.
 
-The outcome is correct, because order within a bin does not change a sum. We propose that the specification keep
-link order only for hits that issue in one cycle and leave the order free across cycles. Test: ``equal_time_links``,
-with the two hits of one time split over two cycles as above, and a bench that does not require link order between
-them.
+The outcome is correct, because order within a bin does not change a sum. The specification now keeps link order
+only for hits that issue in one cycle and leaves the order free across cycles (review row M1). The bench test for
+it, two hits of one time split over two cycles as above, is not written yet and stands in the pending list.
 
 The bypass into the closing result is never used within the specification. A close issues when the frontier is at
 least 750 after the oldest start, every hit issued with it is at least at the frontier, and an offset of at most 500
 leaves its corrected time at or after the closing bin's end. A copy of the ring model with offsets up to 2 bins and an
 error on the bypass passed (41,697 states). The bypass and the late-count bypass are reached only by offsets above
-500, whose hits the specification lets be counted late. Test: ``offset_above_margin``, a channel with offset 600 hit
-in the cycle in which its bin closes, accepting either the bin or the late count.
+500, whose hits the specification lets be counted late. The specification now says so (review row M2).
 
 An earlier version of the message model also had the link enable register. It found that a link that has sent no
 hit or marker since reset gives no bound when the start marker arrives. In its trace link 0 sent only a configuration
@@ -104,20 +102,23 @@ packet, which disabled link 1. Link 1's start marker then started the sector, an
 became the local estimate, because the estimate takes any link's time. The estimate closed bin 0, and link 0's first
 hits were late. With the link rules (a marker in every cycle without a hit, at most four configuration words in a
 row) the other links cannot move 750 units in four cycles, so this needs a board that starts late or a disabled
-link. We propose that a disabled link neither starts the sector nor feeds the estimate. Test: ``start_with_quiet_link``,
-one link silent through the start marker and then sending hits at the start time, with those hits expected late.
+link. The specification now takes the estimate from kept words of enabled links only (review row M3). A start marker
+on a disabled link still starts the sector, as the specification states. The bench test for the trace, one link
+silent through the start marker, is not written yet and stands in the pending list.
 
 The models do not find the following, but needed it to be stated. Every compare is modular, so all the times that
 the sector holds must lie within 2^20 of each other. While the top stalls, links with an empty FIFO keep taking
 markers and their latest times run ahead of the oldest bin. A stall of about 2^20 units (104.9 us, about 14,400
 cycles) therefore makes the frontier compare wrong. We keep every word within a window of the oldest bin in both
-models, and propose that the specification states this limit on back-pressure.
+models. The specification now states the limit of 2^20 units on any lead (review row M4), which bounds how long
+the L0 serializer may hold ``prim_ready`` low.
 
 Decisions
 ---------
 
 - Words that arrive in the same cycle as the first start marker count as before it, so their hits are discarded.
-  Every board sends its own start marker, and those hits come before it.
+  The specification keeps such hits instead; the models never place a hit of another link in that cycle, so the
+  difference is left out of them.
 - The estimate starts from the newest latest time of any link, not from the most recently accepted word, which may
   come from a stale link.
 - A hit issues when its time is not after any other link's bound. On lane 1, the bound of the lane 0 link is taken
