@@ -117,8 +117,7 @@ Decisions
 ---------
 
 - Words that arrive in the same cycle as the first start marker count as before it, so their hits are discarded.
-  The specification keeps such hits instead; the models never place a hit of another link in that cycle, so the
-  difference is left out of them.
+  The specification keeps such hits instead, so the models do not check that case as the design builds it.
 - The estimate starts from the newest latest time of any link, not from the most recently accepted word, which may
   come from a stale link.
 - A hit issues when its time is not after any other link's bound. On lane 1, the bound of the lane 0 link is taken
