@@ -8,8 +8,10 @@ partition, `tpg_sector`, with 18 SRAMs in all.
 
 ![Placed partition](doc/images/tpg_sector_placed.png)
 
-The picture shows the placed partition: the two vote-mask banks with the vote band between them, the two offset
-banks stacked below, and the link, result and configuration logic along the south edge.
+The picture shows the placed partition of the signed-off layout (commit `9d4bf0d`): the two vote-mask banks with
+the vote band between them, the two offset banks stacked below with the tagger channel between them, and the link,
+result and configuration logic along the south edge. The placed top of the same layout is in
+`doc/images/tpg_top_placed.png`.
 
 ## Status
 
