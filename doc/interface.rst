@@ -373,10 +373,12 @@ Reset
 -----
 
 ``rst_n`` asserts asynchronously. Each level releases it through its own two-flop synchronizer, which ``test_mode``
-bypasses. ``test_mode`` is static: it may change only while ``rst_n`` is low. A reset clears every register and keeps the SRAM contents. While the logic behind a port is in reset,
-``link_ready``, ``hit_ready``, ``res_valid``, ``cfg_valid`` and ``prim_valid`` are low, so no port accepts or offers a
-transfer. ``res_live`` is low as well, which includes the time that ``bist_mode`` holds the partition in reset. ``hit_ready`` rises within four cycles of the release of ``rst_n``, and within eight cycles of the fall of
-``mbist_mode``. After reset the sector discards hits until a start marker, and the credits return to four.
+bypasses. ``test_mode`` is static: it may change only while ``rst_n`` is low. A reset clears every register and
+keeps the SRAM contents. While the logic behind a port is in reset, ``link_ready``, ``hit_ready``, ``res_valid``,
+``cfg_valid`` and ``prim_valid`` are low, so no port accepts or offers a transfer. ``res_live`` is low as well,
+which includes the time that ``bist_mode`` holds the partition in reset. ``hit_ready`` rises within four cycles of
+the release of ``rst_n``, and within eight cycles of the fall of ``mbist_mode``. After reset the sector discards
+hits until a start marker, and the credits return to four.
 
 Latency
 -------
