@@ -17,7 +17,7 @@ export THREADS
 
 FLOORPLAN_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl scan.tcl grid.tcl floorplan.tcl)
 PLACE_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl scan.tcl place.tcl)
-CTS_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl cts.tcl)
+CTS_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl cts.tcl sram_lead.tcl)
 ROUTE_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl route.tcl)
 FINAL_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl final.tcl)
 VIEW_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl views.tcl constraints.tcl)

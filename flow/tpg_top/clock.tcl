@@ -6,59 +6,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # SRAM CLOCK LEAD
-# Each top SRAM is clocked ahead of its read data registers, which lengthens the read path by what the macro's
-# negative address setup can spare. Delay cells go in front of the clock gate of those registers until the slow
-# corner shows the lead.
-proc clock_arrival {pin} {
-    get_property [get_pins $pin] arrival_max_rise
-}
-
-# The register that a macro output reaches, through any buffers that repair put in front of it.
-proc register_behind {pin} {
-    while 1 {
-        set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
-        set cell [get_cells -of_objects [lindex $loads 0]]
-        if {[llength [get_pins -quiet -of_objects $cell -filter "is_register_clock"]] > 0} {
-            return $cell
-        }
-        set pin [get_pins -of_objects $cell -filter "direction == output"]
-    }
-}
-
-# The clock gate above a register, through the buffers of the tree.
-proc gate_above {register} {
-    set pin [get_pins -of_objects $register -filter "is_register_clock"]
-    while 1 {
-        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        set cell [get_cells -of_objects $driver]
-        if {[get_property $cell ref_name] eq $::clock_gate_cell} {
-            return [get_full_name $cell]
-        }
-        set pin [get_pins -of_objects $cell -filter "direction == input"]
-        if {[llength $pin] != 1} {
-            error "no clock gate above [get_full_name $register]"
-        }
-    }
-}
-
-foreach macro [list $ring_table $prim_buffer] {
-    foreach inst [get_cells -filter "ref_name == $macro" *] {
-        set name [get_full_name $inst]
-        set register [register_behind [get_pins $name/A_DOUT\[0\]]]
-        set register_clock [get_full_name [get_pins -of_objects $register -filter "is_register_clock"]]
-        set gate [gate_above $register]
-        set lead [expr {[clock_arrival $register_clock] - [clock_arrival $name/A_CLK]}]
-        set added 0
-        while {$lead < $sram_clock_lead && $added < $sram_lead_cells} {
-            insert_buffer -buffer_cell $sram_lead_cell -load_pins [get_pins $gate/CLK] -buffer_name sram_clock_lead \
-                -net_name sram_clock_lead
-            incr added
-            estimate_parasitics -placement
-            set lead [expr {[clock_arrival $register_clock] - [clock_arrival $name/A_CLK]}]
-        }
-        puts [format "CLOCK: %s leads its read data registers by %.3f ns with %d delay cells" $name $lead $added]
-    }
-}
+# The single-port macros read on port A.
+source $::env(FLOW_DIR)/common/sram_lead.tcl
+lead_sram_clocks [list $ring_table $prim_buffer] A
 
 # PARTITION CLOCK PINS
 # The views give only a partition's earliest and latest register behind its clk pin, and the tree reaches the pins
