@@ -64,28 +64,41 @@ of the height, with the vote band's halos inside its 400 um and one halo between
 150 um under the halo of the odd offset bank, is the south region with the port registers. The flow stops if the
 outline leaves less.
 
-The area follows from 52% utilization, counting the cells after placement growth and the macros over the core.
-Our first estimate was 17,000 cells of 22 um2 on average, with about 2,600 scan flops of 63.5 um2, which gave an
-outline of 1010 x 1310 um (1:1.3). Synthesis of the frozen RTL gives the partition 18,274 cells, 3,256 of them registers,
-in 291,670 um2. The flow sizes the core from that area:
+The area follows from 52% utilization, counting the cells and the macros over the core. Our first estimate was
+17,000 cells of 22 um2 on average, with about 2,600 scan flops of 63.5 um2, which gave an outline of
+1010 x 1310 um (1:1.3). Synthesis of the frozen RTL gives the partition 18,274 cells, 3,256 of them registers, in
+291,964 um2. The flow sizes the core from that area:
 
-   core area = (291,670 x 1.2 + 307,574) / 0.52 = 1,264,000 um2,
+   core area = (291,964 x g + 307,574) / 0.52,
 
-where 1.2 covers the scan swap, the port buffers, the clock tree and repair, and 307,574 um2 are the four macros.
-At 1:1.3, on the site and row grid, this is a core of 986.40 x 1281.42 um and a die of 996.00 x 1296.54 um.
+where 307,574 um2 are the four macros and g covers the scan swap, the port buffers, the clock tree, repair and the
+ECO round. The first layouts assumed g = 1.2, which gave a core of 986.40 x 1281.42 um. The third sign-off of that
+layout counted 690,140 um2 of cells and macros, 54.6% of the core, so g is 1.31 as measured. With it the core is
+1,327,000 um2, and at 1:1.3 on the site and row grid this is a core of 1010.40 x 1311.66 um and a die of
+1020.00 x 1326.78 um (1.353 mm2).
+
+The placed utilization must stay at 52% within 1.5 points, counted as the area of the cells (fill and decap
+excluded) and macros of the hand-off layout over the core. The floorplan check holds the hand-off layout to that
+band. At placement, before the tree and repair, the same count reads lower, so the check in CI holds placement only
+to the 5-point band that the plan allows before repair.
 
 ==============================  ================================
 item                            value
 ==============================  ================================
-die                             996.00 x 1296.54 um
-core                            986.40 x 1281.42 um
-macro area                      307,574 um2 (24.3% of the core)
-cells after growth              350,000 um2 (est.)
+die                             1020.00 x 1326.78 um
+core                            1010.40 x 1311.66 um
+macro area                      307,574 um2 (23.2% of the core)
+cells after growth              382,500 um2 (est.)
 vote band                       703 x 400 um
 tagger channel                  420 x 100 um
-south region                    964 x 167 um
-east strip beside rows A to C   about 260 um wide
+south region                    988 x 198 um
+east strip beside rows A to C   about 287 um wide
 ==============================  ================================
+
+The larger core of the 1.31 growth adds 30 um to the height and 24 um to the width over the first layouts. The
+vote band keeps its 400 um, since its height follows from the mask banks' pin pitch and the counters' density,
+so the extra height goes to the south region, which holds the port registers and the merge. The extra width goes
+to the east strip, which carries the table addresses north and the results south beside rows A to C.
 
 The south region must keep at least 150 um and the east strip at least 200 um. The flow stops if the outline
 leaves less.
@@ -145,22 +158,23 @@ A macro 784 um wide cannot fit between two link corridors of one partition, whic
 macros therefore cover the corridor of sector 2's links 0 and 1, whose wires pass over them on Metal5 and
 TopMetal1 (the SRAM blocks Metal1 to Metal4 only).
 
-The outline is fixed at 4200 x 2100 um (2:1). It was derived from the first partition estimate:
+The outline is fixed at 4260 x 2130 um (2:1). It follows from the partition's die of 1020.00 x 1326.78 um:
 
-   width = 4 x 1010 + 3 x 30 + 2 x 35 = 4200 um,
-   height = 30 + 1310 + 30 + 730 = 2100 um,
+   width = 4 x 1020.00 + 3 x 29.76 + 2 x 45.36 = 4260 um,
+   height = 30 + 1326.78 + 30 + 743 = 2130 um,
 
-with 35 um at the west and east ends of the row, 30 um above it, and a 30 um channel between the row and the
-strip. With the partition of the frozen RTL (996.00 x 1296.54 um) the row is 4073 um wide, the ends shrink to
-63 um, and the strip is about 740 um high.
+with 45 um at the west and east ends of the row, 30 um above it, and a 30 um channel between the row and the
+strip. The channels are 29.76 um, the 30 um gap rounded down to the Metal2 track pitch (0.48 um) so that every
+partition stands on the same tracks. The first layouts used 4200 x 2100 um around the smaller partition of
+996.00 x 1296.54 um.
 
 ==============================  ====================================================
 item                            value
 ==============================  ====================================================
-die                             4200 x 2100 um (2:1)
-partitions, lower left corner   (63.36, 773.46), then every 1025.76 um
+die                             4260 x 2130 um (2:1, 9.07 mm2)
+partitions, lower left corner   (45.36, 773.22), then every 1049.76 um
 channels between partitions     29.76 um
-southern strip                  4200 x 740 um, rows only here
+southern strip                  4260 x 736 um, rows only here
 macros in the strip             164,000 um2
 top cells                       15,681 cells after synthesis, 5,951 registers
 ==============================  ====================================================
@@ -224,9 +238,9 @@ supplies only over the two SRAMs, so it stays free for signals elsewhere. The pa
 strap.
 
 We estimate the drop of one strap from its resistance and its load. A strap of TopMetal2 (0.0145 ohm/sq) 10 um wide
-and 4200 um long has 6.1 ohm. Fed at both ends with a load spread evenly along it, its drop at the middle is
+and 4260 um long has 6.2 ohm. Fed at both ends with a load spread evenly along it, its drop at the middle is
 I x R / 8. The partitions draw about 100 mA together (est.), shared by the 13 straps of each net over them, so one
-strap carries 7.7 mA and drops 5.9 mV, or 0.49% of the supply. In the strip the top draws about 25 mA (est.) over
+strap carries 7.7 mA and drops 6.0 mV, or 0.50% of the supply. In the strip the top draws about 25 mA (est.) over
 8 straps, which gives 2.4 mV. The top's share of 12 mV therefore holds with about a factor of two to spare. The
 current density in a strap stays below 1 mA/um, against 16 mA/um allowed.
 

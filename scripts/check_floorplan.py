@@ -8,7 +8,7 @@ import sys
 
 # TARGETS
 UTILIZATION = 0.52
-UTILIZATION_BAND = 0.05        # placed utilization may lie this far either side
+UTILIZATION_BAND = 0.05        # at placement, before the tree and repair
 ASPECT = 1.3                   # height over width
 ASPECT_BAND = 0.05
 HALO_UM = 20.0
@@ -134,6 +134,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--setup", required=True, help="the block's flow settings")
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF files")
+    parser.add_argument("--utilization-band", type=float, default=UTILIZATION_BAND,
+                        help="allowed distance from the planned utilization; the hand-off layout takes 0.015")
     args = parser.parse_args()
 
     settings = read_settings(args.setup)
@@ -186,8 +188,9 @@ def main():
             cells[name] = entry
             cell_area += width * height
     utilization = (cell_area + macro_area) / (core_width * core_height)
-    check(abs(utilization - UTILIZATION) <= UTILIZATION_BAND,
-          f"utilization {utilization:.3f} of cells and macros over the core (target {UTILIZATION})")
+    check(abs(utilization - UTILIZATION) <= args.utilization_band,
+          f"utilization {utilization:.3f} of cells and macros over the core"
+          f" (target {UTILIZATION} within {args.utilization_band:.3f})")
     unplaced = [name for name, c in design["components"].items() if c["status"] == "UNPLACED"]
     check(not unplaced, f"{len(unplaced)} unplaced instances")
 

@@ -109,7 +109,7 @@ def partition_floorplan(checks, arguments):
         f"1:{aspect.group(3)} ({aspect.group(1)} x {aspect.group(2)} um core, about 1:1.3)" if aspect
         else "not in the floorplan check's output"))
     checks.check(utilization is not None, "partition utilization " + (
-        f"{float(utilization.group(1)) * 100:.1f}% (52% within 5 points, kept by the floorplan check)" if utilization
+        f"{float(utilization.group(1)) * 100:.1f}% (52% within 1.5 points, kept by the floorplan check on the hand-off layout)" if utilization
         else "not in the floorplan check's output"))
 
 

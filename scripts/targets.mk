@@ -51,7 +51,7 @@ TARGETS_SIGNOFF_tpg_sector ?= $(BUILD)/signoff/tpg_sector
 TARGETS_LAYOUT_tpg_top ?= $(BUILD)/tpg_top/final
 TARGETS_LAYOUT_tpg_sector ?= $(BUILD)/tpg_sector/$(call handoff_stage,tpg_sector)
 TARGETS_PARTITION_CHECK = python3 scripts/check_floorplan.py --def $(TARGETS_LAYOUT_$(FLAT_PARTITION)).def \
-    --setup flow/$(FLAT_PARTITION)/setup.tcl $(addprefix --lef ,$(CELL_LEF) $($(FLAT_PARTITION)_MACRO_LEFS))
+    --utilization-band 0.015 --setup flow/$(FLAT_PARTITION)/setup.tcl $(addprefix --lef ,$(CELL_LEF) $($(FLAT_PARTITION)_MACRO_LEFS))
 TARGETS_LATENCY_RUN = $(MAKE) -s --no-print-directory -f tb/bench.mk bench-run RUN=test=latency \
     BENCH_BUILD=$(TARGETS_BUILD)/bench
 TARGETS_ARGUMENTS = --top $(FLAT_TOP) --partition $(FLAT_PARTITION) \

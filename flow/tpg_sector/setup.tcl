@@ -6,8 +6,9 @@ set offset_bank RM_IHPSG13_2P_256x16_c2_bm_bist
 set utilization 0.52
 set aspect 1.3                      ;# height over width
 set first_outline {1010 1310}
-# Scan swap, repair buffers and the clock tree grow the synthesized cells by about this factor.
-set growth 1.2
+# Scan swap, repair buffers, the clock tree and the ECO round grew the synthesized cells by this factor in the
+# third sign-off's layout (690,140 um2 of cells and macros from 291,964 um2 synthesized).
+set growth 1.31
 set core_margin {4.80 7.56}         ;# ten sites and two rows, so tracks and rows share the origin
 set halo 20
 set vote_band 400

@@ -5,7 +5,7 @@ set prim_buffer RM_IHPSG13_1P_256x64_c2_bm_bist
 
 # OUTLINE
 # The partition row sets the width and the 2:1 outline the height, so the top takes a fixed outline.
-set outline {4200 2100}
+set outline {4260 2130}
 set core_margin {4.80 7.56}
 set partition_gap 30                ;# between partitions, and between the row and the strip
 set partition_north 30              ;# above the row
