@@ -134,7 +134,8 @@ $(BUILD)/%/place.odb: $(BUILD)/%/place.stamp
 
 # CLOCK TREE AND REPAIR
 $(BUILD)/%/cts.stamp: $(BUILD)/%/place.odb FORCE
-	$(call stamp,$< $(CTS_SCRIPTS) $(call kit_files,$*) flow/$*/setup.tcl flow/$*/clock.tcl $(wildcard constraints/$*.*.sdc) $(LAYOUT_HOOKS),$(LAYOUT))
+	$(call stamp,$< $(CTS_SCRIPTS) $(call kit_files,$*) flow/$*/setup.tcl flow/$*/clock.tcl $(wildcard constraints/$*.*.sdc) \
+	    $(LAYOUT_HOOKS) $($*_CTS_INPUTS),$(LAYOUT))
 
 $(BUILD)/%/cts.odb: $(BUILD)/%/cts.stamp
 	$(call layout_stage,$*,cts)
@@ -172,19 +173,19 @@ VIEW_CORNERS = slow typ fast
 
 view_modes = $(patsubst constraints/$(1).%.sdc,%,$(wildcard constraints/$(1).*.sdc))
 
-# A block whose hand-off stage is its ECO names that stage's database as a further prerequisite.
-$(BUILD)/%/views.stamp: $(BUILD)/%/final.odb $(BUILD)/%/nodrive.sdc FORCE
+# The prerequisite on the hand-off stage's database is named for each block under TARGETS.
+$(BUILD)/%/views.stamp: $(BUILD)/%/nodrive.sdc FORCE
 	$(call stamp,$(BUILD)/$*/$(call handoff_stage,$*).odb $(BUILD)/$*/$(call handoff_stage,$*).spef $(BUILD)/$*/$(call handoff_stage,$*).v $(BUILD)/$*/nodrive.sdc \
 	    $(wildcard constraints/$*.*.sdc) $(VIEW_SCRIPTS) $(call kit_files,$*) $(CELL_LIBS_TYP) $($*_MACRO_LIBS_TYP) \
-	    $(LAYOUT_HOOKS),$(LAYOUT) $(if $(filter $*,$(HARDENED_BLOCKS)),hardened))
+	    $(LAYOUT_HOOKS),$(LAYOUT) $(VIEW_CORNERS))
 
-# A hardened block gets Liberty at each corner, every one written in a session of its own, and its abstract. Every
-# block gets its netlist, the final extraction under each corner's name and the constraints of each mode.
+# Every block gets Liberty at each corner, each written in a session of its own, its abstract, its netlist, the
+# extraction under each corner's name and the constraints of each mode.
 $(BUILD)/%/views/done: $(BUILD)/%/views.stamp
 	@mkdir -p $(BUILD)/$*/logs
 	@echo "$*: views"
 	@rm -f $@
-	@for corner in $(if $(filter $*,$(HARDENED_BLOCKS)),$(VIEW_CORNERS)); do \
+	@for corner in $(VIEW_CORNERS); do \
 	    $(call block_env,$*) SDC=$(BUILD)/$*/nodrive.sdc VIEW_STAGE=$(call handoff_stage,$*) VIEW_CORNER=$$corner \
 	        $(LAYOUT) flow/common/views.tcl \
 	        > $(BUILD)/$*/logs/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/$*/logs/views_$$corner.log; exit 1; }; \
@@ -194,7 +195,7 @@ $(BUILD)/%/views/done: $(BUILD)/%/views.stamp
 	        $(LAYOUT) flow/common/constraints.tcl \
 	        > $(BUILD)/$*/logs/views_$$mode.log 2>&1 || { tail -20 $(BUILD)/$*/logs/views_$$mode.log; exit 1; }; \
 	done
-	@# The kit's extraction rules hold one model, so every corner's SPEF is the final extraction itself.
+	@# The kit's extraction rules hold one model, so every corner's SPEF is the same extraction of the hand-off stage.
 	@for corner in $(VIEW_CORNERS); do cp $(BUILD)/$*/$(call handoff_stage,$*).spef $(BUILD)/$*/views/$*_$$corner.spef; done
 	@cp $(BUILD)/$*/$(call handoff_stage,$*).v $(BUILD)/$*/views/$*.v
 	@touch $@
@@ -228,7 +229,7 @@ doc/images/%_placed.png: $(BUILD)/%/place.odb
 # TARGETS
 define block_targets
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-gds $(1)-views $(1)-picture
-.PHONY: $(1)-synth-boxed $(1)-eco $(1)-handoff
+.PHONY: $(1)-synth-boxed $(1)-eco $(1)-handoff $(1)-latency
 $(1)-synth: $(BUILD)/$(1)/synth.v
 $(1)-synth-boxed: $(BUILD)/$(1)/synth_boxed.v
 $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
@@ -240,13 +241,52 @@ $(1)-gds: $(BUILD)/$(1)/final.gds
 $(1)-views: $(BUILD)/$(1)/views/done
 $(1)-picture: doc/images/$(1)_placed.png
 $(1)-eco: $(BUILD)/$(1)/eco.gds
-$(1)-handoff: $(BUILD)/$(1)/views/done $(BUILD)/$(1)/views/$(1).gds
+$(1)-handoff: $(HANDOFF)/$(1)/stage
+$(1)-latency: $(BUILD)/$(1)/reports/clock_latency.txt
 
-$(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/$(call handoff_stage,$(1)).gds
-	@mkdir -p $$(@D)
-	@cp $$< $$@
+$(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/$(call handoff_stage,$(1)).odb
+
+# The folder is written afresh, so that it never keeps a file of an earlier layout, and its file stage names the
+# stage that the layout came from.
+$(HANDOFF)/$(1)/stage: $(BUILD)/$(1)/views/done $(BUILD)/$(1)/$(call handoff_stage,$(1)).gds
+	@echo "$(1): hand-off from $(call handoff_stage,$(1)) in $$(@D)"
+	@rm -rf $$(@D).new
+	@mkdir -p $$(@D).new
+	@cp $(addprefix $(BUILD)/$(1)/views/,$(call view_files,$(1))) $$(@D).new/
+	@cp $(BUILD)/$(1)/$(call handoff_stage,$(1)).gds $$(@D).new/$(1).gds
+	@echo $(call handoff_stage,$(1)) > $$(@D).new/stage
+	@rm -rf $$(@D)
+	@mv $$(@D).new $$(@D)
 endef
+
+# HAND-OFF
+# Each block's GDS and views from its hand-off stage, in build/handoff/BLOCK under the names that the level above
+# reads.
+HANDOFF = $(BUILD)/handoff
+view_files = $(1).lef $(1).v $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+    $(foreach mode,$(call view_modes,$(1)),$(1)_$(mode).sdc)
+
 $(foreach block,$(FLOW_BLOCKS),$(eval $(call block_targets,$(block))))
 
-# Every block's hand-off views, GDS included.
-handoff: $(addsuffix -handoff,$(FLOW_BLOCKS))
+# The list of what the hand-off folders hold, for the run records.
+.PHONY: handoff-record
+handoff-record: handoff
+	@python3 scripts/handoff_record.py --out runs/handoff.rst $(addprefix $(HANDOFF)/,$(FLOW_BLOCKS))
+
+# CLOCK LATENCY
+# The clock's arrival at each block's registers from its clk pin, on the hand-off database with its extraction, one
+# corner a session, from the constraints that the timing views are written from.
+$(BUILD)/%/reports/clock_latency.txt: $(HANDOFF)/%/stage scripts/clock_latency.tcl
+	@mkdir -p $(@D) $(BUILD)/$*/logs
+	@rm -f $@ $@.new
+	@for corner in $(VIEW_CORNERS); do \
+	    $(call block_env,$*) SDC=$(BUILD)/$*/nodrive.sdc LATENCY_STAGE=$(call handoff_stage,$*) LATENCY_CORNER=$$corner \
+	        LATENCY_SPEF=$(HANDOFF)/$*/$*_$$corner.spef $(LAYOUT) scripts/clock_latency.tcl \
+	        > $(BUILD)/$*/logs/latency_$$corner.log 2>&1 || { tail -20 $(BUILD)/$*/logs/latency_$$corner.log; exit 1; }; \
+	    grep '^LATENCY' $(BUILD)/$*/logs/latency_$$corner.log >> $@.new || exit 1; \
+	done
+	@mv $@.new $@
+	@grep ' registers ' $@
+
+.PHONY: clock-latency
+clock-latency: $(addsuffix -latency,$(FLOW_BLOCKS))

@@ -80,6 +80,12 @@ def run_session(arguments, mode, corner, instances, files):
             found[key] = number(words[2])
         elif key in BOUNDARY:
             found[key] = (number(words[2]), words[3], words[4]) if len(words) == 5 else (None,)
+        elif key == "clock_mean":
+            values = [number(word) for word in words[4:8]]
+            if len(words) != 8 or None in values:
+                problems.append("unread clock line: " + " ".join(words[2:]))
+            else:
+                found.setdefault("clock", []).append((words[2], int(words[3]), *values))
         elif key == "done":
             found["done"] = True
     for key in FIGURES:
@@ -90,6 +96,8 @@ def run_session(arguments, mode, corner, instances, files):
             problems.append(f"no boundary path for {key} in {log}")
     if "done" not in found:
         problems.append(f"the session stopped early ({log})")
+    if len(found.get("clock", [])) != len(instances) + 1:
+        problems.append(f"no clock arrival of every register group in {log}")
     hierarchical = [words[0] for words in linked if words[1:] == [arguments.partition, "1"]]
     if sorted(hierarchical) != sorted(instances):
         problems.append(f"partition instances linked as logic: {hierarchical or 'none'}, expected {instances}")
@@ -194,6 +202,15 @@ def main():
             if entry and entry[0] is not None:
                 label = key.replace("boundary_", "").replace("_", " ")
                 lines.append(f"{mode:<6} {corner:<6} {label:<13} {entry[0]:>7.3f}  {entry[1]} -> {entry[2]}")
+    lines.append("")
+    lines.append("Clock arrival at the registers (ns from the clock's edge at the chip's pin): count, mean, earliest,"
+                 " latest, and at the partition's clk pin")
+    for mode, corner, found, seconds in rows:
+        if mode != modes[0]:
+            continue
+        for group, count, mean, earliest, latest, pin in found.get("clock", []):
+            at_pin = f"{pin:>7.3f}" if group != "top" else f"{'':>7}"
+            lines.append(f"{corner:<6} {group:<10} {count:>6} {mean:>7.3f} {earliest:>7.3f} {latest:>7.3f} {at_pin}")
     lines.append("")
     return finish(arguments.results, lines, failures)
 

@@ -83,6 +83,36 @@ foreach {side check} {max setup min hold} {
     close $file
 }
 
+# CLOCK BALANCE
+# Mean clock arrival at the top's own registers and at each partition's, and at each partition's clk pin, against
+# which the top's clock step and output budgets are set.
+set groups [dict create top {}]
+foreach instance $instances {
+    dict set groups $instance {}
+}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} continue
+    set name [get_full_name $cell]
+    set group top
+    foreach instance $instances {
+        if {[string match "$instance/*" $name]} {
+            set group $instance
+        }
+    }
+    dict lappend groups $group [get_property $pin arrival_max_rise]
+}
+dict for {group arrivals} $groups {
+    if {[llength $arrivals] == 0} {
+        puts "FLAT clock_mean $group 0 none"
+        continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set pin [expr {$group eq "top" ? 0.0 : [get_property [get_pins $group/clk] arrival_max_rise]}]
+    puts [format "FLAT clock_mean %s %d %.4f %.4f %.4f %.4f" $group [llength $arrivals] $mean \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $pin]
+}
+
 # PARTITION BOUNDARY
 set boundary [open $reports/boundary.rpt w]
 foreach direction {input output} {

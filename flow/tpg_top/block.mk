@@ -19,3 +19,7 @@ tpg_top_MACRO_LIBS_TYP = $(foreach macro,$(tpg_top_MACROS),$(SRAM_VIEWS)/lib/$(m
 PARTITION_GDS ?= $(abspath $(BUILD)/tpg_sector/$(call handoff_stage,tpg_sector).gds)
 tpg_top_MACRO_GDS = $(foreach macro,$(tpg_top_MACROS),$(SRAM_VIEWS)/gds/$(macro).gds) $(PARTITION_GDS)
 $(BUILD)/tpg_top/final.gds: $(tpg_top_MACRO_GDS)
+
+# The clock step aims each partition's clk pin with the partition's measured latency.
+tpg_top_CTS_INPUTS = $(PARTITION_VIEWS)/tpg_sector_clock_slow.txt
+$(BUILD)/tpg_top/cts.stamp: $(tpg_top_CTS_INPUTS)

@@ -11,20 +11,26 @@ source $::env(FLOW_DIR)/common/sram_lead.tcl
 lead_sram_clocks [list $ring_table $prim_buffer] A
 
 # PARTITION CLOCK PINS
-# The views give only a partition's earliest and latest register behind its clk pin, and the tree reaches the pins
-# so early that the partitions' registers see the clock about 0.5 ns (slow corner) before the top's own. The port
-# budgets count from the mean arrival over both levels, so delay cells go in front of each partition's clk pin
-# until its mean register meets the mean of the top's registers, one cell at a time, keeping the one that lands
-# nearest. The pins aim 0.12 ns below the estimate's balance, because the placement estimate reads the top's
-# registers 0.25 ns later than the routed tree does, and a partition pin only 0.13 ns later.
+# The views give only a partition's earliest and latest register behind its clk pin. The port budgets count from
+# the mean arrival over both levels, so delay cells go in front of each partition's clk pin until the partition's
+# mean register meets the mean of the top's registers, one cell at a time, keeping the one that lands nearest. The
+# partition's mean latency comes from its own hand-off layout, and the correction from the last flat run, in which
+# the routed tree reached the top's registers later, against the partition pins, than this placement estimate.
+set channel [open $partition_clock_file]
+lassign [split [string trim [read $channel]]] latency_corner latency_registers partition_latency
+close $channel
+if {$latency_corner ne "slow" || ![string is double -strict $partition_latency]} {
+    error "$partition_clock_file gives no slow-corner latency"
+}
 set arrivals {}
 foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
     if {[get_property [get_cells -of_objects $pin] is_macro]} continue
     lappend arrivals [clock_arrival $pin]
 }
 set top_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-set pin_aim [expr {$top_mean - $partition_clock_allowance - $partition_clock_latency}]
-puts [format "CLOCK: top registers' mean arrival %.3f ns, partition clk pins aimed at %.3f ns" $top_mean $pin_aim]
+set pin_aim [expr {$top_mean + $partition_clock_correction - $partition_latency}]
+puts [format "CLOCK: partition latency %.3f ns over %d registers, top registers' mean arrival %.3f ns, correction %.3f ns, partition clk pins aimed at %.3f ns" \
+    $partition_latency $latency_registers $top_mean $partition_clock_correction $pin_aim]
 foreach inst [get_cells -filter "ref_name == $partition" *] {
     set pin [get_full_name $inst]/clk
     set gap [expr {$pin_aim - [clock_arrival $pin]}]

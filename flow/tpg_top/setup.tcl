@@ -61,8 +61,11 @@ set clock_gate_cell sg13g2_slgcp_1
 set sram_clock_lead 0.4             ;# at the slow corner
 set sram_lead_cell sg13g2_dlygate4sd3_1
 set sram_lead_cells 4               ;# most delay cells in front of one gate
-set partition_clock_latency 1.29    ;# clk pin to the mean register inside, slow corner, behind a delay cell
-set partition_clock_allowance 0.12  ;# estimate's excess on the top's registers over that on a partition pin
+# The partition's mean latency from its clk pin, measured on its hand-off layout at the slow corner. In the flat
+# run of layout 9d4bf0d the routed tree reached the top's registers 0.073 ns after this stage's estimate and the
+# partition pins 0.013 ns before it, so the pins aim that much later.
+set partition_clock_file $::env(BUILD_DIR)/../tpg_sector/views/tpg_sector_clock_slow.txt
+set partition_clock_correction 0.086
 set partition_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set partition_delay_limit 3         ;# most cells in front of one partition
 
