@@ -391,3 +391,12 @@ traffic, and ``prim_ready`` high.
 - A chip bin closes when the last sector closes it. A sector closes a bin 8 cycles after the acceptance of the word
   that moved its frontier past the bin's end plus 500, and the primitive leaves within 13 cycles of that close, so
   within 21 cycles of the last such word on any link.
+
+A latency is the difference of two cycle numbers, each event taking the number of the cycle at whose closing edge
+it is sampled. A hit runs from its acceptance to the cycle in which the vote ring adds it to its bin, and it is
+without contention when, in every cycle from the one to the other, every link of its sector transfers a hit or a
+marker, no table write is pending and the sector holds a result credit, which is how a high ``prim_ready`` is seen
+at the partition. A bin runs from the cycle in which the last live sector's ring closes it (and loads the result
+register) to the first cycle in which ``prim_valid`` shows its primitive, and it is without contention when
+``prim_ready`` is high in every cycle in between and no configuration write is at a ``cfg_valid`` or in a
+configuration FIFO of the top. Late hits add no votes and have no bound.
