@@ -66,7 +66,8 @@
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
       "+test=mbist",
-      "+test=config"
+      "+test=config",
+      "+test=model_trace"
     ],
     "timescale": "1ns/1ps"
   },

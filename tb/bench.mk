@@ -35,7 +35,8 @@ BENCH_RUNS ?= \
 	test=backpressure,seed=1 \
 	test=backpressure,seed=2 \
 	test=mbist \
-	test=config
+	test=config \
+	test=model_trace
 
 bench_plusargs = $$(echo +$(1) | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS)
 
@@ -48,7 +49,7 @@ $(BENCH_BINARY): $(BENCH_FILES) tb/bench.mk
 		-DFUNCTIONAL -j $(BENCH_THREADS) --Mdir $(BENCH_BUILD)/verilator -o tpg_tb $(BENCH_FILES) \
 		> $(BENCH_BUILD)/verilator/build.log 2>&1 || (tail -40 $(BENCH_BUILD)/verilator/build.log; exit 1)
 
-.PHONY: bench bench-build bench-run bench-four-state bench-cases bench-bad-input
+.PHONY: bench bench-build bench-run bench-four-state bench-cases bench-bad-input bench-wrong-rule
 
 bench-build: $(BENCH_BINARY)
 
@@ -113,3 +114,14 @@ bench-bad-input: $(BENCH_BINARY)
 		> run.log 2>&1; grep -m 1 "ERROR" run.log; grep -v "^- " run.log | tail -n 1; \
 		if [ "$$(grep -v '^- ' run.log | tail -n 1)" = "BENCH PASS" ]; then echo "the flipped primitive was not caught"; exit 1; fi
 	@echo "the flipped primitive was caught"
+
+# The model_trace run with the primitives expected under a rule that the message model disproved must fail:
+# RULE=m1 takes a link's latest time as an exclusive bound, RULE=m3 feeds the estimate from disabled links.
+RULE ?= m1
+bench-wrong-rule: $(BENCH_BINARY)
+	@rm -rf $(BENCH_BUILD)/wrong_rule
+	@python3 tests/gen_cases.py model_trace --wrong $(RULE) --out $(BENCH_BUILD)/wrong_rule/tests/cases > /dev/null
+	@cd $(BENCH_BUILD)/wrong_rule && $(abspath $(BENCH_BINARY)) +test=model_trace +period_ns=$(BENCH_PERIOD_NS) \
+		> run.log 2>&1; grep -m 1 "ERROR" run.log; grep -v "^- " run.log | tail -n 1; \
+		if [ "$$(grep -v '^- ' run.log | tail -n 1)" = "BENCH PASS" ]; then echo "rule $(RULE) was not caught"; exit 1; fi
+	@echo "rule $(RULE) was caught"

@@ -551,7 +551,7 @@ module tpg_tb;
     rst_n = 1'b1;
 
     case (test)
-      "reset": run_reset();
+      "reset", "model_trace": run_reset();
       "mbist": run_mbist();
       "backpressure": run_backpressure();
       default: begin

@@ -137,9 +137,9 @@ class Case:
             link.marker(max(time, link.time))
             link.end()
 
-    def phase(self, hold=True, barrier=False):
-        for link in self.links:
-            link.phase(self.next_phase, hold, barrier)
+    def phase(self, hold=True, barrier=False, silent=()):
+        for n, link in enumerate(self.links):
+            link.phase(self.next_phase, hold and n not in silent, barrier)
         self.next_phase += 1
 
     # EXPECTED PRIMITIVES
@@ -1000,6 +1000,107 @@ def config():
     return case
 
 
+def model_trace(wrong=None):
+    """The message model's two traces. From the start, hits of equal time issue in one cycle on two links of a
+    sector, and the first link sends more hits at that time in later cycles (M1). After a reset, each sector is
+    started by a disabled link whose next word lies three bins ahead, while its one enabled link is still silent
+    (M3). With wrong set to "m1" or "m3", the expected primitives follow the rule that the model disproved."""
+    case = Case("model_trace", 11)
+    rng = case.rng
+    tables = Tables(rng, 64)
+    tables.random_page(0)
+    edge = []
+    for s in range(SECTORS):
+        even = [c for c in tables.channels[s] if c % 2 == 0]
+        odd = [c for c in tables.channels[s] if c % 2 == 1]
+        edge.append(even[1:3] + odd[1:3])
+        for channel in edge[s]:
+            tables.offsets[s][channel] = 500
+    start = 600_000
+    load(case, tables, start - 2000, entries=range(32))
+
+    # M1: equal times over two cycles
+    # The hits lie on the last unit of bin k after an offset of 500, and the bin closes only once the first link
+    # moves past their time. Its latest time is an inclusive bound, so its hits at that time after the other
+    # link's stay in the bin; the wrong rule treats it as exclusive, closes the bin while the link holds, and
+    # counts the last hit late.
+    pairs = [(0, 1), (1, 2), (2, 3), (0, 2), (1, 3), (0, 3)]
+    case.start(start, links=[4 * s + pairs[s][0] for s in range(SECTORS)])
+    for k in range(12):
+        time = start + BIN_WIDTH * (k + 1) + CLOSE_MARGIN - 1
+        after = time + BIN_WIDTH
+        for position in range(8):
+            for n, link in enumerate(case.links):
+                s = n // 4
+                first, second = (4 * s + role for role in pairs[(s + k) % len(pairs)])
+                channels = edge[s][k % 2::2] + edge[s][1 - k % 2::2]
+                if n == first and position in (0, 1, 6):
+                    link.hit(channels[min(position, 2)], time, model=not (wrong == "m1" and position == 6))
+                elif n == first and position < 7:
+                    link.marker(time)
+                elif n == second and position == 0:
+                    link.hit(channels[3], time)
+                else:
+                    link.marker(after)
+    time = start + BIN_WIDTH * 13 + CLOSE_MARGIN
+
+    def cut_traffic(n, p, time):
+        items = [("trigger", TRIGGER_EVENT)] if n == 0 and p == 150 else []
+        return items + mixed(case, tables.channels, 0.4)(n, p, time)
+
+    time = lay(case, time, 300, CLOCK_UNITS, cut_traffic)
+    chip = case.expect(0, complete=False)
+    case.cut()
+
+    # M3: a disabled link starts the sector
+    # The links to be disabled first send markers far behind the start, so that the estimate holds a time that
+    # cannot close a bin. Then the silent link's only word, a packet, enables itself alone, and a disabled link
+    # sends the start marker and a hit three bins later. Words of disabled links must not reach the estimate, so
+    # the silent link's first hits still find bin 0 open; the wrong rule counts them late.
+    case.phase(hold=False)
+    restart = time + 400_000
+    behind = restart - 100_000
+    silent = [4 * s + s for s in range(SECTORS)]
+    starter = [4 * s + (s + 1) % 4 for s in range(SECTORS)]
+    for n, link in enumerate(case.links):
+        if n in silent:
+            link.pause(1)
+        else:
+            link.marker(behind)
+    case.phase(barrier=True, silent=silent)
+    for n in silent:
+        case.links[n].configure(link_words.sector_register_packet(link_words.REGISTER_LINK_ENABLE, 1 << n % 4))
+    case.phase(barrier=True, silent=silent)
+    for n, link in enumerate(case.links):
+        if n in silent:
+            link.pause(6)
+        elif n in starter:
+            link.marker(restart, start=True)
+            link.hit(rng.choice(tables.channels[n // 4]), restart + 3 * BIN_WIDTH + 10)
+        else:
+            link.marker(restart)
+            link.marker(restart + 3 * BIN_WIDTH + 50)
+        for _ in range(4):
+            if n not in silent:
+                link.marker(max(link.time, restart + 3 * BIN_WIDTH + 50))
+    for n in silent:
+        s = n // 4
+        link = case.links[n]
+        first = []
+        for channel in rng.sample(tables.channels[s], 5) + edge[s][:1]:
+            offset = tables.offsets[s][channel]
+            first.append((restart + offset + rng.randrange(BIN_WIDTH), channel))
+        for hit_time, channel in sorted(first):
+            link.hit(channel, hit_time, model=wrong != "m3")
+    time = lay(case, restart + 3 * BIN_WIDTH + 51, 300, CLOCK_UNITS, mixed(case, tables.channels, 0.4))
+    case.finish(time + 1000)
+    kept = {"offsets": [sector.offsets for sector in chip.sectors],
+            "masks": [sector.masks for sector in chip.sectors],
+            "ring": chip.top.ring_table}
+    case.expect(1, tables=kept)
+    return case
+
+
 RUNS = {
     "workload": workload,
     "burst_gap": burst_gap,
@@ -1011,15 +1112,23 @@ RUNS = {
     "backpressure": backpressure,
     "mbist": mbist,
     "config": config,
+    "model_trace": model_trace,
 }
 
 
 def main():
+    global CASES
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*", help="runs to generate, all by default")
+    parser.add_argument("--wrong", choices=["m1", "m3"],
+                        help="model_trace only: expect what the rule that the model disproved would give")
+    parser.add_argument("--out", type=Path, help="folder for the cases instead of tests/cases")
     arguments = parser.parse_args()
+    if arguments.out:
+        CASES = arguments.out
     for name in arguments.runs or RUNS:
-        RUNS[name]().write()
+        case = RUNS[name](wrong=arguments.wrong) if arguments.wrong else RUNS[name]()
+        case.write()
 
 
 if __name__ == "__main__":
