@@ -10,6 +10,7 @@ THREADS ?= 4
 -include tb/bench.mk
 -include tb/sector_bench.mk
 -include tests/verify.mk
+-include tests/latency.mk
 -include scripts/targets.mk
 -include model/murphi/model.mk
 
