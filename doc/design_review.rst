@@ -168,7 +168,8 @@ Changes of the plan that came from later runs get the same treatment.
        same time from link 0, after link 1's. The specification had promised link order for equal times.
      - minor
      - Link order of equal times holds within one cycle; across cycles it is free. The bins are unaffected.
-     - Message model. The bench has no run for it yet (listed in signoff/pending).
+     - Message model; ``model_trace``, the trace from the start in every sector with hits on the last unit of
+       their bins.
    * - M2
      - The ring model showed that the bypass into a closing result is never used with offsets of at most 500,
        since a close needs the frontier 750 past the oldest start.
@@ -180,7 +181,8 @@ Changes of the plan that came from later runs get the same treatment.
        enabled link's first hits, which then counted as late.
      - serious
      - The estimate takes only kept words of enabled links.
-     - Message model on the earlier rule. The bench has no run for it yet (listed in signoff/pending).
+     - Message model on the earlier rule; ``model_trace``, after its reset, a disabled link's start marker and
+       word three bins ahead while the one enabled link is silent.
    * - M4
      - During a stall from the top, a link whose FIFO is empty keeps taking markers, and after about 104.9 us
        (14,400 cycles) its latest time leads the ring by 2^20 units, where modular compares turn.

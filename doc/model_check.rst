@@ -87,8 +87,10 @@ time is an inclusive bound, since the link may still send a hit at that time. Tr
 #. link 0's second hit issues after link 1's.
 
 The outcome is correct, because order within a bin does not change a sum. The specification now keeps link order
-only for hits that issue in one cycle and leaves the order free across cycles (review row M1). The bench test for
-it, two hits of one time split over two cycles as above, is not written yet and stands in the pending list.
+only for hits that issue in one cycle and leaves the order free across cycles (review row M1). The bench run
+``model_trace`` drives this trace from the start in every sector, with two links sending a hit each at one time and
+the first link sending two more at that time in later cycles. The hits lie on the last unit of their bin after an
+offset of 500, so the bin stays open only because the held latest time is an inclusive bound.
 
 The bypass into the closing result is never used within the specification. A close issues when the frontier is at
 least 750 after the oldest start, every hit issued with it is at least at the frontier, and an offset of at most 500
@@ -103,8 +105,10 @@ became the local estimate, because the estimate takes any link's time. The estim
 hits were late. With the link rules (a marker in every cycle without a hit, at most four configuration words in a
 row) the other links cannot move 750 units in four cycles, so this needs a board that starts late or a disabled
 link. The specification now takes the estimate from kept words of enabled links only (review row M3). A start marker
-on a disabled link still starts the sector, as the specification states. The bench test for the trace, one link
-silent through the start marker, is not written yet and stands in the pending list.
+on a disabled link still starts the sector, as the specification states. After a reset, the same run
+``model_trace`` gives each sector one enabled link that has sent only the packet disabling the others, starts the
+sector with a disabled link's start marker and a hit three bins later, and then sends the enabled link's first hits
+into bin 0.
 
 The models do not find the following, but needed it to be stated. Every compare is modular, so all the times that
 the sector holds must lie within 2^20 of each other. While the top stalls, links with an empty FIFO keep taking
@@ -141,6 +145,11 @@ issue up to one bin past the newest open bin    tag beyond the newest bin       
 bound from the latest marker, FIFO heads out    hit of a live link issued late                     16,774
 equal-time link order kept as a check           equal times out of link order                      9,447
 ==============================================  =================================================  ========
+
+The bench run was seen to fail on both disproved rules, each in a copy of the sector RTL under the build folder
+(the close taking a latest time as an exclusive bound, and the estimate fed by markers of disabled links). Every
+other bench run passed on both copies. ``make bench-wrong-rule RULE=m1`` (or ``m3``) shows the same failure on the
+committed RTL by expecting the primitives of the disproved rule.
 
 A copy of the message model whose frontier ignores the FIFO heads passed (215,491 states). With two links of two
 entries, any three queued hits pin both latest times, so the model is too small to need the heads. A four-entry run
