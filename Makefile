@@ -27,7 +27,9 @@ help:
 	@echo "make flat-timing      timing across both levels in every mode at the slow and fast corners"
 	@echo "make check-targets    the targets that sign-off does not measure"
 	@echo "make model            protocol models (outside CI)"
-	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
+	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
+	@echo "make handoff-record   list of the hand-off files in runs/handoff.rst"
+	@echo "make clock-latency    clock arrival at each level's registers from its clk pin, at every corner"
 	@echo "make signoff          every level from a clean checkout to GDS, then sign-off"
 
 # CI
@@ -58,7 +60,9 @@ ci-early: tpg_sector-place tpg_sector-views tpg_top-synth
 ci-floorplan: tpg_sector-check
 
 # HAND-OFF
-handoff: tpg_sector-views tpg_sector-gds tpg_top-gds
+# The top reads the partition's views, and make never builds the partition from the top, so the levels go in turn.
+handoff:
+	@for level in $(LEVELS); do $(MAKE) --no-print-directory $$level-handoff || exit 1; done
 
 # SIGN-OFF
 signoff: handoff verify

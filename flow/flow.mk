@@ -229,7 +229,7 @@ doc/images/%_placed.png: $(BUILD)/%/place.odb
 # TARGETS
 define block_targets
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-gds $(1)-views $(1)-picture
-.PHONY: $(1)-synth-boxed $(1)-eco $(1)-handoff $(1)-latency
+.PHONY: $(1)-synth-boxed $(1)-eco $(1)-handoff
 $(1)-synth: $(BUILD)/$(1)/synth.v
 $(1)-synth-boxed: $(BUILD)/$(1)/synth_boxed.v
 $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
@@ -242,7 +242,6 @@ $(1)-views: $(BUILD)/$(1)/views/done
 $(1)-picture: doc/images/$(1)_placed.png
 $(1)-eco: $(BUILD)/$(1)/eco.gds
 $(1)-handoff: $(HANDOFF)/$(1)/stage
-$(1)-latency: $(BUILD)/$(1)/reports/clock_latency.txt
 
 $(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/$(call handoff_stage,$(1)).odb
 
@@ -274,19 +273,11 @@ handoff-record: handoff
 	@python3 scripts/handoff_record.py --out runs/handoff.rst $(addprefix $(HANDOFF)/,$(FLOW_BLOCKS))
 
 # CLOCK LATENCY
-# The clock's arrival at each block's registers from its clk pin, on the hand-off database with its extraction, one
-# corner a session, from the constraints that the timing views are written from.
-$(BUILD)/%/reports/clock_latency.txt: $(HANDOFF)/%/stage scripts/clock_latency.tcl
-	@mkdir -p $(@D) $(BUILD)/$*/logs
-	@rm -f $@ $@.new
-	@for corner in $(VIEW_CORNERS); do \
-	    $(call block_env,$*) SDC=$(BUILD)/$*/nodrive.sdc LATENCY_STAGE=$(call handoff_stage,$*) LATENCY_CORNER=$$corner \
-	        LATENCY_SPEF=$(HANDOFF)/$*/$*_$$corner.spef $(LAYOUT) scripts/clock_latency.tcl \
-	        > $(BUILD)/$*/logs/latency_$$corner.log 2>&1 || { tail -20 $(BUILD)/$*/logs/latency_$$corner.log; exit 1; }; \
-	    grep '^LATENCY' $(BUILD)/$*/logs/latency_$$corner.log >> $@.new || exit 1; \
-	done
-	@mv $@.new $@
-	@grep ' registers ' $@
+# A hardened block's latency from its clk pin to its registers at each corner, which the level above balances
+# against, as the block's own rule measures it on the hand-off layout.
+clock_latency_files = $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_clock_$(corner).txt)
 
 .PHONY: clock-latency
-clock-latency: $(addsuffix -latency,$(FLOW_BLOCKS))
+clock-latency: $(foreach block,$(HARDENED_BLOCKS),$(call clock_latency_files,$(block)))
+	@echo "block corner registers mean earliest latest (ns)"
+	@$(foreach block,$(HARDENED_BLOCKS),sed 's/^/$(block) /' $(call clock_latency_files,$(block));)
