@@ -31,45 +31,27 @@
     "sync": false
   },
   "bench": {
-    "top": "tpg_tb",
+    "top": "sector_tb",
     "files": [
-      "rtl/tpg_sram_1p_256x48.sv",
-      "rtl/tpg_sram_1p_256x64.sv",
-      "rtl/top_credit_fifo.sv",
-      "rtl/top_align.sv",
-      "rtl/top_sum.sv",
-      "rtl/top_select.sv",
-      "rtl/top_ring_table.sv",
-      "rtl/top_primitive.sv",
-      "rtl/top_prim_buffer.sv",
-      "rtl/top_config.sv",
-      "rtl/top_mbist.sv",
-      "rtl/top_bist_repeater.sv",
-      "rtl/tpg_top.sv",
-      "tb/tpg_tb_link.sv",
-      "tb/tpg_tb_monitor.sv",
-      "tb/tpg_tb.sv"
+      "tb/sector_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/sector_cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=burst_gap",
+      "+test=traffic",
       "+test=wrap",
-      "+test=latency",
-      "+test=reset",
-      "+test=silent",
       "+test=watchdog",
-      "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
-      "+test=mbist",
-      "+test=config"
+      "+test=credits",
+      "+test=config",
+      "+test=reset",
+      "+test=bist",
+      "+test=bursts",
+      "+test=forward"
     ],
-    "timescale": "1ns/1ps",
-    "instance": "dut.u_sector0"
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/tpg_model.py",

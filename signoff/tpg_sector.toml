@@ -69,7 +69,12 @@ modes = ["shift"]
 reason = "scan test bypasses the synchronizers, and the tester changes rst_n only while the clock stands"
 
 [[extra_bench]]
-top = "sector_tb"
-files = ["tb/sector_tb.sv"]
-plusargs = ["+test=traffic", "+test=wrap", "+test=watchdog", "+test=credits", "+test=config", "+test=reset",
-            "+test=bist", "+test=bursts", "+test=forward"]
+top = "tpg_tb"
+files = ["rtl/tpg_sram_1p_256x48.sv", "rtl/tpg_sram_1p_256x64.sv", "rtl/top_credit_fifo.sv", "rtl/top_align.sv",
+         "rtl/top_sum.sv", "rtl/top_select.sv", "rtl/top_ring_table.sv", "rtl/top_primitive.sv",
+         "rtl/top_prim_buffer.sv", "rtl/top_config.sv", "rtl/top_mbist.sv", "rtl/top_bist_repeater.sv",
+         "rtl/tpg_top.sv", "tb/tpg_tb_link.sv", "tb/tpg_tb_monitor.sv", "tb/tpg_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload", "+test=burst_gap", "+test=wrap", "+test=latency", "+test=reset", "+test=silent",
+            "+test=watchdog", "+test=backpressure +seed=1", "+test=backpressure +seed=2", "+test=mbist",
+            "+test=config"]
