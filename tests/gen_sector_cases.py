@@ -307,9 +307,10 @@ def wrap_run():
 
 
 def watchdog_run():
-    """Drops at the watchdog limit and none one cycle short of it, at limits 16 and 5, on every link; flags in the
-    results of the bins closed during a drop; returning old hits counted late, saturated, on both lanes; full FIFO
-    cycles that do not count; disabled links that are never watched; and limit 0, which turns the watchdog off."""
+    """Drops at the watchdog limit and none one cycle short of it, at limit 16 and at limits 5 to 8 written by the
+    link under test, on every link; flags in the results of the bins closed during a drop; returning old hits
+    counted late, saturated, on both lanes; full FIFO cycles that do not count; disabled links that are never
+    watched; and limit 0, which turns the watchdog off."""
     case = Case("watchdog", 13)
     rng = case.rng
     tables = Tables(rng, 48)
@@ -397,13 +398,14 @@ def watchdog_run():
     time = drop((0, 1), 16, 1500, 5)
     time = short(1, 16)
 
-    # limit 5
-    case.links[0].configure(sector_register_packet(REGISTER_WATCHDOG_LIMIT, 5))
-    case.links[0].marker()
+    # limits 5 to 8, each written by the link that it is tested on
     for n in range(LINKS):
-        time = short(n, 5)
-        time = drop((n,), 5, 750, 3)
-        time = full(n, (n + 1) % LINKS, 5)
+        limit = 5 + n
+        case.links[n].configure(sector_register_packet(REGISTER_WATCHDOG_LIMIT, limit))
+        case.links[n].marker()
+        time = short(n, limit)
+        time = drop((n,), limit, 750, 3)
+        time = full(n, (n + 1) % LINKS, limit)
 
     # each link disabled in turn: its hits are discarded and a long silence does not drop it
     for n in range(LINKS):
@@ -424,8 +426,8 @@ def watchdog_run():
         time = traffic(case, time + 1, 30, tables.channels, 0.5)
 
     # limit 0: a silence of 300 cycles on each link drops nothing, so no bin closes and the returning hits are kept
-    case.links[0].configure(sector_register_packet(REGISTER_WATCHDOG_LIMIT, 0))
-    case.links[0].marker()
+    case.links[2].configure(sector_register_packet(REGISTER_WATCHDOG_LIMIT, 0))
+    case.links[2].marker()
     for n in range(LINKS):
         low = time + 100
         high = low + 1500
