@@ -31,31 +31,46 @@ set top_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set pin_aim [expr {$top_mean + $partition_clock_correction - $partition_latency}]
 puts [format "CLOCK: partition latency %.3f ns over %d registers, top registers' mean arrival %.3f ns, correction %.3f ns, partition clk pins aimed at %.3f ns" \
     $partition_latency $latency_registers $top_mean $partition_clock_correction $pin_aim]
+# Every string of up to two cells from the list is tried, since one coarse cell can land farther from the aim than
+# a finer one behind a buffer.
+set strings {{}}
+foreach first $partition_delay_cells {
+    lappend strings [list $first]
+    foreach second $partition_delay_cells {
+        lappend strings [list $first $second]
+    }
+}
+
+proc insert_string {pin cells} {
+    set inserted {}
+    foreach cell $cells {
+        lappend inserted [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
+            -buffer_name partition_clock_delay -net_name partition_clock_delay]
+    }
+    estimate_parasitics -placement
+    return $inserted
+}
+
 foreach inst [get_cells -filter "ref_name == $partition" *] {
     set pin [get_full_name $inst]/clk
-    set gap [expr {$pin_aim - [clock_arrival $pin]}]
-    set added {}
-    while {[llength $added] < $partition_delay_limit} {
-        set best ""
-        foreach cell $partition_delay_cells {
-            set trial [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name partition_clock_delay \
-                -net_name partition_clock_delay]
-            estimate_parasitics -placement
-            set left [expr {$pin_aim - [clock_arrival $pin]}]
-            if {abs($left) < abs($gap)} {
-                set gap $left
-                set best $cell
-            }
-            remove_buffers $trial
+    set bare [clock_arrival $pin]
+    set best {}
+    set gap [expr {$pin_aim - $bare}]
+    foreach cells [lrange $strings 1 end] {
+        set inserted [insert_string $pin $cells]
+        set left [expr {$pin_aim - [clock_arrival $pin]}]
+        if {abs($left) < abs($gap)} {
+            set gap $left
+            set best $cells
         }
-        if {$best eq ""} break
-        insert_buffer -buffer_cell $best -load_pins [get_pins $pin] -buffer_name partition_clock_delay \
-            -net_name partition_clock_delay
+        remove_buffers {*}$inserted
         estimate_parasitics -placement
-        lappend added $best
     }
-    puts [format "CLOCK: %s clk at %.3f ns with %s" [get_full_name $inst] [clock_arrival $pin] \
-        [expr {[llength $added] ? [join $added ", "] : "no delay cells"}]]
+    if {[llength $best]} {
+        insert_string $pin $best
+    }
+    puts [format "CLOCK: %s clk at %.3f ns, %.3f ns without delay cells, with %s" [get_full_name $inst] \
+        [clock_arrival $pin] $bare [expr {[llength $best] ? [join $best ", "] : "no delay cells"}]]
 }
 
 detailed_placement

@@ -62,12 +62,12 @@ set sram_clock_lead 0.4             ;# at the slow corner
 set sram_lead_cell sg13g2_dlygate4sd3_1
 set sram_lead_cells 4               ;# most delay cells in front of one gate
 # The partition's mean latency from its clk pin, measured on its hand-off layout at the slow corner. In the flat
-# run of layout 9d4bf0d the routed tree reached the top's registers 0.073 ns after this stage's estimate and the
-# partition pins 0.013 ns before it, so the pins aim that much later.
+# run of the first layout at this outline (a5a0675, flow extraction) the routed tree reached the top's registers
+# 0.023 ns after this stage's estimate and the partition pins 0.019 ns before it, so the pins aim that much later.
+# Layout 9d4bf0d gave 0.073 and 0.013 ns.
 set partition_clock_file $::env(BUILD_DIR)/../tpg_sector/views/tpg_sector_clock_slow.txt
-set partition_clock_correction 0.086
-set partition_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
-set partition_delay_limit 3         ;# most cells in front of one partition
+set partition_clock_correction 0.042
+set partition_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
 
 # REPAIR
 # Setup repair keeps 0.4 ns in hand, because sign-off's slow extraction read the top's long wires up to 0.45 ns
