@@ -20,3 +20,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+# Outline at 52% utilization of the frozen design's cells and SRAMs (about 690,700 um2), within 1.5 points.
+[[goal]]
+figure = "die_area_um2"
+min = 1320000
+max = 1400000

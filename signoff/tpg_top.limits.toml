@@ -36,3 +36,8 @@ output_ns = [0.0, 3.3]
 [[goal]]
 figure = "bench_hits_per_cycle"
 min = 8.0
+
+# Outline of four partitions at 52% utilization in a row, channels of at most 30 um, about 2:1.
+[[goal]]
+figure = "die_area_um2"
+max = 9250000

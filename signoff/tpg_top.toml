@@ -69,29 +69,30 @@ load_ff = 10
 # Both ends of every TopMetal2 strap, where the pad ring feeds it.
 [power]
 sources.VDD = [
-    ["TopMetal2", 5.0, 83.16], ["TopMetal2", 4195.0, 83.16], ["TopMetal2", 5.0, 183.96], ["TopMetal2", 4195.0, 183.96],
-    ["TopMetal2", 5.0, 284.76], ["TopMetal2", 4195.0, 284.76], ["TopMetal2", 5.0, 385.56], ["TopMetal2", 4195.0, 385.56],
-    ["TopMetal2", 5.0, 486.36], ["TopMetal2", 4195.0, 486.36], ["TopMetal2", 5.0, 587.16], ["TopMetal2", 4195.0, 587.16],
-    ["TopMetal2", 5.0, 687.96], ["TopMetal2", 4195.0, 687.96], ["TopMetal2", 5.0, 788.76], ["TopMetal2", 4195.0, 788.76],
-    ["TopMetal2", 5.0, 889.56], ["TopMetal2", 4195.0, 889.56], ["TopMetal2", 5.0, 990.36], ["TopMetal2", 4195.0, 990.36],
-    ["TopMetal2", 5.0, 1091.16], ["TopMetal2", 4195.0, 1091.16], ["TopMetal2", 5.0, 1191.96], ["TopMetal2", 4195.0, 1191.96],
-    ["TopMetal2", 5.0, 1292.76], ["TopMetal2", 4195.0, 1292.76], ["TopMetal2", 5.0, 1393.56], ["TopMetal2", 4195.0, 1393.56],
-    ["TopMetal2", 5.0, 1494.36], ["TopMetal2", 4195.0, 1494.36], ["TopMetal2", 5.0, 1595.16], ["TopMetal2", 4195.0, 1595.16],
-    ["TopMetal2", 5.0, 1695.96], ["TopMetal2", 4195.0, 1695.96], ["TopMetal2", 5.0, 1796.76], ["TopMetal2", 4195.0, 1796.76],
-    ["TopMetal2", 5.0, 1897.56], ["TopMetal2", 4195.0, 1897.56], ["TopMetal2", 5.0, 1998.36], ["TopMetal2", 4195.0, 1998.36],
+    ["TopMetal2", 5.0, 83.16], ["TopMetal2", 4255.0, 83.16], ["TopMetal2", 5.0, 183.96], ["TopMetal2", 4255.0, 183.96],
+    ["TopMetal2", 5.0, 284.76], ["TopMetal2", 4255.0, 284.76], ["TopMetal2", 5.0, 385.56], ["TopMetal2", 4255.0, 385.56],
+    ["TopMetal2", 5.0, 486.36], ["TopMetal2", 4255.0, 486.36], ["TopMetal2", 5.0, 587.16], ["TopMetal2", 4255.0, 587.16],
+    ["TopMetal2", 5.0, 687.96], ["TopMetal2", 4255.0, 687.96], ["TopMetal2", 5.0, 788.76], ["TopMetal2", 4255.0, 788.76],
+    ["TopMetal2", 5.0, 889.56], ["TopMetal2", 4255.0, 889.56], ["TopMetal2", 5.0, 990.36], ["TopMetal2", 4255.0, 990.36],
+    ["TopMetal2", 5.0, 1091.16], ["TopMetal2", 4255.0, 1091.16], ["TopMetal2", 5.0, 1191.96], ["TopMetal2", 4255.0, 1191.96],
+    ["TopMetal2", 5.0, 1292.76], ["TopMetal2", 4255.0, 1292.76], ["TopMetal2", 5.0, 1393.56], ["TopMetal2", 4255.0, 1393.56],
+    ["TopMetal2", 5.0, 1494.36], ["TopMetal2", 4255.0, 1494.36], ["TopMetal2", 5.0, 1595.16], ["TopMetal2", 4255.0, 1595.16],
+    ["TopMetal2", 5.0, 1695.96], ["TopMetal2", 4255.0, 1695.96], ["TopMetal2", 5.0, 1796.76], ["TopMetal2", 4255.0, 1796.76],
+    ["TopMetal2", 5.0, 1897.56], ["TopMetal2", 4255.0, 1897.56], ["TopMetal2", 5.0, 1998.36], ["TopMetal2", 4255.0, 1998.36],
+    ["TopMetal2", 5.0, 2099.16], ["TopMetal2", 4255.0, 2099.16],
 ]
 sources.VSS = [
-    ["TopMetal2", 5.0, 32.76], ["TopMetal2", 4195.0, 32.76], ["TopMetal2", 5.0, 133.56], ["TopMetal2", 4195.0, 133.56],
-    ["TopMetal2", 5.0, 234.36], ["TopMetal2", 4195.0, 234.36], ["TopMetal2", 5.0, 335.16], ["TopMetal2", 4195.0, 335.16],
-    ["TopMetal2", 5.0, 435.96], ["TopMetal2", 4195.0, 435.96], ["TopMetal2", 5.0, 536.76], ["TopMetal2", 4195.0, 536.76],
-    ["TopMetal2", 5.0, 637.56], ["TopMetal2", 4195.0, 637.56], ["TopMetal2", 5.0, 738.36], ["TopMetal2", 4195.0, 738.36],
-    ["TopMetal2", 5.0, 839.16], ["TopMetal2", 4195.0, 839.16], ["TopMetal2", 5.0, 939.96], ["TopMetal2", 4195.0, 939.96],
-    ["TopMetal2", 5.0, 1040.76], ["TopMetal2", 4195.0, 1040.76], ["TopMetal2", 5.0, 1141.56], ["TopMetal2", 4195.0, 1141.56],
-    ["TopMetal2", 5.0, 1242.36], ["TopMetal2", 4195.0, 1242.36], ["TopMetal2", 5.0, 1343.16], ["TopMetal2", 4195.0, 1343.16],
-    ["TopMetal2", 5.0, 1443.96], ["TopMetal2", 4195.0, 1443.96], ["TopMetal2", 5.0, 1544.76], ["TopMetal2", 4195.0, 1544.76],
-    ["TopMetal2", 5.0, 1645.56], ["TopMetal2", 4195.0, 1645.56], ["TopMetal2", 5.0, 1746.36], ["TopMetal2", 4195.0, 1746.36],
-    ["TopMetal2", 5.0, 1847.16], ["TopMetal2", 4195.0, 1847.16], ["TopMetal2", 5.0, 1947.96], ["TopMetal2", 4195.0, 1947.96],
-    ["TopMetal2", 5.0, 2048.76], ["TopMetal2", 4195.0, 2048.76],
+    ["TopMetal2", 5.0, 32.76], ["TopMetal2", 4255.0, 32.76], ["TopMetal2", 5.0, 133.56], ["TopMetal2", 4255.0, 133.56],
+    ["TopMetal2", 5.0, 234.36], ["TopMetal2", 4255.0, 234.36], ["TopMetal2", 5.0, 335.16], ["TopMetal2", 4255.0, 335.16],
+    ["TopMetal2", 5.0, 435.96], ["TopMetal2", 4255.0, 435.96], ["TopMetal2", 5.0, 536.76], ["TopMetal2", 4255.0, 536.76],
+    ["TopMetal2", 5.0, 637.56], ["TopMetal2", 4255.0, 637.56], ["TopMetal2", 5.0, 738.36], ["TopMetal2", 4255.0, 738.36],
+    ["TopMetal2", 5.0, 839.16], ["TopMetal2", 4255.0, 839.16], ["TopMetal2", 5.0, 939.96], ["TopMetal2", 4255.0, 939.96],
+    ["TopMetal2", 5.0, 1040.76], ["TopMetal2", 4255.0, 1040.76], ["TopMetal2", 5.0, 1141.56], ["TopMetal2", 4255.0, 1141.56],
+    ["TopMetal2", 5.0, 1242.36], ["TopMetal2", 4255.0, 1242.36], ["TopMetal2", 5.0, 1343.16], ["TopMetal2", 4255.0, 1343.16],
+    ["TopMetal2", 5.0, 1443.96], ["TopMetal2", 4255.0, 1443.96], ["TopMetal2", 5.0, 1544.76], ["TopMetal2", 4255.0, 1544.76],
+    ["TopMetal2", 5.0, 1645.56], ["TopMetal2", 4255.0, 1645.56], ["TopMetal2", 5.0, 1746.36], ["TopMetal2", 4255.0, 1746.36],
+    ["TopMetal2", 5.0, 1847.16], ["TopMetal2", 4255.0, 1847.16], ["TopMetal2", 5.0, 1947.96], ["TopMetal2", 4255.0, 1947.96],
+    ["TopMetal2", 5.0, 2048.76], ["TopMetal2", 4255.0, 2048.76],
 ]
 
 # RESET
