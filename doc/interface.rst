@@ -94,9 +94,15 @@ Every port but ``clk``, ``rst_n`` and the scan ports is registered inside the pa
 Links
 ~~~~~
 
-A word enters a skid register at the port and is then written into the link's four-entry hit FIFO, or taken by the
-configuration unit, or used for its time alone (markers). ``link_ready`` is high while the link can take a word in
-the next cycle. It is low during reset and while ``bist_mode`` holds the logic in reset, so no word is accepted then.
+A word accepted in cycle n sits in a skid register at the port in cycle n+1. A kept hit is then written into the
+link's four-entry hit FIFO at the end of cycle n+1 and can issue from cycle n+2. A configuration word is taken by the
+configuration unit, and a marker is used for its time alone.
+
+``link_ready`` looks one word ahead. Without configuration traffic it is high in cycle n+1 exactly when the FIFO at
+the end of cycle n, counting the kept hit that moves in from the skid register and less the hits issued in cycle n,
+holds at most three hits, or at most two if ``link_ready`` is high in cycle n, because a word accepted in cycle n
+still has to find room. It is low during reset and while ``bist_mode`` holds the logic in reset, so no word is
+accepted then. After a reset it rises at the third rising edge of ``clk`` after ``rst_n`` rises.
 
 Each link keeps its latest time, taken from every accepted hit and marker that is not discarded. A word counts from
 the cycle after its acceptance, while it still sits in the port register. Configuration words and discarded hits
@@ -104,9 +110,10 @@ leave the latest time unchanged.
 
 Words accepted before the first start marker since reset are handled as follows: hits are discarded, markers set the
 latest time, configuration packets are carried out. The first start marker on any link, enabled or
-not, starts the sector. Its time becomes the start of bin 0 and ``res_live`` rises. Hits that reach the FIFO stage in
-the same cycle as the start marker or later are kept. When start markers reach that stage on several links in one
-cycle, the lowest link's time is taken. A later start marker is an ordinary marker.
+not, starts the sector. Its time becomes the start of bin 0, and ``res_live`` rises three cycles after the marker's
+acceptance. Hits that reach the FIFO stage in the same cycle as the start marker or later are kept. When start
+markers reach that stage on several links in one cycle, the lowest link's time is taken. A later start marker is an
+ordinary marker.
 
 A disabled link (see Sector registers) still takes words. Its hits are discarded, its markers leave the frontier
 alone, its watchdog count and flag are cleared, and its configuration packets are carried out.
@@ -146,19 +153,25 @@ lane 1. A hit issues only when
 - its time lies before the end of the newest open bin (the start of the oldest open bin plus 1000),
 - no table write is being made in this cycle (see Configuration).
 
-Within one cycle, hits of equal time issue in link order, and a link's head before its second entry. Across
-cycles the order of equal times is free, because a link's latest time is an inclusive bound and the link may still
-send a hit at that time. At equal times a hit goes
-before another link's latest-time bound. Lane 1 carries the later of the two. Nothing issues or closes in the cycle
-after the start marker.
+Each link offers a first element, its FIFO head or else its latest time, and a second element, its second entry or
+else, behind a head, its latest time. Lane 0 takes the earliest first element of all links. Lane 1 takes the
+earliest of the other links' first elements and the second element of lane 0's link. A lane issues only when its
+element is a hit that meets the conditions above, and lane 1 only when lane 0 issues. Elements are ordered by time,
+then a hit before a latest time, then by link, then a head before a second entry.
+
+Within one cycle, hits of equal time therefore issue in link order, and a link's head before its second entry.
+Across cycles the order of equal times is free, because a link's latest time is an inclusive bound and the link may
+still send a hit at that time. Lane 1 carries the later of the two. Nothing issues or closes in the cycle after the
+start marker.
 
 Bins and the ring
 ~~~~~~~~~~~~~~~~~
 
 The sector has four open bins, each 250 units wide. The ring keeps the start of the oldest open bin modulo 2^21 and
-its 12-bit bin number. The oldest bin closes when the frontier less 500 has reached its end (equal counts). At most one bin closes per
-cycle. Each close adds 250 to the start and one to the bin number, both with wrap. Every bin closes in order, empty or
-not.
+its 12-bit bin number. The oldest bin closes when the frontier less 500 has reached its end (equal counts). The
+frontier of a cycle is taken from the first elements of that cycle, before its issues, and a close issued in cycle c
+leaves as a result in cycle c+6. At most one bin closes per cycle. Each close adds 250 to the start and one to the
+bin number, both with wrap. Every bin closes in order, empty or not.
 
 A close is issued by the merge and needs a result credit. It travels down the lane pipeline as a token beside the
 hits of its cycle, so every hit issued before it reaches the bin first. A hit issued in the same cycle as the close of
@@ -176,7 +189,8 @@ channel's vote mask. Counts saturate: votes at 63, multiplicity at 1023, the lat
 Result format
 ~~~~~~~~~~~~~
 
-A closed bin leaves as one result on ``res_data``, with ``res_valid`` high for one cycle.
+A closed bin leaves as one result on ``res_data``, with ``res_valid`` high for one cycle. Between results
+``res_data`` keeps the last one, and it is zero from reset until the first.
 
 ==========  ============  ===================================================================
 bits        field         meaning
@@ -192,9 +206,9 @@ Result credits
 ~~~~~~~~~~~~~~
 
 The sector holds four result credits after reset, one for each entry of its result FIFO at the top. Issuing a close
-takes one. A pulse on ``res_credit`` returns one. With no credit left no close issues, so the merge stops at the end of
-the newest open bin and the links fill and drop ``link_ready``. No result is lost, and the FIFO at the top cannot
-overflow.
+takes one. A pulse on ``res_credit`` in cycle n returns one, which a close can take from cycle n+2. With no credit
+left no close issues, so the merge stops at the end of the newest open bin and the links fill and drop
+``link_ready``. No result is lost, and the FIFO at the top cannot overflow.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -207,7 +221,8 @@ either, so the order between them is free. Writes completed on several links in 
 first, and register writes of one cycle take effect in link order, so the highest link's value stays.
 
 A write to a sector register takes effect in the cycle after its last data word. A write for the top needs a
-configuration credit, of which the sector holds four after reset, and leaves on ``cfg_valid`` and ``cfg_data``. A pulse
+configuration credit, of which the sector holds four after reset, and leaves on ``cfg_valid`` and ``cfg_data``.
+Between writes ``cfg_data`` keeps the last one, and it is zero from reset until the first. A pulse
 on ``cfg_credit`` returns one. While a link's completed write is waiting, its next configuration word waits in the
 skid register and ``link_ready`` drops.
 
