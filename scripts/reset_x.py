@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import shlex
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -9,25 +10,39 @@ from pathlib import Path
 def main():
     parser = argparse.ArgumentParser(description="Four-state power-up and reset of the top.")
     parser.add_argument("--simulator", required=True,
-                        help="command with {files} and {top} in place of the command file and the top")
+                        help="command with {files}, {top} and {work} in place of the command file, the top and"
+                             " the folder of its build")
     parser.add_argument("--build", required=True, help="folder for the command file and the run log")
+    parser.add_argument("--netlist", action="append", default=[],
+                        help="netlist of a level, the top's and those of its partitions, read in place of the RTL")
     parser.add_argument("--undriven", help="input kept at X throughout, to see the check fail")
+    parser.add_argument("--timeout", type=int, default=600, help="most seconds of the run")
     parser.add_argument("sources", nargs="+")
     arguments = parser.parse_args()
 
     build = Path(arguments.build)
     build.mkdir(parents=True, exist_ok=True)
-    files = build / "files.f"
-    files.write_text("+define+FUNCTIONAL\n" + "".join(str(Path(source).resolve()) + "\n"
-                                                    for source in arguments.sources))
 
-    command = shlex.split(arguments.simulator.format(files=files, top="reset_x_tb"))
+    # The flow may rewrite its netlists at any time, so the run reads a copy of each.
+    sources = [Path(source).resolve() for source in arguments.sources]
+    for number, netlist in enumerate(arguments.netlist):
+        copy = build / f"netlist{number}_{Path(netlist).name}"
+        shutil.copyfile(netlist, copy)
+        sources.append(copy.resolve())
+        print(f"netlist {netlist}")
+    files = build / "files.f"
+    files.write_text("+define+FUNCTIONAL\n" + "".join(f"{source}\n" for source in sources))
+
+    work = build / "work"
+    shutil.rmtree(work, ignore_errors=True)
+    command = shlex.split(arguments.simulator.format(files=files, top="reset_x_tb", work=work))
     if arguments.undriven:
         command.append(f"+undriven={arguments.undriven}")
     log = build / "reset_x.log"
     with open(log, "w") as output:
         try:
-            status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, timeout=600).returncode
+            status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT,
+                                    timeout=arguments.timeout).returncode
         except subprocess.TimeoutExpired:
             status = "time-out"
 

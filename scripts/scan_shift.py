@@ -273,7 +273,8 @@ endmodule
 def main():
     parser = argparse.ArgumentParser(description="Scan shift simulation through every chain of a netlist.")
     parser.add_argument("--simulator", required=True,
-                        help="command with {files} and {top} in place of the command file and the top")
+                        help="command with {files}, {top} and {work} in place of the command file, the top and"
+                             " the folder of its build")
     parser.add_argument("--build", required=True, help="folder for the wrapper, the command file and the log")
     parser.add_argument("--top", required=True, help="module of the level")
     parser.add_argument("--netlist", action="append", required=True,
@@ -333,17 +334,23 @@ def main():
         problems.append(f"{repeated} flops on more than one chain")
 
     # BROKEN ENABLE
+    # The victim is a flop of the level itself, in the middle of those on the first chain that holds any.
     if arguments.break_enable:
-        victim = chains["scan_out[0]"][1][lengths[0] // 2]
-        if "/" in victim and not victim.startswith("\\"):
-            raise SystemExit(f"{victim} lies in a partition; break a flop of the level itself")
+        own = {}
+        for chain in sorted(lengths):
+            flops = chains[f"scan_out[{chain}]"][1]
+            own[chain] = [flop for flop in flops if "/" not in flop or flop.startswith("\\")]
+        broken = next((chain for chain in sorted(own) if own[chain]), None)
+        if broken is None:
+            raise SystemExit(f"{arguments.top} holds no scan flop of its own on any chain")
+        victim = own[broken][len(own[broken]) // 2]
         path = Path(arguments.netlist[0])
         text = path.read_text()
         start = text.index(f" {victim} ")
         end = text.index(";", start)
         statement = re.sub(r"\.SCE\([^()]*\)", ".SCE(1'b0)", text[start:end], count=1)
         path.write_text(text[:start] + statement + text[end:])
-        print(f"scan enable of {victim} tied low")
+        print(f"scan enable of {victim} on chain {broken} tied low")
 
     # SHIFT
     chain_count = len(lengths)
@@ -355,7 +362,9 @@ def main():
     files = build / "files.f"
     sources = arguments.cells + arguments.netlist + [str(wrapper), arguments.bench]
     files.write_text("+define+FUNCTIONAL\n" + "".join(str(Path(source).resolve()) + "\n" for source in sources))
-    command = shlex.split(arguments.simulator.format(files=files, top="scan_shift_tb"))
+    work = build / "work"
+    shutil.rmtree(work, ignore_errors=True)
+    command = shlex.split(arguments.simulator.format(files=files, top="scan_shift_tb", work=work))
     command += [f"+cycles={cycles}", f"+seed={arguments.seed}"]
     log = build / "scan_shift.log"
     with open(log, "w") as output:

@@ -124,6 +124,34 @@ module reset_x_tb;
     return undriven == name ? 1'bx : value;
   endfunction
 
+  // PARTITION PORTS
+  // The top's nets between the levels are read at the partitions' ports, whose names a netlist keeps.
+  logic [SECTORS-1:0] res_valid;
+  logic [SECTORS-1:0][RESULT_BITS-1:0] res_data;
+  logic [SECTORS-1:0] res_live;
+  logic [SECTORS-1:0] res_credit;
+  logic [SECTORS-1:0] cfg_valid;
+  logic [SECTORS-1:0][CFG_BITS-1:0] cfg_data;
+  logic [SECTORS-1:0] cfg_credit;
+  logic [ALL_LINKS-1:0] link_ready;
+  logic [SECTORS-1:0][3:0] bist_fail;
+
+  `define PARTITION_PORTS(s) \
+    assign res_valid[s] = dut.u_sector``s.res_valid; \
+    assign res_data[s] = dut.u_sector``s.res_data; \
+    assign res_live[s] = dut.u_sector``s.res_live; \
+    assign res_credit[s] = dut.u_sector``s.res_credit; \
+    assign cfg_valid[s] = dut.u_sector``s.cfg_valid; \
+    assign cfg_data[s] = dut.u_sector``s.cfg_data; \
+    assign cfg_credit[s] = dut.u_sector``s.cfg_credit; \
+    assign link_ready[LINKS*s +: LINKS] = dut.u_sector``s.link_ready; \
+    assign bist_fail[s] = dut.u_sector``s.bist_fail;
+
+  `PARTITION_PORTS(0)
+  `PARTITION_PORTS(1)
+  `PARTITION_PORTS(2)
+  `PARTITION_PORTS(3)
+
   // CHECKS
   longint cycle = 0;
   longint released = -1;                    // cycle of the reset release
@@ -146,9 +174,9 @@ module reset_x_tb;
   endtask
 
   always @(negedge clk) begin
-    if (in_reset && (hit_ready !== '0 || prim_valid !== 1'b0 || dut.res_valid !== '0 || dut.cfg_valid !== '0)) begin
+    if (in_reset && (hit_ready !== '0 || prim_valid !== 1'b0 || res_valid !== '0 || cfg_valid !== '0)) begin
       $error("a ready or valid is not low in reset: hit_ready %h prim_valid %b res_valid %b cfg_valid %b",
-             hit_ready, prim_valid, dut.res_valid, dut.cfg_valid);
+             hit_ready, prim_valid, res_valid, cfg_valid);
       errors++;
     end
     if (released >= 0) begin
@@ -159,14 +187,13 @@ module reset_x_tb;
       unknown("mbist_fail_macro", mbist_fail_macro, MACRO_ID_BITS);
       unknown("mbist_fail_addr", mbist_fail_addr, ENTRY_BITS);
       unknown("scan_out", scan_out, ALL_CHAINS);
-      unknown("res_valid", dut.res_valid, SECTORS);
-      unknown("res_live", dut.res_live, SECTORS);
-      unknown("res_credit", dut.res_credit, SECTORS);
-      unknown("cfg_valid", dut.cfg_valid, SECTORS);
-      unknown("cfg_credit", dut.cfg_credit, SECTORS);
-      unknown("link_ready", {dut.u_sector3.link_ready, dut.u_sector2.link_ready, dut.u_sector1.link_ready,
-                             dut.u_sector0.link_ready}, ALL_LINKS);
-      unknown("bist_fail", dut.sector_bist_fail, 4 * SECTORS);
+      unknown("res_valid", res_valid, SECTORS);
+      unknown("res_live", res_live, SECTORS);
+      unknown("res_credit", res_credit, SECTORS);
+      unknown("cfg_valid", cfg_valid, SECTORS);
+      unknown("cfg_credit", cfg_credit, SECTORS);
+      unknown("link_ready", link_ready, ALL_LINKS);
+      unknown("bist_fail", bist_fail, 4 * SECTORS);
 
       // Data only while its valid is high
       if (prim_valid === 1'b1) begin
@@ -174,12 +201,12 @@ module reset_x_tb;
         primitives++;
       end
       for (int s = 0; s < SECTORS; s++) begin
-        if (dut.res_valid[s] === 1'b1) begin
-          unknown($sformatf("res_data[%0d]", s), dut.res_data[s], RESULT_BITS);
+        if (res_valid[s] === 1'b1) begin
+          unknown($sformatf("res_data[%0d]", s), res_data[s], RESULT_BITS);
           results++;
         end
-        if (dut.cfg_valid[s] === 1'b1) begin
-          unknown($sformatf("cfg_data[%0d]", s), dut.cfg_data[s], CFG_BITS);
+        if (cfg_valid[s] === 1'b1) begin
+          unknown($sformatf("cfg_data[%0d]", s), cfg_data[s], CFG_BITS);
           writes++;
         end
       end
