@@ -6,6 +6,7 @@ module mbist_fault_tb;
   import tpg_pkg::*;
 
   localparam real PERIOD_NS = 7.2727;
+  localparam int RESET_CYCLES = 16;         // a netlist starts from unknown state
 
   // DESIGN PINS
   logic clk;
@@ -77,28 +78,12 @@ module mbist_fault_tb;
 
   // A force cannot hold one bit of an array word, so the bit is written back into the array on every falling
   // edge. The models write on the rising edge and read on the next one, so every read sees the stuck value.
-  `define STICK(id, array) \
-    id: begin \
-      array[address][column] = value; \
-      read_back = array[address][column]; \
-    end
-
-  `define SECTOR_MACROS(s) \
-    `STICK(4*s+0, dut.u_sector``s.u_tables.g_bank[0].u_offset.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr) \
-    `STICK(4*s+1, dut.u_sector``s.u_tables.g_bank[1].u_offset.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr) \
-    `STICK(4*s+2, dut.u_sector``s.u_tables.g_bank[0].u_mask.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr) \
-    `STICK(4*s+3, dut.u_sector``s.u_tables.g_bank[1].u_mask.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr)
-
+  // The case items come from the run's own folder, because the arrays' names differ between the RTL and a netlist.
   logic read_back;
 
   always @(negedge clk) begin
     case (macro)
-      `SECTOR_MACROS(0)
-      `SECTOR_MACROS(1)
-      `SECTOR_MACROS(2)
-      `SECTOR_MACROS(3)
-      `STICK(16, dut.u_ring_table.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory)
-      `STICK(17, dut.u_prim_buffer.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory)
+      `include "mbist_fault_sites.svh"
       default: read_back = value;
     endcase
     if (macro >= 0 && read_back !== value) begin
@@ -113,7 +98,7 @@ module mbist_fault_tb;
     rst_n = 1'b0;
     mbist_mode = 1'b0;
     mbist_start = 1'b0;
-    repeat (4) @(negedge clk);
+    repeat (RESET_CYCLES) @(negedge clk);
     rst_n = 1'b1;
     repeat (8) @(negedge clk);
 

@@ -1,5 +1,5 @@
 # SOURCES
-VERIFY_BUILD ?= build/verify
+VERIFY_BUILD ?= $(BUILD)/verify
 VERIFY_KIT_ROOT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 VERIFY_SRAM_MODELS = $(addprefix $(VERIFY_KIT_ROOT)/sg13g2_sram/verilog/, \
 	RM_IHPSG13_2P_256x16_c2_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v \
@@ -9,23 +9,60 @@ VERIFY_CELL_MODELS = $(addprefix $(VERIFY_KIT_ROOT)/sg13g2_stdcell/verilog/,sg13
 VERIFY_RTL = rtl/tpg_pkg.sv $(filter-out rtl/tpg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 VERIFY_TOP_FILES = $(VERIFY_RTL) $(VERIFY_SRAM_MODELS) $(VERIFY_CELL_MODELS)
 
-.PHONY: verify mbist-faults mbist-faults-bad-input reset-x reset-x-bad-input scan-shift scan-shift-bad-input
+# HAND-OFF NETLISTS
+# A level's netlist from the stage that it hands off, then those of the partitions that it holds as black boxes.
+# The benches still import the package for its constants.
+VERIFY_CHIP = tpg_top
+VERIFY_LEVELS = tpg_sector tpg_top
+handoff_netlist = $(BUILD)/$(1)/$(call handoff_stage,$(1)).v
+level_netlists = $(call handoff_netlist,$(1)) $(foreach box,$(call boxes_of,$(1)),$(call handoff_netlist,$(box)))
+VERIFY_NETLISTS = $(addprefix --netlist ,$(call level_netlists,$(VERIFY_CHIP)))
+VERIFY_NETLIST_FILES = rtl/tpg_pkg.sv $(VERIFY_SRAM_MODELS) $(VERIFY_CELL_MODELS)
 
-verify: mbist-faults reset-x scan-shift
+.PHONY: verify verify-bad-input scan-shift scan-shift-bad-input
+.PHONY: mbist-faults mbist-faults-bad-input mbist-faults-netlist mbist-faults-netlist-bad-input
+.PHONY: reset-x reset-x-bad-input reset-x-netlist reset-x-netlist-bad-input
+
+verify: mbist-faults mbist-faults-netlist reset-x reset-x-netlist $(addprefix scan-shift-,$(VERIFY_LEVELS))
+
+verify-bad-input: mbist-faults-bad-input mbist-faults-netlist-bad-input reset-x-bad-input reset-x-netlist-bad-input \
+	$(addsuffix -bad-input,$(addprefix scan-shift-,$(VERIFY_LEVELS)))
+
+# A bad input's run (the third argument) must fail, and print a line that matches the second.
+define must_fail
+@mkdir -p $(1)
+@{ $(3); echo "exit $$?"; } 2>&1 | tee $(1)/result.txt
+@! grep -q '^exit 0$$' $(1)/result.txt
+@grep -q -E '$(2)' $(1)/result.txt || { echo "no line matches '$(2)'"; exit 1; }
+@echo "$@: failed as expected"
+endef
 
 # MBIST FAULT INJECTION
-# The default rewrites the committed log; a run that must leave the checkout alone sets MBIST_LOG.
+# The defaults rewrite the committed logs; a run that must leave the checkout alone sets MBIST_LOG and
+# MBIST_NETLIST_LOG.
 MBIST_LOG ?= runs/mbist_faults.log
+MBIST_NETLIST_LOG ?= runs/mbist_faults_netlist.log
 
 mbist-faults:
 	python3 scripts/mbist_faults.py --simulator '$(CHECK_SIMULATION)' --build $(VERIFY_BUILD)/mbist \
-		--log $(MBIST_LOG) $(VERIFY_TOP_FILES) tests/mbist_fault_tb.sv
+		--log $(MBIST_LOG) --target $@ $(VERIFY_TOP_FILES) tests/mbist_fault_tb.sv
 
 # Every expected id is shifted by one, so every fault run must fail.
 mbist-faults-bad-input:
-	! python3 scripts/mbist_faults.py --simulator '$(CHECK_SIMULATION)' --build $(VERIFY_BUILD)/mbist_bad \
-		--log $(VERIFY_BUILD)/mbist_bad/mbist_faults.log --shift-expected-id 1 $(VERIFY_TOP_FILES) \
-		tests/mbist_fault_tb.sv
+	$(call must_fail,$(VERIFY_BUILD)/mbist_bad,^faults: 0 of 36 reported,python3 scripts/mbist_faults.py \
+		--simulator '$(CHECK_SIMULATION)' --build $(VERIFY_BUILD)/mbist_bad \
+		--log $(VERIFY_BUILD)/mbist_bad/mbist_faults.log --shift-expected-id 1 $(VERIFY_TOP_FILES) tests/mbist_fault_tb.sv)
+
+mbist-faults-netlist:
+	python3 scripts/mbist_faults.py --simulator '$(NETLIST_SIMULATION)' --build $(VERIFY_BUILD)/mbist_netlist \
+		--log $(MBIST_NETLIST_LOG) --target $@ $(VERIFY_NETLISTS) $(VERIFY_NETLIST_FILES) tests/mbist_fault_tb.sv
+
+# The fail flags of partition 1 are tied low in the run's copy of the top netlist, so its eight faults go unreported.
+mbist-faults-netlist-bad-input:
+	$(call must_fail,$(VERIFY_BUILD)/mbist_netlist_bad,^faults: 28 of 36 reported,python3 scripts/mbist_faults.py \
+		--simulator '$(NETLIST_SIMULATION)' --build $(VERIFY_BUILD)/mbist_netlist_bad \
+		--log $(VERIFY_BUILD)/mbist_netlist_bad/mbist_faults.log --target $@ --tie-low u_sector1.bist_fail \
+		$(VERIFY_NETLISTS) $(VERIFY_NETLIST_FILES) tests/mbist_fault_tb.sv)
 
 # RESET FROM UNKNOWN
 reset-x:
@@ -34,21 +71,38 @@ reset-x:
 
 # prim_ready stays unknown, so prim_valid must turn unknown once a primitive waits.
 reset-x-bad-input:
-	! python3 scripts/reset_x.py --simulator '$(CHECK_SIMULATION)' --build $(VERIFY_BUILD)/reset_x_bad \
-		--undriven prim_ready $(VERIFY_TOP_FILES) tests/reset_x_tb.sv
+	$(call must_fail,$(VERIFY_BUILD)/reset_x_bad,prim_valid bit 0 is x,python3 scripts/reset_x.py \
+		--simulator '$(CHECK_SIMULATION)' --build $(VERIFY_BUILD)/reset_x_bad --undriven prim_ready \
+		$(VERIFY_TOP_FILES) tests/reset_x_tb.sv)
+
+reset-x-netlist:
+	python3 scripts/reset_x.py --simulator '$(NETLIST_SIMULATION)' --build $(VERIFY_BUILD)/reset_x_netlist \
+		$(VERIFY_NETLISTS) $(VERIFY_NETLIST_FILES) tests/reset_x_tb.sv
+
+reset-x-netlist-bad-input:
+	$(call must_fail,$(VERIFY_BUILD)/reset_x_netlist_bad,prim_valid bit 0 is x,python3 scripts/reset_x.py \
+		--simulator '$(NETLIST_SIMULATION)' --build $(VERIFY_BUILD)/reset_x_netlist_bad --undriven prim_ready \
+		$(VERIFY_NETLISTS) $(VERIFY_NETLIST_FILES) tests/reset_x_tb.sv)
 
 # SCAN SHIFT
-# The newest stitched netlist of the level, and of its partitions for the top.
+# Each level's hand-off netlist, with its partitions' for the top.
+scan_arguments = --simulator '$(NETLIST_SIMULATION)' --top $(1) --bench tests/scan_shift_tb.sv \
+	$(addprefix --netlist ,$(call level_netlists,$(1))) $(addprefix --cells ,$(VERIFY_CELL_MODELS) $(VERIFY_SRAM_MODELS))
+
+# In the bad input, one flop of the level itself, in the middle of its first chain that holds any, gets its scan
+# enable tied low in the run's copy, so it takes D in shift.
+define scan_targets
+.PHONY: scan-shift-$(1) scan-shift-$(1)-bad-input
+
+scan-shift-$(1):
+	python3 scripts/scan_shift.py --build $$(VERIFY_BUILD)/scan_$(1) $$(call scan_arguments,$(1))
+
+scan-shift-$(1)-bad-input:
+	$$(call must_fail,$$(VERIFY_BUILD)/scan_$(1)_bad,^chain +[0-9]+: .* [1-9][0-9]* mismatches  FAIL,python3 \
+		scripts/scan_shift.py --build $$(VERIFY_BUILD)/scan_$(1)_bad --break-enable $$(call scan_arguments,$(1)))
+endef
+$(foreach level,$(VERIFY_LEVELS),$(eval $(call scan_targets,$(level))))
+
 BLOCK ?= tpg_sector
-SCAN_PARTITIONS_tpg_top = tpg_sector
-scan_netlist = $(firstword $(wildcard $(addprefix build/$(1)/,final.v route.v cts.v place.v)) build/$(1)/route.v)
-SCAN_NETLISTS ?= $(foreach level,$(BLOCK) $(SCAN_PARTITIONS_$(BLOCK)),$(call scan_netlist,$(level)))
-SCAN_ARGUMENTS = --simulator '$(NETLIST_SIMULATION)' --top $(BLOCK) --bench tests/scan_shift_tb.sv \
-	$(addprefix --netlist ,$(SCAN_NETLISTS)) $(addprefix --cells ,$(VERIFY_CELL_MODELS) $(VERIFY_SRAM_MODELS))
-
-scan-shift:
-	python3 scripts/scan_shift.py --build $(VERIFY_BUILD)/scan_$(BLOCK) $(SCAN_ARGUMENTS)
-
-# One flop in the middle of chain 0 gets its scan enable tied low in the run's copy, so it takes D in shift.
-scan-shift-bad-input:
-	! python3 scripts/scan_shift.py --build $(VERIFY_BUILD)/scan_$(BLOCK)_bad --break-enable $(SCAN_ARGUMENTS)
+scan-shift: scan-shift-$(BLOCK)
+scan-shift-bad-input: scan-shift-$(BLOCK)-bad-input
