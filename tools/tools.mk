@@ -7,6 +7,8 @@ LAYOUT = laypnr -no_init -no_splash -threads $(THREADS) -exit
 LAYOUT_HOOKS = tools/layout_hooks.tcl
 
 # CHECK SIMULATION
-# {files} is a command file and {top} the bench module; the scripts add only plusargs.
-CHECK_SIMULATION = poppy sim --threads 1 --timescale 1ns/1ps -f {files} --top {top}
-NETLIST_SIMULATION = poppy sim --threads 4 --timescale 1ns/1ps -nospecify -f {files} --top {top}
+# {files} is a command file, {top} the bench module and {work} a folder that keeps the compiled design, so that
+# runs of one bench that differ only in plusargs share one build; the scripts add only plusargs.
+CHECK_SIMULATION = poppy sim --threads 1 --timescale 1ns/1ps --cache {work} -f {files} --top {top}
+NETLIST_SIMULATION = poppy sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps -nospecify \
+	--cache {work} -f {files} --top {top}
