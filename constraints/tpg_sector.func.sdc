@@ -64,9 +64,11 @@ set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # RESET
-set_input_delay {*}$outside 0.0 [get_ports rst_n]
-# rst_n has no timing relation to clk. It clears asynchronously and the synchronizer releases it, so only its wire
-# to the synchronizer is bounded.
-set_max_delay $budget -ignore_clock_latency -from [get_ports rst_n]
+# The reset counts from the clock's edge at the pin in every mode, at both levels, because it has no timing
+# relation to clk and its bound limits the reset net alone.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+# It clears asynchronously and the synchronizer releases it, so only its net to the synchronizer is bounded, to
+# the partition's share of the chip's 3.6 ns after the top's 2.4 ns to the partition pin.
+set_max_delay 1.2 -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer takes the release, so hold does not apply to the asynchronous input.
 set_false_path -hold -from [get_ports rst_n]

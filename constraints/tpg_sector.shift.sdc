@@ -44,9 +44,12 @@ set_output_delay {*}$outside -max $budget $other_outputs
 set_output_delay {*}$outside -min 0.0 $other_outputs
 
 # RESET
-set_input_delay {*}$outside 0.0 [get_ports rst_n]
-# rst_n has no timing relation to clk. With the synchronizer bypassed it clears and releases every register
-# straight from the pin, so its wire is bounded and the tester keeps it still while the clock runs.
-set_max_delay $budget -ignore_clock_latency -from [get_ports rst_n]
+# The reset counts from the clock's edge at the pin in every mode, at both levels, because it has no timing
+# relation to clk and its bound limits the reset net alone.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+# With the synchronizer bypassed it clears and releases every register straight from the pin, and the tester keeps
+# it still while the clock runs. Its net is bounded to the partition's share of the chip's 12 ns after the top's
+# 2.4 ns to the partition pin.
+set_max_delay 9.6 -ignore_clock_latency -from [get_ports rst_n]
 # The tester changes rst_n only while the clock stands, so hold does not apply to the asynchronous input.
 set_false_path -hold -from [get_ports rst_n]

@@ -58,11 +58,12 @@ set_output_delay {*}$outside -max $control_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # RESET
-# The reset counts from the clock's edge at the pin, not from the registers' mean arrival behind the tree, so that
-# its bound below covers its wire alone.
+# The reset counts from the clock's edge at the pin in every mode, at both levels, because it has no timing
+# relation to clk and its bound limits the reset net alone; counted from the registers' mean arrival, the clock
+# tree's insertion would come out of that bound.
 set_input_delay -clock clk 0.0 [get_ports rst_n]
-# rst_n has no timing relation to clk. It clears asynchronously and each level releases it through its own
-# synchronizer, so only its wire to the synchronizers and the partition pins is bounded.
+# It clears asynchronously and each level releases it through its own synchronizer. The bound is the chip's, from
+# the pin to every synchronizer of both levels, so in a flat run it covers the partitions' share as well.
 set_max_delay 3.6 -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizers take the release, so hold does not apply to the asynchronous input.
 set_false_path -hold -from [get_ports rst_n]

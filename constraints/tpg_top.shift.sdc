@@ -45,9 +45,12 @@ set_output_delay {*}$outside -max $test_budget $functional_outputs
 set_output_delay {*}$outside -min 0.0 $functional_outputs
 
 # RESET
-set_input_delay {*}$outside 0.0 [get_ports rst_n]
-# rst_n has no timing relation to clk. With the synchronizers bypassed it clears every register directly, so
-# its tree is bounded to the test budget instead of a clocked check.
+# The reset counts from the clock's edge at the pin in every mode, at both levels, because it has no timing
+# relation to clk and its bound limits the reset net alone; counted from the registers' mean arrival, the clock
+# tree's insertion would come out of that bound.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+# With the synchronizers bypassed it clears every register directly, so its net is bounded to the test budget of
+# the chip's pins, from the pin to every register of both levels; in a flat run it covers the partitions' share.
 set_max_delay $test_budget -ignore_clock_latency -from [get_ports rst_n]
 # In scan test rst_n is released with the clock stopped, so hold does not apply to it.
 set_false_path -hold -from [get_ports rst_n]

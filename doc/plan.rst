@@ -300,8 +300,28 @@ inside, and the wire at the top, which keeps
 
 The setup uncertainty is counted once, inside the partition's budget. ``hit_ready`` is split the same way. Of the
 0.74 ns, the straight run of about 800 um takes 0.12 ns at the slow corner (est., placement), and the rest is
-for the port buffer, which must be sized well above the smallest. ``rst_n`` is asynchronous at both levels and is
-bounded by a maximum delay, not budgeted.
+for the port buffer, which must be sized well above the smallest.
+
+``rst_n`` has no timing relation to ``clk``, so it is bounded by a maximum delay on its net, counted from the clock's
+edge at the pin in every mode and at both levels. Counted from the registers' mean arrival, as a clocked port is,
+the clock tree's insertion (2.8 ns at the top) would come out of the bound, which is meant for the reset net alone.
+The chip's bound runs from its pin to every register that the reset reaches directly: in ``func`` and ``mbist`` the
+synchronizers of both levels, within half the period, and in ``shift``, where the synchronizers are bypassed, every
+register, within the test pins' 30% of the shift period. The top's constraints state the chip's bound, so a flat
+run checks the whole net, and the partition's state its share after the top's 2.4 ns from the chip pin to the
+partition pin.
+
+=========  ==================  ================  ======================
+mode       chip, flat (ns)     top to pin (ns)   partition share (ns)
+=========  ==================  ================  ======================
+func       3.6                 2.4               1.2
+mbist      3.6                 2.4               1.2
+shift      12.0                2.4               9.6
+=========  ==================  ================  ======================
+
+The first layout at this outline took 1.74 ns from the chip pin to the farthest partition pin (slow corner, flow
+extraction), and 5.36 ns behind that pin in ``shift``. Those 5.36 ns are a string of about 30 buffers that timing
+repair laid along the reset net behind the bypass multiplexer rather than a tree, which the bound allows.
 
 Latency
 -------
