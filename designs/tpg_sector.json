@@ -49,7 +49,8 @@
       "+test=reset",
       "+test=bist",
       "+test=bursts",
-      "+test=forward"
+      "+test=forward",
+      "+test=timing"
     ],
     "timescale": "1ns/1ps"
   },

@@ -17,7 +17,7 @@ SECTOR_BENCH_TB := tb/sector_tb.sv
 SECTOR_BENCH_FILES := $(SECTOR_BENCH_RTL) $(SECTOR_BENCH_KIT) $(SECTOR_BENCH_TB)
 
 # RUNS
-SECTOR_BENCH_RUNS ?= traffic wrap watchdog credits config reset bist bursts forward
+SECTOR_BENCH_RUNS ?= traffic wrap watchdog credits config reset bist bursts forward timing
 
 # VERILATOR
 SECTOR_BENCH_BINARY := $(SECTOR_BENCH_BUILD)/verilator/sector_tb
@@ -29,7 +29,8 @@ $(SECTOR_BENCH_BINARY): $(SECTOR_BENCH_FILES) tb/sector_bench.mk
 		$(SECTOR_BENCH_FILES) > $(SECTOR_BENCH_BUILD)/verilator/build.log 2>&1 \
 		|| (tail -40 $(SECTOR_BENCH_BUILD)/verilator/build.log; exit 1)
 
-.PHONY: sector-bench sector-bench-build sector-bench-run sector-bench-cases sector-bench-bad-input
+.PHONY: sector-bench sector-bench-build sector-bench-run sector-bench-cases sector-bench-bad-input \
+	sector-bench-bad-timing
 
 sector-bench-build: $(SECTOR_BENCH_BINARY)
 
@@ -71,3 +72,11 @@ sector-bench-bad-input: $(SECTOR_BENCH_BINARY)
 		+period_ns=$(SECTOR_BENCH_PERIOD_NS) > run.log 2>&1; grep -m 1 -A 2 "ERROR" run.log; \
 		if [ "$$(grep -v '^- ' run.log | tail -n 1)" = "BENCH PASS" ]; then echo "the flipped result was not caught"; exit 1; fi
 	@echo "the flipped result was caught"
+
+# The cycle model told that a result leaves one cycle later than it does must fail the timing run.
+sector-bench-bad-timing: $(SECTOR_BENCH_BINARY)
+	@$(SECTOR_BENCH_BINARY) +test=timing +period_ns=$(SECTOR_BENCH_PERIOD_NS) +result_delay=7 \
+		> $(SECTOR_BENCH_BUILD)/bad_timing.log 2>&1; grep -m 1 "ERROR" $(SECTOR_BENCH_BUILD)/bad_timing.log; \
+		if [ "$$(grep -v '^- ' $(SECTOR_BENCH_BUILD)/bad_timing.log | tail -n 1)" = "BENCH PASS" ]; then \
+		echo "the late result was not caught"; exit 1; fi
+	@echo "the late result was caught"

@@ -13,6 +13,7 @@ module sector_tb;
   localparam int CYCLE_LIMIT = 400000;
   localparam int DRAIN_CYCLES = 400;        // after the last expected entry, nothing more may come
   localparam int QUEUE = 64;
+  localparam int LIVE_DELAY = 3;            // start marker transfer to res_live
 
   // entry kinds
   localparam logic [3:0] KIND_WORD = 4'd0;
@@ -234,6 +235,199 @@ module sector_tb;
     hold_word[n] = '0;
   end
 
+  // CYCLE MODEL
+  // Runs with settings line 5 set carry no configuration word after their first event, which is a reset, and no
+  // link of theirs stays silent long enough for the watchdog. From that reset on, link_ready and the cycle of every
+  // result are predicted from the transfers at the ports, by the rules of the interface specification.
+  localparam int RELEASE_EDGES = 3;         // rst_n release to the first edge that updates the logic
+  int result_delay = 6;                     // close to res_valid; +result_delay=7 must fail
+
+  initial void'($value$plusargs("result_delay=%d", result_delay));
+
+  typedef struct packed {
+    logic valid;
+    logic hit;                              // a FIFO entry, else the link's latest time
+    logic [TIME_BITS-1:0] at;
+    logic [1:0] link;
+    logic second;
+  } element_t;
+
+  logic timing_armed = 1'b0;
+  logic timing_checked = 1'b0;
+  int release_edges = 0;
+  logic model_started;
+  logic model_loading;
+  logic [TIME_BITS-1:0] model_oldest;
+  int model_credits;
+  logic model_credit_back;
+  logic [LINKS-1:0] model_ready;
+  logic [LINKS-1:0] port_hit;
+  logic [LINKS-1:0] port_marker;
+  logic [LINKS-1:0] port_start;
+  logic [TIME_BITS-1:0] port_time [LINKS];
+  logic [TIME_BITS-1:0] model_latest [LINKS];
+  logic [LINKS-1:0] model_seen;
+  logic [TIME_BITS-1:0] fifo [LINKS][4];
+  int fifo_count [LINKS];
+  longint result_cycles [$];
+  int timing_checks = 0;
+
+  function automatic logic earlier(input logic [TIME_BITS-1:0] a, input logic [TIME_BITS-1:0] b);
+    logic [TIME_BITS-1:0] distance;
+    distance = b - a;
+    return distance != '0 && !distance[TIME_BITS-1];
+  endfunction
+
+  // Order of the merge: time, then a hit before a latest time, then link order, then head before second.
+  function automatic logic sorts_before(input element_t x, input element_t y);
+    if (!x.valid) return 1'b0;
+    if (!y.valid) return 1'b1;
+    if (x.at != y.at) return earlier(x.at, y.at);
+    if (x.hit != y.hit) return x.hit;
+    if (x.link != y.link) return x.link < y.link;
+    return !x.second;
+  endfunction
+
+  task automatic model_reset();
+    model_started = 1'b0;
+    model_loading = 1'b0;
+    model_oldest = '0;
+    model_credits = RESULT_CREDITS;
+    model_credit_back = 1'b0;
+    model_ready = '0;
+    port_hit = '0;
+    port_marker = '0;
+    port_start = '0;
+    model_seen = '0;
+    for (int n = 0; n < LINKS; n++) begin
+      port_time[n] = '0;
+      model_latest[n] = '0;
+      fifo_count[n] = 0;
+    end
+    result_cycles.delete();
+  endtask
+
+  always @(posedge clk) begin
+    element_t first [LINKS];
+    element_t second [LINKS];
+    element_t lane1;
+    int winner;
+    int pops [LINKS];
+    logic lane0_issue;
+    logic lane1_issue;
+    logic any_bound;
+    logic passed;
+    logic close;
+    logic start_now;
+    logic [TIME_BITS-1:0] start_time;
+    logic [TIME_BITS-1:0] close_point;
+    logic [TIME_BITS-1:0] ring_end;
+    logic expected_valid;
+
+    if (settings[5] != 0 && event_requests > 0) timing_armed = 1'b1;
+    if (!rst_n) begin
+      model_reset();
+      timing_checked = timing_armed;
+      release_edges = 0;
+    end else if (timing_checked) begin
+      if (bist_mode) fail("the cycle model covers no BIST");
+      if (release_edges < RELEASE_EDGES) release_edges++;
+
+      // CHECKS
+      timing_checks++;
+      for (int n = 0; n < LINKS; n++)
+        if (link_ready[n] !== model_ready[n])
+          fail($sformatf("link_ready[%0d] is %b, the cycle model gives %b", n, link_ready[n], model_ready[n]));
+      expected_valid = result_cycles.size() > 0 && result_cycles[0] == cycle;
+      if (expected_valid) void'(result_cycles.pop_front());
+      if (res_valid !== expected_valid)
+        fail($sformatf("res_valid is %b, the cycle model gives %b", res_valid, expected_valid));
+
+      if (release_edges >= RELEASE_EDGES) begin
+        // ELEMENTS
+        for (int n = 0; n < LINKS; n++) begin
+          logic bound_valid;
+          logic [TIME_BITS-1:0] bound;
+          bound_valid = port_hit[n] || port_marker[n] || model_seen[n];
+          bound = port_hit[n] || port_marker[n] ? port_time[n] : model_latest[n];
+          first[n] = fifo_count[n] > 0 ? {1'b1, 1'b1, fifo[n][0], 2'(n), 1'b0} : {bound_valid, 1'b0, bound, 2'(n), 1'b0};
+          second[n] = fifo_count[n] > 1 ? {1'b1, 1'b1, fifo[n][1], 2'(n), 1'b1}
+                                        : {fifo_count[n] == 1 && bound_valid, 1'b0, bound, 2'(n), 1'b1};
+          pops[n] = 0;
+        end
+
+        // ISSUE
+        close_point = model_oldest + TIME_BITS'(BIN_WIDTH + CLOSE_MARGIN);
+        ring_end = model_oldest + TIME_BITS'(OPEN_BINS * BIN_WIDTH);
+        winner = 0;
+        for (int n = 1; n < LINKS; n++) if (sorts_before(first[n], first[winner])) winner = n;
+        lane1 = second[winner];
+        for (int n = 0; n < LINKS; n++) if (n != winner && sorts_before(first[n], lane1)) lane1 = first[n];
+        lane0_issue = model_started && !model_loading && first[winner].valid && first[winner].hit
+          && earlier(first[winner].at, ring_end);
+        lane1_issue = lane0_issue && lane1.valid && lane1.hit && earlier(lane1.at, ring_end);
+        if (lane0_issue) pops[winner]++;
+        if (lane1_issue) pops[lane1.link]++;
+
+        // CLOSE
+        any_bound = 1'b0;
+        passed = 1'b1;
+        for (int n = 0; n < LINKS; n++) if (first[n].valid) begin
+          any_bound = 1'b1;
+          if (earlier(first[n].at, close_point)) passed = 1'b0;
+        end
+        if (model_started && !any_bound) fail("the cycle model has no bound from any link");
+        close = model_started && !model_loading && model_credits > 0 && passed && any_bound;
+        if (close) result_cycles.push_back(cycle + result_delay);
+        model_credits = model_credits - int'(close) + int'(model_credit_back);
+        model_credit_back = res_credit;
+
+        // RING
+        start_now = !model_started && port_start != '0;
+        start_time = '0;
+        for (int n = LINKS - 1; n >= 0; n--) if (port_start[n]) start_time = port_time[n];
+        if (start_now) begin
+          model_started = 1'b1;
+          model_loading = 1'b1;
+          model_oldest = start_time;
+        end else if (model_loading) begin
+          model_loading = 1'b0;
+        end else if (close) begin
+          model_oldest = model_oldest + TIME_BITS'(BIN_WIDTH);
+        end
+
+        // FIFOS AND READY
+        for (int n = 0; n < LINKS; n++) begin
+          for (int i = 0; i < 4; i++) fifo[n][i] = i + pops[n] < 4 ? fifo[n][i + pops[n]] : '0;
+          fifo_count[n] -= pops[n];
+          if (port_hit[n] && (model_started || start_now)) begin
+            if (fifo_count[n] == 4) fail($sformatf("link %0d took a hit with its FIFO full", n));
+            else fifo[n][fifo_count[n]] = port_time[n];
+            fifo_count[n]++;
+          end
+          if (port_hit[n] && (model_started || start_now) || port_marker[n]) begin
+            model_latest[n] = port_time[n];
+            model_seen[n] = 1'b1;
+          end
+          model_ready[n] = fifo_count[n] + int'(model_ready[n]) <= 3;
+        end
+      end
+
+      // PORT REGISTERS
+      for (int n = 0; n < LINKS; n++) begin
+        logic [WORD_BITS-1:0] word;
+        logic transfer;
+        word = link_data[WORD_BITS*n +: WORD_BITS];
+        transfer = link_valid[n] && link_ready[n];
+        if (transfer && word[31]) fail($sformatf("link %0d sent a configuration word under the cycle model", n));
+        port_hit[n] = transfer && word[31:30] == TYPE_HIT;
+        port_marker[n] = transfer && word[31:30] == TYPE_MARKER;
+        port_start[n] = port_marker[n] && word[29];
+        port_time[n] = word[TIME_BITS-1:0];
+      end
+    end
+  end
+
   // RESULT AND WRITE CHECKS
   int result_index = 0;
   int write_index = 0;
@@ -252,6 +446,8 @@ module sector_tb;
   int drain = 0;
   logic rst_seen = 1'b1;
   logic power_up = 1'b1;
+  logic [RESULT_BITS-1:0] held_result;
+  logic [CFG_BITS-1:0] held_write;
 
   // Entries up to the next cut may be lost to a reset or BIST, unless required.
   task automatic cut_expected();
@@ -330,6 +526,8 @@ module sector_tb;
         if (link_ready !== '0 || res_valid !== 1'b0 || cfg_valid !== 1'b0 || res_live !== 1'b0)
           fail($sformatf("held in reset, but link_ready %b res_valid %b cfg_valid %b res_live %b", link_ready,
                          res_valid, cfg_valid, res_live));
+        if (res_data !== '0 || cfg_data !== '0)
+          fail($sformatf("held in reset, but res_data %h cfg_data %h", res_data, cfg_data));
       end
       if (in_reset) begin
         start_seen = 1'b0;
@@ -339,10 +537,19 @@ module sector_tb;
         result_due.delete();
         write_due.delete();
       end else begin
-        if (res_live && !start_seen) fail("res_live high before a start marker since reset");
         live_age = start_seen ? live_age + 1 : 0;
-        if (live_age > 12 && !res_live) fail("res_live low after a start marker");
+        if (res_live !== (start_seen && live_age >= LIVE_DELAY))
+          fail($sformatf("res_live %b, %0d cycles after %s", res_live, live_age,
+                         start_seen ? "the first start marker" : "reset, with no start marker yet"));
+
+        // Both data outputs keep their last transfer, or zeros since reset, in every cycle without one.
+        if (res_valid !== 1'b1 && res_data !== held_result)
+          fail($sformatf("res_data changed without res_valid: %s", describe(res_data)));
+        if (cfg_valid !== 1'b1 && cfg_data !== held_write)
+          fail($sformatf("cfg_data changed without cfg_valid: %h", cfg_data));
       end
+      held_result = res_data;
+      held_write = cfg_data;
 
       // CREDITS
       if (res_credit === 1'b1) result_outstanding--;
@@ -511,6 +718,10 @@ module sector_tb;
                          write_peak));
         $display("%0d results and %0d writes checked in %0d cycles, at most %0d and %0d outstanding", results_seen,
                  writes_seen, cycle, result_peak, write_peak);
+        if (settings[5] != 0) begin
+          if (timing_checks < 1000) fail($sformatf("only %0d cycles checked against the cycle model", timing_checks));
+          $display("%0d cycles checked against the cycle model", timing_checks);
+        end
         $display("FIGURE cycles %0d", cycle);
         if (errors == 0) $display("BENCH PASS");
         else $display("BENCH FAIL");
