@@ -403,9 +403,9 @@ traffic, and ``prim_ready`` high.
 
 - A hit reaches its bin within 11 cycles of its acceptance at the port. Seen at the top, a hit whose bin is closed by
   the next words on every link leaves in a primitive within 24 cycles of its acceptance.
-- A chip bin closes when the last sector closes it. A sector closes a bin 8 cycles after the acceptance of the word
-  that moved its frontier past the bin's end plus 500, and the primitive leaves within 13 cycles of that close, so
-  within 21 cycles of the last such word on any link.
+- A chip bin closes when the last sector closes it. A sector closes a bin within 8 cycles of the acceptance of the
+  word that moved its frontier past the bin's end plus 500, and the primitive leaves within 13 cycles of that close,
+  so within 21 cycles of the last such word on any link.
 
 A latency is the difference of two cycle numbers, each event taking the number of the cycle at whose closing edge
 it is sampled. A hit runs from its acceptance to the cycle in which the vote ring adds it to its bin, and it is
@@ -415,3 +415,10 @@ at the partition. A bin runs from the cycle in which the last live sector's ring
 register) to the first cycle in which ``prim_valid`` shows its primitive, and it is without contention when
 ``prim_ready`` is high in every cycle in between and no configuration write is at a ``cfg_valid`` or in a
 configuration FIFO of the top. Late hits add no votes and have no bound.
+
+Without contention the timing is exact for a bin that does not wait behind the bin before it, since the alignment
+takes one bin in two cycles. The last live sector's ring closes the bin 6 cycles after the acceptance of the last
+word that moves that sector's frontier past the bin's end plus 500. It closes it 7 cycles after that word when a hit
+of the bin was accepted on a link of the sector in the cycle before, because the close waits until that hit has
+issued. The primitive is presented 11 cycles after the close, so with ``prim_ready`` high it is taken 17 or 18
+cycles after the word.
