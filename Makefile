@@ -30,6 +30,7 @@ help:
 	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
 	@echo "make handoff-record   list of the hand-off files in runs/handoff.rst"
 	@echo "make clock-latency    clock arrival at each level's registers from its clk pin, at every corner"
+	@echo "make integration-figures  layout tables of the integration notes, from the hand-off"
 	@echo "make signoff          every level from a clean checkout to GDS, then sign-off"
 
 # CI

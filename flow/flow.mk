@@ -256,6 +256,14 @@ $(HANDOFF)/$(1)/stage: $(BUILD)/$(1)/views/done $(BUILD)/$(1)/$(call handoff_sta
 	@echo $(call handoff_stage,$(1)) > $$(@D).new/stage
 	@rm -rf $$(@D)
 	@mv $$(@D).new $$(@D)
+
+# A rule for the same files in the block's own make file is read earlier and is taken in place of this one.
+$(BUILD)/$(1)/views/$(1)_clock_%.txt: $(HANDOFF)/$(1)/stage $(BUILD)/$(1)/nodrive.sdc flow/common/clock_latency.tcl
+	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
+	@$(call block_env,$(1)) SDC=$(BUILD)/$(1)/nodrive.sdc VIEW_STAGE=$(call handoff_stage,$(1)) VIEW_CORNER=$$* \
+	    $(LAYOUT) flow/common/clock_latency.tcl > $(BUILD)/$(1)/logs/clock_latency_$$*.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/logs/clock_latency_$$*.log; exit 1; }
+	@grep '^CLOCK' $(BUILD)/$(1)/logs/clock_latency_$$*.log
 endef
 
 # HAND-OFF
@@ -273,11 +281,23 @@ handoff-record: handoff
 	@python3 scripts/handoff_record.py --out runs/handoff.rst $(addprefix $(HANDOFF)/,$(FLOW_BLOCKS))
 
 # CLOCK LATENCY
-# A hardened block's latency from its clk pin to its registers at each corner, which the level above balances
-# against, as the block's own rule measures it on the hand-off layout.
+# Each block's mean latency from its clk pin to its registers at each corner, on the hand-off layout, a corner a
+# session. A hardened block's is what the level above balances against.
 clock_latency_files = $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_clock_$(corner).txt)
 
 .PHONY: clock-latency
-clock-latency: $(foreach block,$(HARDENED_BLOCKS),$(call clock_latency_files,$(block)))
+clock-latency: $(foreach block,$(FLOW_BLOCKS),$(call clock_latency_files,$(block)))
 	@echo "block corner registers mean earliest latest (ns)"
-	@$(foreach block,$(HARDENED_BLOCKS),sed 's/^/$(block) /' $(call clock_latency_files,$(block));)
+	@$(foreach block,$(FLOW_BLOCKS),sed 's/^/$(block) /' $(call clock_latency_files,$(block));)
+
+# INTEGRATION FIGURES
+# The layout's tables in the integration notes, from the hand-off files and the measured clock latency. Hand-off and
+# latency run in turn, because the latency rules read the views that the hand-off writes.
+.PHONY: integration-figures
+integration-figures:
+	@$(MAKE) --no-print-directory handoff
+	@$(MAKE) --no-print-directory clock-latency
+	@python3 scripts/integration_figures.py --doc doc/integration.rst --handoff $(HANDOFF) \
+	    --core $(filter-out $(HARDENED_BLOCKS),$(FLOW_BLOCKS)) \
+	    $(addprefix --level ,$(filter-out $(HARDENED_BLOCKS),$(FLOW_BLOCKS)) $(HARDENED_BLOCKS)) \
+	    $(addprefix --latency ,$(foreach block,$(FLOW_BLOCKS),$(call clock_latency_files,$(block))))

@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/common/stage.tcl
 
-# The constraints of one mode as the timer holds them on the final layout. The clocks are propagated and each port
-# budget counts from the register clock pin that the mean arrival chose, so the file reads without the sign-off
+# The constraints of one mode as the timer holds them on the hand-off layout. The clocks are propagated and each
+# port budget counts from the register clock pin that the mean arrival chose, so the file reads without the sign-off
 # helper that the source constraints call.
 set mode $::env(VIEW_MODE)
 set stage $::env(VIEW_STAGE)
