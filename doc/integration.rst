@@ -1,0 +1,252 @@
+Integration
+===========
+
+The core ``tpg_top`` is placed on the chip as one hard block. It holds the four sector partitions ``tpg_sector`` in a
+row along its north edge and the top logic with its two SRAMs in a strip along its south edge. It runs on one clock,
+``clk`` at 137.5 MHz (7.2727 ns), and one supply pair, VDD and VSS at 1.2 V. The pad ring, the link deserializers and
+the L0 serializer belong to the I/O team and lie outside the core. What the ports do is specified in Interface, and
+how the core is laid out, clocked and budgeted in Plan.
+
+Tables that depend on the layout are written by ``make integration-figures`` from the hand-off files, between
+comment lines that mark them. Each table names the layout it was read from. The partition's outline is changing
+(to 1020.00 x 1326.78 um, and the core to 4260 x 2130 um), so these tables are refreshed whenever a new layout is
+handed off.
+
+Outline
+-------
+
+.. begin figures: outline
+.. end figures: outline
+
+The core is a plain rectangle with its origin at the lower left corner. Its abstract is drawn in the orientation
+R0, with the functional pins on the south edge, which faces the deserializers and the serializer.
+
+Pins
+----
+
+Every functional pin is on the south edge, in the I/O team's order from west to east: the links of sectors 0 and
+1, then ``clk``, ``rst_n``, ``prim_ready``, ``prim_valid`` and ``prim_data[0..63]``, then the links of sectors 2
+and 3. Each link pin stands right under the partition pin that it feeds, so a link runs straight north through the
+strip with no register at the top. The north edge has no pins.
+
+.. begin figures: south pins
+.. end figures: south pins
+
+The MBIST and test pins are on the west and east edges of the strip. Each sector's eight scan chains enter on the
+side nearer to it.
+
+.. begin figures: side pins
+.. end figures: side pins
+
+Every input is timed with a drive-4 buffer (``sg13g2_buf_4``) at the pin, ``clk`` with a drive-8 buffer
+(``sg13g2_buf_8``), and every output with a load of 10 fF. A signal must reach a pin on the layer that the table
+gives, from outside the outline.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets of the core's ports are the outside share of the period. They count from the mean clock arrival at the
+core's registers (see Clock), so the deserializers and the serializer must be clocked against that arrival, not
+against the edge at the ``clk`` pin. Every minimum delay is 0.
+
+=========================================================  ===  ============  ==========
+port                                                       dir  func, mbist   shift
+=========================================================  ===  ============  ==========
+``hit_valid``, ``hit_data``                                in   2.9 ns        12.0 ns
+``hit_ready``                                              out  2.9 ns        12.0 ns
+``prim_ready``                                             in   3.3 ns        12.0 ns
+``prim_valid``, ``prim_data``                              out  3.3 ns        12.0 ns
+``mbist_mode``, ``mbist_start``                            in   2.18 ns       12.0 ns
+``mbist_done``, ``mbist_fail``, ``mbist_fail_*``           out  2.18 ns       12.0 ns
+``test_mode``, ``scan_en``, ``scan_in``                    in   2.18 ns       12.0 ns
+``scan_out``                                               out  2.18 ns       12.0 ns
+``rst_n``                                                  in   asynchronous  asynchronous
+=========================================================  ===  ============  ==========
+
+The 2.18 ns and 12.0 ns are 30% of the period at speed and in shift.
+
+Clock
+-----
+
+``clk`` enters at the south edge between sector 1's and sector 2's links. The top's tree drives the top's registers,
+the two top SRAMs and the four partitions' ``clk`` pins. Each partition has its own tree behind its pin. The top
+puts delay cells in front of each partition pin, so that at the slow corner the partition's mean register sees the
+clock at the top registers' mean arrival. The top's figure in the table below is therefore the core's insertion
+delay for the registers of both levels, as the tree aims it at the slow corner. On layout ``9d4bf0d`` the flat run
+put the partitions' mean registers within 0.05 ns of the top's at that corner (Layout of the top).
+
+Each figure is the late arrival of the rising edge at every register, from the level's ``clk`` pin, on the hand-off
+layout with its extraction and the libraries of one corner, with a 0.15 ns transition at the pin. The partition's
+figure is the latency that the top balances its pins against. The SRAMs of both levels are clocked at least 0.4 ns
+ahead of their read data registers (see Plan, Clocking).
+
+.. begin figures: clock
+.. end figures: clock
+
+In ``shift`` the clock runs at 25 MHz (40 ns) on the same tree, and the clock gates pass it through their test
+enable.
+
+Reset
+-----
+
+``rst_n`` is active low and asynchronous. It clears every register at once when it falls, and each level releases it
+through its own two-flop synchronizer: ``u_func_reset`` and ``u_bist_reset`` at the top, ``u_reset_function`` and
+``u_reset_memory`` in each partition. The pad needs no timing relation to ``clk``. Inside the core only the reset
+net is bounded, from the pin to every synchronizer of both levels: 3.6 ns at speed, of which 1.2 ns lie inside a
+partition. In ``shift`` it reaches every register directly and is bounded to 12 ns, of which 9.6 ns lie inside a
+partition.
+
+A reset keeps the SRAM contents. While the logic behind a port is in reset, ``hit_ready`` and ``prim_valid`` are low,
+so the core neither takes nor offers a transfer. ``hit_ready`` rises within four cycles of the release of
+``rst_n``.
+
+``test_mode`` bypasses the synchronizers for scan test, so it may change only while ``rst_n`` is low.
+
+Mode pins
+---------
+
+The mode pins are synchronous inputs with the budgets above. In functional use ``mbist_mode``, ``mbist_start``,
+``test_mode`` and ``scan_en`` are held low.
+
+MBIST
+~~~~~
+
+1. Raise ``mbist_mode``. The functional logic of both levels is held in reset within four cycles.
+2. Raise ``mbist_start``. Its rising edge starts March C- on all 18 SRAMs at once, on port A and then on port B of
+   the two-port macros. A clean test takes 5,143 cycles (the MBIST fault injection run).
+3. Wait for ``mbist_done``. If ``mbist_fail`` is high, the test stopped at the first miscompare, and
+   ``mbist_fail_macro`` and ``mbist_fail_addr`` give the macro and the address of that read (the lowest macro id
+   when several fail in one read). Macro ids are listed in Interface, MBIST.
+4. Lower ``mbist_start`` and then ``mbist_mode``. ``mbist_done`` falls within four cycles, the functional logic is
+   released within six cycles and ``hit_ready`` rises within eight.
+5. Load the sector tables and the ring centre table again through the links, because the test overwrote them.
+
+A fall of ``mbist_mode`` during a test stops it.
+
+Scan
+~~~~
+
+The core has 48 chains. Chains 8s to 8s + 7 run through sector s and chains 32 to 47 through the top. A partition
+chain holds 407 flops and a top chain 372 or 371, which the scan shift simulation flushes.
+
+1. With ``rst_n`` low, raise ``test_mode`` and hold it for the whole test.
+2. Raise ``rst_n``. With the synchronizers bypassed, ``rst_n`` now reaches every register straight from the pin, so
+   the tester changes it only while the clock stands.
+3. Raise ``scan_en`` and shift at up to 25 MHz.
+4. Lower ``scan_en`` for a capture cycle at the same rate, then shift again.
+5. Lower ``rst_n``, then ``test_mode``, before functional use.
+
+Power
+-----
+
+The core is powered on TopMetal2. Its straps run east to west across the whole outline, VDD and VSS alternating,
+and end on the west and east edges, where the pad ring feeds both ends of every strap. The straps join the
+partitions' TopMetal1 stripes at every crossing and the strip's Metal4 stripes through stacked vias. The sign-off
+IR analysis takes every strap end as a source, so a strap fed at one end only is outside what was analysed.
+
+.. begin figures: supplies
+.. end figures: supplies
+
+The specification allows 3% of static IR drop in the core. The plan shares it out as 2% (24 mV) inside a partition
+and 1% (12 mV) at the top, because the drops of the two levels add. The last sign-off runs (layout ``9d4bf0d``,
+before the outline change) measured 0.11% in the partition and 0.49% at the top, at 125.8 mW for the core on the
+testbench workload (Sign-off of the top, Third sign-off of the partition). The drop of the pad ring and the package
+comes on top and is the chip's own.
+
+Blockages and layers
+--------------------
+
+The core routes its signals on Metal1 to TopMetal1 (the partitions on Metal1 to Metal5), and its supply straps lie
+on TopMetal2. Its abstract blocks every layer over the whole outline, so nothing of the chip may be routed over the
+core, and the chip reaches the core only at its pins and at the strap ends.
+
+.. begin figures: blockages
+.. end figures: blockages
+
+Hand-off
+--------
+
+``make handoff`` writes one folder for each level, ``build/handoff/tpg_top`` and ``build/handoff/tpg_sector``, from
+a clean checkout. The top is handed off from its final stage and the partition from its ECO round, which repairs
+the last hold misses on the routed database. The file ``stage`` in each folder names that stage, and the run record
+Hand-off files lists every file with its size and digest.
+
+=====================  =========================================================================================
+file                   content
+=====================  =========================================================================================
+``LEVEL.gds``          layout; the top's has the four partitions and all SRAMs merged in
+``LEVEL.lef``          abstract: outline, pins, supply straps, and every layer blocked over the outline
+``LEVEL_slow.lib``     timing model at 1.08 V and 125 C, from the functional constraints without driving cells
+``LEVEL_typ.lib``      the same at 1.20 V and 25 C
+``LEVEL_fast.lib``     the same at 1.32 V and -40 C
+``LEVEL.v``            netlist of the hand-off stage, scan chains and clock tree included
+``LEVEL_CORNER.spef``  extraction of the hand-off stage, one file under each corner's name
+``LEVEL_MODE.sdc``     constraints of ``func``, ``mbist`` and ``shift`` as the timer read them on the hand-off layout
+=====================  =========================================================================================
+
+Each Liberty file is written in a layout session with only its corner's libraries loaded, because with several
+corners loaded the fast view took the slow corner's clock-to-output. The driving cells are left out of those
+constraints, since they would otherwise count into every arc of the view. Each SDC resolves the port budgets
+against the register that the mean clock arrival picks on that layout, so it reads without the sign-off helper
+that the source constraints call.
+
+Partition budgets
+-----------------
+
+A path between the top and a partition is split at the partition pin. The partition's constraints give every port a
+budget of half the period each way in ``func`` and ``mbist`` (3.636 ns) and 30% of the shift period in ``shift``
+(12.0 ns), and its sign-off configuration holds the constraints to those figures. Plan, Budgets derives them.
+
+=============================================  ===  ===============  ===============  ===============
+port                                           dir  func             mbist            shift
+=============================================  ===  ===============  ===============  ===============
+``link_valid``, ``link_data``                  in   3.636            3.636            12.0
+``link_ready``                                 out  3.636            3.636            12.0
+``res_credit``, ``cfg_credit``                 in   3.636            3.636            12.0
+``res_valid``, ``res_data``, ``res_live``      out  3.636            3.636            12.0
+``cfg_valid``, ``cfg_data``                    out  3.636            3.636            12.0
+``bist_mode``                                  in   3.636, held 0    3.636, held 1    12.0
+other ``bist_*`` inputs                        in   3.636            3.636            12.0
+``bist_fail``                                  out  3.636            3.636            12.0
+``test_mode``, ``scan_en``                     in   3.636, held 0    3.636, held 0    12.0, held 1
+``scan_in``                                    in   3.636            3.636            12.0
+``scan_out``                                   out  3.636            3.636            12.0
+``rst_n``                                      in   1.2 net only     1.2 net only     9.6 net only
+=============================================  ===  ===============  ===============  ===============
+
+Times are the largest input or output delay in ns, counted from the mean clock arrival at the partition's
+registers. Every minimum delay is 0, every input is driven by ``sg13g2_buf_4`` and every output loaded with 10 fF.
+"Held" is the value that the mode's case analysis gives the pin. ``rst_n`` has no clocked check. Its net from the
+pin is bounded by a maximum delay without clock latency, counted from the clock's edge at the pin, and hold does
+not apply to it. The partition's 1.2 ns and 9.6 ns are what the top's 2.4 ns to the partition pin leaves of the
+core's 3.6 ns and 12 ns.
+
+The partition's latency from its ``clk`` pin to its registers at each corner is in the clock table above. The top
+aims each partition pin with the slow corner's figure, so the top's clock tree stage runs again whenever that
+figure changes.
+
+Known limits and open items
+---------------------------
+
+- The design is not signed off. Sign-off gives SIGNOFF OPEN at both levels: the mutant scores (23 of 30 in the
+  partition and 25 of 30 at the top, against 26) and, at the top, the levels check that follows from the
+  partition's open run.
+- Flat timing across both levels, with the sign-off extraction, misses output hold on ``prim_data`` by up to 43 ps at
+  the fast corner, and in ``shift`` the 12 ns bound on ``rst_n`` by 0.26 ns (layout ``9d4bf0d``). Each level meets
+  its own budgets. Until the top's outputs get a hold margin, the serializer should allow 43 ps more hold on
+  ``prim_data`` than the zero minimum delay gives.
+- ``prim_ready`` must not be held low for 2^20 time units (104.9 us, about 14,400 cycles) or more. During such a
+  stall the links with an empty FIFO keep taking markers until their latest times lead the oldest bin by 2^20
+  units, where the modular time compares turn. The specification states this limit, and no test covers it.
+- The kit's extra DRC rules were not run on the top. Its sign-off runs the main deck in full, and the extra rules
+  had not finished after 35 minutes on an earlier layout. The top's LVS takes the partition as clean from the
+  partition's own run on the same GDS.
+- The three SPEF files of a level are the same extraction, because the kit's extraction rules hold one model. The
+  sign-off runs extract each corner on their own and read those.
+- The Liberty views model the functional mode only. Timing in ``mbist`` and ``shift`` comes from the SDC of each
+  mode with the netlist and SPEF.
+- A slow capture cycle in scan test is timed only by the functional constraints, which hold ``test_mode`` low.
+  ``shift`` times the shift path alone.
+- The IR drop, power and flat timing figures above come from the sign-off of layout ``9d4bf0d``, before the
+  outline change, and hold for the new layout only once its own sign-off has run.
+- Further open items of sign-off stand in the pending list of the sign-off configuration.
