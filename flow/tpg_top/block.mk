@@ -23,3 +23,12 @@ $(BUILD)/tpg_top/final.gds: $(tpg_top_MACRO_GDS)
 # The clock step aims each partition's clk pin with the partition's measured latency.
 tpg_top_CTS_INPUTS = $(PARTITION_VIEWS)/tpg_sector_clock_slow.txt
 $(BUILD)/tpg_top/cts.stamp: $(tpg_top_CTS_INPUTS)
+
+# ROUTED PICTURE
+doc/images/tpg_top_routed.png: $(BUILD)/tpg_top/$(call handoff_stage,tpg_top).odb flow/tpg_top/picture_routed.tcl
+	@mkdir -p $(@D)
+	@$(call block_env,tpg_top) DEF=$(BUILD)/tpg_top/$(call handoff_stage,tpg_top).def IMAGE=$@ IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	    $(PICTURE) flow/tpg_top/picture_routed.tcl > $(BUILD)/tpg_top/logs/picture_routed.log 2>&1 \
+	    || { tail -20 $(BUILD)/tpg_top/logs/picture_routed.log; exit 1; }
+	@magick $@ -colors 16 -strip PNG8:$@
+	@echo "tpg_top: $@"
