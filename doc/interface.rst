@@ -340,6 +340,8 @@ Primitive buffer
 Primitives are written into a 256-entry buffer and read ahead into a two-entry output register, which drives
 ``prim_valid`` and ``prim_data``. While the buffer is empty a primitive passes straight to the output register. A
 write has priority over a read. ``prim_valid`` stays high with unchanged data until ``prim_ready`` takes it.
+While ``prim_valid`` is low, ``prim_data`` keeps the last primitive shown. A reset of the top's functional logic,
+by ``rst_n`` or by MBIST, clears it to zero.
 Alignment stops when the buffer and output register have no room for every bin in flight, so a full buffer stalls the
 sectors through their credits and loses nothing.
 
@@ -369,7 +371,9 @@ starts March C- with a solid background on all 18 macros at once, on port A and 
 macros. ``mbist_done`` rises when the test ends and stays high until the next start or until ``mbist_mode`` falls, and
 falls within four cycles of either. At
 the first miscompare the test stops, ``mbist_fail`` rises, and ``mbist_fail_macro`` and ``mbist_fail_addr`` give the
-macro and address of that read. When several macros fail in one read, the lowest id is given.
+macro and address of that read. When several macros fail in one read, the lowest id is given. While ``mbist_fail``
+is low, both fields are zero. A test that finds no miscompare takes a fixed time: ``mbist_done`` is first high 5,143
+cycles after the first cycle of the ``mbist_start`` pulse that started it.
 
 =====  =====================================
 id     macro
