@@ -49,7 +49,7 @@ $(BENCH_BINARY): $(BENCH_FILES) tb/bench.mk
 		-DFUNCTIONAL -j $(BENCH_THREADS) --Mdir $(BENCH_BUILD)/verilator -o tpg_tb $(BENCH_FILES) \
 		> $(BENCH_BUILD)/verilator/build.log 2>&1 || (tail -40 $(BENCH_BUILD)/verilator/build.log; exit 1)
 
-.PHONY: bench bench-build bench-run bench-four-state bench-cases bench-bad-input bench-wrong-rule
+.PHONY: bench bench-build bench-run bench-four-state bench-cases bench-bad-input bench-wrong-rule bench-flipped
 
 bench-build: $(BENCH_BINARY)
 
@@ -125,3 +125,19 @@ bench-wrong-rule: $(BENCH_BINARY)
 		> run.log 2>&1; grep -m 1 "ERROR" run.log; grep -v "^- " run.log | tail -n 1; \
 		if [ "$$(grep -v '^- ' run.log | tail -n 1)" = "BENCH PASS" ]; then echo "rule $(RULE) was not caught"; exit 1; fi
 	@echo "rule $(RULE) was caught"
+
+# Each check of exact timing or of outputs between transfers, with its expectation inverted, must fail.
+FLIPPED_CHECKS := close_exact:latency prim_hold:reset mbist_result:mbist mbist_time:mbist
+bench-flipped: $(BENCH_BINARY)
+	@mkdir -p $(BENCH_BUILD)/flipped
+	@failed=0; \
+	for entry in $(FLIPPED_CHECKS); do \
+		check=$${entry%%:*}; run=$${entry#*:}; log=$(BENCH_BUILD)/flipped/$$check.log; \
+		$(BENCH_BINARY) +test=$$run +flip=$$check +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+		if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+			echo "$$check inverted in $$run: not caught"; failed=1; \
+		else \
+			echo "$$check inverted in $$run: caught, $$(grep -m 1 ERROR $$log)"; \
+		fi; \
+	done; \
+	exit $$failed

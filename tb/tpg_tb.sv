@@ -9,6 +9,8 @@ module tpg_tb;
   localparam logic [11:0] TRIGGER_WINDOW_START = 12'd2;
   localparam logic [11:0] TRIGGER_WINDOW_END = 12'd3;
 
+  localparam longint MBIST_CYCLES = 5143;   // start edge to mbist_done of a full test
+
   // RUN SELECTION
   string test;
   int seed;
@@ -69,6 +71,12 @@ module tpg_tb;
   logic reset_done;                     // the first reset has acted
   longint mbist_fall;                   // last cycle with mbist_mode high
   int barrier_cycles;
+  logic [PRIM_BITS-1:0] last_prim_data;
+  logic start_last;
+  logic done_last;
+  longint mbist_started;
+  string flips;                         // checks whose expectation is inverted, to see them fail
+  logic flip_exact;
 
   // DUT
   tpg_top dut (
@@ -120,6 +128,7 @@ module tpg_tb;
     .clk(clk),
     .cut(cut),
     .in_reset(in_reset),
+    .flip_exact(flip_exact),
     .prim_valid(prim_valid),
     .prim_ready(prim_ready),
     .prim_data(prim_data),
@@ -242,6 +251,41 @@ module tpg_tb;
     end
   end
 
+  // OUTPUTS BETWEEN TRANSFERS
+  // prim_data changes only to show a primitive, or to zero when a reset acts. The MBIST result fields are zero
+  // while mbist_fail is low.
+  always @(posedge clk) begin
+    logic data_held;
+    logic fields_clear;
+
+    data_held = prim_valid || prim_data == last_prim_data || (prim_data == '0 && (!rst_n || mbist_mode));
+    data_held &= !((reset_done && !rst_n) || mbist_hold) || prim_data == '0;
+    if (reset_done && data_held == flipped("prim_hold")) begin
+      error($sformatf("prim_data is %016h with prim_valid %b, after %016h", prim_data, prim_valid,
+                      last_prim_data));
+    end
+    fields_clear = mbist_fail || (mbist_fail_macro == '0 && mbist_fail_addr == '0);
+    if (reset_done && rst_n && fields_clear == flipped("mbist_result")) begin
+      error($sformatf("mbist_fail is %b with macro %0d and address %0d", mbist_fail, mbist_fail_macro,
+                      mbist_fail_addr));
+    end
+    last_prim_data <= prim_data;
+  end
+
+  // MBIST DURATION
+  // A full test ends a fixed number of cycles after the start edge; a stopped one never raises mbist_done.
+  always @(posedge clk) begin
+    start_last <= mbist_start;
+    done_last <= mbist_done;
+    if (mbist_mode && mbist_start && !start_last) begin
+      mbist_started <= cycle;
+    end
+    if (reset_done && mbist_done && !done_last
+        && (cycle - mbist_started == MBIST_CYCLES) == flipped("mbist_time")) begin
+      error($sformatf("mbist_done rose %0d cycles after the start, not %0d", cycle - mbist_started, MBIST_CYCLES));
+    end
+  end
+
   // WATCHDOG
   always @(posedge clk) begin
     if (cycle >= max_cycles) begin
@@ -253,6 +297,15 @@ module tpg_tb;
       finish_run();
     end
   end
+
+  function automatic logic flipped(input string name);
+    for (int i = 0; i + name.len() <= flips.len(); i++) begin
+      if (flips.substr(i, i + name.len() - 1) == name) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   task automatic error(input string message);
     if (errors < 8) begin
@@ -509,6 +562,10 @@ module tpg_tb;
     if (!$value$plusargs("drain_cycles=%d", drain_cycles)) begin
       drain_cycles = 20000;
     end
+    if (!$value$plusargs("flip=%s", flips)) begin
+      flips = "";
+    end
+    flip_exact = flipped("close_exact");
     $display("test %s, seed %0d, period %0.4f ns, prim_ready %0d%%", test, seed, period_ns, ready_percent);
 
     rst_n = 1'b1;
@@ -528,6 +585,10 @@ module tpg_tb;
     errors = 0;
     cycle = 0;
     mbist_fall = 0;
+    last_prim_data = '0;
+    start_last = 1'b0;
+    done_last = 1'b0;
+    mbist_started = 0;
     barrier_cycles = 0;
     last_progress = 0;
     hits = 0;

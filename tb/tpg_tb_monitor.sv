@@ -4,11 +4,13 @@ module tpg_tb_monitor #(
   parameter int DEPTH = 16384,
   parameter int PROBED = 256,
   parameter int HIT_LATENCY = 24,       // hit acceptance to primitive transfer
-  parameter int CLOSE_LATENCY = 21      // last closing word to primitive transfer
+  parameter int CLOSE_LATENCY = 21,     // last closing word to primitive transfer
+  parameter int CLOSE_EXACT = 17        // the same for a lone bin with prim_ready high
 ) (
   input  logic clk,
   input  logic cut,                     // a reset dropped the rest of the phase
   input  logic in_reset,
+  input  logic flip_exact,              // expect any close latency but the exact one
   input  logic prim_valid,
   input  logic prim_ready,
   input  logic [63:0] prim_data,
@@ -149,12 +151,18 @@ module tpg_tb_monitor #(
         have_close = 1'b1;
       end
     end
+    // A hit accepted in the cycle before the closing words holds the close until it has issued.
     if (have_close) begin
+      int exact;
+
+      exact = CLOSE_EXACT + int'(hit != '0 && probe_cycle[hit] == last_close - 1);
       latency = int'(cycle - last_close);
       latency_checks++;
       if (latency > CLOSE_LATENCY) begin
         report($sformatf("%s left %0d cycles after its last closing word, bound %0d", name, latency,
                          CLOSE_LATENCY));
+      end else if ((latency != exact) != flip_exact) begin
+        report($sformatf("%s left %0d cycles after its last closing word, not exactly %0d", name, latency, exact));
       end
       if (latency > worst_close_latency) begin
         worst_close_latency = latency;
