@@ -41,6 +41,7 @@
     ],
     "seconds": 40,
     "plusargs": [
+      "+test=workload",
       "+test=traffic",
       "+test=wrap",
       "+test=watchdog",

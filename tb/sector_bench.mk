@@ -17,7 +17,7 @@ SECTOR_BENCH_TB := tb/sector_tb.sv
 SECTOR_BENCH_FILES := $(SECTOR_BENCH_RTL) $(SECTOR_BENCH_KIT) $(SECTOR_BENCH_TB)
 
 # RUNS
-SECTOR_BENCH_RUNS ?= traffic wrap watchdog credits config reset bist bursts forward timing
+SECTOR_BENCH_RUNS ?= workload traffic wrap watchdog credits config reset bist bursts forward timing
 
 # VERILATOR
 SECTOR_BENCH_BINARY := $(SECTOR_BENCH_BUILD)/verilator/sector_tb

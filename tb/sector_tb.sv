@@ -448,6 +448,9 @@ module sector_tb;
   logic power_up = 1'b1;
   logic [RESULT_BITS-1:0] held_result;
   logic [CFG_BITS-1:0] held_write;
+  int hits_taken = 0;
+  longint window_start = -1;
+  longint window_end = -1;
 
   // Entries up to the next cut may be lost to a reset or BIST, unless required.
   task automatic cut_expected();
@@ -617,6 +620,7 @@ module sector_tb;
         if (transfer) begin
           word = link_data[WORD_BITS*n +: WORD_BITS];
           if (word[31:30] == TYPE_MARKER && word[29]) start_seen = 1'b1;
+          if (word[31:30] == TYPE_HIT) hits_taken++;
           progress = 1'b1;
         end
         if (link_valid[n] && !transfer) continue;
@@ -701,6 +705,12 @@ module sector_tb;
       link_valid <= valid_next;
       link_data <= data_next;
 
+      // THROUGHPUT WINDOW
+      if (settings[7] != 0) begin
+        if (window_start < 0 && hits_taken >= settings[6]) window_start = cycle;
+        if (window_end < 0 && hits_taken >= settings[7]) window_end = cycle;
+      end
+
       // END OF RUN
       stall = progress || event_busy ? 0 : stall + 1;
       if (stall > STALL_LIMIT || cycle > CYCLE_LIMIT) begin
@@ -721,6 +731,12 @@ module sector_tb;
         if (settings[5] != 0) begin
           if (timing_checks < 1000) fail($sformatf("only %0d cycles checked against the cycle model", timing_checks));
           $display("%0d cycles checked against the cycle model", timing_checks);
+        end
+        if (settings[7] != 0) begin
+          real rate;
+          rate = window_end > window_start ? real'(settings[7] - settings[6]) / real'(window_end - window_start) : 0.0;
+          if (rate < 1.99) fail($sformatf("%0.3f hits a cycle in the throughput window, two sustained", rate));
+          $display("FIGURE hits_per_cycle %0.3f", rate);
         end
         $display("FIGURE cycles %0d", cycle);
         if (errors == 0) $display("BENCH PASS");
