@@ -164,6 +164,9 @@ Across cycles the order of equal times is free, because a link's latest time is 
 still send a hit at that time. Lane 1 carries the later of the two. Nothing issues or closes in the cycle after the
 start marker.
 
+The merge sustains two hits a cycle. When every link sends hits only, faster than they can issue, the links take two
+hits a cycle on average.
+
 Bins and the ring
 ~~~~~~~~~~~~~~~~~
 
