@@ -350,7 +350,8 @@ module sector_tb;
           logic [TIME_BITS-1:0] bound;
           bound_valid = port_hit[n] || port_marker[n] || model_seen[n];
           bound = port_hit[n] || port_marker[n] ? port_time[n] : model_latest[n];
-          first[n] = fifo_count[n] > 0 ? {1'b1, 1'b1, fifo[n][0], 2'(n), 1'b0} : {bound_valid, 1'b0, bound, 2'(n), 1'b0};
+          first[n] = fifo_count[n] > 0 ? {1'b1, 1'b1, fifo[n][0], 2'(n), 1'b0}
+                                       : {bound_valid, 1'b0, bound, 2'(n), 1'b0};
           second[n] = fifo_count[n] > 1 ? {1'b1, 1'b1, fifo[n][1], 2'(n), 1'b1}
                                         : {fifo_count[n] == 1 && bound_valid, 1'b0, bound, 2'(n), 1'b1};
           pops[n] = 0;
