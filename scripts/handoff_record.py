@@ -39,7 +39,8 @@ def main():
     options = parser.parse_args()
 
     commit = git("rev-parse", "--short", "HEAD").stdout.strip()
-    changed = git("diff", "--quiet", "HEAD", "--", codes=(0, 1)).returncode == 1
+    # Documents and run records do not feed the flow, and the figures of the notes are written beside this record.
+    changed = git("diff", "--quiet", "HEAD", "--", ".", ":!doc", ":!runs", codes=(0, 1)).returncode == 1
 
     # FOLDERS
     # A folder without its stage file was never completed by make, so it is refused rather than listed.
@@ -56,7 +57,7 @@ def main():
         levels.append((folder, stage, rows))
 
     # RECORD
-    state = " The working tree had uncommitted changes to tracked files." if changed else ""
+    state = " The working tree had uncommitted changes to tracked files of the flow." if changed else ""
     summary = (f"These are the files that ``make handoff`` wrote at commit ``{commit}``.{state} Sizes are in bytes, "
                "the digest is the first 12 hexadecimal digits of the file's SHA-256, and the stage is the layout "
                "stage that the level is handed off from.")
