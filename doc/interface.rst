@@ -389,7 +389,9 @@ id     macro
 17     primitive buffer
 =====  =====================================
 
-A fall of ``mbist_mode`` during a test stops it. The tables then hold test patterns and must be loaded again.
+A fall of ``mbist_mode`` during a test stops it. The tables then hold test patterns and must be loaded again. A test
+whose ``mbist_mode`` is first seen low at most 11 cycles after the first cycle of its start pulse stops before its
+first access, even though the BIST enables may have risen, so every SRAM keeps its contents.
 
 Reset
 -----
