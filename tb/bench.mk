@@ -127,7 +127,7 @@ bench-wrong-rule: $(BENCH_BINARY)
 	@echo "rule $(RULE) was caught"
 
 # Each check of exact timing or of outputs between transfers, with its expectation inverted, must fail.
-FLIPPED_CHECKS := close_exact:latency prim_hold:reset mbist_result:mbist mbist_time:mbist
+FLIPPED_CHECKS := close_exact:latency prim_hold:reset mbist_result:mbist mbist_time:mbist mbist_stop:mbist
 bench-flipped: $(BENCH_BINARY)
 	@mkdir -p $(BENCH_BUILD)/flipped
 	@failed=0; \

@@ -464,7 +464,8 @@ module tpg_tb;
   endtask
 
   // MBIST IN MID-TRAFFIC
-  // The second entry stops a test by mbist_mode, runs a full one after it, and stops a restarted one.
+  // The second entry stops a test by mbist_mode, runs a full one after it, and stops a restarted one. The third
+  // stops a test before it has touched a macro.
   task automatic run_mbist();
     wait_trigger(TRIGGER_EVENT);
     mbist_enter();
@@ -483,6 +484,14 @@ module tpg_tb;
     repeat (4) @(posedge clk);
     mbist_test(20000, 1'b1);
     mbist_test(302, 1'b0);
+    mbist_exit();
+
+    // The mode is first seen low 11 cycles after the start pulse, the last cycle that stops the test before its
+    // first access, so the BIST enables rise and fall again and the tables must be intact.
+    wait_trigger(TRIGGER_EVENT);
+    mbist_enter();
+    mbist_pulse_start();
+    repeat (flipped("mbist_stop") ? 7 : 6) @(posedge clk);
     mbist_exit();
   endtask
 

@@ -789,7 +789,8 @@ def backpressure():
 
 
 def mbist():
-    """Traffic cut twice by MBIST, each time followed by every table loaded again with new values."""
+    """Traffic cut twice by MBIST, each time followed by every table loaded again with new values, then cut by a
+    test that is stopped before its first access, after which the tables are used as they were."""
     case = Case("mbist", 8)
     tables = Tables(case.rng, 128)
     tables.random_page(0)
@@ -830,14 +831,30 @@ def mbist():
     case.cut()
 
     case.phase(hold=False)
-    tables = Tables(case.rng, 128, channels=tables.channels)
+    tables = Tables(case.rng, CHANNELS)
     tables.random_page(0)
     restart = time + 300_000
     load(case, tables, restart - 2000, entries=range(32))
     case.start(restart)
-    time = lay(case, restart + CLOSE_MARGIN + 1, 600, CLOCK_UNITS, mixed(case, tables.channels, 0.4))
+    time = lay(case, restart + CLOSE_MARGIN + 1, 600, CLOCK_UNITS, cut_traffic(tables.channels))
+    chip = case.expect(2, complete=False)
+    case.cut()
+
+    # A test stopped before its first access leaves every entry as it was, so each channel is hit once with the
+    # tables of the phase before.
+    case.phase(hold=False)
+    restart = time + 300_000
+    case.start(restart)
+
+    def sweep(n, p, time):
+        return [("hit", 4 * p + n % 4)] if p < CHANNELS // 4 else mixed(case, tables.channels, 0.4)(n, p, time)
+
+    time = lay(case, restart + CLOSE_MARGIN + 1, 400, CLOCK_UNITS, sweep)
     case.finish(time + 1000)
-    case.expect(2)
+    kept = {"offsets": [sector.offsets for sector in chip.sectors],
+            "masks": [sector.masks for sector in chip.sectors],
+            "ring": chip.top.ring_table}
+    case.expect(3, tables=kept)
     return case
 
 
