@@ -8,14 +8,25 @@ the L0 serializer belong to the I/O team and lie outside the core. What the port
 how the core is laid out, clocked and budgeted in Plan.
 
 Tables that depend on the layout are written by ``make integration-figures`` from the hand-off files, between
-comment lines that mark them. Each table names the layout it was read from. The partition's outline is changing
-(to 1020.00 x 1326.78 um, and the core to 4260 x 2130 um), so these tables are refreshed whenever a new layout is
-handed off.
+comment lines that mark them. Each table names the layout it was read from. The outline was enlarged for 52%
+utilization (the partition to 1020.00 x 1326.78 um and the core to 4260 x 2130 um) and its layout is still being
+finished, so these tables are refreshed whenever a new layout is handed off.
 
 Outline
 -------
 
 .. begin figures: outline
+
+From the hand-off of the layout at commit ``46df367`` (tpg_top from its final stage, tpg_sector from its eco stage),
+as ``make integration-figures`` read it.
+
+==========  =================  ==========  =====
+level       outline (um)       area (mm2)  stage
+==========  =================  ==========  =====
+tpg_top     4260.00 x 2130.00  9.074       final
+tpg_sector  1020.00 x 1326.78  1.353       eco
+==========  =================  ==========  =====
+
 .. end figures: outline
 
 The core is a plain rectangle with its origin at the lower left corner. Its abstract is drawn in the orientation
@@ -30,12 +41,67 @@ and 3. Each link pin stands right under the partition pin that it feeds, so a li
 strip with no register at the top. The north edge has no pins.
 
 .. begin figures: south pins
+
+From the hand-off of the layout at commit ``46df367`` (tpg_top from its final stage, tpg_sector from its eco stage),
+as ``make integration-figures`` read it. Positions are pin centres in x from the core's west edge.
+
+==========================  ====  =================  =================  =========  =======  ==========  ======
+group                       pins  first              last               from (um)  to (um)  pitch (um)  layer
+==========================  ====  =================  =================  =========  =======  ==========  ======
+link 0 (sector 0, link 0)   34    ``hit_valid[0]``   ``hit_ready[0]``   50.40      97.92    1.44        Metal4
+link 1 (sector 0, link 1)   34    ``hit_valid[1]``   ``hit_ready[1]``   110.88     158.40   1.44        Metal4
+link 2 (sector 0, link 2)   34    ``hit_valid[2]``   ``hit_ready[2]``   702.72     750.24   1.44        Metal4
+link 3 (sector 0, link 3)   34    ``hit_valid[3]``   ``hit_ready[3]``   763.20     810.72   1.44        Metal4
+link 4 (sector 1, link 0)   34    ``hit_valid[4]``   ``hit_ready[4]``   1100.16    1147.68  1.44        Metal4
+link 5 (sector 1, link 1)   34    ``hit_valid[5]``   ``hit_ready[5]``   1160.64    1208.16  1.44        Metal4
+link 6 (sector 1, link 2)   34    ``hit_valid[6]``   ``hit_ready[6]``   1752.48    1800.00  1.44        Metal4
+link 7 (sector 1, link 3)   34    ``hit_valid[7]``   ``hit_ready[7]``   1812.96    1860.48  1.44        Metal4
+clk                         1     ``clk``            ``clk``            1956.96    1956.96              Metal4
+rst_n                       1     ``rst_n``          ``rst_n``          1958.40    1958.40              Metal4
+prim_ready                  1     ``prim_ready``     ``prim_ready``     1959.84    1959.84              Metal4
+prim_valid                  1     ``prim_valid``     ``prim_valid``     1961.28    1961.28              Metal4
+prim_data                   64    ``prim_data[0]``   ``prim_data[63]``  1962.72    2053.44  1.44        Metal4
+link 8 (sector 2, link 0)   34    ``hit_valid[8]``   ``hit_ready[8]``   2149.92    2197.44  1.44        Metal4
+link 9 (sector 2, link 1)   34    ``hit_valid[9]``   ``hit_ready[9]``   2210.40    2257.92  1.44        Metal4
+link 10 (sector 2, link 2)  34    ``hit_valid[10]``  ``hit_ready[10]``  2802.24    2849.76  1.44        Metal4
+link 11 (sector 2, link 3)  34    ``hit_valid[11]``  ``hit_ready[11]``  2862.72    2910.24  1.44        Metal4
+link 12 (sector 3, link 0)  34    ``hit_valid[12]``  ``hit_ready[12]``  3199.68    3247.20  1.44        Metal4
+link 13 (sector 3, link 1)  34    ``hit_valid[13]``  ``hit_ready[13]``  3260.16    3307.68  1.44        Metal4
+link 14 (sector 3, link 2)  34    ``hit_valid[14]``  ``hit_ready[14]``  3852.00    3899.52  1.44        Metal4
+link 15 (sector 3, link 3)  34    ``hit_valid[15]``  ``hit_ready[15]``  3912.48    3960.00  1.44        Metal4
+==========================  ====  =================  =================  =========  =======  ==========  ======
+
 .. end figures: south pins
 
 The MBIST and test pins are on the west and east edges of the strip. Each sector's eight scan chains enter on the
 side nearer to it.
 
 .. begin figures: side pins
+
+From the hand-off of the layout at commit ``46df367`` (tpg_top from its final stage, tpg_sector from its eco stage),
+as ``make integration-figures`` read it. Positions are pin centres in y from the core's south edge.
+
+====  ================  ====  =======================  =======================  =========  =======  ==========  ======
+edge  group             pins  first                    last                     from (um)  to (um)  pitch (um)  layer
+====  ================  ====  =======================  =======================  =========  =======  ==========  ======
+west  mbist_mode        1     ``mbist_mode``           ``mbist_mode``           106.68     106.68               Metal3
+west  mbist_start       1     ``mbist_start``          ``mbist_start``          115.08     115.08               Metal3
+west  mbist_done        1     ``mbist_done``           ``mbist_done``           123.48     123.48               Metal3
+west  mbist_fail        1     ``mbist_fail``           ``mbist_fail``           131.88     131.88               Metal3
+west  mbist_fail_macro  5     ``mbist_fail_macro[0]``  ``mbist_fail_macro[4]``  140.28     173.88   8.40        Metal3
+west  mbist_fail_addr   8     ``mbist_fail_addr[0]``   ``mbist_fail_addr[7]``   182.28     241.08   8.40        Metal3
+west  scan_in           16    ``scan_in[0]``           ``scan_in[15]``          249.48     375.48   8.40        Metal3
+west  scan_out          16    ``scan_out[0]``          ``scan_out[15]``         383.88     509.88   8.40        Metal3
+west  scan_in           8     ``scan_in[32]``          ``scan_in[39]``          518.28     577.08   8.40        Metal3
+west  scan_out          8     ``scan_out[32]``         ``scan_out[39]``         585.48     644.28   8.40        Metal3
+east  test_mode         1     ``test_mode``            ``test_mode``            169.68     169.68               Metal3
+east  scan_en           1     ``scan_en``              ``scan_en``              178.08     178.08               Metal3
+east  scan_in           16    ``scan_in[16]``          ``scan_in[31]``          186.48     312.48   8.40        Metal3
+east  scan_out          16    ``scan_out[16]``         ``scan_out[31]``         320.88     446.88   8.40        Metal3
+east  scan_in           8     ``scan_in[40]``          ``scan_in[47]``          455.28     514.08   8.40        Metal3
+east  scan_out          8     ``scan_out[40]``         ``scan_out[47]``         522.48     581.28   8.40        Metal3
+====  ================  ====  =======================  =======================  =========  =======  ==========  ======
+
 .. end figures: side pins
 
 Every input is timed with a drive-4 buffer (``sg13g2_buf_4``) at the pin, ``clk`` with a drive-8 buffer
@@ -75,12 +141,28 @@ clock at the top registers' mean arrival. The top's figure in the table below is
 delay for the registers of both levels, as the tree aims it at the slow corner. On layout ``9d4bf0d`` the flat run
 put the partitions' mean registers within 0.05 ns of the top's at that corner (Layout of the top).
 
-Each figure is the late arrival of the rising edge at every register, from the level's ``clk`` pin, on the hand-off
-layout with its extraction and the libraries of one corner, with a 0.15 ns transition at the pin. The partition's
-figure is the latency that the top balances its pins against. The SRAMs of both levels are clocked at least 0.4 ns
-ahead of their read data registers (see Plan, Clocking).
+Each figure is the late arrival of the rising edge at every register and SRAM clock pin, from the level's ``clk``
+pin, on the hand-off layout with its extraction and the libraries of one corner, with a 0.15 ns transition at the
+pin. The partitions' ``clk`` pins are not counted in the top's figure. The partition's mean is the latency that
+the top balances its pins against. The SRAMs of both levels are clocked at least 0.4 ns ahead of their read data
+registers (see Plan, Clocking), so they can give the earliest figure.
 
 .. begin figures: clock
+
+From the hand-off of the layout at commit ``46df367`` (tpg_top from its final stage, tpg_sector from its eco stage),
+as ``make integration-figures`` read it. Times are in ns from the level's clk pin.
+
+==========  ======  =========  =====  ========  ======  ======
+level       corner  registers  mean   earliest  latest  spread
+==========  ======  =========  =====  ========  ======  ======
+tpg_sector  slow    3,264      1.479  1.259     1.918   0.659
+tpg_sector  typ     3,264      0.964  0.828     1.240   0.411
+tpg_sector  fast    3,264      0.659  0.573     0.849   0.276
+tpg_top     slow    5,953      2.412  2.303     3.092   0.789
+tpg_top     typ     5,953      1.575  1.500     2.002   0.501
+tpg_top     fast    5,953      1.076  1.029     1.371   0.342
+==========  ======  =========  =====  ========  ======  ======
+
 .. end figures: clock
 
 In ``shift`` the clock runs at 25 MHz (40 ns) on the same tree, and the clock gates pass it through their test
@@ -145,6 +227,19 @@ partitions' TopMetal1 stripes at every crossing and the strip's Metal4 stripes t
 IR analysis takes every strap end as a source, so a strap fed at one end only is outside what was analysed.
 
 .. begin figures: supplies
+
+From the hand-off of the layout at commit ``46df367`` (tpg_top from its final stage, tpg_sector from its eco stage),
+as ``make integration-figures`` read it. A strap's position is that of its lower or left edge.
+
+==========  ===  =========  =========  ======  ==========  ==========  =============
+level       net  layer      direction  straps  width (um)  pitch (um)  first at (um)
+==========  ===  =========  =========  ======  ==========  ==========  =============
+tpg_top     VDD  TopMetal2  across     21      10.00       100.80      78.16
+tpg_top     VSS  TopMetal2  across     21      10.00       100.80      27.76
+tpg_sector  VDD  TopMetal1  up         13      2.20        75.60       55.10
+tpg_sector  VSS  TopMetal1  up         14      2.20        75.60       17.30
+==========  ===  =========  =========  ======  ==========  ==========  =============
+
 .. end figures: supplies
 
 The specification allows 3% of static IR drop in the core. The plan shares it out as 2% (24 mV) inside a partition
@@ -161,6 +256,17 @@ on TopMetal2. Its abstract blocks every layer over the whole outline, so nothing
 core, and the chip reaches the core only at its pins and at the strap ends.
 
 .. begin figures: blockages
+
+From the hand-off of the layout at commit ``46df367`` (tpg_top from its final stage, tpg_sector from its eco stage),
+as ``make integration-figures`` read it.
+
+==========  ============================================================  ===============
+level       blocked over the whole outline                                blocked in part
+==========  ============================================================  ===============
+tpg_top     Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2  none
+tpg_sector  Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1             none
+==========  ============================================================  ===============
+
 .. end figures: blockages
 
 Hand-off
