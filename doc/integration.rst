@@ -195,7 +195,7 @@ MBIST
 
 1. Raise ``mbist_mode``. The functional logic of both levels is held in reset within four cycles.
 2. Raise ``mbist_start``. Its rising edge starts March C- on all 18 SRAMs at once, on port A and then on port B of
-   the two-port macros. A clean test takes 5,143 cycles (the MBIST fault injection run).
+   the two-port macros. A test that finds no miscompare ends 5,143 cycles after its start (Interface, MBIST).
 3. Wait for ``mbist_done``. If ``mbist_fail`` is high, the test stopped at the first miscompare, and
    ``mbist_fail_macro`` and ``mbist_fail_addr`` give the macro and the address of that read (the lowest macro id
    when several fail in one read). Macro ids are listed in Interface, MBIST.
