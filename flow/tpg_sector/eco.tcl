@@ -38,7 +38,10 @@ set placed {}
 foreach inst [$db_block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-set eco_setup_margin 0.0
+# Sign-off's slow extraction takes 1.12 times the nominal capacitance that the flow's extraction reads. On the first
+# layout at 52% that made a west-to-east link path 0.25 ns slower at sign-off (-0.018 ns) than here (+0.229 ns),
+# so setup is repaired to that margin.
+set eco_setup_margin 0.25
 set eco_hold_margin 0.03
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin {*}[run_hook eco_repair_options setup]
