@@ -20,13 +20,3 @@ tpg_sector-check: $(BUILD)/tpg_sector/place.odb
 tpg_sector_HANDOFF_STAGE = eco
 $(BUILD)/tpg_sector/views.stamp: $(BUILD)/tpg_sector/eco.odb
 
-# CLOCK LATENCY
-# The mean latency from the clk pin to the partition's registers at each corner, from the hand-off layout in a
-# session a corner, which the top's clock step aims the partition pins with.
-$(BUILD)/tpg_sector/views/tpg_sector_clock_%.txt: $(BUILD)/tpg_sector/views.stamp $(BUILD)/tpg_sector/nodrive.sdc \
-    flow/common/clock_latency.tcl
-	@mkdir -p $(@D) $(BUILD)/tpg_sector/logs
-	@$(call block_env,tpg_sector) SDC=$(BUILD)/tpg_sector/nodrive.sdc VIEW_STAGE=$(call handoff_stage,tpg_sector) \
-	    VIEW_CORNER=$* $(LAYOUT) flow/common/clock_latency.tcl > $(BUILD)/tpg_sector/logs/clock_latency_$*.log 2>&1 \
-	    || { tail -20 $(BUILD)/tpg_sector/logs/clock_latency_$*.log; exit 1; }
-	@grep '^CLOCK' $(BUILD)/tpg_sector/logs/clock_latency_$*.log
