@@ -69,7 +69,7 @@ handoff:
 signoff: handoff verify
 	signoff run signoff/tpg_sector.toml -j $(THREADS)
 	signoff run signoff/tpg_top.toml -j $(THREADS)
-	$(MAKE) flat-timing check-targets
+	$(MAKE) flat-timing check-targets latency
 
 signoff-%:
 	signoff run signoff/$*.toml -j $(THREADS)
