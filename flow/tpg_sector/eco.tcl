@@ -44,6 +44,12 @@ foreach inst [$db_block getInsts] {
 set eco_setup_margin 0.25
 set eco_hold_margin 0.03
 global_route -start_incremental
+
+# Slew and capacitance are repaired on the same extraction, with a margin for the 1.12 times the capacitance that
+# sign-off reads at the slow corner. A hold buffer of the global-route repair, 355 um from its driver, reached
+# 463 fF once the router had led the net round the banks' input diodes.
+set eco_electrical_margin 20
+repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 repair_timing -setup -setup_margin $eco_setup_margin {*}[run_hook eco_repair_options setup]
 repair_timing -hold -hold_margin $eco_hold_margin {*}[run_hook eco_repair_options hold]
 
