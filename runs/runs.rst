@@ -162,3 +162,30 @@ area the cell area without fill (um2). The first column gives the title of the r
      - 0
      - 0
      - 562,420
+   * - Fourth sign-off of the partition, at the 52% outline
+     - ``b865e2b``
+     - sign-off
+     - +0.033
+     - 0
+     - +0.055 (fast)
+     - 0
+     - 0
+     - 382,075
+   * - Sign-off of the top at the 52% outline, with flat timing
+     - ``b865e2b``
+     - sign-off
+     - +1.081
+     - 0
+     - +0.059 (fast)
+     - 0
+     - 0
+     - 557,050
+   * - Sign-off of the top at the 52% outline, with flat timing
+     - ``b865e2b``
+     - flat
+     - +0.033
+     - 0
+     - +0.056 (fast)
+     - n/a
+     - n/a
+     - n/a
