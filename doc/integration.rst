@@ -17,7 +17,7 @@ Outline
 
 .. begin figures: outline
 
-From the hand-off of the layout at commit ``46df367`` (tpg_top from its final stage, tpg_sector from its eco stage),
+From the hand-off of the layout at commit ``faabded`` (tpg_top from its final stage, tpg_sector from its eco stage),
 as ``make integration-figures`` read it.
 
 ==========  =================  ==========  =====
@@ -42,7 +42,7 @@ strip with no register at the top. The north edge has no pins.
 
 .. begin figures: south pins
 
-From the hand-off of the layout at commit ``46df367`` (tpg_top from its final stage, tpg_sector from its eco stage),
+From the hand-off of the layout at commit ``faabded`` (tpg_top from its final stage, tpg_sector from its eco stage),
 as ``make integration-figures`` read it. Positions are pin centres in x from the core's west edge.
 
 ==========================  ====  =================  =================  =========  =======  ==========  ======
@@ -78,7 +78,7 @@ side nearer to it.
 
 .. begin figures: side pins
 
-From the hand-off of the layout at commit ``46df367`` (tpg_top from its final stage, tpg_sector from its eco stage),
+From the hand-off of the layout at commit ``faabded`` (tpg_top from its final stage, tpg_sector from its eco stage),
 as ``make integration-figures`` read it. Positions are pin centres in y from the core's south edge.
 
 ====  ================  ====  =======================  =======================  =========  =======  ==========  ======
@@ -149,18 +149,18 @@ registers (see Plan, Clocking), so they can give the earliest figure.
 
 .. begin figures: clock
 
-From the hand-off of the layout at commit ``46df367`` (tpg_top from its final stage, tpg_sector from its eco stage),
+From the hand-off of the layout at commit ``faabded`` (tpg_top from its final stage, tpg_sector from its eco stage),
 as ``make integration-figures`` read it. Times are in ns from the level's clk pin.
 
 ==========  ======  =========  =====  ========  ======  ======
 level       corner  registers  mean   earliest  latest  spread
 ==========  ======  =========  =====  ========  ======  ======
-tpg_sector  slow    3,264      1.479  1.259     1.918   0.659
-tpg_sector  typ     3,264      0.964  0.828     1.240   0.411
-tpg_sector  fast    3,264      0.659  0.573     0.849   0.276
-tpg_top     slow    5,953      2.412  2.303     3.092   0.789
-tpg_top     typ     5,953      1.575  1.500     2.002   0.501
-tpg_top     fast    5,953      1.076  1.029     1.371   0.342
+tpg_sector  slow    3,256      1.486  1.395     1.921   0.526
+tpg_sector  typ     3,256      0.969  0.913     1.242   0.329
+tpg_sector  fast    3,256      0.662  0.621     0.850   0.229
+tpg_top     slow    5,951      2.416  2.350     3.044   0.694
+tpg_top     typ     5,951      1.569  1.537     1.961   0.424
+tpg_top     fast    5,951      1.071  1.047     1.344   0.297
 ==========  ======  =========  =====  ========  ======  ======
 
 .. end figures: clock
@@ -228,7 +228,7 @@ IR analysis takes every strap end as a source, so a strap fed at one end only is
 
 .. begin figures: supplies
 
-From the hand-off of the layout at commit ``46df367`` (tpg_top from its final stage, tpg_sector from its eco stage),
+From the hand-off of the layout at commit ``faabded`` (tpg_top from its final stage, tpg_sector from its eco stage),
 as ``make integration-figures`` read it. A strap's position is that of its lower or left edge.
 
 ==========  ===  =========  =========  ======  ==========  ==========  =============
@@ -257,7 +257,7 @@ core, and the chip reaches the core only at its pins and at the strap ends.
 
 .. begin figures: blockages
 
-From the hand-off of the layout at commit ``46df367`` (tpg_top from its final stage, tpg_sector from its eco stage),
+From the hand-off of the layout at commit ``faabded`` (tpg_top from its final stage, tpg_sector from its eco stage),
 as ``make integration-figures`` read it.
 
 ==========  ============================================================  ===============

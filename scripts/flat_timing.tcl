@@ -92,7 +92,7 @@ foreach instance $instances {
 }
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[get_property [get_lib_cells -of_objects $cell] is_memory]} continue
+    if {![get_property [get_lib_cells -of_objects $cell] is_sequential]} continue
     set name [get_full_name $cell]
     set group top
     foreach instance $instances {

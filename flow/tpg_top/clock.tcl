@@ -24,7 +24,7 @@ if {$latency_corner ne "slow" || ![string is double -strict $partition_latency]}
 }
 set arrivals {}
 foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
-    if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]} continue
+    if {![get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_sequential]} continue
     lappend arrivals [clock_arrival $pin]
 }
 set top_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
