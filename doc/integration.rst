@@ -8,9 +8,8 @@ the L0 serializer belong to the I/O team and lie outside the core. What the port
 how the core is laid out, clocked and budgeted in Plan.
 
 Tables that depend on the layout are written by ``make integration-figures`` from the hand-off files, between
-comment lines that mark them. Each table names the layout it was read from. The outline was enlarged for 52%
-utilization (the partition to 1020.00 x 1326.78 um and the core to 4260 x 2130 um) and its layout is still being
-finished, so these tables are refreshed whenever a new layout is handed off.
+comment lines that mark them. Each table names the layout it was read from, and is refreshed whenever a new layout
+is handed off.
 
 Outline
 -------
@@ -138,14 +137,15 @@ Clock
 the two top SRAMs and the four partitions' ``clk`` pins. Each partition has its own tree behind its pin. The top
 puts delay cells in front of each partition pin, so that at the slow corner the partition's mean register sees the
 clock at the top registers' mean arrival. The top's figure in the table below is therefore the core's insertion
-delay for the registers of both levels, as the tree aims it at the slow corner. On layout ``9d4bf0d`` the flat run
-put the partitions' mean registers within 0.05 ns of the top's at that corner (Layout of the top).
+delay for the registers of both levels, as the tree aims it at the slow corner. On the signed-off layout the flat
+run put the partitions' mean registers 0.02 to 0.06 ns after the top's at the slow corner and within 0.03 ns at the
+fast one (Sign-off of the top at the 52% outline).
 
-Each figure is the late arrival of the rising edge at every register and SRAM clock pin, from the level's ``clk``
-pin, on the hand-off layout with its extraction and the libraries of one corner, with a 0.15 ns transition at the
-pin. The partitions' ``clk`` pins are not counted in the top's figure. The partition's mean is the latency that
-the top balances its pins against. The SRAMs of both levels are clocked at least 0.4 ns ahead of their read data
-registers (see Plan, Clocking), so they can give the earliest figure.
+Each figure is the late arrival of the rising edge at every flip-flop, from the level's ``clk`` pin, on the hand-off
+layout with its extraction and the libraries of one corner, with a 0.15 ns transition at the pin. SRAM clock pins
+and the partitions' ``clk`` pins are not counted. The partition's mean is the latency that the top balances its
+pins against. The SRAMs of both levels are clocked at least 0.4 ns ahead of their read data registers (see Plan,
+Clocking).
 
 .. begin figures: clock
 
@@ -243,9 +243,9 @@ tpg_sector  VSS  TopMetal1  up         14      2.20        75.60       17.30
 .. end figures: supplies
 
 The specification allows 3% of static IR drop in the core. The plan shares it out as 2% (24 mV) inside a partition
-and 1% (12 mV) at the top, because the drops of the two levels add. The last sign-off runs (layout ``9d4bf0d``,
-before the outline change) measured 0.11% in the partition and 0.49% at the top, at 125.8 mW for the core on the
-testbench workload (Sign-off of the top, Third sign-off of the partition). The drop of the pad ring and the package
+and 1% (12 mV) at the top, because the drops of the two levels add. The sign-off runs of the layout at the 52%
+outline measured 0.12% in the partition and 0.48% at the top, at 121.4 mW for the core on the testbench workload
+(Fourth sign-off of the partition, Sign-off of the top at the 52% outline). The drop of the pad ring and the package
 comes on top and is the chip's own.
 
 Blockages and layers
@@ -334,13 +334,9 @@ figure changes.
 Known limits and open items
 ---------------------------
 
-- The design is not signed off. Sign-off gives SIGNOFF OPEN at both levels: the mutant scores (23 of 30 in the
-  partition and 25 of 30 at the top, against 26) and, at the top, the levels check that follows from the
-  partition's open run.
-- Flat timing across both levels, with the sign-off extraction, misses output hold on ``prim_data`` by up to 43 ps at
-  the fast corner, and in ``shift`` the 12 ns bound on ``rst_n`` by 0.26 ns (layout ``9d4bf0d``). Each level meets
-  its own budgets. Until the top's outputs get a hold margin, the serializer should allow 43 ps more hold on
-  ``prim_data`` than the zero minimum delay gives.
+- Both levels give SIGNOFF PASS, and flat timing across both levels with the sign-off extraction meets setup and
+  hold in every mode at the slow and fast corners (Sign-off of the top at the 52% outline). The partition's worst
+  setup slack is thin, +0.033 ns at the slow corner, on a link path across its south region.
 - ``prim_ready`` must not be held low for 2^20 time units (104.9 us, about 14,400 cycles) or more. During such a
   stall the links with an empty FIFO keep taking markers until their latest times lead the oldest bin by 2^20
   units, where the modular time compares turn. The specification states this limit, and no test covers it.
@@ -353,6 +349,5 @@ Known limits and open items
   mode with the netlist and SPEF.
 - A slow capture cycle in scan test is timed only by the functional constraints, which hold ``test_mode`` low.
   ``shift`` times the shift path alone.
-- The IR drop, power and flat timing figures above come from the sign-off of layout ``9d4bf0d``, before the
-  outline change, and hold for the new layout only once its own sign-off has run.
-- Further open items of sign-off stand in the pending list of the sign-off configuration.
+- Behind the partition's bypass multiplexer the reset runs through a string of about 30 buffers, 5.4 ns of its
+  9.6 ns share in ``shift``.
