@@ -7,8 +7,19 @@ module invariant #(
   input  logic holds
 );
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+  // FIRST RESET
+  // The synchronized reset is high or unknown from the start until the first reset reaches it, over registers
+  // that hold no value yet, so nothing is judged before a reset has been seen.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && reset_seen) begin
       assert (holds)
         else $error("%s does not hold in %m", NAME);
     end

@@ -18,6 +18,17 @@ module ring_tag_check
   logic [1:0] add_late;
   logic [1:0][2:0] add_tag;
 
+  // FIRST RESET
+  // The synchronized reset is high or unknown from the start until the first reset reaches it, over registers
+  // that hold no value yet, so nothing is judged before a reset has been seen.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       add_in_bin <= '0;
@@ -31,7 +42,7 @@ module ring_tag_check
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n === 1'b1 && reset_seen) begin
       for (int lane = 0; lane < 2; lane++) begin
         assert (!((add_in_bin[lane] || add_late[lane]) && 3'(add_tag[lane] - oldest) >= 3'(OPEN_BINS)))
           else $error("lane %0d tag outside the open bins in %m", lane);
