@@ -49,7 +49,8 @@ $(BENCH_BINARY): $(BENCH_FILES) tb/bench.mk
 		-DFUNCTIONAL -j $(BENCH_THREADS) --Mdir $(BENCH_BUILD)/verilator -o tpg_tb $(BENCH_FILES) \
 		> $(BENCH_BUILD)/verilator/build.log 2>&1 || (tail -40 $(BENCH_BUILD)/verilator/build.log; exit 1)
 
-.PHONY: bench bench-build bench-run bench-four-state bench-cases bench-bad-input bench-wrong-rule bench-flipped
+.PHONY: bench bench-build bench-run bench-four-state bench-cases bench-bad-input bench-wrong-rule bench-flipped \
+	bench-checks-bad-input
 
 bench-build: $(BENCH_BINARY)
 
@@ -138,6 +139,33 @@ bench-flipped: $(BENCH_BINARY)
 			echo "$$check inverted in $$run: not caught"; failed=1; \
 		else \
 			echo "$$check inverted in $$run: caught, $$(grep -m 1 ERROR $$log)"; \
+		fi; \
+	done; \
+	exit $$failed
+
+# Each bound checker, with a fault forced into sector 0 in mid-traffic of the workload run, must fail with its own
+# message in the four-state simulator: a result credit beyond four, a BIST enable raised during table reads, and
+# the vote ring's oldest bin moved four bins away.
+CHECK_FAULTS := \
+	"credits:result credits within four does not hold" \
+	"bist_enable:SRAM access next to a BIST enable change" \
+	"oldest:tag outside the open bins"
+
+bench-checks-bad-input:
+	@test -n "$(FOUR_STATE_SIMULATION)" || (echo "tools/simulation.mk gives no four-state simulator"; exit 1)
+	@mkdir -p $(BENCH_BUILD)/check_faults
+	@printf "%s\n" -DFUNCTIONAL --timescale 1ns/1ps $(BENCH_FILES) tests/checks/check_fault.sv \
+		> $(BENCH_BUILD)/check_faults/files.f
+	@failed=0; \
+	for entry in $(CHECK_FAULTS); do \
+		fault=$${entry%%:*}; message=$${entry#*:}; log=$(BENCH_BUILD)/check_faults/$$fault.log; \
+		$(FOUR_STATE_SIMULATION) -f $(BENCH_BUILD)/check_faults/files.f --top tpg_tb \
+			$(call bench_plusargs,test=workload) +check_fault=$$fault > $$log 2>&1; \
+		status=$$?; \
+		if [ $$status != 0 ] && grep -q "^FAULT $$fault forced" $$log && grep "^ERROR" $$log | head -n 1 | grep -q "$$message"; then \
+			echo "$$fault: caught, $$(grep -m 1 '^ERROR' $$log)"; \
+		else \
+			echo "$$fault: not caught, see $$log"; failed=1; \
 		fi; \
 	done; \
 	exit $$failed
