@@ -1,11 +1,12 @@
 # SOURCES
-# The chip testbench with the latency checkers bound, run in the four-state simulator of tools/simulation.mk.
+# The chip testbench with the latency checkers and the design's own checkers bound, run in the four-state
+# simulator of tools/simulation.mk.
 LATENCY_BUILD ?= $(BUILD)/latency
 LATENCY_THREADS ?= 2
 LATENCY_RUNS ?= latency workload
 LATENCY_CHECKS := tests/checks/latency_hit_to_bin.sv tests/checks/latency_close_to_primitive.sv \
 	tests/checks/latency_bind.sv
-LATENCY_FILES = $(BENCH_RTL) $(BENCH_KIT) $(BENCH_TB) $(LATENCY_CHECKS)
+LATENCY_FILES = $(BENCH_RTL) $(BENCH_KIT) $(BENCH_TB) $(BENCH_CHECKS) $(LATENCY_CHECKS)
 LATENCY_LIST = $(LATENCY_BUILD)/files.f
 
 .PHONY: latency latency-files latency-bad-input
@@ -19,16 +20,20 @@ latency-files:
 
 # SUMMARY
 # Folds the checkers' closing lines into one line per bound. Field 5 is the worst figure, 7 the bound, 10 the
-# count without contention and 11 its unit, 15 the worst and 18 the count over all.
+# count without contention and 11 its unit, 15 the worst and 18 the count over all. The hit line ends in its
+# spread, latency:count pairs from field 23 on.
 define latency_summary
 awk -v name="$(1)" -v label="$(2)" '$$1 == "LATENCY" && $$2 == name { \
 	lines++; if ($$5 > worst) worst = $$5; bound = $$7; count += $$10; unit = $$11; \
-	if ($$15 > worst_all) worst_all = $$15; count_all += $$18 } \
+	if ($$15 > worst_all) worst_all = $$15; count_all += $$18; \
+	if ($$22 == "spread") for (i = 23; i <= NF; i++) { split($$i, pair, ":"); spread[pair[1] + 0] += pair[2] } } \
 	END { if (lines == 0) { print "LATENCY " name " " label " gave no figure"; exit 1 } \
+	pairs = ""; for (latency = 0; latency < 64; latency++) if (latency in spread) \
+		pairs = pairs " " latency ":" spread[latency]; \
 	if (count == 0) printf "LATENCY %s %s no %s without contention against %d cycles, worst %d over all %d\n", \
 		name, label, unit, bound, worst_all, count_all; \
-	else printf "LATENCY %s %s worst %d of %d cycles over %d %s without contention, worst %d over all %d\n", \
-		name, label, worst, bound, count, unit, worst_all, count_all }'
+	else printf "LATENCY %s %s worst %d of %d cycles over %d %s without contention, worst %d over all %d%s\n", \
+		name, label, worst, bound, count, unit, worst_all, count_all, pairs == "" ? "" : ", spread" pairs }'
 endef
 
 # RUNS

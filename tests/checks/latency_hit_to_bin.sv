@@ -4,7 +4,8 @@ module latency_hit_to_bin
 #(
   parameter int BOUND = 11,
   parameter int QUEUE = 8,              // port register and four FIFO entries, with room to catch a lost pop
-  parameter int ADD_DELAY = 5           // merge issue to the vote add
+  parameter int ADD_DELAY = 5,          // merge issue to the vote add
+  parameter int SPREAD = 32
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -52,6 +53,7 @@ module latency_hit_to_bin
   int worst_any = 0;
   int measured_any = 0;
   int late_hits = 0;
+  int spread [SPREAD];                  // hits without contention by latency
 
   // BOUND
   // A plusarg may lower the bound, so that a run can show the check failing.
@@ -103,6 +105,7 @@ module latency_hit_to_bin
     end
     if (!contended && last_contended < hit.accepted) begin
       measured++;
+      spread[latency < SPREAD ? latency : SPREAD - 1]++;
       if (latency > worst) begin
         worst = latency;
       end
@@ -204,9 +207,18 @@ module latency_hit_to_bin
     end
   end
 
+  // The spread lists the hits without contention as latency:count pairs.
   final begin
-    $display("LATENCY hit_to_bin %m worst %0d of %0d cycles over %0d hits without contention, worst %0d over all %0d hits, %0d late",
-             worst, bound, measured, worst_any, measured_any, late_hits);
+    string pairs;
+
+    pairs = "";
+    for (int latency = 0; latency < SPREAD; latency++) begin
+      if (spread[latency] != 0) begin
+        pairs = {pairs, $sformatf(" %0d:%0d", latency, spread[latency])};
+      end
+    end
+    $display("LATENCY hit_to_bin %m worst %0d of %0d cycles over %0d hits without contention, worst %0d over all %0d hits, %0d late, spread%s",
+             worst, bound, measured, worst_any, measured_any, late_hits, pairs);
   end
 
 endmodule
