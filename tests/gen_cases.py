@@ -466,8 +466,13 @@ def wrap():
     return case
 
 
+LONE_ROUNDS = 3              # lone hits on every link after the first
+MARCH_STEP = 50              # time units per word between probes, a close every five cycles
+
+
 def latency():
-    """Lone hits on a quiet chip, each bin closed by the next word on every link or by a late sector."""
+    """Lone hits on a quiet chip, each bin closed by the next word on every link or by a late sector, and lone hits
+    that wait one cycle for the marker of another link of their sector."""
     case = Case("latency", 4)
     rng = case.rng
     tables = Tables(rng, 16, offset_floor=260)
@@ -487,29 +492,50 @@ def latency():
             link.marker(time)
     case.phase(hold=True, barrier=True)
 
+    # A plan gives the hit's link, a late sector and its lag in words, and a link of the hit's sector that holds
+    # its latest time back, so that the hit waits one cycle for that link's marker.
     probes = {}
     next_bin = (time - start) // BIN_WIDTH + 4
-    plans = [(n, None, 0) for n in range(LINK_COUNT)]
-    plans += [(rng.randrange(LINK_COUNT), lagging, lag) for lagging, lag in
+    plans = [(n, None, 0, None) for n in range(LINK_COUNT)]
+    plans += [(rng.randrange(LINK_COUNT), lagging, lag, None) for lagging, lag in
               [(0, 1), (1, 2), (2, 3), (3, 6), (1, 4), (3, 1), (0, 5), (2, 6)]]
-    for hit_link, lagging, lag in plans:
+    plans += [(n, None, 0, None) for _ in range(LONE_ROUNDS) for n in range(LINK_COUNT)]
+    plans += [(n, None, 0, 4 * (n // 4) + (n + k) % 4) for k in range(1, 4) for n in range(LINK_COUNT)]
+    for hit_link, lagging, lag, holding in plans:
         sector = hit_link // 4
         channel = rng.choice(tables.channels[sector])
         offset = tables.offsets[sector][channel]
         bin_end = start + BIN_WIDTH * (next_bin + 1)
-        depth = rng.randint(1, min(10, offset - 250))
+        previous_close = bin_end - BIN_WIDTH + CLOSE_MARGIN
+
+        # The hit lies at or past the close point of the bin before, so the words at its time close that bin
+        # first and the hit's bin does not wait behind it. A holding link holds a time from that point up to the
+        # hit, so the hit then lies at least one unit past the point.
+        spare = offset - (previous_close - bin_end) - (holding is not None)
+        depth = rng.randint(1, min(10, spare))
         hit_time = bin_end - depth + offset
 
         # march to the hit, the bin before it closing on the way
-        while time + 70 < hit_time:
-            time += 70
+        while time + MARCH_STEP < hit_time:
+            time += MARCH_STEP
             for link in case.links:
                 link.marker(time)
         hit_probe = case.probe()
+        held_time = max(time, previous_close)
         for n, link in enumerate(case.links):
             if n == hit_link:
                 link.hit(channel, hit_time, probe=hit_probe)
+            elif n == holding:
+                link.marker(held_time)
             else:
+                link.marker(hit_time)
+
+        # The hit reaches the merge two cycles after its acceptance, where a marker accepted one cycle after it
+        # would already bound the holding link, so that link repeats the held time once before it catches up.
+        if holding is not None:
+            for n, link in enumerate(case.links):
+                link.marker(held_time if n == holding else hit_time)
+            for link in case.links:
                 link.marker(hit_time)
 
         # closing words
@@ -529,6 +555,12 @@ def latency():
         probes[next_bin] = (hit_probe if lagging is None else 0, closes)
         next_bin += 8
 
+    # The final marker, 1000 units ahead, closes four bins in a row and takes every result credit of a sector,
+    # so the markers first march on past the last hit.
+    for _ in range(20):
+        time += MARCH_STEP
+        for link in case.links:
+            link.marker(time)
     case.finish(time + 1000)
     case.expect(0, probes=probes)
     return case
