@@ -83,12 +83,12 @@ Notes
   last hit was still on its way, so the markers march 20 more words before it.
 - The exact close timing of Interface, Latency (7 cycles after the last closing word when a hit of the bin was
   accepted in the cycle before, 6 otherwise) does not cover a waiting hit whose catching-up word is itself the
-  closing word. We generated that variant with a copy of the generator outside the project's cases and ran it in
-  the two-state build. Each of its 48 waiting bins left 18 cycles after the last closing word where the testbench
+  closing word. We generated that variant with a copy of the generator outside the project's cases and ran it in the
+  two-state build. Each of its 48 waiting bins left 18 cycles after the last closing word where the testbench
   expects 17 (BENCH FAIL, 48 errors), because the hit was accepted two cycles before the closing words but issued
-  one cycle after them. The hit checker, bound in the same build, gave 8 cycles for all 48 hits. The rule would hold if it counted from the hit's issue at
-  the merge. The committed run keeps a free cycle before the closing words, so it does not reach this case, and the
-  rule and the testbench's check are left as they are.
+  one cycle after them. The hit checker, bound in the same build, gave 8 cycles for all 48 hits. The rule would hold
+  if it counted from the hit's issue at the merge. The committed run keeps a free cycle before the closing words, so
+  it does not reach this case, and the rule and the testbench's check are left as they are.
 - The hit bound still rests on the latency run alone. In the workload run every link offers a hit in every cycle,
   four hits a cycle per sector against two lanes, so the links are held off by ``link_ready`` and no hit has a
   window without contention. With contention a hit took at most 13 cycles.
