@@ -426,8 +426,12 @@ register) to the first cycle in which ``prim_valid`` shows its primitive, and it
 configuration FIFO of the top. Late hits add no votes and have no bound.
 
 Without contention the timing is exact for a bin that does not wait behind the bin before it, since the alignment
-takes one bin in two cycles. The last live sector's ring closes the bin 6 cycles after the acceptance of the last
-word that moves that sector's frontier past the bin's end plus 500. It closes it 7 cycles after that word when a hit
-of the bin was accepted on a link of the sector in the cycle before, because the close waits until that hit has
-issued. The primitive is presented 11 cycles after the close, so with ``prim_ready`` high it is taken 17 or 18
-cycles after the word.
+takes one bin in two cycles. The last live sector's ring closes the bin 6 cycles after the later of two cycles: the
+acceptance of the last word that moves that sector's frontier past the bin's end plus 500, and the issue of the
+sector's last hit whose time lies before that point. The close issues in the cycle after the later of the two,
+because a hit still in a FIFO holds the frontier at its own time. A hit accepted in cycle n that meets no other hit
+at the merge issues in cycle n+2, or in the cycle after the acceptance of the word that brings the last other link
+of its sector up to its time, whichever is later. A hit accepted in the cycle before the last closing word, or one
+that waits for a marker that is itself the last closing word, therefore delays the close by one cycle. The primitive
+is presented 11 cycles after the close, so with ``prim_ready`` high it is taken 17 cycles after the later of the
+two.
