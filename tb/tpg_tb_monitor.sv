@@ -31,7 +31,7 @@ module tpg_tb_monitor #(
   localparam int MESSAGES = 8;
 
   logic [67:0] entries [DEPTH];         // kind, primitive
-  logic [219:0] probes [PROBED];        // expected index, hit probe, closing probe of each link
+  logic [231:0] probes [PROBED];        // catching-up probe, expected index, hit probe, closing probe of each link
   int probe_row [DEPTH];
   int position;
   longint cycle;
@@ -110,10 +110,12 @@ module tpg_tb_monitor #(
 
   // LATENCY PROBES
   task automatic check_latency(input int index);
-    logic [219:0] row;
+    logic [231:0] row;
     logic [11:0] hit;
+    logic [11:0] catching;
     logic [11:0] closing;
     longint last_close;
+    longint issue;
     int latency;
     logic have_close;
     string name;
@@ -151,11 +153,22 @@ module tpg_tb_monitor #(
         have_close = 1'b1;
       end
     end
-    // A hit accepted in the cycle before the closing words holds the close until it has issued.
+    // The close waits for the hit to issue, two cycles after its acceptance or in the cycle after the word that
+    // brings the last other link of its sector up to the hit's time.
+    issue = 0;
+    if (hit != '0) begin
+      issue = probe_cycle[hit] + 2;
+      catching = row[231:220];
+      if (catching != '0 && !probe_seen[catching]) begin
+        report($sformatf("the word that %s waits for was never taken", name));
+      end else if (catching != '0 && probe_cycle[catching] + 1 > issue) begin
+        issue = probe_cycle[catching] + 1;
+      end
+    end
     if (have_close) begin
       int exact;
 
-      exact = CLOSE_EXACT + int'(hit != '0 && probe_cycle[hit] == last_close - 1);
+      exact = CLOSE_EXACT + (issue > last_close ? int'(issue - last_close) : 0);
       latency = int'(cycle - last_close);
       latency_checks++;
       if (latency > CLOSE_LATENCY) begin

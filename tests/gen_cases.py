@@ -158,8 +158,8 @@ class Case:
         probes = dict(probes or {})
         for primitive in chip.primitives:
             if primitive.sequence in probes:
-                hit, closes = probes.pop(primitive.sequence)
-                self.latency.append((len(self.expected), hit, closes))
+                hit, catch, closes = probes.pop(primitive.sequence)
+                self.latency.append((len(self.expected), hit, catch, closes))
             self.expected.append((REQUIRED, primitive.word))
         if probes:
             raise ValueError(f"{self.name}: no primitive for the probed bins {sorted(probes)}")
@@ -184,8 +184,8 @@ class Case:
             lines.append(f"{(kind << 64) | word:x}\n")
         (folder / "expected.hex").write_text("".join(lines))
         lines = [HEADER]
-        for index, hit, closes in self.latency:
-            value = (index << 204) | (hit << 192)
+        for index, hit, catch, closes in self.latency:
+            value = (catch << 220) | (index << 204) | (hit << 192)
             for n, close in enumerate(closes):
                 value |= close << (12 * n)
             lines.append(f"{value:x}\n")
@@ -472,7 +472,8 @@ MARCH_STEP = 50              # time units per word between probes, a close every
 
 def latency():
     """Lone hits on a quiet chip, each bin closed by the next word on every link or by a late sector, and lone hits
-    that wait one cycle for the marker of another link of their sector."""
+    that wait one cycle for the marker of another link of their sector, which is either a marker at the hit's time or
+    the closing word itself."""
     case = Case("latency", 4)
     rng = case.rng
     tables = Tables(rng, 16, offset_floor=260)
@@ -492,16 +493,19 @@ def latency():
             link.marker(time)
     case.phase(hold=True, barrier=True)
 
-    # A plan gives the hit's link, a late sector and its lag in words, and a link of the hit's sector that holds
-    # its latest time back, so that the hit waits one cycle for that link's marker.
+    # A plan gives the hit's link, a late sector and its lag in words, a link of the hit's sector that holds its
+    # latest time back, so that the hit waits one cycle for that link's marker, and whether that link catches up
+    # with its closing word.
     probes = {}
     next_bin = (time - start) // BIN_WIDTH + 4
-    plans = [(n, None, 0, None) for n in range(LINK_COUNT)]
-    plans += [(rng.randrange(LINK_COUNT), lagging, lag, None) for lagging, lag in
+    plans = [(n, None, 0, None, False) for n in range(LINK_COUNT)]
+    plans += [(rng.randrange(LINK_COUNT), lagging, lag, None, False) for lagging, lag in
               [(0, 1), (1, 2), (2, 3), (3, 6), (1, 4), (3, 1), (0, 5), (2, 6)]]
-    plans += [(n, None, 0, None) for _ in range(LONE_ROUNDS) for n in range(LINK_COUNT)]
-    plans += [(n, None, 0, 4 * (n // 4) + (n + k) % 4) for k in range(1, 4) for n in range(LINK_COUNT)]
-    for hit_link, lagging, lag, holding in plans:
+    plans += [(n, None, 0, None, False) for _ in range(LONE_ROUNDS) for n in range(LINK_COUNT)]
+    for catch_closes in (False, True):
+        plans += [(n, None, 0, 4 * (n // 4) + (n + k) % 4, catch_closes) for k in range(1, 4)
+                  for n in range(LINK_COUNT)]
+    for hit_link, lagging, lag, holding, catch_closes in plans:
         sector = hit_link // 4
         channel = rng.choice(tables.channels[sector])
         offset = tables.offsets[sector][channel]
@@ -532,11 +536,14 @@ def latency():
 
         # The hit reaches the merge two cycles after its acceptance, where a marker accepted one cycle after it
         # would already bound the holding link, so that link repeats the held time once before it catches up.
+        catch_probe = 0
         if holding is not None:
             for n, link in enumerate(case.links):
                 link.marker(held_time if n == holding else hit_time)
-            for link in case.links:
-                link.marker(hit_time)
+        if holding is not None and not catch_closes:
+            catch_probe = case.probe()
+            for n, link in enumerate(case.links):
+                link.marker(hit_time, probe=catch_probe if n == holding else 0)
 
         # closing words
         closes = [0] * LINK_COUNT
@@ -552,7 +559,9 @@ def latency():
                 else:
                     link.marker(closing_time + 30 * position)
         time = closing_time + 30 * lag
-        probes[next_bin] = (hit_probe if lagging is None else 0, closes)
+        if catch_closes:
+            catch_probe = closes[holding]
+        probes[next_bin] = (hit_probe if lagging is None else 0, catch_probe, closes)
         next_bin += 8
 
     # The final marker, 1000 units ahead, closes four bins in a row and takes every result credit of a sector,
