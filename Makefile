@@ -23,6 +23,8 @@ help:
 	@echo "make ci               checks of every landing: bench, mutants, flow to placement, equivalence, early sign-off"
 	@echo "make bench            chip testbench runs in the simulator"
 	@echo "make sector-bench     partition testbench runs at the partition's own ports"
+	@echo "make bench-four-state chip testbench runs in the four-state simulator with the bound checkers"
+	@echo "make latency          latency checkers in the chip testbench's latency and workload runs"
 	@echo "make verify           MBIST fault injection, reset from unknown, scan shift"
 	@echo "make flat-timing      timing across both levels in every mode at the slow and fast corners"
 	@echo "make check-targets    the targets that sign-off does not measure"
@@ -31,7 +33,7 @@ help:
 	@echo "make handoff-record   list of the hand-off files in runs/handoff.rst"
 	@echo "make clock-latency    clock arrival at each level's registers from its clk pin, at every corner"
 	@echo "make integration-figures  layout tables of the integration notes, from the hand-off"
-	@echo "make signoff          every level from a clean checkout to GDS, then sign-off"
+	@echo "make signoff          every level from a clean checkout to GDS, then sign-off and the project's checks"
 
 # CI
 # Each step runs even when one before it fails, and the last line counts them.
