@@ -189,3 +189,12 @@ area the cell area without fill (um2). The first column gives the title of the r
      - n/a
      - n/a
      - n/a
+   * - Release 1.0, partition and top
+     - ``3b1052d``
+     - release
+     - +0.033, +1.081
+     - 0
+     - +0.055, +0.059 (fast)
+     - 0
+     - 0
+     - 382,075 and 557,050

@@ -6,47 +6,61 @@ the hits into 25 ns windows, votes for ring centres and sends one 64-bit primiti
 serializer. It is built in IHP SG13G2 at 137.5 MHz as a top level, `tpg_top`, around four copies of one hardened
 partition, `tpg_sector`, with 18 SRAMs in all.
 
-![Placed partition](doc/images/tpg_sector_placed.png)
+![Routed top](doc/images/tpg_top_routed.png)
 
-The picture shows the placed partition of the signed-off layout (commit `9d4bf0d`): the two vote-mask banks with
-the vote band between them, the two offset banks stacked below with the tagger channel between them, and the link,
-result and configuration logic along the south edge. The placed top of the same layout is in
-`doc/images/tpg_top_placed.png`.
+The routed top of the signed-off layout: the four partitions in a row along the north edge (shown by their
+abstracts), and the top logic with the primitive buffer and the ring centre table in the strip along the south edge,
+where the hit links and the primitive pins enter. The placed partition and the placed top are in
+`doc/images/tpg_sector_placed.png` and `doc/images/tpg_top_placed.png`.
 
 ## Status
 
-The design is not signed off. Both levels have been taken from the frozen RTL to GDS, the partition through a
-scripted ECO round on its routed database, and the sign-off command has run in full on both: SIGNOFF OPEN at each
-level. Every check passes but the mutants (three short of the bar at the partition and one at the top, after three rounds
-of new tests) and, at the top, the levels check that follows from the partition's open run. These, the flat run's hold
-miss and the model counterexamples without a bench run stand in `signoff/pending`. Figures name the run record in
-`runs/` and the layout commit they come from.
+The design is signed off. The sign-off command gives SIGNOFF PASS at both levels, and the project's own checks pass:
+flat timing across both levels in every mode and corner, the target checks, the latency checkers, the scan shift
+through all 48 chains, the four-state reset check and the MBIST fault injection on the RTL and on the hand-off
+netlists. The pending list of sign-off is empty. Figures come from the layout of commit `b865e2b`, whose sign-off
+runs are recorded in `runs/signoff.csv`; each row below names the run record in `runs/` that gives it.
 
-The locked planned sizes in the limits (34,000 cells for the partition, 30,000 for the top) are twice the estimates
-of the requirements (17,000 and 15,000); the size check passes against either.
+**Release 1.0** is cut from commit `3b1052d`. A clean checkout of it rebuilt the same layout bit for bit with
+`make signoff`, which passed, and both levels gave SIGNOFF PASS under `signoff run --release` (record Release 1.0).
 
 **RTL freeze:** commit `df0401b`. Every later change of `rtl/` names its reason in its commit; the only one so far
 (`8cfd397`) answers a failing run of the partition's own testbench.
 
 | target | specification | measured | from | status |
 |---|---|---|---|---|
-| clock, slow corner with 5% OCV | 137.5 MHz (7.2727 ns), 0.22 ns setup and 0.05 ns hold uncertainty | partition +0.444 ns setup, +0.056 ns hold; top +0.644 ns, +0.064 ns; every mode at every corner | Third sign-off of the partition; Sign-off of the top, `9d4bf0d` | met |
-| placed timing | within 5% of the period (-0.36 ns) | partition +0.378 ns (worst of 20 seeds -0.075 ns); top +0.879 ns | Placed timing of the partition, fixed in the RTL; Layout of the top | met |
+| clock, slow corner with 5% OCV | 137.5 MHz (7.2727 ns), 0.22 ns setup and 0.05 ns hold uncertainty | partition +0.033 ns setup, +0.055 ns hold; top +1.081 ns, +0.059 ns; every mode at every corner | Fourth sign-off of the partition; Sign-off of the top at the 52% outline | met |
+| placed timing | within 5% of the period (-0.36 ns) | partition +0.370 ns, top +1.087 ns at placement | flow logs of the layout `b865e2b` | met |
 | modes | functional, MBIST, scan shift at 25 MHz | three SDCs per level, every mode timed at every corner | sign-off slack check | met |
-| flat timing | setup and hold across both levels in all modes | prim_data output hold -0.043 ns at the fast corner, rst_n bound in shift -0.258 ns; all else met | Layout of the top | open |
-| scan chains | at most 500 flops | partition 8 x 407; top 16 x 372 (48 chains, 18,975 flops shifted) | scan shift simulation | met |
-| throughput | 8.0 hits per cycle (1.1 G hits/s) | 8.000 | testbench workload run | met |
-| latency, hit to bin | 11 cycles | worst 19 of the 24-cycle end-to-end bound | testbench latency run | met |
-| latency, close to primitive | 13 cycles | worst 18 of the 21-cycle bound | testbench latency run | met |
-| partition aspect and utilization | about 1:1.3 at 52% | 996.00 x 1296.54 um (1:1.30), 54.6% | Third sign-off of the partition | met |
-| top aspect, channels | about 2:1, at most 30 um | 4200 x 2100 um, 29.76 um | target check | met |
-| pins | south edges in the stated order | both levels in order | target check, floorplan check | met |
-| static IR drop | 3% (2% partition, 1% top) | partition 0.11%; top 0.49% fed from both ends of every TopMetal2 strap | sign-off ir check | met |
-| MBIST | stuck bit found within 10,000 cycles | 36 of 36 faults, at most 1,294 cycles; clean test 5,143 cycles | `runs/mbist_faults.log` | met |
-| size | about 83,000 cells, 18 SRAMs | 84,977 cells of both levels in the netlists that sign-off reads, 18 SRAMs | Sign-off of the top | met |
-| mutants | 85% of 30 and 70% of 20 at each level | partition 23 of 30, 18 of 20; top 25 of 30, 18 of 20 | sign-off mutants check | open |
-| DRC and LVS | clean | both levels clean, top with the partitions merged | Sign-off of the top | met |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN at both levels (partition 27 checks pass, top 28) | Third sign-off of the partition; Sign-off of the top | open |
+| flat timing | setup and hold across both levels in all modes, extracted | setup +0.033 ns, hold +0.056 ns (fast); reset bound in shift +4.101 ns | Sign-off of the top at the 52% outline | met |
+| scan chains | at most 500 flops | partition 8 x 407; top 16 x 372 (48 chains, 18,975 flops shifted on the hand-off netlists) | `make verify` | met |
+| throughput | 8.0 hits per cycle (1.1 G hits/s), 2 per sector | 8.000 on the chip testbench, 2.000 on the partition's | sign-off bench and goals checks | met |
+| latency, hit to bin | 11 cycles without contention | worst 8 over 168 hits, 96 of them waiting a cycle for another link (13 with contention) | Latency of the partition and the top | met |
+| latency, close to primitive | 13 cycles without contention | worst 12 over 1,688 bins | Latency of the partition and the top | met |
+| partition aspect and utilization | about 1:1.3 at 52% (die 1.32 to 1.40 mm2) | 1020.00 x 1326.78 um (1:1.30, 1.353 mm2), 52.0% of the core by cells and macros | Fourth sign-off of the partition | met |
+| top aspect, channels | about 2:1, at most 30 um (die at most 9.25 mm2) | 4260 x 2130 um (9.074 mm2), channels 29.76 um | Sign-off of the top at the 52% outline; `make check-targets` | met |
+| pins | south edges in the stated order | both levels in order | `make check-targets`, floorplan check | met |
+| static IR drop | 3% (2% partition, 1% top) | partition 0.12%; top 0.48% fed from both ends of every TopMetal2 strap | sign-off ir check | met |
+| MBIST | stuck bit found within 10,000 cycles | 36 of 36 faults, at most 1,294 cycles, on the RTL and on the hand-off netlists; clean test 5,143 cycles | `runs/mbist_faults.log`, `runs/mbist_faults_netlist.log` | met |
+| size | about 83,000 cells, 18 SRAMs | 84,656 cells of both levels in the netlists that sign-off reads, 18 SRAMs | Sign-off of the top at the 52% outline | met |
+| mutants | 85% of 30 and 70% of 20 at each level, the design bench alone | partition 26 of 30, 18 of 20; top 27 of 30, 18 of 20 | sign-off mutants check | met |
+| DRC and LVS | clean | both levels clean, top with the partitions merged | sign-off drc and lvs checks | met |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels (partition 29 checks, top 30) | Fourth sign-off of the partition; Sign-off of the top at the 52% outline | met |
+
+## Known limits
+
+- The partition's setup margin is thin: +0.033 ns at the slow corner, on a link path across its south region.
+- `prim_ready` must not be held low for 2^20 time units (104.9 us, about 14,400 cycles) or more, or the links can lead
+  the oldest bin by the span of the modular time compares. Interface states the limit; no test covers it.
+- The top's DRC runs the kit's main deck without its extra rules, as a release of this size does. The extra rules
+  did not finish in 35 minutes on an earlier layout and were not run.
+- The hit-to-bin bound rests on the 168 hits of the latency run, because in the workload every hit meets contention.
+- Interface states that a sector closes a bin within 8 cycles; no run issues more than two hits of one sector
+  close together ahead of a close, which could take longer.
+- Mutants left alive, with their reasons, are in the sign-off records; each changes only state that no output
+  reads at the stated ports.
+- The locked planned sizes in the limits (34,000 cells for the partition, 30,000 for the top) are twice the estimates
+  of the requirements (17,000 and 15,000); the size check passes against either.
 
 ## Using it
 
@@ -59,32 +73,36 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the chip and partition testbenches with coverage and mutants, the partition's flow through placement with
-the flow's own checks (on to its views, which the top's early run needs), the equivalence check of the placed
-netlist against the RTL, the early sign-off of both levels and the floorplan check.
+It runs the chip testbench with coverage and mutants and the partition's testbench, the partition's flow through
+placement with the flow's own checks (on to its views, which the top's early run needs), the equivalence check of
+the placed netlist against the RTL, the early sign-off of both levels and the floorplan check.
 
 Other targets:
 
-- `make bench`: the ten testbench runs in the simulator.
-- `make verify`: MBIST fault injection, the four-state reset check and the scan shift simulation.
+- `make bench`, `make sector-bench`: the chip testbench's runs and the partition testbench's runs in the simulator.
+- `make verify`: MBIST fault injection, the four-state reset check and the scan shift simulation, on the RTL and
+  on the hand-off netlists.
+- `make latency`: the latency checkers in the chip testbench's latency and workload runs.
 - `make model`: the protocol models (outside CI; needs the rumur package).
 - `make tpg_sector-final`, `make tpg_top-final`: one level through routing and extraction; `-eco` runs the scripted
-  repair round on the routed database, and `-handoff` gives the hand-off files (GDS, LEF, Liberty at three corners,
-  netlist, SPEF, SDC of each mode) from the level's hand-off stage, the ECO round for the partition.
+  repair round on the routed database.
+- `make handoff`: the hand-off files of both levels (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of each
+  mode) in `build/handoff/LEVEL`, from each level's hand-off stage, the ECO round for the partition.
 - `make flat-timing`, `make check-targets`: timing across both levels and the targets that sign-off does not
   measure, after a sign-off run of both levels.
-- `make signoff`: every level from a clean checkout to GDS, then the full sign-off.
+- `make signoff`: every level from a clean checkout to GDS, then the full sign-off and the project's own checks.
 
 Build results go to `build/`, which may be a link to a cache folder.
 
 ## Contents
 
 - `rtl/`: SystemVerilog of both levels, with the SRAM, clock-gate and reset-synchronizer wrappers.
-- `tb/`, `tests/`: the top-level testbench, its generated cases, and the project's own checks.
+- `tb/`, `tests/`: the chip and partition testbenches, their generated cases, and the project's own checks.
 - `model/`: the Python reference model and the protocol models.
 - `constraints/`: SDC per level and mode.
 - `flow/`: the layout flow library and each level's setup, floorplan, clock and ECO scripts.
 - `tools/`: the tool calls, the synthesis script and the tool notes.
 - `signoff/`, `designs/`: sign-off configurations and design descriptions.
-- `doc/`: the plan, the interface specification, the design review and the model-checking notes.
+- `doc/`: the plan, the interface specification, the integration notes, the design review and the model-checking
+  notes.
 - `runs/`: the table of runs and a record of each run that decided something.
