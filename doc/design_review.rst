@@ -163,6 +163,22 @@ Changes of the plan that came from later runs get the same treatment.
      - serious
      - The offset banks stand at the west edge as a mirrored pair with a 100 um tagger channel between their pins.
      - Partition routing run with no violation, and the floorplan check of macro rows and orientations.
+   * - L2
+     - The core was sized with a growth factor of 1.2 over the synthesized cells, but scan, the tree, repair and the
+       ECO round grew them by 1.31. The partition stood at 54.6% utilization (1.291 mm2), outside 52% within
+       1.5 points.
+     - moderate
+     - The flow sizes the core with the measured 1.31: die 1020.00 x 1326.78 um (52.0%). The top grows to
+       4260 x 2130 um around it, with the same channels.
+     - Sign-off goals on the die area at both levels; the floorplan check holds the hand-off layout to 52% within
+       1.5 points.
+   * - L3
+     - The top aimed the partitions' clock pins with a hand-set latency of 1.29 ns, where the partition has 1.65 to
+       1.70 ns from pin to mean register behind the top's tree. Its registers saw the clock 0.18 to 0.24 ns after
+       the top's, which moved the mean arrival of the flat run's output budgets and broke ``prim_data`` hold by 43 ps.
+     - serious
+     - The latency is measured on the partition's hand-off layout and the pins are aimed with it.
+     - Flat timing with sign-off's extraction, which reports each level's register arrivals.
    * - M1
      - The message model issued two hits of equal time from links 0 and 1 in one cycle, then a second hit at the
        same time from link 0, after link 1's. The specification had promised link order for equal times.
