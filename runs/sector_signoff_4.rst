@@ -77,7 +77,16 @@ Full run
    SIGNOFF PASS tpg_sector: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 The mutants are judged on the partition's own testbench, which is now its design bench; the chip testbench runs as
-an extra bench. Power is taken on the partition bench's workload run (2.0 hits a cycle, the partition's share).
+an extra bench. The mutants left alive change nothing that a port shows:
+
+- 4: two latest-time bounds tied at equal time, which only moves data on a lane-1 slot that does not issue.
+- 5: the clock gate of the even mask bank's port-B read register always open; the register is read only in the
+  cycle after a real load, and the extra loads capture the same value.
+- 16: FIFO entry 3 written while beyond the fill count; such an entry is never read before a fresh write.
+- 24: link 1's FIFO entries not reset; each entry is written before the count reaches it.
+- 90 (control): the BIST port select stuck at port A; both ports reach the same array and the compare follows the
+  same select, so ``bist_fail`` is the same.
+- 91 (control): FIFO entry 3 takes the new hit on every FIFO clock; it is valid only when it holds the new hit. Power is taken on the partition bench's workload run (2.0 hits a cycle, the partition's share).
 
 =====================================  ===================  ===================
 figure                                 third sign-off       this run

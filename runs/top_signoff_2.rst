@@ -29,6 +29,16 @@ corner.
          pass die_area_um2: 9.0738e+06 (at most 9.25e+06)
    SIGNOFF PASS tpg_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
+The mutants left alive are:
+
+- 15: a read register of a mask bank loaded every cycle; the SRAM output changes only after a read, so it loads
+  the same value.
+- 20: the ring centre table's read register never reset; nothing reads it before its first load.
+- 29: a bin-compare bit stuck at 0; it counts only when its four-bit group already differs, so it is redundant.
+- 100 (control): ``oldest_start`` never reset; the start marker loads it before any use.
+- 104 (control): ``port_consumed`` inverted; it shows only when a header directly follows a packet whose write is
+  waiting, which the link rules forbid, since a hit or marker follows every packet.
+
 The DRC ran the kit's main deck without its extra rules (``[decks] extra_rules = false``), as a release of this size
 does. The supply sources of the IR-drop check moved to both ends of the 42 TopMetal2 straps of the wider die.
 

@@ -45,7 +45,7 @@ runs are recorded in `runs/signoff.csv`; each row below names the run record in 
 | size | about 83,000 cells, 18 SRAMs | 84,656 cells of both levels in the netlists that sign-off reads, 18 SRAMs | Sign-off of the top at the 52% outline | met |
 | mutants | 85% of 30 and 70% of 20 at each level, the design bench alone | partition 26 of 30, 18 of 20; top 27 of 30, 18 of 20 | sign-off mutants check | met |
 | DRC and LVS | clean | both levels clean, top with the partitions merged | sign-off drc and lvs checks | met |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels (partition 29 checks, top 30) | Fourth sign-off of the partition; Sign-off of the top at the 52% outline | met |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels (partition 29 checks, top 30; 30 and 31 in the release runs, which add the record check) | Fourth sign-off of the partition; Sign-off of the top at the 52% outline | met |
 
 ## Known limits
 
@@ -57,8 +57,8 @@ runs are recorded in `runs/signoff.csv`; each row below names the run record in 
 - The hit-to-bin bound rests on the 168 hits of the latency run, because in the workload every hit meets contention.
 - Interface states that a sector closes a bin within 8 cycles; no run issues more than two hits of one sector
   close together ahead of a close, which could take longer.
-- Mutants left alive, with their reasons, are in the sign-off records; each changes only state that no output
-  reads at the stated ports.
+- The mutants left alive, with their reasons, are listed in the sign-off records of both levels. Each changes only
+  state that no output reads, or shows only in a case that the link rules forbid.
 - The locked planned sizes in the limits (34,000 cells for the partition, 30,000 for the top) are twice the estimates
   of the requirements (17,000 and 15,000); the size check passes against either.
 
