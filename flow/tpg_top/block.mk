@@ -32,3 +32,6 @@ doc/images/tpg_top_routed.png: $(BUILD)/tpg_top/$(call handoff_stage,tpg_top).od
 	    || { tail -20 $(BUILD)/tpg_top/logs/picture_routed.log; exit 1; }
 	@magick $@ -colors 16 -strip PNG8:$@
 	@echo "tpg_top: $@"
+
+# The ECO round starts from the sign-off extraction of the routed top, so its stage follows those files.
+tpg_top_ECO_INPUTS = $(addprefix $(BUILD)/signoff/tpg_top/parasitics/,slow_1p08V_125C.spef fast_1p32V_m40C.spef)

@@ -6,15 +6,25 @@ foreach {corner extraction} $eco_corners {
     read_spef -corner $corner $eco_parasitics/$extraction.spef
 }
 
+# FILL AS IT STANDS
+set fill {}
+foreach inst [$db_block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        lappend fill [list [$inst getName] [$inst getMaster] [$inst getOrient] {*}[$inst getLocation]]
+    }
+}
+remove_fillers
+
 # REPAIR
+# Only the ends that miss are repaired, so that a clean top comes through unchanged. The tool set's options for
+# that come from its hooks.
 set before {}
 foreach inst [$db_block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $eco_hold_margin
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin {*}[run_hook eco_repair_options hold]
+repair_timing -setup -setup_margin $eco_setup_margin {*}[run_hook eco_repair_options setup]
 
 # LEGALIZATION
 # Cells that the repair left alone are locked, so that only new and resized cells move.
@@ -57,6 +67,20 @@ foreach net [$db_block getNets] {
 global_route -end_incremental
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
-filler_placement $fill_cells
+
+# FILL
+# Where the round changed no cell, the fill goes back exactly as it stood.
+if {[dict size $changed] > 0} {
+    filler_placement $fill_cells
+} else {
+    foreach cell $fill {
+        lassign $cell name master orient x y
+        set inst [odb::dbInst_create $db_block $master $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        $inst setSourceType DIST
+    }
+}
 global_connect
 puts "ECO: [dict size $changed] cells changed, $rerouted nets routed again"
