@@ -412,9 +412,9 @@ traffic, and ``prim_ready`` high.
 
 - A hit reaches its bin within 11 cycles of its acceptance at the port. Seen at the top, a hit whose bin is closed by
   the next words on every link leaves in a primitive within 24 cycles of its acceptance.
-- A chip bin closes when the last sector closes it. A sector closes a bin within 8 cycles of the acceptance of the
+- A chip bin closes when the last sector closes it. A sector closes a bin within 12 cycles of the acceptance of the
   word that moved its frontier past the bin's end plus 500, and the primitive leaves within 13 cycles of that close,
-  so within 21 cycles of the last such word on any link.
+  so within 25 cycles of the last such word on any link.
 
 A latency is the difference of two cycle numbers, each event taking the number of the cycle at whose closing edge
 it is sampled. A hit runs from its acceptance to the cycle in which the vote ring adds it to its bin, and it is
@@ -423,7 +423,15 @@ marker, no table write is pending and the sector holds a result credit, which is
 at the partition. A bin runs from the cycle in which the last live sector's ring closes it (and loads the result
 register) to the first cycle in which ``prim_valid`` shows its primitive, and it is without contention when
 ``prim_ready`` is high in every cycle in between and no configuration write is at a ``cfg_valid`` or in a
-configuration FIFO of the top. Late hits add no votes and have no bound.
+configuration FIFO of the top. A sector's close runs from the acceptance of the last word that moves its frontier
+past the bin's end plus 500 to the cycle in which its ring closes the bin, and it is without contention on the same
+terms as a hit. Late hits add no votes and have no bound.
+
+The 12 cycles of a sector's close are reached when ten hits before the close point wait in the link FIFOs and port
+registers as the closing words arrive, which is the most that the links can hold while ``link_ready`` stays high.
+The two lanes then need five cycles for them, and the close issues in the cycle after the last. When the closing
+words also pass the points of the next two bins, these close in the two following cycles, because at most one bin
+closes per cycle. A fourth bin in a row would take the last result credit.
 
 Without contention the timing is exact for a bin that does not wait behind the bin before it, since the alignment
 takes one bin in two cycles. The last live sector's ring closes the bin 6 cycles after the later of two cycles: the
