@@ -30,7 +30,7 @@ $(SECTOR_BENCH_BINARY): $(SECTOR_BENCH_FILES) tb/sector_bench.mk
 		|| (tail -40 $(SECTOR_BENCH_BUILD)/verilator/build.log; exit 1)
 
 .PHONY: sector-bench sector-bench-build sector-bench-run sector-bench-cases sector-bench-bad-input \
-	sector-bench-bad-timing
+	sector-bench-bad-timing sector-bench-bad-close
 
 sector-bench-build: $(SECTOR_BENCH_BINARY)
 
@@ -80,3 +80,11 @@ sector-bench-bad-timing: $(SECTOR_BENCH_BINARY)
 		if [ "$$(grep -v '^- ' $(SECTOR_BENCH_BUILD)/bad_timing.log | tail -n 1)" = "BENCH PASS" ]; then \
 		echo "the late result was not caught"; exit 1; fi
 	@echo "the late result was caught"
+
+# The close bound lowered by one, from Interface, Latency's 12 cycles, must fail the timing run.
+sector-bench-bad-close: $(SECTOR_BENCH_BINARY)
+	@$(SECTOR_BENCH_BINARY) +test=timing +period_ns=$(SECTOR_BENCH_PERIOD_NS) +close_bound=11 \
+		> $(SECTOR_BENCH_BUILD)/bad_close.log 2>&1; grep -m 1 "ERROR" $(SECTOR_BENCH_BUILD)/bad_close.log; \
+		if [ "$$(grep -v '^- ' $(SECTOR_BENCH_BUILD)/bad_close.log | tail -n 1)" = "BENCH PASS" ]; then \
+		echo "the late close was not caught"; exit 1; fi
+	@echo "the late close was caught"

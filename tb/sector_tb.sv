@@ -241,8 +241,13 @@ module sector_tb;
   // result are predicted from the transfers at the ports, by the rules of the interface specification.
   localparam int RELEASE_EDGES = 3;         // rst_n release to the first edge that updates the logic
   int result_delay = 6;                     // close to res_valid; +result_delay=7 must fail
+  int close_bound = 12;                     // closing word to the ring's close; +close_bound=11 must fail
+  localparam int WORD_HISTORY = 512;        // cycles of accepted time words kept per link
 
-  initial void'($value$plusargs("result_delay=%d", result_delay));
+  initial begin
+    void'($value$plusargs("result_delay=%d", result_delay));
+    void'($value$plusargs("close_bound=%d", close_bound));
+  end
 
   typedef struct packed {
     logic valid;
@@ -271,6 +276,18 @@ module sector_tb;
   int fifo_count [LINKS];
   longint result_cycles [$];
   int timing_checks = 0;
+
+  typedef struct packed {
+    longint at_cycle;
+    logic [TIME_BITS-1:0] at;
+  } accepted_t;
+
+  accepted_t accepted [LINKS][$];
+  longint closing_words [$];                // acceptance of each close's last closing word, -1 when unknown
+  longint last_contention = 0;
+  int free_closes = 0;
+  int close_worst = -1;
+  int close_spread [int];
 
   function automatic logic earlier(input logic [TIME_BITS-1:0] a, input logic [TIME_BITS-1:0] b);
     logic [TIME_BITS-1:0] distance;
@@ -305,6 +322,9 @@ module sector_tb;
       fifo_count[n] = 0;
     end
     result_cycles.delete();
+    closing_words.delete();
+    for (int n = 0; n < LINKS; n++) accepted[n].delete();
+    last_contention = cycle;
   endtask
 
   always @(posedge clk) begin
@@ -343,6 +363,25 @@ module sector_tb;
       if (res_valid !== expected_valid)
         fail($sformatf("res_valid is %b, the cycle model gives %b", res_valid, expected_valid));
 
+      // CLOSE LATENCY
+      // The ring closes a bin in the cycle before its res_valid. The bound applies when every link transferred
+      // a hit or a marker and a result credit was held in every cycle from the last closing word to that close.
+      if (expected_valid) begin
+        longint word_cycle;
+        longint latency;
+        word_cycle = closing_words.pop_front();
+        latency = cycle - 1 - word_cycle;
+        if (word_cycle >= 0 && last_contention < word_cycle && res_valid === 1'b1) begin
+          free_closes++;
+          if (close_spread.exists(int'(latency))) close_spread[int'(latency)]++;
+          else close_spread[int'(latency)] = 1;
+          if (int'(latency) > close_worst) close_worst = int'(latency);
+          if (latency > close_bound)
+            fail($sformatf("bin closed %0d cycles after its last closing word in cycle %0d, without contention, bound %0d",
+                           latency, word_cycle, close_bound));
+        end
+      end
+
       if (release_edges >= RELEASE_EDGES) begin
         // ELEMENTS
         for (int n = 0; n < LINKS; n++) begin
@@ -379,7 +418,19 @@ module sector_tb;
         end
         if (model_started && !any_bound) fail("the cycle model has no bound from any link");
         close = model_started && !model_loading && model_credits > 0 && passed && any_bound;
-        if (close) result_cycles.push_back(cycle + result_delay);
+        if (close) begin
+          longint word_cycle;
+          word_cycle = -1;
+          for (int n = 0; n < LINKS; n++) begin
+            int i;
+            i = 0;
+            while (i < accepted[n].size() && earlier(accepted[n][i].at, close_point)) i++;
+            if (i < accepted[n].size() && accepted[n][i].at_cycle > word_cycle) word_cycle = accepted[n][i].at_cycle;
+          end
+          result_cycles.push_back(cycle + result_delay);
+          closing_words.push_back(word_cycle);
+        end
+        if (model_credits == 0) last_contention = cycle;
         model_credits = model_credits - int'(close) + int'(model_credit_back);
         model_credit_back = res_credit;
 
@@ -425,6 +476,9 @@ module sector_tb;
         port_marker[n] = transfer && word[31:30] == TYPE_MARKER;
         port_start[n] = port_marker[n] && word[29];
         port_time[n] = word[TIME_BITS-1:0];
+        if (port_marker[n] || port_hit[n] && model_started) accepted[n].push_back({cycle, port_time[n]});
+        else last_contention = cycle;
+        while (accepted[n].size() > 0 && accepted[n][0].at_cycle < cycle - WORD_HISTORY) void'(accepted[n].pop_front());
       end
     end
   end
@@ -732,6 +786,14 @@ module sector_tb;
         if (settings[5] != 0) begin
           if (timing_checks < 1000) fail($sformatf("only %0d cycles checked against the cycle model", timing_checks));
           $display("%0d cycles checked against the cycle model", timing_checks);
+          if (free_closes == 0) fail("no close without contention to hold to the close bound");
+          else begin
+            string spread;
+            spread = "";
+            foreach (close_spread[latency]) spread = {spread, $sformatf(" %0d:%0d", latency, close_spread[latency])};
+            $display("%0d closes without contention, worst %0d of %0d cycles, spread%s", free_closes, close_worst,
+                     close_bound, spread);
+          end
         end
         if (settings[7] != 0) begin
           real rate;

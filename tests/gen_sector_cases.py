@@ -833,6 +833,30 @@ def timing_run():
         time = burst((n, (n + 2) % LINKS), (n + 1) % LINKS, 7, 14, 2)
         time = burst((n, (n + 1) % LINKS, (n + 2) % LINKS), (n + 3) % LINKS, 6, 14, 1)
     time = traffic(case, time, 200, tables.channels, 0.9, bubbles=0.1)
+
+    def backlog(rounds, bins, order):
+        """Hits on every link in the cycles right before the closing words, as many as the links take with
+        link_ready high, then closing words on every link that pass the close points of one to four bins. The long
+        hold returns every result credit first."""
+        oldest = second + BIN_WIDTH * ((time - second) // BIN_WIDTH + 4)
+        low = oldest + 2 * BIN_WIDTH + 20
+        close_point = oldest + BIN_WIDTH + CLOSE_MARGIN
+        case.sync(low, hold=100)
+        for r in range(rounds):
+            for i, n in enumerate(order):
+                case.links[n].hit(rng.choice(tables.channels), low + 1 + 20 * r + 4 * i)
+        for link in case.links:
+            link.marker(close_point + (bins - 1) * BIN_WIDTH + 10)
+            link.hold(30)
+        return close_point + bins * BIN_WIDTH
+
+    for bins in (1, 2, 3, 4, 3):
+        time = backlog(3, bins, range(LINKS))
+    for order in ((3, 2, 1, 0), (1, 3, 0, 2)):
+        time = backlog(3, 3, order)
+    time = backlog(2, 3, range(LINKS))
+    time = backlog(4, 3, range(LINKS))
+    time = traffic(case, time, 20, tables.channels, 0.9, bubbles=0.1)
     case.finish(time + 1000)
     case.expect(1, offsets=tables.offsets, masks=tables.masks)
     return case
