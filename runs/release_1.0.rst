@@ -90,4 +90,6 @@ What was not run
 
 - The kit's extra DRC rules, at both levels: a release of over 10,000 cells leaves them out, as the DRC check notes.
   The working runs of the partition ran them and passed; the top's never have.
-- The protocol models (``make model``), which run outside CI and the sign-off flow, were not run for this release.
+- The protocol models (``make model``) run outside CI and the sign-off flow, so they were not part of the release
+  runs. They ran afterwards at commit ``d34ea62``, with the models unchanged since the release, and found no error
+  (214,812 and 113,069 states, in 198 s and 97 s).
