@@ -61,7 +61,7 @@ close to primitive  13     11 (120 bins)             11 (168 bins)             1
 
 The workload run is unchanged and still gives 12 of 13 cycles over its 1520 bins. Both runs ended in BENCH PASS.
 The testbench's own end-to-end figures in the latency run are 20 of 24 cycles from a hit and 18 of 21 from the
-last closing word, and its exact close check passed for all 168 bins, with 18 cycles for the 48 new bins. The
+last closing word (the monitor's bounds; Interface now allows 12 + 13 = 25 from the last closing word, see below), and its exact close check passed for all 168 bins, with 18 cycles for the 48 new bins. The
 latency run grew from 5355 to 7268 cycles and takes 0.4 s in the two-state build of ``make bench``, where all 12
 runs of the chip testbench took 4.2 s and passed. ``make bench-four-state`` passed all 12 runs as well.
 
@@ -114,3 +114,13 @@ on their checker:
    ERROR: tests/checks/latency_hit_to_bin.sv:113: hit of channel 121 at time 448255 accepted in cycle 2994 reached its bin on lane 0 after 8 cycles without contention, bound 7 in tpg_tb.dut.u_sector0.u_latency_hit_to_bin.measure
    close_to_primitive bound lowered from the worst 11 to 10 was caught:
    ERROR: tests/checks/latency_close_to_primitive.sv:144: primitive of bin 15 presented 11 cycles after the bin closed, without contention, bound 10 in tpg_tb.dut.u_latency_close_to_primitive.present
+
+Sector close bound
+------------------
+
+After this run the partition's timing run showed that a sector can close a bin up to 12 cycles after the last
+closing word, where Interface had said 8: ten hits waiting in the link FIFOs and port registers take the two lanes
+five cycles, and two more bins closed by the same words follow one a cycle. Interface now states 12, and the target
+check sums 12 + 13. The chip testbench's monitor still bounds the last closing word to the primitive by 21 cycles and
+a hit to its primitive by 24, which its runs meet (18 and 20) but which a legal case of that kind could exceed; the
+24 has not been rechecked against the corrected close bound.

@@ -21,8 +21,8 @@ CHIP_IR_PCT = 3.0
 HIT_TO_BIN = 11
 CLOSE_TO_PRIMITIVE = 13
 # The bench sees both bounds at the top's ports. A hit whose bin the next words close leaves within 11 + 13 cycles,
-# and a sector closes a bin 8 cycles after the word that moves its frontier past it.
-WORD_TO_CLOSE = 8
+# and a sector closes a bin within 12 cycles of the word that moves its frontier past it (Interface, Latency).
+WORD_TO_CLOSE = 12
 TOP_LAYERS = ("Metal1", "TopMetal1")
 TOP_SUPPLY_LAYER = "TopMetal2"
 PARTITION_GRID_LAYERS = ("Metal5", "TopMetal1")

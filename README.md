@@ -55,8 +55,10 @@ runs are recorded in `runs/signoff.csv`; each row below names the run record in 
 - The top's DRC runs the kit's main deck without its extra rules, as a release of this size does. The extra rules
   did not finish in 35 minutes on an earlier layout and were not run.
 - The hit-to-bin bound rests on the 168 hits of the latency run, because in the workload every hit meets contention.
-- Interface states that a sector closes a bin within 8 cycles; no run issues more than two hits of one sector
-  close together ahead of a close, which could take longer.
+- After the release, Interface's bound on a sector's close was corrected from 8 to 12 cycles after the last closing
+  word, which the partition's timing run reaches with ten hits waiting as the closing words arrive. The chip
+  testbench's monitor still checks 21 cycles from that word to the primitive and 24 from a hit, which its runs meet
+  (18 and 20) but a legal case could exceed; the 24 has not been rechecked against the corrected bound.
 - The mutants left alive, with their reasons, are listed in the sign-off records of both levels. Each changes only
   state that no output reads, or shows only in a case that the link rules forbid.
 - The locked planned sizes in the limits (34,000 cells for the partition, 30,000 for the top) are twice the estimates
