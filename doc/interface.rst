@@ -411,7 +411,8 @@ The bounds hold without contention, that is with every link sending a word in ev
 traffic, and ``prim_ready`` high.
 
 - A hit reaches its bin within 11 cycles of its acceptance at the port. Seen at the top, a hit whose bin is closed by
-  the next words on every link leaves in a primitive within 24 cycles of its acceptance.
+  the next words on every link leaves in a primitive within 26 cycles of its acceptance, because those words come
+  at the earliest one cycle after it and the primitive leaves within 25 cycles of the last of them.
 - A chip bin closes when the last sector closes it. A sector closes a bin within 12 cycles of the acceptance of the
   word that moved its frontier past the bin's end plus 500, and the primitive leaves within 13 cycles of that close,
   so within 25 cycles of the last such word on any link.
