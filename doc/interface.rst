@@ -432,15 +432,18 @@ The 12 cycles of a sector's close are reached when ten hits before the close poi
 registers as the closing words arrive, which is the most that the links can hold while ``link_ready`` stays high.
 The two lanes then need five cycles for them, and the close issues in the cycle after the last. When the closing
 words also pass the points of the next two bins, these close in the two following cycles, because at most one bin
-closes per cycle. A fourth bin in a row would take the last result credit.
+closes per cycle. A fourth bin in a row would take the last result credit. At the top the three primitives leave 21,
+23 and 25 cycles after the last closing word, since the alignment takes one bin in two cycles, and a hit of the
+third bin accepted in the cycle before those words leaves 26 cycles after its acceptance.
 
 Without contention the timing is exact for a bin that does not wait behind the bin before it, since the alignment
-takes one bin in two cycles. The last live sector's ring closes the bin 6 cycles after the later of two cycles: the
-acceptance of the last word that moves that sector's frontier past the bin's end plus 500, and the issue of the
-sector's last hit whose time lies before that point. The close issues in the cycle after the later of the two,
-because a hit still in a FIFO holds the frontier at its own time. A hit accepted in cycle n that meets no other hit
-at the merge issues in cycle n+2, or in the cycle after the acceptance of the word that brings the last other link
-of its sector up to its time, whichever is later. A hit accepted in the cycle before the last closing word, or one
-that waits for a marker that is itself the last closing word, therefore delays the close by one cycle. The primitive
-is presented 11 cycles after the close, so with ``prim_ready`` high it is taken 17 cycles after the later of the
-two.
+takes one bin in two cycles. A bin closed by the same words as the bin before it waits behind that bin, and only its
+bound applies. The last live sector's ring closes the bin 6 cycles after the later of two cycles: the acceptance of
+the last word that moves that sector's frontier past the bin's end plus 500, and the issue of the sector's last hit
+whose time lies before that point. The close issues in the cycle after the later of the two, because a hit still in
+a FIFO holds the frontier at its own time. A hit accepted in cycle n that meets no other hit at the merge issues in
+cycle n+2, or in the cycle after the acceptance of the word that brings the last other link of its sector up to its
+time, whichever is later. Hits that meet at the merge issue two a cycle in time order, each no earlier than it would
+alone. A hit accepted in the cycle before the last closing word, or one that waits for a marker that is itself the
+last closing word, therefore delays the close by one cycle. The primitive is presented 11 cycles after the close, so
+with ``prim_ready`` high it is taken 17 cycles after the later of the two.
