@@ -50,7 +50,7 @@ $(BENCH_BINARY): $(BENCH_FILES) tb/bench.mk
 		> $(BENCH_BUILD)/verilator/build.log 2>&1 || (tail -40 $(BENCH_BUILD)/verilator/build.log; exit 1)
 
 .PHONY: bench bench-build bench-run bench-four-state bench-cases bench-bad-input bench-wrong-rule bench-flipped \
-	bench-checks-bad-input
+	bench-checks-bad-input bench-bad-bounds
 
 bench-build: $(BENCH_BINARY)
 
@@ -139,6 +139,22 @@ bench-flipped: $(BENCH_BINARY)
 			echo "$$check inverted in $$run: not caught"; failed=1; \
 		else \
 			echo "$$check inverted in $$run: caught, $$(grep -m 1 ERROR $$log)"; \
+		fi; \
+	done; \
+	exit $$failed
+
+# The latency run reaches both end-to-end bounds of the monitor, so each one lowered by one must fail on it.
+LATENCY_BOUNDS := hit_latency_bound:26 close_latency_bound:25
+bench-bad-bounds: $(BENCH_BINARY)
+	@mkdir -p $(BENCH_BUILD)/bad_bounds
+	@failed=0; \
+	for entry in $(LATENCY_BOUNDS); do \
+		bound=$${entry%%:*}; lowered=$$(( $${entry#*:} - 1 )); log=$(BENCH_BUILD)/bad_bounds/$$bound.log; \
+		$(BENCH_BINARY) +test=latency +$$bound=$$lowered +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+		if [ "$$(grep -v '^- ' $$log | tail -n 1)" != "BENCH PASS" ] && grep -q "bound $$lowered$$" $$log; then \
+			echo "$$bound lowered to $$lowered: caught, $$(grep -m 1 "bound $$lowered$$" $$log)"; \
+		else \
+			echo "$$bound lowered to $$lowered: not caught, see $$log"; failed=1; \
 		fi; \
 	done; \
 	exit $$failed

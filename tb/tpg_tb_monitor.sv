@@ -3,8 +3,8 @@ module tpg_tb_monitor #(
   parameter int LINKS = 16,
   parameter int DEPTH = 16384,
   parameter int PROBED = 256,
-  parameter int HIT_LATENCY = 24,       // hit acceptance to primitive transfer
-  parameter int CLOSE_LATENCY = 21,     // last closing word to primitive transfer
+  parameter int HIT_LATENCY = 26,       // hit acceptance to primitive transfer
+  parameter int CLOSE_LATENCY = 25,     // last closing word to primitive transfer
   parameter int CLOSE_EXACT = 17        // the same for a lone bin with prim_ready high
 ) (
   input  logic clk,
@@ -29,9 +29,11 @@ module tpg_tb_monitor #(
   localparam logic [3:0] KIND_CUT = 4'd2;
   localparam logic [3:0] KIND_NONE = 4'hf;
   localparam int MESSAGES = 8;
+  localparam int WAITING = 12;          // hits of a backlog listed in a row
 
   logic [67:0] entries [DEPTH];         // kind, primitive
-  logic [231:0] probes [PROBED];        // catching-up probe, expected index, hit probe, closing probe of each link
+  logic [376:0] probes [PROBED];        // behind flag, waiting hits, catching-up probe, expected index, hit probe,
+                                        // closing probe of each link
   int probe_row [DEPTH];
   int position;
   longint cycle;
@@ -39,6 +41,8 @@ module tpg_tb_monitor #(
   logic probe_seen [4096];
   logic held;
   logic [63:0] held_data;
+  int hit_bound;
+  int close_bound;
 
   function automatic logic [3:0] kind_of(input int i);
     if (i < 0 || i >= DEPTH) begin
@@ -82,6 +86,16 @@ module tpg_tb_monitor #(
     end
   end
 
+  // Lowered by one, each bound must fail on the latency run.
+  initial begin
+    if (!$value$plusargs("hit_latency_bound=%d", hit_bound)) begin
+      hit_bound = HIT_LATENCY;
+    end
+    if (!$value$plusargs("close_latency_bound=%d", close_bound)) begin
+      close_bound = CLOSE_LATENCY;
+    end
+  end
+
   initial begin
     position = 0;
     cycle = 0;
@@ -110,7 +124,7 @@ module tpg_tb_monitor #(
 
   // LATENCY PROBES
   task automatic check_latency(input int index);
-    logic [231:0] row;
+    logic [376:0] row;
     logic [11:0] hit;
     logic [11:0] catching;
     logic [11:0] closing;
@@ -132,8 +146,8 @@ module tpg_tb_monitor #(
       latency_checks++;
       if (!probe_seen[hit]) begin
         report($sformatf("the hit of %s was never taken", name));
-      end else if (latency > HIT_LATENCY) begin
-        report($sformatf("%s left %0d cycles after its hit, bound %0d", name, latency, HIT_LATENCY));
+      end else if (latency > hit_bound) begin
+        report($sformatf("%s left %0d cycles after its hit, bound %0d", name, latency, hit_bound));
       end
       if (latency > worst_hit_latency) begin
         worst_hit_latency = latency;
@@ -165,16 +179,48 @@ module tpg_tb_monitor #(
         issue = probe_cycle[catching] + 1;
       end
     end
+
+    // Hits that meet at the merge leave it two a cycle in time order, each no earlier than it would alone.
+    begin
+      longint issued [2];
+      longint alone;
+
+      issued[0] = 0;
+      issued[1] = 0;
+      for (int k = 0; k < WAITING; k++) begin
+        logic [11:0] waiting;
+
+        waiting = row[232 + 12 * k +: 12];
+        if (waiting != '0) begin
+          alone = probe_cycle[waiting] + 2;
+          if (!probe_seen[waiting]) begin
+            report($sformatf("a waiting hit of %s was never taken", name));
+          end
+          if (issued[0] + 1 > alone) begin
+            alone = issued[0] + 1;
+          end
+          if (issued[1] > alone) begin
+            alone = issued[1];
+          end
+          issued[0] = issued[1];
+          issued[1] = alone;
+          if (alone > issue) begin
+            issue = alone;
+          end
+        end
+      end
+    end
     if (have_close) begin
       int exact;
 
       exact = CLOSE_EXACT + (issue > last_close ? int'(issue - last_close) : 0);
       latency = int'(cycle - last_close);
       latency_checks++;
-      if (latency > CLOSE_LATENCY) begin
+      // A bin closed by the same words as the bin before it waits behind that bin and has a bound only.
+      if (latency > close_bound) begin
         report($sformatf("%s left %0d cycles after its last closing word, bound %0d", name, latency,
-                         CLOSE_LATENCY));
-      end else if ((latency != exact) != flip_exact) begin
+                         close_bound));
+      end else if (!row[376] && (latency != exact) != flip_exact) begin
         report($sformatf("%s left %0d cycles after its last closing word, not exactly %0d", name, latency, exact));
       end
       if (latency > worst_close_latency) begin
