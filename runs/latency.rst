@@ -119,8 +119,63 @@ Sector close bound
 ------------------
 
 After this run the partition's timing run showed that a sector can close a bin up to 12 cycles after the last
-closing word, where Interface had said 8: ten hits waiting in the link FIFOs and port registers take the two lanes
-five cycles, and two more bins closed by the same words follow one a cycle. Interface now states 12, and the target
-check sums 12 + 13. The chip testbench's monitor still bounds the last closing word to the primitive by 21 cycles and
-a hit to its primitive by 24, which its runs meet (18 and 20) but which a legal case of that kind could exceed; the
-24 has not been rechecked against the corrected close bound.
+closing word, where Interface had said 8. Interface now states 12, which gives 12 + 13 = 25 from that word to the
+primitive, but the chip testbench's monitor still bounded it by 21 and a hit to its primitive by 24. The latency run
+met both (18 and 20), since no probed bin in it had more than one hit of a sector at the merge.
+
+We worked the end-to-end figures out from the merge, the link FIFO and the alignment in the RTL, by the rules of
+Interface, Latency. When the closing words are accepted in cycle w, ten hits of a sector still wait in its FIFOs and
+port registers, and the two lanes issue the last of them in w+4. The ring closes the oldest bin 6 cycles later, in
+w+10, and the two bins that the same words close follow in w+11 and w+12. The alignment takes one bin in two cycles,
+so the three primitives are taken in w+21, w+23 and w+25, which is 11, 12 and 13 cycles after their closes. A hit
+accepted in w-1 whose corrected time lies in the third bin leaves 26 cycles after its acceptance. This needs a
+channel offset below 250, since the hit lies before the close point of the first bin. The 24 of Interface's first
+bullet therefore did not hold (it holds for a hit of the second bin), and the bullet now gives 26. The exact bounds
+are 26 cycles from a hit and 25 from the last closing word, and the monitor checks these two.
+
+The latency run gains five backlogs, one for each sector and one in all four sectors at once. Every link of the
+sector sends a hit in each of the three cycles before the closing words, and the closing words pass the close points
+of three bins. Three channels a sector that the lone hits do not use are loaded with offsets of 450, 200 and 5, and
+the hits of the last cycle on links 1 to 3 use them, so that one probed hit lands in each of the three bins. Thirty
+words at one time before and after each backlog let every result credit come back.
+
+The exact close rule had no issue cycle for hits that meet at the merge, and it does not apply to a bin that waits
+behind the bin before it. Interface now states that hits that meet at the merge issue two a cycle in time order,
+each no earlier than it would alone, and that a bin closed by the same words as the bin before it has only its
+bound. The monitor lists the twelve hits of the backlog in time order for the first bin and derives the issue of the
+last one from their acceptances. It checks the second and third bins against the bounds only. All five first bins
+met the exact figure of 21 cycles from the last closing word.
+
+==============================  ============  =========  =====================  ===================
+figure                          bound before  bound now  168 bins, ``d93fc17``  183 bins, backlogs
+==============================  ============  =========  =====================  ===================
+hit to primitive (monitor)      24            26         20                     26
+last closing word to primitive  21            25         18                     25
+close to primitive (checker)    13            13         11                     13
+hit to bin (checker)            11            11         8                      10
+==============================  ============  =========  =====================  ===================
+
+``make latency`` gave:
+
+.. code-block:: text
+
+   LATENCY hit_to_bin worst 10 of 11 cycles over 264 hits without contention, worst 13 over all 41864, spread 7:88 8:128 9:32 10:16
+   LATENCY close_to_primitive worst 13 of 13 cycles over 1703 bins without contention, worst 13 over all 1703
+
+``make bench-bad-bounds`` repeats the latency run with each of the monitor's two bounds lowered by one, and both
+repeats fail:
+
+.. code-block:: text
+
+   hit_latency_bound lowered to 25: caught, ERROR: cycle 6945: bin 1361 mult 1 vote 1 x b2f y ddf r aa9 left 26 cycles after its hit, bound 25
+   close_latency_bound lowered to 24: caught, ERROR: cycle 6945: bin 1361 mult 1 vote 1 x b2f y ddf r aa9 left 25 cycles after its last closing word, bound 24
+
+``make bench-flipped`` still fails on the inverted exact check, now with 173 errors in the latency run, one for each
+of the 183 bins but the ten that wait behind the bin before. ``make bench`` passed all 12 runs in 4.2 s, the
+latency run taking 7728 cycles where it took 7268, and ``make bench-four-state`` passed all 12 as well.
+
+Sign-off's bench, coverage and mutant checks passed at the top with ``signoff run signoff/tpg_top.toml --only
+lock,design,bench,coverage,mutants -j 4`` (bench 15 of 15 items, coverage 3 of 3, mutants 2 of 2). The 12 runs
+of the chip testbench took 2.2 s of simulation together against the 40 s allowed, and the mutant figures did not
+move: 27 of 30 caught over all and 18 of 20 among control mutants, with the same survivors as before. The partition's
+sign-off checks were not rerun, since its testbench and cases are unchanged.
