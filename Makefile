@@ -25,6 +25,7 @@ help:
 	@echo "make sector-bench     partition testbench runs at the partition's own ports"
 	@echo "make bench-four-state chip testbench runs in the four-state simulator with the bound checkers"
 	@echo "make latency          latency checkers in the chip testbench's latency and workload runs"
+	@echo "make bench-bad-bounds  latency run with each end-to-end bound lowered by one, which must fail"
 	@echo "make verify           MBIST fault injection, reset from unknown, scan shift"
 	@echo "make flat-timing      timing across both levels in every mode at the slow and fast corners"
 	@echo "make check-targets    the targets that sign-off does not measure"

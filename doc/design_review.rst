@@ -48,7 +48,7 @@ First review
        marker and reaches its bin in 12 to 15 cycles.
      - serious
      - A link sends a marker in every cycle without a hit. The pipeline uses eight cycles and at most one of waiting.
-     - ``latency``, a lone hit seen at ``prim_data`` within 24 cycles of its acceptance.
+     - ``latency``, a lone hit seen at ``prim_data`` within 26 cycles of its acceptance.
    * - R6
      - After a reset in mid-traffic the ring restarts at time 0 while the TDC times continue near 1,200,000, so every
        hit is late for about 12,000 cycles.
@@ -78,7 +78,7 @@ First review
        after the first close.
      - serious
      - The 13 cycles count from the last sector's close, and markers in every idle cycle keep the sectors together.
-     - ``latency``, within 21 cycles of the last closing word.
+     - ``latency``, within 25 cycles of the last closing word.
    * - R11
      - The vote ring's flops and adders fill about 85% of a 282 um band between the mask rows.
      - serious

@@ -18,10 +18,10 @@ CHAIN_LIMIT = 500
 PARTITION_IR_PCT = 2.0
 TOP_IR_PCT = 1.0
 CHIP_IR_PCT = 3.0
-HIT_TO_BIN = 11
 CLOSE_TO_PRIMITIVE = 13
-# The bench sees both bounds at the top's ports. A hit whose bin the next words close leaves within 11 + 13 cycles,
-# and a sector closes a bin within 12 cycles of the word that moves its frontier past it (Interface, Latency).
+# The bench sees both bounds at the top's ports. A sector closes a bin within 12 cycles of the word that moves its
+# frontier past it (Interface, Latency), so a hit accepted the cycle before the closing words leaves within
+# 1 + 12 + 13 cycles.
 WORD_TO_CLOSE = 12
 TOP_LAYERS = ("Metal1", "TopMetal1")
 TOP_SUPPLY_LAYER = "TopMetal2"
@@ -254,8 +254,9 @@ def latency(checks, arguments):
         checks.check(False, f"no worst latency line in {arguments.latency_log}")
         return
     hit, close = int(found.group(1)), int(found.group(2))
-    checks.check(hit <= HIT_TO_BIN + CLOSE_TO_PRIMITIVE,
-                 f"worst latency from a hit to its primitive {hit} cycles (at most {HIT_TO_BIN} + {CLOSE_TO_PRIMITIVE})")
+    checks.check(hit <= 1 + WORD_TO_CLOSE + CLOSE_TO_PRIMITIVE,
+                 f"worst latency from a hit to its primitive {hit} cycles"
+                 f" (at most 1 + {WORD_TO_CLOSE} + {CLOSE_TO_PRIMITIVE})")
     checks.check(close <= WORD_TO_CLOSE + CLOSE_TO_PRIMITIVE,
                  f"worst latency from the last closing word {close} cycles"
                  f" (at most {WORD_TO_CLOSE} + {CLOSE_TO_PRIMITIVE})")

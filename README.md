@@ -35,8 +35,8 @@ runs are recorded in `runs/signoff.csv`; each row below names the run record in 
 | flat timing | setup and hold across both levels in all modes, extracted | setup +0.033 ns, hold +0.056 ns (fast); reset bound in shift +4.101 ns | Sign-off of the top at the 52% outline | met |
 | scan chains | at most 500 flops | partition 8 x 407; top 16 x 372 (48 chains, 18,975 flops shifted on the hand-off netlists) | `make verify` | met |
 | throughput | 8.0 hits per cycle (1.1 G hits/s), 2 per sector | 8.000 on the chip testbench, 2.000 on the partition's | sign-off bench and goals checks | met |
-| latency, hit to bin | 11 cycles without contention | worst 8 over 168 hits, 96 of them waiting a cycle for another link (13 with contention) | Latency of the partition and the top | met |
-| latency, close to primitive | 13 cycles without contention | worst 12 over 1,688 bins | Latency of the partition and the top | met |
+| latency, hit to bin | 11 cycles without contention | worst 10 over 264 hits, with hits waiting a cycle for another link and ten-hit backlogs at a close (13 with contention) | Latency of the partition and the top | met |
+| latency, close to primitive | 13 cycles without contention | worst 13 over 1,703 bins, the third of three bins closed by the same words | Latency of the partition and the top | met |
 | partition aspect and utilization | about 1:1.3 at 52% (die 1.32 to 1.40 mm2) | 1020.00 x 1326.78 um (1:1.30, 1.353 mm2), 52.0% of the core by cells and macros | Fourth sign-off of the partition | met |
 | top aspect, channels | about 2:1, at most 30 um (die at most 9.25 mm2) | 4260 x 2130 um (9.074 mm2), channels 29.76 um | Sign-off of the top at the 52% outline; `make check-targets` | met |
 | pins | south edges in the stated order | both levels in order | `make check-targets`, floorplan check | met |
@@ -54,11 +54,12 @@ runs are recorded in `runs/signoff.csv`; each row below names the run record in 
   the oldest bin by the span of the modular time compares. Interface states the limit; no test covers it.
 - The top's DRC runs the kit's main deck without its extra rules, as a release of this size does. The extra rules
   did not finish in 35 minutes on an earlier layout and were not run.
-- The hit-to-bin bound rests on the 168 hits of the latency run, because in the workload every hit meets contention.
-- After the release, Interface's bound on a sector's close was corrected from 8 to 12 cycles after the last closing
-  word, which the partition's timing run reaches with ten hits waiting as the closing words arrive. The chip
-  testbench's monitor still checks 21 cycles from that word to the primitive and 24 from a hit, which its runs meet
-  (18 and 20) but a legal case could exceed; the 24 has not been rechecked against the corrected bound.
+- The hit-to-bin bound rests on the 264 hits of the latency run, because in the workload every hit meets contention.
+- After the release, Interface's end-to-end figures were corrected: a sector closes a bin within 12 cycles of the
+  last closing word (not 8), and the primitive leaves within 25 cycles of that word and 26 of a hit accepted the
+  cycle before it (not 21 and 24). Ten hits waiting as the closing words arrive reach these exactly, in the
+  partition's timing run and the chip's latency run. The requirements' bounds of 11 and 13 cycles are met; the
+  close-to-primitive bound with no cycle to spare.
 - The mutants left alive, with their reasons, are listed in the sign-off records of both levels. Each changes only
   state that no output reads, or shows only in a case that the link rules forbid.
 - The locked planned sizes in the limits (34,000 cells for the partition, 30,000 for the top) are twice the estimates
