@@ -119,7 +119,7 @@ $(BUILD)/%/synth_boxed.v: $(BUILD)/%/synth_boxed.stamp
 # FLOORPLAN
 $(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth.v FORCE
 	$(call stamp,$< $(FLOORPLAN_SCRIPTS) $(call kit_files,$*) \
-	    $(filter-out flow/$*/eco.tcl flow/$*/route.tcl,$(wildcard flow/$*/*.tcl)) \
+	    flow/$*/setup.tcl flow/$*/floorplan.tcl $(wildcard flow/$*/grid.tcl) \
 	    constraints/$*.func.sdc $(LAYOUT_HOOKS),$(LAYOUT))
 
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.stamp
