@@ -10,6 +10,9 @@ module tpg_tb;
   localparam logic [11:0] TRIGGER_WINDOW_END = 12'd3;
 
   localparam longint MBIST_CYCLES = 5143;   // start edge to mbist_done of a full test
+  localparam longint TIME_RANGE = longint'(1) << TIME_BITS;
+  localparam longint LEAD_LIMIT = TIME_RANGE / 2;
+  localparam longint BINS_HELD = 256 + 2 + RESULT_CREDITS;   // closed and not taken, at threshold 0
 
   // RUN SELECTION
   string test;
@@ -77,6 +80,22 @@ module tpg_tb;
   longint mbist_started;
   string flips;                         // checks whose expectation is inverted, to see them fail
   logic flip_exact;
+  logic [31:0] stall_lengths [2];       // from the case: the run and the run beyond the limit
+  int stall_cycles;
+  logic lead_tracking;
+  logic start_seen;
+  logic [LINK_COUNT-1:0] link_timed;
+  longint time_reference;
+  longint start_time;
+  longint link_time [LINK_COUNT];       // latest time, unwrapped
+  logic taken_any;
+  longint taken_bin;                    // last primitive taken, unwrapped
+  longint lead_now;
+  longint largest_lead;
+  longint largest_lead_cycle;
+  int largest_lead_link;
+  int taking_streak [LINK_COUNT];       // cycles in a row with a word taken
+  int stopped_streak [LINK_COUNT];      // cycles in a row with hit_ready low
 
   // DUT
   tpg_top dut (
@@ -518,6 +537,137 @@ module tpg_tb;
     ready_hold <= 1'b0;
   endtask
 
+  // LEAD OVER THE OLDEST OPEN BIN
+  // The oldest open bin lies no later than the first bin whose close point the slowest link has not reached, and
+  // no more than 262 bins past the last primitive taken, because with every bin making a primitive the buffer and
+  // output register hold at most 258 bins and each result FIFO four. The lead counted from that bin is never above
+  // the chip's own.
+  function automatic longint unwrap(input longint near, input logic [TIME_BITS-1:0] value);
+    longint step;
+
+    step = (longint'(value) - near) & (TIME_RANGE - 1);
+    if (step >= TIME_RANGE / 2) begin
+      step -= TIME_RANGE;
+    end
+    return near + step;
+  endfunction
+
+  always @(posedge clk) begin
+    longint newest;
+    longint slowest;
+    longint oldest;
+    int newest_link;
+
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      taking_streak[n] <= accepted[n] ? taking_streak[n] + 1 : 0;
+      stopped_streak[n] <= hit_ready[n] ? 0 : stopped_streak[n] + 1;
+    end
+
+    if (lead_tracking) begin
+      for (int n = 0; n < LINK_COUNT; n++) begin
+        logic [WORD_BITS-1:0] word;
+
+        word = hit_data[WORD_BITS*n +: WORD_BITS];
+        if (accepted[n] && (word[31:30] == TYPE_HIT || word[31:30] == TYPE_MARKER)) begin
+          if (link_timed == '0) begin
+            time_reference = longint'(word[TIME_BITS-1:0]);
+          end
+          link_time[n] = unwrap(link_timed[n] ? link_time[n] : time_reference, word[TIME_BITS-1:0]);
+          link_timed[n] = 1'b1;
+          if (word[31:30] == TYPE_MARKER && word[29] && !start_seen) begin
+            start_time = link_time[n];
+            start_seen = 1'b1;
+          end
+        end
+      end
+      if (prim_valid && prim_ready) begin
+        taken_bin = taken_any ? taken_bin + ((longint'(prim_data[63:52]) - taken_bin) & 4095)
+                              : longint'(prim_data[63:52]);
+        taken_any = 1'b1;
+      end
+
+      if (start_seen && &link_timed) begin
+        newest = link_time[0];
+        newest_link = 0;
+        slowest = link_time[0];
+        for (int n = 1; n < LINK_COUNT; n++) begin
+          if (link_time[n] > newest) begin
+            newest = link_time[n];
+            newest_link = n;
+          end
+          if (link_time[n] < slowest) begin
+            slowest = link_time[n];
+          end
+        end
+        oldest = slowest - CLOSE_MARGIN - start_time < 0 ? 0 : (slowest - CLOSE_MARGIN - start_time) / BIN_WIDTH;
+        if (oldest > (taken_any ? taken_bin : -1) + 1 + BINS_HELD) begin
+          oldest = (taken_any ? taken_bin : -1) + 1 + BINS_HELD;
+        end
+        lead_now = newest - start_time - BIN_WIDTH * oldest;
+        if (lead_now > largest_lead) begin
+          largest_lead = lead_now;
+          largest_lead_cycle = cycle;
+          largest_lead_link = newest_link;
+        end
+      end
+    end
+  end
+
+  function automatic real lead_share(input longint lead);
+    return 100.0 * real'(lead) / real'(LEAD_LIMIT);
+  endfunction
+
+  // STALL AT THE LEAD LIMIT
+  // prim_ready is held low for the first length of the case's stall.hex, the second with +stall=beyond, or
+  // +stall_cycles=N. In the second half of the stall every sector must have a link that takes a word in every
+  // cycle and one whose hit_ready stays low.
+  task automatic run_stall();
+    string which;
+    longint held;
+    longint last_bin;
+    longint start_lead;
+    logic [LINK_COUNT-1:0] taking;
+    logic [LINK_COUNT-1:0] stopped;
+
+    stall_lengths[0] = '0;
+    stall_lengths[1] = '0;
+    $readmemh($sformatf("tests/cases/%s/stall.hex", test), stall_lengths);
+    if (!$value$plusargs("stall=%s", which)) begin
+      which = "limit";
+    end
+    stall_cycles = which == "beyond" ? int'(stall_lengths[1]) : int'(stall_lengths[0]);
+    void'($value$plusargs("stall_cycles=%d", stall_cycles));
+    if (stall_cycles <= 0) begin
+      error($sformatf("no stall length for %s", test));
+    end
+    lead_tracking <= 1'b1;
+
+    wait_trigger(TRIGGER_EVENT);
+    ready_hold <= 1'b1;
+    held = cycle;
+    last_bin = taken_any ? taken_bin : -1;
+    start_lead = lead_now;
+    while (cycle - held < stall_cycles) begin
+      @(posedge clk);
+    end
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      taking[n] = taking_streak[n] >= stall_cycles / 2;
+      stopped[n] = stopped_streak[n] >= stall_cycles / 2;
+    end
+    $display("stall: prim_ready low for %0d cycles from cycle %0d, after the primitive of bin %0d", cycle - held,
+             held, last_bin);
+    $display("stall: lead %0d units at its start, %0d units (%0.2f%% of 2^20) at its end", start_lead, lead_now,
+             lead_share(lead_now));
+    $display("stall: links taking a word in every cycle of its second half %04h, links stopped through it %04h",
+             taking, stopped);
+    for (int s = 0; s < SECTORS; s++) begin
+      if (taking[LINKS*s +: LINKS] == '0 || stopped[LINKS*s +: LINKS] == '0) begin
+        error($sformatf("sector %0d had no link taking markers beside links stopped by full FIFOs", s));
+      end
+    end
+    ready_hold <= 1'b0;
+  endtask
+
   // END OF RUN
   task automatic finish_run();
     int total;
@@ -531,6 +681,11 @@ module tpg_tb;
     if (latency_checks > 0) begin
       $display("worst latency %0d cycles from a hit, %0d from the last closing word", worst_hit_latency,
                worst_close_latency);
+    end
+    if (lead_tracking) begin
+      $display("stall: largest lead %0d units (%0.2f%% of 2^20) on link %0d in cycle %0d", largest_lead,
+               lead_share(largest_lead), largest_lead_link, largest_lead_cycle);
+      $display("FIGURE stall_lead %0d", largest_lead);
     end
     if (test == "workload") begin
       $display("FIGURE hits_per_cycle %0.3f", window_cycles > 0 ? real'(window_hits) / real'(window_cycles) : 0.0);
@@ -600,6 +755,23 @@ module tpg_tb;
     mbist_started = 0;
     barrier_cycles = 0;
     last_progress = 0;
+    stall_cycles = 0;
+    lead_tracking = 1'b0;
+    start_seen = 1'b0;
+    link_timed = '0;
+    time_reference = 0;
+    start_time = 0;
+    taken_any = 1'b0;
+    taken_bin = 0;
+    lead_now = 0;
+    largest_lead = 0;
+    largest_lead_cycle = 0;
+    largest_lead_link = 0;
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      link_time[n] = 0;
+      taking_streak[n] = 0;
+      stopped_streak[n] = 0;
+    end
     hits = 0;
     words = 0;
     window_open = 1'b0;
@@ -624,6 +796,7 @@ module tpg_tb;
       "reset", "model_trace": run_reset();
       "mbist": run_mbist();
       "backpressure": run_backpressure();
+      "stall_limit": run_stall();
       default: begin
       end
     endcase

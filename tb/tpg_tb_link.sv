@@ -1,7 +1,7 @@
 // Link driver that plays one link's entries from its case file.
 module tpg_tb_link #(
   parameter int INDEX = 0,
-  parameter int DEPTH = 8192
+  parameter int DEPTH = 32768
 ) (
   input  logic clk,
   input  logic abort,                   // leave the phase for the next one

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import random
 import sys
+from fractions import Fraction
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
@@ -109,6 +111,7 @@ class Case:
         self.next_probe = 1
         self.next_phase = 1
         self.summary = []
+        self.stall = None
 
     def probe(self):
         ident = self.next_probe
@@ -195,6 +198,8 @@ class Case:
                 value |= probe << (232 + 12 * k)
             lines.append(f"{value:x}\n")
         (folder / "latency.hex").write_text("".join(lines))
+        if self.stall is not None:
+            (folder / "stall.hex").write_text(HEADER + "".join(f"{cycles:x}\n" for cycles in self.stall))
         words = sum(link.word_count() for link in self.links)
         print(f"{self.name}: {words} words, {len(self.expected)} expected entries, {len(self.latency)} latency probes")
         for line in self.summary:
@@ -1230,6 +1235,81 @@ def model_trace(wrong=None):
     return case
 
 
+# STALL AT THE LEAD LIMIT
+LEAD_LIMIT = 1 << 20         # a word must lead the oldest open bin's start by less
+STALL_SHARES = (Fraction(97, 100), Fraction(103, 100))  # of the limit, for the run and the run beyond it
+BINS_HELD = 256 + 2 + 4      # primitive buffer, output register and result FIFO
+CYCLE_UNITS = Fraction(800, 11)
+STALL_MARGIN = 300           # marker words past the longer stall
+STALL_TRAFFIC = 1000         # positions of traffic on the other links from the stall's start
+CATCH_UP_STEP = 500          # time step of the other links' markers after their traffic
+
+
+def stall_lengths():
+    """Cycles of prim_ready low that bring the largest lead to each share of the limit.
+
+    Every bin makes a primitive at threshold 0, so after prim_ready falls the sectors go on closing until the buffer
+    and output register are full (258 primitives) and every result FIFO holds four results, 262 bins past the last
+    primitive taken. With prim_ready high a bin leaves 17 cycles after its last closing word, which lies 500 units past the
+    bin's end, so at the stall's start the links lead the oldest bin not yet taken by about 750 + 17 x 800/11 = 1,986
+    units and the oldest open bin by 750 to 1,000. A link whose FIFO stays empty takes a marker in every cycle and
+    gains 800/11 units a cycle, so a stall of N cycles ends with a lead of 1,986 + N x 800/11 - 262 x 250 units. The
+    limit itself lies at 15,292 cycles, 874 more than 2^20 / (800/11), because the buffer fills first."""
+    at_start = CLOSE_MARGIN + BIN_WIDTH + 17 * CYCLE_UNITS
+    return [math.ceil((share * LEAD_LIMIT - at_start + BINS_HELD * BIN_WIDTH) / CYCLE_UNITS) for share in STALL_SHARES]
+
+
+def stall_limit():
+    """Traffic on every sector, then prim_ready low while one link of each sector takes only markers and the
+    others wait with full FIFOs, long enough that the marker links lead the oldest open bin by 97% of the limit on
+    lead. The run beyond the limit holds prim_ready low for 103% of it on the same streams."""
+    case = Case("stall_limit", 12)
+    rng = case.rng
+    tables = Tables(rng, 128)
+    tables.random_page(0)
+    case.stall = stall_lengths()
+
+    # The start lies 500,000 units below the time wrap, so that the marker links wrap during the stall while the
+    # oldest open bin stays below it.
+    start = (1 << 21) - 500_000
+    load(case, tables, start - 2000, entries=range(32), top_registers=[(link_words.REGISTER_THRESHOLD, 0)])
+    case.start(start)
+    time = lay(case, start + CLOSE_MARGIN + 1, 1000, CLOCK_UNITS, mixed(case, tables.channels, 0.4))
+
+    # STALL
+    # The marker links are link s of sector s and take a word in every cycle of the stall at the rate of the TDC
+    # clock. The other links carry hits on half of their positions until their FIFOs fill after the last close.
+    markers = [4 * s + s for s in range(SECTORS)]
+    case.links[0].trigger(TRIGGER_EVENT)
+    base = time
+    marker_words = max(case.stall) + STALL_MARGIN
+    for k in range(marker_words):
+        time = base + math.floor(k * CYCLE_UNITS)
+        for n, link in enumerate(case.links):
+            if n in markers:
+                link.marker(time)
+            elif k < STALL_TRAFFIC and rng.random() < 0.5:
+                link.hit(rng.choice(tables.channels[n // 4]), max(link.time, time + rng.randrange(36)))
+            elif k < STALL_TRAFFIC:
+                link.marker(max(link.time, time))
+
+    # CATCH-UP
+    # After the release the other links step towards the marker links' last time, two bins a word, and every link
+    # waits at a barrier there. The oldest open bin catches up at the alignment's one bin in two cycles.
+    for n, link in enumerate(case.links):
+        if n not in markers:
+            while link.time + CATCH_UP_STEP < time:
+                link.marker(link.time + CATCH_UP_STEP)
+            link.marker(time)
+    case.phase(hold=True, barrier=True)
+    time = lay(case, time + 1, 400, CLOCK_UNITS, mixed(case, tables.channels, 0.4))
+    case.finish(time + 1000)
+    case.expect(0)
+    case.summary.append(f"prim_ready low for {case.stall[0]} cycles, {case.stall[1]} beyond the limit, "
+                        f"{marker_words} marker words on links {', '.join(str(n) for n in markers)}")
+    return case
+
+
 RUNS = {
     "workload": workload,
     "burst_gap": burst_gap,
@@ -1242,6 +1322,7 @@ RUNS = {
     "mbist": mbist,
     "config": config,
     "model_trace": model_trace,
+    "stall_limit": stall_limit,
 }
 
 
