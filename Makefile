@@ -11,6 +11,7 @@ THREADS ?= 4
 -include tb/sector_bench.mk
 -include tests/verify.mk
 -include tests/latency.mk
+-include tests/limits.mk
 -include scripts/targets.mk
 -include model/murphi/model.mk
 
@@ -26,6 +27,7 @@ help:
 	@echo "make bench-four-state chip testbench runs in the four-state simulator with the bound checkers"
 	@echo "make latency          latency checkers in the chip testbench's latency and workload runs"
 	@echo "make bench-bad-bounds  latency run with each end-to-end bound lowered by one, which must fail"
+	@echo "make stall-limit      prim_ready held low to 97% of the lead limit (stall-limit-beyond: 103%, must fail)"
 	@echo "make verify           MBIST fault injection, reset from unknown, scan shift"
 	@echo "make flat-timing      timing across both levels in every mode at the slow and fast corners"
 	@echo "make check-targets    the targets that sign-off does not measure"
