@@ -1250,11 +1250,12 @@ def stall_lengths():
 
     Every bin makes a primitive at threshold 0, so after prim_ready falls the sectors go on closing until the buffer
     and output register are full (258 primitives) and every result FIFO holds four results, 262 bins past the last
-    primitive taken. With prim_ready high a bin leaves 17 cycles after its last closing word, which lies 500 units past the
-    bin's end, so at the stall's start the links lead the oldest bin not yet taken by about 750 + 17 x 800/11 = 1,986
-    units and the oldest open bin by 750 to 1,000. A link whose FIFO stays empty takes a marker in every cycle and
-    gains 800/11 units a cycle, so a stall of N cycles ends with a lead of 1,986 + N x 800/11 - 262 x 250 units. The
-    limit itself lies at 15,292 cycles, 874 more than 2^20 / (800/11), because the buffer fills first."""
+    primitive taken. With prim_ready high a bin leaves 17 cycles after its last closing word, which lies 500 units
+    past the bin's end, so at the stall's start the links lead the oldest bin not yet taken by about 750 + 17 x
+    800/11 = 1,986 units, and the oldest open bin by 750 to 1,000 units and a cycle or two. A link whose FIFO stays
+    empty takes a marker in every cycle and gains 800/11 units a cycle, so a stall of N cycles ends with a lead of
+    1,986 + N x 800/11 - 262 x 250 units. The limit itself lies at 15,292 cycles, 874 more than 2^20 / (800/11),
+    because the buffer fills first."""
     at_start = CLOSE_MARGIN + BIN_WIDTH + 17 * CYCLE_UNITS
     return [math.ceil((share * LEAD_LIMIT - at_start + BINS_HELD * BIN_WIDTH) / CYCLE_UNITS) for share in STALL_SHARES]
 
