@@ -204,5 +204,6 @@ Changes of the plan that came from later runs get the same treatment.
        (14,400 cycles) its latest time leads the ring by 2^20 units, where modular compares turn.
      - minor
      - None in the design. The specification bounds the lead to 2^20 units, so the L0 serializer must not hold
-       ``prim_ready`` low that long.
-     - Not tested. Listed as a weakness.
+       ``prim_ready`` low that long. This stays a stated limit of the design.
+     - ``stall_limit`` (``make stall-limit``), a stall to 97% of the limit with every primitive checked, and
+       ``make stall-limit-beyond``, the same streams at 103%, which must fail.
