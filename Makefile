@@ -74,7 +74,7 @@ handoff:
 signoff: handoff verify
 	signoff run signoff/tpg_sector.toml -j $(THREADS)
 	signoff run signoff/tpg_top.toml -j $(THREADS)
-	$(MAKE) flat-timing check-targets latency
+	$(MAKE) flat-timing check-targets latency stall-limit stall-limit-beyond
 
 signoff-%:
 	signoff run signoff/$*.toml -j $(THREADS)

@@ -337,9 +337,10 @@ Known limits and open items
 - Both levels give SIGNOFF PASS, and flat timing across both levels with the sign-off extraction meets setup and
   hold in every mode at the slow and fast corners (Sign-off of the top at the 52% outline). The partition's worst
   setup slack is thin, +0.033 ns at the slow corner, on a link path across its south region.
-- ``prim_ready`` must not be held low for 2^20 time units (104.9 us, about 14,400 cycles) or more. During such a
-  stall the links with an empty FIFO keep taking markers until their latest times lead the oldest bin by 2^20
-  units, where the modular time compares turn. The specification states this limit, and no test covers it.
+- ``prim_ready`` must not be held low for about 14,400 cycles (104.9 us, 2^20 time units) after the last close.
+  During such a stall the links with an empty FIFO keep taking markers until their latest times lead the oldest bin
+  by 2^20 units, where the modular time compares turn. The specification states this limit. The chip testbench's
+  ``stall_limit`` run passes with a lead of 97% of 2^20 and fails at 103%, where a sector stops closing bins.
 - The kit's extra DRC rules were not run on the top. Its sign-off runs the main deck in full, and the extra rules
   had not finished after 35 minutes on an earlier layout. The top's LVS takes the partition as clean from the
   partition's own run on the same GDS.

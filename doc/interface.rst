@@ -346,7 +346,8 @@ write has priority over a read. ``prim_valid`` stays high with unchanged data un
 While ``prim_valid`` is low, ``prim_data`` keeps the last primitive shown. A reset of the top's functional logic,
 by ``rst_n`` or by MBIST, clears it to zero.
 Alignment stops when the buffer and output register have no room for every bin in flight, so a full buffer stalls the
-sectors through their credits and loses nothing.
+sectors through their credits and loses nothing. The room counts 257 bins, the 256 entries and one output entry,
+because the second output entry takes a primitive only while the buffer holds none.
 
 Configuration at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~

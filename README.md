@@ -50,8 +50,11 @@ runs are recorded in `runs/signoff.csv`; each row below names the run record in 
 ## Known limits
 
 - The partition's setup margin is thin: +0.033 ns at the slow corner, on a link path across its south region.
-- `prim_ready` must not be held low for 2^20 time units (104.9 us, about 14,400 cycles) or more, or the links can lead
-  the oldest bin by the span of the modular time compares. Interface states the limit; no test covers it.
+- The links must not lead the oldest open bin by 2^20 time units or more, where the modular time compares turn, so
+  the L0 serializer must not hold `prim_ready` low for about 14,400 cycles (104.9 us) after the last close. The
+  `stall_limit` run (`make stall-limit`) holds it low for 14,859 cycles at threshold 0, to a lead of 97% of 2^20,
+  and every primitive matches the model; at 103% the chip stops closing bins, as `make stall-limit-beyond` must
+  show (Stall of prim_ready at the lead limit).
 - The top's DRC runs the kit's main deck without its extra rules, as a release of this size does. The extra rules
   did not finish in 35 minutes on an earlier layout and were not run.
 - The hit-to-bin bound rests on the 264 hits of the latency run, because in the workload every hit meets contention.
@@ -86,6 +89,7 @@ Other targets:
 - `make verify`: MBIST fault injection, the four-state reset check and the scan shift simulation, on the RTL and
   on the hand-off netlists.
 - `make latency`: the latency checkers in the chip testbench's latency and workload runs.
+- `make stall-limit`: the chip testbench's `stall_limit` run, `prim_ready` held low to 97% of the lead limit.
 - `make model`: the protocol models (outside CI; needs the rumur package).
 - `make tpg_sector-final`, `make tpg_top-final`: one level through routing and extraction; `-eco` runs the scripted
   repair round on the routed database.
