@@ -31,11 +31,13 @@ help:
 	@echo "make verify           MBIST fault injection, reset from unknown, scan shift"
 	@echo "make flat-timing      timing across both levels in every mode at the slow and fast corners"
 	@echo "make check-targets    the targets that sign-off does not measure"
+	@echo "make antenna-strict   antenna rules on the top's merged GDS, a diode counted only where its layers reach"
 	@echo "make model            protocol models (outside CI)"
 	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
 	@echo "make handoff-record   list of the hand-off files in runs/handoff.rst"
 	@echo "make clock-latency    clock arrival at each level's registers from its clk pin, at every corner"
 	@echo "make integration-figures  layout tables of the integration notes, from the hand-off"
+	@echo "make signoff-extra-rules  the kit's extra DRC rules on the top, which its working runs leave out"
 	@echo "make signoff          every level from a clean checkout to GDS, then sign-off and the project's checks"
 
 # CI
@@ -75,6 +77,17 @@ signoff: handoff verify
 	signoff run signoff/tpg_sector.toml -j $(THREADS)
 	signoff run signoff/tpg_top.toml -j $(THREADS)
 	$(MAKE) flat-timing check-targets latency stall-limit stall-limit-beyond
+	$(MAKE) -j 2 antenna-strict signoff-extra-rules
 
 signoff-%:
 	signoff run signoff/$*.toml -j $(THREADS)
+
+# The top's working runs leave out the kit's extra DRC rules, which take over an hour on its die. This runs them
+# alone, from a copy of the configuration with them switched on, once the partition's sign-off has passed.
+EXTRA_RULES_BUILD ?= $(BUILD)/signoff_extra
+.PHONY: signoff-extra-rules
+signoff-extra-rules:
+	@mkdir -p $(EXTRA_RULES_BUILD)
+	@sed 's/^extra_rules = false$$/extra_rules = true/' signoff/tpg_top.toml > $(EXTRA_RULES_BUILD)/tpg_top.toml
+	@grep -q '^extra_rules = true$$' $(EXTRA_RULES_BUILD)/tpg_top.toml
+	signoff run $(EXTRA_RULES_BUILD)/tpg_top.toml --only drc -j $(THREADS) --out $(EXTRA_RULES_BUILD)/tpg_top

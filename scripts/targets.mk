@@ -74,3 +74,23 @@ check-targets-bad-input:
 	@! python3 scripts/check_targets.py $(TARGETS_ARGUMENTS) --top-def $(TARGETS_BUILD)/targets_bad/$(FLAT_TOP).def \
 	    --latency-log $(TARGETS_BUILD)/latency.log --results $(TARGETS_BUILD)/targets_bad/targets.txt > /dev/null
 	@grep '^FAIL  channels between partitions' $(TARGETS_BUILD)/targets_bad/targets.txt
+
+# STRICT ANTENNA RULES
+# The kit's antenna deck on the top's merged GDS, with a diode counted only on the layers that reach it. The bad
+# input removes the top's own antenna cells, which guard the nets into the partitions.
+ANTENNA_GDS ?= $(HANDOFF)/$(FLAT_TOP)/$(FLAT_TOP).gds
+ANTENNA_KIT_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_THREADS ?= 4
+ANTENNA_ARGUMENTS = --gds $(ANTENNA_GDS) --top $(FLAT_TOP) --kit-deck $(ANTENNA_KIT_DECK) --threads $(ANTENNA_THREADS)
+
+.PHONY: antenna-strict antenna-strict-bad-input
+
+antenna-strict:
+	@$(PYTHON_EXE) scripts/antenna_strict.py $(ANTENNA_ARGUMENTS) --build $(TARGETS_BUILD)/antenna \
+	    --results $(TARGETS_BUILD)/antenna_strict.txt
+
+antenna-strict-bad-input:
+	@mkdir -p $(TARGETS_BUILD)/antenna_bad
+	@! $(PYTHON_EXE) scripts/antenna_strict.py $(ANTENNA_ARGUMENTS) --strip-cell sg13g2_antennanp \
+	    --build $(TARGETS_BUILD)/antenna_bad --results $(TARGETS_BUILD)/antenna_bad/antenna_strict.txt
+	@grep '^antenna-strict FAIL' $(TARGETS_BUILD)/antenna_bad/antenna_strict.txt

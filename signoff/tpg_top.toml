@@ -116,7 +116,7 @@ to = ["u_sector*.rst_n"]
 modes = ["func", "mbist"]
 reason = "each partition releases rst_n through its own two-flop synchronizer, which the partition's sign-off checks"
 
-# The extra rules of the kit's deck take over an hour on this 8.8 mm2 die. A release leaves them out above
-# 10,000 cells, so the working runs do the same; the main deck still runs in full.
+# The extra rules of the kit's deck take over an hour on this 9.1 mm2 die. A release leaves them out above
+# 10,000 cells, so the working runs do the same, and make signoff-extra-rules runs them on their own.
 [decks]
 extra_rules = false

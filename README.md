@@ -97,6 +97,8 @@ Other targets:
   mode) in `build/handoff/LEVEL`, from each level's hand-off stage, the ECO round for the partition.
 - `make flat-timing`, `make check-targets`: timing across both levels and the targets that sign-off does not
   measure, after a sign-off run of both levels.
+- `make antenna-strict`: the kit's antenna deck on the top's merged GDS with a diode counted only on the layers that
+  reach it, because the partitions' abstracts carry no antenna values (about 25 minutes).
 - `make signoff`: every level from a clean checkout to GDS, then the full sign-off and the project's own checks.
 
 Build results go to `build/`, which may be a link to a cache folder.
