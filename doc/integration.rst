@@ -341,9 +341,11 @@ Known limits and open items
   During such a stall the links with an empty FIFO keep taking markers until their latest times lead the oldest bin
   by 2^20 units, where the modular time compares turn. The specification states this limit. The chip testbench's
   ``stall_limit`` run passes with a lead of 97% of 2^20 and fails at 103%, where a sector stops closing bins.
-- The kit's extra DRC rules were not run on the top. Its sign-off runs the main deck in full, and the extra rules
-  had not finished after 35 minutes on an earlier layout. The top's LVS takes the partition as clean from the
-  partition's own run on the same GDS.
+- The top's sign-off runs the kit's main DRC deck in full, and its extra rules only in a run of their own (``make
+  signoff-extra-rules``, 78 minutes), which passed on the released layout. The top's DRC and LVS take the partition
+  as clean from the partition's own run on the same GDS.
+- The partitions' abstracts carry no antenna values. ``make antenna-strict`` checks the nets across their edges in
+  the merged GDS, with a diode counted only on the layers that reach it, and found no marker.
 - The three SPEF files of a level are the same extraction, because the kit's extraction rules hold one model. The
   sign-off runs extract each corner on their own and read those.
 - The Liberty views model the functional mode only. Timing in ``mbist`` and ``shift`` comes from the SDC of each

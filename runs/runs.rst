@@ -198,3 +198,39 @@ area the cell area without fill (um2). The first column gives the title of the r
      - 0
      - 0
      - 382,075 and 557,050
+   * - Stall of prim_ready at the lead limit
+     - ``671689c``
+     - simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - Release 1.1, partition and top
+     - ``ec722bc``
+     - release
+     - +0.033, +1.081
+     - 0
+     - +0.055, +0.059 (fast)
+     - 0
+     - 0
+     - 382,075 and 557,050
+   * - Extra DRC rules of the kit on the top
+     - ``b865e2b``
+     - sign-off DRC
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+   * - Antenna rules across the partition edges
+     - ``b865e2b``
+     - merged GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (870 without the top's diodes)
+     - n/a

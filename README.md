@@ -21,8 +21,11 @@ through all 48 chains, the four-state reset check and the MBIST fault injection 
 netlists. The pending list of sign-off is empty. Figures come from the layout of commit `b865e2b`, whose sign-off
 runs are recorded in `runs/signoff.csv`; each row below names the run record in `runs/` that gives it.
 
-**Release 1.0** is cut from commit `3b1052d`. A clean checkout of it rebuilt the same layout bit for bit with
-`make signoff`, which passed, and both levels gave SIGNOFF PASS under `signoff run --release` (record Release 1.0).
+**Release 1.1** is cut from commit `ec722bc`, on the same layout as release 1.0 (`3b1052d`), with the corrected
+end-to-end latency figures of Interface and the stall-limit run. A clean checkout of it rebuilt the layout bit for
+bit with `make signoff`, which passed, and both levels gave SIGNOFF PASS under `signoff run --release` (record
+Release 1.1). The kit's extra DRC rules on the top and the strict antenna run, which joined `make signoff` after the
+cut, passed on the same layout.
 
 **RTL freeze:** commit `df0401b`. Every later change of `rtl/` names its reason in its commit; the only one so far
 (`8cfd397`) answers a failing run of the partition's own testbench.
@@ -44,7 +47,7 @@ runs are recorded in `runs/signoff.csv`; each row below names the run record in 
 | MBIST | stuck bit found within 10,000 cycles | 36 of 36 faults, at most 1,294 cycles, on the RTL and on the hand-off netlists; clean test 5,143 cycles | `runs/mbist_faults.log`, `runs/mbist_faults_netlist.log` | met |
 | size | about 83,000 cells, 18 SRAMs | 84,656 cells of both levels in the netlists that sign-off reads, 18 SRAMs | Sign-off of the top at the 52% outline | met |
 | mutants | 85% of 30 and 70% of 20 at each level, the design bench alone | partition 26 of 30, 18 of 20; top 27 of 30, 18 of 20 | sign-off mutants check | met |
-| DRC and LVS | clean | both levels clean, top with the partitions merged | sign-off drc and lvs checks | met |
+| DRC and LVS | clean | both levels clean, top with the partitions merged; the kit's extra rules on the top clean in 78 minutes; antenna rules with diodes counted per layer, 0 markers on the merged top | sign-off drc and lvs checks; Extra DRC rules of the kit on the top; Antenna rules across the partition edges | met |
 | sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels (partition 29 checks, top 30; 30 and 31 in the release runs, which add the record check) | Fourth sign-off of the partition; Sign-off of the top at the 52% outline | met |
 
 ## Known limits
@@ -55,14 +58,14 @@ runs are recorded in `runs/signoff.csv`; each row below names the run record in 
   `stall_limit` run (`make stall-limit`) holds it low for 14,859 cycles at threshold 0, to a lead of 97% of 2^20,
   and every primitive matches the model; at 103% the chip stops closing bins, as `make stall-limit-beyond` must
   show (Stall of prim_ready at the lead limit).
-- The top's DRC runs the kit's main deck without its extra rules, as a release of this size does. The extra rules
-  did not finish in 35 minutes on an earlier layout and were not run.
+- The top's working sign-off runs and every release run leave out the kit's extra DRC rules, as the command does at
+  a release of this size. `make signoff-extra-rules` runs them on the top alone (78 minutes, passed).
 - The hit-to-bin bound rests on the 264 hits of the latency run, because in the workload every hit meets contention.
-- After the release, Interface's end-to-end figures were corrected: a sector closes a bin within 12 cycles of the
-  last closing word (not 8), and the primitive leaves within 25 cycles of that word and 26 of a hit accepted the
-  cycle before it (not 21 and 24). Ten hits waiting as the closing words arrive reach these exactly, in the
-  partition's timing run and the chip's latency run. The requirements' bounds of 11 and 13 cycles are met; the
-  close-to-primitive bound with no cycle to spare.
+- Release 1.0 was checked against end-to-end figures that Interface has since corrected: a sector closes a bin
+  within 12 cycles of the last closing word (not 8), and the primitive leaves within 25 cycles of that word and 26
+  of a hit accepted the cycle before it (not 21 and 24). Ten hits waiting as the closing words arrive reach these
+  exactly, in the partition's timing run and the chip's latency run. Release 1.1 checks the corrected figures. The
+  requirements' bounds of 11 and 13 cycles are met; the close-to-primitive bound with no cycle to spare.
 - The mutants left alive, with their reasons, are listed in the sign-off records of both levels. Each changes only
   state that no output reads, or shows only in a case that the link rules forbid.
 - The locked planned sizes in the limits (34,000 cells for the partition, 30,000 for the top) are twice the estimates
