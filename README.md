@@ -16,9 +16,9 @@ where the hit links and the primitive pins enter. The placed partition and the p
 ## Status
 
 The design is signed off. The sign-off command gives SIGNOFF PASS at both levels, and the project's own checks pass:
-flat timing across both levels in every mode and corner, the target checks, the latency checkers, the scan shift
-through all 48 chains, the four-state reset check and the MBIST fault injection on the RTL and on the hand-off
-netlists. The pending list of sign-off is empty. Figures come from the layout of commit `b865e2b`, whose sign-off
+flat timing across both levels in every mode and corner, the target checks, the latency checkers, the stall-limit
+runs, the strict antenna rules on the merged top, the scan shift through all 48 chains, the four-state reset check
+and the MBIST fault injection on the RTL and on the hand-off netlists. The pending list of sign-off is empty. Figures come from the layout of commit `b865e2b`, whose sign-off
 runs are recorded in `runs/signoff.csv`; each row below names the run record in `runs/` that gives it.
 
 **Release 1.1** is cut from commit `ec722bc`, on the same layout as release 1.0 (`3b1052d`), with the corrected
