@@ -342,7 +342,7 @@ Known limits and open items
   by 2^20 units, where the modular time compares turn. The specification states this limit. The chip testbench's
   ``stall_limit`` run passes with a lead of 97% of 2^20 and fails at 103%, where a sector stops closing bins.
 - The top's sign-off runs the kit's main DRC deck in full, and its extra rules only in a run of their own (``make
-  signoff-extra-rules``, 78 minutes), which passed on the released layout. The top's DRC and LVS take the partition
+  signoff-extra-rules``, 69 minutes), which passed on the released layout. The top's DRC and LVS take the partition
   as clean from the partition's own run on the same GDS.
 - The partitions' abstracts carry no antenna values. ``make antenna-strict`` checks the nets across their edges in
   the merged GDS, with a diode counted only on the layers that reach it, and found no marker.

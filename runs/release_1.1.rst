@@ -84,8 +84,8 @@ Two checks joined ``make signoff`` after the cut (commit ``447d130``) and were r
 
 - ``make antenna-strict`` on the top's hand-off GDS from the release clone: 0 markers over 31 rules in 27 minutes
   (Antenna rules across the partition edges).
-- The kit's extra DRC rules on the top, first in a working run and then by ``make signoff-extra-rules``: passed in
-  78 minutes (Extra DRC rules of the kit on the top).
+- The kit's extra DRC rules on the top, first in a working run (78 minutes) and then by ``make
+  signoff-extra-rules`` (69 minutes): both passed (Extra DRC rules of the kit on the top).
 
 What was not run
 ----------------

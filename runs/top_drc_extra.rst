@@ -9,11 +9,13 @@ layout ``b865e2b`` and with the partition's passing sign-off of the same GDS bes
 Result
 ------
 
-The check passed in 78 minutes, with the partitions and the kit's SRAMs as black boxes that passed their own runs.
+The check passed twice on the same GDS: first from a hand-made copy of the configuration in 78 minutes, then by
+``make signoff-extra-rules THREADS=6`` at commit ``447d130`` in 69 minutes (exit 0). The partitions and the kit's
+SRAMs were black boxes that passed their own runs. The second run's report:
 
 .. code-block:: text
 
-   PASS  drc          3 of 3 items passed, 4672 s
+   PASS  drc          3 of 3 items passed, 4158 s
          note: black boxes, not checked inside: tpg_sector (passed in build/signoff/tpg_sector/report.json)
          note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
          note: density was not checked
@@ -27,12 +29,12 @@ main deck, back end                0            6 min
 extra rules, six parts             1 (M3.d)     8 to 72 min each, in parallel
 =================================  ===========  =======
 
-The latch-up rules (LU.*) took most of the time, 66 and 72 minutes for the two largest parts. One part of the
-extra back-end rules wrote one marker, a Metal3 area of 0.1439 um2 against 0.144 at (2180.0, 773.5), 0.3 um inside
-the south edge of ``u_sector2``, under the partition's ``link_data[20]`` pin. The check counted no item for it. The
-copy that the check reads holds only a band along the partition's edge, and that band cuts off the Via2 pad that
-belongs to this Metal3 shape. In the merged GDS the same polygon has 0.1619 um2, and the partition's own sign-off,
-which runs the extra rules on its whole layout, passes.
+The table gives the first run's times. The latch-up rules (LU.*) took most of the time, 66 and 72 minutes for the
+two largest parts. In both runs one part of the extra back-end rules wrote one marker, a Metal3 area of 0.1439 um2
+against 0.144 at (2180.0, 773.5), 0.3 um inside the south edge of ``u_sector2``, under the partition's
+``link_data[20]`` pin. The check counted no item for it. The copy that the check reads holds only a band along the
+partition's edge, and that band cuts off the Via2 pad that belongs to this Metal3 shape. In the merged GDS the same
+polygon has 0.1619 um2, and the partition's own sign-off, which runs the extra rules on its whole layout, passes.
 
 Not run
 -------

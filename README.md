@@ -47,7 +47,7 @@ cut, passed on the same layout.
 | MBIST | stuck bit found within 10,000 cycles | 36 of 36 faults, at most 1,294 cycles, on the RTL and on the hand-off netlists; clean test 5,143 cycles | `runs/mbist_faults.log`, `runs/mbist_faults_netlist.log` | met |
 | size | about 83,000 cells, 18 SRAMs | 84,656 cells of both levels in the netlists that sign-off reads, 18 SRAMs | Sign-off of the top at the 52% outline | met |
 | mutants | 85% of 30 and 70% of 20 at each level, the design bench alone | partition 26 of 30, 18 of 20; top 27 of 30, 18 of 20 | sign-off mutants check | met |
-| DRC and LVS | clean | both levels clean, top with the partitions merged; the kit's extra rules on the top clean in 78 minutes; antenna rules with diodes counted per layer, 0 markers on the merged top | sign-off drc and lvs checks; Extra DRC rules of the kit on the top; Antenna rules across the partition edges | met |
+| DRC and LVS | clean | both levels clean, top with the partitions merged; the kit's extra rules on the top clean (69 minutes); antenna rules with diodes counted per layer, 0 markers on the merged top | sign-off drc and lvs checks; Extra DRC rules of the kit on the top; Antenna rules across the partition edges | met |
 | sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels (partition 29 checks, top 30; 30 and 31 in the release runs, which add the record check) | Fourth sign-off of the partition; Sign-off of the top at the 52% outline | met |
 
 ## Known limits
@@ -59,7 +59,7 @@ cut, passed on the same layout.
   and every primitive matches the model; at 103% the chip stops closing bins, as `make stall-limit-beyond` must
   show (Stall of prim_ready at the lead limit).
 - The top's working sign-off runs and every release run leave out the kit's extra DRC rules, as the command does at
-  a release of this size. `make signoff-extra-rules` runs them on the top alone (78 minutes, passed).
+  a release of this size. `make signoff-extra-rules` runs them on the top alone (69 minutes, passed).
 - The hit-to-bin bound rests on the 264 hits of the latency run, because in the workload every hit meets contention.
 - Release 1.0 was checked against end-to-end figures that Interface has since corrected: a sector closes a bin
   within 12 cycles of the last closing word (not 8), and the primitive leaves within 25 cycles of that word and 26
