@@ -12,6 +12,7 @@ THREADS ?= 4
 -include tests/verify.mk
 -include tests/latency.mk
 -include tests/limits.mk
+-include tests/vote.mk
 -include scripts/targets.mk
 -include model/murphi/model.mk
 

@@ -324,7 +324,11 @@ is the one with the most votes, the lowest index on a tie. Its entry in the ring
 Primitive format
 ~~~~~~~~~~~~~~~~
 
-A bin makes a primitive when its summed multiplicity is at least the threshold in top register 1.
+A bin makes a primitive when its summed multiplicity is at least the threshold in top register 1 and the summed
+votes of its best candidate (the vote field) are at least the vote threshold in top register 2. A bin below either
+threshold leaves without a primitive, and its place in the primitive buffer is released as for any bin without one.
+Register 2 exists from release 1.2. At its reset value of 0 every bin passes the vote test, so the chip behaves as
+release 1.1 did.
 
 =======  ============  ===================================================
 bits     field         meaning
@@ -361,7 +365,16 @@ register   name             bits   reset   meaning
 =========  ===============  =====  ======  ==========================================
 0          page             2:0    0       ring centre table page
 1          threshold        11:0   1       least summed multiplicity for a primitive
+2          vote threshold   7:0    0       least summed votes of the best candidate
 =========  ===============  =====  ======  ==========================================
+
+Other register numbers are ignored. A bin is judged with the values that registers 1 and 2 hold in the cycle in
+which its best candidate is read from the ring centre table. A write takes effect in the cycle after the top serves
+it, so a bin read in the same cycle as the write is judged with the old value. Seen at the ports, a write travels
+through its sector and the configuration FIFO while bins keep closing, so the order between a write and the bins
+that close around the arrival of its last word is free. A bench that needs an exact outcome puts such writes where
+no bin near them passes under either value. A reset of the top's functional logic, by ``rst_n`` or by MBIST, returns
+both registers to their reset values.
 
 A ring centre table entry holds centre x (payload 15:0), centre y (31:16) and radius (47:32). A table write takes
 one cycle of the table's single port, and the read of a bin in that cycle waits one cycle.

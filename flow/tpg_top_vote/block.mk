@@ -1,0 +1,87 @@
+# The vote threshold change of release 1.2, made on the routed top of release 1.1. The frozen flow builds
+# build/tpg_top as before; this file adds the patched RTL, its synthesis and the change stage on the frozen database.
+# The module keeps the name tpg_top, so the stages run with BLOCK=tpg_top in a build folder of their own.
+VOTE = tpg_top_vote
+VOTE_BUILD = $(BUILD)/$(VOTE)
+VOTE_TREE = $(VOTE_BUILD)/tree
+VOTE_PATCH = eco/vote_threshold.patch
+VOTE_START = $(BUILD)/tpg_top/final
+
+# PATCHED COPY
+# RTL, model, bench and case generator are copied and patched. The bench cases stay where the bench reads them.
+VOTE_COPIED = rtl model tb tests/gen_cases.py tests/checks
+VOTE_COPIED_FILES = $(shell find $(VOTE_COPIED) -type f -not -path '*/__pycache__/*' | sort)
+
+$(VOTE_TREE).stamp: FORCE
+	$(call stamp,$(VOTE_PATCH) $(VOTE_COPIED_FILES),patch -p1)
+
+$(VOTE_TREE)/applied: $(VOTE_TREE).stamp
+	@rm -rf $(VOTE_TREE)
+	@mkdir -p $(VOTE_TREE)/tests
+	@cp -r rtl model tb $(VOTE_TREE)/
+	@cp -r tests/gen_cases.py tests/checks $(VOTE_TREE)/tests/
+	@ln -s $(CURDIR)/tests/cases $(VOTE_TREE)/tests/cases
+	@patch -d $(VOTE_TREE) -p1 --no-backup-if-mismatch --quiet < $(VOTE_PATCH)
+	@echo "$(VOTE): $(VOTE_PATCH) applied to a copy in $(VOTE_TREE)"
+	@touch $@
+
+.PHONY: vote-tree
+vote-tree: $(VOTE_TREE)/applied
+
+tpg_top_vote_RTL = $(patsubst rtl/%,$(VOTE_TREE)/rtl/%,$(tpg_top_RTL))
+
+# SYNTHESIS
+$(VOTE_BUILD)/synth.stamp: $(VOTE_TREE)/applied FORCE
+	$(call stamp,$(VOTE_PATCH) $(tpg_top_RTL) constraints/tpg_top.func.sdc tools/synth.tcl \
+	    $(call kit_files,tpg_top),$(SYNTHESIS) $(SYNTHESIS_EFFORT))
+
+$(VOTE_BUILD)/synth.v: $(VOTE_BUILD)/synth.stamp
+	@mkdir -p $(@D)/logs
+	@echo "$(VOTE): synthesis of the patched RTL"
+	@$(call block_env,tpg_top) BUILD_DIR=$(VOTE_BUILD) $(SYNTHESIS) tpg_top constraints/tpg_top.func.sdc $(@D) \
+	    $(tpg_top_vote_RTL) > $(@D)/logs/synth.log 2>&1 || { tail -20 $(@D)/logs/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-6]' $(@D)/logs/synth.log || true
+
+.PHONY: $(VOTE)-synth
+$(VOTE)-synth: $(VOTE_BUILD)/synth.v
+
+# CHANGE
+# The change's cells and their connections, from the frozen and the patched synthesized netlists.
+VOTE_CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+VOTE_SCAN_FLOPS = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+
+$(VOTE_BUILD)/change_edits.tcl: $(BUILD)/tpg_top/synth.v $(VOTE_BUILD)/synth.v scripts/netlist_change.py scripts/scan_shift.py
+	@mkdir -p $(@D)/logs
+	@python3 scripts/netlist_change.py --start $(BUILD)/tpg_top/synth.v --netlist $(VOTE_BUILD)/synth.v \
+	    --cells $(VOTE_CELL_MODELS) --prefix vote --scan-flops "$(VOTE_SCAN_FLOPS)" --out $@ | tee $(@D)/logs/change_edits.log
+
+# The stage reads the frozen top's routed database and follows the content of every file that it reads.
+$(VOTE_BUILD)/change.stamp: $(VOTE_BUILD)/change_edits.tcl $(BUILD)/tpg_top/final.odb FORCE
+	$(call stamp,$(VOTE_START).odb $(VOTE_BUILD)/change_edits.tcl flow/common/stage.tcl flow/common/kit.tcl \
+	    flow/common/scan.tcl flow/tpg_top/setup.tcl flow/tpg_top_vote/setup.tcl flow/tpg_top_vote/change.tcl \
+	    $(call kit_files,tpg_top) constraints/tpg_top.func.sdc $(LAYOUT_HOOKS),$(LAYOUT))
+
+$(VOTE_BUILD)/change.odb: $(VOTE_BUILD)/change.stamp
+	@mkdir -p $(@D)/logs
+	@echo "$(VOTE): change on the routed top"
+	@$(call block_env,tpg_top) BUILD_DIR=$(VOTE_BUILD) CHANGE_START=$(VOTE_START).odb \
+	    CHANGE_EDITS=$(VOTE_BUILD)/change_edits.tcl $(LAYOUT) flow/tpg_top_vote/change.tcl \
+	    > $(@D)/logs/change.log 2>&1 || { tail -20 $(@D)/logs/change.log; exit 1; }
+	@grep -E '^(SCAN|CHANGE|CHECK|TIMING)' $(@D)/logs/change.log || true
+
+# GDS
+$(VOTE_BUILD)/change_gds.stamp: $(VOTE_BUILD)/change.odb FORCE
+	$(call stamp,$(VOTE_BUILD)/change.def flow/common/gds.py $(LAYER_MAP) $(TECH_LEF) $(CELL_LEF) $(tpg_top_MACRO_LEFS) \
+	    $(CELL_GDS) $(tpg_top_MACRO_GDS),$(GDS_MERGE))
+
+$(VOTE_BUILD)/change.gds: $(VOTE_BUILD)/change_gds.stamp
+	@echo "$(VOTE): GDS of change"
+	@$(GDS_MERGE) --def $(VOTE_BUILD)/change.def --top tpg_top --map $(LAYER_MAP) --out $@ \
+	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(tpg_top_MACRO_LEFS)) $(addprefix --gds ,$(CELL_GDS) $(tpg_top_MACRO_GDS)) \
+	    > $(VOTE_BUILD)/logs/change_gds.log 2>&1 || { tail -5 $(VOTE_BUILD)/logs/change_gds.log; exit 1; }
+	@grep '^GDS' $(VOTE_BUILD)/logs/change_gds.log
+
+.PHONY: $(VOTE)-change $(VOTE)-gds
+$(VOTE)-change: $(VOTE_BUILD)/change.odb
+$(VOTE)-gds: $(VOTE_BUILD)/change.gds
