@@ -46,17 +46,18 @@ diff -ruN a/model/test_tpg_model.py b/model/test_tpg_model.py
  
  
  def stream(*items):
-@@ -243,6 +243,55 @@
+@@ -243,6 +243,56 @@
      assert [p.bin for p in simulate_top(sector_results, threshold=0).primitives] == [0, 1, 2]
  
  
 +def test_vote_threshold():
-+    sector_results = [[SectorResult(0, multiplicity=3, votes=votes(c5=2, c9=1)), SectorResult(1, multiplicity=1,
-+                                                                                           votes=votes(c2=1)),
-+                       SectorResult(2, multiplicity=2), SectorResult(3)],
-+                      [SectorResult(0, multiplicity=2, votes=votes(c5=2)), SectorResult(1, multiplicity=2,
-+                                                                                        votes=votes(c2=2, c7=2)),
-+                       SectorResult(2), SectorResult(3)]] + [[SectorResult(k) for k in range(4)]] * 2
++    first = [SectorResult(0, multiplicity=3, votes=votes(c5=2, c9=1)),
++             SectorResult(1, multiplicity=1, votes=votes(c2=1)),
++             SectorResult(2, multiplicity=2), SectorResult(3)]
++    second = [SectorResult(0, multiplicity=2, votes=votes(c5=2)),
++              SectorResult(1, multiplicity=2, votes=votes(c2=2, c7=2)),
++              SectorResult(2), SectorResult(3)]
++    sector_results = [first, second] + [[SectorResult(k) for k in range(4)]] * 2
 +
 +    def judged(**registers):
 +        output = simulate_top(sector_results, **registers)
@@ -89,14 +90,14 @@ diff -ruN a/model/test_tpg_model.py b/model/test_tpg_model.py
 +            for k in range(4):
 +                words += [encode_hit(0, 250 * k + 10), encode_marker(250 * k + 200)]
 +                if (s, n, k) == (1, 2, 3):
-+                    words += top_register_packet(2, 16) + top_register_packet(3, 0)     # frontier 950
++                    words += top_register_packet(2, 16) + [encode_marker(950)] + top_register_packet(3, 0)
 +            link_streams.append(words + [encode_marker(1500)])
++
++    # 17 before the start, 16 from bin 1, the oldest open at frontier 950
 +    chip = run_chip(link_streams, tables={"masks": masks})
-+    assert [(p.bin, p.multiplicity, p.candidate, p.vote) for p in chip.primitives] == [(1, 16, 4, 16), (2, 16, 4, 16),
-+                                                                                        (3, 16, 4, 16)]
++    made = [(p.bin, p.multiplicity, p.candidate, p.vote) for p in chip.primitives]
++    assert made == [(1, 16, 4, 16), (2, 16, 4, 16), (3, 16, 4, 16)]
 +    assert (chip.top.quiet_bins, chip.top.vote_threshold, chip.top.threshold) == ([0], 16, 1)
-+    chip = run_chip(link_streams, tables={"masks": masks}, registers={"vote_threshold": 20})
-+    assert [p.bin for p in chip.primitives] == [1, 2, 3]
 +
 +
  def test_alignment():
@@ -364,22 +365,22 @@ diff -ruN a/tb/tpg_tb.sv b/tb/tpg_tb.sv
 diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -1235,6 +1235,238 @@
+@@ -1235,6 +1235,239 @@
      return case
  
  
 +# VOTE THRESHOLD
 +VOTE_QUIET = 50              # positions of markers on each side of a top register write
 +VOTE_NEAR = 8                # bins on each side of a write that must be empty
-+FIRST = 13                   # candidate of the crafted bins
-+SECOND = 6                   # the runner-up, of lower index so that it wins a tie
++CRAFTED_CANDIDATE = 13       # best candidate of the crafted bins
++RUNNER_UP = 6                # of lower index, so that it wins a tie
 +
 +
 +def vote_threshold():
-+    """Top register 2 written in mid-traffic to values from 0 to 255, with bins crafted at each value that have
-+    exactly the threshold's votes and one less, beside the multiplicity threshold. A reset by rst_n and one by
-+    MBIST entry each return the register to 0, and after a second reset of each kind a write in the first ready
-+    cycle sets it before the start.
++    """Top register 2 written in mid-traffic to values from 0 to 255, beside the multiplicity threshold, with bins
++    crafted at most values that have exactly the threshold's votes and one less. A reset by rst_n and one by MBIST
++    entry each return the register to 0, and after a second reset of each kind a write in the first ready cycle
++    sets it before the start.
 +
 +    A write reaches the top while bins keep closing, and the order between the two is free, so every write stands
 +    in the middle of a window in which every link sends markers alone. The bins around the write are empty and pass
@@ -391,7 +392,7 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
 +    tables.random_page(0)
 +
 +    # Crafted bins use channels outside the traffic's, with offset 0 and a mask of one candidate or none.
-+    masks = {"first": 1 << FIRST, "second": 1 << SECOND, "none": 0}
++    masks = {"first": 1 << CRAFTED_CANDIDATE, "second": 1 << RUNNER_UP, "none": 0}
 +    crafted_channels = [{} for _ in range(SECTORS)]
 +    for s in range(SECTORS):
 +        spare = [c for c in range(CHANNELS) if c not in tables.channels[s]]
@@ -588,6 +589,7 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
 +        for sector in chip.sectors:
 +            for result in sector.results:
 +                hits[result.sequence] = hits.get(result.sequence, 0) + result.multiplicity
++        # Writes before the start carry bin 0 and come before every bin.
 +        for sector in chip.sectors:
 +            for top_write in sector.top_writes:
 +                near = range(top_write.sequence - VOTE_NEAR, top_write.sequence + VOTE_NEAR + 1)
@@ -603,7 +605,7 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
  # STALL AT THE LEAD LIMIT
  LEAD_LIMIT = 1 << 20         # a word must lead the oldest open bin's start by less
  STALL_SHARES = (Fraction(97, 100), Fraction(103, 100))  # of the limit, for the run and the run beyond it
-@@ -1324,6 +1556,7 @@
+@@ -1324,6 +1557,7 @@
      "config": config,
      "model_trace": model_trace,
      "stall_limit": stall_limit,

@@ -9,6 +9,13 @@ synth = "build/tpg_top_vote/synth.v"
 def = "build/tpg_top_vote/change.def"
 gds = "build/tpg_top_vote/change.gds"
 
+# The bench holds twelve runs at most. The second back-pressure seed, which plays the same cases as the first with
+# another prim_ready pattern, gave its place to vote_threshold and runs here and in make vote-bench.
+[[extra_bench]]
+top = "tpg_tb"
+files = ["build/tpg_top_vote/tree/tb/tpg_tb_link.sv", "build/tpg_top_vote/tree/tb/tpg_tb_monitor.sv", "build/tpg_top_vote/tree/tb/tpg_tb.sv"]
+plusargs = ["+test=backpressure +seed=2"]
+
 [frozen]
 start = "build/tpg_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

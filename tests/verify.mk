@@ -14,7 +14,8 @@ VERIFY_TOP_FILES = $(VERIFY_RTL) $(VERIFY_SRAM_MODELS) $(VERIFY_CELL_MODELS)
 # The benches still import the package for its constants.
 VERIFY_CHIP = tpg_top
 VERIFY_LEVELS = tpg_sector tpg_top
-handoff_netlist = $(BUILD)/$(1)/$(call handoff_stage,$(1)).v
+# VERIFY_NETLIST_<level> names another netlist of a level, such as a change on its hand-off layout.
+handoff_netlist = $(or $(VERIFY_NETLIST_$(1)),$(BUILD)/$(1)/$(call handoff_stage,$(1)).v)
 level_netlists = $(call handoff_netlist,$(1)) $(foreach box,$(call boxes_of,$(1)),$(call handoff_netlist,$(box)))
 VERIFY_NETLISTS = $(addprefix --netlist ,$(call level_netlists,$(VERIFY_CHIP)))
 VERIFY_NETLIST_FILES = rtl/tpg_pkg.sv $(VERIFY_SRAM_MODELS) $(VERIFY_CELL_MODELS)

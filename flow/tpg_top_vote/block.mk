@@ -32,7 +32,7 @@ tpg_top_vote_RTL = $(patsubst rtl/%,$(VOTE_TREE)/rtl/%,$(tpg_top_RTL))
 
 # SYNTHESIS
 $(VOTE_BUILD)/synth.stamp: $(VOTE_TREE)/applied FORCE
-	$(call stamp,$(VOTE_PATCH) $(tpg_top_RTL) constraints/tpg_top.func.sdc tools/synth.tcl \
+	$(call stamp,$(tpg_top_vote_RTL) constraints/tpg_top.func.sdc tools/synth.tcl \
 	    $(call kit_files,tpg_top),$(SYNTHESIS) $(SYNTHESIS_EFFORT))
 
 $(VOTE_BUILD)/synth.v: $(VOTE_BUILD)/synth.stamp
@@ -85,3 +85,51 @@ $(VOTE_BUILD)/change.gds: $(VOTE_BUILD)/change_gds.stamp
 .PHONY: $(VOTE)-change $(VOTE)-gds
 $(VOTE)-change: $(VOTE_BUILD)/change.odb
 $(VOTE)-gds: $(VOTE_BUILD)/change.gds
+
+# SIGN-OFF EXTRA RULES
+# As for the frozen top, the kit's extra DRC rules run alone from a copy of the configuration.
+VOTE_EXTRA_BUILD ?= $(VOTE_BUILD)/signoff_extra
+.PHONY: $(VOTE)-extra-rules
+$(VOTE)-extra-rules:
+	@mkdir -p $(VOTE_EXTRA_BUILD)
+	@sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(VOTE).toml > $(VOTE_EXTRA_BUILD)/$(VOTE).toml
+	@grep -q '^extra_rules = true$$' $(VOTE_EXTRA_BUILD)/$(VOTE).toml
+	signoff run $(VOTE_EXTRA_BUILD)/$(VOTE).toml --only drc -j $(THREADS) --out $(VOTE_EXTRA_BUILD)/$(VOTE)
+
+# THE PROJECT'S CHECKS ON THE CHANGED TOP
+# The same targets as for release 1.1, pointed at the change's layout, its sign-off run and the patched copy of the
+# RTL, bench and checkers. The bench cases stay in tests/cases, which the bench reads from the project's root.
+VOTE_SIGNOFF = $(BUILD)/signoff/$(VOTE)
+vote_copy = $(patsubst rtl/%,$(VOTE_TREE)/rtl/%,$(patsubst tb/%,$(VOTE_TREE)/tb/%,$(patsubst tests/checks/%,$(VOTE_TREE)/tests/checks/%,$(1))))
+VOTE_BENCH = BENCH_RTL="$(call vote_copy,$(BENCH_RTL))" BENCH_TB="$(call vote_copy,$(BENCH_TB))" \
+    BENCH_CHECKS="$(call vote_copy,$(BENCH_CHECKS))"
+VOTE_TARGETS_BUILD = $(VOTE_BUILD)/targets
+VOTE_VERIFY = VERIFY_BUILD=$(VOTE_BUILD)/verify VERIFY_RTL="$(call vote_copy,$(VERIFY_RTL))" \
+    VERIFY_NETLIST_tpg_top=$(VOTE_BUILD)/change.v VERIFY_NETLIST_FILES="$(call vote_copy,$(VERIFY_NETLIST_FILES))" \
+    MBIST_LOG=$(VOTE_BUILD)/verify/mbist_faults.log MBIST_NETLIST_LOG=runs/mbist_faults_vote_netlist.log
+
+.PHONY: $(VOTE)-checks $(VOTE)-flat-timing $(VOTE)-check-targets $(VOTE)-latency $(VOTE)-stall-limit $(VOTE)-verify
+.PHONY: $(VOTE)-antenna-strict
+
+$(VOTE)-checks: $(VOTE)-flat-timing $(VOTE)-check-targets $(VOTE)-latency $(VOTE)-stall-limit $(VOTE)-verify
+
+$(VOTE)-flat-timing:
+	$(MAKE) --no-print-directory flat-timing FLAT_SIGNOFF_tpg_top=$(VOTE_SIGNOFF) TARGETS_BUILD=$(VOTE_TARGETS_BUILD)
+
+$(VOTE)-check-targets: $(VOTE_TREE)/applied
+	$(MAKE) --no-print-directory check-targets TARGETS_SIGNOFF_tpg_top=$(VOTE_SIGNOFF) \
+	    TARGETS_LAYOUT_tpg_top=$(VOTE_BUILD)/change TARGETS_BUILD=$(VOTE_TARGETS_BUILD) \
+	    TARGETS_LATENCY_RUN='$(MAKE) -s --no-print-directory -f tb/bench.mk bench-run RUN=test=latency BENCH_BUILD=$(VOTE_TARGETS_BUILD)/bench $(VOTE_BENCH)'
+
+$(VOTE)-latency: $(VOTE_TREE)/applied
+	$(MAKE) --no-print-directory latency $(VOTE_BENCH) LATENCY_CHECKS="$(call vote_copy,$(LATENCY_CHECKS))" \
+	    LATENCY_BUILD=$(VOTE_BUILD)/latency
+
+$(VOTE)-stall-limit: $(VOTE_TREE)/applied
+	$(MAKE) --no-print-directory stall-limit stall-limit-beyond $(VOTE_BENCH) STALL_BUILD=$(VOTE_BUILD)/stall
+
+$(VOTE)-verify: $(VOTE_TREE)/applied $(VOTE_BUILD)/change.odb
+	$(MAKE) --no-print-directory mbist-faults mbist-faults-netlist reset-x reset-x-netlist scan-shift-tpg_top $(VOTE_VERIFY)
+
+$(VOTE)-antenna-strict: $(VOTE_BUILD)/change.gds
+	$(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(VOTE_BUILD)/change.gds TARGETS_BUILD=$(VOTE_TARGETS_BUILD)
