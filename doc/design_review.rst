@@ -207,3 +207,80 @@ Changes of the plan that came from later runs get the same treatment.
        ``prim_ready`` low that long. This stays a stated limit of the design.
      - ``stall_limit`` (``make stall-limit``), a stall to 97% of the limit with every primitive checked, and
        ``make stall-limit-beyond``, the same streams at 103%, which must fail.
+
+Review of the vote threshold change
+-----------------------------------
+
+The vote threshold change of release 1.2 (the plan in the vote threshold change note, and Interface) was reviewed
+in the same way by a reviewer with no part in it, given only the requirements, Interface, the change's plan and the
+chip's plan. The cases worked without a fault were a first write after each reset, a write at MBIST entry and after
+its exit, MBIST with register 2 set, the reset of the new flops in shift, the chain limits, a discarded bin with the
+primitive buffer full, the latency bounds, thresholds 0 and 253 to 255 (the summed votes reach at most 252), ties,
+register numbers that share low bits with 2, the compare's timing and the layout goals. V8 came from the bench's
+own probe of the two top modules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - With ``prim_ready`` low the result FIFOs at the top hold four closed bins. A write to register 2 accepted
+       1,000 cycles after they closed still reaches them, since they are read from the table only after
+       ``prim_ready`` rises. Interface had made only bins that close around the write's arrival free, and gave no
+       window a bench could place writes by.
+     - serious
+     - Interface states the rule by port events: a bin that left before the write's last word is judged with the
+       old value, a bin whose last closing word comes after the write is served with the new one, and every other
+       bin, those waiting at the top included, is free. No cycle count of the write's path is given.
+     - ``vote_threshold``, each write in 100 positions of markers only, and a generator that stops on any bin with
+       hits within 8 bins of a write.
+   * - V2
+     - A release 1.1 run that wrote register 2, then ignored, would now lose primitives, so "at reset value 0 the
+       chip behaves as release 1.1" was false as stated.
+     - minor
+     - Interface: as release 1.1 while register 2 is not written. No release 1.1 case writes register 2 (the
+       config run writes register 3).
+     - Every release 1.1 run on the patched RTL (``make vote-bench``) and on the change's netlists (sign-off's gate
+       simulation of the change); ``vote_threshold`` writes registers 3 and 258.
+   * - V3
+     - The plan did not say that the 8 flops are made as scan flops or where the new gate's test enable goes. Left
+       tied, the gate would open in shift only when the shifted decode is true, and chain 39 would drop bits.
+     - serious
+     - The change stage makes them ``sg13g2_sdfrbpq_1``, as ``u_config/threshold[3]``, and joins the gate's test
+       enable to that of ``u_config/u_threshold_gate``. The plan says so.
+     - Scan shift through all 48 chains of the change's netlists (``make tpg_top_vote-verify``), chain 39 at 380.
+   * - V4
+     - A write with payload 0x0105 could set register 2 to 5, to 255 or not at all: Interface did not say which bits
+       a register takes.
+     - minor
+     - Interface: a register takes the low payload bits, as many as it holds.
+     - ``vote_threshold``, writes with bits above 7:0 set; the model's self-test.
+   * - V5
+     - The chip plan gave 6,879 top registers (the first RTL) beside 5,951, and no chain length after the change.
+     - minor
+     - The plan gives 5,951 registers, 372 flops a chain (one 371), and 380 in chain 39 after the change.
+     - Scan shift through all 48 chains, which traces every chain from the netlist.
+   * - V6
+     - Interface said a reset clears every register, but top register 1 resets to 1 and the sector registers to
+       1111 and 16, so a bench would expect primitives for empty bins.
+     - minor
+     - Interface: a reset returns every register to its reset value.
+     - ``reset`` and ``vote_threshold``, empty bins after each reset make no primitive.
+   * - V7
+     - The chip plan gave the southern strip as 736 um in its table and 743 um in its outline sum.
+     - minor
+     - The table gives 743 um, with rows in 735.66 um of it.
+     - Floorplan log of the top (``STRIP: 735.66 um high``).
+   * - V8
+     - Interface said a bin is judged with the register values of its table read cycle, but the compare registers
+       ``entry_pass`` one cycle later, so a bin read in the cycle in which a write is served sees the new value.
+       The same holds for register 1 since release 1.1.
+     - minor
+     - Interface states the cycle after the table read. The RTL is unchanged.
+     - Not seen at the ports, where this order is free (V1). Shown only by a probe of ``top_config`` and
+       ``top_primitive`` outside the project's runs.

@@ -327,8 +327,8 @@ Primitive format
 A bin makes a primitive when its summed multiplicity is at least the threshold in top register 1 and the summed
 votes of its best candidate (the vote field) are at least the vote threshold in top register 2. A bin below either
 threshold leaves without a primitive, and its place in the primitive buffer is released as for any bin without one.
-Register 2 exists from release 1.2. At its reset value of 0 every bin passes the vote test, so the chip behaves as
-release 1.1 did.
+Register 2 exists from release 1.2. At its reset value of 0 every bin passes the vote test, so while register 2 is
+not written the chip behaves as release 1.1 did. In release 1.1 a write to register 2 was ignored.
 
 =======  ============  ===================================================
 bits     field         meaning
@@ -368,13 +368,18 @@ register   name             bits   reset   meaning
 2          vote threshold   7:0    0       least summed votes of the best candidate
 =========  ===============  =====  ======  ==========================================
 
-Other register numbers are ignored. A bin is judged with the values that registers 1 and 2 hold in the cycle in
-which its best candidate is read from the ring centre table. A write takes effect in the cycle after the top serves
-it, so a bin read in the same cycle as the write is judged with the old value. Seen at the ports, a write travels
-through its sector and the configuration FIFO while bins keep closing, so the order between a write and the bins
-that close around the arrival of its last word is free. A bench that needs an exact outcome puts such writes where
-no bin near them passes under either value. A reset of the top's functional logic, by ``rst_n`` or by MBIST, returns
-both registers to their reset values.
+A register takes the low bits of the payload, as many as it holds, and the higher bits are ignored. Other register
+numbers are ignored, the full 10-bit number being compared.
+
+A bin is judged with the values that registers 1 and 2 hold in the cycle after the one in which its best candidate
+is read from the ring centre table. A write takes effect in the cycle after the top serves it, so a bin read in the
+cycle in which the write is served is judged with the new value, and a bin read one cycle earlier with the old one. Seen at the ports, a write travels through its sector and the configuration FIFO while
+bins keep closing, and bins may wait at the top for the table read while ``prim_ready`` is low. A bin that leaves the
+top before the acceptance of the write's last word is therefore judged with the old value, and a bin whose last
+closing word is accepted after the write is served with the new one. For every other bin the order is free, which
+includes every bin that waits at the top while the write is served. A bench that needs an exact outcome puts writes
+where no bin in that window passes under either value. A reset of the top's functional logic, by ``rst_n`` or by
+MBIST, returns both registers to their reset values.
 
 A ring centre table entry holds centre x (payload 15:0), centre y (31:16) and radius (47:32). A table write takes
 one cycle of the table's single port, and the read of a bin in that cycle waits one cycle.
@@ -411,7 +416,7 @@ Reset
 -----
 
 ``rst_n`` asserts asynchronously. Each level releases it through its own two-flop synchronizer, which ``test_mode``
-bypasses. ``test_mode`` is static: it may change only while ``rst_n`` is low. A reset clears every register and
+bypasses. ``test_mode`` is static: it may change only while ``rst_n`` is low. A reset returns every register to its reset value and
 keeps the SRAM contents. While the logic behind a port is in reset, ``link_ready``, ``hit_ready``, ``res_valid``,
 ``cfg_valid`` and ``prim_valid`` are low, so no port accepts or offers a transfer. ``res_live`` is low as well,
 which includes the time that ``bist_mode`` holds the partition in reset. ``hit_ready`` rises within four cycles of

@@ -174,7 +174,7 @@ item                            value
 die                             4260 x 2130 um (2:1, 9.07 mm2)
 partitions, lower left corner   (45.36, 773.22), then every 1049.76 um
 channels between partitions     29.76 um
-southern strip                  4260 x 736 um, rows only here
+southern strip                  4260 x 743 um, rows only here (735.66 um of them)
 macros in the strip             164,000 um2
 top cells                       15,681 cells after synthesis, 5,951 registers
 ==============================  ====================================================
@@ -184,7 +184,8 @@ spare area keeps the link corridors and the BIST nets clear and leaves room for 
 so no cell can be placed in the channels or above the partitions.
 
 The first top RTL had 6,879 registers, which 12 chains would have held at 574 flops each, over the limit of 500.
-The top therefore has 16 chains. With the 5,951 registers of the frozen RTL they hold 372 flops each.
+The top therefore has 16 chains. With the 5,951 registers of the frozen RTL they hold 372 flops each (the last
+one 371), and the vote threshold change adds its 8 flops to chain 39, which then holds 380.
 
 Pins
 ~~~~
@@ -257,7 +258,7 @@ drives three kinds of sinks.
 
 - The four partitions' ``clk`` pins, on each partition's south edge. Each partition has its own tree behind its
   pin, and its timing views give that tree's insertion delay.
-- The top's registers, 6,879 after synthesis.
+- The top's registers, 5,951 in the frozen RTL (5,959 with the vote threshold change).
 - The two top SRAMs and the clock gates of their read data registers.
 
 The top's tree is balanced to the partitions' clock pins with the insertion delay that their views give, so that a

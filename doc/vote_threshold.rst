@@ -44,14 +44,16 @@ Layout of the change
 
 The change stage (``flow/tpg_top_vote/change.tcl``) reads the frozen top's routed database and:
 
-1. creates the new cells, joins their pins to the frozen nets named by the edit list, and joins the reset, scan
-   enable and gate clock pins where the reference cells ``u_config/threshold[3]`` and ``u_config/u_threshold_gate``
-   take theirs,
+1. creates the new cells, the flops as the scan flop that ``u_config/threshold[3]`` is (``sg13g2_sdfrbpq_1``),
+   joins their pins to the frozen nets named by the edit list, and joins the flops' reset and scan enable pins to
+   the nets of ``u_config/threshold[3]`` and the new gate's clock and test enable pins to those of
+   ``u_config/u_threshold_gate``, so that in shift the gate is open and the flops shift with the chain,
 2. removes the cells that fed only the replaced input,
 3. gives the new clock gate the two inverter stages that the tree gave the reference gate, with four registers on
    each leaf, so that the new registers are clocked like the registers that feed them,
 4. places each new cell at the mean place of its neighbours and legalizes with every frozen cell locked,
-5. stitches the 8 new flops into the chain of the nearest frozen flop, right after it (chain 39, 380 flops),
+5. stitches the 8 new flops into the chain of the nearest frozen flop, right after it (chain 39, which grows from
+   372 to 380 flops),
 6. repairs fanout, slew, hold and setup with every frozen cell and every net that reaches no new cell held,
 7. routes incrementally: only nets that reach a new cell lose their wires, then antenna repair, detailed route and
    fill,
