@@ -286,7 +286,7 @@ file                   content
 ``LEVEL_typ.lib``      the same at 1.20 V and 25 C
 ``LEVEL_fast.lib``     the same at 1.32 V and -40 C
 ``LEVEL.v``            netlist of the hand-off stage, scan chains and clock tree included
-``LEVEL_CORNER.spef``  extraction of the hand-off stage, one file under each corner's name
+``LEVEL_CORNER.spef``  extraction of the hand-off stage at the corner's RC
 ``LEVEL_MODE.sdc``     constraints of ``func``, ``mbist`` and ``shift`` as the timer read them on the hand-off layout
 =====================  =========================================================================================
 
@@ -295,6 +295,19 @@ corners loaded the fast view took the slow corner's clock-to-output. The driving
 constraints, since they would otherwise count into every arc of the view. Each SDC resolves the port budgets
 against the register that the mean clock arrival picks on that layout, so it reads without the sign-off helper
 that the source constraints call.
+
+The SPEF files are extracted from the hand-off stage's DEF with the flow platform's extraction rules and the
+technology LEF's via resistance (20 ohms a cut from Via1 to Via4). The rules hold one model, so the three files of a
+level carry the same values and differ only in the capacitance unit of their header, which puts every capacitance
+12% above the extracted one at the slow corner and 12% below it at the fast corner. The resistance is as extracted
+at every corner. This is the RC at which sign-off times each corner, and a reader of the files must apply the
+header's ``*C_UNIT``.
+
+``make flat-timing-handoff`` times both levels flat from the hand-off folders alone, their netlists and SPEF files,
+in every mode at all three corners. On the release layout it gives the worst setup and hold slack of the flat run
+on sign-off's own extraction in every mode and corner, to the picosecond (run record Hand-off SPEF at each corner's
+RC). The files are written by OpenROAD, because the layout tool's own extraction read 1.9% more capacitance on the
+partition and put the flat run's slow-corner setup slack at -0.024 ns against sign-off's +0.033 ns.
 
 Partition budgets
 -----------------
@@ -335,8 +348,9 @@ Known limits and open items
 ---------------------------
 
 - Both levels give SIGNOFF PASS, and flat timing across both levels with the sign-off extraction meets setup and
-  hold in every mode at the slow and fast corners (Sign-off of the top at the 52% outline). The partition's worst
-  setup slack is thin, +0.033 ns at the slow corner, on a link path across its south region.
+  hold in every mode at the slow and fast corners (Sign-off of the top at the 52% outline). Flat timing from the
+  hand-off files gives the same slack. The partition's worst setup slack is thin, +0.033 ns at the slow corner, on
+  a link path across its south region.
 - ``prim_ready`` must not be held low for about 14,400 cycles (104.9 us, 2^20 time units) after the last close.
   During such a stall the links with an empty FIFO keep taking markers until their latest times lead the oldest bin
   by 2^20 units, where the modular time compares turn. The specification states this limit. The chip testbench's
@@ -346,8 +360,10 @@ Known limits and open items
   as clean from the partition's own run on the same GDS.
 - The partitions' abstracts carry no antenna values. ``make antenna-strict`` checks the nets across their edges in
   the merged GDS, with a diode counted only on the layers that reach it, and found no marker.
-- The three SPEF files of a level are the same extraction, because the kit's extraction rules hold one model. The
-  sign-off runs extract each corner on their own and read those.
+- The Liberty views and the clock latency table still come from the hand-off stage's own extraction, which has the
+  nominal capacitance at every corner and a tenth of the LEF's via resistance, because the top's layout reads the
+  partition's views and the release layout must rebuild unchanged. The flat run on that extraction gave +0.278 ns
+  of setup slack at slow and +0.043 ns of hold slack at fast, against +0.033 ns and +0.056 ns at the sign-off RC.
 - The Liberty views model the functional mode only. Timing in ``mbist`` and ``shift`` comes from the SDC of each
   mode with the netlist and SPEF.
 - A slow capture cycle in scan test is timed only by the functional constraints, which hold ``test_mode`` low.

@@ -81,7 +81,7 @@ define gds_merge
 endef
 
 .PHONY: FORCE
-.PRECIOUS: $(foreach stage,synth synth_boxed floorplan place cts route final views eco final_gds eco_gds, \
+.PRECIOUS: $(foreach stage,synth synth_boxed floorplan place cts route final views spef eco final_gds eco_gds, \
     $(BUILD)/%/$(stage).stamp) \
     $(BUILD)/%/synth.v $(foreach stage,floorplan place cts route final eco,$(BUILD)/%/$(stage).odb) \
     $(BUILD)/%/nodrive.sdc
@@ -179,8 +179,8 @@ $(BUILD)/%/views.stamp: $(BUILD)/%/nodrive.sdc FORCE
 	    $(wildcard constraints/$*.*.sdc) $(VIEW_SCRIPTS) $(call kit_files,$*) $(CELL_LIBS_TYP) $($*_MACRO_LIBS_TYP) \
 	    $(LAYOUT_HOOKS),$(LAYOUT) $(VIEW_CORNERS))
 
-# Every block gets Liberty at each corner, each written in a session of its own, its abstract, its netlist, the
-# extraction under each corner's name and the constraints of each mode.
+# Every block gets Liberty at each corner, each written in a session of its own, its abstract, its netlist and the
+# constraints of each mode.
 $(BUILD)/%/views/done: $(BUILD)/%/views.stamp
 	@mkdir -p $(BUILD)/$*/logs
 	@echo "$*: views"
@@ -195,9 +195,27 @@ $(BUILD)/%/views/done: $(BUILD)/%/views.stamp
 	        $(LAYOUT) flow/common/constraints.tcl \
 	        > $(BUILD)/$*/logs/views_$$mode.log 2>&1 || { tail -20 $(BUILD)/$*/logs/views_$$mode.log; exit 1; }; \
 	done
-	@# The kit's extraction rules hold one model, so every corner's SPEF is the same extraction of the hand-off stage.
-	@for corner in $(VIEW_CORNERS); do cp $(BUILD)/$*/$(call handoff_stage,$*).spef $(BUILD)/$*/views/$*_$$corner.spef; done
 	@cp $(BUILD)/$*/$(call handoff_stage,$*).v $(BUILD)/$*/views/$*.v
+	@touch $@
+
+# Each corner's SPEF comes from an extraction of the hand-off stage's DEF of its own, at the corner's capacitance.
+# The stage's own extraction, which the Liberty views and the clock latency read, stays as the layout made it.
+# OpenROAD extracts here because the layout tool's extraction put 1.9% more capacitance on the partition than the
+# sign-off extraction, which cost the flat run 57 ps of setup slack at the slow corner.
+EXTRACTION = openroad -no_init -no_splash -threads $(THREADS) -exit
+SPEF_INPUTS = flow/common/parasitics.tcl $(TECH_LEF) $(CELL_LEF) $(RCX_RULES)
+
+$(BUILD)/%/spef.stamp: FORCE
+	$(call stamp,$(BUILD)/$*/$(call handoff_stage,$*).def $(SPEF_INPUTS) $($*_MACRO_LEFS),$(EXTRACTION) $(VIEW_CORNERS))
+
+$(BUILD)/%/views/spef.done: $(BUILD)/%/spef.stamp
+	@mkdir -p $(BUILD)/$*/logs
+	@echo "$*: SPEF at $(VIEW_CORNERS)"
+	@rm -f $@
+	@$(call block_env,$*) VIEW_STAGE=$(call handoff_stage,$*) VIEW_CORNERS="$(VIEW_CORNERS)" \
+	    $(EXTRACTION) flow/common/parasitics.tcl > $(BUILD)/$*/logs/parasitics.log 2>&1 \
+	    || { tail -20 $(BUILD)/$*/logs/parasitics.log; exit 1; }
+	@grep '^SPEF: $* [a-z]* from' $(BUILD)/$*/logs/parasitics.log
 	@touch $@
 
 # ECO
@@ -244,10 +262,11 @@ $(1)-eco: $(BUILD)/$(1)/eco.gds
 $(1)-handoff: $(HANDOFF)/$(1)/stage
 
 $(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/$(call handoff_stage,$(1)).odb
+$(BUILD)/$(1)/spef.stamp: $(BUILD)/$(1)/$(call handoff_stage,$(1)).odb
 
 # The folder is written afresh, so that it never keeps a file of an earlier layout, and its file stage names the
 # stage that the layout came from.
-$(HANDOFF)/$(1)/stage: $(BUILD)/$(1)/views/done $(BUILD)/$(1)/$(call handoff_stage,$(1)).gds
+$(HANDOFF)/$(1)/stage: $(BUILD)/$(1)/views/done $(BUILD)/$(1)/views/spef.done $(BUILD)/$(1)/$(call handoff_stage,$(1)).gds
 	@echo "$(1): hand-off from $(call handoff_stage,$(1)) in $$(@D)"
 	@rm -rf $$(@D).new
 	@mkdir -p $$(@D).new

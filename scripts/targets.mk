@@ -2,26 +2,38 @@ TARGETS_BUILD ?= $(BUILD)/targets
 FLAT_TOP = tpg_top
 FLAT_PARTITION = tpg_sector
 
-.PHONY: flat-timing flat-timing-bad-input
+.PHONY: flat-timing flat-timing-handoff flat-timing-bad-input
 
 # FLAT TIMING
 # Each level's netlist and parasitics come from its own full sign-off run, which extracts every corner from the
 # netlist it exports. FLAT_FROM=flow takes the flow's final netlists and their one extraction for both corners.
+# FLAT_FROM=handoff takes the netlist and each corner's SPEF from the hand-off folders, as an integrator reads them
+# (FLAT_HANDOFF_<level> names another folder of a level).
 FLAT_FROM ?= signoff
 FLAT_SIGNOFF_tpg_top ?= $(BUILD)/signoff/tpg_top
 FLAT_SIGNOFF_tpg_sector ?= $(BUILD)/signoff/tpg_sector
+FLAT_HANDOFF ?= $(HANDOFF)
 FLAT_CORNERS = slow fast
 FLAT_MODES = func mbist shift
 FLAT_EXTRACTION_slow = slow_1p08V_125C
+FLAT_EXTRACTION_typ = typ_1p20V_25C
 FLAT_EXTRACTION_fast = fast_1p32V_m40C
-flat_netlist = $(if $(filter flow,$(FLAT_FROM)),$(BUILD)/$(1)/$(call handoff_stage,$(1)).v,$(FLAT_SIGNOFF_$(1))/layout/final.v)
-flat_spef = $(if $(filter flow,$(FLAT_FROM)),$(BUILD)/$(1)/$(call handoff_stage,$(1)).spef,$(FLAT_SIGNOFF_$(1))/parasitics/$(FLAT_EXTRACTION_$(2)).spef)
+flat_netlist_signoff = $(FLAT_SIGNOFF_$(1))/layout/final.v
+flat_netlist_flow = $(BUILD)/$(1)/$(call handoff_stage,$(1)).v
+flat_handoff_folder = $(or $(FLAT_HANDOFF_$(1)),$(FLAT_HANDOFF)/$(1))
+flat_netlist_handoff = $(call flat_handoff_folder,$(1))/$(1).v
+flat_spef_signoff = $(FLAT_SIGNOFF_$(1))/parasitics/$(FLAT_EXTRACTION_$(2)).spef
+flat_spef_flow = $(BUILD)/$(1)/$(call handoff_stage,$(1)).spef
+flat_spef_handoff = $(call flat_handoff_folder,$(1))/$(1)_$(2).spef
+flat_netlist = $(or $(call flat_netlist_$(FLAT_FROM),$(1)),$(error FLAT_FROM is signoff, flow or handoff))
+flat_spef = $(or $(call flat_spef_$(FLAT_FROM),$(1),$(2)),$(error FLAT_FROM is signoff, flow or handoff))
 
 # The partition is linked from its netlist, so its own timing views stay out of the libraries.
-FLAT_MACRO_LIBS_SLOW = $(tpg_sector_MACRO_LIBS_SLOW) $(filter-out $(PARTITION_VIEWS)/%,$(tpg_top_MACRO_LIBS_SLOW))
-FLAT_MACRO_LIBS_FAST = $(tpg_sector_MACRO_LIBS_FAST) $(filter-out $(PARTITION_VIEWS)/%,$(tpg_top_MACRO_LIBS_FAST))
-FLAT_LIBS = $(foreach lib,$(CELL_LIBS_SLOW) $(FLAT_MACRO_LIBS_SLOW),--lib slow=$(lib)) \
-    $(foreach lib,$(CELL_LIBS_FAST) $(FLAT_MACRO_LIBS_FAST),--lib fast=$(lib))
+flat_macro_libs = $(tpg_sector_MACRO_LIBS_$(1)) $(filter-out $(PARTITION_VIEWS)/%,$(tpg_top_MACRO_LIBS_$(1)))
+FLAT_LIBRARIES_slow = $(CELL_LIBS_SLOW) $(call flat_macro_libs,SLOW)
+FLAT_LIBRARIES_typ = $(CELL_LIBS_TYP) $(call flat_macro_libs,TYP)
+FLAT_LIBRARIES_fast = $(CELL_LIBS_FAST) $(call flat_macro_libs,FAST)
+FLAT_LIBS = $(foreach corner,$(FLAT_CORNERS),$(foreach lib,$(FLAT_LIBRARIES_$(corner)),--lib $(corner)=$(lib)))
 
 FLAT_TOP_SDC ?= $(foreach mode,$(FLAT_MODES),--sdc $(mode)=constraints/$(FLAT_TOP).$(mode).sdc)
 FLAT_ARGUMENTS = --timer '$(LAYOUT)' --top $(FLAT_TOP) --partition $(FLAT_PARTITION) $(FLAT_LIBS) \
@@ -32,6 +44,13 @@ FLAT_ARGUMENTS = --timer '$(LAYOUT)' --top $(FLAT_TOP) --partition $(FLAT_PARTIT
 flat-timing:
 	@python3 scripts/flat_timing.py $(FLAT_ARGUMENTS) $(FLAT_TOP_SDC) \
 	    --build $(TARGETS_BUILD)/flat --results $(TARGETS_BUILD)/flat_timing.txt
+
+# The hand-off folders alone, at all three corners of their SPEF files, after make handoff.
+flat-timing-handoff: FLAT_FROM = handoff
+flat-timing-handoff: FLAT_CORNERS = $(VIEW_CORNERS)
+flat-timing-handoff:
+	@python3 scripts/flat_timing.py $(FLAT_ARGUMENTS) $(FLAT_TOP_SDC) \
+	    --build $(TARGETS_BUILD)/flat_handoff --results $(TARGETS_BUILD)/flat_timing_handoff.txt
 
 # The run's copy of the functional constraints has its period cut to 5 ns, which the design cannot meet.
 flat-timing-bad-input:
