@@ -29,3 +29,18 @@ tpg_top,setup_slack_ns,1.08118
 tpg_top,synth_cells,15730
 tpg_top,timed_endpoints,56819
 tpg_top,wire_length_um,3.12874e+06
+tpg_top_vote,bench_cycles,6831
+tpg_top_vote,bench_hits_per_cycle,8
+tpg_top_vote,cell_area_um2,558048
+tpg_top_vote,core_area_um2,3.1169e+06
+tpg_top_vote,die_area_um2,9.0738e+06
+tpg_top_vote,excepted_endpoints,11966
+tpg_top_vote,exceptions,14
+tpg_top_vote,hold_slack_ns,0.057343
+tpg_top_vote,max_delays_ns,15.6
+tpg_top_vote,period_ns,7.2727
+tpg_top_vote,power_mw,121.4
+tpg_top_vote,setup_slack_ns,0.358802
+tpg_top_vote,synth_cells,15706
+tpg_top_vote,timed_endpoints,56894
+tpg_top_vote,wire_length_um,3.14007e+06

@@ -113,8 +113,11 @@ VOTE_VERIFY = VERIFY_BUILD=$(VOTE_BUILD)/verify VERIFY_RTL="$(call vote_copy,$(V
 
 $(VOTE)-checks: $(VOTE)-flat-timing $(VOTE)-check-targets $(VOTE)-latency $(VOTE)-stall-limit $(VOTE)-verify
 
+# Flat timing from the change's sign-off extraction, then from the hand-off folders alone.
 $(VOTE)-flat-timing:
 	$(MAKE) --no-print-directory flat-timing FLAT_SIGNOFF_tpg_top=$(VOTE_SIGNOFF) TARGETS_BUILD=$(VOTE_TARGETS_BUILD)
+	$(MAKE) --no-print-directory flat-timing-handoff FLAT_HANDOFF_tpg_top=$(VOTE_HANDOFF) \
+	    TARGETS_BUILD=$(VOTE_TARGETS_BUILD)
 
 $(VOTE)-check-targets: $(VOTE_TREE)/applied
 	$(MAKE) --no-print-directory check-targets TARGETS_SIGNOFF_tpg_top=$(VOTE_SIGNOFF) \
@@ -133,3 +136,60 @@ $(VOTE)-verify: $(VOTE_TREE)/applied $(VOTE_BUILD)/change.odb
 
 $(VOTE)-antenna-strict: $(VOTE_BUILD)/change.gds
 	$(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(VOTE_BUILD)/change.gds TARGETS_BUILD=$(VOTE_TARGETS_BUILD)
+
+# PICTURE
+doc/images/tpg_top_vote_change.png: $(VOTE_BUILD)/change.odb flow/tpg_top_vote/picture.tcl
+	@mkdir -p $(@D)
+	@$(call block_env,tpg_top) DEF=$(VOTE_BUILD)/change.def CHANGE_CELLS=$(VOTE_BUILD)/reports/change_cells.txt \
+	    IMAGE=$@ IMAGE_WIDTH=$(IMAGE_WIDTH) $(PICTURE) flow/tpg_top_vote/picture.tcl > $(VOTE_BUILD)/logs/picture.log 2>&1 \
+	    || { tail -20 $(VOTE_BUILD)/logs/picture.log; exit 1; }
+	@grep '^PICTURE' $(VOTE_BUILD)/logs/picture.log
+	@magick $@ -colors 16 -strip PNG8:$@
+	@echo "$(VOTE): $@"
+
+.PHONY: $(VOTE)-picture
+$(VOTE)-picture: doc/images/tpg_top_vote_change.png
+
+# HAND-OFF VIEWS
+# The changed top keeps the module name tpg_top, so its views carry that name and go to build/handoff/tpg_top_vote.
+# They are written as the frozen top's are: Liberty a corner a session, the abstract, the netlist, the constraints
+# of each mode and each corner's SPEF.
+VOTE_VIEW_ENV = $(call block_env,tpg_top) BUILD_DIR=$(VOTE_BUILD) VIEW_STAGE=change
+# Named here from BUILD, since flow.mk sets HANDOFF only after it reads this file.
+VOTE_HANDOFF = $(BUILD)/handoff/$(VOTE)
+
+$(VOTE_BUILD)/views.stamp: $(VOTE_BUILD)/change.odb $(BUILD)/tpg_top/nodrive.sdc FORCE
+	$(call stamp,$(VOTE_BUILD)/change.odb $(VOTE_BUILD)/change.spef $(VOTE_BUILD)/change.v $(VOTE_BUILD)/change.def \
+	    $(BUILD)/tpg_top/nodrive.sdc $(wildcard constraints/tpg_top.*.sdc) $(VIEW_SCRIPTS) $(SPEF_INPUTS) \
+	    $(call kit_files,tpg_top) $(CELL_LIBS_TYP) $(tpg_top_MACRO_LIBS_TYP) $(LAYOUT_HOOKS),$(LAYOUT) $(VIEW_CORNERS))
+
+$(VOTE_BUILD)/views/done: $(VOTE_BUILD)/views.stamp
+	@mkdir -p $(VOTE_BUILD)/logs $(VOTE_BUILD)/views
+	@echo "$(VOTE): views"
+	@rm -f $@
+	@for corner in $(VIEW_CORNERS); do \
+	    $(VOTE_VIEW_ENV) SDC=$(BUILD)/tpg_top/nodrive.sdc VIEW_CORNER=$$corner $(LAYOUT) flow/common/views.tcl \
+	        > $(VOTE_BUILD)/logs/views_$$corner.log 2>&1 || { tail -20 $(VOTE_BUILD)/logs/views_$$corner.log; exit 1; }; \
+	done
+	@for mode in $(call view_modes,tpg_top); do \
+	    $(VOTE_VIEW_ENV) SDC=constraints/tpg_top.$$mode.sdc VIEW_MODE=$$mode $(LAYOUT) flow/common/constraints.tcl \
+	        > $(VOTE_BUILD)/logs/views_$$mode.log 2>&1 || { tail -20 $(VOTE_BUILD)/logs/views_$$mode.log; exit 1; }; \
+	done
+	@$(VOTE_VIEW_ENV) VIEW_CORNERS="$(VIEW_CORNERS)" $(EXTRACTION) flow/common/parasitics.tcl \
+	    > $(VOTE_BUILD)/logs/parasitics.log 2>&1 || { tail -20 $(VOTE_BUILD)/logs/parasitics.log; exit 1; }
+	@grep '^SPEF: tpg_top [a-z]* from' $(VOTE_BUILD)/logs/parasitics.log
+	@cp $(VOTE_BUILD)/change.v $(VOTE_BUILD)/views/tpg_top.v
+	@touch $@
+
+$(VOTE_HANDOFF)/stage: $(VOTE_BUILD)/views/done $(VOTE_BUILD)/change.gds
+	@echo "$(VOTE): hand-off from change in $(@D)"
+	@rm -rf $(@D).new
+	@mkdir -p $(@D).new
+	@cp $(addprefix $(VOTE_BUILD)/views/,$(call view_files,tpg_top)) $(@D).new/
+	@cp $(VOTE_BUILD)/change.gds $(@D).new/tpg_top.gds
+	@echo change > $(@D).new/stage
+	@rm -rf $(@D)
+	@mv $(@D).new $(@D)
+
+.PHONY: $(VOTE)-handoff
+$(VOTE)-handoff: $(VOTE_HANDOFF)/stage

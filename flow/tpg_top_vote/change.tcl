@@ -460,6 +460,13 @@ foreach inst [$db_block getInsts] {
     }
 }
 set removed [llength [lmap name [dict keys $start] { if {[$db_block findInst $name] ne "NULL"} continue; set name }]]
+set listing [open $build/reports/change_cells.txt w]
+foreach inst [new_cells] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+        puts $listing [$inst getName]
+    }
+}
+close $listing
 puts "CHANGE: cells added $added, removed $removed, resized $resized, moved $moved; nets routed again [llength $rerouted]"
 
 # EXTRACTION
