@@ -277,6 +277,14 @@ a clean checkout. The top is handed off from its final stage and the partition f
 the last hold misses on the routed database. The file ``stage`` in each folder names that stage, and the run record
 Hand-off files lists every file with its size and digest.
 
+Release 1.2 replaces the top by the vote threshold change, made on the routed top of release 1.1 (the vote threshold
+change note). Its views are in ``build/handoff/tpg_top_vote``, under the same file names, because the module is
+still ``tpg_top``: ports, pins, pin order, outline, placement of every frozen cell and the clock tree are those of
+release 1.1, so the chip's floorplan, pin plan and budgets stand as they are. What changes for the chip is top
+register 2 (Interface, Configuration at the top), 8 more flops in scan chain 39 (380 flops), and the top's worst
+setup slack, +0.359 ns at the slow corner on the new compare, against +1.081 ns before. The partition is handed off
+unchanged from ``build/handoff/tpg_sector``.
+
 =====================  =========================================================================================
 file                   content
 =====================  =========================================================================================

@@ -234,3 +234,30 @@ area the cell area without fill (um2). The first column gives the title of the r
      - n/a
      - 0 (870 without the top's diodes)
      - n/a
+   * - Hand-off SPEF at each corner's RC
+     - ``cf4f9b5``
+     - hand-off views
+     - +0.033 (flat)
+     - 0
+     - +0.056 (flat, fast)
+     - n/a
+     - n/a
+     - n/a
+   * - Vote threshold change on the routed top, first run (whole top repaired)
+     - before ``d64111a``
+     - change
+     - n/a
+     - n/a
+     - n/a
+     - 233
+     - 306
+     - n/a
+   * - Vote threshold change on the routed top, signed off
+     - ``d8732ce``
+     - sign-off
+     - +0.359
+     - 0
+     - +0.057 (fast)
+     - 0
+     - 0
+     - 558,050

@@ -15,11 +15,27 @@ where the hit links and the primitive pins enter. The placed partition and the p
 
 ## Status
 
-The design is signed off. The sign-off command gives SIGNOFF PASS at both levels, and the project's own checks pass:
-flat timing across both levels in every mode and corner, the target checks, the latency checkers, the stall-limit
-runs, the strict antenna rules on the merged top, the scan shift through all 48 chains, the four-state reset check
-and the MBIST fault injection on the RTL and on the hand-off netlists. The pending list of sign-off is empty. Figures come from the layout of commit `b865e2b`, whose sign-off
-runs are recorded in `runs/signoff.csv`; each row below names the run record in `runs/` that gives it.
+Release 1.1 is signed off, and the vote threshold change of release 1.2 is signed off in the working tree. The sign-off
+command gives SIGNOFF PASS at both levels of release 1.1 and for the changed top, `tpg_top_vote`, and the project's
+own checks pass on both tops: flat timing across both levels in every mode and corner, also from the hand-off files
+alone, the target checks, the latency checkers, the stall-limit runs, the scan shift through all 48 chains, the
+four-state reset check and the MBIST fault injection on the RTL and on the hand-off netlists. The pending list of
+sign-off is empty. Release 1.1 figures come from the layout of commit `b865e2b`, release 1.2 figures from the change
+stage at commit `d8732ce`; their sign-off runs are recorded in `runs/signoff.csv`, and each row below names the run
+record in `runs/` that gives it.
+
+**Release 1.2** adds top register 2, the vote threshold: a bin whose best candidate has fewer summed votes than the
+register makes no primitive (Interface, Primitive format). It is made as a change on the routed top of release 1.1,
+without touching the partitions, the frozen RTL or the frozen layout scripts, so `make` still rebuilds release 1.1
+bit for bit. The RTL, model and bench changes are the patch `eco/vote_threshold.patch`, which make applies to a copy;
+the change stage `flow/tpg_top_vote/change.tcl` brings the 9 new registers and the cones of the changed inputs into
+the routed database with every frozen cell locked (the vote threshold change note, record Vote threshold change on
+the routed top). Its hand-off views are in `build/handoff/tpg_top_vote`, the module still named `tpg_top`.
+
+![Cells of the change](doc/images/tpg_top_vote_change.png)
+
+The cells of the change (highlighted) among the frozen cells of `u_config` and `u_primitive`, above the ring centre
+table.
 
 **Release 1.1** is cut from commit `ec722bc`, on the same layout as release 1.0 (`3b1052d`), with the corrected
 end-to-end latency figures of Interface and the stall-limit run. A clean checkout of it rebuilt the layout bit for
@@ -50,6 +66,23 @@ cut, passed on the same layout.
 | DRC and LVS | clean | both levels clean, top with the partitions merged; the kit's extra rules on the top clean (69 minutes); antenna rules with diodes counted per layer, 0 markers on the merged top | sign-off drc and lvs checks; Extra DRC rules of the kit on the top; Antenna rules across the partition edges | met |
 | sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels (partition 29 checks, top 30; 30 and 31 in the release runs, which add the record check) | Fourth sign-off of the partition; Sign-off of the top at the 52% outline | met |
 
+### Release 1.2: the changed top
+
+| target | specification | measured | from | status |
+|---|---|---|---|---|
+| clock, slow corner with 5% OCV | as release 1.1 | top +0.359 ns setup (the new compare from `u_config/threshold[1]` to `u_primitive/entry_pass`), +0.057 ns hold | Vote threshold change on the routed top | met |
+| flat timing | setup and hold across both levels in all modes, extracted | setup +0.033 ns, hold +0.056 ns (fast), shift +4.098 ns; the same from the hand-off files alone, at all three corners | `make tpg_top_vote-checks` | met |
+| frozen design | ports, pins, pin order, outline, placement and clock tree of release 1.1 kept | no change beyond the named new clock-tree cells and the 24 removed cone cells | sign-off frozen check | met |
+| size of the change | goals from the synthesized change: at most 154 cells added, 36 removed, 0 moved, 0 resized, 231 nets routed again | 89, 24, 0, 0, 217 | sign-off goals check | met |
+| equivalence | the final netlist equal to the patched RTL's synthesized netlist | 5,959 registers, 96 outputs and 1,140 macro inputs proved | sign-off equiv check | met |
+| scan chains | at most 500 flops | chain 39 from 372 to 380 flops; 48 chains, 18,983 flops shifted | `make tpg_top_vote-verify` | met |
+| throughput, latency | as release 1.1 | 8.000 hits per cycle; worst 10 of 11 and 13 of 13 cycles | bench, `make tpg_top_vote-latency` | met |
+| static IR drop | 1% at the top | 0.48% | sign-off ir check | met |
+| MBIST | stuck bit found within 10,000 cycles | 36 of 36 faults, at most 1,294 cycles, on the patched RTL and the change's netlists | `runs/mbist_faults_vote_netlist.log` | met |
+| mutants, coverage | 85% of 30 and 70% of 20 | 27 of 30 and 18 of 20 with the extra bench; coverage 98.2% of lines, 97.0% of branches, every line of the changed modules | sign-off mutants and coverage checks | met |
+| DRC, LVS, antennas | clean | clean | sign-off drc, lvs and antenna checks | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | Vote threshold change on the routed top | met |
+
 ## Known limits
 
 - The partition's setup margin is thin: +0.033 ns at the slow corner, on a link path across its south region.
@@ -58,6 +91,15 @@ cut, passed on the same layout.
   `stall_limit` run (`make stall-limit`) holds it low for 14,859 cycles at threshold 0, to a lead of 97% of 2^20,
   and every primitive matches the model; at 103% the chip stops closing bins, as `make stall-limit-beyond` must
   show (Stall of prim_ready at the lead limit).
+- The stall tests cover only links that lead the oldest bin. A link that lags the frontier by 2^20, a sector closing
+  from its local time estimate during a stall, and the chip's recovery after a lead beyond the limit are not tested:
+  Interface does not specify the recovery, and the stall run's streams end before a lead of 2^21 (Stall of
+  prim_ready at the lead limit).
+- The vote threshold change costs the top 0.72 ns of its setup margin: its compare is copied from synthesis as ten
+  gates of drive 1, and one of them stands 116 um from its neighbours, where the legalizer found the nearest free
+  site. It meets with +0.359 ns; the partition's +0.033 ns stays the chip's worst.
+- Interface gives the order between a write to a top register and the bins around it by port events, not by a cycle
+  count of the write's path through the sector and the configuration FIFO.
 - The top's working sign-off runs and every release run leave out the kit's extra DRC rules, as the command does at
   a release of this size. `make signoff-extra-rules` runs them on the top alone (69 minutes, passed).
 - The hit-to-bin bound rests on the 264 hits of the latency run, because in the workload every hit meets contention.
@@ -75,16 +117,17 @@ cut, passed on the same layout.
 
 The sign-off command `signoff` of the machine is the project's sign-off, and the project needs it; only SIGNOFF
 PASS counts as signed off. The synthesis, layout, simulation and equivalence tools, their versions and which step
-each runs are listed in [tools/README.rst](tools/README.rst). Everything else is KLayout, OpenROAD (for pictures)
-and Verilator.
+each runs are listed in [tools/README.rst](tools/README.rst). Everything else is KLayout, OpenROAD (for pictures
+and the hand-off SPEF) and Verilator.
 
 The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the chip testbench with coverage and mutants and the partition's testbench, the partition's flow through
-placement with the flow's own checks (on to its views, which the top's early run needs), the equivalence check of
-the placed netlist against the RTL, the early sign-off of both levels and the floorplan check.
+It runs the chip testbench with coverage and mutants, the partition's testbench and the changed top's bench on the
+patched copy, the partition's flow through placement with the flow's own checks (on to its views, which the top's
+early run needs), the equivalence check of the placed netlist against the RTL, the early sign-off of both levels and
+the floorplan check.
 
 Other targets:
 
@@ -100,9 +143,14 @@ Other targets:
   mode) in `build/handoff/LEVEL`, from each level's hand-off stage, the ECO round for the partition.
 - `make flat-timing`, `make check-targets`: timing across both levels and the targets that sign-off does not
   measure, after a sign-off run of both levels.
+- `make vote-bench`, `make tpg_top_vote-change`, `make tpg_top_vote-checks`, `make tpg_top_vote-handoff`: release
+  1.2, the patched copy's bench runs, the change stage on the frozen top, the project's checks on the changed top,
+  and its hand-off views in `build/handoff/tpg_top_vote`.
+- `make flat-timing-handoff`: timing across both levels from the hand-off folders alone, at all three corners.
 - `make antenna-strict`: the kit's antenna deck on the top's merged GDS with a diode counted only on the layers that
   reach it, because the partitions' abstracts carry no antenna values (about 25 minutes).
-- `make signoff`: every level from a clean checkout to GDS, then the full sign-off and the project's own checks.
+- `make signoff`: every level from a clean checkout to GDS, the vote threshold change included, then the full
+  sign-off of all three configurations and the project's own checks.
 
 Build results go to `build/`, which may be a link to a cache folder.
 
@@ -114,7 +162,8 @@ Build results go to `build/`, which may be a link to a cache folder.
 - `constraints/`: SDC per level and mode.
 - `flow/`: the layout flow library and each level's setup, floorplan, clock and ECO scripts.
 - `tools/`: the tool calls, the synthesis script and the tool notes.
-- `signoff/`, `designs/`: sign-off configurations and design descriptions.
+- `signoff/`, `designs/`: sign-off configurations and design descriptions, `tpg_top_vote` for the changed top.
+- `eco/`: the patch of the vote threshold change (RTL, model, bench and case generator).
 - `doc/`: the plan, the interface specification, the integration notes, the design review and the model-checking
   notes.
 - `runs/`: the table of runs and a record of each run that decided something.
