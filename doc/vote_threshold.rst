@@ -55,9 +55,12 @@ The change stage (``flow/tpg_top_vote/change.tcl``) reads the frozen top's route
 5. stitches the 8 new flops into the chain of the nearest frozen flop, right after it (chain 39, which grows from
    372 to 380 flops),
 6. repairs fanout, slew, hold and setup with every frozen cell and every net that reaches no new cell held,
-7. routes incrementally: only nets that reach a new cell lose their wires, then antenna repair, detailed route and
-   fill,
-8. writes the database, DEF and netlist, and extracts.
+7. routes incrementally: only nets that reach a new cell lose their wires, and every frozen net near them routes as
+   a special net, whose wires the router only avoids, so that it cannot move them to make room (nets whose Metal1
+   or Metal2 wires cross a new cell stay free, so that its pins can be reached),
+8. checks the antenna rules on the routed wires and adds diodes, with another such route, only where a net breaks
+   them, then places the fill,
+9. writes the database, DEF and netlist, and extracts.
 
 The sign-off configuration ``signoff/tpg_top_vote.toml`` holds the top's limits unchanged and a frozen table that
 keeps ports, pins, pin order, outline, placement and clock tree of the frozen top. Its exceptions are the clock
@@ -65,3 +68,6 @@ tree's new sinks and cells and the removed cone cells, each named. Its goals bou
 figures above, before the first frozen check was run: at most 154 cells added (twice the synthesized change, for
 clock stages, buffers and diodes), 36 removed, none moved or resized, and 231 nets routed again (three for each
 synthesized new cell).
+
+The signed-off change added 89 cells, removed 24 and moved or resized none, and 217 nets were routed again (record
+Vote threshold change on the routed top). The new compare is the top's worst setup path, at +0.359 ns.
