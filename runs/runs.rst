@@ -261,3 +261,12 @@ area the cell area without fill (um2). The first column gives the title of the r
      - 0
      - 0
      - 558,050
+   * - Release 1.2, clean rebuild and release runs
+     - ``d8732ce``
+     - release
+     - +0.359
+     - 0
+     - +0.057 (fast)
+     - 0
+     - 0
+     - n/a

@@ -15,7 +15,9 @@ where the hit links and the primitive pins enter. The placed partition and the p
 
 ## Status
 
-Release 1.1 is signed off, and the vote threshold change of release 1.2 is signed off in the working tree. The sign-off
+Release 1.2 is cut from commit `d8732ce` and signed off: a clean clone of it rebuilt release 1.1 bit for bit and the
+change stage, `make signoff` passed, and `signoff run --release` gave SIGNOFF PASS for `tpg_sector` (30 checks),
+`tpg_top` (31) and `tpg_top_vote` (32) (record Release 1.2). The sign-off
 command gives SIGNOFF PASS at both levels of release 1.1 and for the changed top, `tpg_top_vote`, and the project's
 own checks pass on both tops: flat timing across both levels in every mode and corner, also from the hand-off files
 alone, the target checks, the latency checkers, the stall-limit runs, the scan shift through all 48 chains, the
@@ -30,7 +32,7 @@ without touching the partitions, the frozen RTL or the frozen layout scripts, so
 bit for bit. The RTL, model and bench changes are the patch `eco/vote_threshold.patch`, which make applies to a copy;
 the change stage `flow/tpg_top_vote/change.tcl` brings the 9 new registers and the cones of the changed inputs into
 the routed database with every frozen cell locked (the vote threshold change note, record Vote threshold change on
-the routed top). Its hand-off views are in `build/handoff/tpg_top_vote`, the module still named `tpg_top`.
+the routed top). Its hand-off record (`runs/handoff.rst`) was written from the clean clone of `d8732ce`. Its hand-off views are in `build/handoff/tpg_top_vote`, the module still named `tpg_top`.
 
 ![Cells of the change](doc/images/tpg_top_vote_change.png)
 
@@ -81,7 +83,7 @@ cut, passed on the same layout.
 | MBIST | stuck bit found within 10,000 cycles | 36 of 36 faults, at most 1,294 cycles, on the patched RTL and the change's netlists | `runs/mbist_faults_vote_netlist.log` | met |
 | mutants, coverage | 85% of 30 and 70% of 20 | 27 of 30 and 18 of 20 with the extra bench; coverage 98.2% of lines, 97.0% of branches, every line of the changed modules | sign-off mutants and coverage checks | met |
 | DRC, LVS, antennas | clean | clean | sign-off drc, lvs and antenna checks | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | Vote threshold change on the routed top | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks; 32 under `--release` beside `tpg_sector` (30) and `tpg_top` (31) | Vote threshold change on the routed top; Release 1.2 | met |
 
 ## Known limits
 
