@@ -39,10 +39,8 @@ help:
 	@echo "make clock-latency    clock arrival at each level's registers from its clk pin, at every corner"
 	@echo "make integration-figures  layout tables of the integration notes, from the hand-off"
 	@echo "make signoff-extra-rules  the kit's extra DRC rules on the top, which its working runs leave out"
-	@echo "make vote-bench       release 1.2: every bench run on the patched copy of the vote threshold change"
-	@echo "make tpg_top_vote-change  release 1.2: the vote threshold change on the frozen top's routed database"
-	@echo "make tpg_top_vote-checks  release 1.2: the project's own checks on the changed top"
-	@echo "make signoff          every level from a clean checkout to GDS, the change included, then sign-off and the checks"
+	@echo "make path-classes     failing and near paths of both levels by class, at each grade, mode and corner"
+	@echo "make signoff          every level from a clean checkout to GDS, then sign-off at both grades and the checks"
 
 # CI
 # Each step runs even when one before it fails, and the last line counts them.
@@ -57,18 +55,19 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-ci-function: vote-tree
-	signoff run signoff/tpg_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/tpg_top.function
+ci-function:
+	signoff run signoff/tpg_top_150.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/tpg_top_150.function
+	signoff run signoff/tpg_sector_150.toml --only lock,design,bench -j $(THREADS) --out $(CI)/tpg_sector_150.function
+	signoff run signoff/tpg_top.toml --only lock,design,bench -j $(THREADS) --out $(CI)/tpg_top.function
 	signoff run signoff/tpg_sector.toml --only lock,design,bench -j $(THREADS) --out $(CI)/tpg_sector.function
-	signoff run signoff/tpg_top_vote.toml --only lock,design,bench -j $(THREADS) --out $(CI)/tpg_top_vote.function
 
 ci-flow: tpg_sector-place
 
 # The top is not placed in CI. Its early run takes its synthesized netlist and the partition's views, which the
 # partition's flow writes in a few minutes.
 ci-early: tpg_sector-place tpg_sector-views tpg_top-synth
-	signoff run signoff/tpg_sector.toml --early $(BUILD)/tpg_sector/place.def --out $(CI)/tpg_sector.early
-	signoff run signoff/tpg_top.toml --early $(BUILD)/tpg_top/synth.v --out $(CI)/tpg_top.early
+	signoff run signoff/tpg_sector_150.toml --early $(BUILD)/tpg_sector/place.def --out $(CI)/tpg_sector_150.early
+	signoff run signoff/tpg_top_150.toml --early $(BUILD)/tpg_top/synth.v --out $(CI)/tpg_top_150.early
 
 ci-floorplan: tpg_sector-check
 
@@ -76,18 +75,17 @@ ci-floorplan: tpg_sector-check
 # The top reads the partition's views, and make never builds the partition from the top, so the levels go in turn.
 handoff:
 	@for level in $(LEVELS); do $(MAKE) --no-print-directory $$level-handoff || exit 1; done
-	@$(MAKE) --no-print-directory tpg_top_vote-handoff
 
 # SIGN-OFF
-# Release 1.1's levels come first, then the vote threshold change on the frozen top (release 1.2). The long DRC and
-# antenna runs of both tops go last, side by side.
+# One layout, judged at 150 MHz and at 137.5 MHz. Each top reads the report of its own grade's partition run. The
+# long DRC and antenna runs of the top go last, side by side.
 signoff: handoff verify
+	signoff run signoff/tpg_sector_150.toml -j $(THREADS)
 	signoff run signoff/tpg_sector.toml -j $(THREADS)
+	signoff run signoff/tpg_top_150.toml -j $(THREADS)
 	signoff run signoff/tpg_top.toml -j $(THREADS)
-	$(MAKE) flat-timing flat-timing-handoff check-targets latency stall-limit stall-limit-beyond
-	signoff run signoff/tpg_top_vote.toml -j $(THREADS)
-	$(MAKE) tpg_top_vote-checks vote-bench
-	$(MAKE) -j 4 antenna-strict signoff-extra-rules tpg_top_vote-antenna-strict tpg_top_vote-extra-rules
+	$(MAKE) flat-timing flat-timing-137 flat-timing-handoff check-targets latency stall-limit stall-limit-beyond
+	$(MAKE) -j 2 antenna-strict signoff-extra-rules
 
 signoff-%:
 	signoff run signoff/$*.toml -j $(THREADS)

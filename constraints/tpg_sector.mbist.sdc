@@ -1,5 +1,9 @@
 # CLOCK
-set period 7.2727
+# The layout is built for the 150 MHz grade. The 137.5 MHz grade's runs read constraints/grade_137.sdc first.
+if {![info exists ::grade_period]} {
+    set ::grade_period 6.6667
+}
+set period $::grade_period
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
@@ -31,10 +35,12 @@ set outside [at_mean_arrival clk]
 set budget [expr {0.5 * $period}]
 
 # LINKS
+# The chip's 2.9 ns, and the top's corridor from its pins to the partition's, 1.2 ns in and 0.71 ns out at the slow
+# corner with a margin of 0.1 ns (Plan, Partition budgets).
 set link_inputs [get_ports {link_valid[*] link_data[*]}]
-set_input_delay {*}$outside -max $budget $link_inputs
+set_input_delay {*}$outside -max 4.2 $link_inputs
 set_input_delay {*}$outside -min 0.0 $link_inputs
-set_output_delay {*}$outside -max $budget [get_ports {link_ready[*]}]
+set_output_delay {*}$outside -max 3.7 [get_ports {link_ready[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {link_ready[*]}]
 
 # RESULTS

@@ -1,5 +1,9 @@
 # CLOCK
-set period 7.2727
+# The layout is built for the 150 MHz grade. The 137.5 MHz grade's runs read constraints/grade_137.sdc first.
+if {![info exists ::grade_period]} {
+    set ::grade_period 6.6667
+}
+set period $::grade_period
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]

@@ -1,5 +1,9 @@
 # CLOCK
-set period 7.2727
+# The layout is built for the 150 MHz grade. The 137.5 MHz grade's runs read constraints/grade_137.sdc first.
+if {![info exists ::grade_period]} {
+    set ::grade_period 6.6667
+}
+set period $::grade_period
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
@@ -11,8 +15,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
 # MODE
-# MBIST mode runs the controller at full speed and holds the functional logic of both levels in reset.
-set_case_analysis 1 [get_ports mbist_mode]
+# MBIST mode runs the controller at full speed and holds the functional logic of both levels in reset. The mode
+# is set on the register behind the pin, so that the pin's own path into that register is timed at speed.
+set_case_analysis 1 [get_pins {u_mbist/mode$*/Q}]
 # The reset synchronizers are in use and not bypassed outside scan test.
 set_case_analysis 0 [get_ports test_mode]
 # Scan flops take their functional data.

@@ -67,7 +67,8 @@
       "+test=backpressure +seed=2",
       "+test=mbist",
       "+test=config",
-      "+test=model_trace"
+      "+test=model_trace",
+      "+test=vote_threshold"
     ],
     "timescale": "1ns/1ps"
   },

@@ -141,10 +141,20 @@ The frontier is the earliest time that the sector can still issue. Each link giv
 
 The frontier is the earliest of these bounds. If no link gives a bound, the frontier is the local time estimate: the
 time of the most recent kept hit or marker on an enabled link (the lowest link's when several arrive in one cycle),
-advanced by 800/11 units (one clock period) in
-every cycle since then. The sector therefore keeps closing bins on time while all its links are silent or disabled,
-and a link that comes back rejoins at the current bin. The estimate is taken from the sector clock, so drift of the
-TDC clock against it during an outage makes the returning link's hits early or late by that drift.
+advanced by the step in sector register 2 in every cycle since then. The step is one clock period in time units,
+800/11 at 137.5 MHz (its reset value) and 200/3 at 150 MHz, so a 150 MHz part must write 200/3 before its links carry
+traffic. The sector therefore keeps closing bins on time while all its links are silent or disabled, and a link that
+comes back rejoins at the current bin. The estimate is taken from the sector clock, so drift of the TDC clock against
+it during an outage, or a step that is not the clock's period, makes the returning link's hits early or late by that
+difference.
+
+The step is an integer part I, a numerator N and a denominator D (Sector registers). The estimate keeps a 4-bit
+fraction F besides its time, and both are cleared or loaded together. In a cycle that advances the estimate, let
+S = F + N. If S is at least D, the time advances by I + 1 and F becomes S - D, else the time advances by I and F
+becomes S. Both are kept modulo their widths. With N below D the estimate advances by exactly I + N/D a cycle on
+average, and it never lags the exact value by a unit or more. A write to register 2 takes effect in the cycle after
+its last data word, like the other sector registers. The advance at the end of the last data word's cycle still adds
+the old step's I or I + 1, but F becomes 0, so the new step starts from an empty fraction.
 
 The merge issues up to two hits a cycle, the two earliest among the FIFO heads and the second entries, on lane 0 and
 lane 1. A hit issues only when
@@ -237,7 +247,11 @@ register   name               bits   reset     meaning
 =========  =================  =====  ========  ================================================
 0          link enable        3:0    1111      bit n enables link n
 1          watchdog limit     7:0    16        counted cycles before a drop; 0 turns it off
+2          estimate step      15:0   488B      bits 15:8 integer part I, 7:4 numerator N, 3:0
+                                               denominator D of the local time estimate's step
 =========  =================  =====  ========  ================================================
+
+The reset value of register 2 is the step 72 + 8/11 = 800/11. The step 66 + 2/3 = 200/3 is 4223.
 
 Tables
 ~~~~~~

@@ -6,6 +6,10 @@ primitive. The change is made on the routed top of release 1.1, whose partitions
 as they are, so that make still rebuilds release 1.1 bit for bit. This note is the plan of the change and the record
 of how it is laid out. Interface gives the register and the rule.
 
+From the 150 MHz grade on, the register is part of the RTL, model and bench, and the top is synthesized with it.
+The patch, the change stage and its configuration named below stay in commit ``d8732ce``, from which release 1.2 is
+rebuilt.
+
 Function
 --------
 

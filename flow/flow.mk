@@ -297,7 +297,7 @@ $(foreach block,$(FLOW_BLOCKS),$(eval $(call block_targets,$(block))))
 # The list of what the hand-off folders hold, for the run records.
 .PHONY: handoff-record
 handoff-record: handoff
-	@python3 scripts/handoff_record.py --out runs/handoff.rst $(addprefix $(HANDOFF)/,$(FLOW_BLOCKS) tpg_top_vote)
+	@python3 scripts/handoff_record.py --out runs/handoff.rst $(addprefix $(HANDOFF)/,$(FLOW_BLOCKS) )
 
 # CLOCK LATENCY
 # Each block's mean latency from its clk pin to its registers at each corner, on the hand-off layout, a corner a

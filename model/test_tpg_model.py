@@ -4,7 +4,7 @@ from link_words import (
 )
 from sector import SectorResult, simulate_sector
 from top import Primitive, simulate_top
-from tpg_model import expected_hits_accepted, expected_primitive_words, simulate_chip
+from tpg_model import expected_hits_accepted, expected_primitive_words, run_chip, simulate_chip
 
 
 def stream(*items):
@@ -241,6 +241,56 @@ def test_threshold():
     assert [p.bin for p in simulate_top(sector_results).primitives] == [0, 1]
     assert [p.bin for p in simulate_top(sector_results, threshold=3).primitives] == [1]
     assert [p.bin for p in simulate_top(sector_results, threshold=0).primitives] == [0, 1, 2]
+
+
+def test_vote_threshold():
+    first = [SectorResult(0, multiplicity=3, votes=votes(c5=2, c9=1)),
+             SectorResult(1, multiplicity=1, votes=votes(c2=1)),
+             SectorResult(2, multiplicity=2), SectorResult(3)]
+    second = [SectorResult(0, multiplicity=2, votes=votes(c5=2)),
+              SectorResult(1, multiplicity=2, votes=votes(c2=2, c7=2)),
+              SectorResult(2), SectorResult(3)]
+    sector_results = [first, second] + [[SectorResult(k) for k in range(4)]] * 2
+
+    def judged(**registers):
+        output = simulate_top(sector_results, **registers)
+        return [p.bin for p in output.primitives], output.quiet_bins
+
+    # bin 0: multiplicity 5, best vote 4; bin 1: 3 and 3; bin 2: 2 and 0; bin 3: empty
+    assert judged() == ([0, 1, 2], [3])
+    assert judged(vote_threshold=3) == ([0, 1], [2, 3])
+    assert judged(vote_threshold=4) == ([0], [1, 2, 3])
+    assert judged(vote_threshold=5) == ([], [0, 1, 2, 3])
+    assert judged(threshold=4, vote_threshold=3) == ([0], [1, 2, 3])
+    assert judged(threshold=0) == ([0, 1, 2, 3], [])
+    assert judged(threshold=0, vote_threshold=1) == ([0, 1], [2, 3])
+
+    # four saturated sectors give 252 votes, so 255 passes no bin
+    full = [[SectorResult(0, multiplicity=63, votes=votes(c31=63))] for _ in range(4)]
+    assert [p.vote for p in simulate_top(full, vote_threshold=252).primitives] == [252]
+    assert simulate_top(full, vote_threshold=253).primitives == []
+    assert simulate_top(full, vote_threshold=255).quiet_bins == [0]
+
+
+def test_vote_threshold_written():
+    masks = [0] * CHANNELS
+    masks[0] = 1 << 4
+    link_streams = []
+    for s in range(4):
+        for n in range(4):
+            words = top_register_packet(2, 0x111) + [encode_marker(0)] if (s, n) == (0, 0) else []
+            words += [encode_start(0)]
+            for k in range(4):
+                words += [encode_hit(0, 250 * k + 10), encode_marker(250 * k + 200)]
+                if (s, n, k) == (1, 2, 3):
+                    words += top_register_packet(2, 16) + [encode_marker(950)] + top_register_packet(3, 0)
+            link_streams.append(words + [encode_marker(1500)])
+
+    # 17 before the start, 16 from bin 1, the oldest open at frontier 950
+    chip = run_chip(link_streams, tables={"masks": masks})
+    made = [(p.bin, p.multiplicity, p.candidate, p.vote) for p in chip.primitives]
+    assert made == [(1, 16, 4, 16), (2, 16, 4, 16), (3, 16, 4, 16)]
+    assert (chip.top.quiet_bins, chip.top.vote_threshold, chip.top.threshold) == ([0], 16, 1)
 
 
 def test_alignment():

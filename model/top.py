@@ -2,7 +2,8 @@ from collections import deque
 from dataclasses import dataclass, field
 
 from link_words import (
-    CANDIDATES, ENTRIES, REGISTER_PAGE, REGISTER_THRESHOLD, SECTORS, TARGET_RING_TABLE, TARGET_TOP_REGISTER,
+    CANDIDATES, ENTRIES, REGISTER_PAGE, REGISTER_THRESHOLD, REGISTER_VOTE_THRESHOLD, SECTORS, TARGET_RING_TABLE,
+    TARGET_TOP_REGISTER,
 )
 
 BIN_NUMBERS = 1 << 12
@@ -34,11 +35,12 @@ class Primitive:
 @dataclass
 class TopOutput:
     primitives: list
-    quiet_bins: list         # bin numbers formed below the threshold
+    quiet_bins: list         # bin numbers formed below either threshold
     dropped: list            # (sector, bin number) heads dropped by the alignment
     ring_table: list
     page: int
     threshold: int
+    vote_threshold: int = 0
 
 
 def apply_top_write(state, write):
@@ -48,19 +50,23 @@ def apply_top_write(state, write):
         state["page"] = write.payload & 0x7
     elif write.target == TARGET_TOP_REGISTER and write.address == REGISTER_THRESHOLD:
         state["threshold"] = write.payload & 0xFFF
+    elif write.target == TARGET_TOP_REGISTER and write.address == REGISTER_VOTE_THRESHOLD:
+        state["vote_threshold"] = write.payload & 0xFF
 
 
 def select_candidate(votes):
     return max(range(len(votes)), key=lambda c: (votes[c], -c))
 
 
-def simulate_top(sector_results, live=None, top_writes=None, ring_table=None, page=0, threshold=1):
+def simulate_top(sector_results, live=None, top_writes=None, ring_table=None, page=0, threshold=1,
+                 vote_threshold=0):
     """Primitives from the four sectors' ordered results."""
     live = list(live) if live is not None else [bool(results) for results in sector_results]
     state = {
         "ring_table": list(ring_table) if ring_table is not None else [0] * ENTRIES,
         "page": page,
         "threshold": threshold,
+        "vote_threshold": vote_threshold,
     }
 
     # writes in bin order
@@ -96,13 +102,14 @@ def simulate_top(sector_results, live=None, top_writes=None, ring_table=None, pa
         votes = [sum(head.votes[c] for head in heads.values()) & 0xFF for c in range(CANDIDATES)]
         multiplicity = sum(head.multiplicity for head in heads.values()) & 0xFFF
         bin_number = next(iter(numbers))
-        if multiplicity < state["threshold"]:
+        candidate = select_candidate(votes)
+        if multiplicity < state["threshold"] or votes[candidate] < state["vote_threshold"]:
             quiet_bins.append(bin_number)
             continue
-        candidate = select_candidate(votes)
         entry = state["ring_table"][(state["page"] << 5) | candidate]
         primitives.append(Primitive(bin_number, multiplicity, candidate, votes[candidate], entry, sequence))
 
     while writes:
         apply_top_write(state, writes.popleft())
-    return TopOutput(primitives, quiet_bins, dropped, state["ring_table"], state["page"], state["threshold"])
+    return TopOutput(primitives, quiet_bins, dropped, state["ring_table"], state["page"], state["threshold"],
+                     state["vote_threshold"])

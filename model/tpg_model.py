@@ -61,7 +61,8 @@ def run_chip(link_streams, tables=None, registers=None):
         top_writes=[sector.top_writes for sector in sectors],
         ring_table=ring_table,
         page=registers.get("page", 0),
-        threshold=registers.get("threshold", 1))
+        threshold=registers.get("threshold", 1),
+        vote_threshold=registers.get("vote_threshold", 0))
     return ChipOutput(sectors, top)
 
 

@@ -16,6 +16,8 @@ module sector_config
   // SECTOR REGISTERS
   output logic [LINKS-1:0] link_enable,
   output logic [7:0] watchdog_limit,
+  output logic [15:0] estimate_step,
+  output logic step_written,
 
   // TABLE WRITE
   output logic table_write_valid,
@@ -226,6 +228,7 @@ module sector_config
     if (!rst_n) begin
       link_enable <= '1;
       watchdog_limit <= 8'd16;
+      estimate_step <= STEP_RESET;
     end else begin
       for (int n = 0; n < LINKS; n++) begin
         if (last_word[n] && to_register[n]) begin
@@ -233,8 +236,19 @@ module sector_config
             link_enable <= config_word[n][LINKS-1:0];
           end else if (address[n] == REG_WATCHDOG_LIMIT) begin
             watchdog_limit <= config_word[n][7:0];
+          end else if (address[n] == REG_ESTIMATE_STEP) begin
+            estimate_step <= config_word[n][15:0];
           end
         end
+      end
+    end
+  end
+
+  always_comb begin
+    step_written = 1'b0;
+    for (int n = 0; n < LINKS; n++) begin
+      if (last_word[n] && to_register[n] && address[n] == REG_ESTIMATE_STEP) begin
+        step_written = 1'b1;
       end
     end
   end

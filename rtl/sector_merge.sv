@@ -24,6 +24,10 @@ module sector_merge
   input  logic [LINKS-1:0][TIME_BITS-1:0] word_time,
   input  logic [LINKS-1:0] start_marker,
 
+  // ESTIMATE STEP
+  input  logic [15:0] estimate_step,        // integer 15:8, numerator 7:4, denominator 3:0
+  input  logic step_written,
+
   // TABLE WRITE SLOT
   input  logic table_write_valid,
 
@@ -213,14 +217,20 @@ module sector_merge
   assign lane_valid = {lane1_issue, lane0_issue};
 
   // LOCAL TIME ESTIMATE
-  // One clock period is 800/11 time units: 72 per cycle, and 73 in 8 cycles of every 11.
+  // The step is one clock period in time units, an integer part and a fraction of up to 15ths.
   logic [TIME_BITS-1:0] estimate;
   logic [3:0] estimate_fraction;
-  logic [3:0] fraction_sum;
+  logic [4:0] fraction_sum;
+  logic carry;
+  logic [TIME_BITS-1:0] step_units;
+  logic [4:0] fraction_next;
   logic any_time;
   logic [TIME_BITS-1:0] newest_time;
 
-  assign fraction_sum = estimate_fraction + 4'd8;
+  assign fraction_sum = {1'b0, estimate_fraction} + {1'b0, estimate_step[7:4]};
+  assign carry = fraction_sum >= {1'b0, estimate_step[3:0]};
+  assign step_units = TIME_BITS'(estimate_step[15:8]) + TIME_BITS'(carry);
+  assign fraction_next = carry ? fraction_sum - {1'b0, estimate_step[3:0]} : fraction_sum;
   assign any_time = |time_valid;
 
   always_comb begin
@@ -239,12 +249,9 @@ module sector_merge
     end else if (any_time) begin
       estimate <= newest_time;
       estimate_fraction <= '0;
-    end else if (fraction_sum >= 4'd11) begin
-      estimate <= estimate + TIME_BITS'(73);
-      estimate_fraction <= fraction_sum - 4'd11;
     end else begin
-      estimate <= estimate + TIME_BITS'(72);
-      estimate_fraction <= fraction_sum;
+      estimate <= estimate + step_units;
+      estimate_fraction <= step_written ? 4'd0 : fraction_next[3:0];
     end
   end
 

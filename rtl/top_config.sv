@@ -18,7 +18,8 @@ module top_config
 
   // TOP REGISTERS
   output logic [PAGE_BITS-1:0] page,
-  output logic [TOP_MULT_BITS-1:0] threshold
+  output logic [TOP_MULT_BITS-1:0] threshold,
+  output logic [SUM_BITS-1:0] vote_threshold
 );
 
   localparam int SECTOR_BITS = $clog2(SECTORS);
@@ -31,9 +32,11 @@ module top_config
   logic [CFG_ADDR_BITS-1:0] address;
   logic page_write;
   logic threshold_write;
+  logic vote_threshold_write;
   logic request_clk;
   logic page_clk;
   logic threshold_clk;
+  logic vote_threshold_clk;
 
   // ROUND ROBIN
   always_comb begin
@@ -95,6 +98,7 @@ module top_config
   assign table_data = request[CFG_PAYLOAD_BITS-1:0];
   assign page_write = request_valid && target == TARGET_TOP_REG && address == REG_PAGE;
   assign threshold_write = request_valid && target == TARGET_TOP_REG && address == REG_THRESHOLD;
+  assign vote_threshold_write = request_valid && target == TARGET_TOP_REG && address == REG_VOTE_THRESHOLD;
 
   // TOP REGISTERS
   tpg_clock_gate u_page_gate (
@@ -124,6 +128,21 @@ module top_config
       threshold <= TOP_MULT_BITS'(1);
     end else begin
       threshold <= table_data[TOP_MULT_BITS-1:0];
+    end
+  end
+
+  tpg_clock_gate u_vote_threshold_gate (
+    .clk(clk),
+    .enable(vote_threshold_write),
+    .test_enable(test_enable),
+    .gated_clk(vote_threshold_clk)
+  );
+
+  always_ff @(posedge vote_threshold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vote_threshold <= '0;
+    end else begin
+      vote_threshold <= table_data[SUM_BITS-1:0];
     end
   end
 

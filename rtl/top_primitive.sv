@@ -12,6 +12,7 @@ module top_primitive
   input  logic [TOP_MULT_BITS-1:0] mult,
   input  logic [SUM_BITS-1:0] vote,
   input  logic [TOP_MULT_BITS-1:0] threshold,
+  input  logic [SUM_BITS-1:0] vote_threshold,
 
   // TABLE ENTRY, TWO CYCLES LATER
   input  logic [11:0] centre_x,
@@ -21,7 +22,7 @@ module top_primitive
   // PRIMITIVE
   output logic valid,
   output logic [PRIM_BITS-1:0] data,
-  output logic discard                      // a bin below the threshold leaves
+  output logic discard                      // a bin below either threshold leaves
 );
 
   localparam int MULT_FIELD_BITS = 8;
@@ -89,7 +90,7 @@ module top_primitive
       entry_mult <= '0;
       entry_vote <= '0;
     end else begin
-      entry_pass <= read_mult >= threshold;
+      entry_pass <= read_mult >= threshold && read_vote >= vote_threshold;
       entry_bin <= read_bin;
       entry_mult <= saturated_mult;
       entry_vote <= read_vote;

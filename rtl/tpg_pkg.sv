@@ -45,8 +45,11 @@ package tpg_pkg;
 
   localparam logic [9:0] REG_LINK_ENABLE = 10'd0;
   localparam logic [9:0] REG_WATCHDOG_LIMIT = 10'd1;
+  localparam logic [9:0] REG_ESTIMATE_STEP = 10'd2;
+  localparam logic [15:0] STEP_RESET = 16'h488B;     // 72 + 8/11, one period at 137.5 MHz
   localparam logic [9:0] REG_PAGE = 10'd0;
   localparam logic [9:0] REG_THRESHOLD = 10'd1;
+  localparam logic [9:0] REG_VOTE_THRESHOLD = 10'd2;
 
   // TOP
   localparam int SUM_BITS = 8;              // per candidate over four sectors

@@ -73,6 +73,8 @@ module tpg_sector
   logic running;
   logic [LINKS-1:0] link_enable;
   logic [7:0] watchdog_limit;
+  logic [15:0] estimate_step;
+  logic step_written;
   logic [LINKS-1:0] head_valid;
   logic [LINKS-1:0][CHANNEL_BITS-1:0] head_channel;
   logic [LINKS-1:0][TIME_BITS-1:0] head_time;
@@ -145,6 +147,8 @@ module tpg_sector
     .config_busy_next(config_busy_next),
     .link_enable(link_enable),
     .watchdog_limit(watchdog_limit),
+    .estimate_step(estimate_step),
+    .step_written(step_written),
     .table_write_valid(table_write_valid),
     .table_write_mask(table_write_mask),
     .table_write_channel(table_write_channel),
@@ -183,6 +187,8 @@ module tpg_sector
     .time_valid(time_valid),
     .word_time(word_time),
     .start_marker(start_marker),
+    .estimate_step(estimate_step),
+    .step_written(step_written),
     .table_write_valid(table_write_valid),
     .credit_return(credit_return),
     .lane_valid(lane_valid),

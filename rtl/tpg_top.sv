@@ -97,6 +97,7 @@ module tpg_top
   logic [CFG_PAYLOAD_BITS-1:0] table_data;
   logic [PAGE_BITS-1:0] page;
   logic [TOP_MULT_BITS-1:0] threshold;
+  logic [SUM_BITS-1:0] vote_threshold;
 
   // MBIST
   logic bist_enable;
@@ -540,6 +541,7 @@ module tpg_top
     .mult(best_mult),
     .vote(best_vote),
     .threshold(threshold),
+    .vote_threshold(vote_threshold),
     .centre_x(table_entry[15:4]),
     .centre_y(table_entry[31:20]),
     .radius(table_entry[47:36]),
@@ -582,7 +584,8 @@ module tpg_top
     .table_addr(table_addr),
     .table_data(table_data),
     .page(page),
-    .threshold(threshold)
+    .threshold(threshold),
+    .vote_threshold(vote_threshold)
   );
 
   // MBIST

@@ -2,7 +2,7 @@ TARGETS_BUILD ?= $(BUILD)/targets
 FLAT_TOP = tpg_top
 FLAT_PARTITION = tpg_sector
 
-.PHONY: flat-timing flat-timing-handoff flat-timing-bad-input
+.PHONY: flat-timing flat-timing-137 flat-timing-handoff flat-timing-bad-input
 
 # FLAT TIMING
 # Each level's netlist and parasitics come from its own full sign-off run, which extracts every corner from the
@@ -10,8 +10,8 @@ FLAT_PARTITION = tpg_sector
 # FLAT_FROM=handoff takes the netlist and each corner's SPEF from the hand-off folders, as an integrator reads them
 # (FLAT_HANDOFF_<level> names another folder of a level).
 FLAT_FROM ?= signoff
-FLAT_SIGNOFF_tpg_top ?= $(BUILD)/signoff/tpg_top
-FLAT_SIGNOFF_tpg_sector ?= $(BUILD)/signoff/tpg_sector
+FLAT_SIGNOFF_tpg_top ?= $(BUILD)/signoff/tpg_top_150
+FLAT_SIGNOFF_tpg_sector ?= $(BUILD)/signoff/tpg_sector_150
 FLAT_HANDOFF ?= $(HANDOFF)
 FLAT_CORNERS = slow fast
 FLAT_MODES = func mbist shift
@@ -45,6 +45,15 @@ flat-timing:
 	@python3 scripts/flat_timing.py $(FLAT_ARGUMENTS) $(FLAT_TOP_SDC) \
 	    --build $(TARGETS_BUILD)/flat --results $(TARGETS_BUILD)/flat_timing.txt
 
+# The 137.5 MHz grade of the same layout, from that grade's sign-off runs, with the grade's period read first.
+FLAT_137 = $(TARGETS_BUILD)/flat_137
+flat-timing-137:
+	@mkdir -p $(FLAT_137)
+	@for mode in func mbist; do cat constraints/grade_137.sdc constraints/$(FLAT_TOP).$$mode.sdc > $(FLAT_137)/$$mode.sdc; done
+	@python3 scripts/flat_timing.py $(subst _150/,/,$(FLAT_ARGUMENTS)) --sdc func=$(FLAT_137)/func.sdc \
+	    --sdc mbist=$(FLAT_137)/mbist.sdc --sdc shift=constraints/$(FLAT_TOP).shift.sdc \
+	    --build $(FLAT_137) --results $(TARGETS_BUILD)/flat_timing_137.txt
+
 # The hand-off folders alone, at all three corners of their SPEF files, after make handoff.
 flat-timing-handoff: FLAT_FROM = handoff
 flat-timing-handoff: FLAT_CORNERS = $(VIEW_CORNERS)
@@ -55,8 +64,8 @@ flat-timing-handoff:
 # The run's copy of the functional constraints has its period cut to 5 ns, which the design cannot meet.
 flat-timing-bad-input:
 	@mkdir -p $(TARGETS_BUILD)/flat_bad
-	@sed 's/^set period 7.2727/set period 5.0/' constraints/$(FLAT_TOP).func.sdc > $(TARGETS_BUILD)/flat_bad/func.sdc
-	@grep -q '^set period 5.0' $(TARGETS_BUILD)/flat_bad/func.sdc
+	@{ echo 'set ::grade_period 5.0'; cat constraints/$(FLAT_TOP).func.sdc; } > $(TARGETS_BUILD)/flat_bad/func.sdc
+	@grep -q '^set ::grade_period 5.0' $(TARGETS_BUILD)/flat_bad/func.sdc
 	@! python3 scripts/flat_timing.py $(FLAT_ARGUMENTS) --sdc func=$(TARGETS_BUILD)/flat_bad/func.sdc \
 	    --build $(TARGETS_BUILD)/flat_bad --results $(TARGETS_BUILD)/flat_bad/flat_timing.txt
 	@grep '^problem: func slow: setup slack -' $(TARGETS_BUILD)/flat_bad/flat_timing.txt
@@ -65,8 +74,8 @@ flat-timing-bad-input:
 # Both levels' final layouts and netlists (TARGETS_LAYOUT_<level> names another stage, such as an ECO), the
 # partition's own floorplan check, each level's sign-off report for the IR drop and the bench's latency run in a
 # build folder of its own.
-TARGETS_SIGNOFF_tpg_top ?= $(BUILD)/signoff/tpg_top
-TARGETS_SIGNOFF_tpg_sector ?= $(BUILD)/signoff/tpg_sector
+TARGETS_SIGNOFF_tpg_top ?= $(BUILD)/signoff/tpg_top_150
+TARGETS_SIGNOFF_tpg_sector ?= $(BUILD)/signoff/tpg_sector_150
 TARGETS_LAYOUT_tpg_top ?= $(BUILD)/tpg_top/final
 TARGETS_LAYOUT_tpg_sector ?= $(BUILD)/tpg_sector/$(call handoff_stage,tpg_sector)
 TARGETS_PARTITION_CHECK = python3 scripts/check_floorplan.py --def $(TARGETS_LAYOUT_$(FLAT_PARTITION)).def \
@@ -113,3 +122,24 @@ antenna-strict-bad-input:
 	@! $(PYTHON_EXE) scripts/antenna_strict.py $(ANTENNA_ARGUMENTS) --strip-cell sg13g2_antennanp \
 	    --build $(TARGETS_BUILD)/antenna_bad --results $(TARGETS_BUILD)/antenna_bad/antenna_strict.txt
 	@grep '^antenna-strict FAIL' $(TARGETS_BUILD)/antenna_bad/antenna_strict.txt
+
+# PATH CLASSES
+# Endpoints near or past failing, by class, at each level from its own sign-off run of the grade (CLASSES_GRADE=137
+# for the 137.5 MHz runs). The top reads the partition's Liberty views, as its sign-off does.
+CLASSES_GRADE ?= 150
+CLASSES_BUILD ?= $(TARGETS_BUILD)/classes_$(CLASSES_GRADE)
+classes_run = $(BUILD)/signoff/$(1)$(if $(filter 150,$(CLASSES_GRADE)),_150)
+classes_grade_sdc = $(if $(filter 137,$(CLASSES_GRADE)),constraints/grade_137.sdc)
+classes_arguments = --timer '$(LAYOUT)' --level $(1) --netlist $(call classes_run,$(1))/layout/final.v \
+    --label "at the $(CLASSES_GRADE) MHz grade" \
+    $(foreach corner,slow fast,--spef $(corner)=$(call classes_run,$(1))/parasitics/$(FLAT_EXTRACTION_$(corner)).spef \
+        $(foreach lib,$(CELL_LIBS_$(call uc,$(corner))) $($(1)_MACRO_LIBS_$(call uc,$(corner))),--lib $(corner)=$(lib))) \
+    $(foreach mode,func mbist,$(foreach file,$(call classes_grade_sdc) constraints/$(1).$(mode).sdc,--sdc $(mode)=$(file)))
+uc = $(if $(filter slow,$(1)),SLOW,FAST)
+
+.PHONY: path-classes
+path-classes:
+	python3 scripts/path_classes.py $(call classes_arguments,tpg_sector) --build $(CLASSES_BUILD)/tpg_sector \
+	    --results $(CLASSES_BUILD)/tpg_sector.txt
+	python3 scripts/path_classes.py $(call classes_arguments,tpg_top) --build $(CLASSES_BUILD)/tpg_top \
+	    --results $(CLASSES_BUILD)/tpg_top.txt

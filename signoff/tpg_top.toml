@@ -9,11 +9,11 @@ gds = "build/tpg_top/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/tpg_top.func.sdc"]
+sdc = ["constraints/grade_137.sdc", "constraints/tpg_top.func.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/tpg_top.mbist.sdc"]
+sdc = ["constraints/grade_137.sdc", "constraints/tpg_top.mbist.sdc"]
 
 [[mode]]
 name = "shift"

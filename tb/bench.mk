@@ -36,7 +36,8 @@ BENCH_RUNS ?= \
 	test=backpressure,seed=2 \
 	test=mbist \
 	test=config \
-	test=model_trace
+	test=model_trace \
+	test=vote_threshold
 
 bench_plusargs = $$(echo +$(1) | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS)
 

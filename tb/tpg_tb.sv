@@ -514,6 +514,15 @@ module tpg_tb;
     mbist_exit();
   endtask
 
+  // MBIST ENTRY ALONE
+  // mbist_mode holds the logic in reset without a test, so the tables keep their contents.
+  task automatic run_mbist_entry();
+    wait_trigger(TRIGGER_EVENT);
+    mbist_enter();
+    repeat (16) @(posedge clk);
+    mbist_exit();
+  endtask
+
   // LONG BACK-PRESSURE
   task automatic run_backpressure();
     longint held;
@@ -715,7 +724,7 @@ module tpg_tb;
         "backpressure": ready_percent = 55;
         "reset", "mbist": ready_percent = 75;
         "burst_gap": ready_percent = 80;
-        "config": ready_percent = 85;
+        "config", "vote_threshold": ready_percent = 85;
         "silent": ready_percent = 90;
         default: ready_percent = 100;
       endcase
@@ -797,6 +806,12 @@ module tpg_tb;
       "mbist": run_mbist();
       "backpressure": run_backpressure();
       "stall_limit": run_stall();
+      "vote_threshold": begin
+        run_reset();
+        run_reset();
+        run_mbist_entry();
+        run_mbist_entry();
+      end
       default: begin
       end
     endcase

@@ -1235,6 +1235,239 @@ def model_trace(wrong=None):
     return case
 
 
+# VOTE THRESHOLD
+VOTE_QUIET = 50              # positions of markers on each side of a top register write
+VOTE_NEAR = 8                # bins on each side of a write that must be empty
+CRAFTED_CANDIDATE = 13       # best candidate of the crafted bins
+RUNNER_UP = 6                # of lower index, so that it wins a tie
+
+
+def vote_threshold():
+    """Top register 2 written in mid-traffic to values from 0 to 255, beside the multiplicity threshold, with bins
+    crafted at most values that have exactly the threshold's votes and one less. A reset by rst_n and one by MBIST
+    entry each return the register to 0, and after a second reset of each kind a write in the first ready cycle
+    sets it before the start.
+
+    A write reaches the top while bins keep closing, and the order between the two is free, so every write stands
+    in the middle of a window in which every link sends markers alone. The bins around the write are empty and pass
+    under no value of the register, because the multiplicity threshold is never below 1 there. A barrier opens each
+    window, so no link that carries only markers can run ahead of the hits before it."""
+    case = Case("vote_threshold", 13)
+    rng = case.rng
+    tables = Tables(rng, 128)
+    tables.random_page(0)
+
+    # Crafted bins use channels outside the traffic's, with offset 0 and a mask of one candidate or none.
+    masks = {"first": 1 << CRAFTED_CANDIDATE, "second": 1 << RUNNER_UP, "none": 0}
+    crafted_channels = [{} for _ in range(SECTORS)]
+    for s in range(SECTORS):
+        spare = [c for c in range(CHANNELS) if c not in tables.channels[s]]
+        for k, kind in enumerate(masks):
+            crafted_channels[s][kind] = spare[2 * k:2 * k + 2]
+            for channel in crafted_channels[s][kind]:
+                tables.offsets[s][channel] = 0
+                tables.masks[s][channel] = masks[kind]
+    listed = tables.channels
+    tables.channels = [sorted(listed[s] + [c for pair in crafted_channels[s].values() for c in pair])
+                       for s in range(SECTORS)]
+    start = 100_000
+    load(case, tables, start - 2000, entries=range(32))
+    tables.channels = listed
+    case.start(start)
+
+    registers = {"threshold": 1, "vote_threshold": 0}
+    crafted = []                 # (phase, bin, multiplicity, best vote, expected to pass)
+    phase_start = [start]
+
+    def spread(total):
+        return [total // SECTORS + (1 if s < total % SECTORS else 0) for s in range(SECTORS)]
+
+    # one bin between empty ones, with counts of hits per sector for each kind of channel
+    def bin_of(time, counts):
+        first = phase_start[-1]
+        index = (time - first) // BIN_WIDTH + 2
+        base = first + BIN_WIDTH * index + 100
+        for s in range(SECTORS):
+            k = 0
+            for kind, per_sector in counts.items():
+                for _ in range(per_sector[s]):
+                    channel = crafted_channels[s][kind][k % 2]
+                    case.links[4 * s + k % 4].hit(channel, base + k // 4)
+                    k += 1
+        votes = {kind: sum(min(count, 63) for count in per_sector) for kind, per_sector in counts.items()
+                 if kind != "none"}
+        best = max(votes.values(), default=0)
+        multiplicity = sum(sum(per_sector) for per_sector in counts.values())
+        passes = multiplicity >= registers["threshold"] and best >= registers["vote_threshold"]
+        crafted.append((len(phase_start) - 1, index, multiplicity, best, passes))
+        return lay(case, base + 300, 20, CLOCK_UNITS, markers)
+
+    def boundary(time, value):
+        time = bin_of(time, {"first": spread(value)})
+        return bin_of(time, {"first": spread(value - 1)})
+
+    def markers(n, p, time):
+        return [("marker",)]
+
+    def write(time, writes):
+        """A quiet window with each (link, register, value) written in its middle."""
+        items = {}
+        for n, register, value in writes:
+            items[n] = packet_items(noisy(rng, link_words.top_register_packet(register, value)))
+            if register == link_words.REGISTER_THRESHOLD:
+                registers["threshold"] = value & 0xFFF
+            elif register == link_words.REGISTER_VOTE_THRESHOLD:
+                registers["vote_threshold"] = value & 0xFF
+
+        def plan(n, p, time):
+            return items[n] if p == VOTE_QUIET and n in items else [("marker",)]
+        return lay(case, time, 2 * VOTE_QUIET, CLOCK_UNITS, plan, barriers=[0])
+
+    def traffic(time, positions, fraction, trigger=None):
+        def plan(n, p, time):
+            items = [("trigger", TRIGGER_EVENT)] if n == 0 and p == trigger else []
+            return items + mixed(case, tables.channels, fraction)(n, p, time)
+        return lay(case, time, positions, CLOCK_UNITS, plan)
+
+    def close(complete):
+        kept = None
+        if chips:
+            kept = {"offsets": [sector.offsets for sector in chips[-1].sectors],
+                    "masks": [sector.masks for sector in chips[-1].sectors],
+                    "ring": chips[-1].top.ring_table}
+        chips.append(case.expect(len(chips), tables=kept, complete=complete))
+
+    def restart(time, first_write=None):
+        """The phase after a reset: a write in the first ready cycle, if any, then a start."""
+        close(complete=False)
+        case.cut()
+        registers.update(threshold=1, vote_threshold=0)
+        case.phase(hold=False)
+        begin = time + 50_000
+        if first_write is not None:
+            n, value = first_write
+            case.links[n].configure(link_words.top_register_packet(link_words.REGISTER_VOTE_THRESHOLD, value))
+            registers["vote_threshold"] = value & 0xFF
+        for link in case.links:
+            link.marker(begin - 1500)
+        case.pad(begin - 1500)
+        case.start(begin)
+        phase_start.append(begin)
+        return begin + CLOSE_MARGIN + 1
+
+    chips = []
+    vote = link_words.REGISTER_VOTE_THRESHOLD
+    threshold = link_words.REGISTER_THRESHOLD
+
+    # PHASE 0
+    # At the reset value every bin with a hit passes, votes or not.
+    time = traffic(start + CLOSE_MARGIN + 1, 200, 0.4)
+    time = bin_of(time, {"none": spread(3)})
+
+    # 10, with bits above the register set, and writes to numbers 3 and 258 that must leave it alone
+    time = write(time, [(3, vote, 0x3F0A)])
+    time = traffic(time, 300, 0.4)
+    time = boundary(time, 10)
+    time = bin_of(time, {"first": spread(9), "second": spread(9)})
+    time = bin_of(time, {"first": spread(9), "second": spread(10)})
+    time = write(time, [(9, 3, 0), (14, 0x102, 1)])
+    time = traffic(time, 200, 0.4)
+    time = boundary(time, 10)
+
+    # both thresholds: each must hold
+    time = write(time, [(5, threshold, 20), (10, vote, 12)])
+    time = traffic(time, 200, 0.5)
+    time = bin_of(time, {"first": spread(12), "none": spread(8)})
+    time = bin_of(time, {"first": spread(12), "none": spread(7)})
+    time = bin_of(time, {"first": spread(11), "none": spread(14)})
+    time = bin_of(time, {"first": spread(11), "second": spread(11)})
+    time = bin_of(time, {"first": spread(12), "second": spread(11)})
+
+    # four saturated sectors give 252 votes at most, so 255 passes no bin
+    time = write(time, [(5, threshold, 1), (15, vote, 252)])
+    time = traffic(time, 150, 0.5)
+    time = bin_of(time, {"first": [70] * SECTORS})
+    time = bin_of(time, {"first": [70, 70, 70, 62]})
+    time = write(time, [(0, vote, 0xFFFF)])
+    time = traffic(time, 200, 0.5)
+    time = bin_of(time, {"first": [70] * SECTORS})
+
+    # the value that the reset clears
+    time = write(time, [(7, vote, 5)])
+    time = traffic(time, 150, 0.3)
+    time = boundary(time, 5)
+    time = traffic(time, 300, 0.3, trigger=200)
+
+    # PHASE 1, AFTER A RESET BY RST_N
+    # Bins below the old value pass, then writes in mid-traffic, 0 among them.
+    time = restart(time)
+    time = traffic(time, 150, 0.1)
+    time = bin_of(time, {"none": spread(2)})
+    time = bin_of(time, {"first": spread(1)})
+    time = write(time, [(12, vote, 7)])
+    time = traffic(time, 200, 0.35)
+    time = boundary(time, 7)
+    time = write(time, [(1, vote, 0)])
+    time = traffic(time, 150, 0.1)
+    time = bin_of(time, {"none": spread(4)})
+    time = write(time, [(6, vote, 0x7FC8)])
+    time = traffic(time, 150, 0.5)
+    time = boundary(time, 200)
+    time = write(time, [(11, vote, 9)])
+    time = traffic(time, 300, 0.4, trigger=200)
+
+    # PHASE 2, AFTER A SECOND RESET BY RST_N
+    # The write in the first ready cycle takes effect.
+    time = restart(time, first_write=(6, 3))
+    time = traffic(time, 250, 0.1)
+    time = boundary(time, 3)
+    time = traffic(time, 300, 0.1, trigger=200)
+
+    # PHASE 3, AFTER MBIST ENTRY
+    time = restart(time)
+    time = traffic(time, 150, 0.1)
+    time = bin_of(time, {"none": spread(1)})
+    time = bin_of(time, {"first": spread(2)})
+    time = write(time, [(2, vote, 8)])
+    time = traffic(time, 200, 0.4)
+    time = boundary(time, 8)
+    time = traffic(time, 300, 0.4, trigger=200)
+
+    # PHASE 4, AFTER A SECOND MBIST ENTRY
+    time = restart(time, first_write=(13, 4))
+    time = traffic(time, 250, 0.12)
+    time = boundary(time, 4)
+    time = traffic(time, 200, 0.12)
+    case.finish(time + 1000)
+    close(complete=True)
+
+    # Every crafted bin is judged as the thresholds say, and the bins near every write are empty.
+    for phase, index, multiplicity, best, passes in crafted:
+        top = chips[phase].top
+        made = [p for p in top.primitives if p.sequence == index]
+        if passes != bool(made) or (made and (made[0].vote, made[0].multiplicity) != (best, multiplicity)):
+            raise ValueError(f"vote_threshold: phase {phase} bin {index} ({multiplicity} hits, {best} votes) "
+                             f"should {'pass' if passes else 'fail'}")
+        if not passes and index not in top.quiet_bins:
+            raise ValueError(f"vote_threshold: phase {phase} bin {index} is not among the quiet bins")
+    for phase, chip in enumerate(chips):
+        hits = {}
+        for sector in chip.sectors:
+            for result in sector.results:
+                hits[result.sequence] = hits.get(result.sequence, 0) + result.multiplicity
+        # Writes before the start carry bin 0 and come before every bin.
+        for sector in chip.sectors:
+            for top_write in sector.top_writes:
+                near = range(top_write.sequence - VOTE_NEAR, top_write.sequence + VOTE_NEAR + 1)
+                if top_write.sequence > 0 and any(hits.get(k, 0) for k in near):
+                    raise ValueError(f"vote_threshold: phase {phase} has hits within {VOTE_NEAR} bins of the "
+                                     f"write at bin {top_write.sequence}")
+        below = sum(1 for k in chip.top.quiet_bins if hits.get(k, 0))
+        case.summary.append(f"phase {phase}: {below} bins with hits make no primitive")
+    case.summary.append(f"{len(crafted)} crafted bins, {sum(entry[4] for entry in crafted)} of them make a primitive")
+    return case
+
+
 # STALL AT THE LEAD LIMIT
 LEAD_LIMIT = 1 << 20         # a word must lead the oldest open bin's start by less
 STALL_SHARES = (Fraction(97, 100), Fraction(103, 100))  # of the limit, for the run and the run beyond it
@@ -1324,6 +1557,7 @@ RUNS = {
     "config": config,
     "model_trace": model_trace,
     "stall_limit": stall_limit,
+    "vote_threshold": vote_threshold,
 }
 
 

@@ -3,12 +3,11 @@ set mask_bank RM_IHPSG13_2P_256x32_c2_bm_bist
 set offset_bank RM_IHPSG13_2P_256x16_c2_bm_bist
 
 # OUTLINE
+# Release 1.2's die, which the chip floorplan holds for every speed grade. It was sized for 52% utilization from the
+# synthesized area grown by 1.31 for scan, repair, the clock tree and the ECO round.
+set outline {1020.00 1326.78}
 set utilization 0.52
 set aspect 1.3                      ;# height over width
-set first_outline {1010 1310}
-# Scan swap, repair buffers, the clock tree and the ECO round grew the synthesized cells by this factor in the
-# third sign-off's layout (690,140 um2 of cells and macros from 291,964 um2 synthesized).
-set growth 1.31
 set core_margin {4.80 7.56}         ;# ten sites and two rows, so tracks and rows share the origin
 set halo 20
 set vote_band 400

@@ -9,10 +9,11 @@ ir_drop_pct = 1.0
 top_layer = "TopMetal1"
 top_supply_layer = "TopMetal2"
 
+# 150 MHz grade: the functional and MBIST clock at 6.6667 ns; scan shift stays at 25 MHz.
 [[timing.clock]]
 name = "clk"
 modes = ["func", "mbist"]
-period_ns = 7.2727
+period_ns = 6.6667
 uncertainty_ns = [0.05, 0.22]
 
 [[timing.clock]]
@@ -37,7 +38,7 @@ output_ns = [0.0, 3.3]
 figure = "bench_hits_per_cycle"
 min = 8.0
 
-# Outline of four partitions at 52% utilization in a row, channels of at most 30 um, about 2:1.
+# Four partitions at 52% in a row, channels of at most 30 um, about 2:1, as in the 137.5 MHz limits.
 [[goal]]
 figure = "die_area_um2"
 max = 9250000

@@ -1,58 +1,11 @@
-include = "signoff/tpg_top_vote.limits.toml"
-design = "designs/tpg_top_vote.json"
+include = "signoff/tpg_top_150.limits.toml"
+design = "designs/tpg_top_150.json"
 patience = 4
 
-# The vote threshold change of release 1.2 on the routed top of release 1.1: the patched RTL's synthesized
-# netlist, and the layout of the change stage.
 [files]
-synth = "build/tpg_top_vote/synth.v"
-def = "build/tpg_top_vote/change.def"
-gds = "build/tpg_top_vote/change.gds"
-
-# The bench holds twelve runs at most. The second back-pressure seed, which plays the same cases as the first with
-# another prim_ready pattern, gave its place to vote_threshold and runs here and in make vote-bench.
-[[extra_bench]]
-top = "tpg_tb"
-files = ["build/tpg_top_vote/tree/tb/tpg_tb_link.sv", "build/tpg_top_vote/tree/tb/tpg_tb_monitor.sv", "build/tpg_top_vote/tree/tb/tpg_tb.sv"]
-plusargs = ["+test=backpressure +seed=2"]
-
-[frozen]
-start = "build/tpg_top/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-    # the new registers, their clock gate and the gate's two inverter stages, which join the clock tree
-    "u_config.u_vote_threshold_gate.u_cell", "u_config.vote_threshold*", "u_config.vote_clkbuf*",
-    # cells of the frozen compare that fed only the replaced input of entry_pass, one inverter of threshold[0] among them
-    "u_config._536_", "u_primitive._051_", "u_primitive._073_", "u_primitive._074_", "u_primitive._075_", "u_primitive._076_",
-    "u_primitive._077_", "u_primitive._078_", "u_primitive._079_", "u_primitive._080_", "u_primitive._081_", "u_primitive._082_",
-    "u_primitive._083_", "u_primitive._084_", "u_primitive._085_", "u_primitive._086_", "u_primitive._087_", "u_primitive._088_",
-    "u_primitive._089_", "u_primitive._090_", "u_primitive._091_", "u_primitive._092_", "u_primitive._093_", "u_primitive._094_",
-]
-reason = "The new registers and their clock gate are sinks and cells of the clock tree that the change adds. The removed cells are the frozen compare that fed u_primitive.entry_pass, whose data input the change replaces, with the inverter of threshold[0] in u_config that fed only that compare."
-
-# Goals on the change's size, from its synthesized netlist: 9 new registers and clock gate and 68 cells of their
-# cones and of the new entry_pass input (77 in all), and 36 cells in the frozen cones of that input. At most as
-# many cells again may come for the clock stages, hold and fanout buffers and diodes, every dead cell of the old
-# cones may go, no frozen cell moves or changes size, and each new cell may bring three nets to route.
-[[goal]]
-figure = "cells_added"
-max = 154
-
-[[goal]]
-figure = "cells_removed"
-max = 36
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 231
+synth = "build/tpg_top/synth.v"
+def = "build/tpg_top/final.def"
+gds = "build/tpg_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -80,6 +33,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "tpg_sector"
+report = "build/signoff/tpg_sector_150/report.json"
 lef = "build/tpg_sector/views/tpg_sector.lef"
 gds = "build/tpg_sector/eco.gds"
 lib = { slow = "build/tpg_sector/views/tpg_sector_slow.lib", typical = "build/tpg_sector/views/tpg_sector_typ.lib", fast = "build/tpg_sector/views/tpg_sector_fast.lib" }

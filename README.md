@@ -15,6 +15,13 @@ where the hit links and the primitive pins enter. The placed partition and the p
 
 ## Status
 
+Main carries the 150 MHz speed grade, release 2.0, which is in progress and not signed off. It folds the vote
+threshold of release 1.2 into the RTL, adds sector register 2 (the estimate step) and judges one layout at 150 MHz
+(`tpg_sector_150`, `tpg_top_150`) and at 137.5 MHz (`tpg_sector`, `tpg_top`). Its runs so far are in
+`runs/grade_150.rst`, and its open items in `tb/pending`. The figures below are those of release 1.2. Release 1.2 is
+rebuilt from a clean checkout of its commit `d8732ce` with `make signoff`, since main no longer holds its change
+stage.
+
 Release 1.2 is cut from commit `d8732ce` and signed off: a clean clone of it rebuilt release 1.1 bit for bit and the
 change stage, `make signoff` passed, and `signoff run --release` gave SIGNOFF PASS for `tpg_sector` (30 checks),
 `tpg_top` (31) and `tpg_top_vote` (32) (record Release 1.2). The sign-off
