@@ -68,7 +68,8 @@
       "+test=mbist",
       "+test=config",
       "+test=model_trace",
-      "+test=vote_threshold"
+      "+test=vote_threshold",
+      "+test=estimate_step"
     ],
     "timescale": "1ns/1ps"
   },

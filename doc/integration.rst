@@ -182,6 +182,10 @@ A reset keeps the SRAM contents. While the logic behind a port is in reset, ``hi
 so the core neither takes nor offers a transfer. ``hit_ready`` rises within four cycles of the release of
 ``rst_n``.
 
+The registers return to their reset values, among them the step of the local time estimate in sector register 2,
+which resets to one clock period at 137.5 MHz (Interface, Sector registers). A 150 MHz part must therefore write
+200/3 (4223) into register 2 of every sector after each reset and each MBIST run, before its links carry traffic.
+
 ``test_mode`` bypasses the synchronizers for scan test, so it may change only while ``rst_n`` is low.
 
 Mode pins

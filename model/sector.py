@@ -1,9 +1,11 @@
+import math
 from dataclasses import dataclass, field
+from fractions import Fraction
 
 from link_words import (
-    CANDIDATES, CHANNELS, DATA_WORDS, HALF_TIME, LINKS, REGISTER_LINK_ENABLE, REGISTER_WATCHDOG_LIMIT,
-    TARGET_MASK, TARGET_OFFSET, TARGET_SECTOR_REGISTER, TIME_MASK, TIME_MODULUS, TOP_TARGETS, TYPE_HEADER,
-    TYPE_HIT, TYPE_MARKER, decode_word, pack_cfg,
+    CANDIDATES, CHANNELS, DATA_WORDS, HALF_TIME, LINKS, REGISTER_ESTIMATE_STEP, REGISTER_LINK_ENABLE,
+    REGISTER_WATCHDOG_LIMIT, TARGET_MASK, TARGET_OFFSET, TARGET_SECTOR_REGISTER, TIME_MASK, TIME_MODULUS, TOP_TARGETS,
+    TYPE_HEADER, TYPE_HIT, TYPE_MARKER, decode_word, pack_cfg,
 )
 
 # RING
@@ -17,6 +19,9 @@ VOTE_FIELD = 24
 
 RESULT_BITS = 12 + 6 + LINKS + 10 + 6 * CANDIDATES
 PACKET = 4                   # event kind of a completed configuration packet
+
+# LOCAL TIME ESTIMATE
+STEP_RESET = 0x488B          # 72 + 8/11 units, one period at 137.5 MHz
 
 
 @dataclass
@@ -88,6 +93,7 @@ class SectorOutput:
     masks: list
     link_enable: int
     watchdog_limit: int
+    estimate_step: int = STEP_RESET
 
 
 # Counts are kept whole and saturated when the bin closes, which gives the same value as a saturating counter.
@@ -103,6 +109,33 @@ class _Bin:
         votes = [min((self.votes >> (VOTE_FIELD * c)) & field_mask, VOTE_LIMIT) for c in range(CANDIDATES)]
         return SectorResult(bin=sequence & BIN_NUMBER_MASK, late=min(self.late_hits, LATE_LIMIT),
                             multiplicity=min(self.hits, MULTIPLICITY_LIMIT), votes=votes, sequence=sequence)
+
+
+def step_register(step):
+    """Register 2 value of a step in time units whose fractional part has a denominator of at most 15."""
+    step = Fraction(step)
+    whole = math.floor(step)
+    part = step - whole
+    if not 0 <= whole < 256 or part.denominator > 15:
+        raise ValueError(f"step {step} is not a whole number below 256 and a fraction of at most 15ths")
+    return (whole << 8) | (part.numerator << 4) | part.denominator
+
+
+def advance_estimate(time, fraction, step, cycles=1):
+    """Time and fraction of the local time estimate after cycles that advance it by the step of register 2. The
+    time is left unwrapped."""
+    whole = step >> 8
+    numerator = step >> 4 & 0xF
+    denominator = step & 0xF
+    for _ in range(cycles):
+        total = fraction + numerator
+        if total >= denominator:
+            time += whole + 1
+            total -= denominator
+        else:
+            time += whole
+        fraction = total & 0xF
+    return time, fraction
 
 
 def _spread(mask):
@@ -174,7 +207,8 @@ def _decode_links(link_streams):
     return events, last_times, start
 
 
-def simulate_sector(link_streams, offsets=None, masks=None, link_enable=0b1111, watchdog_limit=16):
+def simulate_sector(link_streams, offsets=None, masks=None, link_enable=0b1111, watchdog_limit=16,
+                    estimate_step=STEP_RESET):
     """Results of one sector for its four link streams (lists of 32-bit words)."""
     link_streams = list(link_streams) + [[]] * (LINKS - len(link_streams))
     offsets = list(offsets) if offsets is not None else [0] * CHANNELS
@@ -227,6 +261,8 @@ def simulate_sector(link_streams, offsets=None, masks=None, link_enable=0b1111, 
                 link_enable = payload & 0xF
             elif target == TARGET_SECTOR_REGISTER and address == REGISTER_WATCHDOG_LIMIT:
                 watchdog_limit = payload & 0xFF
+            elif target == TARGET_SECTOR_REGISTER and address == REGISTER_ESTIMATE_STEP:
+                estimate_step = payload & 0xFFFF
             elif target in TOP_TARGETS:
                 top_writes.append(TopWrite(target, address, payload, bins_closed_by(time), link, index))
             continue
@@ -260,4 +296,5 @@ def simulate_sector(link_streams, offsets=None, masks=None, link_enable=0b1111, 
         results=results, top_writes=top_writes, live=start is not None,
         start_time=None if start_time is None else start_time & TIME_MASK,
         frontier=None if frontier is None else frontier & TIME_MASK,
-        counts=counts, offsets=offsets, masks=masks, link_enable=link_enable, watchdog_limit=watchdog_limit)
+        counts=counts, offsets=offsets, masks=masks, link_enable=link_enable, watchdog_limit=watchdog_limit,
+        estimate_step=estimate_step)

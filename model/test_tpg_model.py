@@ -1,8 +1,10 @@
+from fractions import Fraction
+
 from link_words import (
     CHANNELS, TIME_MODULUS, decode_word, encode_data, encode_header, encode_hit, encode_marker, encode_start,
     mask_packet, offset_packet, ring_entry, ring_entry_packet, sector_register_packet, top_register_packet,
 )
-from sector import SectorResult, simulate_sector
+from sector import STEP_RESET, SectorResult, advance_estimate, simulate_sector, step_register
 from top import Primitive, simulate_top
 from tpg_model import expected_hits_accepted, expected_primitive_words, run_chip, simulate_chip
 
@@ -203,6 +205,62 @@ def test_configuration_packets():
     result = output.results[0]
     assert (result.multiplicity, result.votes[0], result.votes[31]) == (3, 3, 1)
     assert output.counts.discarded == 1
+
+
+def test_estimate_step_register():
+    quiet = [encode_start(0), encode_marker(1000)]
+    links = [[encode_start(0)] + sector_register_packet(2, 0x4223) + [encode_marker(0)]
+             + sector_register_packet(3, 0x1111) + [encode_marker(1000)], quiet, quiet, quiet]
+    assert simulate_sector([quiet] * 4).estimate_step == STEP_RESET == 0x488B
+    assert simulate_sector(links).estimate_step == 0x4223
+
+    # the latest write stays, and a disabled link still carries its packets
+    links[2] = [encode_start(0)] + sector_register_packet(0, 0b1011) + [encode_marker(100)] + (
+        sector_register_packet(2, 0x4001) + [encode_marker(200), encode_marker(1000)])
+    output = simulate_sector(links)
+    assert (output.estimate_step, output.link_enable) == (0x4001, 0b1011)
+
+    # registers given for the chip, one value or four, and a write in a stream over the given value
+    streams = [quiet] * 16
+    chip = run_chip(streams, registers={"estimate_step": 0x4223})
+    assert [sector.estimate_step for sector in chip.sectors] == [0x4223] * 4
+    streams = [links[0]] + [quiet] * 15
+    chip = run_chip(streams, registers={"estimate_step": [0x4001, 0x4223, STEP_RESET, 0x4223]})
+    assert [sector.estimate_step for sector in chip.sectors] == [0x4223, 0x4223, STEP_RESET, 0x4223]
+
+
+def test_estimate_arithmetic():
+    assert step_register(Fraction(800, 11)) == STEP_RESET
+    assert step_register(Fraction(200, 3)) == 0x4223
+    assert step_register(64) == 0x4001
+
+    # one period at each grade, cycle by cycle
+    def advances(step, cycles):
+        time, fraction, steps = 0, 0, []
+        for _ in range(cycles):
+            later, fraction = advance_estimate(time, fraction, step)
+            steps.append(later - time)
+            time = later
+        return steps, fraction
+
+    assert advances(STEP_RESET, 11) == ([72, 73, 73, 72, 73, 73, 73, 72, 73, 73, 73], 0)
+    assert advances(0x4223, 3) == ([66, 67, 67], 0)
+    assert advance_estimate(1000, 0, 0x4223, 3) == (1200, 0)
+
+    # never ahead of the exact time and never a unit behind it
+    for exact in (Fraction(800, 11), Fraction(200, 3), Fraction(1007, 15), Fraction(64)):
+        time, fraction = 5000, 0
+        for cycles in range(1, 1500):
+            time, fraction = advance_estimate(time, fraction, step_register(exact))
+            assert 0 <= 5000 + cycles * exact - time < 1
+
+    # after 1,000 cycles the reset step leads the 150 MHz period by more than six bins
+    assert advance_estimate(0, 0, STEP_RESET, 1000)[0] - advance_estimate(0, 0, 0x4223, 1000)[0] == 6061
+
+    # a numerator not below the denominator, and a denominator of 0, keep the rule with a 4-bit fraction
+    assert advance_estimate(0, 15, 0x0AF1) == (11, 13)
+    assert advance_estimate(0, 14, 0x0A30) == (11, 1)
+    assert advance_estimate(0, 0, 0x0A00, 4) == (44, 0)
 
 
 def test_top_writes_forwarded():

@@ -4,7 +4,7 @@ import sys
 from dataclasses import dataclass
 
 from link_words import CHANNELS, ENTRIES, LINKS, SECTORS
-from sector import HitCounts, simulate_sector
+from sector import STEP_RESET, HitCounts, simulate_sector
 from top import simulate_top
 
 
@@ -51,9 +51,10 @@ def run_chip(link_streams, tables=None, registers=None):
     offsets = _per_sector(tables.get("offsets"), [0] * CHANNELS)
     masks = _per_sector(tables.get("masks"), [0] * CHANNELS)
     link_enable = _per_sector(registers.get("link_enable"), 0b1111)
+    estimate_step = _per_sector(registers.get("estimate_step"), STEP_RESET)
     ring_table = [_ring_word(entry) for entry in tables.get("ring", [0] * ENTRIES)]
 
-    sectors = [simulate_sector(streams, offsets[s], masks[s], link_enable[s])
+    sectors = [simulate_sector(streams, offsets[s], masks[s], link_enable[s], estimate_step=estimate_step[s])
                for s, streams in enumerate(_group_links(link_streams))]
     top = simulate_top(
         [sector.results for sector in sectors],

@@ -37,7 +37,8 @@ BENCH_RUNS ?= \
 	test=mbist \
 	test=config \
 	test=model_trace \
-	test=vote_threshold
+	test=vote_threshold \
+	test=estimate_step
 
 bench_plusargs = $$(echo +$(1) | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS)
 
@@ -51,7 +52,7 @@ $(BENCH_BINARY): $(BENCH_FILES) tb/bench.mk
 		> $(BENCH_BUILD)/verilator/build.log 2>&1 || (tail -40 $(BENCH_BUILD)/verilator/build.log; exit 1)
 
 .PHONY: bench bench-build bench-run bench-four-state bench-cases bench-bad-input bench-wrong-rule bench-flipped \
-	bench-checks-bad-input bench-bad-bounds
+	bench-checks-bad-input bench-bad-bounds bench-step-bad-input
 
 bench-build: $(BENCH_BINARY)
 
@@ -127,6 +128,17 @@ bench-wrong-rule: $(BENCH_BINARY)
 		> run.log 2>&1; grep -m 1 "ERROR" run.log; grep -v "^- " run.log | tail -n 1; \
 		if [ "$$(grep -v '^- ' run.log | tail -n 1)" = "BENCH PASS" ]; then echo "rule $(RULE) was not caught"; exit 1; fi
 	@echo "rule $(RULE) was caught"
+
+# The estimate_step run with the primitives expected at the reset step of 800/11, while its links still write 200/3,
+# must fail with an ERROR line.
+bench-step-bad-input: $(BENCH_BINARY)
+	@rm -rf $(BENCH_BUILD)/step_bad_input
+	@python3 tests/gen_cases.py estimate_step --step 800/11 --out $(BENCH_BUILD)/step_bad_input/tests/cases > /dev/null
+	@cd $(BENCH_BUILD)/step_bad_input && $(abspath $(BENCH_BINARY)) +test=estimate_step +period_ns=$(BENCH_PERIOD_NS) \
+		> run.log 2>&1; grep -m 1 "^ERROR" run.log; grep -v "^- " run.log | tail -n 1; \
+		if ! grep -q "^ERROR" run.log || [ "$$(grep -v '^- ' run.log | tail -n 1 | cut -c 1-10)" != "BENCH FAIL" ]; then \
+			echo "the step of 800/11 was not caught"; exit 1; fi
+	@echo "the step of 800/11 was caught"
 
 # Each check of exact timing or of outputs between transfers, with its expectation inverted, must fail.
 FLIPPED_CHECKS := close_exact:latency prim_hold:reset mbist_result:mbist mbist_time:mbist mbist_stop:mbist

@@ -11,6 +11,7 @@ CASES = ROOT / "tests" / "cases"
 sys.path.insert(0, str(ROOT / "model"))
 
 import link_words  # noqa: E402
+from sector import advance_estimate, step_register  # noqa: E402
 from tpg_model import run_chip  # noqa: E402
 
 # LINK ENTRIES
@@ -275,10 +276,10 @@ def load(case, tables, time, entries=(), top_registers=(), sector_registers=()):
 # POSITIONS
 def lay(case, first_time, count, step, plan, barriers=()):
     """Lays count positions on every link, plan(n, p, time) giving each link's items for a position, with a
-    barrier before the listed positions."""
+    barrier before the listed positions. A step that is a Fraction gives times rounded down."""
     rng = case.rng
     for p in range(count):
-        time = first_time + p * step
+        time = first_time + math.floor(p * step)
         if p in barriers:
             case.phase(hold=True, barrier=True)
         for n, link in enumerate(case.links):
@@ -313,7 +314,7 @@ def lay(case, first_time, count, step, plan, barriers=()):
                     link.hit(item[1], max(link.time, item[2]))
                 else:
                     raise ValueError(f"unknown item {item}")
-    return first_time + count * step
+    return first_time + math.floor(count * step)
 
 
 def mixed(case, channels, hit_fraction):
@@ -1544,6 +1545,133 @@ def stall_limit():
     return case
 
 
+# ESTIMATE STEP
+TDC_STEP = Fraction(200, 3)  # time units per cycle of the 150 MHz clock
+STEP_150 = 0x4223            # 66 + 2/3, the step written into sector register 2
+OUTAGE_FROM = 320            # first position without a kept word on any link
+OUTAGE_CYCLES = 1201         # from the last kept word to the first one again
+SILENT_LINKS = (0, 1, 2, 3, 4, 5, 6, 7, 14, 15)
+DISABLES = {8: 0b0000, 12: 0b1100}   # link carrying the packet, and the link enable it writes
+RETURN_STAGGER = {5: 1, 6: 3, 7: 6}  # positions by which these links come back after the first one
+RETURN_OFFSET = 150          # largest offset of a channel hit in the returning window
+RETURN_POSITIONS = 16        # positions of returning hits after the outage
+RETURN_QUIET = 120           # positions of markers after them
+STEP_MARGIN = 300            # least distance of a corrected hit time from the oldest open bin's start
+
+
+def estimate_step(step=None):
+    """Sector register 2 written to 200/3 in every sector before the start, and traffic on the TDC clock of a
+    150 MHz part. Then no link of the chip gives a bound for 1,201 cycles: every link of sectors 0 and 1 goes
+    silent, every link of sector 2 is disabled by a packet and sends markers and discarded hits, and in sector 3
+    two links are disabled and two go silent. The links then come back with hits at their own times. With step set,
+    the returning hits are judged late or kept at that step instead of 200/3, while the links still write 200/3.
+
+    A sector closes bins from its local time estimate once the watchdog has dropped its silent links, so a
+    returning hit is late when its corrected time lies before the oldest open bin that the estimate has reached.
+    Every sector is out at the same time, because a sector that still has a bound holds the others back: the top
+    pops a bin only when all four sectors have closed it, and a sector without result credits closes no bin.
+    Each link stops after a word at its position's time and comes back on the same time line, so at the right
+    step the estimate stays within a few cycles of the returning times. The returning hits use channels with
+    offsets of at most 150, and every hit after the outage must lie at least 300 units from the oldest open bin's
+    start at the judged step, which covers the few cycles by which the bench can shift a link or a packet. Markers
+    alone follow the returning hits until the links have passed the bin that 800/11 would have reached, so that
+    the same streams hold no hit near that bin either."""
+    case = Case("estimate_step", 14)
+    rng = case.rng
+    judged = STEP_150 if step is None else step_register(step)
+    tables = Tables(rng, 128)
+    tables.random_page(0)
+    start = 800_000
+    load(case, tables, start - 2000, entries=range(32),
+         sector_registers=[(s, link_words.REGISTER_ESTIMATE_STEP, STEP_150) for s in range(SECTORS)])
+    case.start(start)
+    first = start + CLOSE_MARGIN + 1
+    traffic = mixed(case, tables.channels, 0.4)
+
+    # Each packet delays its link by two cycles, and a register write acts in the cycle after its data word, so
+    # the disable packet comes two positions before the outage and the enable packet four before its end.
+    last = OUTAGE_FROM - 1
+    back = last + OUTAGE_CYCLES
+    disable_at = OUTAGE_FROM - 2
+    enable_at = back - 4
+    window = back + RETURN_POSITIONS
+    steps = {"200/3": STEP_150, "800/11": step_register(Fraction(800, 11))}
+    if judged not in steps.values():
+        steps[str(step)] = judged
+    oldest = {}
+    for value in steps.values():
+        estimate, _ = advance_estimate(first + math.floor(last * TDC_STEP), 0, value, OUTAGE_CYCLES)
+        oldest[value] = start + BIN_WIDTH * ((estimate - CLOSE_MARGIN - start) // BIN_WIDTH)
+    margins = {(s, value): [] for s in range(SECTORS) for value in steps.values()}
+    returning_channels = [[c for c in tables.channels[s] if tables.offsets[s][c] <= RETURN_OFFSET]
+                          for s in range(SECTORS)]
+
+    # A hit after the outage, kept or late as the judged step puts it against the oldest open bin.
+    def returning_hit(n, time, channels):
+        s = n // 4
+        channel = rng.choice(channels)
+        hit_time = max(case.links[n].time, time + rng.randrange(TDC_STEP // 2))
+        corrected = hit_time - tables.offsets[s][channel]
+        for value in steps.values():
+            margins[s, value].append(corrected - oldest[value])
+        margin = corrected - oldest[judged]
+        if abs(margin) < STEP_MARGIN:
+            raise ValueError(f"estimate_step: a hit on link {n} lies {margin} units from the oldest open bin")
+        return ("old" if margin >= 0 else "late", channel, hit_time)
+
+    disabled_by = {n: packet for packet in DISABLES for n in range(LINK_COUNT)
+                   if n // 4 == packet // 4 and not DISABLES[packet] >> n % 4 & 1}
+    enable = link_words.sector_register_packet(link_words.REGISTER_LINK_ENABLE, 0b1111)
+
+    def plan(n, p, time):
+        s = n // 4
+        if p < OUTAGE_FROM - 20:
+            return traffic(n, p, time)
+
+        # silent links, and disabled ones with markers and hits that must be discarded
+        if n in DISABLES and p == disable_at:
+            return packet_items(link_words.sector_register_packet(link_words.REGISTER_LINK_ENABLE, DISABLES[n]))
+        if n in DISABLES and p == enable_at:
+            return packet_items(enable)
+        returning = back + RETURN_STAGGER.get(n, 0)
+        if n in disabled_by:
+            returning = back + 6
+            if OUTAGE_FROM + 100 <= p < enable_at - 100 and rng.random() < 0.3:
+                return [("hit", rng.choice(tables.channels[s]))]
+        elif n in SILENT_LINKS and OUTAGE_FROM <= p < returning:
+            return [("silent",)]
+        if p < returning:
+            return [("marker",)]
+
+        # the return
+        if p == returning or p < window and rng.random() < 0.5:
+            return [returning_hit(n, time, returning_channels[s])]
+        if p < window + RETURN_QUIET or rng.random() >= 0.4:
+            return [("marker",)]
+        return [returning_hit(n, time, tables.channels[s])]
+
+    positions = window + RETURN_QUIET + 300
+    time = lay(case, first, positions, TDC_STEP, plan, barriers=[OUTAGE_FROM - 40])
+    case.finish(time + 1000)
+    chip = case.expect(0)
+
+    # the model must hold the written step in every sector
+    if any(sector.estimate_step != STEP_150 for sector in chip.sectors):
+        raise ValueError("estimate_step: the model does not hold the written step")
+    for name, value in steps.items():
+        judged_note = ", judged" if value == judged else ""
+        case.summary.append(f"at {name}{judged_note}, the oldest open bin starts at {oldest[value]} after the "
+                            f"outage")
+        for s in range(SECTORS):
+            kept_margins = [m for m in margins[s, value] if m >= 0]
+            late_margins = [-m for m in margins[s, value] if m < 0]
+            figures = f"sector {s}: {len(kept_margins)} hits {min(kept_margins, default=0)} units or more past it"
+            if late_margins:
+                figures += f", {len(late_margins)} hits {min(late_margins)} units or more before it"
+            case.summary.append(f"  {figures}")
+    return case
+
+
 RUNS = {
     "workload": workload,
     "burst_gap": burst_gap,
@@ -1558,6 +1686,7 @@ RUNS = {
     "model_trace": model_trace,
     "stall_limit": stall_limit,
     "vote_threshold": vote_threshold,
+    "estimate_step": estimate_step,
 }
 
 
@@ -1567,12 +1696,19 @@ def main():
     parser.add_argument("runs", nargs="*", help="runs to generate, all by default")
     parser.add_argument("--wrong", choices=["m1", "m3"],
                         help="model_trace only: expect what the rule that the model disproved would give")
+    parser.add_argument("--step", type=Fraction,
+                        help="estimate_step only: judge the returning hits at this step, such as 800/11")
     parser.add_argument("--out", type=Path, help="folder for the cases instead of tests/cases")
     arguments = parser.parse_args()
     if arguments.out:
         CASES = arguments.out
+    options = {}
+    if arguments.wrong:
+        options["wrong"] = arguments.wrong
+    if arguments.step is not None:
+        options["step"] = arguments.step
     for name in arguments.runs or RUNS:
-        case = RUNS[name](wrong=arguments.wrong) if arguments.wrong else RUNS[name]()
+        case = RUNS[name](**options)
         case.write()
 
 
