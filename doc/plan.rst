@@ -369,3 +369,53 @@ one cycle from the parity select through the subtraction and the bin compare, an
 
    The top after global placement on the partition's views: the partitions in a row at the north, the BIST repeaters under their BIST pins, the top logic at the centre of the strip, and both top SRAMs
    over the ``prim_*`` pins.
+
+150 MHz grade
+-------------
+
+The same design is closed at 150 MHz (6.6667 ns) on the outline, pins, macros and layers of release 1.2, so that it
+drops into the same chip floorplan. One layout is built at 6.6667 ns and judged twice: by ``tpg_sector_150`` and
+``tpg_top_150`` at that period, and by ``tpg_sector`` and ``tpg_top`` at 7.2727 ns. Each level's functional and
+MBIST constraints take the period from ``::grade_period``, which is 6.6667 ns unless ``constraints/grade_137.sdc``
+was read first, so both grades share every other line. ``shift`` stays at 40 ns. The I/O delays stay at 2.9 ns on
+the links and 3.3 ns on the primitives, counted from the registers' mean clock arrival as in the release.
+
+The grade takes 0.606 ns from every full-cycle path. Timed as it stood, release 1.2's partition missed 6.6667 ns by
+0.573 ns on 613 endpoints, and its top met it by 0.475 ns (the starting table is in the grade's run record). The
+misses were wire driven by the smallest cells, which repair had left because the paths met 7.2727 ns, and the fixes
+below went in at their cause.
+
+- The die is fixed at release 1.2's 1020.00 x 1326.78 um. The grade's cells fill 52.5% of the core.
+- A register that a port drives alone, or that alone drives a port, is moved next to its pin after global
+  placement, so the port budget pays only for the pin's wire. The partition has 205 such registers, the top 67.
+- Each level's synchronized reset reaches its registers through a buffer tree of fanout 8, built from the
+  registers up by splitting them at the median of their longer extent, with each buffer at the centre of its group
+  (drive 4 at the leaves, 8 and 16 above). The partition's tree has 3 levels to 3,044 registers and the top's 4 levels
+  to 5,628. It replaces the string of 32 repair buffers that ran 5.1 ns in the release.
+- The flow reads every extraction at each corner's capacitance, 1.12 and 0.88 times the nominal, as sign-off does.
+  The release's flow read the nominal extraction at both corners and repaired setup to a margin of 0.25 ns to cover
+  the difference, which was not enough at 6.6667 ns. Its Liberty views and clock latency tables are written at the
+  corner's capacitance too.
+- In ``mbist`` the case value of 1 is set on the registered mode (``u_mbist/mode``) instead of the ``mbist_mode``
+  pin, so the pin's 30% budget is timed at speed.
+
+The partition's link budgets are set again from the top at 6.6667 ns. In release 1.2's top, timed at 6.6667 ns, the
+latest link input reached a partition pin 1.20 ns after the 2.9 ns outside delay (``link_data[35]`` of sector 2), and
+the slowest ``link_ready`` took 0.71 ns from the partition pin to ``hit_ready``. With 0.1 ns for a changed top, the
+partition's link inputs get 2.9 + 1.2 + 0.1 = 4.2 ns outside and ``link_ready`` 2.9 + 0.71 + 0.1 = 3.7 ns. Every
+other partition port keeps half the period each way (3.333 ns), and the test pins 30% of the shift period.
+
+=============================  ========  ==================  ==========
+port                           dir       func, mbist (ns)    shift (ns)
+=============================  ========  ==================  ==========
+``link_valid``, ``link_data``  in        4.2                 12.0
+``link_ready``                 out       3.7                 12.0
+other partition ports          in, out   3.333               12.0
+=============================  ========  ==================  ==========
+
+The 137.5 MHz configurations keep the release's budgets of 3.636 ns at the partition ports. The partition's
+constraints state 4.2 and 3.7 ns on the links in both grades, which is no easier than 3.636 ns.
+
+The local time estimate of a sector that no link bounds advances by one clock period a cycle. Its step is sector
+register 2 (Interface, Sector registers), reset to 800/11 for 137.5 MHz, and a 150 MHz part writes 200/3 before its
+links carry traffic (integration notes, Reset).

@@ -15,13 +15,13 @@ CELL_GDS = $(PLATFORM)/gds/sg13g2_stdcell.gds
 export FLOW_DIR = flow
 export THREADS
 
-FLOORPLAN_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl scan.tcl grid.tcl floorplan.tcl)
-PLACE_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl scan.tcl place.tcl)
-CTS_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl cts.tcl sram_lead.tcl)
-ROUTE_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl route.tcl)
-FINAL_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl final.tcl)
-VIEW_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl views.tcl constraints.tcl)
-ECO_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl eco.tcl)
+FLOORPLAN_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl corner_spef.tcl scan.tcl grid.tcl floorplan.tcl)
+PLACE_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl corner_spef.tcl scan.tcl port_registers.tcl reset_tree.tcl place.tcl)
+CTS_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl corner_spef.tcl cts.tcl sram_lead.tcl)
+ROUTE_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl corner_spef.tcl route.tcl)
+FINAL_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl corner_spef.tcl final.tcl)
+VIEW_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl corner_spef.tcl views.tcl constraints.tcl) constraints/grade_137.sdc
+ECO_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl corner_spef.tcl eco.tcl)
 
 # OPEN TOOLS
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
@@ -63,7 +63,7 @@ define layout_stage
 @echo "$(1): $(2)"
 @$(call block_env,$(1)) $(LAYOUT) flow/common/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
     || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
-@grep -E '^(OUTLINE|MACRO|PINS|PORTS|SCAN|CLOCK|ANTENNA|CHECK|TIMING|ECO)' $(BUILD)/$(1)/logs/$(2).log || true
+@grep -E '^(OUTLINE|MACRO|PINS|PORTS|SCAN|RESET|CLOCK|ANTENNA|CHECK|TIMING|ECO)' $(BUILD)/$(1)/logs/$(2).log || true
 endef
 
 # What a merge reads. Its stamp follows the content of a hardened block's GDS and abstract as well, which make
@@ -172,6 +172,8 @@ $(BUILD)/%/nodrive.sdc: constraints/%.func.sdc
 VIEW_CORNERS = slow typ fast
 
 view_modes = $(patsubst constraints/$(1).%.sdc,%,$(wildcard constraints/$(1).*.sdc))
+# The modes whose constraints change with the speed grade get a second file at 137.5 MHz.
+GRADE_137_MODES = func mbist
 
 # The prerequisite on the hand-off stage's database is named for each block under TARGETS.
 $(BUILD)/%/views.stamp: $(BUILD)/%/nodrive.sdc FORCE
@@ -195,6 +197,11 @@ $(BUILD)/%/views/done: $(BUILD)/%/views.stamp
 	        $(LAYOUT) flow/common/constraints.tcl \
 	        > $(BUILD)/$*/logs/views_$$mode.log 2>&1 || { tail -20 $(BUILD)/$*/logs/views_$$mode.log; exit 1; }; \
 	done
+	@for mode in $(GRADE_137_MODES); do \
+	    $(call block_env,$*) SDC=constraints/$*.$$mode.sdc VIEW_STAGE=$(call handoff_stage,$*) VIEW_MODE=$$mode \
+	        VIEW_GRADE=137 VIEW_GRADE_SDC=constraints/grade_137.sdc $(LAYOUT) flow/common/constraints.tcl \
+	        > $(BUILD)/$*/logs/views_$${mode}_137.log 2>&1 || { tail -20 $(BUILD)/$*/logs/views_$${mode}_137.log; exit 1; }; \
+	done
 	@cp $(BUILD)/$*/$(call handoff_stage,$*).v $(BUILD)/$*/views/$*.v
 	@touch $@
 
@@ -203,7 +210,7 @@ $(BUILD)/%/views/done: $(BUILD)/%/views.stamp
 # OpenROAD extracts here because the layout tool's extraction put 1.9% more capacitance on the partition than the
 # sign-off extraction, which cost the flat run 57 ps of setup slack at the slow corner.
 EXTRACTION = openroad -no_init -no_splash -threads $(THREADS) -exit
-SPEF_INPUTS = flow/common/parasitics.tcl $(TECH_LEF) $(CELL_LEF) $(RCX_RULES)
+SPEF_INPUTS = flow/common/parasitics.tcl flow/common/corner_spef.tcl $(TECH_LEF) $(CELL_LEF) $(RCX_RULES)
 
 $(BUILD)/%/spef.stamp: FORCE
 	$(call stamp,$(BUILD)/$*/$(call handoff_stage,$*).def $(SPEF_INPUTS) $($*_MACRO_LEFS),$(EXTRACTION) $(VIEW_CORNERS))
@@ -290,7 +297,7 @@ endef
 # reads.
 HANDOFF = $(BUILD)/handoff
 view_files = $(1).lef $(1).v $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
-    $(foreach mode,$(call view_modes,$(1)),$(1)_$(mode).sdc)
+    $(foreach mode,$(call view_modes,$(1)),$(1)_$(mode).sdc) $(foreach mode,$(GRADE_137_MODES),$(1)_$(mode)_137.sdc)
 
 $(foreach block,$(FLOW_BLOCKS),$(eval $(call block_targets,$(block))))
 

@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/common/stage.tcl
 set corner $::env(VIEW_CORNER)
 set stage $::env(VIEW_STAGE)
 read_stage $stage [list $corner]
-read_spef $build/$stage.spef
+read_corner_parasitics $build/$stage.spef [list $corner]
 set_propagated_clock [all_clocks]
 
 # CLOCK PIN TO REGISTERS

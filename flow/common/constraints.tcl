@@ -5,8 +5,13 @@ source $::env(FLOW_DIR)/common/stage.tcl
 # helper that the source constraints call.
 set mode $::env(VIEW_MODE)
 set stage $::env(VIEW_STAGE)
+set name ${block}_$mode
+if {[info exists ::env(VIEW_GRADE_SDC)]} {
+    source $::env(VIEW_GRADE_SDC)
+    set name ${name}_$::env(VIEW_GRADE)
+}
 read_stage $stage slow
-read_spef $build/$stage.spef
+read_corner_parasitics $build/$stage.spef slow
 
 file mkdir $build/views
-write_sdc -digits 4 $build/views/${block}_$mode.sdc
+write_sdc -digits 4 $build/views/$name.sdc

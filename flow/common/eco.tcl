@@ -40,6 +40,6 @@ puts "ECO: cells added $cells_added, removed $cells_removed, resized $cells_resi
 # EXTRACTION
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/eco.spef
-read_spef $build/eco.spef
+read_corner_parasitics $build/eco.spef {slow fast}
 check_design
 report_stage eco

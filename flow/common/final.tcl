@@ -7,6 +7,6 @@ write_stage final
 # EXTRACTION
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/final.spef
-read_spef $build/final.spef
+read_corner_parasitics $build/final.spef {slow fast}
 check_design
 report_stage final

@@ -25,32 +25,9 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $nominal
 
 # CORNERS
-# The rules hold one model. Sign-off times the slow corner with every capacitance 12% above it and the fast corner
-# 12% below, with the resistance as extracted, so each corner's file takes the nominal values under a capacitance
-# unit scaled by that factor. The date is left out of the header, so that a rebuild gives the same files.
-set capacitance_scale {slow 1.12 typ 1.00 fast 0.88}
+source $::env(FLOW_DIR)/common/corner_spef.tcl
 foreach corner $::env(VIEW_CORNERS) {
-    if {![dict exists $capacitance_scale $corner]} {
-        error "no capacitance scale for the corner $corner"
-    }
-    set scale [dict get $capacitance_scale $corner]
-    set input [open $nominal]
-    set output [open $build/views/${block}_$corner.spef w]
-    set unit ""
-    while {[gets $input line] >= 0} {
-        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> value unit]} {
-            puts $output [format "*C_UNIT %g %s" [expr {$value * $scale}] $unit]
-            break
-        }
-        if {[regexp {^\*(NAME_MAP|PORTS|D_NET)} $line]} break
-        puts $output [regsub {^\*DATE .*} $line {*DATE ""}]
-    }
-    if {$unit eq ""} {
-        error "$nominal has no capacitance unit in its header"
-    }
-    fcopy $input $output
-    close $input
-    close $output
+    set scale [write_corner_spef $nominal $corner $build/views/${block}_$corner.spef]
     puts [format "SPEF: %s %s from %s, capacitance x%.2f, resistance as extracted" $block $corner $stage $scale]
 }
 file delete $nominal

@@ -1,5 +1,7 @@
 source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/common/port_registers.tcl
+source $::env(FLOW_DIR)/common/reset_tree.tcl
 read_stage floorplan
 
 # LAYERS
@@ -11,6 +13,9 @@ foreach {layer adjustment} $layer_adjustments {
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+
+# PORT REGISTERS
+place_port_registers
 
 # SCAN CHAINS
 scan_stitch
@@ -35,6 +40,11 @@ foreach port [get_ports * -filter "direction == input"] {
         set_dont_touch $buffer
         puts "PORTS: buffer on $name"
     }
+}
+
+# RESET TREES
+foreach net [reset_nets $reset_tree_fanout] {
+    build_reset_tree $net $reset_tree_fanout $reset_tree_cells
 }
 repair_design
 

@@ -1,6 +1,7 @@
 set block $::env(BLOCK)
 set build $::env(BUILD_DIR)
 source $::env(FLOW_DIR)/common/kit.tcl
+source $::env(FLOW_DIR)/common/corner_spef.tcl
 source $::env(FLOW_DIR)/$block/setup.tcl
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
     source $::env(LAYOUT_HOOKS)

@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/common/stage.tcl
 set corner $::env(VIEW_CORNER)
 set stage $::env(VIEW_STAGE)
 read_stage $stage [list $corner]
-read_spef $build/$stage.spef
+read_corner_parasitics $build/$stage.spef [list $corner]
 
 file mkdir $build/views
 write_timing_model -scene $corner -library_name ${block}_$corner $build/views/${block}_$corner.lib

@@ -1,7 +1,7 @@
 set db_block [ord::get_db_block]
 
 # PARASITICS
-read_spef $build/final.spef
+read_corner_parasitics $build/final.spef {slow fast}
 
 # LAYERS
 set_routing_layers -signal $signal_layers
@@ -38,10 +38,9 @@ set placed {}
 foreach inst [$db_block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-# Sign-off's slow extraction takes 1.12 times the nominal capacitance that the flow's extraction reads. On the first
-# layout at 52% that made a west-to-east link path 0.25 ns slower at sign-off (-0.018 ns) than here (+0.229 ns),
-# so setup is repaired to that margin.
-set eco_setup_margin 0.25
+# The extraction is read at each corner's capacitance, as sign-off reads it, so the margin covers only the
+# difference between the two extractions.
+set eco_setup_margin 0.1
 set eco_hold_margin 0.03
 global_route -start_incremental
 

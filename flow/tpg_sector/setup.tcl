@@ -48,6 +48,10 @@ set sram_clock_lead 0.4             ;# at the slow corner
 set sram_lead_cell sg13g2_dlygate4sd1_1
 set sram_lead_cells 4               ;# most delay cells in front of one gate
 
+# RESET TREE
+set reset_tree_fanout 8             ;# the kit's fanout limit
+set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# from the registers up
+
 # REPAIR
 set setup_margin 0.0
 # Hold into the SRAMs needs a margin at the slow corner, which the kit's macro views leave thin.

@@ -69,6 +69,10 @@ set partition_clock_file $::env(BUILD_DIR)/../tpg_sector/views/tpg_sector_clock_
 set partition_clock_correction 0.042
 set partition_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
 
+# RESET TREE
+set reset_tree_fanout 8             ;# the kit's fanout limit
+set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# from the registers up
+
 # REPAIR
 # Setup repair keeps 0.4 ns in hand, because sign-off's slow extraction read the top's long wires up to 0.45 ns
 # slower than the flow's own.
