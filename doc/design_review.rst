@@ -284,3 +284,111 @@ own probe of the two top modules.
      - Interface states the cycle after the table read. The RTL is unchanged.
      - Not seen at the ports, where this order is free (V1). Shown only by a probe of ``top_config`` and
        ``top_primitive`` outside the project's runs.
+
+Review of the 150 MHz grade
+---------------------------
+
+The plan of the 150 MHz grade (Plan, 150 MHz grade) was reviewed by a reviewer with no part in it, who worked the
+budgets at 6.6667 ns from the requirements, the plan and the released records. G5 came from reading the RTL while
+the grade's plan was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Counted from ``clk`` at the chip's pin instead of the registers' mean clock arrival (2.58 ns later at the
+       slow corner), ``prim_data`` would miss by 0.07 ns and ``hit_ready`` by 0.02 to 0.15 ns.
+     - serious
+     - The grade keeps the release's mean-arrival reference at both levels.
+     - Sign-off's setup items on the ``prim_*`` and ``hit_*`` ports of ``tpg_top_150``, and ``make flat-timing`` at
+       6.6667 ns.
+   * - G2
+     - Under the pin reference a partition's link budgets would count from its own mean arrival, so a partition
+       could pass alone while 2.6 ns late at the chip.
+     - serious
+     - Both levels count from the mean arrival, which the top keeps within 0.06 ns between the levels.
+     - ``make flat-timing`` across both levels at 6.6667 ns, and the partition clock arrival table of the
+       integration notes (``make clock-latency``).
+   * - G3
+     - Under the pin reference a minimum input delay of 0 fails hold on all 529 inputs by about 0.8 ns at the fast
+       corner.
+     - serious
+     - As G1. No hold cells at the ports.
+     - Sign-off's hold items on the input ports at the fast corner, and ``make flat-timing``.
+   * - G4
+     - ``mbist_mode`` was set by case analysis at its pin in ``func`` and ``mbist``, so its 30% budget was never
+       timed at speed.
+     - minor
+     - In ``mbist`` the case value goes on the registered mode (``u_mbist/mode``).
+     - Sign-off's port items of ``tpg_top_150`` in ``mbist``.
+   * - G5
+     - A silent sector's estimate advanced by the constant 800/11 units a cycle, 9% fast at 150 MHz, so it closed
+       bins early and a returning link's hits were counted late.
+     - serious
+     - Sector register 2 holds the step, reset 800/11; a 150 MHz part writes 200/3.
+     - ``estimate_step``, and ``make bench-step-bad-input`` (the run judged at 800/11 must fail).
+   * - G6
+     - The plan understated the 256x32 access time (5.28 to 5.33 ns, 5.60 ns with the derate) and called the enable
+       setup negative (it is +0.3 to +0.97 ns).
+     - minor
+     - Figures corrected in the plan's review; the read path keeps its capture registers at the ``DOUT`` pins and
+       the macros' lead of 0.4 to 0.6 ns.
+     - The grade's starting table (SRAM read to capture, -0.458 ns on the release's layout) and sign-off's slack
+       items on the grade's layout.
+
+Review of the estimate step
+---------------------------
+
+The grade's functional change, sector register 2 and its bench run, was reviewed by a reviewer with no part in it,
+from the requirements, the plan, Interface, the RTL and the bench. The reviewer traced the estimate against the
+rule cycle by cycle over four runs and a write during an outage (no difference), and worked several links writing in
+one cycle, encodings with N not below D or D = 0, the fraction's width, the 2^21 time wrap with a silent sector, and
+dropped and disabled links without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The ``estimate_step`` run caught only a step that is too fast. Eight wrong designs passed every run: an
+       estimate that never advances, a carry stuck at 0 or at 1, ``>`` for ``>=`` in the carry, a write that keeps
+       the fraction, reset values of 0x4A01 and 0x4901, and the lowest link winning a write in one cycle. A slow
+       step throttles every sector while one is silent.
+     - serious
+     - A longer outage with returning hits on both sides of the 200/3 boundary, a second bad input judged at a
+       slow step, and a bound checker that recomputes each sector's estimate by the rule every cycle.
+     - See the grade's run record, Estimate step tests.
+   * - E2
+     - No run checked that reset and MBIST return register 2 to 800/11.
+     - minor
+     - Runs that write 0x4223, then reset or run MBIST, then judge an outage at 800/11.
+     - See the grade's run record, Estimate step tests.
+   * - E3
+     - Interface and the integration notes gave 200/3 as 4223 without its radix. Read as decimal it is 0x107F, a
+       step of 16 + 7/15 units.
+     - minor
+     - Both documents write 0x4223 and 0x488B, and the register table marks each reset value's radix.
+     - Reading of Interface and the integration notes.
+   * - E4
+     - The integration notes' MBIST steps did not say to write register 2 again, so a part that follows them runs at
+       800/11 after MBIST.
+     - minor
+     - Step 5 writes 0x4223 into every sector before the start markers.
+     - Reading of the integration notes.
+   * - E5
+     - Interface said the estimate never lags the exact value by a unit or more, but a write during an outage drops
+       the fraction, so the lag can reach 1.58 units across one write.
+     - minor
+     - Interface bounds the lag between loads and writes, and says that each write can add less than a unit.
+     - The bound checker of E1 checks the rule itself.

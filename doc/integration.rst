@@ -184,7 +184,7 @@ so the core neither takes nor offers a transfer. ``hit_ready`` rises within four
 
 The registers return to their reset values, among them the step of the local time estimate in sector register 2,
 which resets to one clock period at 137.5 MHz (Interface, Sector registers). A 150 MHz part must therefore write
-200/3 (4223) into register 2 of every sector after each reset and each MBIST run, before its links carry traffic.
+200/3 (0x4223) into register 2 of every sector after each reset and each MBIST run, before the start markers.
 
 ``test_mode`` bypasses the synchronizers for scan test, so it may change only while ``rst_n`` is low.
 
@@ -205,7 +205,8 @@ MBIST
    when several fail in one read). Macro ids are listed in Interface, MBIST.
 4. Lower ``mbist_start`` and then ``mbist_mode``. ``mbist_done`` falls within four cycles, the functional logic is
    released within six cycles and ``hit_ready`` rises within eight.
-5. Load the sector tables and the ring centre table again through the links, because the test overwrote them.
+5. Load the sector tables and the ring centre table again through the links, because the test overwrote them. A
+   150 MHz part also writes 0x4223 into register 2 of every sector before the start markers (see Reset).
 
 A fall of ``mbist_mode`` during a test stops it.
 

@@ -152,7 +152,8 @@ The step is an integer part I, a numerator N and a denominator D (Sector registe
 fraction F besides its time, and both are cleared or loaded together. In a cycle that advances the estimate, let
 S = F + N. If S is at least D, the time advances by I + 1 and F becomes S - D, else the time advances by I and F
 becomes S. Both are kept modulo their widths. With N below D the estimate advances by exactly I + N/D a cycle on
-average, and it never lags the exact value by a unit or more. A write to register 2 takes effect in the cycle after
+average. Between two loads or writes it never lags the exact value by a unit or more, and each write, which drops
+the fraction, can add less than one unit to that. A write to register 2 takes effect in the cycle after
 its last data word, like the other sector registers. The advance at the end of the last data word's cycle still adds
 the old step's I or I + 1, but F becomes 0, so the new step starts from an empty fraction.
 
@@ -245,13 +246,13 @@ Sector registers
 =========  =================  =====  ========  ================================================
 register   name               bits   reset     meaning
 =========  =================  =====  ========  ================================================
-0          link enable        3:0    1111      bit n enables link n
+0          link enable        3:0    0b1111    bit n enables link n
 1          watchdog limit     7:0    16        counted cycles before a drop; 0 turns it off
-2          estimate step      15:0   488B      bits 15:8 integer part I, 7:4 numerator N, 3:0
+2          estimate step      15:0   0x488B    bits 15:8 integer part I, 7:4 numerator N, 3:0
                                                denominator D of the local time estimate's step
 =========  =================  =====  ========  ================================================
 
-The reset value of register 2 is the step 72 + 8/11 = 800/11. The step 66 + 2/3 = 200/3 is 4223.
+The reset value of register 2 is the step 72 + 8/11 = 800/11. The step 66 + 2/3 = 200/3 is 0x4223.
 
 Tables
 ~~~~~~
