@@ -1,19 +1,34 @@
 name,figure,value
 tpg_sector,bench_cycles,6787
 tpg_sector,bench_hits_per_cycle,2
-tpg_sector,cell_area_um2,382075
+tpg_sector,cell_area_um2,388331
 tpg_sector,core_area_um2,1.3253e+06
 tpg_sector,die_area_um2,1.35332e+06
-tpg_sector,excepted_endpoints,6536
+tpg_sector,excepted_endpoints,6568
 tpg_sector,exceptions,14
-tpg_sector,hold_slack_ns,0.0551
+tpg_sector,hold_slack_ns,0.044548
 tpg_sector,max_delays_ns,10.8
 tpg_sector,period_ns,7.2727
-tpg_sector,power_mw,27.426
-tpg_sector,setup_slack_ns,0.033404
-tpg_sector,synth_cells,18212
-tpg_sector,timed_endpoints,31667
-tpg_sector,wire_length_um,1.88343e+06
+tpg_sector,power_mw,27.7216
+tpg_sector,setup_slack_ns,0.535845
+tpg_sector,synth_cells,18694
+tpg_sector,timed_endpoints,31811
+tpg_sector,wire_length_um,1.88262e+06
+tpg_sector_150,bench_cycles,6787
+tpg_sector_150,bench_hits_per_cycle,2
+tpg_sector_150,cell_area_um2,388331
+tpg_sector_150,core_area_um2,1.3253e+06
+tpg_sector_150,die_area_um2,1.35332e+06
+tpg_sector_150,excepted_endpoints,6568
+tpg_sector_150,exceptions,14
+tpg_sector_150,hold_slack_ns,0.044548
+tpg_sector_150,max_delays_ns,10.8
+tpg_sector_150,period_ns,6.6667
+tpg_sector_150,power_mw,30.2412
+tpg_sector_150,setup_slack_ns,0.232846
+tpg_sector_150,synth_cells,18694
+tpg_sector_150,timed_endpoints,31811
+tpg_sector_150,wire_length_um,1.88262e+06
 tpg_top,bench_cycles,6831
 tpg_top,bench_hits_per_cycle,8
 tpg_top,cell_area_um2,557050
@@ -29,18 +44,3 @@ tpg_top,setup_slack_ns,1.08118
 tpg_top,synth_cells,15730
 tpg_top,timed_endpoints,56819
 tpg_top,wire_length_um,3.12874e+06
-tpg_top_vote,bench_cycles,6831
-tpg_top_vote,bench_hits_per_cycle,8
-tpg_top_vote,cell_area_um2,558048
-tpg_top_vote,core_area_um2,3.1169e+06
-tpg_top_vote,die_area_um2,9.0738e+06
-tpg_top_vote,excepted_endpoints,11966
-tpg_top_vote,exceptions,14
-tpg_top_vote,hold_slack_ns,0.057343
-tpg_top_vote,max_delays_ns,15.6
-tpg_top_vote,period_ns,7.2727
-tpg_top_vote,power_mw,121.4
-tpg_top_vote,setup_slack_ns,0.358802
-tpg_top_vote,synth_cells,15706
-tpg_top_vote,timed_endpoints,56894
-tpg_top_vote,wire_length_um,3.14007e+06
