@@ -64,12 +64,10 @@
       "+test=silent",
       "+test=watchdog",
       "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
       "+test=mbist",
       "+test=config",
       "+test=model_trace",
-      "+test=vote_threshold",
-      "+test=estimate_step"
+      "+test=vote_threshold"
     ],
     "timescale": "1ns/1ps"
   },

@@ -37,6 +37,13 @@ lef = "build/tpg_sector/views/tpg_sector.lef"
 gds = "build/tpg_sector/eco.gds"
 lib = { slow = "build/tpg_sector/views/tpg_sector_slow.lib", typical = "build/tpg_sector/views/tpg_sector_typ.lib", fast = "build/tpg_sector/views/tpg_sector_fast.lib" }
 
+# Chip bench runs beyond the twelve that the design's bench may hold
+[[extra_bench]]
+top = "tpg_tb"
+files = ["tb/tpg_tb_link.sv", "tb/tpg_tb_monitor.sv", "tb/tpg_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=backpressure +seed=2", "+test=estimate_step"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -100,8 +107,22 @@ sources.VSS = [
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_bist_reset.stages", "u_func_reset.stages"]
-modes = ["func", "mbist"]
+modes = ["func"]
 reason = "rst_n asserts asynchronously and is released through the level's own two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_bist_reset.stages"]
+modes = ["mbist"]
+reason = "rst_n asserts asynchronously and the BIST logic is released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_func_reset.stages"]
+modes = ["mbist"]
+reason = "in MBIST the registered mode holds the functional synchronizer's stages at 0, and its case value makes them constant"
 
 [[crossing]]
 scheme = "other"
