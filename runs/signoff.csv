@@ -31,16 +31,31 @@ tpg_sector_150,timed_endpoints,31811
 tpg_sector_150,wire_length_um,1.88262e+06
 tpg_top,bench_cycles,6831
 tpg_top,bench_hits_per_cycle,8
-tpg_top,cell_area_um2,557050
+tpg_top,cell_area_um2,567220
 tpg_top,core_area_um2,3.1169e+06
 tpg_top,die_area_um2,9.0738e+06
-tpg_top,excepted_endpoints,11950
+tpg_top,excepted_endpoints,11966
 tpg_top,exceptions,14
-tpg_top,hold_slack_ns,0.059492
+tpg_top,hold_slack_ns,0.080991
 tpg_top,max_delays_ns,15.6
 tpg_top,period_ns,7.2727
-tpg_top,power_mw,121.37
-tpg_top,setup_slack_ns,1.08118
-tpg_top,synth_cells,15730
-tpg_top,timed_endpoints,56819
-tpg_top,wire_length_um,3.12874e+06
+tpg_top,power_mw,132.902
+tpg_top,setup_slack_ns,0.853427
+tpg_top,synth_cells,15756
+tpg_top,timed_endpoints,56883
+tpg_top,wire_length_um,3.1521e+06
+tpg_top_150,bench_cycles,6831
+tpg_top_150,bench_hits_per_cycle,8
+tpg_top_150,cell_area_um2,567220
+tpg_top_150,core_area_um2,3.1169e+06
+tpg_top_150,die_area_um2,9.0738e+06
+tpg_top_150,excepted_endpoints,11966
+tpg_top_150,exceptions,14
+tpg_top_150,hold_slack_ns,0.080991
+tpg_top_150,max_delays_ns,15.6
+tpg_top_150,period_ns,6.6667
+tpg_top_150,power_mw,133.987
+tpg_top_150,setup_slack_ns,0.247426
+tpg_top_150,synth_cells,15756
+tpg_top_150,timed_endpoints,56883
+tpg_top_150,wire_length_um,3.1521e+06
