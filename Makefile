@@ -79,11 +79,13 @@ handoff:
 # SIGN-OFF
 # One layout, judged at 150 MHz and at 137.5 MHz. Each top reads the report of its own grade's partition run. The
 # long DRC and antenna runs of the top go last, side by side.
+# SIGNOFF_OPTIONS=--record writes each run's figures into runs/signoff.csv after a change that moves them.
+SIGNOFF_OPTIONS ?=
 signoff: handoff verify
-	signoff run signoff/tpg_sector_150.toml -j $(THREADS)
-	signoff run signoff/tpg_sector.toml -j $(THREADS)
-	signoff run signoff/tpg_top_150.toml -j $(THREADS)
-	signoff run signoff/tpg_top.toml -j $(THREADS)
+	signoff run signoff/tpg_sector_150.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
+	signoff run signoff/tpg_sector.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
+	signoff run signoff/tpg_top_150.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
+	signoff run signoff/tpg_top.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
 	$(MAKE) flat-timing flat-timing-137 flat-timing-handoff check-targets latency stall-limit stall-limit-beyond
 	$(MAKE) -j 2 antenna-strict signoff-extra-rules
 

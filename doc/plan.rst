@@ -390,8 +390,10 @@ below went in at their cause.
   placement, so the port budget pays only for the pin's wire. The partition has 205 such registers, the top 67.
 - Each level's synchronized reset reaches its registers through a buffer tree of fanout 8, built from the
   registers up by splitting them at the median of their longer extent, with each buffer at the centre of its group
-  (drive 4 at the leaves, 8 and 16 above). The partition's tree has 3 levels to 3,044 registers and the top's 4 levels
-  to 5,628. It replaces the string of 32 repair buffers that ran 5.1 ns in the release.
+  (drive 4 at the leaves, 8 and 16 above) and a root buffer next to the synchronizer's branches. The partition's
+  functional reset has 4 levels to 3,044 registers and the top's 5 levels to 5,628. Repair may size the tree's
+  buffers and mend the leaves' nets, but adds no buffer to the branches above them. It replaces the string of 32
+  repair buffers that ran 5.1 ns in the release.
 - The flow reads every extraction at each corner's capacitance, 1.12 and 0.88 times the nominal, as sign-off does.
   The release's flow read the nominal extraction at both corners and repaired setup to a margin of 0.25 ns to cover
   the difference, which was not enough at 6.6667 ns. Its Liberty views and clock latency tables are written at the

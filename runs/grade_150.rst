@@ -99,3 +99,95 @@ corner and 0.88 at the fast one. The final, ECO, view and clock latency stages n
 and the partition's ECO round repairs setup to 0.1 ns instead of 0.25 ns. The final stage then read -0.389 ns where
 it had read -0.109 ns, the ECO round repaired it to +0.199 ns, and sign-off gave +0.233 ns setup and +0.045 ns
 hold. The flow and sign-off now agree within 0.034 ns.
+
+Sign-off of the grade's layout
+------------------------------
+
+Commit ``eada8f5`` (the layout of run 3, unchanged since) was signed off in full in the working checkout, each run
+with ``--record``. ``tpg_sector_150`` and ``tpg_sector`` gave SIGNOFF PASS with 29 checks each. ``tpg_top_150`` and
+``tpg_top`` passed every check but two:
+
+- ``design``: ``bench/runs: 14 runs (at most 12)``. The chip bench had gained ``vote_threshold`` and
+  ``estimate_step``. As release 1.2 did, ``backpressure`` with seed 2 and ``estimate_step`` moved to an extra bench
+  in the top's configurations, and the design keeps twelve runs, which the mutants use alone.
+- ``crossings``: ``in mode mbist, rst_n to u_func_reset.stages[0]: stage 1 of 2 ... feeds nothing``. With the case
+  value of ``mbist`` on the registered mode, the hold input of the functional synchronizer is constant, so its
+  stages are too. The reset scheme now covers the BIST synchronizer in ``mbist``, and the functional one is listed
+  there with that reason.
+
+With both mended (``4477a80``), ``--only design,bench,crossings`` passed (14, 15 and 9 items).
+
+==========================  ==============  ==============  =============  ===========
+configuration               setup (ns)      hold (ns)       power (mW)     mutants
+==========================  ==============  ==============  =============  ===========
+``tpg_sector_150``          +0.233          +0.045          30.2           26/30, 18/20
+``tpg_sector``              +0.536          +0.045          27.7           26/30, 18/20
+``tpg_top_150``             +0.247          +0.081          134.0          27/30, 17/20
+``tpg_top``                 +0.853          +0.081          132.9          27/30, 17/20
+==========================  ==============  ==============  =============  ===========
+
+The top's power counts the partitions as zero, so the chip at 150 MHz takes about 134.0 + 4 x 30.2 = 255 mW on the
+two workloads.
+
+Flat timing across both levels (``make flat-timing`` and ``make flat-timing-137``, sign-off's extraction):
+
+=====  ======  =====================  =====================  ========
+mode   corner  setup at 6.6667 ns     setup at 7.2727 ns     hold
+=====  ======  =====================  =====================  ========
+func   slow    +0.248                 +0.854                 +0.128
+func   fast    +2.236                 +2.678                 +0.021
+mbist  slow    +0.248                 +0.854                 +0.128
+mbist  fast    +2.236                 +2.678                 +0.021
+shift  slow    +4.395                 +4.395                 +0.128
+shift  fast    +9.039                 +9.039                 +0.021
+=====  ======  =====================  =====================  ========
+
+The hand-off files alone gave the same figures at 150 MHz, with +1.665 ns setup and +0.075 ns hold at the typical
+corner. ``make check-targets`` passed: the partition at 52.5% on release 1.2's outline, pins and layers in place, 48
+chains of 364 to 409 flops, IR drop 0.093% and 0.529%, latency 26 and 25 cycles end to end.
+
+Before and after, by path class
+-------------------------------
+
+Partition, slow corner, setup, both modes alike (``make path-classes`` at the project's timer; near is within
+0.3 ns of failing):
+
+==============================  ==========================  ==========================
+class                           release 1.2 at 6.6667 ns    grade's layout
+==============================  ==========================  ==========================
+link FIFOs to the merge         590 failing, -0.573         0 failing, 17 near, +0.275
+SRAM read to capture            15 failing, -0.458          none near
+links to the tables             7 failing, -0.288           none near
+output ports                    2 failing, -0.190           0 failing, 5 near, +0.117
+merge                           1 failing, -0.038           none near
+vote ring                       17 near, +0.078             none near
+reset recovery                  +0.573 (sign-off)           none near
+==============================  ==========================  ==========================
+
+The fast corner's worst hold moved from +0.056 to +0.044 ns (into the SRAMs). At the top the worst setup moved from
++0.476 ns (``hit_valid[8]`` to ``u_sector2/link_valid[0]``) to +0.248 ns (``u_result_fifo3/read_pointer[0]`` to
+``u_align/pending_pop[1]``), and the partition view's minimum period no longer limits it.
+
+Run 4: the reset tree kept from repair
+--------------------------------------
+
+The recovery path of the signed-off run 3 layout showed that repair had rebuilt the tree: 31 buffers lay in a
+string between the synchronizer and one register, repair's ``load_slew`` and ``fanout`` cells with one tree buffer
+among them, sized down to drive 1. The tree now gets a root buffer beside its top branches, and its nets were kept from repair.
+With every net of the tree kept, the ECO round's slew repair sized cells on an SRAM data input's path, and
+``u_tables/mask_din[0]`` to ``A_DIN[0]`` of the odd mask bank missed hold by 0.143 ns at sign-off (-0.173 ns with
+the ECO's hold margin raised to 0.1 ns, so that was not the cure). Keeping only the branches above the leaves from
+repair passed:
+
+=====================  ==============  ==============
+configuration          setup (ns)      hold (ns)
+=====================  ==============  ==============
+``tpg_sector_150``     +0.248          +0.020
+``tpg_sector``         +0.551          +0.020
+``tpg_top_150``        +0.833          +0.035
+``tpg_top``            +1.439          +0.035
+=====================  ==============  ==============
+
+The leaves' nets are still repaired. Along the SRAM read data registers, whose groups of eight span a bank's edge,
+the worst recovery path of the memory reset passes the tree's three levels and then 13 repair buffers behind one
+leaf. The partition's worst recovery slack is +0.760 ns at the slow corner.

@@ -2,7 +2,8 @@
 # Every net that carries a synchronized reset to more than a tree's fanout of registers gets a tree of buffers, built
 # level by level from the registers up. The loads are split at the median of their longer extent until each group
 # fits one buffer, and that buffer goes to the group's centre, so the branches are of one depth and of similar
-# length. Left to repair, such a net became a string of 32 buffers across the block.
+# length. Left to repair, such a net became a string of 32 buffers across the block, so repair keeps off the
+# branches above the leaves.
 proc cell_centre {name} {
     set inst [[ord::get_db_block] findInst $name]
     set box [$inst getBBox]
@@ -33,7 +34,8 @@ proc build_reset_tree {net fanout cells} {
     set registers [llength $loads]
     set level 0
     set buffers 0
-    while {[llength $loads] > $fanout} {
+    set nets {}
+    while {[llength $loads] > $fanout || $level == 0} {
         set cell [lindex $cells [expr {min($level, [llength $cells] - 1)}]]
         set next {}
         foreach group [split_loads $loads $fanout] {
@@ -43,12 +45,27 @@ proc build_reset_tree {net fanout cells} {
                 -location [list $x $y] -buffer_name reset_tree -net_name reset_tree]
             set input [get_pins -of_objects $buffer -filter "direction == input"]
             lappend next [list [get_full_name $input] $x $y]
+            if {$level > 0} {
+                lappend nets [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+            }
             incr buffers
         }
         set loads $next
         incr level
     }
-    puts "RESET: $net tree of $buffers buffers in $level levels to $registers loads"
+
+    # The root buffer stands at the centre of the top branches, so the synchronizer drives one short net.
+    set cell [lindex $cells end]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 1 }]] / [llength $loads]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 2 }]] / [llength $loads]}]
+    set root [insert_buffer -buffer_cell $cell -load_pins [lmap load $loads { lindex $load 0 }] \
+        -location [list $x $y] -buffer_name reset_tree -net_name reset_tree]
+    lappend nets [get_nets -of_objects [get_pins -of_objects $root -filter "direction == output"]] [get_nets $net]
+    incr buffers
+
+    # Repair may size the tree's buffers and mend the leaves' nets, but adds no buffer to the branches above them.
+    set_dont_touch $nets
+    puts "RESET: $net tree of $buffers buffers in [expr {$level + 1}] levels to $registers loads"
 }
 
 # The nets that carry a reset to registers, each taken back through the buffers that placement's repair put on it,
