@@ -87,6 +87,7 @@ signoff: handoff verify
 	signoff run signoff/tpg_top_150.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
 	signoff run signoff/tpg_top.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
 	$(MAKE) flat-timing flat-timing-137 flat-timing-handoff check-targets latency stall-limit stall-limit-beyond
+	$(MAKE) bench-step-bad-input bench-step-rule-bad-input bench-step-after bench-step-after-bad-input
 	$(MAKE) -j 2 antenna-strict signoff-extra-rules
 
 signoff-%:

@@ -191,3 +191,45 @@ configuration          setup (ns)      hold (ns)
 The leaves' nets are still repaired. Along the SRAM read data registers, whose groups of eight span a bank's edge,
 the worst recovery path of the memory reset passes the tree's three levels and then 13 repair buffers behind one
 leaf. The partition's worst recovery slack is +0.760 ns at the slow corner.
+
+Estimate step tests
+-------------------
+
+The review of the estimate step (design review, E1 and E2) found that ``estimate_step`` caught only a step that is
+too fast. The run now holds an outage of 4,502 cycles, so a third of a unit a cycle moves the oldest bin by 1,500
+units. Sixteen old hits of sectors 0 and 1 come back at least 844 units before the oldest open bin at 200/3, late
+there and kept at 66, and every other returning hit lies at least 547 units past it. All four links of each sector
+write register 2 in one cycle, link 3 last with 200/3, and two links rewrite it in consecutive cycles during the
+outage. A bound checker (``tests/checks/estimate_rule.sv``) recomputes each sector's estimate by the rule of
+Interface every cycle, checks register 2 at 0x488B after every reset and flags a change without a write. Two cases
+played as the ``reset`` and ``mbist`` runs write 200/3, then reset or run MBIST, then judge an outage at 800/11.
+
+Eight wrong designs, each a copy of the RTL with one change, against the chip bench with the checker bound:
+
+=================================  ===========================================  ========
+change                             failing runs                                 caught
+=================================  ===========================================  ========
+estimate never advances            14 of 14, and every bins-alone case          yes
+carry stuck at 0                   14 of 14, and every bins-alone case          yes
+carry stuck at 1                   14 of 14, and every bins-alone case          yes
+``>`` for ``>=`` in the carry      7 of 14, by the checker                      yes
+a write keeps the fraction         ``estimate_step``, by the checker            yes
+reset value 0x4A01                 14 of 14 (reset value), and the E2 cases     yes
+reset value 0x4901                 14 of 14 (reset value), and the E2 cases     yes
+lowest link wins a shared write    ``estimate_step``                            yes
+=================================  ===========================================  ========
+
+Without the checker, the changed carry compare and the kept fraction pass every case, since they move the
+estimate by less than a unit and no bin shows that. Sign-off's bench lists leave the project's bound checkers out,
+so its own mutant draw would see those two survive. The targets, each seen to fail on its bad input:
+
+- ``make bench-step-bad-input``: the run judged at 800/11 and at 66 fails (``ERROR: cycle 5216: primitive 82 is
+  5070f0ba2078a17e ..., expected 573160a50ceb56d7`` at 800/11);
+- ``make bench-step-rule-bad-input``: the carry taken by ``>`` fails on the checker alone (``estimate 821966
+  differs from 821967, the rule's value for register 2 4223``);
+- ``make bench-step-after`` passes (6,172 and 27,962 cycles), and ``make bench-step-after-bad-input``, with register
+  2 kept through a reset, fails both cases with wrong primitives.
+
+Not covered: the checker trusts the design's ``time_valid`` and ``word_time``; in the MBIST case the second MBIST run
+(a stopped test, then a full test) is not judged; the throttling of every sector by a slow step while one is silent
+is not tested.

@@ -17,9 +17,10 @@ BENCH_KIT := \
 	$(CELL_MODELS)/sg13g2_stdcell.v \
 	$(CELL_MODELS)/sg13g2_udp.v
 BENCH_TB := tb/tpg_tb_link.sv tb/tpg_tb_monitor.sv tb/tpg_tb.sv
-# The design's invariants and the SRAM enable rule, bound into the design for the project's own runs
+# The design's invariants, the SRAM enable rule and the estimate's rule, bound into the design for the project's own
+# runs
 BENCH_CHECKS := tests/checks/sram_enable_rule.sv tests/checks/invariant.sv tests/checks/ring_tag_check.sv \
-	tests/checks/bind_checks.sv
+	tests/checks/estimate_rule.sv tests/checks/bind_checks.sv
 BENCH_FILES := $(BENCH_RTL) $(BENCH_KIT) $(BENCH_TB) $(BENCH_CHECKS)
 
 # RUNS
@@ -52,7 +53,8 @@ $(BENCH_BINARY): $(BENCH_FILES) tb/bench.mk
 		> $(BENCH_BUILD)/verilator/build.log 2>&1 || (tail -40 $(BENCH_BUILD)/verilator/build.log; exit 1)
 
 .PHONY: bench bench-build bench-run bench-four-state bench-cases bench-bad-input bench-wrong-rule bench-flipped \
-	bench-checks-bad-input bench-bad-bounds bench-step-bad-input
+	bench-checks-bad-input bench-bad-bounds bench-step-bad-input bench-step-rule-bad-input bench-step-after \
+	bench-step-after-bad-input
 
 bench-build: $(BENCH_BINARY)
 
@@ -129,16 +131,92 @@ bench-wrong-rule: $(BENCH_BINARY)
 		if [ "$$(grep -v '^- ' run.log | tail -n 1)" = "BENCH PASS" ]; then echo "rule $(RULE) was not caught"; exit 1; fi
 	@echo "rule $(RULE) was caught"
 
-# The estimate_step run with the primitives expected at the reset step of 800/11, while its links still write 200/3,
-# must fail with an ERROR line.
+# ESTIMATE STEP
+# The estimate_step run with the primitives expected at a step that is too fast (800/11, the reset value) and at one
+# that is too slow (66), while its links still write 200/3, must fail with an ERROR line at each.
+BAD_STEPS := 800/11 66
+
 bench-step-bad-input: $(BENCH_BINARY)
-	@rm -rf $(BENCH_BUILD)/step_bad_input
-	@python3 tests/gen_cases.py estimate_step --step 800/11 --out $(BENCH_BUILD)/step_bad_input/tests/cases > /dev/null
-	@cd $(BENCH_BUILD)/step_bad_input && $(abspath $(BENCH_BINARY)) +test=estimate_step +period_ns=$(BENCH_PERIOD_NS) \
-		> run.log 2>&1; grep -m 1 "^ERROR" run.log; grep -v "^- " run.log | tail -n 1; \
-		if ! grep -q "^ERROR" run.log || [ "$$(grep -v '^- ' run.log | tail -n 1 | cut -c 1-10)" != "BENCH FAIL" ]; then \
-			echo "the step of 800/11 was not caught"; exit 1; fi
-	@echo "the step of 800/11 was caught"
+	@failed=0; \
+	for step in $(BAD_STEPS); do \
+		folder=$(BENCH_BUILD)/step_bad_input/$$(echo $$step | tr / _); rm -rf $$folder; \
+		python3 tests/gen_cases.py estimate_step --step $$step --out $$folder/tests/cases > /dev/null || exit 1; \
+		(cd $$folder && $(abspath $(BENCH_BINARY)) +test=estimate_step +period_ns=$(BENCH_PERIOD_NS) > run.log 2>&1); \
+		log=$$folder/run.log; \
+		if grep -q "^ERROR" $$log && [ "$$(grep -v '^- ' $$log | tail -n 1 | cut -c 1-10)" = "BENCH FAIL" ]; then \
+			echo "the step of $$step was caught, $$(grep -m 1 '^ERROR' $$log)"; \
+		else \
+			echo "the step of $$step was not caught, see $$log"; failed=1; \
+		fi; \
+	done; \
+	exit $$failed
+
+# A copy of the merge whose carry takes > for >= lags the rule by a unit at most, which no bin shows, so the
+# estimate_step run must fail on the estimate's bound checker alone.
+STEP_RULE_RTL = $(patsubst rtl/sector_merge.sv,$(BENCH_BUILD)/step_rule/rtl/sector_merge.sv,$(BENCH_RTL))
+
+bench-step-rule-bad-input:
+	@mkdir -p $(BENCH_BUILD)/step_rule/rtl
+	@sed 's/assign carry = fraction_sum >= /assign carry = fraction_sum > /' rtl/sector_merge.sv \
+		> $(BENCH_BUILD)/step_rule/rtl/sector_merge.sv
+	@! cmp -s rtl/sector_merge.sv $(BENCH_BUILD)/step_rule/rtl/sector_merge.sv
+	@! $(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_BUILD=$(BENCH_BUILD)/step_rule \
+		BENCH_RUNS=test=estimate_step BENCH_RTL='$(STEP_RULE_RTL)'
+	@log=$(BENCH_BUILD)/step_rule/logs/test=estimate_step.log; \
+		if grep -q "Error.*estimate [0-9]* differs from" $$log; then \
+			echo "the carry taken by > was caught, $$(grep -m 1 'differs from' $$log)"; \
+		else \
+			echo "the carry taken by > was not caught by the estimate's checker, see $$log"; exit 1; \
+		fi
+
+# Register 2 after a reset and after MBIST: the links write 200/3, and after the reset or each judged MBIST run
+# they write nothing and play an outage judged at 800/11. The cases are generated under the names of the runs
+# that reset and run MBIST, and played from the build folder.
+STEP_AFTER_RUNS := reset mbist
+
+bench-step-after: $(BENCH_BINARY)
+	@rm -rf $(BENCH_BUILD)/step_after
+	@for run in $(STEP_AFTER_RUNS); do \
+		python3 tests/gen_cases.py estimate_step --after $$run --out $(BENCH_BUILD)/step_after/tests/cases \
+			> /dev/null || exit 1; \
+	done
+	@failed=0; \
+	for run in $(STEP_AFTER_RUNS); do \
+		log=$(BENCH_BUILD)/step_after/$$run.log; start=$$(date +%s%N); \
+		(cd $(BENCH_BUILD)/step_after && $(abspath $(BENCH_BINARY)) +test=$$run +period_ns=$(BENCH_PERIOD_NS) \
+			$(STEP_AFTER_PLUSARGS) > $$run.log 2>&1); \
+		milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+		last=$$(grep -v "^- " $$log | tail -n 1); \
+		if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" $$log; then \
+			printf "%-26s PASS %6d ms  %s\n" "$$run after 200/3" $$milliseconds "$$(grep -h '^FIGURE cycles' $$log)"; \
+		else \
+			printf "%-26s FAIL %6d ms  %s\n" "$$run after 200/3" $$milliseconds "$$last"; failed=1; \
+		fi; \
+	done; \
+	exit $$failed
+
+# A copy of the configuration unit that keeps register 2 through a reset must fail both cases with a wrong
+# primitive. The estimate's checker stops the simulator at the first reset, so the error limit is raised to let
+# the primitives be judged too.
+STEP_KEPT_RTL = $(patsubst rtl/sector_config.sv,$(BENCH_BUILD)/step_kept/rtl/sector_config.sv,$(BENCH_RTL))
+
+bench-step-after-bad-input:
+	@mkdir -p $(BENCH_BUILD)/step_kept/rtl
+	@sed 's/estimate_step <= STEP_RESET;/estimate_step <= estimate_step;/' rtl/sector_config.sv \
+		> $(BENCH_BUILD)/step_kept/rtl/sector_config.sv
+	@! cmp -s rtl/sector_config.sv $(BENCH_BUILD)/step_kept/rtl/sector_config.sv
+	@! $(MAKE) --no-print-directory -f tb/bench.mk bench-step-after BENCH_BUILD=$(BENCH_BUILD)/step_kept \
+		BENCH_RTL='$(STEP_KEPT_RTL)' STEP_AFTER_PLUSARGS=+verilator+error+limit+100
+	@failed=0; \
+	for run in $(STEP_AFTER_RUNS); do \
+		log=$(BENCH_BUILD)/step_kept/step_after/$$run.log; \
+		if grep -q -E "^ERROR: cycle [0-9]+: primitive [0-9]+ is" $$log; then \
+			echo "register 2 kept through $$run: caught, $$(grep -m 1 -E '^ERROR: cycle [0-9]+: primitive' $$log)"; \
+		else \
+			echo "register 2 kept through $$run: no wrong primitive, see $$log"; failed=1; \
+		fi; \
+	done; \
+	exit $$failed
 
 # Each check of exact timing or of outputs between transfers, with its expectation inverted, must fail.
 FLIPPED_CHECKS := close_exact:latency prim_hold:reset mbist_result:mbist mbist_time:mbist mbist_stop:mbist

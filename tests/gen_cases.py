@@ -11,7 +11,7 @@ CASES = ROOT / "tests" / "cases"
 sys.path.insert(0, str(ROOT / "model"))
 
 import link_words  # noqa: E402
-from sector import advance_estimate, step_register  # noqa: E402
+from sector import STEP_RESET, advance_estimate, step_register  # noqa: E402
 from tpg_model import run_chip  # noqa: E402
 
 # LINK ENTRIES
@@ -1548,80 +1548,113 @@ def stall_limit():
 # ESTIMATE STEP
 TDC_STEP = Fraction(200, 3)  # time units per cycle of the 150 MHz clock
 STEP_150 = 0x4223            # 66 + 2/3, the step written into sector register 2
+STEP_SLOW = 0x4201           # 66, a step that is too slow
+CHECKED_STEPS = {"200/3": STEP_150, "800/11": STEP_RESET, "66": STEP_SLOW}
+DECOY_STEPS = (STEP_RESET, STEP_SLOW, 0x4301)  # written by links 0 to 2 of a sector in the cycle of link 3's write
 OUTAGE_FROM = 320            # first position without a kept word on any link
-OUTAGE_CYCLES = 1201         # from the last kept word to the first one again
+OUTAGE_CYCLES = 4500         # least cycles from the last kept word to the first one again
 SILENT_LINKS = (0, 1, 2, 3, 4, 5, 6, 7, 14, 15)
 DISABLES = {8: 0b0000, 12: 0b1100}   # link carrying the packet, and the link enable it writes
+FRACTION_WRITES = {9: 0, 10: 1}      # links of sector 2 that write register 2 again, positions from mid-outage
 RETURN_STAGGER = {5: 1, 6: 3, 7: 6}  # positions by which these links come back after the first one
+OLD_SECTORS = (0, 1)         # sectors whose links come back with hits from before the oldest open bin
+OLD_HITS = 2                 # such hits on each of their links
+OLD_DEPTH = (700, 1300)      # units by which their times lie before the oldest open bin's start
 RETURN_OFFSET = 150          # largest offset of a channel hit in the returning window
 RETURN_POSITIONS = 16        # positions of returning hits after the outage
-RETURN_QUIET = 120           # positions of markers after them
+RETURN_TAIL = 200            # positions of traffic after the last bin that a checked step reaches
 STEP_MARGIN = 300            # least distance of a corrected hit time from the oldest open bin's start
 
 
-def estimate_step(step=None):
-    """Sector register 2 written to 200/3 in every sector before the start, and traffic on the TDC clock of a
-    150 MHz part. Then no link of the chip gives a bound for 1,201 cycles: every link of sectors 0 and 1 goes
-    silent, every link of sector 2 is disabled by a packet and sends markers and discarded hits, and in sector 3
-    two links are disabled and two go silent. The links then come back with hits at their own times. With step set,
-    the returning hits are judged late or kept at that step instead of 200/3, while the links still write 200/3.
+def write_steps(case, time):
+    """Register 2 written on every link after a barrier, so that the four writes of a sector take effect in one
+    cycle. Link order leaves link 3's 200/3, and the other links write steps that are too fast or too slow."""
+    case.phase(hold=True, barrier=True)
+    for n, link in enumerate(case.links):
+        value = DECOY_STEPS[n % 4] if n % 4 < 3 else STEP_150
+        link.configure(link_words.sector_register_packet(link_words.REGISTER_ESTIMATE_STEP, value))
+        link.marker(time)
+
+
+def outage(case, tables, start, tdc, held, judged, fraction_writes):
+    """Traffic on the TDC clock of tdc units a cycle, no bound from any link of the chip for 4,500 cycles or a few
+    more, and the links' return, with every returning hit kept or late as the step judged puts it against the oldest
+    open bin. held is the step in register 2, which places the hits. The time after the last position is returned.
+
+    Every link of sectors 0 and 1 goes silent, every link of sector 2 is disabled by a packet and sends markers and
+    discarded hits, and in sector 3 two links are disabled and two go silent. With fraction_writes, two links of
+    sector 2 write the held step again in consecutive cycles in the middle of the outage. Each write drops the
+    fraction, and of two writes in a row at least one drops a fraction that is not zero, which a design that keeps
+    it would show.
 
     A sector closes bins from its local time estimate once the watchdog has dropped its silent links, so a
     returning hit is late when its corrected time lies before the oldest open bin that the estimate has reached.
     Every sector is out at the same time, because a sector that still has a bound holds the others back: the top
     pops a bin only when all four sectors have closed it, and a sector without result credits closes no bin.
-    Each link stops after a word at its position's time and comes back on the same time line, so at the right
-    step the estimate stays within a few cycles of the returning times. The returning hits use channels with
-    offsets of at most 150, and every hit after the outage must lie at least 300 units from the oldest open bin's
-    start at the judged step, which covers the few cycles by which the bench can shift a link or a packet. Markers
-    alone follow the returning hits until the links have passed the bin that 800/11 would have reached, so that
-    the same streams hold no hit near that bin either."""
-    case = Case("estimate_step", 14)
+
+    Each link stops after a word at its position's time and comes back on the same time line, so at the held step
+    the estimate stays within a few cycles of the returning times. The links of sectors 0 and 1 come back with two
+    hits 700 to 1,300 units before the oldest open bin's start, and then, like every link, with hits at their own
+    times on channels with offsets of at most 150. A hit whose corrected time lies within 300 units of the oldest
+    open bin that a checked step gives is sent as a marker, so the streams are the same whatever step is judged,
+    and the margin covers the few cycles by which the bench can shift a link or a packet."""
     rng = case.rng
-    judged = STEP_150 if step is None else step_register(step)
-    tables = Tables(rng, 128)
-    tables.random_page(0)
-    start = 800_000
-    load(case, tables, start - 2000, entries=range(32),
-         sector_registers=[(s, link_words.REGISTER_ESTIMATE_STEP, STEP_150) for s in range(SECTORS)])
-    case.start(start)
     first = start + CLOSE_MARGIN + 1
     traffic = mixed(case, tables.channels, 0.4)
 
+    # The outage is lengthened by up to three cycles to bring the held step's estimate nearest the middle of a bin,
+    # so that a shift of a cycle or two leaves the oldest open bin where it was.
+    last = OUTAGE_FROM - 1
+
+    def oldest_after(value, cycles):
+        estimate, _ = advance_estimate(first + math.floor(last * tdc), 0, value, cycles)
+        return start + BIN_WIDTH * ((estimate - CLOSE_MARGIN - start) // BIN_WIDTH), estimate
+
+    def off_middle(cycles):
+        bin_start, estimate = oldest_after(held, cycles)
+        return abs(estimate - CLOSE_MARGIN - bin_start - BIN_WIDTH // 2)
+
+    cycles = min(range(OUTAGE_CYCLES, OUTAGE_CYCLES + 4), key=off_middle)
+
     # Each packet delays its link by two cycles, and a register write acts in the cycle after its data word, so
     # the disable packet comes two positions before the outage and the enable packet four before its end.
-    last = OUTAGE_FROM - 1
-    back = last + OUTAGE_CYCLES
+    back = last + cycles
     disable_at = OUTAGE_FROM - 2
     enable_at = back - 4
     window = back + RETURN_POSITIONS
-    steps = {"200/3": STEP_150, "800/11": step_register(Fraction(800, 11))}
+    middle = OUTAGE_FROM + OUTAGE_CYCLES // 2
+    written_at = {n: middle + k for n, k in FRACTION_WRITES.items()} if fraction_writes else {}
+    steps = dict(CHECKED_STEPS)
     if judged not in steps.values():
-        steps[str(step)] = judged
-    oldest = {}
-    for value in steps.values():
-        estimate, _ = advance_estimate(first + math.floor(last * TDC_STEP), 0, value, OUTAGE_CYCLES)
-        oldest[value] = start + BIN_WIDTH * ((estimate - CLOSE_MARGIN - start) // BIN_WIDTH)
+        steps[f"{judged:04X}"] = judged
+    oldest = {value: oldest_after(value, cycles)[0] for value in set(steps.values()) | {held}}
+    ahead = max(oldest.values()) - oldest[held]
+    positions = window + math.ceil(ahead / tdc) + RETURN_TAIL
     margins = {(s, value): [] for s in range(SECTORS) for value in steps.values()}
     returning_channels = [[c for c in tables.channels[s] if tables.offsets[s][c] <= RETURN_OFFSET]
                           for s in range(SECTORS)]
 
     # A hit after the outage, kept or late as the judged step puts it against the oldest open bin.
-    def returning_hit(n, time, channels):
+    def returning_hit(n, channel, hit_time):
         s = n // 4
-        channel = rng.choice(channels)
-        hit_time = max(case.links[n].time, time + rng.randrange(TDC_STEP // 2))
+        hit_time = max(case.links[n].time, hit_time)
         corrected = hit_time - tables.offsets[s][channel]
+        if min(abs(corrected - oldest[value]) for value in CHECKED_STEPS.values()) < STEP_MARGIN:
+            return ("marker",)
         for value in steps.values():
             margins[s, value].append(corrected - oldest[value])
         margin = corrected - oldest[judged]
         if abs(margin) < STEP_MARGIN:
-            raise ValueError(f"estimate_step: a hit on link {n} lies {margin} units from the oldest open bin")
+            raise ValueError(f"{case.name}: a hit on link {n} lies {margin} units from the oldest open bin")
         return ("old" if margin >= 0 else "late", channel, hit_time)
+
+    def fresh_hit(n, time, channels):
+        return returning_hit(n, rng.choice(channels), time + rng.randrange(tdc // 2))
 
     disabled_by = {n: packet for packet in DISABLES for n in range(LINK_COUNT)
                    if n // 4 == packet // 4 and not DISABLES[packet] >> n % 4 & 1}
     enable = link_words.sector_register_packet(link_words.REGISTER_LINK_ENABLE, 0b1111)
+    rewrite = link_words.sector_register_packet(link_words.REGISTER_ESTIMATE_STEP, held)
 
     def plan(n, p, time):
         s = n // 4
@@ -1633,6 +1666,8 @@ def estimate_step(step=None):
             return packet_items(link_words.sector_register_packet(link_words.REGISTER_LINK_ENABLE, DISABLES[n]))
         if n in DISABLES and p == enable_at:
             return packet_items(enable)
+        if written_at.get(n) == p:
+            return packet_items(rewrite)
         returning = back + RETURN_STAGGER.get(n, 0)
         if n in disabled_by:
             returning = back + 6
@@ -1643,25 +1678,25 @@ def estimate_step(step=None):
         if p < returning:
             return [("marker",)]
 
-        # the return
-        if p == returning or p < window and rng.random() < 0.5:
-            return [returning_hit(n, time, returning_channels[s])]
-        if p < window + RETURN_QUIET or rng.random() >= 0.4:
+        # the return, old hits first
+        if p == returning:
+            items = []
+            if s in OLD_SECTORS:
+                for depth in sorted((rng.randint(*OLD_DEPTH) for _ in range(OLD_HITS)), reverse=True):
+                    items.append(returning_hit(n, rng.choice(returning_channels[s]), oldest[held] - depth))
+            return items + [fresh_hit(n, time, returning_channels[s])]
+        if p < window and rng.random() < 0.5:
+            return [fresh_hit(n, time, returning_channels[s])]
+        if p < window or rng.random() >= 0.4:
             return [("marker",)]
-        return [returning_hit(n, time, tables.channels[s])]
+        return [fresh_hit(n, time, tables.channels[s])]
 
-    positions = window + RETURN_QUIET + 300
-    time = lay(case, first, positions, TDC_STEP, plan, barriers=[OUTAGE_FROM - 40])
-    case.finish(time + 1000)
-    chip = case.expect(0)
+    time = lay(case, first, positions, tdc, plan, barriers=[OUTAGE_FROM - 40])
 
-    # the model must hold the written step in every sector
-    if any(sector.estimate_step != STEP_150 for sector in chip.sectors):
-        raise ValueError("estimate_step: the model does not hold the written step")
     for name, value in steps.items():
         judged_note = ", judged" if value == judged else ""
         case.summary.append(f"at {name}{judged_note}, the oldest open bin starts at {oldest[value]} after the "
-                            f"outage")
+                            f"outage of {cycles} cycles")
         for s in range(SECTORS):
             kept_margins = [m for m in margins[s, value] if m >= 0]
             late_margins = [-m for m in margins[s, value] if m < 0]
@@ -1669,6 +1704,109 @@ def estimate_step(step=None):
             if late_margins:
                 figures += f", {len(late_margins)} hits {min(late_margins)} units or more before it"
             case.summary.append(f"  {figures}")
+    return time
+
+
+def check_held(case, chip, held):
+    if any(sector.estimate_step != held for sector in chip.sectors):
+        raise ValueError(f"{case.name}: the model does not hold {held:04X} in register 2")
+
+
+def estimate_step(step=None, after=None):
+    """Sector register 2 written to 200/3 in every sector before the start, and traffic on the TDC clock of a
+    150 MHz part, then the outage and return of outage(). With step set, the returning hits are judged late or
+    kept at that step instead of 200/3, while the links still write 200/3.
+
+    With after set to reset or mbist, the case is written under that run's name, so that the bench plays it with
+    that run's reset or MBIST steps. The links write 200/3 before each reset or MBIST run, and after it they write
+    nothing and play the outage on the TDC clock of a 137.5 MHz part, judged at the reset step of 800/11. For
+    mbist the first and third MBIST runs are judged: the first is a full test, the third is stopped before its
+    first access and keeps the tables."""
+    if after is not None:
+        return estimate_step_after(after, step)
+    case = Case("estimate_step", 14)
+    judged = STEP_150 if step is None else step_register(step)
+    tables = Tables(case.rng, 128)
+    tables.random_page(0)
+    start = 800_000
+    load(case, tables, start - 2000, entries=range(32))
+    write_steps(case, start - 2000)
+    case.start(start)
+    time = outage(case, tables, start, TDC_STEP, STEP_150, judged, fraction_writes=True)
+    case.finish(time + 1000)
+    check_held(case, case.expect(0), STEP_150)
+    return case
+
+
+def estimate_step_after(after, step):
+    case = Case(after, 15)
+    rng = case.rng
+    judged = STEP_RESET if step is None else step_register(step)
+    tables = Tables(rng, 128)
+    tables.random_page(0)
+
+    # before the reset or the first MBIST run
+    start = 300_000
+    load(case, tables, start - 2000, entries=range(32))
+    write_steps(case, start - 2000)
+    case.start(start)
+
+    def cut_traffic(n, p, time):
+        items = [("trigger", TRIGGER_EVENT)] if n == 0 and p == 300 else []
+        return items + mixed(case, tables.channels, 0.4)(n, p, time)
+
+    time = lay(case, start + CLOSE_MARGIN + 1, 400, TDC_STEP, cut_traffic)
+    chip = case.expect(0, complete=False)
+    check_held(case, chip, STEP_150)
+    case.cut()
+
+    # A reset keeps the tables, MBIST overwrites them.
+    case.phase(hold=False)
+    restart = time + 50_000
+    if after == "mbist":
+        tables = Tables(rng, 128)
+        tables.random_page(0)
+        load(case, tables, restart - 2000, entries=range(32))
+        kept = None
+    else:
+        kept = {"offsets": [sector.offsets for sector in chip.sectors],
+                "masks": [sector.masks for sector in chip.sectors],
+                "ring": chip.top.ring_table}
+    case.start(restart)
+    time = outage(case, tables, restart, CYCLE_UNITS, STEP_RESET, judged, fraction_writes=False)
+    if after == "reset":
+        case.finish(time + 1000)
+        check_held(case, case.expect(1, tables=kept), STEP_RESET)
+        return case
+
+    # The second MBIST run follows once every primitive has left, and the links hold their last marker meanwhile,
+    # so that no bin closes beyond the model's.
+    for link in case.links:
+        link.marker(time + 1000)
+    for _ in range(300):
+        case.links[0].marker(time + 1000)
+    case.links[0].trigger(TRIGGER_EVENT)
+    check_held(case, case.expect(1), STEP_RESET)
+    case.cut()
+
+    # 200/3 written again before the third MBIST run, which stops before the test's first access
+    case.phase(hold=True)
+    time += 50_000
+    write_steps(case, time)
+    for link in case.links:
+        for _ in range(20):
+            link.marker(time)
+    case.links[0].trigger(TRIGGER_EVENT)
+    check_held(case, case.expect(2, complete=False), STEP_150)
+    case.cut()
+
+    case.phase(hold=False)
+    restart = time + 50_000
+    load(case, tables, restart - 2000, entries=range(32))
+    case.start(restart)
+    time = outage(case, tables, restart, CYCLE_UNITS, STEP_RESET, judged, fraction_writes=False)
+    case.finish(time + 1000)
+    check_held(case, case.expect(3), STEP_RESET)
     return case
 
 
@@ -1698,8 +1836,12 @@ def main():
                         help="model_trace only: expect what the rule that the model disproved would give")
     parser.add_argument("--step", type=Fraction,
                         help="estimate_step only: judge the returning hits at this step, such as 800/11")
+    parser.add_argument("--after", choices=["reset", "mbist"],
+                        help="estimate_step only: write the case under this run's name, judged at 800/11 after it")
     parser.add_argument("--out", type=Path, help="folder for the cases instead of tests/cases")
     arguments = parser.parse_args()
+    if arguments.after and not arguments.out:
+        parser.error("--after writes a case under another run's name, so it needs --out")
     if arguments.out:
         CASES = arguments.out
     options = {}
@@ -1707,6 +1849,8 @@ def main():
         options["wrong"] = arguments.wrong
     if arguments.step is not None:
         options["step"] = arguments.step
+    if arguments.after:
+        options["after"] = arguments.after
     for name in arguments.runs or RUNS:
         case = RUNS[name](**options)
         case.write()

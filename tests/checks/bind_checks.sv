@@ -175,6 +175,17 @@ bind sector_merge invariant #(.NAME("second entry only behind the winner")) u_in
   .holds((take_second & ~winner) == '0)
 );
 
+// The expected estimate is worked out from register 2 alone, beside the merge's own arithmetic.
+bind sector_merge estimate_rule u_estimate_rule (
+  .clk(clk),
+  .rst_n(rst_n),
+  .time_valid(time_valid),
+  .word_time(word_time),
+  .estimate_step(estimate_step),
+  .step_written(step_written),
+  .estimate(estimate)
+);
+
 
 // TABLES
 bind sector_tables invariant #(.NAME("no hit read in a table write cycle")) u_invariant_0 (
