@@ -40,6 +40,7 @@ help:
 	@echo "make integration-figures  layout tables of the integration notes, from the hand-off"
 	@echo "make signoff-extra-rules  the kit's extra DRC rules on the top, which its working runs leave out"
 	@echo "make path-classes     failing and near paths of both levels by class, at each grade, mode and corner"
+	@echo "make stall-limit-150  the stall-limit pair on the TDC clock of a 150 MHz part (stall-limit-beyond-150)"
 	@echo "make signoff          every level from a clean checkout to GDS, then sign-off at both grades and the checks"
 
 # CI
@@ -86,7 +87,8 @@ signoff: handoff verify
 	signoff run signoff/tpg_sector.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
 	signoff run signoff/tpg_top_150.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
 	signoff run signoff/tpg_top.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
-	$(MAKE) flat-timing flat-timing-137 flat-timing-handoff check-targets latency stall-limit stall-limit-beyond
+	$(MAKE) flat-timing flat-timing-137 flat-timing-handoff check-targets latency stall-limit stall-limit-beyond \
+	    stall-limit-150 stall-limit-beyond-150
 	$(MAKE) bench-step-bad-input bench-step-rule-bad-input bench-step-after bench-step-after-bad-input
 	$(MAKE) -j 2 antenna-strict signoff-extra-rules
 

@@ -368,12 +368,14 @@ dropped and disabled links without a fault.
      - serious
      - A longer outage with returning hits on both sides of the 200/3 boundary, a second bad input judged at a
        slow step, and a bound checker that recomputes each sector's estimate by the rule every cycle.
-     - See the grade's run record, Estimate step tests.
+     - ``estimate_step`` with the estimate's bound checker, ``make bench-step-bad-input`` and ``make
+       bench-step-rule-bad-input`` (the grade's run record, Estimate step tests).
    * - E2
      - No run checked that reset and MBIST return register 2 to 800/11.
      - minor
      - Runs that write 0x4223, then reset or run MBIST, then judge an outage at 800/11.
-     - See the grade's run record, Estimate step tests.
+     - ``make bench-step-after`` and ``make bench-step-after-bad-input`` (the grade's run record, Estimate step
+       tests).
    * - E3
      - Interface and the integration notes gave 200/3 as 4223 without its radix. Read as decimal it is 0x107F, a
        step of 16 + 7/15 units.

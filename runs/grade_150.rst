@@ -233,3 +233,12 @@ so its own mutant draw would see those two survive. The targets, each seen to fa
 Not covered: the checker trusts the design's ``time_valid`` and ``word_time``; in the MBIST case the second MBIST run
 (a stopped test, then a full test) is not judged; the throttling of every sector by a slow step while one is silent
 is not tested.
+
+Stall limit at 150 MHz
+----------------------
+
+The ``stall_limit`` case takes the TDC clock as an option of the generator (``--clock 200/3``), which sets the marker
+links' rate during the stall and writes register 2 of every sector to match. At 200/3 units a cycle the lead of 97%
+of 2^20 takes 16,212 cycles of ``prim_ready`` low, against 14,859 at 800/11. ``make stall-limit-150`` passed with a
+largest lead of 1,018,001 units (97.08%), and ``make stall-limit-beyond-150``, at 17,155 cycles, failed as it must,
+with a lead of 104.89% and no run to its end. The locked case of 137.5 MHz is written unchanged.

@@ -1479,7 +1479,7 @@ STALL_TRAFFIC = 1000         # positions of traffic on the other links from the 
 CATCH_UP_STEP = 500          # time step of the other links' markers after their traffic
 
 
-def stall_lengths():
+def stall_lengths(units=CYCLE_UNITS):
     """Cycles of prim_ready low that bring the largest lead to each share of the limit.
 
     Every bin makes a primitive at threshold 0, so after prim_ready falls the sectors go on closing until the buffer
@@ -1490,24 +1490,30 @@ def stall_lengths():
     empty takes a marker in every cycle and gains 800/11 units a cycle, so a stall of N cycles ends with a lead of
     1,986 + N x 800/11 - 262 x 250 units. The limit itself lies at 15,292 cycles, 874 more than 2^20 / (800/11),
     because the buffer fills first."""
-    at_start = CLOSE_MARGIN + BIN_WIDTH + 17 * CYCLE_UNITS
-    return [math.ceil((share * LEAD_LIMIT - at_start + BINS_HELD * BIN_WIDTH) / CYCLE_UNITS) for share in STALL_SHARES]
+    at_start = CLOSE_MARGIN + BIN_WIDTH + 17 * units
+    return [math.ceil((share * LEAD_LIMIT - at_start + BINS_HELD * BIN_WIDTH) / units) for share in STALL_SHARES]
 
 
-def stall_limit():
+def stall_limit(clock=None):
     """Traffic on every sector, then prim_ready low while one link of each sector takes only markers and the
     others wait with full FIFOs, long enough that the marker links lead the oldest open bin by 97% of the limit on
-    lead. The run beyond the limit holds prim_ready low for 103% of it on the same streams."""
+    lead. The run beyond the limit holds prim_ready low for 103% of it on the same streams. A clock in units a
+    cycle, such as 200/3 for a 150 MHz part, sets the markers' rate during the stall, and register 2 of every
+    sector is written to match."""
     case = Case("stall_limit", 12)
     rng = case.rng
     tables = Tables(rng, 128)
     tables.random_page(0)
-    case.stall = stall_lengths()
+    units = clock if clock is not None else CYCLE_UNITS
+    case.stall = stall_lengths(units)
+    steps = [] if clock is None else [(s, link_words.REGISTER_ESTIMATE_STEP, step_register(clock))
+                                      for s in range(SECTORS)]
 
     # The start lies 500,000 units below the time wrap, so that the marker links wrap during the stall while the
     # oldest open bin stays below it.
     start = (1 << 21) - 500_000
-    load(case, tables, start - 2000, entries=range(32), top_registers=[(link_words.REGISTER_THRESHOLD, 0)])
+    load(case, tables, start - 2000, entries=range(32), top_registers=[(link_words.REGISTER_THRESHOLD, 0)],
+         sector_registers=steps)
     case.start(start)
     time = lay(case, start + CLOSE_MARGIN + 1, 1000, CLOCK_UNITS, mixed(case, tables.channels, 0.4))
 
@@ -1519,7 +1525,7 @@ def stall_limit():
     base = time
     marker_words = max(case.stall) + STALL_MARGIN
     for k in range(marker_words):
-        time = base + math.floor(k * CYCLE_UNITS)
+        time = base + math.floor(k * units)
         for n, link in enumerate(case.links):
             if n in markers:
                 link.marker(time)
@@ -1838,6 +1844,8 @@ def main():
                         help="estimate_step only: judge the returning hits at this step, such as 800/11")
     parser.add_argument("--after", choices=["reset", "mbist"],
                         help="estimate_step only: write the case under this run's name, judged at 800/11 after it")
+    parser.add_argument("--clock", type=Fraction,
+                        help="stall_limit only: the TDC clock in units a cycle, such as 200/3, written into register 2")
     parser.add_argument("--out", type=Path, help="folder for the cases instead of tests/cases")
     arguments = parser.parse_args()
     if arguments.after and not arguments.out:
@@ -1851,6 +1859,8 @@ def main():
         options["step"] = arguments.step
     if arguments.after:
         options["after"] = arguments.after
+    if arguments.clock is not None:
+        options["clock"] = arguments.clock
     for name in arguments.runs or RUNS:
         case = RUNS[name](**options)
         case.write()

@@ -53,3 +53,43 @@ stall-limit-beyond: stall-files
 	else \
 		echo "stall_limit run beyond the limit did not fail on the lead, see $$log"; exit 1; \
 	fi
+
+# AT 150 MHZ
+# The same pair on the TDC clock of a 150 MHz part: markers at 200/3 units a cycle during the stall and register 2
+# written to match. The case is generated into the build folder and played from there.
+STALL_150 = $(STALL_BUILD)/grade_150
+STALL_150_LIST = $(STALL_150)/files.f
+
+.PHONY: stall-limit-150 stall-limit-beyond-150 stall-files-150
+
+stall-limit-150 stall-limit-beyond-150: BENCH_THREADS = $(STALL_THREADS)
+stall-limit-150 stall-limit-beyond-150: BENCH_PERIOD_NS = 6.6667
+
+stall-files-150:
+	@test -n "$(FOUR_STATE_SIMULATION)" || (echo "tools/simulation.mk gives no four-state simulator"; exit 1)
+	@rm -rf $(STALL_150)
+	@mkdir -p $(STALL_150)/logs
+	@python3 tests/gen_cases.py stall_limit --clock 200/3 --out $(STALL_150)/tests/cases | tail -n 1
+	@printf "%s\n" -DFUNCTIONAL --timescale 1ns/1ps $(abspath $(STALL_FILES)) > $(STALL_150_LIST)
+
+stall-limit-150: stall-files-150
+	@log=$(abspath $(STALL_150))/logs/stall_limit.log; \
+	cd $(STALL_150) && $(FOUR_STATE_SIMULATION) -f $(abspath $(STALL_150_LIST)) --top tpg_tb \
+		$(call bench_plusargs,test=stall_limit) > $$log 2>&1; \
+	status=$$?; \
+	grep "^stall: \| words and \|^FIGURE\|^BENCH" $$log; \
+	if [ $$status != 0 ] || [ "$$(grep -v '^- ' $$log | tail -n 1)" != "BENCH PASS" ] || grep -q "^ERROR" $$log; then \
+		echo "stall_limit run at 150 MHz FAILED, see $$log"; grep -m 4 "^ERROR" $$log; exit 1; \
+	fi; \
+	echo "stall_limit run at 150 MHz passed"
+
+stall-limit-beyond-150: stall-files-150
+	@log=$(abspath $(STALL_150))/logs/stall_limit_beyond.log; \
+	cd $(STALL_150) && $(FOUR_STATE_SIMULATION) -f $(abspath $(STALL_150_LIST)) --top tpg_tb \
+		$(call bench_plusargs,test=stall_limit) +stall=beyond +max_cycles=$(STALL_BEYOND_CYCLES) > $$log 2>&1; \
+	grep "^stall: \| words and \|^FIGURE\|^BENCH" $$log; \
+	if grep -q "^BENCH FAIL" $$log && grep -q "^ERROR" $$log && ! grep -q "no link taking markers" $$log; then \
+		echo "stall_limit run at 150 MHz beyond the limit failed as it must:"; grep -m 4 "^ERROR" $$log; \
+	else \
+		echo "stall_limit run at 150 MHz beyond the limit did not fail on the lead, see $$log"; exit 1; \
+	fi
