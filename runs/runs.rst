@@ -270,3 +270,48 @@ area the cell area without fill (um2). The first column gives the title of the r
      - 0
      - 0
      - n/a
+   * - 150 MHz grade: starting table (release 1.2's partition at 6.6667 ns)
+     - ``70996b6``
+     - sign-off timing
+     - -0.573
+     - -148.2
+     - +0.055 (fast)
+     - n/a
+     - n/a
+     - 382,075
+   * - 150 MHz grade, run 1: the release's flow at 6.6667 ns
+     - ``5f7c0e4``
+     - sign-off timing
+     - -0.008
+     - -0.008
+     - +0.002 (fast)
+     - n/a
+     - n/a
+     - n/a
+   * - 150 MHz grade, run 2: port registers at their pins, reset tree
+     - before ``eada8f5``
+     - sign-off timing
+     - +0.057
+     - 0
+     - +0.045 (fast)
+     - n/a
+     - n/a
+     - n/a
+   * - 150 MHz grade, run 3: corner capacitance in the flow, signed off
+     - ``eada8f5``
+     - sign-off
+     - +0.233
+     - 0
+     - +0.045 (fast)
+     - 0
+     - 0
+     - 388,331
+   * - 150 MHz grade, run 4: reset tree kept from repair
+     - ``fb0448e``
+     - sign-off timing
+     - +0.248
+     - 0
+     - +0.020 (fast)
+     - 0 (679 edges over the adjusted capacity, all with free tracks)
+     - 0
+     - n/a
