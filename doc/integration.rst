@@ -3,9 +3,10 @@ Integration
 
 The core ``tpg_top`` is placed on the chip as one hard block. It holds the four sector partitions ``tpg_sector`` in a
 row along its north edge and the top logic with its two SRAMs in a strip along its south edge. It runs on one clock,
-``clk`` at 137.5 MHz (7.2727 ns), and one supply pair, VDD and VSS at 1.2 V. The pad ring, the link deserializers and
-the L0 serializer belong to the I/O team and lie outside the core. What the ports do is specified in Interface, and
-how the core is laid out, clocked and budgeted in Plan.
+``clk`` at 150 MHz (6.6667 ns) from release 2.0 on, or at 137.5 MHz (7.2727 ns) on the same layout, and one supply
+pair, VDD and VSS at 1.2 V. The pad ring, the link deserializers and the L0 serializer belong to the I/O team and
+lie outside the core. What the ports do is specified in Interface, and how the core is laid out, clocked and
+budgeted in Plan.
 
 Tables that depend on the layout are written by ``make integration-figures`` from the hand-off files, between
 comment lines that mark them. Each table names the layout it was read from, and is refreshed whenever a new layout
@@ -282,13 +283,10 @@ a clean checkout. The top is handed off from its final stage and the partition f
 the last hold misses on the routed database. The file ``stage`` in each folder names that stage, and the run record
 Hand-off files lists every file with its size and digest.
 
-Release 1.2 replaces the top by the vote threshold change, made on the routed top of release 1.1 (the vote threshold
-change note). Its views are in ``build/handoff/tpg_top_vote``, under the same file names, because the module is
-still ``tpg_top``: ports, pins, pin order, outline, placement of every frozen cell and the clock tree are those of
-release 1.1, so the chip's floorplan, pin plan and budgets stand as they are. What changes for the chip is top
-register 2 (Interface, Configuration at the top), 8 more flops in scan chain 39 (380 flops), and the top's worst
-setup slack, +0.359 ns at the slow corner on the new compare, against +1.081 ns before. The partition is handed off
-unchanged from ``build/handoff/tpg_sector``.
+Release 2.0 keeps release 1.2's outlines, pins, pin order, macros, layers and budgets counted from the mean clock
+arrival, so it drops into the same chip floorplan. The vote threshold of release 1.2 is part of its RTL. The hand-off
+SDC files are written for each mode at 150 MHz (``LEVEL_MODE.sdc``) and for ``func`` and ``mbist`` at 137.5 MHz
+(``LEVEL_MODE_137.sdc``).
 
 =====================  =========================================================================================
 file                   content
@@ -360,23 +358,23 @@ figure changes.
 Known limits and open items
 ---------------------------
 
-- Both levels give SIGNOFF PASS, and flat timing across both levels with the sign-off extraction meets setup and
-  hold in every mode at the slow and fast corners (Sign-off of the top at the 52% outline). Flat timing from the
-  hand-off files gives the same slack. The partition's worst setup slack is thin, +0.033 ns at the slow corner, on
-  a link path across its south region.
-- ``prim_ready`` must not be held low for about 14,400 cycles (104.9 us, 2^20 time units) after the last close.
+- The four configurations give SIGNOFF PASS on one layout, and flat timing across both levels with the sign-off
+  extraction meets setup and hold in every mode at the slow and fast corners at both grades (run record 150 MHz
+  grade). Flat timing from the hand-off files gives the same slack. The partition's hold margin is thin, +0.020 ns
+  at the fast corner into an SRAM input.
+- ``prim_ready`` must not be held low for about 15,700 cycles at 150 MHz, or 14,400 at 137.5 MHz (104.9 us, 2^20
+  time units), after the last close.
   During such a stall the links with an empty FIFO keep taking markers until their latest times lead the oldest bin
   by 2^20 units, where the modular time compares turn. The specification states this limit. The chip testbench's
-  ``stall_limit`` run passes with a lead of 97% of 2^20 and fails at 103%, where a sector stops closing bins.
+  ``stall_limit`` run passes with a lead of 97% of 2^20 and fails at 103%, where a sector stops closing bins, on the
+  TDC clock of each grade.
 - The top's sign-off runs the kit's main DRC deck in full, and its extra rules only in a run of their own (``make
-  signoff-extra-rules``, 69 minutes), which passed on the released layout. The top's DRC and LVS take the partition
+  signoff-extra-rules``), which passed on the released layout. The top's DRC and LVS take the partition
   as clean from the partition's own run on the same GDS.
 - The partitions' abstracts carry no antenna values. ``make antenna-strict`` checks the nets across their edges in
   the merged GDS, with a diode counted only on the layers that reach it, and found no marker.
-- The Liberty views and the clock latency table still come from the hand-off stage's own extraction, which has the
-  nominal capacitance at every corner and a tenth of the LEF's via resistance, because the top's layout reads the
-  partition's views and the release layout must rebuild unchanged. The flat run on that extraction gave +0.278 ns
-  of setup slack at slow and +0.043 ns of hold slack at fast, against +0.033 ns and +0.056 ns at the sign-off RC.
+- The Liberty views and the clock latency table come from the hand-off stage's own extraction, read at each
+  corner's capacitance as sign-off reads it, with a tenth of the LEF's via resistance.
 - The Liberty views model the functional mode only. Timing in ``mbist`` and ``shift`` comes from the SDC of each
   mode with the netlist and SPEF.
 - A slow capture cycle in scan test is timed only by the functional constraints, which hold ``test_mode`` low.

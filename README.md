@@ -8,20 +8,23 @@ with 18 SRAMs in all. One layout serves two speed grades, 150 MHz and the origin
 
 ![Routed top](doc/images/tpg_top_routed.png)
 
-The routed top of the grade's layout (commit `4477a80`): the four partitions in a row along the north edge (shown by their
+The routed top of release 2.0's layout: the four partitions in a row along the north edge (shown by their
 abstracts), and the top logic with the primitive buffer and the ring centre table in the strip along the south edge,
 where the hit links and the primitive pins enter. The placed partition and the placed top are in
 `doc/images/tpg_sector_placed.png` and `doc/images/tpg_top_placed.png`.
 
 ## Status
 
-Release 2.0, the 150 MHz grade, is in progress and not yet cut. On the layout of commit `4477a80`, built by
-`make` in the working checkout, the sign-off command gave SIGNOFF PASS for `tpg_sector_150` and `tpg_sector` (29
-checks each) and for `tpg_top_150` and `tpg_top` on every check but two configuration items that commit `4477a80`
-mended (the bench's run count and the MBIST reset crossing, which then passed in a run of those checks). Flat
-timing, the target checks, the latency checkers, the stall-limit pair at 137.5 MHz, MBIST fault injection, the
-four-state reset check and the scan shift of all 48 chains pass at both grades. The runs are recorded in
-`runs/grade_150.rst` and `runs/signoff.csv`; the open items stand in `tb/pending` and below.
+Release 2.0, the 150 MHz grade, is cut from commit `e560495` (tag `release-2.0`) and signed off. A clean clone of
+`7cb0870`, whose design and scripts `e560495` shares, passed `make signoff`, which rebuilt both levels bit for bit
+as in the working checkout, and `signoff run --release` from a checkout of `e560495` gave SIGNOFF PASS for
+`tpg_sector_150`, `tpg_sector`, `tpg_top_150` and `tpg_top` on that one layout (record Release 2.0 in
+`runs/grade_150.rst`). The project's own checks pass at both grades: flat timing across both levels in every mode
+and corner, also from the hand-off files, the target checks, the latency checkers, the stall-limit pair on each
+grade's clock, the estimate step's tests, MBIST fault injection on the RTL and the hand-off netlists, the
+four-state reset check, the scan shift through all 48 chains, and the strict antenna run and the kit's extra DRC
+rules on the top. The pending list of sign-off is empty. The grade's runs and its starting table are in
+`runs/grade_150.rst`; every figure below comes from the clean clone's runs unless its row says otherwise.
 
 Release 1.2, cut from commit `d8732ce`, is signed off at 137.5 MHz (record Release 1.2). Its layout and its vote
 threshold change stage are rebuilt from a clean checkout of that commit with `make signoff`. From the 150 MHz grade
@@ -34,33 +37,30 @@ estimate, which a 150 MHz part sets to 200/3 (0x4223) after each reset and MBIST
 
 | target | specification | measured | from | status |
 |---|---|---|---|---|
-| clock, slow corner with 5% OCV | 150 MHz (6.6667 ns), 0.22 ns setup and 0.05 ns hold uncertainty | partition +0.233 ns setup, +0.045 ns hold; top +0.247 ns, +0.081 ns; every mode at every corner | sign-off of `tpg_sector_150` and `tpg_top_150`, `runs/signoff.csv` | met |
-| placed timing | within 5% of the period (-0.33 ns) | partition -0.207 ns, top +0.280 ns at placement (flow, slow corner, scan, clock gates, OCV and uncertainty in) | flow logs of `4477a80` | met |
-| flat timing | setup and hold across both levels in all modes, extracted | setup +0.248 ns, hold +0.021 ns (fast); shift +4.395 ns; the same from the hand-off files at all three corners | `make flat-timing`, `make flat-timing-handoff` | met |
+| clock, slow corner with 5% OCV | 150 MHz (6.6667 ns), 0.22 ns setup and 0.05 ns hold uncertainty | partition +0.248 ns setup, +0.020 ns hold; top +0.833 ns, +0.035 ns; every mode at every corner | `tpg_sector_150`, `tpg_top_150` | met |
+| placed timing | within 5% of the period (-0.33 ns) | partition -0.207 ns, top +0.569 ns at placement (slow corner, scan, clock gates, OCV and uncertainty in) | flow logs | met |
+| flat timing | setup and hold across both levels in all modes, extracted | setup +0.353 ns, hold +0.037 ns (fast); shift +5.030 ns; the same from the hand-off files, +1.759 ns and +0.084 ns at the typical corner | `make flat-timing`, `make flat-timing-handoff` | met |
 | throughput | 8 hits per cycle, 1.2 G hits/s | 8.000 on the chip testbench, 2.000 on the partition's | sign-off bench and goals checks | met |
-| latency | 11 and 13 cycles without contention | worst 10 of 11 over 264 hits, 13 of 13 over 1,703 bins | `make latency` | met |
-| power on the workload | reported | top 134.0 mW and each partition 30.2 mW at the typical corner, about 255 mW for the chip | sign-off power check | reported |
-| static IR drop | 3% (2% partition, 1% top) | partition 0.093%, top 0.529% | sign-off ir check, `make check-targets` | met |
-| partition outline and utilization | release 1.2's 1020.00 x 1326.78 um at 52% within 1.5 points | same outline, 52.5% | `make check-targets` | met |
+| latency | 11 and 13 cycles without contention | worst 10 of 11 over 264 hits, 13 of 13 over 183 bins (12 of 13 over 1,520 in the workload) | `make latency` | met |
+| power on the workload | reported | top 134.5 mW and each partition 30.4 mW at the typical corner, about 256 mW for the chip | sign-off power check | reported |
+| static IR drop | 3% (2% partition, 1% top) | partition 0.101%, top 0.532% | sign-off ir check, `make check-targets` | met |
+| partition outline and utilization | release 1.2's 1020.00 x 1326.78 um at 52% within 1.5 points | same outline and pins, 52.4% | `make check-targets` | met |
+| stall limit | less than 2^20 units of lead | about 15,700 cycles (104.9 us); the run at 97% (16,212 cycles) passes and at 103% fails as it must | `make stall-limit-150 stall-limit-beyond-150` | met |
 | scan chains | at most 500 flops | partition 8 x 409, top 16 chains of 364 to 373; 19,047 flops shifted | `make verify` | met |
 | MBIST | stuck bit found within 10,000 cycles | 36 of 36, at most 1,294 cycles, on the RTL and the hand-off netlists | `runs/mbist_faults.log`, `runs/mbist_faults_netlist.log` | met |
 | mutants | 26 of 30 and 14 of 20 per level, the design bench alone | partition 26 of 30, 18 of 20; top 27 of 30, 17 of 20 | sign-off mutants check | met |
 | coverage | 90% of lines and branches | partition 100% and 99.0%; top 98.4% and 97.0% | sign-off coverage check | met |
-| DRC, LVS, antennas | clean | both levels clean in sign-off; the kit's extra rules and the strict antenna run on the top are run by `make signoff` | sign-off drc, lvs and antenna checks | met in sign-off |
-| sign-off | SIGNOFF PASS for the four configurations | see Status | `runs/signoff.csv` | open until the release runs |
+| DRC, LVS, antennas | clean | both levels clean; the kit's extra rules and the strict antenna run on the top, see Release 2.0 | sign-off, `make signoff-extra-rules`, `make antenna-strict` | met |
+| sign-off | SIGNOFF PASS for the four configurations under `--release` | see Status | record Release 2.0 | met |
 
 ### Targets at 137.5 MHz on the same layout
 
 | target | specification | measured | from | status |
 |---|---|---|---|---|
-| clock, slow corner with 5% OCV | 137.5 MHz (7.2727 ns) | partition +0.536 ns setup, +0.045 ns hold; top +0.853 ns, +0.081 ns | sign-off of `tpg_sector` and `tpg_top` | met |
-| flat timing | as at 150 MHz | setup +0.854 ns, hold +0.021 ns (fast) | `make flat-timing-137` | met |
-| power on the workload | reported | top 132.9 mW, each partition 27.7 mW | sign-off power check | reported |
-| stall limit | `prim_ready` low for less than 2^20 time units of lead | about 14,400 cycles (104.9 us); the run at 97% passes and the run at 103% fails as it must | `make stall-limit stall-limit-beyond` | met |
-
-At 150 MHz the same lead of 2^20 units takes about 15,700 cycles (2^20 / (200/3)), the same 104.9 us. The
-`stall_limit` run on that clock (`make stall-limit-150`) holds `prim_ready` low for 16,212 cycles, to 97% of the
-lead limit, and passes; at 103% (17,155 cycles) it fails as it must (`make stall-limit-beyond-150`).
+| clock, slow corner with 5% OCV | 137.5 MHz (7.2727 ns) | partition +0.551 ns setup, +0.020 ns hold; top +1.439 ns, +0.035 ns | `tpg_sector`, `tpg_top` | met |
+| flat timing | as at 150 MHz | +0.488 ns on the reset net's bound, whose 3.6 ns do not follow the period; hold +0.037 ns | `make flat-timing-137` | met |
+| power on the workload | reported | top 123.3 mW, each partition 27.9 mW | sign-off power check | reported |
+| stall limit | less than 2^20 units of lead | about 14,400 cycles (104.9 us); the run at 97% (14,859 cycles) passes and at 103% fails as it must | `make stall-limit stall-limit-beyond` | met |
 
 ## Known limits
 
@@ -78,6 +78,12 @@ lead limit, and passes; at 103% (17,155 cycles) it fails as it must (`make stall
 - The project's timer reads the partition's output port paths about 0.1 ns worse than sign-off, because it takes
   the ports' mean clock arrival from its own copy of the reference procedure.
 - The close-to-primitive latency reaches its bound of 13 cycles with none to spare.
+- The partition's hold margin is thin, +0.020 ns at the fast corner into an SRAM input. The reset trees' leaves
+  are left to repair, which strings up to 13 buffers behind one leaf along the SRAM read data registers (recovery
+  still +0.760 ns).
+- One sign-off mutant of release 2.0 survives that a test could catch: the compare of sector register 2's number
+  held true, which lets a write to an undefined sector register number change the step. No run of the release writes
+  an undefined sector register after register 2.
 - The chip's power is the sum of the top's run and four times the partition's own workload run, not one flat run.
 - The mutants left alive, with their reasons, are listed in the sign-off records of both levels.
 - The locked planned sizes in the limits (34,000 cells for the partition, 30,000 for the top) are twice the estimates
