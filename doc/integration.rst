@@ -17,7 +17,7 @@ Outline
 
 .. begin figures: outline
 
-From the hand-off of the layout at commit ``faabded`` (tpg_top from its final stage, tpg_sector from its eco stage),
+From the hand-off of the layout at commit ``7cb0870`` (tpg_top from its final stage, tpg_sector from its eco stage),
 as ``make integration-figures`` read it.
 
 ==========  =================  ==========  =====
@@ -42,7 +42,7 @@ strip with no register at the top. The north edge has no pins.
 
 .. begin figures: south pins
 
-From the hand-off of the layout at commit ``faabded`` (tpg_top from its final stage, tpg_sector from its eco stage),
+From the hand-off of the layout at commit ``7cb0870`` (tpg_top from its final stage, tpg_sector from its eco stage),
 as ``make integration-figures`` read it. Positions are pin centres in x from the core's west edge.
 
 ==========================  ====  =================  =================  =========  =======  ==========  ======
@@ -78,7 +78,7 @@ side nearer to it.
 
 .. begin figures: side pins
 
-From the hand-off of the layout at commit ``faabded`` (tpg_top from its final stage, tpg_sector from its eco stage),
+From the hand-off of the layout at commit ``7cb0870`` (tpg_top from its final stage, tpg_sector from its eco stage),
 as ``make integration-figures`` read it. Positions are pin centres in y from the core's south edge.
 
 ====  ================  ====  =======================  =======================  =========  =======  ==========  ======
@@ -150,18 +150,18 @@ Clocking).
 
 .. begin figures: clock
 
-From the hand-off of the layout at commit ``faabded`` (tpg_top from its final stage, tpg_sector from its eco stage),
+From the hand-off of the layout at commit ``7cb0870`` (tpg_top from its final stage, tpg_sector from its eco stage),
 as ``make integration-figures`` read it. Times are in ns from the level's clk pin.
 
 ==========  ======  =========  =====  ========  ======  ======
 level       corner  registers  mean   earliest  latest  spread
 ==========  ======  =========  =====  ========  ======  ======
-tpg_sector  slow    3,256      1.486  1.395     1.921   0.526
-tpg_sector  typ     3,256      0.969  0.913     1.242   0.329
-tpg_sector  fast    3,256      0.662  0.621     0.850   0.229
-tpg_top     slow    5,951      2.416  2.350     3.044   0.694
-tpg_top     typ     5,951      1.569  1.537     1.961   0.424
-tpg_top     fast    5,951      1.071  1.047     1.344   0.297
+tpg_sector  slow    3,272      1.574  1.460     2.024   0.564
+tpg_sector  typ     3,272      0.997  0.925     1.276   0.350
+tpg_sector  fast    3,272      0.668  0.617     0.858   0.241
+tpg_top     slow    5,959      2.915  2.799     3.537   0.738
+tpg_top     typ     5,959      1.836  1.759     2.231   0.472
+tpg_top     fast    5,959      1.219  1.172     1.497   0.325
 ==========  ======  =========  =====  ========  ======  ======
 
 .. end figures: clock
@@ -234,7 +234,7 @@ IR analysis takes every strap end as a source, so a strap fed at one end only is
 
 .. begin figures: supplies
 
-From the hand-off of the layout at commit ``faabded`` (tpg_top from its final stage, tpg_sector from its eco stage),
+From the hand-off of the layout at commit ``7cb0870`` (tpg_top from its final stage, tpg_sector from its eco stage),
 as ``make integration-figures`` read it. A strap's position is that of its lower or left edge.
 
 ==========  ===  =========  =========  ======  ==========  ==========  =============
@@ -263,7 +263,7 @@ core, and the chip reaches the core only at its pins and at the strap ends.
 
 .. begin figures: blockages
 
-From the hand-off of the layout at commit ``faabded`` (tpg_top from its final stage, tpg_sector from its eco stage),
+From the hand-off of the layout at commit ``7cb0870`` (tpg_top from its final stage, tpg_sector from its eco stage),
 as ``make integration-figures`` read it.
 
 ==========  ============================================================  ===============

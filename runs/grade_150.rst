@@ -242,3 +242,48 @@ links' rate during the stall and writes register 2 of every sector to match. At 
 of 2^20 takes 16,212 cycles of ``prim_ready`` low, against 14,859 at 800/11. ``make stall-limit-150`` passed with a
 largest lead of 1,018,001 units (97.08%), and ``make stall-limit-beyond-150``, at 17,155 cycles, failed as it must,
 with a lead of 104.89% and no run to its end. The locked case of 137.5 MHz is written unchanged.
+
+Release 2.0
+-----------
+
+A clean clone of ``7cb0870`` ran ``make signoff THREADS=8 SIGNOFF_OPTIONS=--record`` from 20:44 on. It rebuilt both
+levels bit for bit as in the working checkout (partition ``eco.gds`` ``79df82c46bed``, top ``final.gds``
+``6685451de690``), and every step passed: the four sign-off runs (SIGNOFF PASS, 28 and 29 checks, ``lock`` not
+applicable outside the project's own folder), ``make verify``, flat timing at both grades and from the hand-off
+files, the target checks, the latency checkers, both stall-limit pairs, the estimate step's tests with their bad
+inputs, and the strict antenna run on the top (0 markers over 31 rules, 14 minutes). The recorded figures went into
+``runs/signoff.csv``, and commit ``e560495`` (tag ``release-2.0``) adds them to ``7cb0870`` with the pending list
+emptied. From a checkout of ``e560495`` in the project's folder, with the clone's build:
+
+==========================  ===============  ===========  ==========  ===========  ==========
+configuration               verdict          setup (ns)   hold (ns)   power (mW)   mutants
+==========================  ===============  ===========  ==========  ===========  ==========
+``tpg_sector_150``          PASS, 30 checks  +0.248       +0.020      30.4         26/30, 18/20
+``tpg_sector``              PASS, 30 checks  +0.551       +0.020      27.9         26/30, 18/20
+``tpg_top_150``             PASS, 31 checks  +0.833       +0.035      134.5        27/30, 17/20
+``tpg_top``                 PASS, 31 checks  +1.439       +0.035      123.3        27/30, 17/20
+==========================  ===============  ===========  ==========  ===========  ==========
+
+``signoff lock`` passed (320 files, no pending row beyond the locked list). Flat timing in the clean clone:
+
+=====  ======  =====================  =====================  ========
+mode   corner  setup at 6.6667 ns     setup at 7.2727 ns     hold
+=====  ======  =====================  =====================  ========
+func   slow    +0.353                 +0.488                 +0.136
+func   fast    +2.301                 +2.457                 +0.038
+mbist  slow    +0.353                 +0.488                 +0.136
+mbist  fast    +2.301                 +2.457                 +0.037
+shift  slow    +5.030                 +5.030                 +0.136
+shift  fast    +9.279                 +9.279                 +0.037
+=====  ======  =====================  =====================  ========
+
+At 7.2727 ns the worst flat path is the reset net's bound of 3.6 ns from ``rst_n`` to sector 3's synchronizers,
+which does not follow the period. The hand-off files gave the same figures, and +1.759 ns and +0.084 ns at the
+typical corner. ``make check-targets``: utilization 52.4% on release 1.2's outline, IR drop 0.101% and 0.532%, 48
+chains of 364 to 409 flops, latency 26 and 25 cycles end to end. The hand-off record (``runs/handoff.rst``) lists
+the 28 files that the clone's ``make handoff`` wrote, the 137.5 MHz SDC files among them. CI at ``7cb0870`` in a
+fresh clone with an empty home folder: 5 steps passed, 0 failed, in 10.4 minutes.
+
+The release runs leave out the kit's extra DRC rules, as the command does at this size. ``make
+signoff-extra-rules`` ran them on the top in the clean clone as the last step of ``make signoff``: ``drc`` passed,
+3 of 3 items, in 2,338 s. The whole ``make signoff`` took 87 minutes and ended with exit 0.

@@ -49,8 +49,8 @@ estimate, which a 150 MHz part sets to 200/3 (0x4223) after each reset and MBIST
 | scan chains | at most 500 flops | partition 8 x 409, top 16 chains of 364 to 373; 19,047 flops shifted | `make verify` | met |
 | MBIST | stuck bit found within 10,000 cycles | 36 of 36, at most 1,294 cycles, on the RTL and the hand-off netlists | `runs/mbist_faults.log`, `runs/mbist_faults_netlist.log` | met |
 | mutants | 26 of 30 and 14 of 20 per level, the design bench alone | partition 26 of 30, 18 of 20; top 27 of 30, 17 of 20 | sign-off mutants check | met |
-| coverage | 90% of lines and branches | partition 100% and 99.0%; top 98.4% and 97.0% | sign-off coverage check | met |
-| DRC, LVS, antennas | clean | both levels clean; the kit's extra rules and the strict antenna run on the top, see Release 2.0 | sign-off, `make signoff-extra-rules`, `make antenna-strict` | met |
+| coverage | 90% of lines and branches | partition 99.4% and 97.5%; top 98.1% and 96.5% (the write of register 2 is covered only by the extra bench runs, which coverage does not count) | sign-off coverage check | met |
+| DRC, LVS, antennas | clean | both levels clean; the kit's extra rules on the top clean (39 minutes); strict antenna run on the merged top, 0 markers | sign-off, `make signoff-extra-rules`, `make antenna-strict` | met |
 | sign-off | SIGNOFF PASS for the four configurations under `--release` | see Status | record Release 2.0 | met |
 
 ### Targets at 137.5 MHz on the same layout
@@ -78,6 +78,9 @@ estimate, which a 150 MHz part sets to 200/3 (0x4223) after each reset and MBIST
 - The project's timer reads the partition's output port paths about 0.1 ns worse than sign-off, because it takes
   the ports' mean clock arrival from its own copy of the reference procedure.
 - The close-to-primitive latency reaches its bound of 13 cycles with none to spare.
+- The top's tree aims the partitions' clock pins at the top registers' mean arrival as the tree stands (2.819 ns at
+  the slow corner). After routing that mean is 2.915 ns, so the partitions' registers arrive 0.02 to 0.08 ns before
+  the top's, beyond the plan's 0.06 ns for sector 2. Flat timing, which counts the real arrivals, passes.
 - The partition's hold margin is thin, +0.020 ns at the fast corner into an SRAM input. The reset trees' leaves
   are left to repair, which strings up to 13 buffers behind one leaf along the SRAM read data registers (recovery
   still +0.760 ns).
