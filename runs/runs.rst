@@ -315,3 +315,21 @@ area the cell area without fill (um2). The first column gives the title of the r
      - 0 (679 edges over the adjusted capacity, all with free tracks)
      - 0
      - n/a
+   * - Release 2.0, clean rebuild and release runs (150 MHz partition)
+     - ``e560495``
+     - release
+     - +0.248
+     - 0
+     - +0.020 (fast)
+     - 0
+     - 0
+     - 387,298
+   * - Release 2.0, clean rebuild and release runs (150 MHz top)
+     - ``e560495``
+     - release
+     - +0.833
+     - 0
+     - +0.035 (fast)
+     - 0
+     - 0
+     - 565,254
