@@ -287,3 +287,17 @@ fresh clone with an empty home folder: 5 steps passed, 0 failed, in 10.4 minutes
 The release runs leave out the kit's extra DRC rules, as the command does at this size. ``make
 signoff-extra-rules`` ran them on the top in the clean clone as the last step of ``make signoff``: ``drc`` passed,
 3 of 3 items, in 2,338 s. The whole ``make signoff`` took 87 minutes and ended with exit 0.
+
+After the release: mutant 94
+----------------------------
+
+Sign-off's mutant draw at the top leaves survivor 94, ``address[n] == REG_ESTIMATE_STEP`` held true in
+``u_sector3.u_config``, so that a write to an undefined sector register number sets sector 3's step. The
+``estimate_step`` run now writes 0x1111 into the undefined register 3 on link 1 of every sector after register 2,
+and sector 3's links also come back with old hits (4 of them, 974 units or more before the oldest open bin). The
+same change made in every sector fails the run on 8 wrong primitives without the bound checker, and on the
+checker's ``register 2 changed from 4223 to 1111 without a write``. Sign-off's draw still survives, also in a trial
+with ``estimate_step`` among the design's twelve runs in place of ``backpressure`` seed 1 (the lists were left as
+released): a sector whose estimate runs slow holds the chip's closes back until its links return, and the returning
+time words load its estimate, so the bins come out the same. Every run of the chip bench and the estimate step's
+targets pass on the changed case, and each bad input still fails.

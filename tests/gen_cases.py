@@ -1563,13 +1563,15 @@ SILENT_LINKS = (0, 1, 2, 3, 4, 5, 6, 7, 14, 15)
 DISABLES = {8: 0b0000, 12: 0b1100}   # link carrying the packet, and the link enable it writes
 FRACTION_WRITES = {9: 0, 10: 1}      # links of sector 2 that write register 2 again, positions from mid-outage
 RETURN_STAGGER = {5: 1, 6: 3, 7: 6}  # positions by which these links come back after the first one
-OLD_SECTORS = (0, 1)         # sectors whose links come back with hits from before the oldest open bin
+OLD_SECTORS = (0, 1, 3)      # sectors whose links come back with hits from before the oldest open bin
 OLD_HITS = 2                 # such hits on each of their links
 OLD_DEPTH = (700, 1300)      # units by which their times lie before the oldest open bin's start
 RETURN_OFFSET = 150          # largest offset of a channel hit in the returning window
 RETURN_POSITIONS = 16        # positions of returning hits after the outage
 RETURN_TAIL = 200            # positions of traffic after the last bin that a checked step reaches
 STEP_MARGIN = 300            # least distance of a corrected hit time from the oldest open bin's start
+UNDEFINED_SECTOR_REGISTER = 3
+UNDEFINED_VALUE = 0x1111     # a step of 17 + 1/1 if it reached register 2
 
 
 def write_steps(case, time):
@@ -1579,6 +1581,15 @@ def write_steps(case, time):
     for n, link in enumerate(case.links):
         value = DECOY_STEPS[n % 4] if n % 4 < 3 else STEP_150
         link.configure(link_words.sector_register_packet(link_words.REGISTER_ESTIMATE_STEP, value))
+        link.marker(time)
+
+
+def write_undefined(case, time):
+    """A write to an undefined sector register number on link 1 of each sector, after the writes of register 2,
+    which must leave register 2 as it is."""
+    for s in range(SECTORS):
+        link = case.links[4 * s + 1]
+        link.configure(link_words.sector_register_packet(UNDEFINED_SECTOR_REGISTER, UNDEFINED_VALUE))
         link.marker(time)
 
 
@@ -1737,6 +1748,7 @@ def estimate_step(step=None, after=None):
     start = 800_000
     load(case, tables, start - 2000, entries=range(32))
     write_steps(case, start - 2000)
+    write_undefined(case, start - 2000)
     case.start(start)
     time = outage(case, tables, start, TDC_STEP, STEP_150, judged, fraction_writes=True)
     case.finish(time + 1000)

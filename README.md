@@ -85,8 +85,11 @@ estimate, which a 150 MHz part sets to 200/3 (0x4223) after each reset and MBIST
   are left to repair, which strings up to 13 buffers behind one leaf along the SRAM read data registers (recovery
   still +0.760 ns).
 - One sign-off mutant of release 2.0 survives that a test could catch: the compare of sector register 2's number
-  held true, which lets a write to an undefined sector register number change the step. No run of the release writes
-  an undefined sector register after register 2.
+  held true in sector 3 alone, which lets a write to an undefined sector register number change that sector's step.
+  After the release, `estimate_step` writes the undefined register 3 in every sector after register 2 and brings
+  old hits back in sector 3 too, which fails the same change made in every sector (8 wrong primitives, and the
+  bound checker), but sign-off's draw, made in sector 3 alone, still survives it, also with `estimate_step` among
+  the design's own runs: a sector whose estimate runs slow only delays the chip's closes until its links return.
 - The chip's power is the sum of the top's run and four times the partition's own workload run, not one flat run.
 - The mutants left alive, with their reasons, are listed in the sign-off records of both levels.
 - The locked planned sizes in the limits (34,000 cells for the partition, 30,000 for the top) are twice the estimates
