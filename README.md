@@ -3,8 +3,8 @@
 Mimulus-TPG is the digital core of the Level-0 trigger ASIC for the RICH Cherenkov counter of a fixed-target
 rare-kaon experiment. It takes 16 hit links from the TDC boards, four for each of four sectors, corrects and bins
 the hits into 25 ns windows, votes for ring centres and sends one 64-bit primitive per accepted bin to the L0
-serializer. It is built in IHP SG13G2 as a top level, `tpg_top`, around four copies of one hardened partition, `tpg_sector`,
-with 18 SRAMs in all. One layout serves two speed grades, 150 MHz and the original 137.5 MHz.
+serializer. It is built in IHP SG13G2 as a top level, `tpg_top`, around four copies of one hardened partition,
+`tpg_sector`, with 18 SRAMs in all. One layout serves two speed grades, 150 MHz and the original 137.5 MHz.
 
 ![Routed top](doc/images/tpg_top_routed.png)
 
@@ -24,7 +24,9 @@ and corner, also from the hand-off files, the target checks, the latency checker
 grade's clock, the estimate step's tests, MBIST fault injection on the RTL and the hand-off netlists, the
 four-state reset check, the scan shift through all 48 chains, and the strict antenna run and the kit's extra DRC
 rules on the top. The pending list of sign-off is empty. The grade's runs and its starting table are in
-`runs/grade_150.rst`; every figure below comes from the clean clone's runs unless its row says otherwise.
+`runs/grade_150.rst`; every figure below comes from the clean clone's runs unless its row says otherwise. Commits
+after the tag change the `estimate_step` case (After the release: mutant 94), the documents and the run tables, and
+no layout.
 
 Release 1.2, cut from commit `d8732ce`, is signed off at 137.5 MHz (record Release 1.2). Its layout and its vote
 threshold change stage are rebuilt from a clean checkout of that commit with `make signoff`. From the 150 MHz grade
