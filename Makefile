@@ -2,6 +2,7 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 BUILD := build
+# Sign-off and simulation threads; the flow pins its own count (flow/flow.mk).
 THREADS ?= 4
 
 -include tools/tools.mk
@@ -14,6 +15,8 @@ THREADS ?= 4
 -include tests/limits.mk
 -include tests/vote.mk
 -include scripts/targets.mk
+-include scripts/spares.mk
+-include flow/change.mk
 -include model/murphi/model.mk
 
 LEVELS = tpg_sector tpg_top
@@ -70,7 +73,9 @@ ci-early: tpg_sector-place tpg_sector-views tpg_top-synth
 	signoff run signoff/tpg_sector_150.toml --early $(BUILD)/tpg_sector/place.def --out $(CI)/tpg_sector_150.early
 	signoff run signoff/tpg_top_150.toml --early $(BUILD)/tpg_top/synth.v --out $(CI)/tpg_top_150.early
 
-ci-floorplan: tpg_sector-check
+# The spare clusters are held to the plan at both levels, and each of the check's items is seen to fail on its bad
+# input.
+ci-floorplan: tpg_sector-check tpg_sector-spares tpg_top-spares spares-bad-inputs
 
 # HAND-OFF
 # The top reads the partition's views, and make never builds the partition from the top, so the levels go in turn.

@@ -13,15 +13,17 @@ export RCX_RULES = $(PLATFORM)/rcx_patterns.rules
 LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 CELL_GDS = $(PLATFORM)/gds/sg13g2_stdcell.gds
 export FLOW_DIR = flow
-export THREADS
+# Synthesis, layout and extraction give the same result again only at the same thread count, so the flow pins the
+# count that builds the release, whatever THREADS gives sign-off and the simulations.
+FLOW_THREADS = 8
 
-FLOORPLAN_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl corner_spef.tcl scan.tcl grid.tcl floorplan.tcl)
-PLACE_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl corner_spef.tcl scan.tcl port_registers.tcl reset_tree.tcl place.tcl)
-CTS_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl corner_spef.tcl cts.tcl sram_lead.tcl)
-ROUTE_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl corner_spef.tcl route.tcl)
-FINAL_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl corner_spef.tcl final.tcl)
-VIEW_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl corner_spef.tcl views.tcl constraints.tcl) constraints/grade_137.sdc
-ECO_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl corner_spef.tcl eco.tcl)
+FLOORPLAN_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl corner_spef.tcl spares.tcl scan.tcl grid.tcl floorplan.tcl)
+PLACE_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl corner_spef.tcl spares.tcl scan.tcl port_registers.tcl reset_tree.tcl place.tcl)
+CTS_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl corner_spef.tcl spares.tcl cts.tcl sram_lead.tcl)
+ROUTE_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl corner_spef.tcl spares.tcl route.tcl)
+FINAL_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl corner_spef.tcl spares.tcl final.tcl)
+VIEW_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl corner_spef.tcl spares.tcl views.tcl constraints.tcl) constraints/grade_137.sdc
+ECO_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl corner_spef.tcl spares.tcl eco.tcl)
 
 # OPEN TOOLS
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
@@ -36,7 +38,7 @@ kit_files = $(TECH_LEF) $(CELL_LEF) $(CELL_LIBS_SLOW) $(CELL_LIBS_FAST) $(RC_FIL
     $($(1)_MACRO_LEFS) $($(1)_MACRO_LIBS_SLOW) $($(1)_MACRO_LIBS_FAST)
 
 # The settings of one block for a tool run.
-block_env = BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=constraints/$(1).func.sdc LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+block_env = THREADS=$(FLOW_THREADS) BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=constraints/$(1).func.sdc LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
     MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS_SLOW="$($(1)_MACRO_LIBS_SLOW)" \
     MACRO_LIBS_FAST="$($(1)_MACRO_LIBS_FAST)" MACRO_LIBS_TYP="$($(1)_MACRO_LIBS_TYP)" SYNTH_EFFORT=$(SYNTHESIS_EFFORT)
 
@@ -88,7 +90,7 @@ endef
 
 # SYNTHESIS
 $(BUILD)/%/synth.stamp: FORCE
-	$(call stamp,$($*_RTL) constraints/$*.func.sdc tools/synth.tcl $(call kit_files,$*),$(SYNTHESIS) $(SYNTHESIS_EFFORT))
+	$(call stamp,$($*_RTL) constraints/$*.func.sdc tools/synth.tcl $(call kit_files,$*),$(SYNTHESIS) $(SYNTHESIS_EFFORT) $(FLOW_THREADS))
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	@mkdir -p $(@D)/logs
@@ -106,7 +108,7 @@ boxed_env = $(call block_env,$(1)) SYNTH_BOXES="$(call boxes_of,$(1))" \
 
 $(BUILD)/%/synth_boxed.stamp: FORCE
 	$(call stamp,$($*_RTL) $(call box_sources,$*) constraints/$*.func.sdc tools/synth.tcl \
-	    $(call without_boxes,$*,$(call kit_files,$*)),$(SYNTHESIS) $(SYNTHESIS_EFFORT) $(call boxes_of,$*))
+	    $(call without_boxes,$*,$(call kit_files,$*)),$(SYNTHESIS) $(SYNTHESIS_EFFORT) $(FLOW_THREADS) $(call boxes_of,$*))
 
 $(BUILD)/%/synth_boxed.v: $(BUILD)/%/synth_boxed.stamp
 	@mkdir -p $(@D)/boxed/logs
@@ -209,7 +211,7 @@ $(BUILD)/%/views/done: $(BUILD)/%/views.stamp
 # The stage's own extraction, which the Liberty views and the clock latency read, stays as the layout made it.
 # OpenROAD extracts here because the layout tool's extraction put 1.9% more capacitance on the partition than the
 # sign-off extraction, which cost the flat run 57 ps of setup slack at the slow corner.
-EXTRACTION = openroad -no_init -no_splash -threads $(THREADS) -exit
+EXTRACTION = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 SPEF_INPUTS = flow/common/parasitics.tcl flow/common/corner_spef.tcl $(TECH_LEF) $(CELL_LEF) $(RCX_RULES)
 
 $(BUILD)/%/spef.stamp: FORCE

@@ -38,8 +38,7 @@ set cells_removed [llength [lmap name [dict keys $start_masters] {
 puts "ECO: cells added $cells_added, removed $cells_removed, resized $cells_resized"
 
 # EXTRACTION
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/eco.spef
+extract_stage $build/eco.spef
 read_corner_parasitics $build/eco.spef {slow fast}
 check_design
 report_stage eco

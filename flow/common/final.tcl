@@ -5,8 +5,7 @@ read_stage route
 write_stage final
 
 # EXTRACTION
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/final.spef
+extract_stage $build/final.spef
 read_corner_parasitics $build/final.spef {slow fast}
 check_design
 report_stage final

@@ -27,6 +27,12 @@ source $::env(FLOW_DIR)/$block/floorplan.tcl
 # ROWS
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# SPARE CELLS
+# The clusters stand at fixed sites before any logic is placed.
+if {[info exists spare_grid]} {
+    place_spare_clusters
+}
+
 # SCAN FLOPS
 # The flops are swapped ahead of the grid, because the swap can crash once the grid stands on this kit.
 scan_swap

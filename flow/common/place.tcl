@@ -44,7 +44,7 @@ foreach port [get_ports * -filter "direction == input"] {
 
 # RESET TREES
 foreach net [reset_nets $reset_tree_fanout] {
-    build_reset_tree $net $reset_tree_fanout $reset_tree_cells
+    build_reset_tree $net $reset_tree_fanout $reset_tree_cells $reset_tree_leaf_span
 }
 repair_design
 

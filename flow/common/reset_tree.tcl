@@ -2,8 +2,10 @@
 # Every net that carries a synchronized reset to more than a tree's fanout of registers gets a tree of buffers, built
 # level by level from the registers up. The loads are split at the median of their longer extent until each group
 # fits one buffer, and that buffer goes to the group's centre, so the branches are of one depth and of similar
-# length. Left to repair, such a net became a string of 32 buffers across the block, so repair keeps off the
-# branches above the leaves.
+# length. A leaf group is split further until its registers lie within reset_tree_leaf_span (half the perimeter of
+# their box), so that no leaf net needs repair. Left to repair, such a net became a string of 32 buffers across the
+# block, and leaves of up to 313 um along a bank's edge took up to 13 repair buffers, so repair keeps off every net
+# of the tree.
 proc cell_centre {name} {
     set inst [[ord::get_db_block] findInst $name]
     set box [$inst getBBox]
@@ -11,21 +13,21 @@ proc cell_centre {name} {
         [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc split_loads {loads fanout} {
-    if {[llength $loads] <= $fanout} {
-        return [list $loads]
-    }
+proc split_loads {loads fanout {span 0}} {
     set xs [lmap load $loads { lindex $load 1 }]
     set ys [lmap load $loads { lindex $load 2 }]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] <= $fanout && ($span <= 0 || [llength $loads] == 1 || $width + $height <= $span)} {
+        return [list $loads]
+    }
     set index [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -real -index $index $loads]
     set half [expr {[llength $sorted] / 2}]
-    concat [split_loads [lrange $sorted 0 $half-1] $fanout] [split_loads [lrange $sorted $half end] $fanout]
+    concat [split_loads [lrange $sorted 0 $half-1] $fanout $span] [split_loads [lrange $sorted $half end] $fanout $span]
 }
 
-proc build_reset_tree {net fanout cells} {
+proc build_reset_tree {net fanout cells {leaf_span 0}} {
     set loads {}
     foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
         set name [get_full_name $pin]
@@ -38,16 +40,14 @@ proc build_reset_tree {net fanout cells} {
     while {[llength $loads] > $fanout || $level == 0} {
         set cell [lindex $cells [expr {min($level, [llength $cells] - 1)}]]
         set next {}
-        foreach group [split_loads $loads $fanout] {
+        foreach group [split_loads $loads $fanout [expr {$level == 0 ? $leaf_span : 0}]] {
             set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
             set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group]}]
             set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap load $group { lindex $load 0 }] \
                 -location [list $x $y] -buffer_name reset_tree -net_name reset_tree]
             set input [get_pins -of_objects $buffer -filter "direction == input"]
             lappend next [list [get_full_name $input] $x $y]
-            if {$level > 0} {
-                lappend nets [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
-            }
+            lappend nets [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
             incr buffers
         }
         set loads $next
@@ -63,7 +63,7 @@ proc build_reset_tree {net fanout cells} {
     lappend nets [get_nets -of_objects [get_pins -of_objects $root -filter "direction == output"]] [get_nets $net]
     incr buffers
 
-    # Repair may size the tree's buffers and mend the leaves' nets, but adds no buffer to the branches above them.
+    # Repair may size the tree's buffers, but adds no buffer to any of its nets.
     set_dont_touch $nets
     puts "RESET: $net tree of $buffers buffers in [expr {$level + 1}] levels to $registers loads"
 }

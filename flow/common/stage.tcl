@@ -2,6 +2,7 @@ set block $::env(BLOCK)
 set build $::env(BUILD_DIR)
 source $::env(FLOW_DIR)/common/kit.tcl
 source $::env(FLOW_DIR)/common/corner_spef.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 source $::env(FLOW_DIR)/$block/setup.tcl
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
     source $::env(LAYOUT_HOOKS)
@@ -89,8 +90,34 @@ proc check_design {} {
     puts "CHECK: constraints, macros and supplies clean"
 }
 
+# The platform's wire values, which the estimates use, give each via a ten-thousandth of the technology LEF's
+# resistance, and the extraction reads the layers' values. Left so, the routed clock branches read up to 0.13 ns
+# faster at the fast corner than sign-off reads them, and hold repair stopped short. The extraction takes the LEF's.
+proc extract_stage {spef} {
+    set channel [open $::env(TECH_LEF)]
+    set layer ""
+    set found 0
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer [[ord::get_db_tech] findLayer $name]
+        } elseif {[regexp {^\s*END\s} $line]} {
+            set layer ""
+        } elseif {$layer ne "" && $layer ne "NULL" && [regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            $layer setResistance $ohms
+            incr found
+        }
+    }
+    close $channel
+    if {$found == 0} {
+        error "no layer resistance in $::env(TECH_LEF)"
+    }
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+}
+
 proc write_stage {stage} {
     global build
+    check_spares $stage
     write_db $build/$stage.odb
     write_def $build/$stage.def
     write_verilog $build/$stage.v

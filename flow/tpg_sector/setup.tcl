@@ -51,6 +51,9 @@ set sram_lead_cells 4               ;# most delay cells in front of one gate
 # RESET TREE
 set reset_tree_fanout 8             ;# the kit's fanout limit
 set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# from the registers up
+# Release 2.0's leaves that spanned 100 um or more (half the perimeter of their registers' box) took repair buffers,
+# and none below.
+set reset_tree_leaf_span 100
 
 # REPAIR
 set setup_margin 0.0
@@ -71,6 +74,13 @@ set scan_chain_limit 500
 set scan_chain_aim 450
 # The release stages of a reset synchronizer; a chain never ends on the first one.
 set scan_first_stages {*reset_sync/stages\[0\]*}
+
+# SPARE CELLS
+# Clusters on a 4 by 5 grid over the core. A point in a keep-out goes east of it: no cluster on a macro or its halo,
+# on the rows in front of an SRAM's pins, or in a channel between banks as narrow as the tagger channel.
+set spare_grid {4 5}
+set spare_pin_depth 40              ;# um of rows in front of an SRAM's pin edge, beyond its halo
+set spare_channel 100               ;# most height of a channel between stacked macros that holds no cluster
 
 # PLACEMENT
 set place_density 0.50

@@ -50,6 +50,13 @@ set scan_chain_limit 500
 set scan_chain_aim 450
 set scan_first_stages {*reset_sync/stages\[0\]*}
 
+# SPARE CELLS
+# Clusters on a 12 by 2 grid over the strip. A point in a keep-out goes east of it: no cluster on a macro, a
+# partition or their halos, on the rows in front of the top SRAMs' pins, or in a fence.
+set spare_grid {12 2}
+set spare_pin_depth 40              ;# um of rows in front of an SRAM's pin edge, beyond its halo
+set spare_channel 100               ;# most height of a channel between stacked macros that holds no cluster
+
 # PLACEMENT
 set place_density 0.55
 set place_seed 1
@@ -72,6 +79,9 @@ set partition_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlyg
 # RESET TREE
 set reset_tree_fanout 8             ;# the kit's fanout limit
 set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# from the registers up
+# Release 2.0's leaves that spanned 100 um or more (half the perimeter of their registers' box) took repair buffers,
+# and none below.
+set reset_tree_leaf_span 100
 
 # REPAIR
 # Setup repair keeps 0.4 ns in hand, because sign-off's slow extraction read the top's long wires up to 0.45 ns
