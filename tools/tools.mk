@@ -3,7 +3,7 @@ SYNTHESIS = gatesyn tools/synth.tcl
 SYNTHESIS_EFFORT ?= medium
 
 # LAYOUT
-LAYOUT = laypnr -no_init -no_splash -threads $(THREADS) -exit
+LAYOUT = laypnr -no_init -no_splash -threads $(FLOW_THREADS) -exit
 LAYOUT_HOOKS = tools/layout_hooks.tcl
 
 # CHECK SIMULATION
