@@ -17,6 +17,7 @@ set scan_flops {
 # PORT BUFFERS
 set port_buffer sg13g2_buf_2
 set port_buffer_pattern sg13g2_buf_*
+set mode_delay_cell sg13g2_dlygate4sd1_1
 
 # SUPPLIES
 set supply_pins {

@@ -39,6 +39,20 @@ foreach port [get_ports * -filter "direction == input"] {
             -net_name port_net]
         set_dont_touch $buffer
         puts "PORTS: buffer on $name"
+
+        # A register that such a port feeds is timed only in the test modes, which this flow does not repair, and
+        # the BIST mode register missed hold there by 0.003 ns. It gets a delay cell ahead of its D pin.
+        set net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+        set registers [lmap pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            if {![get_property [get_lib_cells -of_objects $cell] is_sequential] || [get_property $pin lib_pin_name] ne "D"} continue
+            set pin
+        }]
+        if {[llength $registers] > 0} {
+            set_dont_touch [insert_buffer -buffer_cell $mode_delay_cell -load_pins $registers -buffer_name port_delay \
+                -net_name port_delay]
+            puts "PORTS: delay cell ahead of [llength $registers] registers on $name"
+        }
     }
 }
 
