@@ -1,0 +1,132 @@
+include = "signoff/tpg_sector_150.limits.toml"
+design = "designs/tpg_sector_150.json"
+
+# A metal-only change on a copy of the partition's routed hand-off database (make tpg_sector-change-trial), judged
+# against that database at the 150 MHz grade. The folders can be moved with -D change=FOLDER and -D synthesis=FILE.
+[vars]
+change = "build/tpg_sector/change"
+synthesis = "build/tpg_sector/synth.v"
+
+[files]
+synth = "$synthesis"
+def = "$change/change.def"
+gds = "$change/change.gds"
+
+# The change may lay wires and vias on Metal1 to Metal5 and reconnect cells. Every cell, its place and the fill stay,
+# and so do the netlist's function, the clock tree, the ports and the outline. The power grid's upper layers and the
+# vias onto them carry no signal wire. The netlist itself is not kept: the change reconnects pins. The start is the copy
+# of the hand-off DEF that the stage keeps beside its copy of the database, since sign-off reads the layout as DEF. The
+# trial keeps the function and needs no exception; a change that mends a fault lists under except the registers whose
+# logic it changes, with the reason.
+[frozen]
+start = "$change/start.def"
+keep = ["base_layers", "placement", "logic", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
+# The trial's own bounds: no cell added, removed, resized or moved, and only the nets of its three edits routed
+# again (the buffer's input and output nets and the tie net that the buffer leaves).
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tpg_sector.func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/tpg_sector.mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tpg_sector.shift.sdc"]
+
+# Partition budgets at 150 MHz: the links take the chip's 2.9 ns and the top's corridor to the partition pins (Plan,
+# Partition budgets), every other port half the period each way, and the test pins 30% of the shift period.
+[[timing.port]]
+name = ["link_valid", "link_data"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.2]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "link_ready"
+modes = ["func", "mbist"]
+output_ns = [0.0, 3.7]
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.333]
+output_ns = [0.0, 3.333]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# The top's macros, for the testbench that runs the partition inside the top
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains by the layout flow"
+
+# RESET
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_function.stages", "u_reset_memory.stages"]
+modes = ["func", "mbist"]
+reason = "rst_n asserts asynchronously and is released through the level's own two-flop synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan test bypasses the synchronizers, and the tester changes rst_n only while the clock stands"
+
+[[extra_bench]]
+top = "tpg_tb"
+files = ["rtl/tpg_sram_1p_256x48.sv", "rtl/tpg_sram_1p_256x64.sv", "rtl/top_credit_fifo.sv", "rtl/top_align.sv",
+         "rtl/top_sum.sv", "rtl/top_select.sv", "rtl/top_ring_table.sv", "rtl/top_primitive.sv",
+         "rtl/top_prim_buffer.sv", "rtl/top_config.sv", "rtl/top_mbist.sv", "rtl/top_bist_repeater.sv",
+         "rtl/tpg_top.sv", "tb/tpg_tb_link.sv", "tb/tpg_tb_monitor.sv", "tb/tpg_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload", "+test=burst_gap", "+test=wrap", "+test=latency", "+test=reset", "+test=silent",
+            "+test=watchdog", "+test=backpressure +seed=1", "+test=backpressure +seed=2", "+test=mbist",
+            "+test=config", "+test=model_trace", "+test=vote_threshold", "+test=estimate_step"]
