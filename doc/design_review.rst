@@ -394,3 +394,51 @@ dropped and disabled links without a fault.
      - minor
      - Interface bounds the lag between loads and writes, and says that each write can add less than a unit.
      - The bound checker of E1 checks the rule itself.
+
+Review of the spare cells
+-------------------------
+
+The spare cells of release 2.1 (Plan, Spare cells) were reviewed by a reviewer with no part in them, from the
+requirements, the whole plan, the released records and the kit's cell sizes. The reviewer recomputed the spare
+budgets, and the cluster sizes, the utilization of 52.4% rising to about 53.1%, the chain lengths and the reach
+held. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - A metal-only change can add no cell, but the released layout already needs antenna diodes (sign-off read
+       219.78 of 200 on a bank address net). A new wire of 226 um to a ``mux2_2`` data input or a spare flop's
+       ``D`` (0.2262 um2 of gate) breaks the cumulative rule of 200, and a new diode would break ``base_layers``.
+     - serious
+     - Every cluster holds two ``sg13g2_antennanp`` on a tie-low net. The change stage fixes antennas only by the
+       router's layer changes or by moving a spare diode onto the failing net.
+     - The metal-only change trial, a spare buffer with at least 250 um of new wire, judged by sign-off's antenna
+       and ``[frozen]`` checks (run record Metal-only change trial).
+   * - H2
+     - With clusters moved to the nearest free rows, 7 of the 8 partition grid points that fall in a macro or its
+       halo land on the rows in front of an SRAM's pins or in the tagger channel. The rows in front of the mask
+       banks' address, clock and enable pins (x 320 to 392 um) hold the input diodes and the 0.85 ns of address
+       hold delay, and the tagger channel's 60 um of rows hold the 64 offset read data registers.
+     - minor
+     - No cluster on the rows in front of an SRAM's address, clock and enable pins or in the tagger channel, and
+       the reach measured again. The plan sent such a point east of the banks, but that rule left sites 426 um from
+       a cluster in the partition (limit 300) and 698 um at the top (limit 400) and pushed aside clusters with free
+       grid points. As built, a displaced cluster goes to the free place that keeps the farthest site nearest, and
+       the data and mask pins' rows stay open (Plan, Spare cells).
+     - The floorplan check's cluster items and reach figure (``make tpg_sector-spares``, and ``make
+       spares-bad-inputs``, whose cluster on an SRAM's address pin rows must fail), and the SRAM read class in the
+       path table (``make path-classes``).
+   * - H3
+     - The spare flops' power was given as about 0.1 mW at 150 MHz from their clock pins' charge alone. With their
+       own clock energy (about 21.7 fJ a cycle each) it is about 0.16 mW per partition, 0.19 mW at the top and
+       0.8 mW for the chip.
+     - minor
+     - Figures corrected in the plan.
+     - Sign-off's power check on the workload, before and after the spare cells (run record Spare cells).

@@ -215,7 +215,8 @@ Scan
 ~~~~
 
 The core has 48 chains. Chains 8s to 8s + 7 run through sector s and chains 32 to 47 through the top. A partition
-chain holds 407 flops and a top chain 372 or 371, which the scan shift simulation flushes.
+chain holds 414 flops and a top chain 376, except one of 367. With the spare flops (see Spare cells) the chains
+hold 4 x 3,312 + 6,007 = 19,255 flops in all. The scan shift simulation flushes every chain.
 
 1. With ``rst_n`` low, raise ``test_mode`` and hold it for the whole test.
 2. Raise ``rst_n``. With the synchronizers bypassed, ``rst_n`` now reaches every register straight from the pin, so
@@ -251,8 +252,10 @@ tpg_sector  VSS  TopMetal1  up         14      2.20        75.60       17.30
 The specification allows 3% of static IR drop in the core. The plan shares it out as 2% (24 mV) inside a partition
 and 1% (12 mV) at the top, because the drops of the two levels add. The sign-off runs of the layout at the 52%
 outline measured 0.12% in the partition and 0.48% at the top, at 121.4 mW for the core on the testbench workload
-(Fourth sign-off of the partition, Sign-off of the top at the 52% outline). The drop of the pad ring and the package
-comes on top and is the chip's own.
+(Fourth sign-off of the partition, Sign-off of the top at the 52% outline). Sign-off's power check of the top counts
+each partition instance at the power of the partition's own sign-off run, so the top's figure is that of the whole
+core and not of the top's own cells alone. The drop of the pad ring and the package comes on top and is the chip's
+own.
 
 Blockages and layers
 --------------------
@@ -275,6 +278,102 @@ tpg_sector  Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1             none
 
 .. end figures: blockages
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a fault found after the base layers are made can be fixed with
+wires and vias alone. Every cluster holds the same 33 cells in four rows, 31.20 x 15.12 um.
+
+=======================================================  ====  ==================================================
+cells                                                    each  use
+=======================================================  ====  ==================================================
+``sg13g2_sdfrbp_1``                                      2     a register, already on the clock and in a chain
+``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_inv_2``  4     gating, inversion and small decodes
+``sg13g2_xor2_1``, ``sg13g2_mux2_2``                     2     compares and selects
+``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``                   2     and-or and or-and terms
+``sg13g2_buf_4``                                         2     a driver for a long new net
+``sg13g2_antennanp``                                     2     a diode for a new net, since a change adds no cell
+``sg13g2_tielo``                                         6     the constant 0 on every spare input
+``sg13g2_tiehi``                                         1     the constant 1 on the flops' ``RESET_B``
+=======================================================  ====  ==================================================
+
+A cluster is named ``spare_I_J`` after its grid column ``I`` and row ``J``. Its cells are named
+``spare_I_J_KIND_N`` (for example ``spare_2_3_nand2_2_1``) and its tie nets ``spare_I_J_tielo_K_net`` and
+``spare_I_J_tiehi_0_net``. The partition's clusters are part of the hardened block, so each of the four sectors
+holds all 20 of them.
+
+The cells are connected so that a change can take any of them by metal alone:
+
+- The 44 gate inputs, the flops' ``D`` pins and the two diodes hang on the six tie-low cells, 8 loads on each,
+  which is the kit's fanout limit and also sign-off's on constant nets. A change lifts an input off its tie net.
+- The tie-high cell drives the two flops' ``RESET_B``.
+- A spare flop has its ``CLK`` on the level's ``clk`` net ahead of every clock gate, so the clock tree balances it
+  with the registers around it. ``SCE`` is on ``scan_en``, and ``SCD`` and ``Q`` are stitched into the scan chain of
+  the column that the flop stands in.
+- The outputs of the spare gates are open.
+
+Every spare cell is placed at a fixed site at the floorplan, before global placement, so the logic is placed
+around the clusters and no later stage moves them. The gates, diodes, tie cells and tie nets are ``dont_touch``,
+so repair neither sizes nor buffers them. The flops stay free for the clock tree builder. Every stage of the flow
+compares the spare cells with the floorplan's list (name, master, place, orientation and status) and checks that
+every spare input is still on its tie, and a stage that loses, moves or resizes a spare cell fails.
+
+==========  ========  ==============  ===========  ==========  ======================================
+level       clusters  grid            spare cells  area (um2)  farthest site from a cluster (limit)
+==========  ========  ==============  ===========  ==========  ======================================
+tpg_sector  20        4 x 5, core     660          8,999       258.0 um (300 um)
+tpg_top     24        12 x 2, strip   792          10,799      341.1 um (400 um)
+==========  ========  ==============  ===========  ==========  ======================================
+
+Distances are Manhattan, over every standard-cell site of the level. A cluster stands on its grid point unless that
+point falls in a macro, its halo, the rows in front of an SRAM's address, clock and enable pins, a channel between
+stacked macros or a fence. Such a cluster is moved to keep the farthest site near (Plan, Spare cells). The table
+below gives the place of every cluster.
+
+.. begin figures: spares
+
+.. end figures: spares
+
+Metal-only changes
+------------------
+
+A metal-only change reconnects pins of cells already in the layout, spare cells for the most part, with every cell,
+its place and the fill unchanged. It is written as a change file with one edit a line:
+
+.. code-block:: text
+
+   connect INST PIN NET
+   disconnect INST PIN
+
+A net name that the layout does not hold makes a new net. The change stage (``make tpg_sector-change-trial``, with
+the file given as ``CHANGE_FILE``) works on a copy of the level's hand-off database and keeps the hand-off DEF beside
+it as the start.
+
+- It applies the edits to the copy and routes only the nets whose pins changed. The wiring of every other net is
+  held during the route, so no neighbour and no clock trunk moves.
+- An antenna violation on a changed net is fixed only by the router's layer changes, or by moving the nearest free
+  spare diode from its tie-low net onto the failing net and routing both nets again, for at most three rounds.
+- The stage fails if any instance (fill included) or the wiring of any net outside the change differs from the
+  start, on a router violation, on an antenna violation, and on a spare input off its tie that the change file did
+  not name.
+
+The change is judged by a sign-off configuration of its own (``tpg_sector_change`` for the partition), which
+includes the level's locked limits of the 150 MHz grade. Its ``[frozen]`` table takes the start's DEF and keeps
+``base_layers``, ``placement``, ``logic``, ``clock_tree``, ``ports``, ``pins``, ``pin_order`` and ``outline``, with
+TopVia1, TopMetal1, TopVia2 and TopMetal2 held as well, since the power grid's upper layers carry no signal wire.
+Its goals allow no cell added, removed, resized or moved, and no more nets routed again than the change touches. A
+change that mends a fault alters the logic of some registers, which the table then lists as exceptions with the
+reason.
+
+``make tpg_sector-change-signoff`` runs the checks that judge a change, each in a folder of its own: the frozen
+table with placement and the goals, antennas, routing, the timing checks and equivalence. A change that goes to
+the masks also needs sign-off's DRC and LVS on the change's GDS. A change of the partition reaches all four
+sectors.
+
+The stage has been tried once, on the partition, with a spare ``sg13g2_buf_4`` put into an existing net with more
+than 250 um of new wire on each side, so that the antenna rules are exercised (run record Metal-only change trial).
+The trial keeps the function and is not part of the released layout.
+
 Hand-off
 --------
 
@@ -283,10 +382,10 @@ a clean checkout. The top is handed off from its final stage and the partition f
 the last hold misses on the routed database. The file ``stage`` in each folder names that stage, and the run record
 Hand-off files lists every file with its size and digest.
 
-Release 2.0 keeps release 1.2's outlines, pins, pin order, macros, layers and budgets counted from the mean clock
-arrival, so it drops into the same chip floorplan. The vote threshold of release 1.2 is part of its RTL. The hand-off
-SDC files are written for each mode at 150 MHz (``LEVEL_MODE.sdc``) and for ``func`` and ``mbist`` at 137.5 MHz
-(``LEVEL_MODE_137.sdc``).
+Release 2.1 keeps release 2.0's outlines, pins, pin order, macros, layers and budgets and adds only the spare cells.
+Release 2.0 kept those of release 1.2, with the budgets counted from the mean clock arrival, so both drop into the
+same chip floorplan. The vote threshold of release 1.2 is part of the RTL. The hand-off SDC files are written for
+each mode at 150 MHz (``LEVEL_MODE.sdc``) and for ``func`` and ``mbist`` at 137.5 MHz (``LEVEL_MODE_137.sdc``).
 
 =====================  =========================================================================================
 file                   content
@@ -360,8 +459,8 @@ Known limits and open items
 
 - The four configurations give SIGNOFF PASS on one layout, and flat timing across both levels with the sign-off
   extraction meets setup and hold in every mode at the slow and fast corners at both grades (run record 150 MHz
-  grade). Flat timing from the hand-off files gives the same slack. The partition's hold margin is thin, +0.020 ns
-  at the fast corner into an SRAM input.
+  grade). Flat timing from the hand-off files gives the same slack. The partition's hold margin at the fast corner
+  is given in the README.
 - ``prim_ready`` must not be held low for about 15,700 cycles at 150 MHz, or 14,400 at 137.5 MHz (104.9 us, 2^20
   time units), after the last close.
   During such a stall the links with an empty FIFO keep taking markers until their latest times lead the oldest bin
@@ -373,11 +472,9 @@ Known limits and open items
   as clean from the partition's own run on the same GDS.
 - The partitions' abstracts carry no antenna values. ``make antenna-strict`` checks the nets across their edges in
   the merged GDS, with a diode counted only on the layers that reach it, and found no marker.
-- The Liberty views and the clock latency table come from the hand-off stage's own extraction, read at each
-  corner's capacitance as sign-off reads it, with a tenth of the LEF's via resistance.
+- The Liberty views and the clock latency table come from the hand-off stage's own extraction with the technology
+  LEF's layer resistance, read at each corner's capacitance as sign-off reads it.
 - The Liberty views model the functional mode only. Timing in ``mbist`` and ``shift`` comes from the SDC of each
   mode with the netlist and SPEF.
 - A slow capture cycle in scan test is timed only by the functional constraints, which hold ``test_mode`` low.
   ``shift`` times the shift path alone.
-- Behind the partition's bypass multiplexer the reset runs through a string of about 30 buffers, 5.4 ns of its
-  9.6 ns share in ``shift``.

@@ -421,3 +421,140 @@ constraints state 4.2 and 3.7 ns on the links in both grades, which is no easier
 The local time estimate of a sector that no link bounds advances by one clock period a cycle. Its step is sector
 register 2 (Interface, Sector registers), reset to 800/11 for 137.5 MHz, and a 150 MHz part writes 200/3 before its
 links carry traffic (integration notes, Reset).
+
+Spare cells
+-----------
+
+Release 2.1 makes both levels ready for metal-only changes. A fault found after the base layers are made is then
+fixed with cells already in the layout, by wires and vias on Metal1 and above, with every cell, its place and the
+fill unchanged, and sign-off's frozen check ``base_layers`` judges the change. The RTL and the testbench are those
+of release 2.0, so the design is the same cycle for cycle. Outlines, pins, macros, layers and budgets stay as they
+are, and the new layout is signed off again at both grades.
+
+Clusters
+~~~~~~~~
+
+A cluster holds 33 cells, about 450 um2, in four rows of 31.20 um (15.12 um high). It is the same in every place.
+
+=======================================================  ====  ====================================================
+cells                                                    each  what a change takes them for
+=======================================================  ====  ====================================================
+``sg13g2_sdfrbp_1``                                      2     a register, already on the clock tree and in a chain
+``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_inv_2``  4     gating, inversion and small decodes
+``sg13g2_xor2_1``, ``sg13g2_mux2_2``                     2     compares and selects
+``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``                   2     and-or and or-and terms
+``sg13g2_buf_4``                                         2     a driver for a long new net
+``sg13g2_antennanp``                                     2     a diode on a new net that breaks an antenna rule
+``sg13g2_tielo``                                         6     the constant 0 on every spare input
+``sg13g2_tiehi``                                         1     the constant 1 on the flops' ``RESET_B``
+=======================================================  ====  ====================================================
+
+This covers a fix of up to about ten gates and two registers in one place, and a larger one takes cells from the
+next cluster.
+
+Every spare input is tied, so that a change lifts it by metal alone. The gates have 44 inputs, and with the two
+flops' ``D`` pins and the two diodes there are 48 loads, which six tie-low cells carry at 8 each. Eight is the
+kit's fanout limit, which sign-off also holds on constant nets. The tie-high cell drives the flops' ``RESET_B``.
+The diodes thus stand on a tie-low net, from which a change moves one to its own net. A spare flop has its ``CLK``
+on the level's ``clk`` ahead of every clock gate, so the tree builder balances it with the registers around it,
+``SCE`` on ``scan_en``, and ``SCD`` and ``Q`` in the chain of the column it stands in. The outputs of the spare
+gates stay open.
+
+The gates, diodes, tie cells and tie nets are ``dont_touch``, and the flops stay free for the tree builder. Every
+cluster is placed at fixed sites at the floorplan, before global placement, so the logic is placed around it. The
+floorplan writes the list of spare cells (name, master, place, orientation and status), and every later stage
+checks the layout against it and checks that every spare input is still on its tie. A stage that loses, moves or
+resizes a spare cell fails.
+
+Grids
+~~~~~
+
+Each level spreads its clusters on a grid over the bounding box of its rows, and a cluster stands centred on its
+grid point, snapped to the sites and rows.
+
+==========  ======  ==============  ================  ===============  ==========
+level       grid    rows from (um)  rows to (um)      pitch (um)       reach (um)
+==========  ======  ==============  ================  ===============  ==========
+tpg_sector  4 x 5   4.80, 7.56      1015.20, 1319.22  252.60 x 262.33  300
+tpg_top     12 x 2  4.80, 7.56      4255.20, 740.88   354.20 x 366.66  400
+==========  ======  ==============  ================  ===============  ==========
+
+The reach is the largest Manhattan distance in um from any standard-cell site to the nearest cluster. With no
+keep-out a site would lie at most half a pitch each way from a grid point, 126.3 + 131.2 = 257.5 um in the
+partition and 177.1 + 183.3 = 360.4 um at the top, so both grids keep the reach with some room for the clusters
+that must move.
+
+No cluster may stand in these keep-outs:
+
+- every macro with its 20 um halo, which covers the SRAMs of both levels and, at the top, the partitions,
+- the rows in front of an SRAM's address, clock and enable pins, that is the box of those pins grown by the halo
+  and 40 um more,
+- a channel of at most 100 um between two stacked macros, which is the partition's tagger channel between the
+  offset banks,
+- every fence, which at the top are the BIST repeaters' fences.
+
+The data and mask pins of an SRAM are spread over its whole edge, and the rows in front of them stay open to
+clusters.
+
+A grid point whose cluster would meet a keep-out is displaced. The clusters on free grid points are placed first,
+and the displaced ones follow in grid order. For each of them the flow takes the sites farthest from every cluster
+placed so far, finds the free place nearest each of those sites, and keeps the place after which the farthest site
+is nearest. A tie goes to the place with the smallest sum of distances over all sites.
+
+The reviewed plan moved a grid point inside a macro row east of the banks, and kept the rows in front of every
+signal pin free (Design review, Review of the spare cells). The first run with that rule left a site 426 um from
+any cluster in the partition, at the west end of the tagger channel, and 698 um at the top, under the primitive
+buffer, and it pushed aside clusters whose own grid points were free. At the top no place could bring the rows
+under the primitive buffer within 400 um (about 450 um at best) while the rows in front of all its pins were kept
+free, because its data pins span its whole 784 um edge and it stands 60 um above the core's edge. The hazard that
+the review found lies at the address, clock and enable pins, where the input diodes and the hold delay cells sit,
+so the keep-out covers those pins only, and a displaced cluster goes where it keeps the reach shortest.
+
+==========  ==========  =========  ==============================================================
+level       on a point  displaced  farthest site
+==========  ==========  =========  ==============================================================
+tpg_sector  12          8          258.0 um, at (134.64, 463.05) in the tagger channel
+tpg_top     21          3          341.1 um, at (2129.52, 372.33) over the ring centre table
+==========  ==========  =========  ==============================================================
+
+In the partition ``spare_0_1``, ``spare_1_1``, ``spare_0_2``, ``spare_1_2``, ``spare_2_2``, ``spare_0_4``,
+``spare_1_4`` and ``spare_2_4`` are displaced. Three of them stand in the south region under the odd offset bank,
+one at the east mouth of the tagger channel, and the others in the vote band under the even mask bank's data pins
+and towards the north-east corner. At the top ``spare_5_0`` (2351.04, 15.12) and ``spare_6_0`` (1823.04, 64.26)
+stand beside the primitive buffer's address pins and ``spare_7_0`` (2693.76, 238.14) east of the ring centre table.
+
+Budgets
+~~~~~~~
+
+===================  =============================  ======================================
+item                 tpg_sector                     tpg_top
+===================  =============================  ======================================
+clusters             20                             24
+spare cells          660                            792
+area                 8,999 um2 (0.68% of the core)  10,799 um2 (0.35% of the strip's rows)
+spare flops          40                             48
+chains               8 of 414                       15 of 376 and 1 of 367
+flops in the chains  3,312                          6,007
+===================  =============================  ======================================
+
+- The spares take 0.68 points of the partition's core, so we expected about 53.1% utilization over release 2.0's
+  52.4%. The hand-off layout reads 53.2%, inside 52% within 1.5 points, on the same die of 1020.00 x 1326.78 um
+  with the same pins.
+- The spare flops join the chain of the column that they stand in, and chain 47 takes 16 of them. Every chain
+  stays below 500.
+- The spare flops add about 0.16 mW per partition and 0.19 mW at the top at 150 MHz, about 0.8 mW for the chip
+  (est.), mostly their own clock energy of about 21.7 fJ a cycle each. Their inputs are constant, so they add no
+  switching power and no timing path beyond the chain.
+
+The project's own floorplan check holds each level to this section on its placed and its hand-off layout. It
+checks that every cluster is complete and at its grid point or displaced from a keep-out, that none stands in a
+keep-out or on another cluster, that every spare input is on a tie of its own cluster with at most 8 loads a tie,
+that the flops' ``CLK`` traces to ``clk`` through no clock gate and ``SCE`` to ``scan_en``, that every spare flop is
+in a chain of at most 500, and the reach. CI runs it on both levels' placement and on six bad inputs, each of which
+must fail on its own item.
+
+A metal-only change is made on a copy of the level's routed hand-off database by a stage that routes only the nets
+whose pins the change moves and holds every other wire. It fixes an antenna violation only by the router's layer
+changes or by moving a spare diode onto the net. The change is judged by a sign-off configuration of its own, whose
+``[frozen]`` table keeps ``base_layers`` against the release database (integration notes, Metal-only changes). The
+stage was tried once on the partition, and the trial is not part of the released design.

@@ -328,4 +328,5 @@ integration-figures:
 	@python3 scripts/integration_figures.py --doc doc/integration.rst --handoff $(HANDOFF) \
 	    --core $(filter-out $(HARDENED_BLOCKS),$(FLOW_BLOCKS)) \
 	    $(addprefix --level ,$(filter-out $(HARDENED_BLOCKS),$(FLOW_BLOCKS)) $(HARDENED_BLOCKS)) \
-	    $(addprefix --latency ,$(foreach block,$(FLOW_BLOCKS),$(call clock_latency_files,$(block))))
+	    $(addprefix --latency ,$(foreach block,$(FLOW_BLOCKS),$(call clock_latency_files,$(block)))) \
+	    $(addprefix --spares ,$(foreach block,$(FLOW_BLOCKS),$(BUILD)/$(block)/reports/spares.txt))

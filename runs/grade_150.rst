@@ -126,8 +126,9 @@ configuration               setup (ns)      hold (ns)       power (mW)     mutan
 ``tpg_top``                 +0.853          +0.081          132.9          27/30, 17/20
 ==========================  ==============  ==============  =============  ===========
 
-The top's power counts the partitions as zero, so the chip at 150 MHz takes about 134.0 + 4 x 30.2 = 255 mW on the
-two workloads.
+Sign-off's power check counts each partition instance of the top at the power of the partition's own run (its note:
+each ``tpg_sector`` counts with the partition's figure), so the top's 134.0 mW is the core's power at 150 MHz on the
+workload, the four partitions included. An earlier version of this record added the partitions a second time.
 
 Flat timing across both levels (``make flat-timing`` and ``make flat-timing-137``, sign-off's extraction):
 
@@ -252,7 +253,7 @@ levels bit for bit as in the working checkout (partition ``eco.gds`` ``79df82c46
 applicable outside the project's own folder), ``make verify``, flat timing at both grades and from the hand-off
 files, the target checks, the latency checkers, both stall-limit pairs, the estimate step's tests with their bad
 inputs, and the strict antenna run on the top (0 markers over 31 rules, 14 minutes). The recorded figures went into
-``runs/signoff.csv``, and commit ``e560495`` (tag ``release-2.0``) adds them to ``7cb0870`` with the pending list
+``runs/signoff.csv``, and commit ``e560495`` adds them to ``7cb0870`` with the pending list
 emptied. From a checkout of ``e560495`` in the project's folder, with the clone's build:
 
 ==========================  ===============  ===========  ==========  ===========  ==========

@@ -182,6 +182,8 @@ def main():
     parser.add_argument("--level", action="append", required=True, help="every level, core included")
     parser.add_argument("--latency", action="append", type=pathlib.Path, required=True,
                         help="BLOCK_clock_CORNER.txt of each level and corner")
+    parser.add_argument("--spares", action="append", type=pathlib.Path, required=True,
+                        help="the spare list of each level's floorplan, BUILD/LEVEL/reports/spares.txt")
     options = parser.parse_args()
 
     # RUN
@@ -231,6 +233,28 @@ def main():
     figures["blockages"] = note() + table(blockages, ["level", "blocked over the whole outline", "blocked in part"])
     figures["clock"] = note("Times are in ns from the level's clk pin.") + table(
         latency_rows(options.latency), ["level", "corner", "registers", "mean", "earliest", "latest", "spread"])
+
+    spare_rows = []
+    for path in options.spares:
+        level = path.parent.parent.name
+        clusters = {}
+        for line in path.read_text().split("\n"):
+            if not line.strip():
+                continue
+            words = line.split()
+            if len(words) != 6 or not re.match(r"spare_\d+_\d+_", words[0]):
+                sys.exit(f"{path}: cannot read '{line}'")
+            cluster = "_".join(words[0].split("_")[:3])
+            x, y = float(words[2]), float(words[3])
+            box = clusters.get(cluster, [x, y, x, y, 0])
+            clusters[cluster] = [min(box[0], x), min(box[1], y), max(box[2], x), max(box[3], y), box[4] + 1]
+        if not clusters:
+            sys.exit(f"{path}: no spare cells")
+        for cluster in sorted(clusters, key=lambda name: tuple(int(n) for n in name.split("_")[1:][::-1])):
+            box = clusters[cluster]
+            spare_rows.append([level, cluster, f"{box[0]:.2f}", f"{box[1]:.2f}", str(box[4])])
+    figures["spares"] = note("A cluster's place is its south-west cell's origin in the level's own coordinates.") \
+        + table(spare_rows, ["level", "cluster", "x (um)", "y (um)", "cells"])
 
     # DOCUMENT
     # Each figure stands between its two marker comments, and nothing outside them changes.

@@ -1,0 +1,105 @@
+Spare cells
+===========
+
+Release 2.1 adds spare cell clusters to both levels of release 2.0 and signs the new layout off at both grades. The
+RTL is release 2.0's. The clusters, their connections and their grid are those of Plan, Spare cells.
+
+Starting point: release 2.0
+---------------------------
+
+From the clean clone of release 2.0 (record 150 MHz grade, Release 2.0):
+
+==========================  ==========  =========  ===========  ===========================================
+configuration               setup (ns)  hold (ns)  power (mW)   note
+==========================  ==========  =========  ===========  ===========================================
+``tpg_sector_150``          +0.248      +0.020     30.4         hold into an SRAM data input
+``tpg_sector``              +0.551      +0.020     27.9
+``tpg_top_150``             +0.833      +0.035     134.5        the core, four partitions included
+``tpg_top``                 +1.439      +0.035     123.3
+==========================  ==========  =========  ===========  ===========================================
+
+Partition utilization was 52.4%, the chains 8 x 409 in the partition and 364 to 373 at the top, and the reset
+trees' leaves were left to repair, which put up to 13 buffers behind one leaf along the SRAM read data registers.
+
+Run 1: clusters east of the banks
+---------------------------------
+
+The first layout placed the clusters as the plan first gave them: a grid point whose cluster met a macro, its halo,
+the rows in front of any of an SRAM's pins or the tagger channel went east of it, and the clusters of a grid row that
+took such a point were spread over the free span. The project's floorplan check failed it on two items:
+
+- farthest site 426.3 um from a cluster in the partition (limit 300), at 5.04 463.05, the west end of the tagger
+  channel, and 697.8 um at the top (limit 400), under the primitive buffer;
+- eight clusters whose own grid points were free had been pushed aside by the spreading.
+
+The rows in front of the primitive buffer's pins reach the core's edge, because its data pins span its whole
+784 um edge and it stands 60 um above that edge. No cluster outside them can bring the rows under it within 400 um
+(about 450 um at best). Design review H2 names the pins that matter: the address, clock and enable pins, where the
+input diodes and the hold delay cells sit. The keep-out now covers the rows in front of those pins, and the data and
+mask pins' rows stay open. A displaced cluster goes, in grid order, to the free place nearest one of the sites that
+lie farthest from every cluster so far, the candidate that gives the shortest farthest site winning. The partition's
+reach fell to 258.0 um and the top's to 341.1 um, and no cluster with a free grid point moves.
+
+Sign-off timing of the first layout, partition at 6.6667 ns, showed a hold miss of -0.0335 ns at the fast corner on
+a scan path (``u_result/res_data[114]`` to ``u_vote_ring/add_votes[35]/SCD``) that the flow read at +0.055 ns.
+Sign-off's clock reached the capturing register 0.126 ns later than the flow's. The flow's final and ECO stages
+extracted the routed layout after sourcing the platform's estimate values, which set every via to a ten-thousandth
+of the technology LEF's 20 ohms a cut, so the long clock branches read fast. Those stages now set the LEF's layer
+resistance before extraction, as the hand-off SPEF already did, and the path read +0.051 ns at sign-off.
+
+Run 2: the reset trees to their leaves
+--------------------------------------
+
+The reset trees now split a leaf's registers until they lie within 100 um (half the perimeter of their box), since
+every release 2.0 leaf of 100 um or more had taken repair buffers and none below, and every net of the tree is kept
+from repair. The partition's memory reset tree grew from 37 to 89 buffers and the functional one from 585 to 649.
+On the hand-off layout, all 3,268 register resets of the partition are reached from their leaf with no repair
+buffer between. The 40 other ``RESET_B`` pins are the spare flops' on their tie-high cells.
+
+With every tree net kept, the partition missed hold again at an SRAM data input, -0.013 ns at the fast corner from
+``u_tables/mask_din[23]`` to ``A_DIN[23]`` of the odd mask bank, as release 2.0's run 4 had (-0.143 ns there). The
+final stage had read that input at +0.056 ns. The ECO round's slew repair, which keeps a 20% margin for sign-off's
+slow-corner capacitance, had sized up the driver of ``mask_din[23]``'s net, which feeds ``A_DIN[23]`` of both mask
+banks 400 um apart, to an ``inv_16``, and that took 0.07 ns off the input's hold. The round's own hold repair
+(0.03 ns margin, failing ends only) did not see it, because its estimate of the rerouted net read the input up to
+0.1 ns better than the routed net.
+
+The ECO round now gives each SRAM input that holds less than 0.2 ns, twice the flow's SRAM margin, a delay cell
+(``sg13g2_dlygate4sd1_1``) at its pin where setup has 1 ns to spare. With 0.1 ns, ``A_DIN[22]`` kept +0.005 ns, since
+the round had read it above 0.1 ns. With 0.2 ns, 154 inputs took a cell, and the partition's hold at sign-off came
+to +0.041 ns, on a scan path.
+
+Run 3: a BIST mode register
+---------------------------
+
+The top of runs 1 and 2 missed hold by 0.003 ns at the fast corner in ``mbist`` and ``shift``, from ``mbist_mode``
+to ``u_mbist/mode``. The functional constraints hold that port by case analysis, so the flow, which repairs the
+functional mode, never times it. The partition's ``bist_mode`` to ``u_bist/mode`` read +0.005 ns in ``shift``. A
+register that such a port feeds now gets a delay cell ahead of its ``D`` pin at placement. Sign-off timing of both
+levels at 6.6667 ns on this layout (``f5b6993``):
+
+==========================  ==========  =========
+configuration               setup (ns)  hold (ns)
+==========================  ==========  =========
+``tpg_sector_150``          +0.256      +0.036
+``tpg_top_150``             +0.611      +0.054
+==========================  ==========  =========
+
+The layout
+----------
+
+=====================================  ====================  ====================
+figure                                 partition             top
+=====================================  ====================  ====================
+clusters, spare cells                  20, 660               24, 792
+spare cell area                        8,999 um2             10,799 um2
+clusters at their grid points          12                    21
+farthest site from a cluster           258.0 um (300)        341.1 um (400)
+chains                                 8 x 414               15 x 376, 1 x 367
+utilization of the core                53.2% (52.4%)         n/a
+placed timing, slow corner, 6.6667 ns  -0.193 ns             +0.565 ns
+=====================================  ====================  ====================
+
+Every layout stage counts the spares against the floorplan's list, and its log says so (``SPARES: eco holds 660
+spare cells in 20 clusters, in place and tied``). ``make tpg_sector-spares``, ``make tpg_top-spares`` and ``make
+spares-routed`` pass, and ``make spares-bad-inputs`` fails each of its six bad inputs on its own item.
