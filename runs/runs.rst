@@ -333,3 +333,48 @@ area the cell area without fill (um2). The first column gives the title of the r
      - 0
      - 0
      - 565,254
+   * - Spare cells, run 1: clusters east of the banks (partition, not committed)
+     - before ``735d2ad``
+     - sign-off timing
+     - +0.323
+     - 0
+     - -0.034 (fast)
+     - n/a
+     - n/a
+     - n/a
+   * - Spare cells, runs 1 and 2: extraction resistance, reset trees, SRAM input delay cells (partition)
+     - ``735d2ad``
+     - sign-off
+     - +0.318
+     - 0
+     - +0.041 (fast)
+     - 0
+     - 0
+     - 397,530
+   * - Spare cells, run 3: BIST mode registers (partition)
+     - ``f5b6993``
+     - sign-off timing
+     - +0.256
+     - 0
+     - +0.036 (fast)
+     - n/a
+     - n/a
+     - n/a
+   * - Spare cells, run 3: BIST mode registers (top)
+     - ``f5b6993``
+     - sign-off timing
+     - +0.611
+     - 0
+     - +0.054 (fast)
+     - n/a
+     - n/a
+     - n/a
+   * - Metal-only change trial (partition)
+     - ``f5b6993``
+     - change
+     - +0.259
+     - 0
+     - +0.036 (fast)
+     - n/a
+     - 0
+     - n/a

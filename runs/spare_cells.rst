@@ -103,3 +103,9 @@ placed timing, slow corner, 6.6667 ns  -0.193 ns             +0.565 ns
 Every layout stage counts the spares against the floorplan's list, and its log says so (``SPARES: eco holds 660
 spare cells in 20 clusters, in place and tied``). ``make tpg_sector-spares``, ``make tpg_top-spares`` and ``make
 spares-routed`` pass, and ``make spares-bad-inputs`` fails each of its six bad inputs on its own item.
+
+The stages' own count was seen to fail on the placed partition in a scratch session: a spare gate moved by one site
+(its status set from firm to placed first, since the database refuses to move a firm cell) failed with ``moved: 1
+spares lost or moved, such as spare_1_3_nand2_2_0``, and one of its inputs taken off its tie (its own and its net's
+``dont_touch`` cleared first, since the database refuses that too) failed with ``untied: 1 spare inputs off their
+ties, such as spare_1_3_nand2_2_0/A``.
