@@ -17,7 +17,7 @@ Outline
 
 .. begin figures: outline
 
-From the hand-off of the layout at commit ``7cb0870`` (tpg_top from its final stage, tpg_sector from its eco stage),
+From the hand-off of the layout at commit ``5d4baf0`` (tpg_top from its final stage, tpg_sector from its eco stage),
 as ``make integration-figures`` read it.
 
 ==========  =================  ==========  =====
@@ -42,7 +42,7 @@ strip with no register at the top. The north edge has no pins.
 
 .. begin figures: south pins
 
-From the hand-off of the layout at commit ``7cb0870`` (tpg_top from its final stage, tpg_sector from its eco stage),
+From the hand-off of the layout at commit ``5d4baf0`` (tpg_top from its final stage, tpg_sector from its eco stage),
 as ``make integration-figures`` read it. Positions are pin centres in x from the core's west edge.
 
 ==========================  ====  =================  =================  =========  =======  ==========  ======
@@ -78,7 +78,7 @@ side nearer to it.
 
 .. begin figures: side pins
 
-From the hand-off of the layout at commit ``7cb0870`` (tpg_top from its final stage, tpg_sector from its eco stage),
+From the hand-off of the layout at commit ``5d4baf0`` (tpg_top from its final stage, tpg_sector from its eco stage),
 as ``make integration-figures`` read it. Positions are pin centres in y from the core's south edge.
 
 ====  ================  ====  =======================  =======================  =========  =======  ==========  ======
@@ -150,18 +150,18 @@ Clocking).
 
 .. begin figures: clock
 
-From the hand-off of the layout at commit ``7cb0870`` (tpg_top from its final stage, tpg_sector from its eco stage),
+From the hand-off of the layout at commit ``5d4baf0`` (tpg_top from its final stage, tpg_sector from its eco stage),
 as ``make integration-figures`` read it. Times are in ns from the level's clk pin.
 
 ==========  ======  =========  =====  ========  ======  ======
 level       corner  registers  mean   earliest  latest  spread
 ==========  ======  =========  =====  ========  ======  ======
-tpg_sector  slow    3,272      1.574  1.460     2.024   0.564
-tpg_sector  typ     3,272      0.997  0.925     1.276   0.350
-tpg_sector  fast    3,272      0.668  0.617     0.858   0.241
-tpg_top     slow    5,959      2.915  2.799     3.537   0.738
-tpg_top     typ     5,959      1.836  1.759     2.231   0.472
-tpg_top     fast    5,959      1.219  1.172     1.497   0.325
+tpg_sector  slow    3,312      1.614  1.506     2.095   0.588
+tpg_sector  typ     3,312      1.038  0.971     1.331   0.360
+tpg_sector  fast    3,312      0.704  0.660     0.892   0.232
+tpg_top     slow    6,007      3.194  3.063     3.810   0.746
+tpg_top     typ     6,007      2.031  1.941     2.428   0.487
+tpg_top     fast    6,007      1.357  1.296     1.639   0.343
 ==========  ======  =========  =====  ========  ======  ======
 
 .. end figures: clock
@@ -235,7 +235,7 @@ IR analysis takes every strap end as a source, so a strap fed at one end only is
 
 .. begin figures: supplies
 
-From the hand-off of the layout at commit ``7cb0870`` (tpg_top from its final stage, tpg_sector from its eco stage),
+From the hand-off of the layout at commit ``5d4baf0`` (tpg_top from its final stage, tpg_sector from its eco stage),
 as ``make integration-figures`` read it. A strap's position is that of its lower or left edge.
 
 ==========  ===  =========  =========  ======  ==========  ==========  =============
@@ -266,7 +266,7 @@ core, and the chip reaches the core only at its pins and at the strap ends.
 
 .. begin figures: blockages
 
-From the hand-off of the layout at commit ``7cb0870`` (tpg_top from its final stage, tpg_sector from its eco stage),
+From the hand-off of the layout at commit ``5d4baf0`` (tpg_top from its final stage, tpg_sector from its eco stage),
 as ``make integration-figures`` read it.
 
 ==========  ============================================================  ===============
@@ -331,6 +331,59 @@ stacked macros or a fence. Such a cluster is moved to keep the farthest site nea
 below gives the place of every cluster.
 
 .. begin figures: spares
+
+From the hand-off of the layout at commit ``5d4baf0`` (tpg_top from its final stage, tpg_sector from its eco stage),
+as ``make integration-figures`` read it. A cluster's place is its south-west cell's origin in the level's own
+coordinates.
+
+==========  ==========  =======  =======  =====
+level       cluster     x (um)   y (um)   cells
+==========  ==========  =======  =======  =====
+tpg_sector  spare_0_0   115.68   132.30   33
+tpg_sector  spare_1_0   368.16   132.30   33
+tpg_sector  spare_2_0   620.64   132.30   33
+tpg_sector  spare_3_0   873.12   132.30   33
+tpg_sector  spare_0_1   152.64   207.90   33
+tpg_sector  spare_1_1   18.24    207.90   33
+tpg_sector  spare_2_1   620.64   393.12   33
+tpg_sector  spare_3_1   873.12   393.12   33
+tpg_sector  spare_0_2   450.24   457.38   33
+tpg_sector  spare_1_2   219.84   1137.78  33
+tpg_sector  spare_2_2   536.64   1092.42  33
+tpg_sector  spare_3_2   873.12   657.72   33
+tpg_sector  spare_0_3   115.68   918.54   33
+tpg_sector  spare_1_3   368.16   918.54   33
+tpg_sector  spare_2_3   620.64   918.54   33
+tpg_sector  spare_3_3   873.12   918.54   33
+tpg_sector  spare_0_4   85.44    207.90   33
+tpg_sector  spare_1_4   732.00   1296.54  33
+tpg_sector  spare_2_4   8.64     1081.08  33
+tpg_sector  spare_3_4   873.12   1179.36  33
+tpg_top     spare_0_0   166.08   185.22   33
+tpg_top     spare_1_0   520.32   185.22   33
+tpg_top     spare_2_0   874.56   185.22   33
+tpg_top     spare_3_0   1228.80  185.22   33
+tpg_top     spare_4_0   1583.04  185.22   33
+tpg_top     spare_5_0   2351.04  15.12    33
+tpg_top     spare_6_0   1823.04  64.26    33
+tpg_top     spare_7_0   2693.76  238.14   33
+tpg_top     spare_8_0   3000.00  185.22   33
+tpg_top     spare_9_0   3354.24  185.22   33
+tpg_top     spare_10_0  3708.48  185.22   33
+tpg_top     spare_11_0  4062.72  185.22   33
+tpg_top     spare_0_1   166.08   551.88   33
+tpg_top     spare_1_1   520.32   551.88   33
+tpg_top     spare_2_1   874.56   551.88   33
+tpg_top     spare_3_1   1228.80  551.88   33
+tpg_top     spare_4_1   1583.04  551.88   33
+tpg_top     spare_5_1   1937.28  551.88   33
+tpg_top     spare_6_1   2291.52  551.88   33
+tpg_top     spare_7_1   2645.76  551.88   33
+tpg_top     spare_8_1   3000.00  551.88   33
+tpg_top     spare_9_1   3354.24  551.88   33
+tpg_top     spare_10_1  3708.48  551.88   33
+tpg_top     spare_11_1  4062.72  551.88   33
+==========  ==========  =======  =======  =====
 
 .. end figures: spares
 
