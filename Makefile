@@ -95,6 +95,7 @@ signoff: handoff verify
 	$(MAKE) flat-timing flat-timing-137 flat-timing-handoff check-targets latency stall-limit stall-limit-beyond \
 	    stall-limit-150 stall-limit-beyond-150
 	$(MAKE) bench-step-bad-input bench-step-rule-bad-input bench-step-after bench-step-after-bad-input
+	$(MAKE) spares-routed spares-bad-inputs flat-timing-annotation-bad-input
 	$(MAKE) -j 2 antenna-strict signoff-extra-rules
 
 signoff-%:

@@ -10,7 +10,7 @@ import time
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
-FIGURES = ("setup_wns", "setup_tns", "hold_wns", "hold_tns", "unannotated", "partially_unannotated")
+FIGURES = ("setup_wns", "setup_tns", "hold_wns", "hold_tns", "unannotated", "partially_unannotated", "open_outputs")
 BOUNDARY = ("boundary_input_setup", "boundary_output_setup", "boundary_input_hold", "boundary_output_hold")
 
 
@@ -86,6 +86,8 @@ def run_session(arguments, mode, corner, instances, files):
                 problems.append("unread clock line: " + " ".join(words[2:]))
             else:
                 found.setdefault("clock", []).append((words[2], int(words[3]), *values))
+        elif key == "unread_annotation":
+            problems.append("the annotation report lists drivers that it does not count")
         elif key == "done":
             found["done"] = True
     for key in FIGURES:
@@ -188,12 +190,13 @@ def main():
     lines = [f"Flat timing of {arguments.top} with {', '.join(instances)} as {arguments.partition}"] + sources
     lines.append("")
     lines.append(f"{'mode':<6} {'corner':<6} {'setup WNS':>9} {'setup TNS':>9} {'hold WNS':>9} {'hold TNS':>9}"
-                 f" {'unannotated':>11} {'seconds':>7}")
+                 f" {'unannotated':>11} {'open outputs':>12} {'seconds':>7}")
     for mode, corner, found, seconds in rows:
         values = [found.get(key) for key in FIGURES[:4]]
         text = " ".join(f"{value:>9.3f}" if value is not None else f"{'-':>9}" for value in values)
-        unannotated = sum(found.get(key) or 0 for key in FIGURES[4:])
-        lines.append(f"{mode:<6} {corner:<6} {text} {unannotated:>11.0f} {seconds:>7.0f}")
+        unannotated = sum(found.get(key) or 0 for key in FIGURES[4:6])
+        lines.append(f"{mode:<6} {corner:<6} {text} {unannotated:>11.0f} {found.get('open_outputs') or 0:>12.0f}"
+                     f" {seconds:>7.0f}")
     lines.append("")
     lines.append("Worst paths across a partition boundary (slack in ns)")
     for mode, corner, found, seconds in rows:

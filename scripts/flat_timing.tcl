@@ -51,15 +51,36 @@ set_timing_derate -late 1.05 -net_delay
 read_parasitics
 
 # ANNOTATION
+# The outputs of spare gates are left open and drive no net, so there is nothing to annotate on them. They are
+# counted apart, and every other driver must carry its parasitics.
 with_output_to_variable annotation {
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
 }
-puts $annotation
-if {[regexp {Found (\d+) unannotated drivers} $annotation -> count]} {
-    puts "FLAT unannotated $count"
+set counts {unannotated 0 partially_unannotated 0 open_outputs 0}
+set section ""
+set listed 0
+foreach line [split $annotation "\n"] {
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count partial]} {
+        set section [expr {$partial eq "" ? "unannotated" : "partially_unannotated"}]
+        incr listed $count
+        continue
+    }
+    set name [string trim $line]
+    if {$name eq "" || $section eq ""} continue
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && $section eq "unannotated" && [get_nets -quiet -of_objects $pin] eq ""} {
+        dict incr counts open_outputs
+    } else {
+        dict incr counts $section
+    }
 }
-if {[regexp {Found (\d+) partially unannotated drivers} $annotation -> count]} {
-    puts "FLAT partially_unannotated $count"
+puts [lindex [split $annotation "\n"] 0]
+if {[tcl::mathop::+ {*}[dict values $counts]] != $listed || ![string match "Found *" $annotation]} {
+    puts "FLAT unread_annotation"
+} else {
+    dict for {key count} $counts {
+        puts "FLAT $key $count"
+    }
 }
 
 # SLACK

@@ -2,7 +2,7 @@ TARGETS_BUILD ?= $(BUILD)/targets
 FLAT_TOP = tpg_top
 FLAT_PARTITION = tpg_sector
 
-.PHONY: flat-timing flat-timing-137 flat-timing-handoff flat-timing-bad-input
+.PHONY: flat-timing flat-timing-137 flat-timing-handoff flat-timing-bad-input flat-timing-annotation-bad-input
 
 # FLAT TIMING
 # Each level's netlist and parasitics come from its own full sign-off run, which extracts every corner from the
@@ -69,6 +69,20 @@ flat-timing-bad-input:
 	@! python3 scripts/flat_timing.py $(FLAT_ARGUMENTS) --sdc func=$(TARGETS_BUILD)/flat_bad/func.sdc \
 	    --build $(TARGETS_BUILD)/flat_bad --results $(TARGETS_BUILD)/flat_bad/flat_timing.txt
 	@grep '^problem: func slow: setup slack -' $(TARGETS_BUILD)/flat_bad/flat_timing.txt
+
+# The partition's extraction at each corner without the parasitics of its first net inside, which must count as an
+# unannotated driver in each partition, while the spare gates' open outputs do not.
+FLAT_ANNOTATION_BAD = $(TARGETS_BUILD)/flat_annotation_bad
+flat-timing-annotation-bad-input:
+	@mkdir -p $(FLAT_ANNOTATION_BAD)
+	@$(foreach corner,$(FLAT_CORNERS),awk '/^\*D_NET/ { net = 1; block = ""; port = 0 } \
+	    net { block = block $$0 "\n"; if ($$1 == "*P") port = 1; if ($$1 == "*END") { net = 0; \
+	    if (!done && !port) done = 1; else printf "%s", block }; next } { print }' \
+	    $(call flat_spef,$(FLAT_PARTITION),$(corner)) > $(FLAT_ANNOTATION_BAD)/$(corner).spef;)
+	@! python3 scripts/flat_timing.py $(subst =$(call flat_spef,$(FLAT_PARTITION),slow),=$(FLAT_ANNOTATION_BAD)/slow.spef,$(subst \
+	    =$(call flat_spef,$(FLAT_PARTITION),fast),=$(FLAT_ANNOTATION_BAD)/fast.spef,$(FLAT_ARGUMENTS))) $(FLAT_TOP_SDC) \
+	    --build $(FLAT_ANNOTATION_BAD) --results $(FLAT_ANNOTATION_BAD)/flat_timing.txt > /dev/null
+	@grep '^problem: func slow: 4 unannotated drivers' $(FLAT_ANNOTATION_BAD)/flat_timing.txt
 
 # TARGETS THAT SIGN-OFF DOES NOT MEASURE
 # Both levels' final layouts and netlists (TARGETS_LAYOUT_<level> names another stage, such as an ECO), the
