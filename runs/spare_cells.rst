@@ -109,3 +109,48 @@ The stages' own count was seen to fail on the placed partition in a scratch sess
 spares lost or moved, such as spare_1_3_nand2_2_0``, and one of its inputs taken off its tie (its own and its net's
 ``dont_touch`` cleared first, since the database refuses that too) failed with ``untied: 1 spare inputs off their
 ties, such as spare_1_3_nand2_2_0/A``.
+
+Sign-off of the layout
+----------------------
+
+A clean clone of ``f5b6993`` rebuilt both levels with ``make signoff SIGNOFF_OPTIONS=--record`` and no thread count,
+bit for bit as in the working checkout (partition ``eco.gds`` ``45b8d96b921a``, top ``final.gds``
+``53eb43628bd0``). All four sign-off runs passed, and the run then stopped at the project's flat timing, which
+counted the spare gates' 2,496 open outputs as drivers without parasitics. They drive no net, so there is nothing to
+annotate. The check now counts them apart and still fails on any other driver without parasitics (``make
+flat-timing-annotation-bad-input``, 4 unannotated drivers from one net left out of the partition's extraction).
+
+==========================  ============  ==========  =========  ==========  ==========
+configuration               verdict       setup (ns)  hold (ns)  power (mW)  IR drop
+==========================  ============  ==========  =========  ==========  ==========
+``tpg_sector_150``          PASS, 28      +0.256      +0.036     30.28       0.094%
+``tpg_sector``              PASS, 28      +0.559      +0.036     27.76       0.086%
+``tpg_top_150``             PASS, 29      +0.658      +0.077     134.46      0.530%
+``tpg_top``                 PASS, 29      +1.264      +0.077     123.25      0.486%
+==========================  ============  ==========  =========  ==========  ==========
+
+The top's power is the core's, each partition counted with its own run's figure. Before and after the spare cells:
+
+========================================  ================  ================
+figure                                    release 2.0       release 2.1
+========================================  ================  ================
+partition setup, 150 MHz (ns)             +0.248            +0.256
+partition hold, fast corner (ns)          +0.020            +0.036
+top setup, 150 MHz (ns)                   +0.833            +0.658
+top hold, fast corner (ns)                +0.035            +0.077
+partition power, 150 MHz (mW)             30.43             30.28
+core power, 150 MHz (mW)                  134.5             134.5
+core power, 137.5 MHz (mW)                123.3             123.3
+partition utilization                     52.4%             53.2%
+flat timing, 150 MHz setup / hold (ns)    +0.353 / +0.037   +0.421 / +0.036
+========================================  ================  ================
+
+The spare cells' own power on the workload, from sign-off's ``power/instances.tsv``, is 0.265 mW in each partition
+and 0.312 mW at the top at 150 MHz (0.243 and 0.286 mW at 137.5 MHz), nearly all in the spare flops, whose clock
+pins toggle every cycle. That makes 1.37 mW for the chip, against the plan's estimate of about 0.8 mW (design review
+H3), and the core's total stays at 134.5 mW because the other changes of the layout saved about as much.
+
+The partition lost no setup or hold margin. The top's worst setup fell from +0.833 ns to +0.658 ns: it is now the
+functional reset's recovery into ``u_sum/half_votes[244]``, whose tree buffers repair sized down to ``buf_1`` on the
+last three levels (the tree's nets are kept from buffering, not its cells from sizing), so the reset reaches the
+registers with 0.43 ns edges. It passes, and was left as it stands.

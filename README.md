@@ -8,64 +8,87 @@ serializer. It is built in IHP SG13G2 as a top level, `tpg_top`, around four cop
 
 ![Routed top](doc/images/tpg_top_routed.png)
 
-The routed top of release 2.0's layout: the four partitions in a row along the north edge (shown by their
+The routed top of release 2.1's layout: the four partitions in a row along the north edge (shown by their
 abstracts), and the top logic with the primitive buffer and the ring centre table in the strip along the south edge,
-where the hit links and the primitive pins enter. The placed partition and the placed top are in
-`doc/images/tpg_sector_placed.png` and `doc/images/tpg_top_placed.png`.
+where the hit links and the primitive pins enter. The placed partition and the placed top, with their spare cell
+clusters, are in `doc/images/tpg_sector_placed.png` and `doc/images/tpg_top_placed.png`.
 
 ## Status
 
-Release 2.0, the 150 MHz grade, is cut from commit `e560495` (tag `release-2.0`) and signed off. A clean clone of
-`7cb0870`, whose design and scripts `e560495` shares, passed `make signoff`, which rebuilt both levels bit for bit
-as in the working checkout, and `signoff run --release` from a checkout of `e560495` gave SIGNOFF PASS for
-`tpg_sector_150`, `tpg_sector`, `tpg_top_150` and `tpg_top` on that one layout (record Release 2.0 in
-`runs/grade_150.rst`). The project's own checks pass at both grades: flat timing across both levels in every mode
-and corner, also from the hand-off files, the target checks, the latency checkers, the stall-limit pair on each
-grade's clock, the estimate step's tests, MBIST fault injection on the RTL and the hand-off netlists, the
-four-state reset check, the scan shift through all 48 chains, and the strict antenna run and the kit's extra DRC
-rules on the top. The pending list of sign-off is empty. The grade's runs and its starting table are in
-`runs/grade_150.rst`; every figure below comes from the clean clone's runs unless its row says otherwise. Commits
-after the tag change the `estimate_step` case (After the release: mutant 94), the documents and the run tables, and
-no layout.
+Release 2.1 adds spare cell clusters to both levels of release 2.0, so that a later fix can be made by metal alone,
+and is not yet cut. Its RTL is release 2.0's, cycle for cycle. A clean clone of `f5b6993` rebuilt both levels with
+`make signoff` and no thread count, bit for bit as in the working checkout, and the four sign-off runs of that
+layout gave SIGNOFF PASS (`tpg_sector_150`, `tpg_sector`, `tpg_top_150`, `tpg_top`). The run then stopped at the
+project's flat timing, which counted the spare gates' open outputs as drivers without parasitics; `7b0d985` counts
+them apart, and the rest of the project's checks then passed on that build. A clean `make signoff` of the release
+commit and the `--release` runs are still to come, so every figure below is from the clean clone of `f5b6993`. The
+runs that led to it, failed ones included, are in `runs/spare_cells.rst`, and the trial of the metal-only change
+stage, which is not part of the release, in `runs/metal_change_trial.rst`.
 
-Release 1.2, cut from commit `d8732ce`, is signed off at 137.5 MHz (record Release 1.2). Its layout and its vote
-threshold change stage are rebuilt from a clean checkout of that commit with `make signoff`. From the 150 MHz grade
-on, the vote threshold (top register 2) is part of the RTL, and the top is synthesized with it.
+Release 2.0, the 150 MHz grade, is cut from commit `e560495` and signed off (record 150 MHz grade, Release 2.0).
+Release 1.2, cut from commit `d8732ce`, is signed off at 137.5 MHz (record Release 1.2). A release is named by its
+commit alone.
 
 The grade changes no cycle count that Interface states. It adds sector register 2, the step of the local time
 estimate, which a 150 MHz part sets to 200/3 (0x4223) after each reset and MBIST run (integration notes, Reset).
+
+### Spare cells
+
+| figure | specification | partition | top |
+|---|---|---|---|
+| clusters of 33 cells | 20 on a 4 x 5 grid, 24 on a 12 x 2 grid | 20 (660 cells, 8,999 um2), 12 at their grid points | 24 (792 cells, 10,799 um2), 21 at their grid points |
+| farthest standard-cell site from a cluster | 300 um and 400 um | 258.0 um | 341.1 um |
+| chains with the spare flops | at most 500 flops | 8 x 414 | 15 x 376, 1 x 367 |
+| partition utilization | 52% within 1.5 points | 53.2% (release 2.0: 52.4%), same outline and pins | n/a |
+| inputs on ties, diodes on tie-low nets, flops on the clock and in chains | every cluster | held by `make tpg_sector-spares` and `make spares-routed`, which fail on six bad inputs | the same, `make tpg_top-spares` |
+
+A grid point whose cluster would stand on a macro, its halo, the rows in front of an SRAM's address, clock and
+enable pins, the tagger channel or a fence is displaced to where it brings the farthest site nearest (Plan, Spare
+cells). The plan's first rule, east of the banks, left sites 426 um from a cluster in the partition and 698 um at the
+top. The integration notes list every cluster's place and say how a metal-only change is made and judged.
 
 ### Targets at 150 MHz
 
 | target | specification | measured | from | status |
 |---|---|---|---|---|
-| clock, slow corner with 5% OCV | 150 MHz (6.6667 ns), 0.22 ns setup and 0.05 ns hold uncertainty | partition +0.248 ns setup, +0.020 ns hold; top +0.833 ns, +0.035 ns; every mode at every corner | `tpg_sector_150`, `tpg_top_150` | met |
-| placed timing | within 5% of the period (-0.33 ns) | partition -0.207 ns, top +0.569 ns at placement (slow corner, scan, clock gates, OCV and uncertainty in) | flow logs | met |
-| flat timing | setup and hold across both levels in all modes, extracted | setup +0.353 ns, hold +0.037 ns (fast); shift +5.030 ns; the same from the hand-off files, +1.759 ns and +0.084 ns at the typical corner | `make flat-timing`, `make flat-timing-handoff` | met |
+| clock, slow corner with 5% OCV | 150 MHz (6.6667 ns), 0.22 ns setup and 0.05 ns hold uncertainty | partition +0.256 ns setup, +0.036 ns hold (release 2.0: +0.248, +0.020); top +0.658 ns, +0.077 ns (+0.833, +0.035); every mode at every corner | `tpg_sector_150`, `tpg_top_150` | met |
+| placed timing | within 5% of the period (-0.33 ns) | partition -0.193 ns, top +0.459 ns at placement (slow corner, scan, clock gates, OCV and uncertainty in) | flow logs | met |
+| flat timing | setup and hold across both levels in all modes, extracted | setup +0.421 ns, hold +0.036 ns (fast); shift +6.307 ns; the same from the hand-off files, +1.759 ns and +0.097 ns at the typical corner | `make flat-timing`, `make flat-timing-handoff` | met |
 | throughput | 8 hits per cycle, 1.2 G hits/s | 8.000 on the chip testbench, 2.000 on the partition's | sign-off bench and goals checks | met |
 | latency | 11 and 13 cycles without contention | worst 10 of 11 over 264 hits, 13 of 13 over 183 bins (12 of 13 over 1,520 in the workload) | `make latency` | met |
-| power on the workload | reported | top 134.5 mW and each partition 30.4 mW at the typical corner, about 256 mW for the chip | sign-off power check | reported |
-| static IR drop | 3% (2% partition, 1% top) | partition 0.101%, top 0.532% | sign-off ir check, `make check-targets` | met |
-| partition outline and utilization | release 1.2's 1020.00 x 1326.78 um at 52% within 1.5 points | same outline and pins, 52.4% | `make check-targets` | met |
+| power on the workload | reported | 134.5 mW for the core at the typical corner, in which each partition counts with its own 30.3 mW; the spare cells take 0.27 mW in each partition and 0.31 mW at the top, 1.4 mW in all (plan: about 0.8 mW) | sign-off power check | reported |
+| static IR drop | 3% (2% partition, 1% top) | partition 0.094%, top 0.530% | sign-off ir check, `make check-targets` | met |
+| partition outline and utilization | release 1.2's 1020.00 x 1326.78 um at 52% within 1.5 points | same outline and pins, 53.2% with the spares | `make check-targets` | met |
 | stall limit | less than 2^20 units of lead | about 15,700 cycles (104.9 us); the run at 97% (16,212 cycles) passes and at 103% fails as it must | `make stall-limit-150 stall-limit-beyond-150` | met |
-| scan chains | at most 500 flops | partition 8 x 409, top 16 chains of 364 to 373; 19,047 flops shifted | `make verify` | met |
+| scan chains | at most 500 flops | partition 8 x 414, top 15 x 376 and 1 x 367, spare flops included; 19,255 flops shifted | `make verify` | met |
 | MBIST | stuck bit found within 10,000 cycles | 36 of 36, at most 1,294 cycles, on the RTL and the hand-off netlists | `runs/mbist_faults.log`, `runs/mbist_faults_netlist.log` | met |
 | mutants | 26 of 30 and 14 of 20 per level, the design bench alone | partition 26 of 30, 18 of 20; top 27 of 30, 17 of 20 | sign-off mutants check | met |
-| coverage | 90% of lines and branches | partition 99.4% and 97.5%; top 98.1% and 96.5% (the write of register 2 is covered only by the extra bench runs, which coverage does not count) | sign-off coverage check | met |
-| DRC, LVS, antennas | clean | both levels clean; the kit's extra rules on the top clean (39 minutes); strict antenna run on the merged top, 0 markers | sign-off, `make signoff-extra-rules`, `make antenna-strict` | met |
-| sign-off | SIGNOFF PASS for the four configurations under `--release` | see Status | record Release 2.0 | met |
+| coverage | 90% of lines and branches | partition 99.4% and 97.5%; top 98.1% and 96.5% by the design bench alone (the write of register 2 is covered only by the extra bench runs, which coverage does not count) | sign-off coverage check | met |
+| DRC, LVS, antennas | clean | both levels clean; the kit's extra rules on the top not yet run on this layout; strict antenna run on the merged top not yet run on this layout | sign-off, `make signoff-extra-rules`, `make antenna-strict` | open |
+| sign-off | SIGNOFF PASS for the four configurations under `--release` | not yet run; the four recorded runs of `f5b6993` passed | record Spare cells, Release 2.1 | open |
 
 ### Targets at 137.5 MHz on the same layout
 
 | target | specification | measured | from | status |
 |---|---|---|---|---|
-| clock, slow corner with 5% OCV | 137.5 MHz (7.2727 ns) | partition +0.551 ns setup, +0.020 ns hold; top +1.439 ns, +0.035 ns | `tpg_sector`, `tpg_top` | met |
-| flat timing | as at 150 MHz | +0.488 ns on the reset net's bound, whose 3.6 ns do not follow the period; hold +0.037 ns | `make flat-timing-137` | met |
-| power on the workload | reported | top 123.3 mW, each partition 27.9 mW | sign-off power check | reported |
+| clock, slow corner with 5% OCV | 137.5 MHz (7.2727 ns) | partition +0.559 ns setup, +0.036 ns hold (release 2.0: +0.551, +0.020); top +1.264 ns, +0.077 ns (+1.439, +0.035) | `tpg_sector`, `tpg_top` | met |
+| flat timing | as at 150 MHz | +0.753 ns setup, +0.036 ns hold | `make flat-timing-137` | met |
+| power on the workload | reported | 123.3 mW for the core, each partition counting with its 27.8 mW | sign-off power check | reported |
 | stall limit | less than 2^20 units of lead | about 14,400 cycles (104.9 us); the run at 97% (14,859 cycles) passes and at 103% fails as it must | `make stall-limit stall-limit-beyond` | met |
 
 ## Known limits
 
+- The partition's hold margin is thin, +0.036 ns at the fast corner on a scan path. The ECO round puts a delay
+  cell at each of 154 SRAM inputs that hold less than 0.2 ns, because its own estimate of a rerouted net read such an
+  input up to 0.1 ns better than the routed net (Spare cells, run 2).
+- The clusters follow the plan's grids and counts, but two rules of the plan's first draft were replaced: a
+  displaced cluster goes where it keeps the farthest site nearest, not east of the banks, and the keep-out in front
+  of an SRAM covers its address, clock and enable pins, not its data and mask pins. The first rule left sites 426 um
+  and 698 um from a cluster (Plan, Spare cells).
+- The metal-only change stage was tried once, on the partition, with a change that keeps the function and breaks no
+  antenna rule. DRC, LVS and gate-level simulation were not run on the trial. The stage picks a spare diode by
+  distance and does not see the macros, and a change whose pins lie under other nets' lower-metal wires may find no
+  way in, since every other net is held (Metal-only change trial, Open points). The top has spares but no trial.
 - Two of the eight wrong estimate-step designs of the review (a carry compare of `>` and a write that keeps the
   fraction) are caught only by the project's bound checker, because they move the estimate by less than a unit,
   which no bin shows. Sign-off's bench leaves the bound checkers out (Estimate step tests).
@@ -80,19 +103,17 @@ estimate, which a 150 MHz part sets to 200/3 (0x4223) after each reset and MBIST
 - The project's timer reads the partition's output port paths about 0.1 ns worse than sign-off, because it takes
   the ports' mean clock arrival from its own copy of the reference procedure.
 - The close-to-primitive latency reaches its bound of 13 cycles with none to spare.
-- The top's tree aims the partitions' clock pins at the top registers' mean arrival as the tree stands (2.819 ns at
-  the slow corner). After routing that mean is 2.915 ns, so the partitions' registers arrive 0.02 to 0.08 ns before
-  the top's, beyond the plan's 0.06 ns for sector 2. Flat timing, which counts the real arrivals, passes.
-- The partition's hold margin is thin, +0.020 ns at the fast corner into an SRAM input. The reset trees' leaves
-  are left to repair, which strings up to 13 buffers behind one leaf along the SRAM read data registers (recovery
-  still +0.760 ns).
+- The top's tree aims the partitions' clock pins at the top registers' mean arrival as the tree stands (2.945 ns at
+  the slow corner on release 2.1's layout). Release 2.0's routed tree put the partitions' registers 0.02 to
+  0.08 ns before the top's, beyond the plan's 0.06 ns for sector 2, and this was not measured again. Flat timing,
+  which counts the real arrivals, passes.
 - One sign-off mutant of release 2.0 survives that a test could catch: the compare of sector register 2's number
   held true in sector 3 alone, which lets a write to an undefined sector register number change that sector's step.
-  After the release, `estimate_step` writes the undefined register 3 in every sector after register 2 and brings
-  old hits back in sector 3 too, which fails the same change made in every sector (8 wrong primitives, and the
-  bound checker), but sign-off's draw, made in sector 3 alone, still survives it, also with `estimate_step` among
-  the design's own runs: a sector whose estimate runs slow only delays the chip's closes until its links return.
-- The chip's power is the sum of the top's run and four times the partition's own workload run, not one flat run.
+  `estimate_step` writes the undefined register 3 in every sector after register 2 and brings old hits back in
+  sector 3 too, which fails the same change made in every sector, but sign-off's draw, made in sector 3 alone, still
+  survives it: a sector whose estimate runs slow only delays the chip's closes until its links return.
+- The core's power is the top's sign-off figure, which counts each partition at its own workload run's power, not
+  one flat run of the chip.
 - The mutants left alive, with their reasons, are listed in the sign-off records of both levels.
 - The locked planned sizes in the limits (34,000 cells for the partition, 30,000 for the top) are twice the estimates
   of the requirements (17,000 and 15,000); the size check passes against either.
@@ -111,7 +132,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs the chip testbench with coverage and mutants, the lock, design and bench checks of all four configurations,
 the partition's flow through placement with the flow's own checks (on to its views, which the top's early run
 needs), the equivalence check of the placed netlist against the RTL, the early sign-off of both levels at
-6.6667 ns and the floorplan check.
+6.6667 ns, the partition's floorplan check, and the spare cell check of both levels' placement with its six bad
+inputs.
 
 Other targets:
 
@@ -134,8 +156,14 @@ Other targets:
 - `make flat-timing-handoff`: timing across both levels from the hand-off folders alone, at all three corners.
 - `make antenna-strict`: the kit's antenna deck on the top's merged GDS with a diode counted only on the layers that
   reach it, because the partitions' abstracts carry no antenna values (about 25 minutes).
+- `make tpg_sector-spares`, `make tpg_top-spares`, `make spares-routed`: the spare clusters held to the plan on the
+  placed and the hand-off layouts; `make spares-bad-inputs` must see each of its six bad inputs fail.
+- `make tpg_sector-change-trial`, `make tpg_sector-change-signoff`: the metal-only change stage on a copy of the
+  partition's hand-off database with the change file `eco/tpg_sector_trial.change`, and its sign-off subsets
+  (outside `make signoff`).
 - `make signoff`: both levels from a clean checkout to GDS, then the full sign-off of the four configurations and
-  the project's own checks.
+  the project's own checks. Synthesis and layout run at 8 threads whatever `THREADS` says, so the layout comes out
+  bit for bit as released; `THREADS` (4 by default) sets sign-off's `-j`.
 
 Build results go to `build/`, which may be a link to a cache folder.
 
@@ -145,7 +173,9 @@ Build results go to `build/`, which may be a link to a cache folder.
 - `tb/`, `tests/`: the chip and partition testbenches, their generated cases, and the project's own checks.
 - `model/`: the Python reference model and the protocol models.
 - `constraints/`: SDC per level and mode at 150 MHz, and the period of the 137.5 MHz grade, which its runs read first.
-- `flow/`: the layout flow library and each level's setup, floorplan, clock and ECO scripts.
+- `flow/`: the layout flow library, with the spare cells and the metal-only change stage, and each level's setup,
+  floorplan, clock and ECO scripts.
+- `eco/`: change files for the metal-only change stage.
 - `tools/`: the tool calls, the synthesis script and the tool notes.
 - `signoff/`, `designs/`: sign-off configurations and design descriptions, `_150` for the 150 MHz grade.
 - `doc/`: the plan, the interface specification, the integration notes, the design review and the model-checking
