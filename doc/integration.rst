@@ -511,9 +511,9 @@ Known limits and open items
 ---------------------------
 
 - The four configurations give SIGNOFF PASS on one layout, and flat timing across both levels with the sign-off
-  extraction meets setup and hold in every mode at the slow and fast corners at both grades (run record 150 MHz
-  grade). Flat timing from the hand-off files gives the same slack. The partition's hold margin at the fast corner
-  is given in the README.
+  extraction meets setup and hold in every mode at the slow and fast corners at both grades (run record Spare
+  cells). Flat timing from the hand-off files gives the same slack. The partition's hold margin is thin, +0.036 ns
+  at the fast corner on a scan path.
 - ``prim_ready`` must not be held low for about 15,700 cycles at 150 MHz, or 14,400 at 137.5 MHz (104.9 us, 2^20
   time units), after the last close.
   During such a stall the links with an empty FIFO keep taking markers until their latest times lead the oldest bin

@@ -104,8 +104,8 @@ top. The integration notes list every cluster's place and say how a metal-only c
   the ports' mean clock arrival from its own copy of the reference procedure.
 - The close-to-primitive latency reaches its bound of 13 cycles with none to spare.
 - The top's tree aims the partitions' clock pins at the top registers' mean arrival as the tree stands (2.945 ns at
-  the slow corner on release 2.1's layout). Release 2.0's routed tree put the partitions' registers 0.02 to
-  0.08 ns before the top's, beyond the plan's 0.06 ns for sector 2, and this was not measured again. Flat timing,
+  the slow corner). On the routed layout, flat timing puts the top's registers at 3.114 ns and the partitions' at
+  3.013 to 3.101 ns, 0.013 to 0.101 ns before the top's (sector 1 the most), beyond the plan's 0.06 ns. Flat timing,
   which counts the real arrivals, passes.
 - One sign-off mutant of release 2.0 survives that a test could catch: the compare of sector register 2's number
   held true in sector 3 alone, which lets a write to an undefined sector register number change that sector's step.
