@@ -378,3 +378,21 @@ area the cell area without fill (um2). The first column gives the title of the r
      - n/a
      - 0
      - n/a
+   * - Release 2.1, clean rebuild and release runs (150 MHz partition)
+     - ``10b7893``
+     - release
+     - +0.256
+     - 0
+     - +0.036 (fast)
+     - 0
+     - 0
+     - 397,838
+   * - Release 2.1, clean rebuild and release runs (150 MHz top)
+     - ``10b7893``
+     - release
+     - +0.658
+     - 0
+     - +0.077 (fast)
+     - 0
+     - 0
+     - n/a

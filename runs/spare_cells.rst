@@ -154,3 +154,35 @@ The partition lost no setup or hold margin. The top's worst setup fell from +0.8
 functional reset's recovery into ``u_sum/half_votes[244]``, whose tree buffers repair sized down to ``buf_1`` on the
 last three levels (the tree's nets are kept from buffering, not its cells from sizing), so the reset reaches the
 registers with 0.43 ns edges. It passes, and was left as it stands.
+
+Release 2.1
+-----------
+
+A clean clone of ``7b0d985`` (the flat timing's count of open outputs, and the spare checks in ``make signoff``) ran
+``make signoff SIGNOFF_OPTIONS=--record`` with no thread count in 98 minutes, exit 0. It rebuilt both levels bit for
+bit as before (the clone of ``f5b6993``, the working checkout), and its four sign-off runs gave SIGNOFF PASS with the
+same recorded figures. Flat timing at both grades and from the hand-off files, the target checks, the latency
+checkers, the four stall-limit runs, the estimate step's tests and bad inputs, the MBIST fault injection (36 of 36
+on the RTL and the hand-off netlists), the four-state reset check, the scan shift through all 48 chains, the spare
+checks on the hand-off layouts with their six bad inputs, the flat timing's annotation bad input, the strict
+antenna run on the top (0 markers over 31 rules, 13 minutes) and the kit's extra DRC rules on the top (2,138 s)
+passed. ``make handoff-record`` in the clone wrote the hand-off record (28 files).
+
+Commit ``e6389bb`` adds the recorded figures, the MBIST log of the hand-off netlists and the hand-off record to
+``7b0d985``'s design and scripts. ``signoff lock`` passed from a checkout of it in the project's folder (348 files).
+``signoff run --release`` from that checkout, with the clone's build, passed both partition runs and
+``tpg_top_150``, but ``tpg_top`` failed its record check: it counted each partition at 30.28 mW (core 133.35 mW
+against the recorded 123.25 mW). Its configuration did not name its partition run's report, as ``tpg_top_150``'s
+does, and sign-off took the 150 MHz partition run, which had finished beside the 137.5 MHz one. Commit ``10b7893``
+names ``build/signoff/tpg_sector/report.json``, and both tops ran again from a checkout of it:
+
+==========================  ===============  ===========  ==========  ===========  ==========
+configuration               verdict          setup (ns)   hold (ns)   power (mW)   checkout
+==========================  ===============  ===========  ==========  ===========  ==========
+``tpg_sector_150``          PASS, 30 checks  +0.256       +0.036      30.28        ``e6389bb``
+``tpg_sector``              PASS, 30 checks  +0.559       +0.036      27.76        ``e6389bb``
+``tpg_top_150``             PASS, 31 checks  +0.658       +0.077      134.46       ``10b7893``
+``tpg_top``                 PASS, 31 checks  +1.264       +0.077      123.25       ``10b7893``
+==========================  ===============  ===========  ==========  ===========  ==========
+
+``10b7893`` keeps the partition configurations of ``e6389bb``, so release 2.1 is cut from ``10b7893``.

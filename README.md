@@ -16,14 +16,18 @@ clusters, are in `doc/images/tpg_sector_placed.png` and `doc/images/tpg_top_plac
 ## Status
 
 Release 2.1 adds spare cell clusters to both levels of release 2.0, so that a later fix can be made by metal alone,
-and is not yet cut. Its RTL is release 2.0's, cycle for cycle. A clean clone of `f5b6993` rebuilt both levels with
-`make signoff` and no thread count, bit for bit as in the working checkout, and the four sign-off runs of that
-layout gave SIGNOFF PASS (`tpg_sector_150`, `tpg_sector`, `tpg_top_150`, `tpg_top`). The run then stopped at the
-project's flat timing, which counted the spare gates' open outputs as drivers without parasitics; `7b0d985` counts
-them apart, and the rest of the project's checks then passed on that build. A clean `make signoff` of the release
-commit and the `--release` runs are still to come, so every figure below is from the clean clone of `f5b6993`. The
-runs that led to it, failed ones included, are in `runs/spare_cells.rst`, and the trial of the metal-only change
-stage, which is not part of the release, in `runs/metal_change_trial.rst`.
+and is cut from commit `10b7893`. Its RTL is release 2.0's, cycle for cycle. A clean clone of `7b0d985`, whose
+design and scripts `10b7893` shares (it adds the recorded figures and names the 137.5 MHz top's partition report in
+that top's sign-off configuration), passed `make signoff` with no thread count on its command line: it rebuilt both
+levels with their spares bit for bit as in the working checkout, and its four sign-off runs, flat timing at both
+grades and from the hand-off files, the target checks, the latency checkers, the stall-limit pairs, the estimate
+step's tests, the spare checks, MBIST fault injection, the four-state reset check, the scan shift, the strict
+antenna run and the kit's extra DRC rules on the top all passed. `signoff run --release` with that clone's build
+gave SIGNOFF PASS for `tpg_sector_150` and `tpg_sector` from a checkout of `e6389bb`, whose partition configurations
+`10b7893` keeps, and for `tpg_top_150` and `tpg_top` from a checkout of `10b7893` (record Spare cells, Release 2.1).
+The runs that led to it, failed ones included, are in `runs/spare_cells.rst`, and the trial of the metal-only change
+stage, which is not part of the release, in `runs/metal_change_trial.rst`. Every figure below comes from the clean
+clone's runs unless its row says otherwise.
 
 Release 2.0, the 150 MHz grade, is cut from commit `e560495` and signed off (record 150 MHz grade, Release 2.0).
 Release 1.2, cut from commit `d8732ce`, is signed off at 137.5 MHz (record Release 1.2). A release is named by its
@@ -64,8 +68,8 @@ top. The integration notes list every cluster's place and say how a metal-only c
 | MBIST | stuck bit found within 10,000 cycles | 36 of 36, at most 1,294 cycles, on the RTL and the hand-off netlists | `runs/mbist_faults.log`, `runs/mbist_faults_netlist.log` | met |
 | mutants | 26 of 30 and 14 of 20 per level, the design bench alone | partition 26 of 30, 18 of 20; top 27 of 30, 17 of 20 | sign-off mutants check | met |
 | coverage | 90% of lines and branches | partition 99.4% and 97.5%; top 98.1% and 96.5% by the design bench alone (the write of register 2 is covered only by the extra bench runs, which coverage does not count) | sign-off coverage check | met |
-| DRC, LVS, antennas | clean | both levels clean; the kit's extra rules on the top not yet run on this layout; strict antenna run on the merged top not yet run on this layout | sign-off, `make signoff-extra-rules`, `make antenna-strict` | open |
-| sign-off | SIGNOFF PASS for the four configurations under `--release` | not yet run; the four recorded runs of `f5b6993` passed | record Spare cells, Release 2.1 | open |
+| DRC, LVS, antennas | clean | both levels clean; the kit's extra rules on the top clean (36 minutes); strict antenna run on the merged top, 0 markers | sign-off, `make signoff-extra-rules`, `make antenna-strict` | met |
+| sign-off | SIGNOFF PASS for the four configurations under `--release` | SIGNOFF PASS: partition 30 checks at each grade, top 31 | record Spare cells, Release 2.1 | met |
 
 ### Targets at 137.5 MHz on the same layout
 
