@@ -186,3 +186,8 @@ configuration               verdict          setup (ns)   hold (ns)   power (mW)
 ==========================  ===============  ===========  ==========  ===========  ==========
 
 ``10b7893`` keeps the partition configurations of ``e6389bb``, so release 2.1 is cut from ``10b7893``.
+
+A second clean clone, of ``10b7893`` itself, passed ``make signoff SIGNOFF_OPTIONS=--record`` with no thread count
+in 108 minutes, exit 0: both levels came out bit for bit the same (partition ``eco.gds`` ``45b8d96b921a``, top
+``final.gds`` ``53eb43628bd0``), all four sign-off runs gave SIGNOFF PASS, and neither ``runs/signoff.csv`` nor the
+MBIST log changed. CI at ``f7b8512`` with an empty HOME passed 5 of 5 in 11.5 minutes.

@@ -25,9 +25,10 @@ step's tests, the spare checks, MBIST fault injection, the four-state reset chec
 antenna run and the kit's extra DRC rules on the top all passed. `signoff run --release` with that clone's build
 gave SIGNOFF PASS for `tpg_sector_150` and `tpg_sector` from a checkout of `e6389bb`, whose partition configurations
 `10b7893` keeps, and for `tpg_top_150` and `tpg_top` from a checkout of `10b7893` (record Spare cells, Release 2.1).
-The runs that led to it, failed ones included, are in `runs/spare_cells.rst`, and the trial of the metal-only change
-stage, which is not part of the release, in `runs/metal_change_trial.rst`. Every figure below comes from the clean
-clone's runs unless its row says otherwise.
+A second clean clone, of `10b7893` itself, passed `make signoff` the same way, bit for bit and with the same
+recorded figures. The runs that led to it, failed ones included, are in `runs/spare_cells.rst`, and the trial of the
+metal-only change stage, which is not part of the release, in `runs/metal_change_trial.rst`. Every figure below
+comes from the clean clone's runs unless its row says otherwise.
 
 Release 2.0, the 150 MHz grade, is cut from commit `e560495` and signed off (record 150 MHz grade, Release 2.0).
 Release 1.2, cut from commit `d8732ce`, is signed off at 137.5 MHz (record Release 1.2). A release is named by its
