@@ -10,39 +10,42 @@ CHANGE_BUILD ?= $(BUILD)/$(CHANGE_LEVEL)/change
 CHANGE_THREADS = 4
 CHANGE_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl corner_spef.tcl spares.tcl metal_change.tcl)
 
-# START
-# The stage and the frozen check read a copy, so that both keep their start while the flow rebuilds its own.
-$(CHANGE_BUILD)/start.stamp: $(CHANGE_START).odb FORCE
-	$(call stamp,$(CHANGE_START).odb $(CHANGE_START).def,copy)
+# STAGE
+# $(1) names the change, $(2) is its change file and $(3) its build folder. The stage and the frozen check read a
+# copy of the start, so that both keep it while the flow rebuilds its own. A stage that fails leaves no database, so
+# that make runs it again.
+define metal_change
+$(3)/start.stamp: $(CHANGE_START).odb FORCE
+	$$(call stamp,$(CHANGE_START).odb $(CHANGE_START).def,copy)
 
-$(CHANGE_BUILD)/start.odb: $(CHANGE_BUILD)/start.stamp
-	@cp $(CHANGE_START).def $(CHANGE_BUILD)/start.def
-	@cp $(CHANGE_START).odb $@
-	@echo "$(CHANGE_LEVEL): change starts from $(CHANGE_START).odb"
+$(3)/start.odb: $(3)/start.stamp
+	@cp $(CHANGE_START).def $(3)/start.def
+	@cp $(CHANGE_START).odb $$@
+	@echo "$(CHANGE_LEVEL): $(1) starts from $(CHANGE_START).odb"
 
-# CHANGE
-# A stage that fails leaves no database, so that make runs it again.
-$(CHANGE_BUILD)/change.stamp: $(CHANGE_BUILD)/start.odb FORCE
-	$(call stamp,$< $(CHANGE_FILE) $(CHANGE_SCRIPTS) $(call kit_files,$(CHANGE_LEVEL)) flow/$(CHANGE_LEVEL)/setup.tcl \
+$(3)/change.stamp: $(3)/start.odb FORCE
+	$$(call stamp,$$< $(2) $(CHANGE_SCRIPTS) $(call kit_files,$(CHANGE_LEVEL)) flow/$(CHANGE_LEVEL)/setup.tcl \
 	    constraints/$(CHANGE_LEVEL).func.sdc $(LAYOUT_HOOKS),$(LAYOUT) $(CHANGE_THREADS))
 
-$(CHANGE_BUILD)/change.odb: $(CHANGE_BUILD)/change.stamp
-	@mkdir -p $(CHANGE_BUILD)/logs
-	@echo "$(CHANGE_LEVEL): metal-only change $(CHANGE_FILE)"
-	@rm -f $@
-	@$(call block_env,$(CHANGE_LEVEL)) BUILD_DIR=$(CHANGE_BUILD) THREADS=$(CHANGE_THREADS) \
-	    CHANGE_START=$(CHANGE_BUILD)/start.odb CHANGE_FILE=$(CHANGE_FILE) $(LAYOUT) flow/common/metal_change.tcl \
-	    > $(CHANGE_BUILD)/logs/change.log 2>&1 || { rm -f $@; tail -20 $(CHANGE_BUILD)/logs/change.log; exit 1; }
-	@grep -E '^(CHANGE|ANTENNA|SPARES|CHECK|TIMING)' $(CHANGE_BUILD)/logs/change.log
+$(3)/change.odb: $(3)/change.stamp
+	@mkdir -p $(3)/logs
+	@echo "$(CHANGE_LEVEL): metal-only change $(2)"
+	@rm -f $$@
+	@$(call block_env,$(CHANGE_LEVEL)) BUILD_DIR=$(3) THREADS=$(CHANGE_THREADS) \
+	    CHANGE_START=$(3)/start.odb CHANGE_FILE=$(2) $(LAYOUT) flow/common/metal_change.tcl \
+	    > $(3)/logs/change.log 2>&1 || { rm -f $$@; tail -20 $(3)/logs/change.log; exit 1; }
+	@grep -E '^(CHANGE|ANTENNA|SPARES|CHECK|TIMING)' $(3)/logs/change.log
 
-# GDS
-$(CHANGE_BUILD)/change.gds: $(CHANGE_BUILD)/change.odb flow/common/gds.py
-	@echo "$(CHANGE_LEVEL): GDS of the change"
-	@$(GDS_MERGE) --def $(CHANGE_BUILD)/change.def --top $(CHANGE_LEVEL) --map $(LAYER_MAP) --out $@ \
+$(3)/change.gds: $(3)/change.odb flow/common/gds.py
+	@echo "$(CHANGE_LEVEL): GDS of $(1)"
+	@$(GDS_MERGE) --def $(3)/change.def --top $(CHANGE_LEVEL) --map $(LAYER_MAP) --out $$@ \
 	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $($(CHANGE_LEVEL)_MACRO_LEFS)) \
 	    $(addprefix --gds ,$(CELL_GDS) $($(CHANGE_LEVEL)_MACRO_GDS)) \
-	    > $(CHANGE_BUILD)/logs/change_gds.log 2>&1 || { tail -5 $(CHANGE_BUILD)/logs/change_gds.log; exit 1; }
-	@grep '^GDS' $(CHANGE_BUILD)/logs/change_gds.log
+	    > $(3)/logs/change_gds.log 2>&1 || { tail -5 $(3)/logs/change_gds.log; exit 1; }
+	@grep '^GDS' $(3)/logs/change_gds.log
+endef
+
+$(eval $(call metal_change,the trial,$(CHANGE_FILE),$(CHANGE_BUILD)))
 
 # SIGN-OFF OF THE CHANGE
 # The checks that judge a metal-only change, each run in a folder of its own: the frozen table and placement, whose

@@ -158,6 +158,23 @@ def read_def(path):
     return design
 
 
+# CHANGE FILE
+def read_change(path):
+    """The pin edits of a metal-only change file as (verb, instance, pin, net) tuples. A released net names no
+    instance, so its line is passed over."""
+    edits = []
+    for number, line in enumerate(open(path), 1):
+        words = line.split("#", 1)[0].split()
+        if not words or (words[0] == "release" and len(words) == 2):
+            continue
+        if not ((words[0] == "connect" and len(words) == 4) or (words[0] == "disconnect" and len(words) == 3)):
+            raise ReadError(f"{path}:{number}: not an edit: {line.strip()}")
+        edits.append(tuple(words) + (None,) * (4 - len(words)))
+    if not edits:
+        raise ReadError(f"{path} holds no edit")
+    return edits
+
+
 # GEOMETRY
 def transform(x, y, width, height, orient):
     return {
@@ -306,12 +323,106 @@ class Netlist:
         return found
 
 
+def loads(netlist, inst):
+    """Pins that the cell's outputs drive, diodes aside and, for a flop, its own scan chain aside."""
+    master = netlist.master(inst)
+    found = []
+    for pin in netlist.lef[master]["pins"]:
+        net = netlist.net_of.get((inst, pin))
+        if net is None or not netlist.is_output(inst, pin):
+            continue
+        if master == FLOP:
+            reached = netlist.sinks(net)
+        else:
+            reached = [(other, other_pin) for other, other_pin in netlist.design["nets"][net]
+                       if not netlist.is_output(other, other_pin)]
+        for other, other_pin in reached:
+            if other == "PIN":
+                if master == FLOP and other_pin.startswith("scan_out["):
+                    continue
+            elif netlist.master(other) == DIODE or (master == FLOP and other_pin == "SCD"
+                                                    and SCAN_FLOP.match(netlist.master(other))):
+                continue
+            found.append(f"{other}/{other_pin}")
+    return found
+
+
+def check_change(path, edits, used, clusters, tie_nets, netlist, check):
+    components = netlist.design["components"]
+    lef = netlist.lef
+    named = sorted({edit[1] for edit in edits})
+    print(f"change {path}: {len(edits)} edits on {len(named)} instances, {len(used)} of them spare cells")
+    for name in named:
+        if name not in components:
+            check(False, f"the change file names {name}, which the layout does not hold")
+    if not used:
+        check(False, "the change file names no spare cell")
+    tie_driver = {net: tie for tie, net in tie_nets if net}
+
+    # USED SPARES
+    faults = 0
+    for name in used:
+        master = components[name]["master"]
+        problems = []
+        for pin, entry in lef[master]["pins"].items():
+            if entry["direction"] != "INPUT" or entry["use"] in SUPPLY_USES:
+                continue
+            net = netlist.net_of.get((name, pin))
+            if net is None:
+                supply = netlist.supply_of.get((name, pin))
+                problems.append(f"input {pin} on supply net {supply}" if supply else f"input {pin} unconnected")
+            elif net in tie_driver:
+                # A register without reset keeps its reset on the tie-high.
+                if master == FLOP and pin == "RESET_B" and components[tie_driver[net]]["master"] == TIE_HIGH:
+                    continue
+                problems.append(f"input {pin} still on tie net {net}")
+        outputs = [pin for pin in lef[master]["pins"] if netlist.is_output(name, pin)]
+        if outputs and not loads(netlist, name):
+            problems.append(("output " + outputs[0] + " drives" if len(outputs) == 1 else
+                             "outputs " + " and ".join(outputs) + " drive")
+                            + (" no load outside the scan chain" if master == FLOP else " no load"))
+        for problem in problems:
+            faults += 1
+            check(False, f"named spare {name} {problem}")
+    if used and not faults:
+        check(True, f"{len(used)} spare cell{'s' if len(used) > 1 else ''} used by the change ({', '.join(used)}), "
+              "every input off the ties and every output driving a load")
+
+    # SPARES OUTSIDE THE CHANGE
+    # A tie cell is taken when its net reaches a cell outside its cluster; any other spare when an input is on a
+    # signal net or an output drives a load.
+    taken = others = 0
+    for key in sorted(clusters):
+        members = set(clusters[key])
+        for name in sorted(members.difference(used)):
+            others += 1
+            master = components[name]["master"]
+            reasons = []
+            if master in (TIE_LOW, TIE_HIGH):
+                reasons += [f"drives {load}" for load in loads(netlist, name) if load.split("/")[0] not in members]
+            else:
+                pins = ["D", "RESET_B"] if master == FLOP else \
+                    [pin for pin, entry in lef[master]["pins"].items()
+                     if entry["direction"] == "INPUT" and entry["use"] not in SUPPLY_USES]
+                for pin in pins:
+                    net = netlist.net_of.get((name, pin))
+                    if net is not None and net not in tie_driver:
+                        reasons.append(f"input {pin} on {net}")
+                reasons += [f"drives {load}" for load in loads(netlist, name)]
+            if reasons:
+                taken += 1
+                check(False, f"spare {name} taken but not named in the change file ({', '.join(reasons)})")
+    if not taken:
+        check(others > 0, f"none of the other {others} spare cells taken")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds a level's spare-cell clusters to the plan.")
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--setup", required=True, help="the level's flow settings")
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF files")
     parser.add_argument("--reach", type=float, required=True, help="most distance in um from a site to a cluster")
+    parser.add_argument("--change", help="metal-only change file of the layout, whose spares are taken as used")
     args = parser.parse_args()
 
     failures = []
@@ -331,6 +442,7 @@ def main():
         chains = int(settings["scan_chains"])
         lef, sites = read_lef(args.lef)
         design = read_def(args.def_file)
+        edits = read_change(args.change) if args.change else []
     except (OSError, KeyError, ValueError, ReadError) as error:
         check(False, f"inputs read: {type(error).__name__} {error}")
         return 1
@@ -451,6 +563,9 @@ def main():
         check(True, "no two clusters overlap")
 
     # TIES
+    # Spares that the change file names are used, and the tie rules leave them out.
+    named = {edit[1] for edit in edits}
+    used = sorted(named.intersection(spare_cells))
     inputs = bad = 0
     tie_nets = []
     for key in sorted(clusters):
@@ -461,6 +576,8 @@ def main():
             if master in (TIE_LOW, TIE_HIGH):
                 pins = [pin for pin in lef[master]["pins"] if netlist.is_output(name, pin)]
                 tie_nets += [(name, netlist.net_of.get((name, pin))) for pin in pins]
+                continue
+            if name in used:
                 continue
             if master == FLOP:
                 wanted = {"D": TIE_LOW, "RESET_B": TIE_HIGH}
@@ -485,7 +602,8 @@ def main():
                     bad += 1
                     check(False, f"spare input {name}/{pin} {problem}")
     if not bad:
-        check(inputs > 0, f"every spare input on a tie of its own cluster ({inputs} inputs)")
+        check(inputs > 0, f"every spare input on a tie of its own cluster ({inputs} inputs"
+              + (", the used cells aside)" if used else ")"))
     busiest = 0
     crowded = 0
     for tie, net in tie_nets:
@@ -496,6 +614,10 @@ def main():
             check(False, f"tie net {net} of {tie} drives {loads} loads, over {TIE_FANOUT}")
     if not crowded:
         check(bool(tie_nets), f"{len(tie_nets)} tie nets drive at most {TIE_FANOUT} loads (most {busiest})")
+
+    # METAL-ONLY CHANGE
+    if args.change:
+        check_change(args.change, edits, used, clusters, tie_nets, netlist, check)
 
     # CLOCK AND SCAN ENABLE
     flops = sorted(name for name in spare_cells if components[name]["master"] == FLOP)

@@ -80,11 +80,75 @@ def move_cluster(text, cluster, dx, dy):
     text.edit("COMPONENTS", change)
 
 
+def signal_pins(lef, master, direction):
+    return sorted(pin for pin, entry in lef[master]["pins"].items()
+                  if entry["direction"] == direction and entry["use"] not in check_spares.SUPPLY_USES)
+
+
+def change_copies(args, design, lef, netlist, out):
+    components = design["components"]
+    named = {edit[1] for edit in check_spares.read_change(args.change)}
+    spares = {name: check_spares.CLUSTER_NAME.match(name) for name in components}
+    spares = {name: f"spare_{match.group(1)}_{match.group(2)}" for name, match in spares.items() if match}
+    kept = (check_spares.FLOP, check_spares.DIODE, check_spares.TIE_LOW, check_spares.TIE_HIGH)
+    gates = sorted(name for name in named.intersection(spares) if components[name]["master"] not in kept)
+    if not gates:
+        raise SystemExit(f"{args.change} names no spare gate")
+
+    # NAMED SPARE ON ITS TIE
+    # The first input of the first named gate goes back onto the emptiest tie-low net of its cluster.
+    victim = gates[0]
+    cluster = spares[victim]
+    pin = signal_pins(lef, components[victim]["master"], "INPUT")[0]
+    old_net = netlist.net_of.get((victim, pin))
+    ties = [netlist.net_of.get((name, "L_LO")) for name, owner in spares.items()
+            if owner == cluster and components[name]["master"] == check_spares.TIE_LOW]
+    tie = min((net for net in ties if net), key=lambda net: (len(design["nets"][net]), net))
+    text = DefText(args.def_file)
+
+    def retie(statements, count):
+        attach(statements, net_index(statements, tie), detach(statements, victim, pin))
+        return count
+    text.edit("NETS", retie)
+    text.write(out / "named_on_tie.def")
+    print(f"named_on_tie.def: {victim}/{pin} moved from {old_net} onto {tie}")
+
+    # UNNAMED SPARE TAKEN
+    # An unnamed gate of the same cluster, of the named gate's kind where one is left, drives a data input of the
+    # cell that feeds the named gate. Its own inputs stay on their ties, so only its output gives it away.
+    free = sorted(name for name, owner in spares.items() if owner == cluster and name not in named
+                  and components[name]["master"] not in kept)
+    spare = next((name for name in free if components[name]["master"] == components[victim]["master"]), free[0])
+    output = signal_pins(lef, components[spare]["master"], "OUTPUT")[0]
+    driver = next((inst for inst, driver_pin in netlist.drivers(old_net) if inst != "PIN" and inst not in spares),
+                  None) if old_net else None
+    control = ("CLK", "RESET_B", "SCD", "SCE")
+    loads = sorted(((driver, driver_pin) for driver_pin in signal_pins(lef, components[driver]["master"], "INPUT")
+                    if netlist.net_of.get((driver, driver_pin))), key=lambda load: load[1] in control) if driver else []
+    if not loads:
+        raise SystemExit(f"no design cell drives {victim}/{pin}, so no load is found for {spare}")
+    load = loads[0]
+    new_net = f"{spare}_{output}_net"
+    text = DefText(args.def_file)
+
+    def take(statements, count):
+        connection = detach(statements, *load)
+        statements.insert(len(statements) - 1, f"\n    - {new_net} ( {spare} {output} ) {connection} + USE SIGNAL ")
+        return count + 1
+    text.edit("NETS", take)
+    text.write(out / "unnamed_taken.def")
+    print(f"unnamed_taken.def: {load[0]}/{load[1]} moved from {netlist.net_of[load]} onto {new_net}, "
+          f"driven by {spare}/{output}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes bad copies of a placed DEF for the spare-cell check.")
-    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF of the partition")
+    parser.add_argument("--def", dest="def_file", required=True,
+                        help="placed DEF of the partition, or with --change the DEF of a metal-only change")
     parser.add_argument("--setup", required=True, help="the level's flow settings")
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF files")
+    parser.add_argument("--change", help="the change file, for the two bad copies of a changed layout alone")
     parser.add_argument("--out", required=True, help="folder for the bad DEF files")
     args = parser.parse_args()
 
@@ -96,6 +160,8 @@ def main():
     dbu = design["dbu"]
     components = design["components"]
     netlist = check_spares.Netlist(design, lef)
+    if args.change:
+        return change_copies(args, design, lef, netlist, out)
     site_width, row_height = (round(value * dbu) for value in sites[design["rows"][0]["site"]])
 
     clusters = {}

@@ -85,7 +85,9 @@ puts "CHANGE: start holds [dict size $start_places] instances and [dict size $st
 
 # CHANGE FILE
 # One edit a line, and # starts a comment: "connect INSTANCE PIN NET" moves the pin onto the net, which is made if it
-# does not exist, and "disconnect INSTANCE PIN" leaves it open. Names are written as in the netlist, without escapes.
+# does not exist, "disconnect INSTANCE PIN" leaves it open, and "release NET" routes a net again that blocks the way
+# into a pin. A net written INSTANCE:PIN is the one on that pin in the start database. Names are written as in the
+# netlist, without escapes.
 proc escaped {name} {
     regsub -all {([/\[\]])} $name {\\\1}
 }
@@ -101,26 +103,52 @@ proc find_object {kind name} {
     return NULL
 }
 
+proc find_pin {where instance pin} {
+    set inst [find_object Inst $instance]
+    if {$inst eq "NULL"} {
+        error "$where: no instance $instance"
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "$where: $instance has no pin $pin"
+    }
+    return $iterm
+}
+
+proc net_name {where name} {
+    if {![regexp {^(.+):([^:]+)$} $name - instance pin]} {
+        return $name
+    }
+    set net [[find_pin $where $instance $pin] getNet]
+    if {$net eq "NULL"} {
+        error "$where: $instance/$pin is on no net"
+    }
+    return [$net getName]
+}
+
 set edits {}
+set released {}
 set channel [open $::env(CHANGE_FILE)]
 set line_number 0
 while {[gets $channel line] >= 0} {
     incr line_number
+    set where $::env(CHANGE_FILE):$line_number
     set words [regexp -all -inline {\S+} [regsub {#.*} $line ""]]
     if {[llength $words] == 0} continue
     set verb [lindex $words 0]
+    if {$verb eq "release" && [llength $words] == 2} {
+        set net [find_object Net [net_name $where [lindex $words 1]]]
+        if {$net eq "NULL"} {
+            error "$where: no net [lindex $words 1]"
+        }
+        lappend released $net
+        continue
+    }
     if {!(($verb eq "connect" && [llength $words] == 4) || ($verb eq "disconnect" && [llength $words] == 3))} {
-        error "$::env(CHANGE_FILE):$line_number: not an edit: $line"
+        error "$where: not an edit: $line"
     }
-    set inst [find_object Inst [lindex $words 1]]
-    if {$inst eq "NULL"} {
-        error "$::env(CHANGE_FILE):$line_number: no instance [lindex $words 1]"
-    }
-    set iterm [$inst findITerm [lindex $words 2]]
-    if {$iterm eq "NULL"} {
-        error "$::env(CHANGE_FILE):$line_number: [lindex $words 1] has no pin [lindex $words 2]"
-    }
-    lappend edits [list $verb $iterm {*}[lrange $words 3 end]]
+    set iterm [find_pin $where [lindex $words 1] [lindex $words 2]]
+    lappend edits [list $verb $iterm {*}[lmap name [lrange $words 3 end] { net_name $where $name }]]
 }
 close $channel
 if {[llength $edits] == 0} {
@@ -182,6 +210,10 @@ foreach edit $edits {
     touch [move_pin $iterm $net]
     touch $net
     puts "CHANGE: [pin_name $iterm] [expr {$net eq "NULL" ? "left open" : "on [$net getName]"}]"
+}
+foreach net $released {
+    touch $net
+    puts "CHANGE: [$net getName] released to be routed again"
 }
 
 # Each touched net has one driver and no input is left open.
@@ -276,8 +308,8 @@ set violating [antenna_nets]
 puts "ANTENNA: [llength $violating] changed nets break the antenna rules after the first route"
 
 # SPARE DIODES
-# A net that still breaks the rules takes the free spare diode nearest to its gate pins, moved off its tie-low net.
-# Both nets are routed again.
+# Antennas are cured only by the route's layer changes or by a spare diode that the change file names. A net that
+# still breaks the rules fails the stage, which names the nearest free diode for the next version of the file.
 proc free_diodes {} {
     lmap inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ne $::spare_diode} continue
@@ -306,35 +338,14 @@ proc nearest_diode {net} {
         }
     }
     if {$best eq ""} {
-        error "no free spare diode is left for [$net getName]"
+        return "no free spare diode"
     }
-    list $best [ord::dbu_to_microns [expr {round($best_distance)}]]
+    format "nearest free spare diode %s, %.1f um from a gate" [$best getName] \
+        [ord::dbu_to_microns [expr {round($best_distance)}]]
 }
 
-set diodes_moved {}
-set round 0
-while {[llength $violating] > 0} {
-    incr round
-    if {$round > 3} {
-        error "[llength $violating] changed nets still break the antenna rules after three rounds of spare diodes"
-    }
-    global_route -start_incremental
-    foreach net $violating {
-        lassign [nearest_diode $net] diode distance
-        set tie [move_pin [$diode findITerm A] $net]
-        touch $tie
-        lappend diodes_moved [$diode getName]
-        puts [format "ANTENNA: %s moves from %s onto %s, %.1f um from its nearest gate" [$diode getName] \
-            [$tie getName] [$net getName] $distance]
-        foreach changed [list $net $tie] {
-            if {[$changed getWire] ne "NULL"} {
-                odb::dbWire_destroy [$changed getWire]
-            }
-        }
-    }
-    global_route -end_incremental
-    route_touched diode_$round
-    set violating [antenna_nets]
+foreach net $violating {
+    puts "ANTENNA: [$net getName] breaks the rules, [nearest_diode $net]"
 }
 
 # CHECKS
@@ -379,17 +390,17 @@ foreach report $drc_reports {
 }
 
 set antennas [check_antennas -report_file $build/reports/change_antennas.rpt]
-puts "ANTENNA: $antennas nets of the layout break the antenna rules, [llength $diodes_moved] spare diodes moved"
+puts "ANTENNA: $antennas nets of the layout break the antenna rules"
 if {$antennas > 0} {
     lappend problems "$antennas nets break the antenna rules"
 }
 
-# Spares off their ties are those that the change or the antenna cure took.
-set taken [lsort -unique [concat $diodes_moved [lmap edit $edits {
+# Spares off their ties are those that the change file names.
+set taken [lsort -unique [lmap edit $edits {
     set name [[[lindex $edit 1] getInst] getName]
     if {![string match spare_* $name]} continue
     set name
-}]]]
+}]]
 set loose {}
 foreach cluster [spare_clusters] {
     foreach {master count} $spare_cells {
@@ -437,7 +448,6 @@ read_corner_parasitics $build/change.spef {slow fast}
 check_design
 report_stage change
 foreach inst $taken {
-    if {$inst in $diodes_moved} continue
     set output [lindex [lmap iterm [[$db_block findInst $inst] getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
         pin_name $iterm
