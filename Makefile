@@ -7,6 +7,9 @@ THREADS ?= 4
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include flow/change.mk
+-include eco/disable.mk
+-include eco/disable_bench.mk
 -include tools/equivalence.mk
 -include tb/bench.mk
 -include tb/sector_bench.mk
@@ -16,7 +19,6 @@ THREADS ?= 4
 -include tests/vote.mk
 -include scripts/targets.mk
 -include scripts/spares.mk
--include flow/change.mk
 -include model/murphi/model.mk
 
 LEVELS = tpg_sector tpg_top
@@ -104,9 +106,12 @@ signoff-%:
 # The top's working runs leave out the kit's extra DRC rules, which take over an hour on its die. This runs them
 # alone, from a copy of the configuration with them switched on, once the partition's sign-off has passed.
 EXTRA_RULES_BUILD ?= $(BUILD)/signoff_extra
+EXTRA_RULES_CONFIG ?= tpg_top
 .PHONY: signoff-extra-rules
 signoff-extra-rules:
 	@mkdir -p $(EXTRA_RULES_BUILD)
-	@sed 's/^extra_rules = false$$/extra_rules = true/' signoff/tpg_top.toml > $(EXTRA_RULES_BUILD)/tpg_top.toml
-	@grep -q '^extra_rules = true$$' $(EXTRA_RULES_BUILD)/tpg_top.toml
-	signoff run $(EXTRA_RULES_BUILD)/tpg_top.toml --only drc -j $(THREADS) --out $(EXTRA_RULES_BUILD)/tpg_top
+	@sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(EXTRA_RULES_CONFIG).toml \
+	    > $(EXTRA_RULES_BUILD)/$(EXTRA_RULES_CONFIG).toml
+	@grep -q '^extra_rules = true$$' $(EXTRA_RULES_BUILD)/$(EXTRA_RULES_CONFIG).toml
+	signoff run $(EXTRA_RULES_BUILD)/$(EXTRA_RULES_CONFIG).toml --only drc -j $(THREADS) \
+	    --out $(EXTRA_RULES_BUILD)/$(EXTRA_RULES_CONFIG)

@@ -270,6 +270,26 @@ Lane 0 reads through port A and lane 1 through port B, so two hits of one parity
 hit read never meet, because the write cycle issues no hits. Reset keeps the table contents. MBIST overwrites them, so
 they must be loaded again after a test.
 
+Channel disable (from release 2.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 takes bit 15 of a channel's offset entry as the channel's disable; release 2.1 has no disable and takes
+the entry as a 16-bit offset.
+
+- A hit of a channel whose offset entry has bit 15 set is discarded after its table read. It adds nothing to its bin,
+  neither to the multiplicity nor to any vote count, and nothing to the late count, whatever its time. Bits 14:0 of
+  such an entry are ignored.
+- Everything ahead of the tables still sees the hit: its link's latest time, the frontier, the watchdog, the merge
+  order and ``link_ready``. Closes, results, latency and throughput are those of release 2.1 for the same link words.
+  Seen at the ports, only the late count differs from release 2.1, whose compare makes every hit of such an entry
+  late, since the offset is then 32768 or more.
+- A write of bit 15 follows the table write order of Configuration: hits accepted after the packet's last data word
+  see the new entry, and hits already waiting in a FIFO may see either.
+- Reset keeps the tables, so a disabled channel stays disabled across a reset of either level. A completed MBIST run
+  ends on a zero background, so it leaves every channel enabled at offset 0 until the offsets are loaded again. A
+  test stopped part way, or BIST writes with ``bist_data`` high, can leave bit 15 set in any entry.
+- An entry with bit 15 clear behaves as in release 2.1. Offsets of 501 to 32767 stay outside the specification.
+
 BIST bus
 ~~~~~~~~
 

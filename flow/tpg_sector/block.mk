@@ -18,5 +18,5 @@ tpg_sector-check: $(BUILD)/tpg_sector/place.odb
 # HAND-OFF
 # The partition is handed off from its ECO round, which mends the last hold misses on the routed database.
 tpg_sector_HANDOFF_STAGE = eco
-$(BUILD)/tpg_sector/views.stamp: $(BUILD)/tpg_sector/eco.odb
+$(BUILD)/tpg_sector/views.stamp: $(BUILD)/tpg_sector/$(call handoff_stage,tpg_sector).odb
 
