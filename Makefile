@@ -46,7 +46,10 @@ help:
 	@echo "make signoff-extra-rules  the kit's extra DRC rules on the top, which its working runs leave out"
 	@echo "make path-classes     failing and near paths of both levels by class, at each grade, mode and corner"
 	@echo "make stall-limit-150  the stall-limit pair on the TDC clock of a 150 MHz part (stall-limit-beyond-150)"
-	@echo "make signoff          every level from a clean checkout to GDS, then sign-off at both grades and the checks"
+	@echo "make signoff          every level from a clean checkout to GDS, then sign-off at both grades and the checks,"
+	@echo "                      for release 2.1 and then for release 2.2's channel disable"
+	@echo "make disable-layout   release 2.2: the channel disable's metal-only change, its hand-off and the top's GDS"
+	@echo "make signoff-disable  release 2.2's four sign-off runs (make disable-checks: its own checks)"
 
 # CI
 # Each step runs even when one before it fails, and the last line counts them.
@@ -86,7 +89,8 @@ handoff:
 
 # SIGN-OFF
 # One layout, judged at 150 MHz and at 137.5 MHz. Each top reads the report of its own grade's partition run. The
-# long DRC and antenna runs of the top go last, side by side.
+# long DRC and antenna runs of the top go last, side by side. Release 2.2, the metal-only change on that layout,
+# follows with its own runs and checks (eco/disable.mk).
 # SIGNOFF_OPTIONS=--record writes each run's figures into runs/signoff.csv after a change that moves them.
 SIGNOFF_OPTIONS ?=
 signoff: handoff verify
@@ -99,6 +103,8 @@ signoff: handoff verify
 	$(MAKE) bench-step-bad-input bench-step-rule-bad-input bench-step-after bench-step-after-bad-input
 	$(MAKE) spares-routed spares-bad-inputs flat-timing-annotation-bad-input
 	$(MAKE) -j 2 antenna-strict signoff-extra-rules
+	$(MAKE) signoff-disable
+	$(MAKE) disable-checks
 
 signoff-%:
 	signoff run signoff/$*.toml -j $(THREADS)

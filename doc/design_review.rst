@@ -442,3 +442,69 @@ held. No requirement was eased.
      - minor
      - Figures corrected in the plan.
      - Sign-off's power check on the workload, before and after the spare cells (run record Spare cells).
+
+Review of the channel disable
+-----------------------------
+
+The channel disable of release 2.2 (Plan, Channel disable) was reviewed from the requirements, the plan and release
+2.1's records, the trial of the metal-only change stage among them. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The plan took the cells from the clusters nearest the compare registers and branched from the read data nets
+       there. Bit 15 is the east end of each bank's data pins (x 400.7 and 417.5 um of a 419.95 um edge), so the
+       four read data registers of bit 15 stand at the east end of the offset banks, and the cluster nearest the
+       compares lies under the odd bank, to which the trial routed 670 um a net (about 115 fF on a register output,
+       about +0.5 ns on the compare and BIST paths). The stage routes a touched net whole, so no branch point can
+       be set.
+     - serious
+     - Both lanes take their cells from ``spare_0_2``, at the east end of the offset banks, 30 to 50 um from the
+       registers. The branch rule is dropped, and the cost is read from a before-and-after report of the four
+       registers' paths in ``func`` and ``mbist``, within 0.1 ns of setup at 150 MHz.
+     - Sign-off timing of ``tpg_sector_disable_150`` and ``tpg_sector_disable``, and the path table of the run
+       record Channel disable (``make disable-paths``).
+   * - D2
+     - The plan said that an MBIST background with bit 15 set leaves every channel disabled. The top's MBIST
+       sequence is fixed and ends on a zero background, so a completed test leaves every channel enabled at offset
+       0, hot ones included, until the offsets are loaded again. A case that needs a background with bit 15 set
+       needs MBIST stopped in one exact cycle.
+     - serious
+     - Interface states that a completed test enables every channel at offset 0. The partition bench fills the
+       banks through the BIST port with ``bist_data`` high, and the chip bench checks a completed test and then the
+       reload.
+     - The ``channel_disable`` runs of both benches.
+   * - D3
+     - ``make signoff`` holds the partition's hand-off DEF to the spare plan and writes the views, the top's macro
+       files, flat timing from the hand-off files and the netlist runs from the ECO stage. Left so, all of them
+       judge release 2.1's partition, and the spare check fails the twelve inputs that the change lifts off their
+       ties.
+     - serious
+     - The change's database is release 2.2's partition hand-off stage, with every view written from it. The spare
+       check takes the cells that the change file names as used and holds the rest to the plan.
+     - ``make disable-spares`` (the check on the change's layout and its two bad inputs) and the hand-off record of
+       release 2.2.
+   * - D4
+     - A case of disabled hits that would have met a closing bin cannot be made at the ports: with bit 15 set the
+       offset is at least 32768, and every issued hit lies within 1000 units of the oldest bin, so the compare
+       makes it late in both RTLs.
+     - minor
+     - The case is dropped. The plan states that the late count is the only figure at the ports that differs from
+       release 2.1, and the bad input fails on it.
+     - The ``channel_disable`` runs on release 2.1's RTL, which must fail (``make disable-bench-release21``,
+       ``make disable-sector-bench-release21``).
+   * - K1
+     - The top's worst setup at 150 MHz is the functional reset's recovery into ``u_sum/half_votes[244]``, through
+       reset tree buffers that repair sized down to ``buf_1`` (0.43 ns edges), because the tree's nets are kept from
+       repair but its cells are not. It cost the top 0.175 ns of setup from release 2.0 (+0.833 to +0.658 ns).
+     - minor
+     - A metal-only release cannot change cells, so release 2.2 keeps it. It is the first item for the next
+       release that places the layout again: keep the reset tree's cells from repair as well as its nets.
+     - README, Known limits.

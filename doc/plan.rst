@@ -558,3 +558,61 @@ whose pins the change moves and holds every other wire. It fixes an antenna viol
 changes or by moving a spare diode onto the net. The change is judged by a sign-off configuration of its own, whose
 ``[frozen]`` table keeps ``base_layers`` against the release database (integration notes, Metal-only changes). The
 stage was tried once on the partition, and the trial is not part of the released design.
+
+Channel disable (release 2.2)
+-----------------------------
+
+A hot or flashing photomultiplier cannot be taken out of the trigger cleanly in release 2.1. A zero vote mask stops
+its votes, but its hits still add to the multiplicity, and an offset of 32768 or more makes every hit of the channel
+late, which fills the late count that shows a mistimed TDC board. Release 2.2 takes bit 15 of a channel's offset
+entry as its disable (Interface, Channel disable). It is a metal-only change on release 2.1's base layers, made from
+the partition's spare cells, and the four partitions take the same change, since they are one hardened block. The
+top's own layout does not change.
+
+In each lane the register that holds the tagger's valid, ``tag_valid`` in ``sector_tagger``, takes ``valid &&
+!offset[offset_parity][15]`` in place of ``valid``. The parity is the lane's bank select at the stage of the banks'
+read data, so the bit comes from the bank that the lane read. Lane 0 reads port A of both offset banks and lane 1
+port B. In the netlist synthesis kept one register for each lane's ``tag_valid``, which takes its ``D`` from
+``hit_valid`` of the tables.
+
+======================  ============================  ========================================================
+lane                    cell                          inputs
+======================  ============================  ========================================================
+0                       ``spare_0_2_mux2_2_0``        ``a_dout_q[15]`` of both offset banks, ``hit_offset_parity[0]``
+0                       ``spare_0_2_inv_2_0``         ``hit_valid[0]``
+0                       ``spare_0_2_nor2_2_0``        the inverter and the mux, into ``u_tagger0/tag_valid``
+1                       ``spare_0_2_mux2_2_1``        ``b_dout_q[15]`` of both offset banks, ``hit_offset_parity[1]``
+1                       ``spare_0_2_inv_2_1``         ``hit_valid[1]``
+1                       ``spare_0_2_nor2_2_1``        the inverter and the mux, into ``u_tagger1/tag_valid``
+======================  ============================  ========================================================
+
+No flop is added, so the chains and the clock tree stay as they are. Bit 15 is the east end of each bank's data
+pins, so the four read data registers of bit 15 stand at the east end of the offset banks, 30 to 50 um from the
+cluster ``spare_0_2``, which gives every cell. The lanes' valid and bank select registers and both ``tag_valid``
+registers stand 350 to 420 um north of it, so the change lays about 3.7 mm of new wire, most of it on those six
+nets. Those paths start with more than 5 ns of setup slack at 150 MHz. The change may cost the partition at most
+0.1 ns of setup at 150 MHz (from +0.256 ns), and its hold must stay at or above release 2.1's +0.036 ns.
+
+The change file (``eco/tpg_sector_disable.change``) names every spare cell and would name any diode. The metal-only
+change stage routes only the nets that the change touches, 17 in all, and holds every other wire. The RTL, model,
+testbench and cases of the change are ``eco/channel_disable.patch``, which make applies to a copy of the sources.
+Main keeps release 2.1's RTL, testbench and cases, so make still rebuilds release 2.1's database, the change's start.
+
+The change's database is release 2.2's partition hand-off stage. Its GDS, LEF, Liberty, netlist, SPEF and SDC are
+written from it by the rules that write release 2.1's, and the top's configurations of release 2.2, flat timing and
+the netlist runs read those. The spare check on it takes the six cells as used and holds every other spare to the
+plan.
+
+==========================  =====================  ====================================  ==========================================
+configuration               level and grade        frozen start                          own goals
+==========================  =====================  ====================================  ==========================================
+``tpg_sector_disable_150``  partition, 6.6667 ns   release 2.1's partition hand-off DEF  no cell added, removed, resized or moved,
+                                                                                         at most 17 nets rerouted
+``tpg_sector_disable``      partition, 7.2727 ns   the same                              the same
+``tpg_top_disable_150``     top, 6.6667 ns         release 2.1's top DEF                 no cell and no net changed
+``tpg_top_disable``         top, 7.2727 ns         the same                              the same
+==========================  =====================  ====================================  ==========================================
+
+The partition's configurations keep ``base_layers``, ``placement``, ``clock_tree``, ``ports``, ``pins``,
+``pin_order``, ``outline`` and ``logic``, with both ``tag_valid`` registers under ``except``. The top's keep every
+item, ``logic`` and ``netlist`` included. Each configuration carries the locked limits of its level and grade.

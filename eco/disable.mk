@@ -79,7 +79,23 @@ $(DISABLE_TOP_GDS): $(DISABLE_TOP)/gds.stamp
 	    || { tail -5 $(@D)/logs/final_gds.log; exit 1; }
 	@grep '^GDS' $(@D)/logs/final_gds.log
 
-disable-top-gds: $(DISABLE_TOP_GDS)
+# The top's hand-off folder of release 2.2 is release 2.1's with the merged GDS.
+$(DISABLE_HANDOFF)/tpg_top/stage: $(DISABLE_TOP_GDS) $(HANDOFF)/tpg_top/stage
+	@rm -rf $(@D).new
+	@mkdir -p $(@D).new
+	@cp $(HANDOFF)/tpg_top/* $(@D).new/
+	@cp $(DISABLE_TOP_GDS) $(@D).new/tpg_top.gds
+	@rm -rf $(@D)
+	@mv $(@D).new $(@D)
+	@echo "tpg_top: hand-off of release 2.2 in $(@D)"
+
+disable-top-gds: $(DISABLE_HANDOFF)/tpg_top/stage
+
+.PHONY: disable-handoff-record
+disable-handoff-record:
+	@python3 scripts/handoff_record.py --out runs/handoff_disable.rst --command "make disable-layout" \
+	    --record "make disable-handoff-record" --title "Hand-off files of release 2.2" \
+	    $(DISABLE_HANDOFF)/tpg_sector $(DISABLE_HANDOFF)/tpg_top
 
 # PATHS OF THE CHANGE
 # Worst setup and hold slack through the change's pins, before and after it, in func and mbist at both grades and at
