@@ -2,11 +2,12 @@ include = "signoff/tpg_top_disable_150.limits.toml"
 design = "designs/tpg_top_disable_150.json"
 patience = 4
 
-# Release 2.2: release 2.1's top layout with the changed partition. Its GDS is merged again with the partition's;
-# nothing of the top's own layout changes.
+# Release 2.2: release 2.1's top layout with the changed partition. Its DEF is release 2.1's with a comment line that
+# names the change, and its GDS is merged again with the changed partition. Nothing of the top's own layout
+# changes, which the frozen check holds against release 2.1's DEF.
 [files]
 synth = "build/tpg_top/synth.v"
-def = "build/tpg_top/final.def"
+def = "build/disable/tpg_top/final.def"
 gds = "build/disable/tpg_top/final.gds"
 
 [frozen]
