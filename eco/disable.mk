@@ -126,7 +126,7 @@ path_build_after = $(DISABLE_BUILD)/tpg_sector
 path_grade_137 = constraints/grade_137.sdc
 path_word = $(word $(2),$(subst _, ,$(1)))
 
-$(DISABLE_PATHS)/%.log: $(DISABLE_BUILD)/tpg_sector/change.odb flow/common/path_report.tcl
+$(DISABLE_PATHS)/%.log: $(DISABLE_BUILD)/tpg_sector/change.odb flow/common/path_report.tcl flow/common/stage.tcl
 	@mkdir -p $(DISABLE_PATHS)/$*
 	@ln -sf $(abspath $(path_build_$(call path_word,$*,1))/$(path_stage_$(call path_word,$*,1)).spef) \
 	    $(DISABLE_PATHS)/$*/nominal.spef
