@@ -24,7 +24,7 @@ THREADS ?= 4
 LEVELS = tpg_sector tpg_top
 CI = $(BUILD)/ci
 
-.PHONY: help ci ci-function ci-flow ci-early ci-floorplan ci-verify signoff signoff-% handoff
+.PHONY: help ci ci-function ci-flow ci-early ci-floorplan ci-disable ci-verify signoff signoff-% handoff
 
 help:
 	@echo "make ci               checks of every landing: bench, mutants, flow to placement, equivalence, early sign-off"
@@ -53,7 +53,7 @@ help:
 
 # CI
 # Each step runs even when one before it fails, and the last line counts them.
-CI_STEPS = ci-function ci-flow tpg_sector-equivalence ci-early ci-floorplan
+CI_STEPS = ci-function ci-flow tpg_sector-equivalence ci-early ci-floorplan ci-disable
 
 ci:
 	@passed=0; failed=0; \
@@ -71,6 +71,15 @@ ci-function:
 	signoff run signoff/tpg_sector.toml --only lock,design,bench -j $(THREADS) --out $(CI)/tpg_sector.function
 
 ci-flow: tpg_sector-place
+
+# Release 2.2 from the patched copy: the model's self-checks, both benches with the channel_disable run, the same run
+# on release 2.1's RTL, which must fail on the late count, and sign-off's lock, design and bench checks.
+ci-disable: disable-sources
+	python3 $(DISABLE_SRC)/model/tpg_model.py --selftest
+	$(MAKE) --no-print-directory disable-bench disable-sector-bench disable-bench-release21 disable-sector-bench-release21
+	signoff run signoff/tpg_top_disable_150.toml --only lock,design,bench -j $(THREADS) --out $(CI)/tpg_top_disable_150.function
+	signoff run signoff/tpg_sector_disable_150.toml --only lock,design,bench -j $(THREADS) \
+	    --out $(CI)/tpg_sector_disable_150.function
 
 # The top is not placed in CI. Its early run takes its synthesized netlist and the partition's views, which the
 # partition's flow writes in a few minutes.
