@@ -397,15 +397,18 @@ its place and the fill unchanged. It is written as a change file with one edit a
 
    connect INST PIN NET
    disconnect INST PIN
+   release NET
 
-A net name that the layout does not hold makes a new net. The change stage (``make tpg_sector-change-trial``, with
-the file given as ``CHANGE_FILE``) works on a copy of the level's hand-off database and keeps the hand-off DEF beside
-it as the start.
+A net name that the layout does not hold makes a new net, and a net written ``INST:PIN`` is the one on that pin in
+the start. ``release`` routes a neighbour net again where its held wire blocks the way into a pin, and the net
+counts as rerouted. The change stage works on a copy of the level's hand-off database and keeps the hand-off DEF
+beside it as the start.
 
 - It applies the edits to the copy and routes only the nets whose pins changed. The wiring of every other net is
   held during the route, so no neighbour and no clock trunk moves.
-- An antenna violation on a changed net is fixed only by the router's layer changes, or by moving the nearest free
-  spare diode from its tie-low net onto the failing net and routing both nets again, for at most three rounds.
+- An antenna violation on a changed net is fixed only by the router's layer changes, or by a spare diode that the
+  change file moves from its tie-low net onto the net. A violation that remains fails the stage, which names the
+  nearest free diode.
 - The stage fails if any instance (fill included) or the wiring of any net outside the change differs from the
   start, on a router violation, on an antenna violation, and on a spare input off its tie that the change file did
   not name.
@@ -423,9 +426,23 @@ table with placement and the goals, antennas, routing, the timing checks and equ
 the masks also needs sign-off's DRC and LVS on the change's GDS. A change of the partition reaches all four
 sectors.
 
-The stage has been tried once, on the partition, with a spare ``sg13g2_buf_4`` put into an existing net with more
-than 250 um of new wire on each side, so that the antenna rules are exercised (run record Metal-only change trial).
-The trial keeps the function and is not part of the released layout.
+The stage was first tried on the partition with a spare ``sg13g2_buf_4`` put into an existing net with more than
+250 um of new wire on each side, so that the antenna rules are exercised (run record Metal-only change trial,
+``make tpg_sector-change-trial``). The trial keeps the function and is not part of a released layout.
+
+Release 2.2, the channel disable, is the first change that goes to the masks (run record Channel disable). ``make
+disable-layout`` runs its change file, ``eco/tpg_sector_disable.change``, and makes the change's database the
+partition's hand-off stage of release 2.2: the GDS, LEF, Liberty, SPEF, netlist and SDC in
+``build/disable/handoff/tpg_sector`` are written from it by the same rules as release 2.1's, and the top's folder
+``build/disable/handoff/tpg_top`` is written by the rules of release 2.1 from release 2.1's top layout with the
+changed partition's views and GDS. The top's own layout does not change, and the partition's abstract is the same
+file. The top's Liberty views move by a few picoseconds, because the partition's Liberty does (the arcs of
+``bist_data``, whose BIST compare now shares the bit-15 read data nets with the change); written again with release
+2.1's partition views, the same rules give release 2.1's top views bit for bit. Its four sign-off configurations
+(``tpg_sector_disable_150``, ``tpg_sector_disable``, ``tpg_top_disable_150`` and ``tpg_top_disable``) keep the
+frozen table against release 2.1's DEFs, the partition's with both ``tag_valid`` registers under ``except``, and run
+every check of a release, DRC and LVS included. ``make disable-checks`` runs the project's own checks on release
+2.2's files.
 
 Hand-off
 --------

@@ -58,50 +58,29 @@ disable-handoff: $(DISABLE_BUILD)/tpg_sector/change.gds
 
 # TOP
 # The top's own layout is release 2.1's. Its DEF of release 2.2 is that DEF with a comment line that names the
-# changed partition, and its GDS is merged again with the changed partition. A copy of release 2.1's DEF is the
-# frozen check's start, which sign-off refuses when it is byte for byte the layout that it judges.
+# changed partition, beside copies of its database, extraction and netlist. The top's views, its SPEF and its GDS
+# are then written by the rules that write release 2.1's, with the changed partition's views and GDS, in the
+# release's own build tree; -o keeps make from running a layout stage of the top there. A copy of release 2.1's DEF
+# is the frozen check's start, which sign-off refuses when it is byte for byte the layout that it judges.
 DISABLE_TOP = $(DISABLE_BUILD)/tpg_top
 DISABLE_TOP_DEF = $(DISABLE_TOP)/final.def
 DISABLE_TOP_GDS = $(DISABLE_TOP)/final.gds
 DISABLE_HISTORY = \# release 2.2 holds the partition tpg_sector of the channel disable, a metal-only change, in the top \
     layout of release 2.1
-DISABLE_TOP_LEFS = $(filter-out $(PARTITION_VIEWS)/tpg_sector.lef,$(tpg_top_MACRO_LEFS)) \
-    $(DISABLE_HANDOFF)/tpg_sector/tpg_sector.lef
-DISABLE_TOP_MACRO_GDS = $(filter-out $(PARTITION_GDS),$(tpg_top_MACRO_GDS)) $(DISABLE_HANDOFF)/tpg_sector/tpg_sector.gds
 
 $(DISABLE_TOP)/def.stamp: FORCE
-	$(call stamp,$(BUILD)/tpg_top/final.def,$(DISABLE_HISTORY))
+	$(call stamp,$(addprefix $(BUILD)/tpg_top/final.,def odb spef v),$(DISABLE_HISTORY))
 
 $(DISABLE_TOP_DEF): $(DISABLE_TOP)/def.stamp
 	@cp $(BUILD)/tpg_top/final.def $(@D)/start.def
+	@cp $(addprefix $(BUILD)/tpg_top/final.,odb spef v) $(@D)/
 	@sed '/^DESIGN tpg_top ;$$/a $(DISABLE_HISTORY)' $(BUILD)/tpg_top/final.def > $@.new
 	@[ $$(grep -c '^# release 2.2 ' $@.new) -eq 1 ]
 	@mv $@.new $@
 
-$(DISABLE_TOP)/gds.stamp: $(DISABLE_TOP_DEF) FORCE
-	$(call stamp,$(DISABLE_TOP_DEF) flow/common/gds.py $(LAYER_MAP) $(TECH_LEF) $(CELL_LEF) $(DISABLE_TOP_LEFS) \
-	    $(CELL_GDS) $(DISABLE_TOP_MACRO_GDS),$(GDS_MERGE))
-
-$(DISABLE_TOP_GDS): $(DISABLE_TOP)/gds.stamp
-	@mkdir -p $(@D)/logs
-	@echo "tpg_top: GDS with the changed partition"
-	@$(GDS_MERGE) --def $(DISABLE_TOP_DEF) --top tpg_top --map $(LAYER_MAP) --out $@ \
-	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(DISABLE_TOP_LEFS)) \
-	    $(addprefix --gds ,$(CELL_GDS) $(DISABLE_TOP_MACRO_GDS)) > $(@D)/logs/final_gds.log 2>&1 \
-	    || { tail -5 $(@D)/logs/final_gds.log; exit 1; }
-	@grep '^GDS' $(@D)/logs/final_gds.log
-
-# The top's hand-off folder of release 2.2 is release 2.1's with the merged GDS.
-$(DISABLE_HANDOFF)/tpg_top/stage: $(DISABLE_TOP_GDS) $(HANDOFF)/tpg_top/stage
-	@rm -rf $(@D).new
-	@mkdir -p $(@D).new
-	@cp $(HANDOFF)/tpg_top/* $(@D).new/
-	@cp $(DISABLE_TOP_GDS) $(@D).new/tpg_top.gds
-	@rm -rf $(@D)
-	@mv $(@D).new $(@D)
-	@echo "tpg_top: hand-off of release 2.2 in $(@D)"
-
-disable-top-gds: $(DISABLE_HANDOFF)/tpg_top/stage
+disable-top-gds: $(DISABLE_TOP_DEF)
+	@$(MAKE) --no-print-directory BUILD=$(DISABLE_BUILD) tpg_sector_HANDOFF_STAGE=change \
+	    PARTITION_VIEWS=$(DISABLE_BUILD)/tpg_sector/views -o $(DISABLE_TOP)/final.odb tpg_top-handoff
 
 .PHONY: disable-handoff-record
 disable-handoff-record:
