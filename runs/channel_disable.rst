@@ -1,0 +1,127 @@
+Channel disable, release 2.2
+============================
+
+Release 2.2 adds a channel disable to release 2.1 as a metal-only change of the partition (Plan, Channel disable;
+Interface, Channel disable). Bit 15 of a channel's offset entry disables the channel, and a disabled hit counts in
+no bin and in no late count. Main keeps release 2.1's RTL, testbench and cases, and ``eco/channel_disable.patch``
+holds the change's versions, which make applies to a copy in ``build/disable/src``. The change's start is release
+2.1's partition hand-off database, ``build/tpg_sector/eco.odb``, which make rebuilt bit for bit (every stage DEF and
+hand-off file with the digests of release 2.1's clean clones).
+
+The change
+----------
+
+``eco/tpg_sector_disable.change`` takes six cells of the cluster ``spare_0_2``, at the east end of the offset banks,
+and moves the ``D`` pin of both lanes' ``tag_valid`` registers onto the new gate. Nets are named by a pin of the
+start where synthesis gave them a number:
+
+.. code-block:: text
+
+   connect spare_0_2_mux2_2_0 A0 u_tables/g_bank[0].u_offset/a_dout_q[15]$_DFF_PN0_:Q
+   connect spare_0_2_mux2_2_0 A1 u_tables/g_bank[1].u_offset/a_dout_q[15]$_DFF_PN0_:Q
+   connect spare_0_2_mux2_2_0 S u_tables/hit_offset_parity[0]$_DFF_PN0_:Q
+   connect spare_0_2_mux2_2_0 X u_tagger0/disabled
+   connect spare_0_2_inv_2_0 A u_tables/hit_valid[0]$_DFF_PN0_:Q
+   connect spare_0_2_inv_2_0 Y u_tagger0/valid_n
+   connect spare_0_2_nor2_2_0 A u_tagger0/valid_n
+   connect spare_0_2_nor2_2_0 B u_tagger0/disabled
+   connect spare_0_2_nor2_2_0 Y u_tagger0/tag_valid_next
+   connect u_tagger0/tag_valid$_DFF_PN0_ D u_tagger0/tag_valid_next
+   # and the same for lane 1 with port B, hit_offset_parity[1], hit_valid[1] and the cells _1
+
+Synthesis kept one register for each lane's ``tag_valid``, so these two are all that hold it. ``make
+disable-change`` ran the stage in 40 s at 4 threads:
+
+.. code-block:: text
+
+   CHANGE: 20 edits, 6 new nets, 17 nets to route
+   CHANGE: first route of 17 nets, 23529 nets held
+   ANTENNA: 0 changed nets break the antenna rules after the first route
+   CHANGE: 0 instances and 0 nets outside the change differ from the start
+   ANTENNA: 0 nets of the layout break the antenna rules
+   SPARES: spare_0_2_inv_2_0, spare_0_2_inv_2_1, spare_0_2_mux2_2_0, spare_0_2_mux2_2_1, spare_0_2_nor2_2_0, spare_0_2_nor2_2_1 taken by the change
+   CHANGE: 3711.1 um of wire more than at the start
+
+No diode was needed, so the change file names none. The long nets are those that run north from the cluster to the
+lanes' registers:
+
+==================================  ==========  ===========
+net                                 start (um)  change (um)
+==================================  ==========  ===========
+lane 0 bank select (``_0174_``)     52.8        950.5
+lane 0 valid (``_0178_``)           15.4        862.3
+``u_tagger0/tag_valid_next``, new   none        913.1
+lane 1 bank select (``_0175_``)     29.5        904.7
+lane 1 valid (``_0179_``)           218.6       175.5
+``u_tagger1/tag_valid_next``, new   none        74.6
+four read data nets of bit 15       440.6       608.4
+==================================  ==========  ===========
+
+The stage's equivalence step proved the change's netlist equal to the patched RTL (``make
+tpg_sector-disable-equivalence``, three jobs, 3 s each), and the same netlist against release 2.1's RTL is found
+different in all three jobs, first at ``res_data[206]``, bit 0 of the late count (``make
+tpg_sector-disable-equivalence-release21``, which must fail).
+
+Paths of the change
+-------------------
+
+``make disable-paths`` times the pins of the change on the flow's extraction of the start and of the change, in
+``func`` and ``mbist`` at both grades, a session a corner. Each figure is the worst over the slow and the fast
+corner. Through the four read data registers of bit 15, setup falls by 0.04 to 0.38 ns, to +3.26 ns or more at
+150 MHz, because their worst path is now the new one to ``tag_valid``. Their compare and BIST paths lose up to
+0.09 ns to the mux's load. The new paths have +2.64 ns or more, and hold through every pin of the change stays at
++0.16 ns or more. A first table was made before the stage's database was read with its built clock tree, and showed
+the bit-15 registers gaining slack; it was replaced.
+
+.. include:: channel_disable_paths.rst
+
+Hand-off of release 2.2
+-----------------------
+
+The change's database is release 2.2's partition hand-off stage (``make disable-handoff``): its GDS, LEF, Liberty
+and SPEF at three corners, netlist and SDC of each mode in ``build/disable/handoff/tpg_sector``, written by the rules
+that write release 2.1's. The first views were written with ideal clocks, because the flow read a stage named
+``change`` as one without a tree (no reference pins in the port budgets, Liberty 20% smaller). That was fixed in the
+flow's stage reader, and both levels of release 2.1 were rebuilt with the fix, bit for bit. The top's hand-off folder
+of release 2.2 is release 2.1's with the merged GDS. ``runs/handoff_disable.rst`` lists the files.
+
+The top's DEF of release 2.2 is release 2.1's with one comment line that names the change. Sign-off's frozen check
+refuses a start that is byte for byte the layout it judges ("frozen.start is the final layout itself"), and with the
+line it compares the two in full. A ``HISTORY`` statement, the DEF's own record, stops the database reader
+(ODB-0126).
+
+Verification
+------------
+
+The ``channel_disable`` run of both benches of the patched copy checks every result against the patched model. Its
+cases are hot channels on every link and of both parities, disables and enables again in mid-traffic by table
+writes, disabled entries with votes in their masks and a value in offset bits 14:0, disabled hits with late times,
+a reset of each level in mid-traffic with channels disabled and an access in the first cycle after each reset, in
+the chip bench a completed MBIST run and then the reload, and in the partition bench the offset banks filled
+through the BIST port with ``bist_data`` high and hits sent before any offset write. The top's ports carry no late
+count, so the chip bench checks each partition's results through a bound checker (``sector_result_check``), which
+the project's own runs include and sign-off's bench leaves out.
+
+==========================================  =========================================================================
+run                                         result
+==========================================  =========================================================================
+``make disable-bench``                      15 of 15 chip runs pass, ``channel_disable`` in 0.2 s (7,793 cycles)
+``make disable-sector-bench``               12 of 12 partition runs pass, ``channel_disable`` 273 results in 2,699
+                                            cycles
+``make disable-bench-release21``            fails as it must: ``sector 0 result 0 differs from the model: late
+                                            count 26, expected 12``
+``make disable-sector-bench-release21``     fails as it must: ``result 1 differs in the late count``
+``make disable-bench-four-state``           ``channel_disable`` passes in the four-state simulator
+model self-checks                           28 of 28 pass (``tpg_model.py --selftest`` in the copy)
+``make disable-verify``                     MBIST fault injection 36 of 36 on the changed netlists, the four-state
+                                            reset check and the scan shift through every chain of both levels pass
+``make disable-spares``                     the spare check on the change's layout passes with 6 used cells, and
+                                            both bad inputs fail on their lines
+``make disable-antenna-strict``             0 markers over 31 rules on the merged top, 15 minutes
+==========================================  =========================================================================
+
+The mutants of the new expression that the benches were tried on by hand (``valid`` stuck at either value, the
+bank select inverted, stuck or taken from the wrong stage, bit 15 read from bits 0, 8 or 14, the ``!`` lost, ``&&``
+for ``||``) all fail the partition bench and the chip bench with its checker. Bit 14 for bit 15 changes only the
+late count, so the chip bench at its ports alone misses it. Taking the mask's parity register, a copy of the
+offset's, changes nothing.
