@@ -184,3 +184,19 @@ disable-checks:
 	@$(MAKE) --no-print-directory disable-bench disable-sector-bench disable-bench-release21 \
 	    disable-sector-bench-release21
 	@$(MAKE) --no-print-directory -j 2 disable-antenna-strict disable-extra-rules
+
+# PICTURE
+# The change's nets over the partition's macros, from the nets that the stage reports routing.
+DISABLE_PICTURE_AREA = 0 200 1020 960
+doc/images/tpg_sector_disable.png: $(DISABLE_BUILD)/tpg_sector/change.odb flow/common/picture_change.tcl
+	@mkdir -p $(@D)
+	@$(call block_env,tpg_sector) DEF=$(DISABLE_BUILD)/tpg_sector/change.def IMAGE=$@ IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	    IMAGE_AREA="$(DISABLE_PICTURE_AREA)" CHANGE_NETS="$$(sed -n 's/^CHANGE: \(\S*\) [0-9.]* um of wire,.*/\1/p' \
+	    $(DISABLE_BUILD)/tpg_sector/logs/change.log | tr -d '\\')" \
+	    $(PICTURE) flow/common/picture_change.tcl > $(DISABLE_BUILD)/tpg_sector/logs/picture.log 2>&1 \
+	    || { tail -20 $(DISABLE_BUILD)/tpg_sector/logs/picture.log; exit 1; }
+	@magick $@ -colors 16 -strip PNG8:$@
+	@echo "tpg_sector: $@"
+
+.PHONY: disable-picture
+disable-picture: doc/images/tpg_sector_disable.png

@@ -42,6 +42,12 @@ disable-change`` ran the stage in 40 s at 4 threads:
    SPARES: spare_0_2_inv_2_0, spare_0_2_inv_2_1, spare_0_2_mux2_2_0, spare_0_2_mux2_2_1, spare_0_2_nor2_2_0, spare_0_2_nor2_2_1 taken by the change
    CHANGE: 3711.1 um of wire more than at the start
 
+.. image:: ../doc/images/tpg_sector_disable.png
+
+The picture (``make disable-picture``) shows the 17 nets over the partition's macros between y 200 and 960 um: the
+offset banks at the bottom, the odd mask bank above them, and the cluster at the east end of the offset banks, from
+which the nets of lane 0 run north round the mask bank to its registers.
+
 No diode was needed, so the change file names none. The long nets are those that run north from the cluster to the
 lanes' registers:
 
