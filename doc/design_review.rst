@@ -501,10 +501,14 @@ The channel disable of release 2.2 (Plan, Channel disable) was reviewed from the
      - The ``channel_disable`` runs on release 2.1's RTL, which must fail (``make disable-bench-release21``,
        ``make disable-sector-bench-release21``).
    * - K1
-     - The top's worst setup at 150 MHz is the functional reset's recovery into ``u_sum/half_votes[244]``, through
-       reset tree buffers that repair sized down to ``buf_1`` (0.43 ns edges), because the tree's nets are kept from
-       repair but its cells are not. It cost the top 0.175 ns of setup from release 2.0 (+0.833 to +0.658 ns).
+     - Release 2.1's record gave the top's worst setup at 150 MHz as the functional reset's recovery into
+       ``u_sum/half_votes[244]``, through reset tree buffers that repair sized down to ``buf_1`` (0.43 ns edges),
+       because the tree's nets are kept from repair but its cells are not, and put on it the top's loss of 0.175 ns
+       from release 2.0 (+0.833 to +0.658 ns). Read again for release 2.2, that recovery path is the first of
+       sign-off's setup report but has +3.079 ns; the worst setup path is ``u_result_fifo1/read_pointer[1]`` to
+       ``u_align/pending_pop[0]`` at +0.658 ns.
      - minor
-     - A metal-only release cannot change cells, so release 2.2 keeps it. It is the first item for the next
-       release that places the layout again: keep the reset tree's cells from repair as well as its nets.
-     - README, Known limits.
+     - A metal-only release cannot change cells, so release 2.2 keeps both. The first item for the next release
+       that places the layout again: trace the loss on the result FIFO's read pointer path, and keep the reset
+       tree's cells from sizing down as well as its nets.
+     - README, Known limits; sign-off timing of ``tpg_top_disable_150``.

@@ -150,7 +150,7 @@ DISABLE_CHECK_TARGETS = TARGETS_BUILD=$(DISABLE_TARGETS) TARGETS_LAYOUT_tpg_sect
     TARGETS_SIGNOFF_tpg_top=$(BUILD)/signoff/tpg_top_disable_150 \
     TARGETS_SIGNOFF_tpg_sector=$(BUILD)/signoff/tpg_sector_disable_150 \
     BENCH_RTL="$(addprefix $(DISABLE_SRC)/,$(BENCH_RTL))"
-DISABLE_VERIFY = VERIFY_NETLIST_tpg_sector=$(DISABLE_BUILD)/tpg_sector/change.v VERIFY_BUILD=$(DISABLE_BUILD)/verify \
+DISABLE_VERIFY = VERIFY_NETLIST_tpg_sector=$(DISABLE_HANDOFF)/tpg_sector/tpg_sector.v VERIFY_BUILD=$(DISABLE_BUILD)/verify \
     MBIST_NETLIST_LOG=runs/mbist_faults_netlist_disable.log
 DISABLE_SPARES = CHANGE_SPARES_DEF=$(DISABLE_BUILD)/tpg_sector/change.def CHANGE_SPARES_FILE=$(DISABLE_CHANGE) \
     SPARES_CHANGE_BAD=$(DISABLE_BUILD)/spares_bad

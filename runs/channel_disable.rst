@@ -131,3 +131,65 @@ bank select inverted, stuck or taken from the wrong stage, bit 15 read from bits
 for ``||``) all fail the partition bench and the chip bench with its checker. Bit 14 for bit 15 changes only the
 late count, so the chip bench at its ports alone misses it. Taking the mask's parity register, a copy of the
 offset's, changes nothing.
+
+Sign-off
+--------
+
+The four configurations of the change first ran in the working checkout. The partition's first runs failed only
+the function checks, because the patched bench was not yet in the copy (its ``channel_disable`` run did not exist),
+and ``record``. The top's first frozen run stopped at once: its DEF was byte for byte the start. After the bench
+patch, the comment line in the top's DEF and ``--record`` (commit ``7567c0a``), all four gave SIGNOFF PASS:
+
+============================  ======  ============  ===========  ==========  =========================================
+configuration                 checks  setup (ns)    hold (ns)    power (mW)  frozen, goals
+============================  ======  ============  ===========  ==========  =========================================
+``tpg_sector_disable_150``    30      +0.25532      +0.036106    30.305      13 of 13 (2 registers excepted), 17 nets
+                                      (+0.255758)   (+0.036109)  (30.280)    rerouted, 0 cells changed
+``tpg_sector_disable``        30      +0.55832      +0.036106    27.78       the same
+                                      (+0.559)      (+0.036)     (27.76)
+``tpg_top_disable_150``       31      +0.65833      +0.077271    134.56      22 of 22, 0 nets rerouted, 0 cells changed
+                                      (+0.658)      (+0.077)     (134.46)
+``tpg_top_disable``           31      +1.2643       +0.077271    123.35      the same
+                                      (+1.264)      (+0.077)     (123.25)
+============================  ======  ============  ===========  ==========  =========================================
+
+Release 2.1's figures are in brackets. The partition's setup at 150 MHz fell by 0.0004 ns and its hold by 3 fs,
+so the change's bounds (0.1 ns of setup, hold at +0.036 ns) hold. The worst paths of both levels are those of
+release 2.1. Mutants and coverage of the change's configurations:
+
+==================  ==============  ==============  ============  ==============
+level               all mutants     control         lines         branches
+==================  ==============  ==============  ============  ==============
+partition           26 of 30        18 of 20        99.4%         97.5%
+top                 27 of 30        17 of 20        97.9%         96.2%
+==================  ==============  ==============  ============  ==============
+
+The partition's survivors are release 2.1's (4, 5, 16, 24, 90 and 91). The top's are release 2.1's but one:
+survivor 105 of release 2.1 (``port_consumed`` inverted in a link of sector 3) is caught now. No mutant of the new
+expression survived. The top's bench list holds twelve runs, the most that sign-off allows, so ``vote_threshold``
+moved to the extra bench to make room for ``channel_disable``, and the top's coverage by its design bench fell from
+98.1% and 96.5% to 97.9% and 96.2%.
+
+Flat timing of the changed chip (``make disable-flat-timing``) passes in every mode: setup +0.424 ns and hold
++0.036 ns at 150 MHz (release 2.1: +0.421 and +0.036), +0.753 ns and +0.036 ns at 137.5 MHz, and from the hand-off
+files alone +1.756 ns and +0.097 ns at the typical corner. ``make disable-check-targets`` passes every target that
+sign-off does not measure, with the latency run on the patched RTL (worst 26 cycles from a hit, 25 from the last
+closing word).
+
+The top's worst path, read again
+--------------------------------
+
+Release 2.1's record named the functional reset's recovery into ``u_sum/half_votes[244]`` as the top's worst setup
+at 150 MHz. In ``tpg_top_disable_150``, whose top layout is release 2.1's, that path is the first of sign-off's
+setup report (``timing/func/slow_1p08V_125C/setup.rpt``) with +3.079 ns. The worst setup endpoints in sign-off's
+table of the same corner are:
+
+.. code-block:: text
+
+   setup  0.658326  u_align/pending_pop[0]$_DFFE_PN0P_/D  from u_result_fifo1/read_pointer[1]$_DFFE_PN0P_/Q
+   setup  0.659712  u_align/pending_pop[1]$_DFFE_PN0P_/D  from u_result_fifo1/read_pointer[1]$_DFFE_PN0P_/Q
+   setup  0.734950  u_sum/half_mult[9]$_DFF_PN0_/D        from u_result_fifo0/read_pointer[0]$_DFFE_PN0P_/Q
+
+The result FIFO's read pointer into the alignment's pop is the class that bound the top during the 150 MHz work.
+Why it lost 0.175 ns from release 2.0 was not traced; a metal-only release cannot move or size cells, so it stays
+the first item for the next release that places the layout again (README, Known limits).

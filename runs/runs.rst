@@ -396,3 +396,21 @@ area the cell area without fill (um2). The first column gives the title of the r
      - 0
      - 0
      - n/a
+   * - Channel disable, release 2.2 (150 MHz partition, metal-only change)
+     - ``f0aa086``
+     - release
+     - +0.255
+     - 0
+     - +0.036 (fast)
+     - 0
+     - 0
+     - 397,838
+   * - Channel disable, release 2.2 (150 MHz top)
+     - ``f0aa086``
+     - release
+     - +0.658
+     - 0
+     - +0.077 (fast)
+     - 0
+     - 0
+     - n/a

@@ -155,6 +155,11 @@ functional reset's recovery into ``u_sum/half_votes[244]``, whose tree buffers r
 last three levels (the tree's nets are kept from buffering, not its cells from sizing), so the reset reaches the
 registers with 0.43 ns edges. It passes, and was left as it stands.
 
+Correction, read again for release 2.2: the recovery path into ``u_sum/half_votes[244]`` is the first path of
+sign-off's setup report, but it has +3.079 ns. The worst setup endpoint, +0.658 ns, is
+``u_align/pending_pop[0]`` from ``u_result_fifo1/read_pointer[1]``, and the loss since release 2.0 is not traced
+(run record Channel disable).
+
 Release 2.1
 -----------
 

@@ -103,10 +103,14 @@ top. The integration notes list every cluster's place and say how a metal-only c
 
 ## Known limits
 
-- First for the next release that places the layout again: the top's worst setup at 150 MHz, +0.658 ns, is the
-  functional reset's recovery into `u_sum/half_votes[244]`, through reset tree buffers that repair sized down to
-  `buf_1` (0.43 ns edges), because the tree's nets are kept from repair but its cells are not. It cost the top
-  0.175 ns from release 2.0 (+0.833 ns). A metal-only release cannot change cells, so release 2.2 keeps it.
+- First for the next release that places the layout again: the top's setup at 150 MHz fell from +0.833 ns in
+  release 2.0 to +0.658 ns in release 2.1, and release 2.2 keeps it, since a metal-only release cannot move or size
+  cells. Release 2.1's record put the loss on the functional reset's recovery into `u_sum/half_votes[244]`, through
+  reset tree buffers that repair sized down to `buf_1` (0.43 ns edges, because the tree's nets are kept from repair
+  but its cells are not). That path is the first of sign-off's setup report, but it has +3.079 ns. The worst
+  setup path is `u_result_fifo1/read_pointer[1]` to `u_align/pending_pop[0]` (+0.658 ns, in `func` and `mbist`),
+  the class that bound the top during the 150 MHz work, and the cause of its loss since release 2.0 is not traced.
+  The reset tree's cells should still be kept from sizing down.
 - The partition's hold margin is thin, +0.036 ns at the fast corner on a scan path. The ECO round puts a delay
   cell at each of 154 SRAM inputs that hold less than 0.2 ns, because its own estimate of a rerouted net read such an
   input up to 0.1 ns better than the routed net (Spare cells, run 2).
