@@ -193,3 +193,43 @@ table of the same corner are:
 The result FIFO's read pointer into the alignment's pop is the class that bound the top during the 150 MHz work.
 Why it lost 0.175 ns from release 2.0 was not traced; a metal-only release cannot move or size cells, so it stays
 the first item for the next release that places the layout again (README, Known limits).
+
+Release 2.2
+-----------
+
+Release 2.2 is cut from ``ba5440b``. A clean clone of ``f0aa086``, whose flow files ``ba5440b`` keeps, ran ``make
+handoff disable-layout``: both levels of release 2.1 and release 2.2's change, hand-off and top views came out bit
+for bit as in the working checkout (``eco.gds`` ``45b8d96b921a``, top ``final.gds`` ``53eb43628bd0``, change
+``change.def`` ``a67ef8d6ded0`` and ``change.gds`` ``4d3aca03229d``, the merged top ``b8f63bcc94ab``, and every file
+of ``build/disable/handoff``). A checkout of ``ba5440b`` beside the project's lock, with that build, then ran
+``signoff run --release`` for all eight configurations, three at a time at ``-j 4``, in 43 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS tpg_sector_disable_150: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS tpg_sector_disable: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS tpg_top_disable_150: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PASS tpg_top_disable: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PASS tpg_sector_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tpg_sector: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tpg_top_150: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS tpg_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Their timing and power equal the recorded figures. ``make disable-checks`` then passed in the same checkout: flat
+timing at both grades and from the hand-off files, the target checks, the netlist runs on the hand-off folder's
+netlist (the MBIST log differs from the working checkout's only in the netlist's path, with the same digest), the
+spare check and its bad inputs, both equivalence targets, the path table (the same file), the benches and the two
+runs that must fail, the strict antenna run (0 markers, 14 minutes) and the kit's extra DRC rules on the merged top
+(``PASS  drc  3 of 3 items passed, 2331 s``). CI at ``a028a5f`` passed 6 of 6 steps in 11 minutes with no HOME set.
+
+Not run or open
+---------------
+
+- ``make signoff`` as one command in a clean clone: the release build ran ``make handoff disable-layout``, the eight
+  release runs and ``make disable-checks``, but not release 2.1's own checks again (they passed at ``10b7893``,
+  and the files they read are bit for bit the same).
+- The chip bench judges the late count only through the bound checker, which sign-off's bench leaves out.
+- The top's DEF carries one comment line so that sign-off's frozen check compares it with release 2.1's.
+- The partition's patched bench releases the links while ``rst_n`` is low at a reset event, so the first ready
+  cycle after a reset carries the next word; release 2.1's runs on main keep the old event.
+- The cause of the top's setup loss since release 2.0 is not traced (K1).

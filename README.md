@@ -20,8 +20,17 @@ offset entry disables the channel, and a disabled hit counts in no bin and in no
 disable; Plan, Channel disable). Six spare cells of one cluster and 17 rerouted nets make it, with every cell, its
 place, the fill and every other wire of release 2.1 kept, and the top's own layout unchanged. Main keeps release
 2.1's RTL, testbench and cases; the change's RTL, model, benches and cases are `eco/channel_disable.patch`, which
-make applies to a copy. The change's nets are drawn in `doc/images/tpg_sector_disable.png`. In the working checkout the four configurations of the change passed sign-off
-(SIGNOFF PASS) and every check of the project passed; the release runs in a clean clone are under way.
+make applies to a copy. The change's nets are drawn in `doc/images/tpg_sector_disable.png`.
+
+Release 2.2 is cut from commit `ba5440b`. A clean clone of `f0aa086`, whose flow files `ba5440b` keeps, rebuilt both
+levels of release 2.1 and release 2.2's change, hand-off and top views (`make handoff disable-layout`) bit for bit as
+in the working checkout. From a checkout of `ba5440b` with that build, `signoff run --release` gave SIGNOFF PASS for
+all eight configurations: `tpg_sector_disable_150`, `tpg_sector_disable`, `tpg_top_disable_150` and
+`tpg_top_disable` of release 2.2, and release 2.1's `tpg_sector_150`, `tpg_sector`, `tpg_top_150` and `tpg_top`
+again. `make disable-checks` passed there too, the kit's extra DRC rules on the merged top (39 minutes) among
+them. CI at `a028a5f` passed 6 of 6 steps in 11 minutes with no HOME set. The release 2.2 table
+below comes from those runs. `make signoff`, which now runs both releases, was not run as one command for release
+2.2 (run record Channel disable, Not run or open).
 
 Release 2.1, with spare cell clusters in both levels, is cut from commit `10b7893` and signed off: a clean clone of
 it passed `make signoff` with no thread count, and `signoff run --release` gave SIGNOFF PASS for `tpg_sector_150`,
@@ -35,8 +44,8 @@ estimate, which a 150 MHz part sets to 200/3 (0x4223) after each reset and MBIST
 
 ### Release 2.2 targets
 
-Figures from the working checkout's runs at `7567c0a` (sign-off with `--record`) and `f0aa086` (the project's own
-checks); the release runs follow in a clean clone. Release 2.1's figures stand beside them in brackets.
+Sign-off figures from the release runs, which equal the working checkout's recorded runs of `7567c0a`; the project's
+own checks from the release build at `ba5440b`. Release 2.1's figures stand beside them in brackets.
 
 | target | specification | measured | from | status |
 |---|---|---|---|---|
@@ -53,7 +62,7 @@ checks); the release runs follow in a clean clone. Release 2.1's figures stand b
 | mutants and coverage | release bars | partition 26 of 30, 18 of 20, 99.4% and 97.5%; top 27 of 30, 17 of 20, 97.9% and 96.2% (the top's list moves `vote_threshold` to the extra bench to hold `channel_disable`) | sign-off | met |
 | netlist runs | scan, reset, MBIST on the changed hand-off netlists | every chain of both levels shifts; the four-state reset check passes; MBIST 36 of 36 | `make disable-verify`, `runs/mbist_faults_netlist_disable.log` | met |
 | spares | the change's cells used, every other spare to the plan | 6 used, 654 other spare cells held; both bad inputs fail | `make disable-spares` | met |
-| DRC, LVS, antennas | clean | both levels clean in sign-off; strict antenna run on the merged top 0 markers; the kit's extra rules on the merged top EXTRA_RULES | sign-off, `make disable-antenna-strict`, `make disable-extra-rules` | met |
+| DRC, LVS, antennas | clean | both levels clean in sign-off; strict antenna run on the merged top 0 markers; the kit's extra rules on the merged top clean (39 minutes) | sign-off, `make disable-antenna-strict`, `make disable-extra-rules` | met |
 
 ### Spare cells
 
