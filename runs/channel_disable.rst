@@ -225,9 +225,10 @@ runs that must fail, the strict antenna run (0 markers, 14 minutes) and the kit'
 Not run or open
 ---------------
 
-- ``make signoff`` as one command in a clean clone: the release build ran ``make handoff disable-layout``, the eight
-  release runs and ``make disable-checks``, but not release 2.1's own checks again (they passed at ``10b7893``,
-  and the files they read are bit for bit the same).
+- ``make signoff`` as one command ran after the cut, in a clean clone of ``dc8176c`` with ``THREADS=8``: exit 0 in
+  151 minutes, both releases' sign-off runs SIGNOFF PASS (without ``--release``, and without the lock check,
+  since that clone lies away from the lock), every project check of both releases passed, the GDS files had the
+  digests above and no committed record changed.
 - The chip bench judges the late count only through the bound checker, which sign-off's bench leaves out.
 - The top's DEF carries one comment line so that sign-off's frozen check compares it with release 2.1's.
 - The partition's patched bench releases the links while ``rst_n`` is low at a reset event, so the first ready

@@ -29,8 +29,9 @@ all eight configurations: `tpg_sector_disable_150`, `tpg_sector_disable`, `tpg_t
 `tpg_top_disable` of release 2.2, and release 2.1's `tpg_sector_150`, `tpg_sector`, `tpg_top_150` and `tpg_top`
 again. `make disable-checks` passed there too, the kit's extra DRC rules on the merged top (39 minutes) among
 them. CI at `a028a5f` passed 6 of 6 steps in 11 minutes with no HOME set. The release 2.2 table
-below comes from those runs. `make signoff`, which now runs both releases, was not run as one command for release
-2.2 (run record Channel disable, Not run or open).
+below comes from those runs. After the cut, a clean clone of `dc8176c` (records only since `ba5440b`) also passed `make signoff THREADS=8`
+as one command, both releases, in 151 minutes: exit 0, every build file bit for bit the same and no committed
+record changed (its sign-off runs leave out the lock check, since that clone lies away from the lock).
 
 Release 2.1, with spare cell clusters in both levels, is cut from commit `10b7893` and signed off: a clean clone of
 it passed `make signoff` with no thread count, and `signoff run --release` gave SIGNOFF PASS for `tpg_sector_150`,
