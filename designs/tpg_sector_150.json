@@ -51,7 +51,8 @@
       "+test=bist",
       "+test=bursts",
       "+test=forward",
-      "+test=timing"
+      "+test=timing",
+      "+test=channel_disable"
     ],
     "timescale": "1ns/1ps"
   },

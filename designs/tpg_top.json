@@ -67,7 +67,7 @@
       "+test=mbist",
       "+test=config",
       "+test=model_trace",
-      "+test=vote_threshold"
+      "+test=channel_disable"
     ],
     "timescale": "1ns/1ps"
   },

@@ -23,6 +23,11 @@ PACKET = 4                   # event kind of a completed configuration packet
 # LOCAL TIME ESTIMATE
 STEP_RESET = 0x488B          # 72 + 8/11 units, one period at 137.5 MHz
 
+# TABLES
+CHANNEL_DISABLE = 0x8000     # offset entry bit that disables the channel, from release 2.2
+OFFSET_ALL_ONES = 0xFFFF
+MASK_ALL_ONES = (1 << CANDIDATES) - 1
+
 
 @dataclass
 class SectorResult:
@@ -71,6 +76,7 @@ class HitCounts:
     binned: int = 0          # in emitted results
     open: int = 0            # in bins still open at the end
     waiting: int = 0         # after the final frontier, still in a FIFO
+    disabled: int = 0        # read a disabled offset entry, counted nowhere
 
     @property
     def accepted(self):
@@ -78,7 +84,7 @@ class HitCounts:
 
     def __add__(self, other):
         return HitCounts(*(getattr(self, name) + getattr(other, name)
-                           for name in ("discarded", "late", "binned", "open", "waiting")))
+                           for name in ("discarded", "late", "binned", "open", "waiting", "disabled")))
 
 
 @dataclass
@@ -136,6 +142,14 @@ def advance_estimate(time, fraction, step, cycles=1):
             time += whole
         fraction = total & 0xF
     return time, fraction
+
+
+def bist_tables(background):
+    """Offsets and masks of a sector whose four banks were written through the BIST port with one background bit
+    at every address. A background of 1 sets bit 15 of every offset entry, so every channel is disabled."""
+    offset = OFFSET_ALL_ONES if background else 0
+    mask = MASK_ALL_ONES if background else 0
+    return [offset] * CHANNELS, [mask] * CHANNELS
 
 
 def _spread(mask):
@@ -208,8 +222,9 @@ def _decode_links(link_streams):
 
 
 def simulate_sector(link_streams, offsets=None, masks=None, link_enable=0b1111, watchdog_limit=16,
-                    estimate_step=STEP_RESET):
-    """Results of one sector for its four link streams (lists of 32-bit words)."""
+                    estimate_step=STEP_RESET, channel_disable=True):
+    """Results of one sector for its four link streams (lists of 32-bit words). With channel_disable false the
+    sector is that of release 2.1, which takes all 16 bits of an offset entry as the offset."""
     link_streams = list(link_streams) + [[]] * (LINKS - len(link_streams))
     offsets = list(offsets) if offsets is not None else [0] * CHANNELS
     masks = list(masks) if masks is not None else [0] * CHANNELS
@@ -277,6 +292,9 @@ def simulate_sector(link_streams, offsets=None, masks=None, link_enable=0b1111, 
             counts.waiting += 1
             continue
         close_until(time)
+        if channel_disable and offsets[detail] & CHANNEL_DISABLE:
+            counts.disabled += 1
+            continue
         corrected = time - offsets[detail]
         if corrected < start_time + closed * BIN_WIDTH:
             bins.setdefault(closed, _Bin()).late_hits += 1

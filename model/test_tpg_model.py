@@ -4,9 +4,11 @@ from link_words import (
     CHANNELS, TIME_MODULUS, decode_word, encode_data, encode_header, encode_hit, encode_marker, encode_start,
     mask_packet, offset_packet, ring_entry, ring_entry_packet, sector_register_packet, top_register_packet,
 )
-from sector import STEP_RESET, SectorResult, advance_estimate, simulate_sector, step_register
+from sector import STEP_RESET, SectorResult, advance_estimate, bist_tables, simulate_sector, step_register
 from top import Primitive, simulate_top
-from tpg_model import expected_hits_accepted, expected_primitive_words, run_chip, simulate_chip
+from tpg_model import (
+    expected_hits_accepted, expected_primitive_words, hit_counts, run_chip, simulate_chip, tables_after_mbist,
+)
 
 
 def stream(*items):
@@ -460,3 +462,67 @@ def test_top_write_during_traffic():
     results, primitives = simulate_chip(link_streams)
     assert [len(r) for r in results] == [4, 4, 4, 4]
     assert [(p.bin, p.multiplicity) for p in primitives] == [(0, 16)]
+
+
+# CHANNEL DISABLE
+def test_channel_disable():
+    # channels 30, 31 and 33 are disabled with different low bits, 32 shares entry 16 with the disabled 33
+    offsets, masks = tables(offsets={30: 0x8000, 31: 0x812C, 32: 200, 33: 0xFFFF},
+                            masks={30: 0b1, 31: 0b10, 32: 0b100, 33: 0xFFFF_FFFF})
+    links = [
+        [encode_start(1000), encode_hit(30, 1000), encode_hit(30, 1300), encode_marker(2500)],
+        [encode_start(1000), encode_hit(31, 1100), encode_hit(32, 1100), encode_hit(32, 1300), encode_marker(2500)],
+        [encode_start(1000), encode_hit(33, 1250), encode_hit(32, 1450), encode_marker(2500)],
+        [encode_start(1000), encode_hit(31, 1251), encode_hit(33, 1900), encode_marker(2500)],
+    ]
+    output = simulate_sector(links, offsets, masks)
+    assert [(r.bin, r.late, r.multiplicity, r.votes[2], sum(r.votes)) for r in output.results] == [
+        (0, 1, 1, 1, 1), (1, 0, 1, 1, 1), (2, 0, 0, 0, 0), (3, 0, 0, 0, 0)]
+    assert (output.counts.disabled, output.counts.late, output.counts.binned) == (6, 1, 2)
+    assert output.counts.accepted == 3
+
+    # release 2.1 takes the entries as offsets of 32768 and more, so every such hit is late
+    output = simulate_sector(links, offsets, masks, channel_disable=False)
+    assert [(r.late, r.multiplicity) for r in output.results] == [(6, 1), (1, 1), (0, 0), (0, 0)]
+    assert output.counts.disabled == 0
+
+
+def test_channel_disable_written():
+    offsets, masks = tables(offsets={40: 100}, masks={40: 0b1000})
+    quiet = [encode_start(0), encode_marker(250), encode_marker(500), encode_marker(750), encode_marker(2000)]
+    link0 = ([encode_start(0), encode_hit(40, 150), encode_marker(250)] + offset_packet(40, 0x8064)
+             + [encode_marker(250), encode_hit(40, 400), encode_marker(500)] + offset_packet(40, 0x0064)
+             + [encode_marker(500), encode_hit(40, 650), encode_hit(40, 700), encode_marker(2000)])
+    output = simulate_sector([link0, quiet, quiet, quiet], offsets, masks)
+    assert [(r.bin, r.multiplicity, r.votes[3]) for r in output.results[:3]] == [(0, 1, 1), (1, 0, 0), (2, 2, 2)]
+    assert output.offsets[40] == 0x0064
+    assert output.counts.disabled == 1
+
+    # the tables of one run, kept through a reset, start the next
+    chip = run_chip([[encode_start(0)] + offset_packet(40, 0x8000) + [encode_marker(2000)]] + [quiet] * 15)
+    kept = {"offsets": [sector.offsets for sector in chip.sectors], "masks": [masks] * 4}
+    streams = [[encode_start(0), encode_hit(40, 300), encode_marker(2000)]] * 16
+    assert hit_counts(streams, kept).disabled == 4
+    assert hit_counts(streams, kept).binned == 12
+
+
+def test_tables_after_bist_and_mbist():
+    links = [[encode_start(0)] + [encode_hit(channel, 100 + channel) for channel in range(4 * n, 4 * n + 4)]
+             + [encode_marker(1500)] for n in range(4)]
+    offsets, masks = bist_tables(1)
+    assert (offsets[0], offsets[511], masks[0], masks[511]) == (0xFFFF, 0xFFFF, 0xFFFF_FFFF, 0xFFFF_FFFF)
+    output = simulate_sector(links, offsets, masks)
+    assert sum(r.multiplicity + r.late for r in output.results) == 0
+    assert output.counts.disabled == 16
+
+    # an offset write enables its channel, which then votes for every candidate
+    links[0] = links[0][:1] + offset_packet(2, 5) + [encode_marker(0)] + links[0][1:]
+    output = simulate_sector(links, offsets, masks)
+    assert (output.results[0].multiplicity, output.results[0].votes) == (1, [1] * 32)
+    assert bist_tables(0) == ([0] * CHANNELS, [0] * CHANNELS)
+
+    # a completed MBIST run enables every channel at offset 0 with no votes
+    streams = [[encode_start(0), encode_hit(7, 240), encode_marker(1500)]] + [[encode_start(0),
+                                                                                 encode_marker(1500)]] * 15
+    chip = run_chip(streams, tables_after_mbist(), {"threshold": 1})
+    assert [(p.bin, p.multiplicity, p.candidate, p.vote, p.entry) for p in chip.primitives] == [(0, 1, 0, 0, 0)]

@@ -44,8 +44,14 @@ def _ring_word(entry):
     return (radius << 32) | (centre_y << 16) | centre_x
 
 
-def run_chip(link_streams, tables=None, registers=None):
-    """Both levels for 16 link streams, given as 4 x 4 lists or as 16 lists indexed 4s+n."""
+def tables_after_mbist():
+    """Every table after a completed MBIST run, which ends on a zero background: each channel enabled at offset 0."""
+    return {"offsets": [0] * CHANNELS, "masks": [0] * CHANNELS, "ring": [0] * ENTRIES}
+
+
+def run_chip(link_streams, tables=None, registers=None, channel_disable=True):
+    """Both levels for 16 link streams, given as 4 x 4 lists or as 16 lists indexed 4s+n. With channel_disable
+    false the sectors are those of release 2.1."""
     tables = tables or {}
     registers = registers or {}
     offsets = _per_sector(tables.get("offsets"), [0] * CHANNELS)
@@ -54,7 +60,8 @@ def run_chip(link_streams, tables=None, registers=None):
     estimate_step = _per_sector(registers.get("estimate_step"), STEP_RESET)
     ring_table = [_ring_word(entry) for entry in tables.get("ring", [0] * ENTRIES)]
 
-    sectors = [simulate_sector(streams, offsets[s], masks[s], link_enable[s], estimate_step=estimate_step[s])
+    sectors = [simulate_sector(streams, offsets[s], masks[s], link_enable[s], estimate_step=estimate_step[s],
+                               channel_disable=channel_disable)
                for s, streams in enumerate(_group_links(link_streams))]
     top = simulate_top(
         [sector.results for sector in sectors],

@@ -77,4 +77,5 @@ files = ["rtl/tpg_sram_1p_256x48.sv", "rtl/tpg_sram_1p_256x64.sv", "rtl/top_cred
 timescale = "1ns/1ps"
 plusargs = ["+test=workload", "+test=burst_gap", "+test=wrap", "+test=latency", "+test=reset", "+test=silent",
             "+test=watchdog", "+test=backpressure +seed=1", "+test=backpressure +seed=2", "+test=mbist",
-            "+test=config", "+test=model_trace", "+test=vote_threshold", "+test=estimate_step"]
+            "+test=config", "+test=model_trace", "+test=vote_threshold", "+test=estimate_step",
+            "+test=channel_disable"]

@@ -27,3 +27,8 @@ uncertainty_ns = [0.05, 0.22]
 figure = "die_area_um2"
 min = 1320000
 max = 1400000
+
+# Power of the partition on the workload at 6.6667 ns, about 4% below release 2.2.
+[[goal]]
+figure = "power_mw"
+max = 29.1

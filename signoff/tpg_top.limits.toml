@@ -41,3 +41,8 @@ min = 8.0
 [[goal]]
 figure = "die_area_um2"
 max = 9250000
+
+# Power of the core on the workload at 7.2727 ns, each partition counted once, about 4% below release 2.2.
+[[goal]]
+figure = "power_mw"
+max = 118.5

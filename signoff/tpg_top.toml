@@ -43,7 +43,7 @@ lib = { slow = "build/tpg_sector/views/tpg_sector_slow.lib", typical = "build/tp
 top = "tpg_tb"
 files = ["tb/tpg_tb_link.sv", "tb/tpg_tb_monitor.sv", "tb/tpg_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=backpressure +seed=2", "+test=estimate_step"]
+plusargs = ["+test=backpressure +seed=2", "+test=estimate_step", "+test=vote_threshold"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -42,3 +42,8 @@ min = 8.0
 [[goal]]
 figure = "die_area_um2"
 max = 9250000
+
+# Power of the core on the workload at 6.6667 ns, each partition counted once, about 4% below release 2.2.
+[[goal]]
+figure = "power_mw"
+max = 129.2

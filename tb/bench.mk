@@ -17,10 +17,10 @@ BENCH_KIT := \
 	$(CELL_MODELS)/sg13g2_stdcell.v \
 	$(CELL_MODELS)/sg13g2_udp.v
 BENCH_TB := tb/tpg_tb_link.sv tb/tpg_tb_monitor.sv tb/tpg_tb.sv
-# The design's invariants, the SRAM enable rule and the estimate's rule, bound into the design for the project's own
-# runs
+# The design's invariants, the SRAM enable rule, the estimate's rule and the partitions' results, bound into the
+# design for the project's own runs
 BENCH_CHECKS := tests/checks/sram_enable_rule.sv tests/checks/invariant.sv tests/checks/ring_tag_check.sv \
-	tests/checks/estimate_rule.sv tests/checks/bind_checks.sv
+	tests/checks/estimate_rule.sv tests/checks/sector_result_check.sv tests/checks/bind_checks.sv
 BENCH_FILES := $(BENCH_RTL) $(BENCH_KIT) $(BENCH_TB) $(BENCH_CHECKS)
 
 # RUNS
@@ -39,7 +39,8 @@ BENCH_RUNS ?= \
 	test=config \
 	test=model_trace \
 	test=vote_threshold \
-	test=estimate_step
+	test=estimate_step \
+	test=channel_disable
 
 bench_plusargs = $$(echo +$(1) | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS)
 

@@ -17,7 +17,7 @@ SECTOR_BENCH_TB := tb/sector_tb.sv
 SECTOR_BENCH_FILES := $(SECTOR_BENCH_RTL) $(SECTOR_BENCH_KIT) $(SECTOR_BENCH_TB)
 
 # RUNS
-SECTOR_BENCH_RUNS ?= workload traffic wrap watchdog credits config reset bist bursts forward timing
+SECTOR_BENCH_RUNS ?= workload traffic wrap watchdog credits config reset bist bursts forward timing channel_disable
 
 # VERILATOR
 SECTOR_BENCH_BINARY := $(SECTOR_BENCH_BUILD)/verilator/sector_tb
@@ -45,9 +45,9 @@ sector-bench: $(SECTOR_BENCH_BINARY)
 		milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 		last=$$(grep -v "^- " $$log | tail -n 1); \
 		if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" $$log; then \
-			printf "%-10s PASS %6d ms  %s\n" $$run $$milliseconds "$$(grep -h 'checked in' $$log)"; \
+			printf "%-16s PASS %6d ms  %s\n" $$run $$milliseconds "$$(grep -h 'checked in' $$log)"; \
 		else \
-			printf "%-10s FAIL %6d ms  %s\n" $$run $$milliseconds "$$(grep -m 1 ERROR $$log)"; failed=1; \
+			printf "%-16s FAIL %6d ms  %s\n" $$run $$milliseconds "$$(grep -m 1 ERROR $$log)"; failed=1; \
 		fi; \
 	done; \
 	exit $$failed

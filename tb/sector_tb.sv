@@ -1,4 +1,10 @@
 // Testbench of the partition tpg_sector, checked against the reference model's results.
+
+// Case folder, seen from the folder that the run starts in. A copy of the tree run from another root defines its own.
+`ifndef TPG_SECTOR_CASES
+`define TPG_SECTOR_CASES "tests/sector_cases"
+`endif
+
 module sector_tb;
   import tpg_pkg::*;
 
@@ -26,6 +32,7 @@ module sector_tb;
 
   localparam int EVENT_RESET = 1;
   localparam int EVENT_BIST = 2;
+  localparam int EVENT_BIST_FILL = 3;
 
   // expected entry kinds
   localparam logic [3:0] REQUIRED = 4'd0;
@@ -85,10 +92,11 @@ module sector_tb;
     for (int i = 0; i < WRITE_ENTRIES; i++) writes[i] = {NONE, 64'd0};
     for (int i = 0; i < SETTINGS; i++) settings[i] = '0;
     for (int n = 0; n < LINKS; n++)
-      $readmemh($sformatf("tests/sector_cases/%s/link_%0d.hex", test, n), streams, n * ENTRIES, n * ENTRIES + ENTRIES - 1);
-    $readmemh($sformatf("tests/sector_cases/%s/results.hex", test), results);
-    $readmemh($sformatf("tests/sector_cases/%s/writes.hex", test), writes);
-    $readmemh($sformatf("tests/sector_cases/%s/settings.hex", test), settings);
+      $readmemh($sformatf("%s/%s/link_%0d.hex", `TPG_SECTOR_CASES, test, n), streams, n * ENTRIES,
+                n * ENTRIES + ENTRIES - 1);
+    $readmemh($sformatf("%s/%s/results.hex", `TPG_SECTOR_CASES, test), results);
+    $readmemh($sformatf("%s/%s/writes.hex", `TPG_SECTOR_CASES, test), writes);
+    $readmemh($sformatf("%s/%s/settings.hex", `TPG_SECTOR_CASES, test), settings);
     result_count = 0;
     while (result_count < RESULT_ENTRIES && results[result_count][227:224] != NONE) result_count++;
     write_count = 0;
@@ -117,6 +125,18 @@ module sector_tb;
                      value[205:202], value[201:192]);
     for (int c = 0; c < CANDIDATES; c++) text = {text, $sformatf(" %0d", value[6*c +: 6])};
     return text;
+  endfunction
+
+  function automatic string differing_fields(input logic [RESULT_BITS-1:0] value,
+                                             input logic [RESULT_BITS-1:0] expected);
+    string text;
+    text = "";
+    if (value[223:212] !== expected[223:212]) text = {text, " the bin number,"};
+    if (value[211:206] !== expected[211:206]) text = {text, " the late count,"};
+    if (value[205:202] !== expected[205:202]) text = {text, " the link flags,"};
+    if (value[201:192] !== expected[201:192]) text = {text, " the multiplicity,"};
+    if (value[191:0] !== expected[191:0]) text = {text, " the votes,"};
+    return text.substr(0, text.len() - 2);
   endfunction
 
   // EVENTS
@@ -185,6 +205,23 @@ module sector_tb;
     bist_idle(2);
   endtask
 
+  // Every address written with bist_data high through port A, which reaches all four macros, and read back
+  // through port B. Every offset entry then has bit 15 set.
+  task automatic bist_fill();
+    repeat (40) @(posedge clk);
+    bist_mode <= 1'b1;
+    bist_idle(10);
+    bist_enable <= 1'b1;
+    bist_idle(3);
+    for (int a = 0; a < 256; a++) bist_access(1'b1, 1'b0, a, 1'b1, 1'b0);
+    for (int a = 0; a < 256; a++) bist_access(1'b0, 1'b1, a, 1'b1, 1'b0);
+    bist_idle(6);
+    bist_enable <= 1'b0;
+    bist_idle(3);
+    bist_mode <= 1'b0;
+    bist_idle(2);
+  endtask
+
   task automatic reset_pulse();
     repeat (3) @(posedge clk);
     #(period_ns / 3.0);
@@ -209,6 +246,7 @@ module sector_tb;
       wait (event_requests > events_done);
       if (event_code == EVENT_RESET) reset_pulse();
       else if (event_code == EVENT_BIST) bist_test();
+      else if (event_code == EVENT_BIST_FILL) bist_fill();
       events_done++;
     end
   end
@@ -529,8 +567,9 @@ module sector_tb;
       return;
     end
     if (value !== results[result_index][223:0])
-      fail($sformatf("result %0d\n  expected %s\n  received %s", result_index,
-                     describe(results[result_index][223:0]), describe(value)));
+      fail($sformatf("result %0d differs in%s\n  expected %s\n  received %s", result_index,
+                     differing_fields(value, results[result_index][223:0]), describe(results[result_index][223:0]),
+                     describe(value)));
     result_index++;
   endtask
 
@@ -657,9 +696,11 @@ module sector_tb;
         event_code = int'(streams[pointer[0]][43:32]);
         event_requests++;
       end
-      if (event_busy && events_done == event_requests) begin
-        event_busy = 1'b0;
-        for (int n = 0; n < LINKS; n++) begin
+      // A reset releases the links while rst_n is low, so that the first cycle with link_ready high after it
+      // carries each link's next word instead of the marker that the link held.
+      if (event_busy && (events_done == event_requests || event_code == EVENT_RESET && rst_n === 1'b0)) begin
+        if (events_done == event_requests) event_busy = 1'b0;
+        for (int n = 0; n < LINKS; n++) if (waiting[n]) begin
           waiting[n] = 1'b0;
           released[n] = 1'b1;
         end
@@ -678,7 +719,7 @@ module sector_tb;
           if (word[31:30] == TYPE_HIT) hits_taken++;
           progress = 1'b1;
         end
-        if (link_valid[n] && !transfer) continue;
+        if (link_valid[n] && !transfer && !(rst_n === 1'b0 && released[n])) continue;
         valid_next[n] = 1'b0;
         decided = 1'b0;
         for (int step = 0; step < 8 && !decided; step++) begin

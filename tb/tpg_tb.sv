@@ -1,4 +1,10 @@
 // Self-checking top-level testbench of the trigger primitive generator.
+
+// Case folder, seen from the folder that the run starts in. A copy of the tree run from another root defines its own.
+`ifndef TPG_CASES
+`define TPG_CASES "tests/cases"
+`endif
+
 module tpg_tb;
   import tpg_pkg::*;
 
@@ -523,6 +529,15 @@ module tpg_tb;
     mbist_exit();
   endtask
 
+  // COMPLETED MBIST
+  // A full test leaves every table at zero, so the links load them again after it.
+  task automatic run_mbist_full();
+    wait_trigger(TRIGGER_EVENT);
+    mbist_enter();
+    mbist_test(20000, 1'b1);
+    mbist_exit();
+  endtask
+
   // LONG BACK-PRESSURE
   task automatic run_backpressure();
     longint held;
@@ -640,7 +655,7 @@ module tpg_tb;
 
     stall_lengths[0] = '0;
     stall_lengths[1] = '0;
-    $readmemh($sformatf("tests/cases/%s/stall.hex", test), stall_lengths);
+    $readmemh($sformatf("%s/%s/stall.hex", `TPG_CASES, test), stall_lengths);
     if (!$value$plusargs("stall=%s", which)) begin
       which = "limit";
     end
@@ -722,7 +737,7 @@ module tpg_tb;
     if (!$value$plusargs("ready_percent=%d", ready_percent)) begin
       case (test)
         "backpressure": ready_percent = 55;
-        "reset", "mbist": ready_percent = 75;
+        "reset", "mbist", "channel_disable": ready_percent = 75;
         "burst_gap": ready_percent = 80;
         "config", "vote_threshold": ready_percent = 85;
         "silent": ready_percent = 90;
@@ -811,6 +826,11 @@ module tpg_tb;
         run_reset();
         run_mbist_entry();
         run_mbist_entry();
+      end
+      "channel_disable": begin
+        run_reset();
+        run_mbist_entry();
+        run_mbist_full();
       end
       default: begin
       end

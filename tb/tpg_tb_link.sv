@@ -1,4 +1,10 @@
 // Link driver that plays one link's entries from its case file.
+
+// Case folder, seen from the folder that the run starts in. A copy of the tree run from another root defines its own.
+`ifndef TPG_CASES
+`define TPG_CASES "tests/cases"
+`endif
+
 module tpg_tb_link #(
   parameter int INDEX = 0,
   parameter int DEPTH = 32768
@@ -57,7 +63,7 @@ module tpg_tb_link #(
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
     end
-    path = $sformatf("tests/cases/%s/link_%02d.hex", test, INDEX);
+    path = $sformatf("%s/%s/link_%02d.hex", `TPG_CASES, test, INDEX);
     $readmemh(path, entries);
   end
 

@@ -1,4 +1,10 @@
 // Primitive monitor: compares every primitive with the expected list and checks the latency probes.
+
+// Case folder, seen from the folder that the run starts in. A copy of the tree run from another root defines its own.
+`ifndef TPG_CASES
+`define TPG_CASES "tests/cases"
+`endif
+
 module tpg_tb_monitor #(
   parameter int LINKS = 16,
   parameter int DEPTH = 16384,
@@ -77,8 +83,8 @@ module tpg_tb_monitor #(
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
     end
-    $readmemh($sformatf("tests/cases/%s/expected.hex", test), entries);
-    $readmemh($sformatf("tests/cases/%s/latency.hex", test), probes);
+    $readmemh($sformatf("%s/%s/expected.hex", `TPG_CASES, test), entries);
+    $readmemh($sformatf("%s/%s/latency.hex", `TPG_CASES, test), probes);
     for (int i = 0; i < PROBED; i++) begin
       if (probes[i] != '1 && int'(probes[i][219:204]) < DEPTH) begin
         probe_row[int'(probes[i][219:204])] = i;

@@ -11,8 +11,8 @@ CASES = ROOT / "tests" / "cases"
 sys.path.insert(0, str(ROOT / "model"))
 
 import link_words  # noqa: E402
-from sector import STEP_RESET, advance_estimate, step_register  # noqa: E402
-from tpg_model import run_chip  # noqa: E402
+from sector import CHANNEL_DISABLE, STEP_RESET, advance_estimate, step_register  # noqa: E402
+from tpg_model import run_chip, tables_after_mbist  # noqa: E402
 
 # LINK ENTRIES
 WORD = 0
@@ -113,6 +113,8 @@ class Case:
         self.next_phase = 1
         self.summary = []
         self.stall = None
+        self.sector_results = None   # (kind, sector, res_data) of every result, for the cases that list them
+        self.live = [False] * SECTORS
 
     def probe(self):
         ident = self.next_probe
@@ -169,11 +171,36 @@ class Case:
         if probes:
             raise ValueError(f"{self.name}: no primitive for the probed bins {sorted(probes)}")
         self.summary.append(f"phase {phase}: {len(chip.primitives)} primitives, {counts.binned} hits binned, "
-                            f"{counts.late} late, {counts.discarded} discarded")
+                            f"{counts.late} late, {counts.discarded} discarded"
+                            + (f", {counts.disabled} on disabled channels" if counts.disabled else ""))
+        if self.sector_results is not None:
+            self.live = [sector.live for sector in chip.sectors]
+            for s, sector in enumerate(chip.sectors):
+                self.sector_results.extend((REQUIRED, s, result.pack()) for result in sector.results)
+            self.against_release21(streams, tables, registers, chip)
         return chip
+
+    def against_release21(self, streams, tables, registers, chip):
+        """Release 2.1 must deliver the same primitives, and sector results that differ in the late count alone."""
+        earlier = run_chip(streams, tables, registers, channel_disable=False)
+        if [p.word for p in earlier.primitives] != [p.word for p in chip.primitives]:
+            raise ValueError(f"{self.name}: release 2.1 gives other primitives")
+        differing = 0
+        for sector, earlier_sector in zip(chip.sectors, earlier.sectors):
+            if len(sector.results) != len(earlier_sector.results):
+                raise ValueError(f"{self.name}: release 2.1 closes another number of bins")
+            for result, earlier_result in zip(sector.results, earlier_sector.results):
+                fields = (result.bin, result.multiplicity, result.votes, result.link_flags)
+                if fields != (earlier_result.bin, earlier_result.multiplicity, earlier_result.votes,
+                              earlier_result.link_flags):
+                    raise ValueError(f"{self.name}: release 2.1 differs in more than the late count, bin {result.bin}")
+                differing += result.late != earlier_result.late
+        self.summary.append(f"  release 2.1 differs in the late count of {differing} sector results")
 
     def cut(self):
         self.expected.append((CUT, 0))
+        if self.sector_results is not None:
+            self.sector_results.extend((CUT, s, 0) for s in range(SECTORS) if self.live[s])
 
     # FILES
     def write(self):
@@ -201,6 +228,10 @@ class Case:
         (folder / "latency.hex").write_text("".join(lines))
         if self.stall is not None:
             (folder / "stall.hex").write_text(HEADER + "".join(f"{cycles:x}\n" for cycles in self.stall))
+        if self.sector_results is not None:
+            lines = [HEADER] + [f"{(kind << 228) | (sector << 224) | value:058x}\n"
+                                for kind, sector, value in self.sector_results]
+            (folder / "sector_results.hex").write_text("".join(lines))
         words = sum(link.word_count() for link in self.links)
         print(f"{self.name}: {words} words, {len(self.expected)} expected entries, {len(self.latency)} latency probes")
         for line in self.summary:
@@ -1827,6 +1858,207 @@ def estimate_step_after(after, step):
     check_held(case, case.expect(3), STEP_RESET)
     return case
 
+# CHANNEL DISABLE
+DISABLED_ENTRIES = (0x8000, 0x812C, 0xFFFF, 0x81F4)   # bit 15 with bits 14:0 of 0, 300, all ones and 500
+HOT_SHARE = 0.35             # of the hits, on the sector's disabled channels
+PARTNER_SHARE = 0.25         # on the enabled channels that share an entry address with a disabled one
+REWRITE_WINDOW = 40          # positions on each side of a table write without hits of its channel
+OPENING_HITS = 6             # hits on every link within the first 500 units after a start
+
+
+class DisableTables(Tables):
+    """Tables of 128 channels a sector, with four hot channels disabled by bit 15 of their offset entry. Two are
+    even and two odd, and the other channel of each entry address is enabled, so that a hit read from the wrong
+    bank finds the other bit 15. Each hot channel votes, and its entry carries its own bits 14:0."""
+
+    def __init__(self, rng):
+        super().__init__(rng, 128)
+        self.hot = []
+        self.partners = []
+        self.edge = []
+        for s in range(SECTORS):
+            chosen = set(self.channels[s])
+            pairs = [c for c in self.channels[s] if c % 2 == 0 and c + 1 in chosen]
+            entries = rng.sample(pairs, 4)
+            hot = [entries[0], entries[1], entries[2] + 1, entries[3] + 1]
+            for channel, entry in zip(hot, DISABLED_ENTRIES):
+                self.offsets[s][channel] = entry
+                self.masks[s][channel] = self.random_mask(0.6) | 1 << (channel % CANDIDATES)
+            self.hot.append(hot)
+            self.partners.append([c ^ 1 for c in hot])
+            enabled = [c for c in self.channels[s] if c not in hot]
+            edge = rng.sample([c for c in enabled if c not in self.partners[s]], 2)
+            for channel in edge:
+                self.offsets[s][channel] = 500
+            self.edge.append(edge)
+
+
+def channel_disable():
+    """Hot channels disabled by bit 15 of their offset entries on every link and in both banks, beside the enabled
+    channels of the same entry addresses. Channels are disabled and enabled again by table writes in mid-traffic,
+    and disabled hits arrive with times that release 2.1 counts late. A reset by rst_n and one by MBIST mode alone
+    keep the tables, each with a table write in the first cycle after it. A completed MBIST run then enables every
+    channel at offset 0 until the offsets and masks are loaded again."""
+    case = Case("channel_disable", 16)
+    case.sector_results = []
+    rng = case.rng
+    tables = DisableTables(rng)
+    tables.random_page(0)
+    current = [list(offsets) for offsets in tables.offsets]
+    hot = [list(channels) for channels in tables.hot]       # the disabled channels, which get the hot share
+    blocked = set()
+    late_hits = 0
+
+    def disabled(s, channel):
+        return bool(current[s][channel] & CHANNEL_DISABLE)
+
+    def write_offset(s, channel, value):
+        current[s][channel] = value
+        if value & CHANNEL_DISABLE and channel not in hot[s]:
+            hot[s].append(channel)
+        if not value & CHANNEL_DISABLE and channel in hot[s]:
+            hot[s].remove(channel)
+        return link_words.offset_packet(channel, value)
+
+    # Disabled hits right after the start lie before bin 0 by the bits 14:0 of their entries, and the enabled
+    # channels at offset 500 beside them are late in both releases.
+    def opening(start):
+        nonlocal late_hits
+        for n, link in enumerate(case.links):
+            s = n // 4
+            for k in range(OPENING_HITS):
+                channel = rng.choice(hot[s]) if k % 2 == 0 else tables.edge[s][k // 2 % 2]
+                hit_time = max(link.time, start + 40 * k + 3 * n)
+                link.hit(channel, hit_time)
+                if not disabled(s, channel) and hit_time - current[s][channel] < start:
+                    late_hits += 1
+        case.pad(start + CLOSE_MARGIN)
+
+    def traffic(events=None, trigger=None):
+        events = events or {}
+
+        def plan(n, p, time):
+            s = n // 4
+            items = [("trigger", TRIGGER_EVENT)] if n == 0 and p == trigger else []
+            if (n, p) in events:
+                return items + events[(n, p)]
+            if rng.random() >= 0.45:
+                return items + [("marker",)]
+            roll = rng.random()
+            if roll < HOT_SHARE:
+                choices = hot[s]
+            elif roll < HOT_SHARE + PARTNER_SHARE:
+                choices = tables.partners[s]
+            else:
+                choices = tables.channels[s]
+            choices = [c for c in choices if (s, c, p) not in blocked] or [tables.edge[s][0]]
+            return items + [("hit", rng.choice(choices))]
+        return plan
+
+    def rewrite(events, p, s, n, channel, value):
+        events[(n, p)] = packet_items(write_offset(s, channel, value))
+        blocked.update((s, channel, q) for q in range(p - REWRITE_WINDOW, p + REWRITE_WINDOW))
+
+    def kept(chip):
+        return {"offsets": [sector.offsets for sector in chip.sectors],
+                "masks": [sector.masks for sector in chip.sectors],
+                "ring": chip.top.ring_table}
+
+    # PHASE 0: LOADED TABLES, REWRITES IN MID-TRAFFIC, RESET
+    # Two enabled channels of each sector, one of them a partner, are disabled with their offsets kept in bits
+    # 14:0, and one hot channel is enabled at a new offset. The second round undoes both.
+    start = 300_000
+    load(case, tables, start - 2000, entries=range(32))
+    case.start(start)
+    opening(start)
+    events = {}
+    changed = []
+    for s in range(SECTORS):
+        plain = [c for c in tables.channels[s] if c not in tables.hot[s] + tables.partners[s] + tables.edge[s]]
+        changed.append((tables.partners[s][s % 4], rng.choice(plain), tables.hot[s][(s + 1) % 4]))
+    for s, (partner, plain, enabled_hot) in enumerate(changed):
+        rewrite(events, 120, s, 4 * s, partner, CHANNEL_DISABLE | current[s][partner])
+        rewrite(events, 121, s, 4 * s + 1, plain, CHANNEL_DISABLE | current[s][plain])
+        rewrite(events, 122, s, 4 * s + 2, enabled_hot, rng.randint(0, 500))
+    for s, (partner, plain, enabled_hot) in enumerate(changed):
+        rewrite(events, 300, s, 4 * s + 3, partner, current[s][partner] & ~CHANNEL_DISABLE)
+        rewrite(events, 301, s, 4 * s + 2, plain, current[s][plain] & ~CHANNEL_DISABLE)
+        rewrite(events, 302, s, 4 * s + 1, enabled_hot, tables.offsets[s][enabled_hot])
+    time = lay(case, start + CLOSE_MARGIN + 1, 560, CLOCK_UNITS, traffic(events, trigger=420))
+    chip = case.expect(0, complete=False, late=late_hits)
+    case.cut()
+
+    # PHASE 1: TABLE WRITES IN THE FIRST CYCLE AFTER THE RESET, MBIST MODE ALONE
+    # Link 0 of each sector disables an enabled channel and link 2 enables a hot one, while links 1 and 3 send
+    # hits before the start marker, which are discarded.
+    case.phase(hold=False)
+    restart = time + 50_000
+    late_hits = 0
+    reenabled = []
+    for s in range(SECTORS):
+        sector_links = case.sector(s)
+        plain = [c for c in tables.channels[s] if not disabled(s, c) and c not in tables.edge[s]]
+        victim = rng.choice(plain)
+        woken = hot[s][0]
+        reenabled.append((victim, woken))
+        sector_links[0].configure(write_offset(s, victim, CHANNEL_DISABLE | rng.randint(1, 500)))
+        sector_links[2].configure(write_offset(s, woken, rng.randint(0, 500)))
+        for n in (1, 3):
+            sector_links[n].hit(rng.choice(tables.channels[s]), restart - 1500)
+    for link in case.links:
+        link.marker(restart - 1500)
+    case.pad(restart - 1500)
+    case.start(restart)
+    opening(restart)
+    time = lay(case, restart + CLOSE_MARGIN + 1, 380, CLOCK_UNITS, traffic(trigger=260))
+    chip = case.expect(1, tables=kept(chip), complete=False, late=late_hits)
+    case.cut()
+
+    # PHASE 2: TABLE WRITES IN THE FIRST CYCLE AFTER MBIST MODE, A COMPLETED MBIST RUN
+    # Links 1 and 3 undo the writes made after the reset, while links 0 and 2 send hits before the start marker.
+    case.phase(hold=False)
+    restart = time + 50_000
+    late_hits = 0
+    for s, (victim, woken) in enumerate(reenabled):
+        sector_links = case.sector(s)
+        sector_links[1].configure(write_offset(s, victim, tables.offsets[s][victim]))
+        sector_links[3].configure(write_offset(s, woken, tables.offsets[s][woken]))
+        for n in (0, 2):
+            sector_links[n].hit(rng.choice(tables.channels[s]), restart - 1500)
+    for link in case.links:
+        link.marker(restart - 1500)
+    case.pad(restart - 1500)
+    case.start(restart)
+    opening(restart)
+    time = lay(case, restart + CLOSE_MARGIN + 1, 380, CLOCK_UNITS, traffic(trigger=260))
+    case.expect(2, tables=kept(chip), complete=False, late=late_hits)
+    case.cut()
+
+    # PHASE 3: EVERY CHANNEL AT OFFSET 0 AFTER MBIST, THEN THE TABLES LOADED AGAIN
+    # Each link's first word after the test is a hit before the start marker. The hot channels keep their share of
+    # the hits and count in the multiplicity alone until the reload, which comes after a stretch of markers and
+    # between barriers, so that no hit waits in a FIFO while the tables are written.
+    case.phase(hold=False)
+    restart = time + 50_000
+    current = [[0] * CHANNELS for _ in range(SECTORS)]
+    hot = [list(channels) for channels in tables.hot]
+    late_hits = 0
+    for n, link in enumerate(case.links):
+        link.hit(rng.choice(hot[n // 4]), restart - 1500)
+        link.marker(restart - 1500)
+    case.start(restart)
+    opening(restart)
+    time = lay(case, restart + CLOSE_MARGIN + 1, 150, CLOCK_UNITS, traffic())
+    time = lay(case, time, 20, CLOCK_UNITS, lambda n, p, time: [("marker",)])
+    case.phase(hold=True, barrier=True)
+    load(case, tables, time)
+    current = [list(offsets) for offsets in tables.offsets]
+    case.phase(hold=True, barrier=True)
+    time = lay(case, time + 1, 250, CLOCK_UNITS, traffic())
+    case.finish(time + 1000)
+    case.expect(3, tables=tables_after_mbist(), late=late_hits)
+    return case
+
 
 RUNS = {
     "workload": workload,
@@ -1843,6 +2075,7 @@ RUNS = {
     "stall_limit": stall_limit,
     "vote_threshold": vote_threshold,
     "estimate_step": estimate_step,
+    "channel_disable": channel_disable,
 }
 
 

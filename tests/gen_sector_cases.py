@@ -13,7 +13,7 @@ from link_words import (  # noqa: E402
     encode_data, encode_header, encode_hit, encode_marker, mask_packet, offset_packet, ring_entry_packet,
     sector_register_packet, top_register_packet,
 )
-from sector import BIN_WIDTH, CLOSE_MARGIN, LATE_LIMIT, simulate_sector  # noqa: E402
+from sector import BIN_WIDTH, CHANNEL_DISABLE, CLOSE_MARGIN, LATE_LIMIT, bist_tables, simulate_sector  # noqa: E402
 
 # LINK ENTRIES
 WORD = 0
@@ -27,6 +27,7 @@ END = 6
 # EVENTS
 EVENT_RESET = 1
 EVENT_BIST = 2
+EVENT_BIST_FILL = 3          # every entry of the four banks written with bist_data high
 
 # EXPECTED ENTRIES
 REQUIRED = 0
@@ -884,6 +885,178 @@ def workload_run():
     return case
 
 
+# CHANNEL DISABLE
+DISABLED_ENTRIES = (0x8000, 0x812C, 0xFFFF, 0x81F4)   # bit 15 with bits 14:0 of 0, 300, all ones and 500
+WATCHDOG_LIMIT = 16
+
+
+def channel_disable_run():
+    """Bit 15 of an offset entry disables its channel. The banks are first filled through the BIST port with
+    bist_data high, so the hits before any offset write count nowhere. After the load, four hot channels stay
+    disabled, two in each bank beside an enabled channel of the same entry address, with votes in their masks and
+    their own bits 14:0. Channels are disabled and enabled again by table writes in mid-traffic, disabled hits
+    come before bin 0 and on a link that returns from a drop, and a reset in mid-traffic keeps the tables. Hits
+    come in the first cycle after the fill, and table writes and hits in the first cycle after the reset."""
+    case = Case("channel_disable", 22)
+    rng = case.rng
+    tables = Tables(rng, 96)
+    chosen = set(tables.channels)
+    pairs = [c for c in tables.channels if c % 2 == 0 and c + 1 in chosen]
+    entries = rng.sample(pairs, 4)
+    hot = [entries[0], entries[1], entries[2] + 1, entries[3] + 1]
+    partners = [c ^ 1 for c in hot]
+    for channel, entry in zip(hot, DISABLED_ENTRIES):
+        tables.offsets[channel] = entry
+        tables.masks[channel] = sum(1 << c for c in range(CANDIDATES) if rng.random() < 0.6) | 1
+    plain = [c for c in tables.channels if c not in hot + partners]
+    edge = rng.sample(plain, 2)
+    for channel in edge:
+        tables.offsets[channel] = 500
+    plain = [c for c in plain if c not in edge]
+    outputs = []
+
+    def busy(channels):
+        """The channel list of the traffic, weighted towards the hot channels and their partners."""
+        return list(tables.channels) + list(channels) * 10 + partners * 6
+
+    def opening(start, channels):
+        """Hits within 500 units of the start, before bin 0 by the offset of the enabled channels beside them."""
+        for n, link in enumerate(case.links):
+            for k in range(6):
+                channel = rng.choice(channels) if k % 2 == 0 else edge[k // 2 % 2]
+                link.hit(channel, start + 40 * k + 3 * n)
+        case.pad()
+
+    def rewrite(time, writes, channels):
+        """Offset writes between barriers, with the rewritten channels kept out of the positions before them."""
+        others = [c for c in busy(channels) if c not in [channel for channel, _ in writes]]
+        time = traffic(case, time, 12, others, 0.6)
+        case.sync(time)
+        for n, (channel, value) in enumerate(writes):
+            case.links[n % LINKS].configure(offset_packet(channel, value))
+            case.links[n % LINKS].marker()
+        case.sync(time)
+        return time + 1
+
+    # PHASE 0: THE FILL
+    case.event(EVENT_BIST_FILL)
+    case.expect(0)
+    case.cut()
+
+    # PHASE 1: NO CHANNEL ENABLED, THEN THE LOAD
+    # Each link's first word after the fill is a hit before the start, which is discarded.
+    start = 400_000
+    for link in case.links:
+        link.hit(rng.randrange(CHANNELS), start - 3000)
+        link.marker(start - 3000)
+    case.start(start)
+    opening(start, hot)
+    everything = list(range(CHANNELS))
+    time = traffic(case, start + CLOSE_MARGIN + 1, 80, everything, 0.7)
+    case.sync(time)
+    tables.load(case, time)
+    case.sync(time)
+    time = traffic(case, time + 1, 150, busy(hot), 0.6)
+
+    # A link that returns from a drop with hits of the closed bins: those of enabled channels are late, those of
+    # disabled channels count nowhere. Packets clear the watchdog count but not the flag while the others run ahead.
+    patches = []
+    for paused in ((1,), (2, 3)):
+        low = time + 200
+        high = low + 1500
+        case.sync(low, hold=16)
+        for n, link in enumerate(case.links):
+            if n not in paused:
+                link.marker(high)
+        late = 0
+        for n in paused:
+            link = case.links[n]
+            link.counted(WATCHDOG_LIMIT)
+            for _ in range(3):
+                link.configure(sector_register_packet(7, 0x55))
+                link.counted(WATCHDOG_LIMIT - 1)
+            for k in range(8):
+                channel = hot[(k + n) % 4] if k % 2 == 0 else rng.choice(plain + partners)
+                link.hit(channel, low + k, model=False)
+                late += not tables.offsets[channel] & CHANNEL_DISABLE
+            link.marker(high)
+        case.barrier()
+        patches.append((low, high, sum(1 << n for n in paused), late))
+        time = traffic(case, high + 100, 60, busy(hot), 0.6)
+
+    # Two enabled channels are disabled, one of them a partner, with their offsets kept in bits 14:0, and two hot
+    # channels are enabled; then the reverse.
+    disabled_now = [partners[0], plain[0]]
+    enabled_now = hot[1:3]
+    writes = [(c, CHANNEL_DISABLE | tables.offsets[c]) for c in disabled_now]
+    writes += [(c, rng.randint(0, 500)) for c in enabled_now]
+    time = rewrite(time, writes, hot)
+    current_hot = [c for c in hot if c not in enabled_now] + disabled_now
+    time = traffic(case, time, 150, busy(current_hot), 0.6)
+    time = rewrite(time, [(c, tables.offsets[c]) for c in disabled_now + enabled_now], current_hot)
+    time = traffic(case, time, 100, busy(hot), 0.6)
+
+    # the reset with hits waiting behind link 0, which holds its time
+    case.sync(time, hold=30)
+    settled = time
+    for n in (1, 2, 3):
+        for k in range(4):
+            case.links[n].hit(rng.choice(hot + partners), time + 800 + 50 * k)
+    case.event(EVENT_RESET)
+
+    def patch(results, start_time):
+        for low, high, flags, late in patches:
+            for result in results:
+                if closes_by(low, start) <= result.sequence < closes_by(high, start):
+                    result.link_flags |= flags
+                if result.sequence == closes_by(high, start):
+                    result.late = min(LATE_LIMIT, result.late + late)
+
+    fill_offsets, fill_masks = bist_tables(1)
+    first = case.expect(1, offsets=fill_offsets, masks=fill_masks, required_before=closes_by(settled, start),
+                        complete=False, patch=patch)
+    outputs.append((1, fill_offsets, fill_masks, patch))
+    case.cut()
+
+    # PHASE 2: AFTER THE RESET
+    # Link 0's first word is an offset write that enables a hot channel and link 1 disables an enabled one, while
+    # links 2 and 3 send hits before the start.
+    second = start + 400_000
+    woken = hot[3]
+    victim = plain[1]
+    case.links[0].configure(offset_packet(woken, 77))
+    case.links[1].configure(offset_packet(victim, CHANNEL_DISABLE | 400))
+    for n in (2, 3):
+        case.links[n].hit(rng.choice(tables.channels), second - 2000)
+    for link in case.links:
+        link.marker(second - 2000)
+    current_hot = hot[:3] + [victim]
+    case.start(second)
+    opening(second, current_hot)
+    time = traffic(case, second + CLOSE_MARGIN + 1, 250, busy(current_hot), 0.6)
+    case.finish(time + 1000)
+    case.expect(2, offsets=first.offsets, masks=first.masks)
+    outputs.append((2, first.offsets, first.masks, None))
+
+    # Release 2.1 takes the entries as offsets of 32768 and more and counts every such hit late, so its results
+    # differ in the late count alone.
+    for phase, offsets, masks, fix in outputs:
+        ours = simulate_sector(case.streams(phase), offsets, masks)
+        earlier = simulate_sector(case.streams(phase), offsets, masks, channel_disable=False)
+        for results in (ours.results, earlier.results):
+            if fix:
+                fix(results, ours.start_time)
+        differing = 0
+        for result, earlier_result in zip(ours.results, earlier.results):
+            if (result.bin, result.multiplicity, result.votes, result.link_flags) != (
+                    earlier_result.bin, earlier_result.multiplicity, earlier_result.votes, earlier_result.link_flags):
+                raise ValueError(f"{case.name}: release 2.1 differs in more than the late count, bin {result.bin}")
+            differing += result.late != earlier_result.late
+        case.summary.append(f"phase {phase}: {ours.counts.disabled} hits on disabled channels, release 2.1 differs "
+                            f"in the late count of {differing} results")
+    return case
+
+
 RUNS = {
     "traffic": traffic_run,
     "wrap": wrap_run,
@@ -896,6 +1069,7 @@ RUNS = {
     "forward": forward_run,
     "timing": timing_run,
     "workload": workload_run,
+    "channel_disable": channel_disable_run,
 }
 
 

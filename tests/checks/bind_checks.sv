@@ -29,6 +29,14 @@ bind tpg_sram_1p_256x64 sram_enable_rule u_enable_rule (
   .access(read | write | bist_write | bist_read)
 );
 
+// PARTITION RESULTS
+bind tpg_top sector_result_check u_result_check (
+  .clk(clk),
+  .res_valid(res_valid),
+  .res_data(res_data),
+  .res_live(res_live)
+);
+
 // RESULT AND CONFIGURATION FIFOS
 // The sender holds one credit per entry, so a push into a full FIFO means a lost credit.
 bind top_credit_fifo invariant #(.NAME("no push into a full FIFO")) u_no_overflow (
