@@ -8,8 +8,6 @@ THREADS ?= 4
 -include tools/tools.mk
 -include flow/flow.mk
 -include flow/change.mk
--include eco/disable.mk
--include eco/disable_bench.mk
 -include tools/equivalence.mk
 -include tb/bench.mk
 -include tb/sector_bench.mk
@@ -17,6 +15,7 @@ THREADS ?= 4
 -include tests/latency.mk
 -include tests/limits.mk
 -include tests/vote.mk
+-include tests/ignore_disable.mk
 -include scripts/targets.mk
 -include scripts/spares.mk
 -include model/murphi/model.mk
@@ -24,7 +23,7 @@ THREADS ?= 4
 LEVELS = tpg_sector tpg_top
 CI = $(BUILD)/ci
 
-.PHONY: help ci ci-function ci-flow ci-early ci-floorplan ci-disable ci-verify signoff signoff-% handoff
+.PHONY: help ci ci-function ci-flow ci-early ci-floorplan ci-self-checks ci-verify signoff signoff-% handoff
 
 help:
 	@echo "make ci               checks of every landing: bench, mutants, flow to placement, equivalence, early sign-off"
@@ -46,14 +45,13 @@ help:
 	@echo "make signoff-extra-rules  the kit's extra DRC rules on the top, which its working runs leave out"
 	@echo "make path-classes     failing and near paths of both levels by class, at each grade, mode and corner"
 	@echo "make stall-limit-150  the stall-limit pair on the TDC clock of a 150 MHz part (stall-limit-beyond-150)"
-	@echo "make signoff          every level from a clean checkout to GDS, then sign-off at both grades and the checks,"
-	@echo "                      for release 2.1 and then for release 2.2's channel disable"
-	@echo "make disable-layout   release 2.2: the channel disable's metal-only change, its hand-off and the top's GDS"
-	@echo "make signoff-disable  release 2.2's four sign-off runs (make disable-checks: its own checks)"
+	@echo "make bench-ignore-disable  channel_disable run on a tagger that ignores bit 15, which must fail on the late count"
+	@echo "make sector-bench-ignore-disable  the same in the partition testbench"
+	@echo "make signoff          every level from a clean checkout to GDS, then sign-off at both grades and the checks"
 
 # CI
 # Each step runs even when one before it fails, and the last line counts them.
-CI_STEPS = ci-function ci-flow tpg_sector-equivalence ci-early ci-floorplan ci-disable
+CI_STEPS = ci-function ci-flow tpg_sector-equivalence ci-early ci-floorplan ci-self-checks
 
 ci:
 	@passed=0; failed=0; \
@@ -72,14 +70,11 @@ ci-function:
 
 ci-flow: tpg_sector-place
 
-# Release 2.2 from the patched copy: the model's self-checks, both benches with the channel_disable run, the same run
-# on release 2.1's RTL, which must fail on the late count, and sign-off's lock, design and bench checks.
-ci-disable: disable-sources
-	python3 $(DISABLE_SRC)/model/tpg_model.py --selftest
-	$(MAKE) --no-print-directory disable-bench disable-sector-bench disable-bench-release21 disable-sector-bench-release21
-	signoff run signoff/tpg_top_disable_150.toml --only lock,design,bench -j $(THREADS) --out $(CI)/tpg_top_disable_150.function
-	signoff run signoff/tpg_sector_disable_150.toml --only lock,design,bench -j $(THREADS) \
-	    --out $(CI)/tpg_sector_disable_150.function
+# The model's self-checks, and the channel_disable runs of both benches on a tagger that ignores bit 15, which must
+# fail on the late count. Sign-off's bench in ci-function runs channel_disable on the RTL itself.
+ci-self-checks:
+	python3 model/tpg_model.py --selftest
+	$(MAKE) --no-print-directory bench-ignore-disable sector-bench-ignore-disable
 
 # The top is not placed in CI. Its early run takes its synthesized netlist and the partition's views, which the
 # partition's flow writes in a few minutes.
@@ -98,8 +93,7 @@ handoff:
 
 # SIGN-OFF
 # One layout, judged at 150 MHz and at 137.5 MHz. Each top reads the report of its own grade's partition run. The
-# long DRC and antenna runs of the top go last, side by side. Release 2.2, the metal-only change on that layout,
-# follows with its own runs and checks (eco/disable.mk).
+# long DRC and antenna runs of the top go last, side by side.
 # SIGNOFF_OPTIONS=--record writes each run's figures into runs/signoff.csv after a change that moves them.
 SIGNOFF_OPTIONS ?=
 signoff: handoff verify
@@ -110,10 +104,9 @@ signoff: handoff verify
 	$(MAKE) flat-timing flat-timing-137 flat-timing-handoff check-targets latency stall-limit stall-limit-beyond \
 	    stall-limit-150 stall-limit-beyond-150
 	$(MAKE) bench-step-bad-input bench-step-rule-bad-input bench-step-after bench-step-after-bad-input
+	$(MAKE) bench-ignore-disable sector-bench-ignore-disable
 	$(MAKE) spares-routed spares-bad-inputs flat-timing-annotation-bad-input
 	$(MAKE) -j 2 antenna-strict signoff-extra-rules
-	$(MAKE) signoff-disable
-	$(MAKE) disable-checks
 
 signoff-%:
 	signoff run signoff/$*.toml -j $(THREADS)
