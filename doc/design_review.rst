@@ -448,6 +448,8 @@ Review of the channel disable
 
 The channel disable of release 2.2 (Plan, Channel disable) was reviewed from the requirements, the plan and release
 2.1's records, the trial of the metal-only change stage among them. No requirement was eased.
+The configurations and make targets named below are those of release 2.2's commit ``ba5440b``, except the runs of
+D4, which main keeps under new names now that it holds the disable in its RTL.
 
 .. list-table::
    :header-rows: 1
@@ -498,8 +500,8 @@ The channel disable of release 2.2 (Plan, Channel disable) was reviewed from the
      - minor
      - The case is dropped. The plan states that the late count is the only figure at the ports that differs from
        release 2.1, and the bad input fails on it.
-     - The ``channel_disable`` runs on release 2.1's RTL, which must fail (``make disable-bench-release21``,
-       ``make disable-sector-bench-release21``).
+     - The ``channel_disable`` runs on a tagger that ignores bit 15, as release 2.1's did, which must fail on the
+       late count (``make bench-ignore-disable``, ``make sector-bench-ignore-disable``).
    * - K1
      - Release 2.1's record gave the top's worst setup at 150 MHz as the functional reset's recovery into
        ``u_sum/half_votes[244]``, through reset tree buffers that repair sized down to ``buf_1`` (0.43 ns edges),

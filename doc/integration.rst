@@ -426,13 +426,27 @@ table with placement and the goals, antennas, routing, the timing checks and equ
 the masks also needs sign-off's DRC and LVS on the change's GDS. A change of the partition reaches all four
 sectors.
 
+A change of the partition leaves the top's own layout as it is, and the top is then judged without a ``[frozen]``
+table. Sign-off's frozen check refuses a start that is byte for byte the layout it judges, and that is what such a
+change leaves at the top. The top's configurations of the change are the level's own, with the partition's LEF,
+Liberty, GDS and sign-off report taken from the change. The top's files are then compared with the base release's
+by their sha256 digests:
+
+- The top's DEF, netlist, LEF, the SPEF of each corner and the SDC of each mode must have the base release's
+  digests.
+- The top's GDS and Liberty views take in the changed partition, so their digests differ. Written again by the
+  same rules with the base release's partition files, they must have the base release's digests.
+
+A digest that differs means that the top's own layout changed, and the change is then judged at the top as at the
+partition, with a frozen table against the base release's DEF.
+
 The stage was first tried on the partition with a spare ``sg13g2_buf_4`` put into an existing net with more than
 250 um of new wire on each side, so that the antenna rules are exercised (run record Metal-only change trial,
 ``make tpg_sector-change-trial``). The trial keeps the function and is not part of a released layout.
 
-Release 2.2, the channel disable, is the first change that goes to the masks (run record Channel disable). ``make
-disable-layout`` runs its change file, ``eco/tpg_sector_disable.change``, and makes the change's database the
-partition's hand-off stage of release 2.2: the GDS, LEF, Liberty, SPEF, netlist and SDC in
+Release 2.2, the channel disable, was the first change that went to the masks (run record Channel disable). In its
+commit ``make disable-layout`` runs the change file, ``eco/tpg_sector_disable.change``, and makes the change's
+database the partition's hand-off stage of release 2.2: the GDS, LEF, Liberty, SPEF, netlist and SDC in
 ``build/disable/handoff/tpg_sector`` are written from it by the same rules as release 2.1's, and the top's folder
 ``build/disable/handoff/tpg_top`` is written by the rules of release 2.1 from release 2.1's top layout with the
 changed partition's views and GDS. The top's own layout does not change, and the partition's abstract is the same
@@ -441,8 +455,11 @@ file. The top's Liberty views move by a few picoseconds, because the partition's
 2.1's partition views, the same rules give release 2.1's top views bit for bit. Its four sign-off configurations
 (``tpg_sector_disable_150``, ``tpg_sector_disable``, ``tpg_top_disable_150`` and ``tpg_top_disable``) keep the
 frozen table against release 2.1's DEFs, the partition's with both ``tag_valid`` registers under ``except``, and run
-every check of a release, DRC and LVS included. ``make disable-checks`` runs the project's own checks on release
-2.2's files.
+every check of a release, DRC and LVS included. Release 2.2 came before the digest rule above, so its top DEF
+carries one comment line that lets the frozen check compare it with release 2.1's. ``make signoff-disable`` and
+``make disable-checks`` run the sign-off and the project's own checks on release 2.2's files. Main now holds the
+disable in its RTL, and the change file, the configurations and these targets stay in release 2.2's commit
+(README, Release 2.2).
 
 Hand-off
 --------

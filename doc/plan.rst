@@ -556,8 +556,10 @@ must fail on its own item.
 A metal-only change is made on a copy of the level's routed hand-off database by a stage that routes only the nets
 whose pins the change moves and holds every other wire. It fixes an antenna violation only by the router's layer
 changes or by moving a spare diode onto the net. The change is judged by a sign-off configuration of its own, whose
-``[frozen]`` table keeps ``base_layers`` against the release database (integration notes, Metal-only changes). The
-stage was tried once on the partition, and the trial is not part of the released design.
+``[frozen]`` table keeps ``base_layers`` against the release database (integration notes, Metal-only changes). A
+change of the partition that leaves the top unchanged gives the top no frozen table, and the top's files are
+compared with the base release's by digest instead. The stage was tried once on the partition, and the trial is not
+part of the released design.
 
 Channel disable (release 2.2)
 -----------------------------
@@ -594,9 +596,11 @@ nets. Those paths start with more than 5 ns of setup slack at 150 MHz. The chang
 0.1 ns of setup at 150 MHz (from +0.256 ns), and its hold must stay at or above release 2.1's +0.036 ns.
 
 The change file (``eco/tpg_sector_disable.change``) names every spare cell and would name any diode. The metal-only
-change stage routes only the nets that the change touches, 17 in all, and holds every other wire. The RTL, model,
-testbench and cases of the change are ``eco/channel_disable.patch``, which make applies to a copy of the sources.
-Main keeps release 2.1's RTL, testbench and cases, so make still rebuilds release 2.1's database, the change's start.
+change stage routes only the nets that the change touches, 17 in all, and holds every other wire. Release 2.2 kept
+release 2.1's RTL, testbench and cases, so that make rebuilt release 2.1's database, the change's start, and carried
+the change's RTL, model, testbench and cases as a patch that make applied to a copy of the sources. The change file,
+the patch and the configurations below are in release 2.2's commit. Main now holds the disable in its own RTL, model,
+testbenches and cases, and release 2.2 is built from its commit (README, Release 2.2).
 
 The change's database is release 2.2's partition hand-off stage. Its GDS, LEF, Liberty, netlist, SPEF and SDC are
 written from it by the rules that write release 2.1's, and the top's configurations of release 2.2, flat timing and

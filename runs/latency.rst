@@ -179,3 +179,17 @@ lock,design,bench,coverage,mutants -j 4`` (bench 15 of 15 items, coverage 3 of 3
 of the chip testbench took 2.2 s of simulation together against the 40 s allowed, and the mutant figures did not
 move: 27 of 30 caught over all and 18 of 20 among control mutants, with the same survivors as before. The partition's
 sign-off checks were not rerun, since its testbench and cases are unchanged.
+
+Releases 2.1 and 2.2
+--------------------
+
+Neither release's record kept the checkers' maxima. Release 2.1's clean clone passed ``make latency`` within ``make
+signoff``, and release 2.2's target check ran only the chip testbench's end-to-end bounds (26 and 25 cycles). We ran
+``make latency`` again on a checkout of release 2.1's commit ``10b7893`` and on ``0c04ed7``, whose RTL and
+testbench are those of release 2.2's patched copy. Both gave the figures of the backlog runs above, in about three
+seconds each:
+
+.. code-block:: text
+
+   LATENCY hit_to_bin worst 10 of 11 cycles over 264 hits without contention, worst 13 over all 41864, spread 7:88 8:128 9:32 10:16
+   LATENCY close_to_primitive worst 13 of 13 cycles over 1703 bins without contention, worst 13 over all 1703

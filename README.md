@@ -18,9 +18,15 @@ clusters, are in `doc/images/tpg_sector_placed.png` and `doc/images/tpg_top_plac
 Release 2.2 adds a channel disable to release 2.1 as a metal-only change of the partition: bit 15 of a channel's
 offset entry disables the channel, and a disabled hit counts in no bin and in no late count (Interface, Channel
 disable; Plan, Channel disable). Six spare cells of one cluster and 17 rerouted nets make it, with every cell, its
-place, the fill and every other wire of release 2.1 kept, and the top's own layout unchanged. Main keeps release
-2.1's RTL, testbench and cases; the change's RTL, model, benches and cases are `eco/channel_disable.patch`, which
+place, the fill and every other wire of release 2.1 kept, and the top's own layout unchanged. Release 2.2's commit
+keeps release 2.1's RTL, testbench and cases, and carries the change's RTL, model, benches and cases as a patch that
 make applies to a copy. The change's nets are drawn in `doc/images/tpg_sector_disable.png`.
+
+Main now holds the channel disable in its RTL, model, testbenches and cases. Each lane's `tag_valid` in
+`sector_tagger` takes `valid && !offset[offset_parity][15]`, and the `channel_disable` run stands in the bench lists
+of all four sign-off configurations and of `make bench` and `make sector-bench`. Release 2.2's patch, change file,
+configurations and make targets have left main, so `make signoff` judges main alone, and release 2.2 is built from
+its own commit (Release 2.2, under Using it).
 
 Release 2.2 is cut from commit `ba5440b`. A clean clone of `f0aa086`, whose flow files `ba5440b` keeps, rebuilt both
 levels of release 2.1 and release 2.2's change, hand-off and top views (`make handoff disable-layout`) bit for bit as
@@ -46,7 +52,8 @@ estimate, which a 150 MHz part sets to 200/3 (0x4223) after each reset and MBIST
 ### Release 2.2 targets
 
 Sign-off figures from the release runs, which equal the working checkout's recorded runs of `7567c0a`; the project's
-own checks from the release build at `ba5440b`. Release 2.1's figures stand beside them in brackets.
+own checks from the release build at `ba5440b`. Release 2.1's figures stand beside them in brackets. The make
+targets named here are those of commit `ba5440b`.
 
 | target | specification | measured | from | status |
 |---|---|---|---|---|
@@ -58,7 +65,8 @@ own checks from the release build at `ba5440b`. Release 2.1's figures stand besi
 | partition timing at 137.5 MHz | met | +0.558 ns, +0.036 ns (+0.559, +0.036) | `tpg_sector_disable` | met |
 | top timing | unchanged | +0.658 ns, +0.077 ns at 150 MHz; +1.264 ns, +0.077 ns at 137.5 MHz (the same) | `tpg_top_disable_150`, `tpg_top_disable` | met |
 | flat timing | met at both grades, from sign-off's extraction and from the hand-off files | +0.424 ns and +0.036 ns at 150 MHz (+0.421, +0.036), +0.753 ns and +0.036 ns at 137.5 MHz; hand-off files +1.756 ns and +0.097 ns at the typical corner | `make disable-flat-timing` | met |
-| throughput and latency | as release 2.1 | 8 hits per cycle (2 per partition); worst 26 cycles from a hit, 25 from the last closing word, on the patched RTL | sign-off bench, `make disable-check-targets` | met |
+| throughput | as release 2.1 | 8 hits per cycle (2 per partition) | sign-off bench | met |
+| latency | a hit reaches its bin within 11 cycles of its acceptance at the port, and the primitive leaves within 13 cycles of its bin's close, without contention | not recorded in the release's runs, whose target check ran only the chip testbench's end-to-end bounds (26 cycles from a hit, 25 from the last closing word, both met); `make latency` on the same RTL at `0c04ed7` gives worst 10 of 11 over 264 hits and 13 of 13 over 1,703 bins | `make disable-check-targets`, `make latency` (record Latency of the partition and the top) | met |
 | power on the workload | reported | partition 30.31 mW (30.28), core 134.56 mW (134.46) at 150 MHz; 27.78 mW and 123.35 mW at 137.5 MHz | sign-off power check | reported |
 | mutants and coverage | release bars | partition 26 of 30, 18 of 20, 99.4% and 97.5%; top 27 of 30, 17 of 20, 97.9% and 96.2% (the top's list moves `vote_threshold` to the extra bench to hold `channel_disable`) | sign-off | met |
 | netlist runs | scan, reset, MBIST on the changed hand-off netlists | every chain of both levels shifts; the four-state reset check passes; MBIST 36 of 36 | `make disable-verify`, `runs/mbist_faults_netlist_disable.log` | met |
@@ -90,7 +98,7 @@ top. The integration notes list every cluster's place and say how a metal-only c
 | placed timing | within 5% of the period (-0.33 ns) | partition -0.193 ns, top +0.459 ns at placement (slow corner, scan, clock gates, OCV and uncertainty in) | flow logs | met |
 | flat timing | setup and hold across both levels in all modes, extracted | setup +0.421 ns, hold +0.036 ns (fast); shift +6.307 ns; the same from the hand-off files, +1.759 ns and +0.097 ns at the typical corner | `make flat-timing`, `make flat-timing-handoff` | met |
 | throughput | 8 hits per cycle, 1.2 G hits/s | 8.000 on the chip testbench, 2.000 on the partition's | sign-off bench and goals checks | met |
-| latency | 11 and 13 cycles without contention | worst 10 of 11 over 264 hits, 13 of 13 over 183 bins (12 of 13 over 1,520 in the workload) | `make latency` | met |
+| latency | a hit reaches its bin within 11 cycles of its acceptance at the port, and the primitive leaves within 13 cycles of its bin's close, without contention | worst 10 of 11 over 264 hits, 13 of 13 over 1,703 bins (12 of 13 over the workload's 1,520); the release's clean clone passed the checkers without recording the maxima, and `make latency` at `10b7893` gives these figures | `make latency` (record Latency of the partition and the top) | met |
 | power on the workload | reported | 134.5 mW for the core at the typical corner, in which each partition counts with its own 30.3 mW; the spare cells take 0.27 mW in each partition and 0.31 mW at the top, 1.4 mW in all (plan: about 0.8 mW) | sign-off power check | reported |
 | static IR drop | 3% (2% partition, 1% top) | partition 0.094%, top 0.530% | sign-off ir check, `make check-targets` | met |
 | partition outline and utilization | release 1.2's 1020.00 x 1326.78 um at 52% within 1.5 points | same outline and pins, 53.2% with the spares | `make check-targets` | met |
@@ -133,11 +141,13 @@ top. The integration notes list every cluster's place and say how a metal-only c
   distance, without seeing the macros, and has no fallback where a held wire blocks a pin beyond a `release` line
   in the change file. The top has spares but no change has been made there.
 - Release 2.2's top DEF is release 2.1's with one comment line naming the change, because sign-off's frozen check
-  refuses a start that is byte for byte the layout that it judges (run record Channel disable).
+  refuses a start that is byte for byte the layout that it judges (run record Channel disable). A later change that
+  leaves the top unchanged gives the top no frozen table and compares its files with the base release's by digest
+  (integration notes, Metal-only changes).
 - The chip bench sees the late count only through a bound checker of each partition's results, since the top's
   ports carry no late count. Sign-off's bench leaves bound checkers out, so there the chip's `channel_disable` run
-  judges the primitives alone, and the release 2.1 failure is shown by the partition bench and by `make
-  disable-bench-release21`.
+  judges the primitives alone. A tagger that ignores bit 15 is shown to fail by the partition bench and by `make
+  bench-ignore-disable`.
 - Two of the eight wrong estimate-step designs of the review (a carry compare of `>` and a write that keeps the
   fraction) are caught only by the project's bound checker, because they move the estimate by less than a unit,
   which no bin shows. Sign-off's bench leaves the bound checkers out (Estimate step tests).
@@ -178,17 +188,19 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the chip testbench with coverage and mutants, the lock, design and bench checks of release 2.1's four configurations,
+It runs the chip testbench with coverage and mutants, the lock, design and bench checks of the four configurations,
 the partition's flow through placement with the flow's own checks (on to its views, which the top's early run
 needs), the equivalence check of the placed netlist against the RTL, the early sign-off of both levels at
 6.6667 ns, the partition's floorplan check, the spare cell check of both levels' placement with its six bad
-inputs, and release 2.2's patched copy: the model's self-checks, both benches with the `channel_disable` run, the
-same run on release 2.1's RTL, which must fail, and the lock, design and bench checks of its 150 MHz
-configurations.
+inputs, the model's self-checks, and the `channel_disable` run of both testbenches on a copy of the tagger that
+ignores bit 15, which must fail on the late count.
 
 Other targets:
 
 - `make bench`, `make sector-bench`: the chip testbench's runs and the partition testbench's runs in the simulator.
+- `make bench-ignore-disable`, `make sector-bench-ignore-disable`: the `channel_disable` run of each testbench on a
+  copy of the tagger whose `tag_valid` takes `valid` alone, as release 2.1's did. Each passes only when the run
+  fails with a first error on the late count.
 - `make verify`: MBIST fault injection, the four-state reset check and the scan shift simulation, on the RTL and
   on the hand-off netlists.
 - `make latency`: the latency checkers in the chip testbench's latency and workload runs.
@@ -212,18 +224,32 @@ Other targets:
 - `make tpg_sector-change-trial`, `make tpg_sector-change-signoff`: the metal-only change stage on a copy of the
   partition's hand-off database with the change file `eco/tpg_sector_trial.change`, and its sign-off subsets
   (outside `make signoff`).
-- `make disable-layout`: release 2.2, the channel disable: the patched copy of the sources in
-  `build/disable/src`, the change (`eco/tpg_sector_disable.change`) on a copy of release 2.1's partition hand-off
-  database, the hand-off views of both levels in `build/disable/handoff`, and the resynthesis of the patched RTL.
-  `make signoff-disable` runs its four sign-off configurations and `make disable-checks` its own checks: flat
-  timing, the target checks, the netlist runs, the spare check, both equivalence targets, the path table
-  (`make disable-paths`), the benches with the runs on release 2.1's RTL that must fail, the strict antenna run and
-  the kit's extra DRC rules on the merged top.
-- `make signoff`: both levels from a clean checkout to GDS, then the full sign-off of release 2.1's four
-  configurations and the project's own checks, then release 2.2's layout, sign-off and checks. Synthesis and layout run at 8 threads whatever `THREADS` says, so the layout comes out
+- `make signoff`: both levels from a clean checkout to GDS, then the full sign-off of the four configurations and
+  the project's own checks. Synthesis and layout run at 8 threads whatever `THREADS` says, so the layout comes out
   bit for bit as released; `THREADS` (4 by default) sets sign-off's `-j`.
 
 Build results go to `build/`, which may be a link to a cache folder.
+
+### Release 2.2
+
+Release 2.2 is built from its own commit, in a work tree of its own with its own `build/`:
+
+    git worktree add /var/tmp/release22 ba5440b
+    cd /var/tmp/release22
+    make handoff disable-layout
+    make signoff-disable
+    make disable-checks
+
+`make handoff` rebuilds release 2.1's layout, the change's start, and `make disable-layout` makes the change, its
+hand-off views in `build/disable/handoff` and the top's merged GDS. `make signoff-disable` runs release 2.2's four
+sign-off configurations and `make disable-checks` its own checks (flat timing, the target checks, the netlist runs,
+the spare check, both equivalence targets, the path table, the benches with the runs that must fail, the strict
+antenna run and the kit's extra DRC rules on the merged top). `make signoff` in that work tree does all of it for
+both releases in one command, about 150 minutes at `THREADS=8`.
+
+The work tree must lie away from the project's lock, which now holds main's testbench and limits, so that sign-off
+leaves the lock check out there, as it did in the clean clone of `dc8176c`. Beside the lock every run of release
+2.2 would fail that check.
 
 ## Contents
 
@@ -233,8 +259,7 @@ Build results go to `build/`, which may be a link to a cache folder.
 - `constraints/`: SDC per level and mode at 150 MHz, and the period of the 137.5 MHz grade, which its runs read first.
 - `flow/`: the layout flow library, with the spare cells and the metal-only change stage, and each level's setup,
   floorplan, clock and ECO scripts.
-- `eco/`: change files for the metal-only change stage, and release 2.2's patch of the RTL, model, benches and
-  cases with its make files.
+- `eco/`: the trial's change file for the metal-only change stage.
 - `tools/`: the tool calls, the synthesis script and the tool notes.
 - `signoff/`, `designs/`: sign-off configurations and design descriptions, `_150` for the 150 MHz grade.
 - `doc/`: the plan, the interface specification, the integration notes, the design review and the model-checking
