@@ -231,13 +231,24 @@ module sector_link_in
   logic [TIME_BITS-1:0] latest_stored_next;
   logic seen;
 
-  assign latest_stored_next = keep_hit || is_marker ? port_time : latest_stored;
+  logic latest_clock;
+  logic latest_enable;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign latest_enable = keep_hit || is_marker;
+  assign latest_stored_next = latest_enable ? port_time : latest_stored;
+
+  tpg_clock_gate u_latest_gate (
+    .clk(clk),
+    .enable(latest_enable),
+    .test_enable(test_enable),
+    .gated_clk(latest_clock)
+  );
+
+  always_ff @(posedge latest_clock or negedge rst_n) begin
     if (!rst_n) begin
       latest_stored <= '0;
       seen <= 1'b0;
-    end else if (keep_hit || is_marker) begin
+    end else begin
       latest_stored <= port_time;
       seen <= 1'b1;
     end

@@ -4,6 +4,7 @@ module sector_merge
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
 
   // LINK FIFOS
   input  logic [LINKS-1:0] head_valid,
@@ -288,8 +289,21 @@ module sector_merge
 
   // RING REGISTERS
   // The start time is stored first and the two limits follow a cycle later, which keeps the adders off the
-  // path from the port registers. Nothing issues or closes in that cycle.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // path from the port registers. Nothing issues or closes in that cycle. The ring moves only on a start, its
+  // second cycle or a close, so it sits behind a gate.
+  logic ring_clock;
+  logic ring_enable;
+
+  assign ring_enable = start_now || ring_loading || close;
+
+  tpg_clock_gate u_ring_gate (
+    .clk(clk),
+    .enable(ring_enable),
+    .test_enable(test_enable),
+    .gated_clk(ring_clock)
+  );
+
+  always_ff @(posedge ring_clock or negedge rst_n) begin
     if (!rst_n) begin
       started <= 1'b0;
       ring_loading <= 1'b0;
@@ -306,7 +320,7 @@ module sector_merge
       ring_loading <= 1'b0;
       close_point <= oldest_start + CLOSE_DISTANCE;
       ring_end <= oldest_start + RING_SPAN;
-    end else if (close) begin
+    end else begin
       oldest_start <= oldest_start + BIN_STEP;
       close_point <= close_point + BIN_STEP;
       ring_end <= ring_end + BIN_STEP;

@@ -130,9 +130,11 @@ module sector_vote_ring
   end
 
   // BIN COUNTERS
+  // The multiplicity and late counters of a slot load on any hit into it or its close. Its vote counters sit
+  // behind one gate for each pair of candidates, which opens only on a vote for one of the pair or the close, so
+  // that most counters stay still through a hit.
   for (genvar s = 0; s < OPEN_BINS; s++) begin : g_slot
     logic slot_clock;
-    logic [CANDIDATES-1:0][VOTE_BITS-1:0] slot_votes;
     logic [MULT_BITS-1:0] slot_mult;
     logic [LATE_BITS-1:0] slot_late;
 
@@ -145,23 +147,49 @@ module sector_vote_ring
 
     always_ff @(posedge slot_clock or negedge rst_n) begin
       if (!rst_n) begin
-        slot_votes <= '0;
         slot_mult <= '0;
         slot_late <= '0;
       end else if (closing[s]) begin
-        slot_votes <= '0;
         slot_mult <= '0;
         slot_late <= '0;
       end else begin
-        slot_votes <= vote_sum[s];
         slot_mult <= mult_sum[s];
         slot_late <= late_sum[s];
       end
     end
 
-    assign vote_count[s] = slot_votes;
     assign mult_count[s] = slot_mult;
     assign late_count[s] = slot_late;
+
+    for (genvar p = 0; p < CANDIDATES / 2; p++) begin : g_pair
+      logic pair_enable;
+      logic pair_clock;
+      logic [1:0][VOTE_BITS-1:0] pair_votes;
+
+      assign pair_enable = closing[s]
+        || (vote_enable[0][s] && (add_votes[0][2*p] || add_votes[0][2*p+1]))
+        || (vote_enable[1][s] && (add_votes[1][2*p] || add_votes[1][2*p+1]));
+
+      tpg_clock_gate u_gate (
+        .clk(clk),
+        .enable(pair_enable),
+        .test_enable(test_enable),
+        .gated_clk(pair_clock)
+      );
+
+      always_ff @(posedge pair_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          pair_votes <= '0;
+        end else if (closing[s]) begin
+          pair_votes <= '0;
+        end else begin
+          pair_votes <= {vote_sum[s][2*p+1], vote_sum[s][2*p]};
+        end
+      end
+
+      assign vote_count[s][2*p] = pair_votes[0];
+      assign vote_count[s][2*p+1] = pair_votes[1];
+    end
   end
 
   // CLOSING BIN

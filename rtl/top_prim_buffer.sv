@@ -80,21 +80,48 @@ module top_prim_buffer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
       stored <= '0;
       read_1 <= 1'b0;
       read_2 <= 1'b0;
     end else begin
-      if (write) begin
-        write_pointer <= write_pointer + 1'b1;
-      end
-      if (read) begin
-        read_pointer <= read_pointer + 1'b1;
-      end
       stored <= stored + COUNT_BITS'(write) - COUNT_BITS'(read);
       read_1 <= read;
       read_2 <= read_1;
+    end
+  end
+
+  // POINTERS
+  // Each pointer moves at most once a bin, so each sits behind a gate of its own.
+  logic write_clk;
+  logic read_clk;
+
+  tpg_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(write),
+    .test_enable(test_enable),
+    .gated_clk(write_clk)
+  );
+
+  tpg_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read),
+    .test_enable(test_enable),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+    end else begin
+      write_pointer <= write_pointer + 1'b1;
+    end
+  end
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+    end else begin
+      read_pointer <= read_pointer + 1'b1;
     end
   end
 

@@ -172,6 +172,7 @@ module tpg_sector
   sector_merge u_merge (
     .clk(clk),
     .rst_n(rst_function_n),
+    .test_enable(scan_en),
     .head_valid(head_valid),
     .head_channel(head_channel),
     .head_time(head_time),
