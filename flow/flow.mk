@@ -24,6 +24,7 @@ ROUTE_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl corner_spef.tcl spare
 FINAL_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl corner_spef.tcl spares.tcl final.tcl)
 VIEW_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl corner_spef.tcl spares.tcl views.tcl constraints.tcl) constraints/grade_137.sdc
 ECO_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl corner_spef.tcl spares.tcl eco.tcl)
+SRAM_SCRIPTS = $(addprefix flow/common/,stage.tcl kit.tcl corner_spef.tcl spares.tcl sram.tcl)
 
 # OPEN TOOLS
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
@@ -65,7 +66,7 @@ define layout_stage
 @echo "$(1): $(2)"
 @$(call block_env,$(1)) $(LAYOUT) flow/common/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
     || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
-@grep -E '^(OUTLINE|MACRO|PINS|PORTS|SCAN|RESET|CLOCK|ANTENNA|CHECK|TIMING|ECO)' $(BUILD)/$(1)/logs/$(2).log || true
+@grep -E '^(OUTLINE|MACRO|PINS|PORTS|SCAN|RESET|CLOCK|ANTENNA|CHECK|TIMING|ECO|SRAM)' $(BUILD)/$(1)/logs/$(2).log || true
 endef
 
 # What a merge reads. Its stamp follows the content of a hardened block's GDS and abstract as well, which make
@@ -83,9 +84,10 @@ define gds_merge
 endef
 
 .PHONY: FORCE
-.PRECIOUS: $(foreach stage,synth synth_boxed floorplan place cts route final views spef eco final_gds eco_gds, \
+.PRECIOUS: $(foreach stage,synth synth_boxed floorplan place cts route final views spef eco sram final_gds eco_gds \
+    sram_gds, \
     $(BUILD)/%/$(stage).stamp) \
-    $(BUILD)/%/synth.v $(foreach stage,floorplan place cts route final eco,$(BUILD)/%/$(stage).odb) \
+    $(BUILD)/%/synth.v $(foreach stage,floorplan place cts route final eco sram,$(BUILD)/%/$(stage).odb) \
     $(BUILD)/%/nodrive.sdc
 
 # SYNTHESIS
@@ -242,6 +244,21 @@ $(BUILD)/%/eco_gds.stamp: $(BUILD)/%/eco.odb FORCE
 
 $(BUILD)/%/eco.gds: $(BUILD)/%/eco_gds.stamp
 	$(call gds_merge,$*,eco)
+
+# SRAM INPUTS
+# Delay cells at the macros' inputs, chosen on the extraction of the routed ECO round, and the routes of their nets.
+$(BUILD)/%/sram.stamp: $(BUILD)/%/eco.odb FORCE
+	$(call stamp,$< $(BUILD)/$*/eco.spef $(SRAM_SCRIPTS) $(call kit_files,$*) flow/$*/setup.tcl constraints/$*.func.sdc \
+	    $(LAYOUT_HOOKS),$(LAYOUT))
+
+$(BUILD)/%/sram.odb: $(BUILD)/%/sram.stamp
+	$(call layout_stage,$*,sram)
+
+$(BUILD)/%/sram_gds.stamp: $(BUILD)/%/sram.odb FORCE
+	$(call stamp,$(call gds_inputs,$*,sram),$(GDS_MERGE))
+
+$(BUILD)/%/sram.gds: $(BUILD)/%/sram_gds.stamp
+	$(call gds_merge,$*,sram)
 
 # PICTURE
 IMAGE_WIDTH ?= 600

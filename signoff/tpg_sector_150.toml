@@ -3,8 +3,8 @@ design = "designs/tpg_sector_150.json"
 
 [files]
 synth = "build/tpg_sector/synth.v"
-def = "build/tpg_sector/eco.def"
-gds = "build/tpg_sector/eco.gds"
+def = "build/tpg_sector/sram.def"
+gds = "build/tpg_sector/sram.gds"
 
 [[mode]]
 name = "func"

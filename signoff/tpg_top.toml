@@ -35,7 +35,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "tpg_sector"
 report = "build/signoff/tpg_sector/report.json"
 lef = "build/tpg_sector/views/tpg_sector.lef"
-gds = "build/tpg_sector/eco.gds"
+gds = "build/tpg_sector/sram.gds"
 lib = { slow = "build/tpg_sector/views/tpg_sector_slow.lib", typical = "build/tpg_sector/views/tpg_sector_typ.lib", fast = "build/tpg_sector/views/tpg_sector_fast.lib" }
 
 # Chip bench runs beyond the twelve that the design's bench may hold

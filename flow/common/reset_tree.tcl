@@ -37,6 +37,7 @@ proc build_reset_tree {net fanout cells {leaf_span 0}} {
     set level 0
     set buffers 0
     set nets {}
+    set tree_cells {}
     while {[llength $loads] > $fanout || $level == 0} {
         set cell [lindex $cells [expr {min($level, [llength $cells] - 1)}]]
         set next {}
@@ -47,6 +48,7 @@ proc build_reset_tree {net fanout cells {leaf_span 0}} {
                 -location [list $x $y] -buffer_name reset_tree -net_name reset_tree]
             set input [get_pins -of_objects $buffer -filter "direction == input"]
             lappend next [list [get_full_name $input] $x $y]
+            lappend tree_cells $buffer
             lappend nets [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
             incr buffers
         }
@@ -61,10 +63,13 @@ proc build_reset_tree {net fanout cells {leaf_span 0}} {
     set root [insert_buffer -buffer_cell $cell -load_pins [lmap load $loads { lindex $load 0 }] \
         -location [list $x $y] -buffer_name reset_tree -net_name reset_tree]
     lappend nets [get_nets -of_objects [get_pins -of_objects $root -filter "direction == output"]] [get_nets $net]
+    lappend tree_cells $root
     incr buffers
 
-    # Repair may size the tree's buffers, but adds no buffer to any of its nets.
+    # Repair neither sizes the tree's buffers nor adds one to its nets, so the tree keeps its sizes from the
+    # registers up and no power recovery takes a leaf driver down to the smallest size.
     set_dont_touch $nets
+    set_dont_touch $tree_cells
     puts "RESET: $net tree of $buffers buffers in [expr {$level + 1}] levels to $registers loads"
 }
 

@@ -17,6 +17,13 @@ report_stage global_route
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# POWER RECOVERY
+# The repairs of placement, tree and global routes size cells up for timing and leave slack behind. Cells on paths
+# with slack are sized down again, keeping a setup margin that covers what the routed layout and sign-off read
+# worse than the global routes, and hold is repaired after it.
+repair_timing -recover_power $power_recovery -setup_margin $power_recovery_margin
+report_stage power_recovery
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

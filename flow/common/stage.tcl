@@ -31,7 +31,7 @@ proc read_stage {stage {corners {slow fast}}} {
     } else {
         read_db $build/$stage.odb
     }
-    set ::clock_tree_built [expr {$stage in {cts route final eco change}}]
+    set ::clock_tree_built [expr {$stage in {cts route final eco sram change}}]
     read_constraints $::env(SDC)
     source $::env(RC_FILE)
     run_hook after_read

@@ -16,7 +16,8 @@ tpg_sector-check: $(BUILD)/tpg_sector/place.odb
 	    $(addprefix --lef ,$(CELL_LEF) $(tpg_sector_MACRO_LEFS))
 
 # HAND-OFF
-# The partition is handed off from its ECO round, which mends the last hold misses on the routed database.
-tpg_sector_HANDOFF_STAGE = eco
+# The partition is handed off from the stage after its ECO round, which puts delay cells at the SRAM inputs that the
+# routed round leaves short of hold.
+tpg_sector_HANDOFF_STAGE = sram
 $(BUILD)/tpg_sector/views.stamp: $(BUILD)/tpg_sector/$(call handoff_stage,tpg_sector).odb
 

@@ -1,5 +1,5 @@
 # TREE
-clock_tree_synthesis -sink_clustering_size $tree_cluster_size {*}[run_hook tree_options]
+clock_tree_synthesis -buf_list $tree_buffers -sink_clustering_size $tree_cluster_size {*}[run_hook tree_options]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

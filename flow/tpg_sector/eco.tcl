@@ -52,23 +52,6 @@ repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_ma
 repair_timing -setup -setup_margin $eco_setup_margin {*}[run_hook eco_repair_options setup]
 repair_timing -hold -hold_margin $eco_hold_margin {*}[run_hook eco_repair_options hold]
 
-# SRAM INPUTS
-# Slew repair can size up the driver of a data net into both mask banks. That took 0.07 ns off an input's hold and
-# left it below zero after routing, under this round's thin margin, and the round's estimate of a rerouted net read
-# such an input up to 0.1 ns better than the routed net did. Each SRAM input that holds less than twice the flow's
-# margin for them gets a delay cell at its pin, where setup has room for one.
-set sram_delay_cell sg13g2_dlygate4sd1_1
-set sram_hold_margin [expr {2 * $hold_margin}]
-set sram_delayed 0
-foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_*"] -filter "direction == input"] {
-    if {[get_property $pin is_clock]} continue
-    set hold [get_property $pin slack_min]
-    if {$hold >= $sram_hold_margin || [get_property $pin slack_max] < 1.0} continue
-    insert_buffer -buffer_cell $sram_delay_cell -load_pins [list $pin] -buffer_name sram_hold -net_name sram_hold
-    incr sram_delayed
-}
-puts "ECO: $sram_delayed SRAM inputs under $sram_hold_margin ns of hold take a delay cell"
-
 # LEGALIZATION
 # The cells that repair left as they were are locked while the new and resized ones are legalized.
 set locked {}

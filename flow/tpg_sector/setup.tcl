@@ -43,8 +43,14 @@ set macro_strap_offset 3.0
 # CLOCK TREE
 set tree_cluster_size 8             ;# the kit's fanout limit
 set tree_max_skew 0.15
+# Left to choose, the tree builder took 85 buffers of sg13g2_buf_16 on the gated partition, which put the tree at
+# 8.1 mW by the typical estimate. Of two and four drives it built 943 buffers with 0.45 ns more latency and less skew,
+# at 5.9 mW.
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4}
 set clock_gate_cell sg13g2_slgcp_1
-set sram_clock_lead 0.4             ;# at the slow corner
+# The deeper tree of small buffers left the worst read path of the first gated layout at +0.103 ns, under the lead
+# of 0.4 ns, while the banks' addresses keep several nanoseconds to spare.
+set sram_clock_lead 0.5             ;# at the slow corner
 set sram_lead_cell sg13g2_dlygate4sd1_1
 set sram_lead_cells 4               ;# most delay cells in front of one gate
 
@@ -59,6 +65,18 @@ set reset_tree_leaf_span 100
 set setup_margin 0.0
 # Hold into the SRAMs needs a margin at the slow corner, which the kit's macro views leave thin.
 set hold_margin 0.1
+# Power recovery keeps 0.15 ns in hand on the global routes, which read the worst path 0.37 ns slower than sign-off did
+# in release 2.1, so that sign-off keeps its 0.10 ns budget where the routes detour.
+set power_recovery 100                ;# percent of the paths with slack
+set power_recovery_margin 0.15
+
+# SRAM INPUTS
+# The partition's hold floor of 0.036 ns plus 0.1 ns, the error of the ECO round's estimate on a rerouted net.
+set sram_hold_floor 0.136
+set sram_setup_room 1.0
+set sram_hold_cell sg13g2_dlygate4sd1_1
+set sram_hold_cell_delay 0.06       ;# at the fast corner, on the first routed round
+set sram_long_hold_cell sg13g2_dlygate4sd3_1
 
 # ROUTING
 set signal_layers Metal2-Metal5

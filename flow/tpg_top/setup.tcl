@@ -89,6 +89,9 @@ set reset_tree_leaf_span 100
 set setup_margin 0.4
 # Hold into the SRAMs needs a margin at the slow corner, which the kit's macro views leave thin.
 set hold_margin 0.1
+# Power recovery keeps the same margin as setup repair, for the same long wires.
+set power_recovery 100                ;# percent of the paths with slack
+set power_recovery_margin 0.4
 
 # ROUTING
 set signal_layers Metal2-TopMetal1
