@@ -246,13 +246,21 @@ $(BUILD)/%/eco.gds: $(BUILD)/%/eco_gds.stamp
 	$(call gds_merge,$*,eco)
 
 # SRAM INPUTS
-# Delay cells at the macros' inputs, chosen on the extraction of the routed ECO round, and the routes of their nets.
-$(BUILD)/%/sram.stamp: $(BUILD)/%/eco.odb FORCE
-	$(call stamp,$< $(BUILD)/$*/eco.spef $(SRAM_SCRIPTS) $(call kit_files,$*) flow/$*/setup.tcl constraints/$*.func.sdc \
-	    $(LAYOUT_HOOKS),$(LAYOUT))
+# Delay cells at the macros' inputs, chosen on the extraction of the block's last routed stage (BLOCK_SRAM_FROM), and
+# the routes of their nets.
+# The stage that it starts from is a prerequisite named for each block under TARGETS.
+sram_from = $(or $($(1)_SRAM_FROM),eco)
+
+$(BUILD)/%/sram.stamp: FORCE
+	$(call stamp,$(addprefix $(BUILD)/$*/$(call sram_from,$*).,odb spef) $(SRAM_SCRIPTS) $(call kit_files,$*) flow/$*/setup.tcl \
+	    constraints/$*.func.sdc $(LAYOUT_HOOKS),$(LAYOUT) $(call sram_from,$*))
 
 $(BUILD)/%/sram.odb: $(BUILD)/%/sram.stamp
-	$(call layout_stage,$*,sram)
+	@mkdir -p $(BUILD)/$*/logs
+	@echo "$*: sram"
+	@$(call block_env,$*) SRAM_FROM=$(call sram_from,$*) $(LAYOUT) flow/common/sram.tcl > $(BUILD)/$*/logs/sram.log 2>&1 \
+	    || { tail -20 $(BUILD)/$*/logs/sram.log; exit 1; }
+	@grep -E '^(CHECK|TIMING|SRAM)' $(BUILD)/$*/logs/sram.log || true
 
 $(BUILD)/%/sram_gds.stamp: $(BUILD)/%/sram.odb FORCE
 	$(call stamp,$(call gds_inputs,$*,sram),$(GDS_MERGE))
@@ -288,6 +296,7 @@ $(1)-eco: $(BUILD)/$(1)/eco.gds
 $(1)-handoff: $(HANDOFF)/$(1)/stage
 
 $(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/$(call handoff_stage,$(1)).odb
+$(BUILD)/$(1)/sram.stamp: $(BUILD)/$(1)/$(call sram_from,$(1)).odb
 $(BUILD)/$(1)/spef.stamp: $(BUILD)/$(1)/$(call handoff_stage,$(1)).odb
 
 # The folder is written afresh, so that it never keeps a file of an earlier layout, and its file stage names the

@@ -90,7 +90,7 @@ flat-timing-annotation-bad-input:
 # build folder of its own.
 TARGETS_SIGNOFF_tpg_top ?= $(BUILD)/signoff/tpg_top_150
 TARGETS_SIGNOFF_tpg_sector ?= $(BUILD)/signoff/tpg_sector_150
-TARGETS_LAYOUT_tpg_top ?= $(BUILD)/tpg_top/final
+TARGETS_LAYOUT_tpg_top ?= $(BUILD)/tpg_top/$(call handoff_stage,tpg_top)
 TARGETS_LAYOUT_tpg_sector ?= $(BUILD)/tpg_sector/$(call handoff_stage,tpg_sector)
 TARGETS_PARTITION_CHECK = python3 scripts/check_floorplan.py --def $(TARGETS_LAYOUT_$(FLAT_PARTITION)).def \
     --utilization-band 0.015 --setup flow/$(FLAT_PARTITION)/setup.tcl $(addprefix --lef ,$(CELL_LEF) $($(FLAT_PARTITION)_MACRO_LEFS))

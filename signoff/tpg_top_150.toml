@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/tpg_top/synth.v"
-def = "build/tpg_top/final.def"
-gds = "build/tpg_top/final.gds"
+def = "build/tpg_top/sram.def"
+gds = "build/tpg_top/sram.gds"
 
 [[mode]]
 name = "func"

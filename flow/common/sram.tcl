@@ -1,7 +1,8 @@
 source $::env(FLOW_DIR)/common/stage.tcl
-read_stage eco
+set start $::env(SRAM_FROM)
+read_stage $start
 set db_block [ord::get_db_block]
-read_corner_parasitics $build/eco.spef {slow fast}
+read_corner_parasitics $build/$start.spef {slow fast}
 
 # LAYERS
 set_routing_layers -signal $signal_layers
@@ -10,8 +11,8 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # SRAM INPUTS
-# The delay cells at the macros' inputs are chosen on the extraction of the routed ECO round, which is sign-off's,
-# because the round's estimate of a rerouted net read such an input up to 0.23 ns better than the routed layout.
+# The delay cells at the macros' inputs are chosen on the extraction of the routed layout, which is sign-off's,
+# because an ECO round's estimate of a rerouted net read such an input up to 0.23 ns better than the routed layout.
 # An input takes a cell where it holds less than the block's hold floor plus that estimate's usual error, and setup
 # has room for one. A cell at one macro's input reroutes the net to every other macro input on it, so the inputs of
 # a net take their cells together. An input whose reading stays short of the floor even with the short cell's delay

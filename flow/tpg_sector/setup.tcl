@@ -56,7 +56,9 @@ set sram_lead_cells 4               ;# most delay cells in front of one gate
 
 # RESET TREE
 set reset_tree_fanout 8             ;# the kit's fanout limit
-set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# from the registers up
+# The repairs took every leaf of these trees down to sg13g2_buf_1 in release 2.1. Kept from sizing now, the trees
+# start one size below release 2.0's, which keeps the partition within its utilization band.
+set reset_tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}   ;# from the registers up
 # Release 2.0's leaves that spanned 100 um or more (half the perimeter of their registers' box) took repair buffers,
 # and none below.
 set reset_tree_leaf_span 100

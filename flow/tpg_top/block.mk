@@ -4,6 +4,11 @@ tpg_top_RTL = rtl/tpg_pkg.sv rtl/tpg_clock_gate.sv rtl/tpg_reset_sync.sv \
     rtl/tpg_sram_1p_256x48.sv rtl/tpg_sram_1p_256x64.sv $(sort $(wildcard rtl/top_*.sv)) rtl/tpg_top.sv
 tpg_top_MACROS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 
+# HAND-OFF
+# The top is handed off from the stage that puts delay cells at the SRAM inputs that its routed ECO round leaves
+# short of hold.
+tpg_top_HANDOFF_STAGE = sram
+
 # The partition enters the top as a hardened block, by its abstract and its timing views at each corner.
 PARTITION_VIEWS ?= $(BUILD)/tpg_sector/views
 tpg_top_MACRO_LEFS = $(foreach macro,$(tpg_top_MACROS),$(SRAM_VIEWS)/lef/$(macro).lef) $(PARTITION_VIEWS)/tpg_sector.lef
@@ -18,7 +23,7 @@ tpg_top_MACRO_LIBS_TYP = $(foreach macro,$(tpg_top_MACROS),$(SRAM_VIEWS)/lib/$(m
 # again when it changes but make never runs the partition's own stages from here.
 PARTITION_GDS ?= $(abspath $(BUILD)/tpg_sector/$(call handoff_stage,tpg_sector).gds)
 tpg_top_MACRO_GDS = $(foreach macro,$(tpg_top_MACROS),$(SRAM_VIEWS)/gds/$(macro).gds) $(PARTITION_GDS)
-$(BUILD)/tpg_top/final.gds: $(tpg_top_MACRO_GDS)
+$(BUILD)/tpg_top/final.gds $(BUILD)/tpg_top/sram.gds: $(tpg_top_MACRO_GDS)
 
 # The clock step aims each partition's clk pin with the partition's measured latency.
 tpg_top_CTS_INPUTS = $(PARTITION_VIEWS)/tpg_sector_clock_slow.txt
@@ -32,6 +37,3 @@ doc/images/tpg_top_routed.png: $(BUILD)/tpg_top/$(call handoff_stage,tpg_top).od
 	    || { tail -20 $(BUILD)/tpg_top/logs/picture_routed.log; exit 1; }
 	@magick $@ -colors 16 -strip PNG8:$@
 	@echo "tpg_top: $@"
-
-# The ECO round starts from the sign-off extraction of the routed top, so its stage follows those files.
-tpg_top_ECO_INPUTS = $(addprefix $(BUILD)/signoff/tpg_top/parasitics/,slow_1p08V_125C.spef fast_1p32V_m40C.spef)

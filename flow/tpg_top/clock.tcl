@@ -73,5 +73,23 @@ foreach inst [get_cells -filter "ref_name == $partition" *] {
         [clock_arrival $pin] $bare [expr {[llength $best] ? [join $best ", "] : "no delay cells"}]]
 }
 
+# ALIGNMENT REGISTERS
+# The pop decision reads the head of all four result FIFOs, whose multiplexers the placer spreads over the die, and
+# this class of paths moved by 0.1 to 0.2 ns with any change of the placement's inputs (0.833 ns in release 2.0,
+# 0.658 ns in release 2.1). The paths out of the alignment registers keep 2.75 ns, so their clock is taken one
+# delay cell later than the tree delivers it.
+set align_clock_pins {}
+foreach pin [get_pins -of_objects [get_cells $align_registers] -filter "is_register_clock"] {
+    dict lappend align_clock_pins [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+}
+dict for {net pins} $align_clock_pins {
+    set before [clock_arrival [lindex $pins 0]]
+    insert_buffer -buffer_cell $align_clock_cell -load_pins [get_pins $pins] -buffer_name align_clock_delay \
+        -net_name align_clock_delay
+    estimate_parasitics -placement
+    puts [format "CLOCK: %d alignment registers of %s at %.3f ns, %.3f ns without the delay cell" [llength $pins] $net \
+        [clock_arrival [lindex $pins 0]] $before]
+}
+
 detailed_placement
 estimate_parasitics -placement

@@ -1,9 +1,14 @@
 set db_block [ord::get_db_block]
 
 # PARASITICS
-# The round starts from the sign-off extraction of the routed top, so that it repairs what sign-off sees.
-foreach {corner extraction} $eco_corners {
-    read_spef -corner $corner $eco_parasitics/$extraction.spef
+# The round starts from the flow's extraction of the routed top, which read the worst setup path within 7 ps of
+# sign-off's in the first layout of release 3.0.
+read_corner_parasitics $build/final.spef {slow fast}
+
+# LAYERS
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
 }
 
 # FILL AS IT STANDS

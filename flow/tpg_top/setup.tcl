@@ -68,6 +68,8 @@ set clock_gate_cell sg13g2_slgcp_1
 set sram_clock_lead 0.4             ;# at the slow corner
 set sram_lead_cell sg13g2_dlygate4sd3_1
 set sram_lead_cells 4               ;# most delay cells in front of one gate
+set align_registers {u_align/pending*}
+set align_clock_cell sg13g2_dlygate4sd1_1
 # The partition's mean latency from its clk pin, measured on its hand-off layout at the slow corner. In the flat
 # run of the first layout at this outline (a5a0675, flow extraction) the routed tree reached the top's registers
 # 0.023 ns after this stage's estimate and the partition pins 0.019 ns before it, so the pins aim that much later.
@@ -77,8 +79,14 @@ set partition_clock_correction 0.042
 set partition_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
 
 # RESET TREE
+# The BIST mode register missed the top's hold floor behind the short delay cell (+0.049 ns at the fast corner in the
+# test modes), once the top's tree matched the partition's deeper one.
+set mode_delay_cell sg13g2_dlygate4sd3_1
+
 set reset_tree_fanout 8             ;# the kit's fanout limit
-set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# from the registers up
+# The repairs took every leaf of these trees down to sg13g2_buf_1 in release 2.1. Kept from sizing now, the trees
+# start one size below release 2.0's, which keeps the partition within its utilization band.
+set reset_tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}   ;# from the registers up
 # Release 2.0's leaves that spanned 100 um or more (half the perimeter of their registers' box) took repair buffers,
 # and none below.
 set reset_tree_leaf_span 100
@@ -93,6 +101,14 @@ set hold_margin 0.1
 set power_recovery 100                ;# percent of the paths with slack
 set power_recovery_margin 0.4
 
+# SRAM INPUTS
+# The top's hold floor of 0.077 ns plus 0.1 ns, the error of an ECO round's estimate on a rerouted net.
+set sram_hold_floor 0.177
+set sram_setup_room 1.0
+set sram_hold_cell sg13g2_dlygate4sd1_1
+set sram_hold_cell_delay 0.06       ;# at the fast corner, on the partition's first routed round
+set sram_long_hold_cell sg13g2_dlygate4sd3_1
+
 # ROUTING
 set signal_layers Metal2-TopMetal1
 set top_supply_layer TopMetal2
@@ -103,7 +119,6 @@ set antenna_margin 30               ;# percent below the allowed ratios
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO
-set eco_parasitics $::env(BUILD_DIR)/../signoff/tpg_top/parasitics
-set eco_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
+# The round keeps the setup budget of 0.10 ns that the power recovery may spend down to.
 set eco_hold_margin 0.03
-set eco_setup_margin 0.0
+set eco_setup_margin 0.1
