@@ -44,6 +44,7 @@ help:
 	@echo "make integration-figures  layout tables of the integration notes, from the hand-off"
 	@echo "make signoff-extra-rules  the kit's extra DRC rules on the top, which its working runs leave out"
 	@echo "make path-classes     failing and near paths of both levels by class, at each grade, mode and corner"
+	@echo "make power-breakdown  each level's power by group from its 150 MHz sign-off run, in runs/power_breakdown.rst"
 	@echo "make stall-limit-150  the stall-limit pair on the TDC clock of a 150 MHz part (stall-limit-beyond-150)"
 	@echo "make bench-ignore-disable  channel_disable run on a tagger that ignores bit 15, which must fail on the late count"
 	@echo "make sector-bench-ignore-disable  the same in the partition testbench"

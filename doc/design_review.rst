@@ -514,3 +514,75 @@ D4, which main keeps under new names now that it holds the disable in its RTL.
        that places the layout again: trace the loss on the result FIFO's read pointer path, and keep the reset
        tree's cells from sizing down as well as its nets.
      - README, Known limits; sign-off timing of ``tpg_top_disable_150``.
+
+Review of the power recovery
+----------------------------
+
+The power recovery of release 3.0 (Plan, Power recovery) was reviewed from the requirements, the whole plan, the
+vote ring, tagger and clock gate RTL, the spare and scan plans, the records of the spare cells and the channel
+disable, the workload's tables and the kit's Liberty. No requirement was eased. Release 2.2's records were read for
+two more findings (L1, L2), and release 2.1's top was traced for K1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A counter behind a gate of its own, with the data input ``vote_sum`` that equals its value when no vote comes,
+       keeps its value when the gate's enable is stuck at 1, so no port differs and the mutant survives. The
+       partition caught 26 of 30 mutants, exactly the bar.
+     - serious
+     - A register moves behind a gate only where the RTL already loads it under an enable, or where its next value
+       assumes that the gate opened: the merge's ring registers now advance by one bin on any cycle their gate
+       opens, and each link's latest time loads the port word. The vote counters share a gate per pair of
+       candidates, so a counter whose partner takes a vote adds zero, and a pair's gate stuck open is the one case
+       that no bench can see; sign-off proves such a mutant equivalent or counts it a survivor.
+     - Sign-off's mutants at both levels: partition 26 of 30 and 18 of 20, top 27 of 30 and 18 of 20, none drawn on
+       a new gate's enable.
+   * - P2
+     - Gates per counter, 128 ``slgcp_1`` with their enables, take the partition from 53.2% to 53.8%.
+     - serious
+     - Pair gates, 64 a partition. The reset trees, now kept from sizing, start at ``sg13g2_buf_2`` so that the
+       partition stays in its band.
+     - The floorplan check on the hand-off layout (``make check-targets``), and the power goals at both grades.
+   * - P3
+     - Removing every SRAM input delay cell that the flow's timing does not need brings back a miss at the odd mask
+       bank's data inputs, and the ECO round's estimate reads these inputs up to 0.1 ns better than the routed
+       layout.
+     - serious
+     - The delay cells go in a stage of their own after the ECO round, chosen on its routed extraction where an
+       input holds under 0.136 ns, with every bank input of a net together, since a cell at one reroutes the net to
+       the other.
+     - Sign-off's hold at both grades, and the SRAM input rows of ``reports/sram_inputs.txt``.
+   * - P4
+     - A gate per spare cluster needs a 49th load on tie cells that carry the kit's fanout limit of eight, saves
+       about 0.15 mW and leaves a spare flop unknown in the four-state run.
+     - minor
+     - The spare flops stay ungated.
+     - Sign-off's fanout check on constant nets, and the four-state reset run.
+   * - P5
+     - The plan took two reads a cycle for the SRAM floor, where the workload gives 10,400 hits in 6,787 cycles.
+     - minor
+     - The floor is about 9.2 mW of reads and 0.6 mW of writes, and the macros' share is read from sign-off's own
+       figure.
+     - The power breakdown in the run record Power recovery.
+   * - L1
+     - Release 2.2's top configurations compared the top's DEF with itself, and a comment line went into that DEF
+       only to pass sign-off's guard against a start equal to the final layout.
+     - minor
+     - For a later metal-only change that leaves the top unchanged, the top's configurations get no ``[frozen]``
+       table, and the top's files are compared with the base release's by digest (Integration, Metal-only changes).
+       Release 2.2's record keeps its own account.
+     - Integration notes.
+   * - L2
+     - The README's release 2.2 latency row gave the monitor's end-to-end figures in place of the specification's
+       two bounds.
+     - minor
+     - Every latency row gives both bounds, 11 cycles from a hit at a partition port to its votes in a bin and 13
+       from a bin closing to its primitive, with the measured maxima.
+     - README, targets tables; ``make latency``.

@@ -620,3 +620,34 @@ configuration               level and grade        frozen start                 
 The partition's configurations keep ``base_layers``, ``placement``, ``clock_tree``, ``ports``, ``pins``,
 ``pin_order``, ``outline`` and ``logic``, with both ``tag_valid`` registers under ``except``. The top's keep every
 item, ``logic`` and ``netlist`` included. Each configuration carries the locked limits of its level and grade.
+
+Power recovery (release 3.0)
+----------------------------
+
+Release 3.0 lowers the core's power on the sustained workload at both grades, placed and routed again from RTL on
+the outlines of release 2.1, and holds the channel disable in its RTL. Every other target stands.
+
+Sign-off's power check of release 2.2 gave 30.31 mW for a partition and 134.56 mW for the core at 150 MHz. The two
+grades differ by the ratio of their frequencies, so every saving must come from switched capacitance. The SRAM reads
+of the workload (10,400 hits in 6,787 cycles, each reading one offset and one mask bank) and the table writes set a
+floor of about 9.8 mW in each partition. The goals, at most 29.1 mW and 26.7 mW for a partition and 129.2 mW and
+118.5 mW for the core, take about 4% off release 2.2.
+
+The measures follow a breakdown of sign-off's per-instance power by group (run record Power recovery):
+
+- Registers that hold are clocked through a gate with a test enable (``tpg_clock_gate``), only where the RTL already
+  loads them under an enable or where their next value assumes that the gate opened, and in groups of four flops or
+  more. The vote counters share a gate per pair of candidates, opened by a vote of either lane for one of the pair
+  or by the slot's close, with the enable taken from the stage 7 registers, since the gate sees its clock before
+  the counters do. The spare flops stay ungated.
+- A power recovery step sizes cells down on paths with slack after the repair on global routes, keeping 0.15 ns in
+  hand at the partition and 0.4 ns at the top, and hold is repaired after it.
+- The partition's clock tree is built of ``sg13g2_buf_2`` and ``sg13g2_buf_4``, and the SRAMs lead their read data
+  registers by 0.5 ns.
+- The SRAM input delay cells are chosen on the routed extraction, in a stage after the ECO round. An input takes a
+  cell where it holds less than the level's hold floor plus 0.1 ns.
+- The reset trees' cells are kept from sizing, as their nets are, and start at ``sg13g2_buf_2``.
+
+A measure may spend setup down to +0.10 ns at 150 MHz at each level and in the flat run. Hold stays at or above
++0.036 ns in the partition and +0.077 ns at the top, and the partition's utilization within 52% plus or minus 1.5
+points.

@@ -1,34 +1,34 @@
 name,figure,value
 tpg_sector,bench_cycles,6787
 tpg_sector,bench_hits_per_cycle,2
-tpg_sector,cell_area_um2,397838
+tpg_sector,cell_area_um2,399021
 tpg_sector,core_area_um2,1.3253e+06
 tpg_sector,die_area_um2,1.35332e+06
 tpg_sector,excepted_endpoints,6568
 tpg_sector,exceptions,14
-tpg_sector,hold_slack_ns,0.036109
+tpg_sector,hold_slack_ns,0.071161
 tpg_sector,max_delays_ns,10.8
 tpg_sector,period_ns,7.2727
-tpg_sector,power_mw,27.7573
-tpg_sector,setup_slack_ns,0.558758
-tpg_sector,synth_cells,18694
-tpg_sector,timed_endpoints,31931
-tpg_sector,wire_length_um,1.8649e+06
+tpg_sector,power_mw,25.8152
+tpg_sector,setup_slack_ns,0.672138
+tpg_sector,synth_cells,18763
+tpg_sector,timed_endpoints,32126
+tpg_sector,wire_length_um,1.82152e+06
 tpg_sector_150,bench_cycles,6787
 tpg_sector_150,bench_hits_per_cycle,2
-tpg_sector_150,cell_area_um2,397838
+tpg_sector_150,cell_area_um2,399021
 tpg_sector_150,core_area_um2,1.3253e+06
 tpg_sector_150,die_area_um2,1.35332e+06
 tpg_sector_150,excepted_endpoints,6568
 tpg_sector_150,exceptions,14
-tpg_sector_150,hold_slack_ns,0.036109
+tpg_sector_150,hold_slack_ns,0.071161
 tpg_sector_150,max_delays_ns,10.8
 tpg_sector_150,period_ns,6.6667
-tpg_sector_150,power_mw,30.2801
-tpg_sector_150,setup_slack_ns,0.255758
-tpg_sector_150,synth_cells,18694
-tpg_sector_150,timed_endpoints,31931
-tpg_sector_150,wire_length_um,1.8649e+06
+tpg_sector_150,power_mw,28.1615
+tpg_sector_150,setup_slack_ns,0.116202
+tpg_sector_150,synth_cells,18763
+tpg_sector_150,timed_endpoints,32126
+tpg_sector_150,wire_length_um,1.82152e+06
 tpg_sector_disable,bench_cycles,6787
 tpg_sector_disable,bench_hits_per_cycle,2
 tpg_sector_disable,cell_area_um2,397838
@@ -61,34 +61,34 @@ tpg_sector_disable_150,timed_endpoints,31931
 tpg_sector_disable_150,wire_length_um,1.86861e+06
 tpg_top,bench_cycles,6831
 tpg_top,bench_hits_per_cycle,8
-tpg_top,cell_area_um2,567626
+tpg_top,cell_area_um2,582497
 tpg_top,core_area_um2,3.1169e+06
 tpg_top,die_area_um2,9.0738e+06
 tpg_top,excepted_endpoints,11966
 tpg_top,exceptions,14
-tpg_top,hold_slack_ns,0.077271
+tpg_top,hold_slack_ns,0.081927
 tpg_top,max_delays_ns,15.6
 tpg_top,period_ns,7.2727
-tpg_top,power_mw,123.254
-tpg_top,setup_slack_ns,1.26433
-tpg_top,synth_cells,15752
-tpg_top,timed_endpoints,57027
-tpg_top,wire_length_um,3.23186e+06
+tpg_top,power_mw,115.583
+tpg_top,setup_slack_ns,0.926526
+tpg_top,synth_cells,15797
+tpg_top,timed_endpoints,57033
+tpg_top,wire_length_um,3.23423e+06
 tpg_top_150,bench_cycles,6831
 tpg_top_150,bench_hits_per_cycle,8
-tpg_top_150,cell_area_um2,567626
+tpg_top_150,cell_area_um2,582497
 tpg_top_150,core_area_um2,3.1169e+06
 tpg_top_150,die_area_um2,9.0738e+06
 tpg_top_150,excepted_endpoints,11966
 tpg_top_150,exceptions,14
-tpg_top_150,hold_slack_ns,0.077271
+tpg_top_150,hold_slack_ns,0.081927
 tpg_top_150,max_delays_ns,15.6
 tpg_top_150,period_ns,6.6667
-tpg_top_150,power_mw,134.456
-tpg_top_150,setup_slack_ns,0.658326
-tpg_top_150,synth_cells,15752
-tpg_top_150,timed_endpoints,57027
-tpg_top_150,wire_length_um,3.23186e+06
+tpg_top_150,power_mw,126.088
+tpg_top_150,setup_slack_ns,0.320526
+tpg_top_150,synth_cells,15797
+tpg_top_150,timed_endpoints,57033
+tpg_top_150,wire_length_um,3.23423e+06
 tpg_top_disable,bench_cycles,6831
 tpg_top_disable,bench_hits_per_cycle,8
 tpg_top_disable,cell_area_um2,567626

@@ -25,7 +25,9 @@ def unit_of(name):
 def group_of(name, cell, partitions):
     leaf = name.split("/")[-1]
     top_name = "/" not in name
-    if cell.startswith("RM_") or cell in partitions:
+    if cell in partitions:
+        return "partitions", None
+    if cell.startswith("RM_"):
         return "macros", None
     if FILL.match(cell):
         return None, None
@@ -66,6 +68,9 @@ def read_run(folder, partitions):
         for row in reader:
             group, unit = group_of(row["instance"], row["cell"], partitions)
             values = [float(row[key]) * 1e3 for key in ("internal_w", "switching_w", "leakage_w", "total_w")]
+            # A hardened partition counts at its own sign-off run's power, as the top's figure counts it.
+            if group == "partitions" and partitions[row["cell"]] is not None:
+                values = [0.0, 0.0, 0.0, partitions[row["cell"]]]
             total += values[3]
             if group is None:
                 if values[3] > 0:
@@ -82,7 +87,7 @@ def read_run(folder, partitions):
 
 
 def order(keys):
-    rank = ["macros", "clock tree buffers", "clock gates", "registers", "logic", "repair buffers", "hold delay cells",
+    rank = ["partitions", "macros", "clock tree buffers", "clock gates", "registers", "logic", "repair buffers", "hold delay cells",
             "reset trees", "spares", "other top-level cells"]
     return sorted(keys, key=lambda key: (rank.index(key[0]), key[1] or ""))
 
@@ -107,16 +112,28 @@ def main():
     parser.add_argument("--title", required=True)
     parser.add_argument("--run", action="append", required=True, metavar="NAME=FOLDER",
                         help="a sign-off output folder with report.json and power/instances.tsv")
-    parser.add_argument("--partition", action="append", default=[], help="cell name of a hardened partition")
+    parser.add_argument("--partition", action="append", default=[], metavar="CELL[=FOLDER]",
+                        help="cell name of a hardened partition, and the sign-off output folder whose power figure "
+                             "each of its instances counts with")
     parser.add_argument("--detail", action="store_true", help="internal and switching power of the last run")
     args = parser.parse_args()
+
+    partitions = {}
+    for item in args.partition:
+        cell, _, folder = item.partition("=")
+        partitions[cell] = None
+        if folder:
+            figures = json.loads((Path(folder) / "report.json").read_text()).get("figures", {})
+            if "power_mw" not in figures:
+                sys.exit(f"{folder}/report.json has no power figure")
+            partitions[cell] = figures["power_mw"]
 
     runs = []
     for item in args.run:
         name, _, folder = item.partition("=")
         if not folder:
             sys.exit(f"--run {item}: expected NAME=FOLDER")
-        runs.append((name, *read_run(folder, set(args.partition))))
+        runs.append((name, *read_run(folder, partitions)))
 
     keys = order({key for _, _, groups in runs for key in groups})
     print(args.title)
