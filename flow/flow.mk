@@ -34,9 +34,9 @@ FLOW_BLOCKS :=
 handoff_stage = $(or $($(1)_HANDOFF_STAGE),final)
 include $(wildcard flow/*/block.mk)
 
-# Views of the kit and the block's macros, which every stage reads.
+# Views of the kit and the block's macros, and its layout budgets, which every stage reads.
 kit_files = $(TECH_LEF) $(CELL_LEF) $(CELL_LIBS_SLOW) $(CELL_LIBS_FAST) $(RC_FILE) $(RCX_RULES) \
-    $($(1)_MACRO_LEFS) $($(1)_MACRO_LIBS_SLOW) $($(1)_MACRO_LIBS_FAST)
+    $($(1)_MACRO_LEFS) $($(1)_MACRO_LIBS_SLOW) $($(1)_MACRO_LIBS_FAST) $(wildcard flow/$(1)/budgets.sdc)
 
 # The settings of one block for a tool run.
 block_env = THREADS=$(FLOW_THREADS) BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=constraints/$(1).func.sdc LAYOUT_HOOKS=$(LAYOUT_HOOKS) \

@@ -9,6 +9,7 @@ source $::env(FLOW_DIR)/$block/clock.tcl
 # read again.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+read_layout_budgets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -33,8 +33,17 @@ proc read_stage {stage {corners {slow fast}}} {
     }
     set ::clock_tree_built [expr {$stage in {cts route final eco sram change}}]
     read_constraints $::env(SDC)
+    read_layout_budgets
     source $::env(RC_FILE)
     run_hook after_read
+}
+
+# A level's own budgets for the layout, which its views cannot carry to the level above, in the stages that build
+# the layout and not in those that write the views or the hand-off constraints.
+proc read_layout_budgets {} {
+    if {[info exists ::layout_budgets] && ![info exists ::env(VIEW_STAGE)]} {
+        read_constraints $::layout_budgets
+    }
 }
 
 # A constraint that matches nothing stops the flow.

@@ -91,6 +91,10 @@ set reset_tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}   ;# from the regi
 # and none below.
 set reset_tree_leaf_span 100
 
+# LAYOUT BUDGETS
+# The top's share of the reset bound, to the partitions' pins, which their timing views do not carry.
+set layout_budgets $::env(FLOW_DIR)/tpg_top/budgets.sdc
+
 # REPAIR
 # Setup repair keeps 0.4 ns in hand, because sign-off's slow extraction read the top's long wires up to 0.45 ns
 # slower than the flow's own.
@@ -119,6 +123,7 @@ set antenna_margin 30               ;# percent below the allowed ratios
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO
-# The round keeps the setup budget of 0.10 ns that the power recovery may spend down to.
-set eco_hold_margin 0.03
+# The round keeps the setup budget of 0.10 ns that the power recovery may spend down to, and the top's hold floor of
+# 0.077 ns with a little room: a scan path read +0.054 ns here and +0.060 ns in sign-off under the margin of 0.03 ns.
+set eco_hold_margin 0.09
 set eco_setup_margin 0.1
