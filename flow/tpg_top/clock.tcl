@@ -51,13 +51,21 @@ proc insert_string {pin cells} {
     return $inserted
 }
 
+# The partition's latency is measured with a sharp edge at its clk pin, which carries 0.17 pF of its root net. Driven
+# by the strings' last buf_1, the edge took 1.1 ns and the partition's first buffer 0.67 ns, so the partitions'
+# registers came 0.26 to 0.36 ns after the top's in flat timing. Each pin gets a strong driver of its own, kept from
+# repair, and the strings go in front of it.
 foreach inst [get_cells -filter "ref_name == $partition" *] {
     set pin [get_full_name $inst]/clk
+    set driver [insert_buffer -buffer_cell $partition_clock_driver -load_pins [get_pins $pin] \
+        -buffer_name partition_clock_driver -net_name partition_clock_driver]
+    estimate_parasitics -placement
+    set driver_input [get_full_name [get_pins -of_objects $driver -filter "direction == input"]]
     set bare [clock_arrival $pin]
     set best {}
     set gap [expr {$pin_aim - $bare}]
     foreach cells [lrange $strings 1 end] {
-        set inserted [insert_string $pin $cells]
+        set inserted [insert_string $driver_input $cells]
         set left [expr {$pin_aim - [clock_arrival $pin]}]
         if {abs($left) < abs($gap)} {
             set gap $left
@@ -67,8 +75,9 @@ foreach inst [get_cells -filter "ref_name == $partition" *] {
         estimate_parasitics -placement
     }
     if {[llength $best]} {
-        insert_string $pin $best
+        insert_string $driver_input $best
     }
+    set_dont_touch $driver
     puts [format "CLOCK: %s clk at %.3f ns, %.3f ns without delay cells, with %s" [get_full_name $inst] \
         [clock_arrival $pin] $bare [expr {[llength $best] ? [join $best ", "] : "no delay cells"}]]
 }

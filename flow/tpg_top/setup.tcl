@@ -77,6 +77,7 @@ set align_clock_cell sg13g2_dlygate4sd1_1
 set partition_clock_file $::env(BUILD_DIR)/../tpg_sector/views/tpg_sector_clock_slow.txt
 set partition_clock_correction 0.042
 set partition_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
+set partition_clock_driver sg13g2_buf_16
 
 # RESET TREE
 # The BIST mode register missed the top's hold floor behind the short delay cell (+0.049 ns at the fast corner in the
