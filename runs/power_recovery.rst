@@ -336,8 +336,9 @@ total, sign-off's figure   13.336    13.759  13.442
 Run G is the top on the partition of run E's flow with the reset trees from ``buf_2`` (28.16 mW), handed off from
 the final stage; run H adds the alignment clock delay, the longer delay cell at the BIST mode register and the ECO
 round on the flow's own extraction, and is handed off from the SRAM input stage. The pointer gates took 0.10 mW off
-the SRAM buffer, and the tree, the port buffers and the hold delay cells gave it back: the top's own power stays at
-13.4 mW. The core goal is met by the partitions, four times 2.1 mW.
+the SRAM buffer, and the tree, the port buffers and the hold delay cells gave it back: the top's own power stayed at
+13.4 mW, and 13.89 mW in the release layout, whose tree came out 0.4 mW larger (the partitions' clock pin drivers
+that flat timing asked for, below, add 0.12 mW of it). The core goal is met by the partitions, four times 2.1 mW.
 
 The top's setup at 150 MHz (K1)
 -------------------------------
@@ -355,25 +356,47 @@ The top's worst setup fell from +0.833 ns (release 2.0) to +0.658 ns (release 2.
   other seeds, no spares, another reset leaf span, a larger setup margin) gave +0.566 to +0.789 ns, so this class of
   paths, FIFO heads into the alignment registers, moves by 0.1 to 0.2 ns with any change of placement.
 - The fix is at the alignment registers, whose own paths keep 2.75 ns: the top's clock step takes their clock one
-  delay cell later than the tree delivers it (0.23 to 0.30 ns). In run H the class stands at +0.342 ns (``mbist``
-  mode), and the top's worst path at 150 MHz is the BIST mode register into a repeater's clock gate.
+  delay cell later than the tree delivers it (0.23 to 0.30 ns). In the release layout the class stands at +0.325 ns
+  (run G, without the delay: +0.232 ns), below release 2.1's +0.658 ns, since the partition's deeper tree and the
+  new placement moved it too. The top's worst path at 150 MHz is ``prim_ready`` into the SRAM buffer's output
+  gate (+0.237 ns).
+
+Flat timing and the top's clock
+-------------------------------
+
+The first flat run of these layouts missed twice, where each level's own sign-off passed:
+
+- The chip's reset bound of 3.6 ns from ``rst_n`` runs through the partitions, whose views carry their 1.2 ns only as
+  a check at the pin. The top's repairs therefore saw slack on the reset net and sized it down to an ``inv_1``
+  driving 172 fF, and flat timing missed the bound by 0.177 ns into sector 3's synchronizer. The top's layout stages
+  now read ``flow/tpg_top/budgets.sdc``, which bounds the top's own 2.4 ns to every partition's reset pin (Plan,
+  Budgets); the views and hand-off constraints leave it out.
+- The top aims each partition's clk pin so that the partition's mean register meets the top's, from the partition's
+  latency measured with a sharp edge at its pin. The string of delay cells ended in a ``buf_1``, which gave the pin's
+  0.17 pF a 1.1 ns edge, and the partition's first buffer then took 0.67 ns: the partitions' registers came 0.26 to
+  0.36 ns after the top's, and an output hold at the slow corner missed by 0.027 ns. Each pin now has a ``buf_16``
+  of its own, kept from repair, with the string in front of it.
+
+With both, ``make flat-timing`` (sign-off's extraction of both levels) gives +0.108 ns setup and +0.060 ns hold at
+150 MHz and +0.714 ns and +0.060 ns at 137.5 MHz; from the hand-off files, +0.108 ns and +0.060 ns at the slow
+and fast corners and +1.449 ns and +0.127 ns at the typical one. The partitions' mean registers lie 0.063 ns before
+to 0.023 ns after the top's at the slow corner. Flat setup at 150 MHz keeps only 8 ps over its budget of +0.10 ns.
 
 Release figures
 ---------------
 
-``signoff run --record`` in the working checkout at ``593f6b7`` (the layout that the commits of these records
-leave unchanged) gave SIGNOFF PASS for all four configurations, 29 checks for each partition run and 30 for each
-top run:
+``signoff run --record`` in the working checkout at ``6c3e4a0`` gave SIGNOFF PASS for all four configurations, 29
+checks for each partition run and 30 for each top run:
 
-======================  =============  =============  ============  ============
-figure                  tpg_sector_150 tpg_sector     tpg_top_150   tpg_top
-======================  =============  =============  ============  ============
-setup (ns)              +0.116         +0.672         +0.321        +0.927
-hold (ns)               +0.071         +0.071         +0.082        +0.082
-power (mW)              28.16          25.82          126.09 (core) 115.58 (core)
-goal (mW)               29.1           26.7           129.2         118.5
-cell area (um2)         399,021        399,021        582,500       582,500
-======================  =============  =============  ============  ============
+======================  ==============  ==============  =============  =============
+figure                  tpg_sector_150  tpg_sector      tpg_top_150    tpg_top
+======================  ==============  ==============  =============  =============
+setup (ns)              +0.116          +0.672          +0.237         +0.843
+hold (ns)               +0.071          +0.071          +0.092         +0.092
+power (mW)              28.16           25.82           126.53 (core)  115.99 (core)
+goal (mW)               29.1            26.7            129.2          118.5
+cell area (um2)         399,021         399,021         584,840        584,840
+======================  ==============  ==============  =============  =============
 
 In release 2.2 the partition held +0.255 ns of setup and +0.036 ns of hold at 150 MHz and the top +0.658 ns and
 +0.077 ns. Setup stays above the budget of +0.10 ns at both levels, and hold above both floors. The partition's
@@ -382,7 +405,7 @@ utilization on the hand-off layout is 53.3% (release 2.2: 53.2%), its scan chain
 
 ``make power-breakdown`` writes the release's tables by group into ``runs/power_breakdown.rst``. Against release
 2.2, the partition's tree fell from 6.74 to 4.97 mW, its vote ring's registers from 2.96 to 2.42 mW and its merge's
-from 0.57 to 0.27 mW, while the 64 pair gates and 9 other new gates added 0.32 mW and the taggers' logic 0.15 mW.
+from 0.57 to 0.27 mW, while the 64 pair gates and 5 other new gates added 0.32 mW and the taggers' logic 0.15 mW.
 
 Not done or not measured
 ------------------------
@@ -393,4 +416,7 @@ Not done or not measured
 - The SRAM input stage's cell count depends on the layout: 48 to 107 at the partition in the runs above, against
   154 in release 2.1. No delay cell was removed from a layout by reading the per-instance table, since every layout
   was built again.
-- The top's own power did not fall (13.34 to 13.44 mW).
+- The top's own power did not fall: 13.34 mW in release 2.2, 13.89 mW at the release. Its tree's buffers rose from
+  3.53 to 3.93 mW with the new layout, and the partitions' clock pin drivers and delay strings take 0.28 mW (0.16 mW
+  before the drivers).
+- The clean-clone build and the ``--release`` runs are recorded in the README where they were made.

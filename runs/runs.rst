@@ -414,3 +414,21 @@ area the cell area without fill (um2). The first column gives the title of the r
      - 0
      - 0
      - n/a
+   * - Power recovery, release 3.0 (150 MHz partition)
+     - ``6c3e4a0``
+     - release
+     - +0.116
+     - 0
+     - +0.071 (fast)
+     - 0
+     - 0
+     - 399,021
+   * - Power recovery, release 3.0 (150 MHz top)
+     - ``6c3e4a0``
+     - release
+     - +0.237
+     - 0
+     - +0.092 (fast)
+     - 0
+     - 0
+     - 584,840

@@ -61,34 +61,34 @@ tpg_sector_disable_150,timed_endpoints,31931
 tpg_sector_disable_150,wire_length_um,1.86861e+06
 tpg_top,bench_cycles,6831
 tpg_top,bench_hits_per_cycle,8
-tpg_top,cell_area_um2,582497
+tpg_top,cell_area_um2,584837
 tpg_top,core_area_um2,3.1169e+06
 tpg_top,die_area_um2,9.0738e+06
 tpg_top,excepted_endpoints,11966
 tpg_top,exceptions,14
-tpg_top,hold_slack_ns,0.081927
+tpg_top,hold_slack_ns,0.092235
 tpg_top,max_delays_ns,15.6
 tpg_top,period_ns,7.2727
-tpg_top,power_mw,115.583
-tpg_top,setup_slack_ns,0.926526
+tpg_top,power_mw,115.992
+tpg_top,setup_slack_ns,0.842753
 tpg_top,synth_cells,15797
 tpg_top,timed_endpoints,57033
-tpg_top,wire_length_um,3.23423e+06
+tpg_top,wire_length_um,3.25435e+06
 tpg_top_150,bench_cycles,6831
 tpg_top_150,bench_hits_per_cycle,8
-tpg_top_150,cell_area_um2,582497
+tpg_top_150,cell_area_um2,584837
 tpg_top_150,core_area_um2,3.1169e+06
 tpg_top_150,die_area_um2,9.0738e+06
 tpg_top_150,excepted_endpoints,11966
 tpg_top_150,exceptions,14
-tpg_top_150,hold_slack_ns,0.081927
+tpg_top_150,hold_slack_ns,0.092235
 tpg_top_150,max_delays_ns,15.6
 tpg_top_150,period_ns,6.6667
-tpg_top_150,power_mw,126.088
-tpg_top_150,setup_slack_ns,0.320526
+tpg_top_150,power_mw,126.534
+tpg_top_150,setup_slack_ns,0.236754
 tpg_top_150,synth_cells,15797
 tpg_top_150,timed_endpoints,57033
-tpg_top_150,wire_length_um,3.23423e+06
+tpg_top_150,wire_length_um,3.25435e+06
 tpg_top_disable,bench_cycles,6831
 tpg_top_disable,bench_hits_per_cycle,8
 tpg_top_disable,cell_area_um2,567626

@@ -8,12 +8,24 @@ serializer. It is built in IHP SG13G2 as a top level, `tpg_top`, around four cop
 
 ![Routed top](doc/images/tpg_top_routed.png)
 
-The routed top of release 2.1's layout: the four partitions in a row along the north edge (shown by their
-abstracts), and the top logic with the primitive buffer and the ring centre table in the strip along the south edge,
-where the hit links and the primitive pins enter. The placed partition and the placed top, with their spare cell
-clusters, are in `doc/images/tpg_sector_placed.png` and `doc/images/tpg_top_placed.png`.
+The routed top of release 3.0: the four partitions in a row along the north edge (shown by their abstracts), and
+the top logic with the primitive buffer and the ring centre table in the strip along the south edge, where the hit
+links and the primitive pins enter. The placed partition and the placed top, with their spare cell clusters, are in
+`doc/images/tpg_sector_placed.png` and `doc/images/tpg_top_placed.png`.
 
 ## Status
+
+Release 3.0 places and routes both levels again from RTL that now holds release 2.2's channel disable, and lowers
+the core's power on the sustained workload (Plan, Power recovery; run record Power recovery). The vote counters sit
+behind a clock gate per pair of candidates, each link's latest time and the merge's ring behind gates of their own,
+and the top's SRAM buffer pointers too; a power recovery step sizes cells down after the route repair; the
+partition's clock tree is built of small buffers; the SRAM input delay cells are chosen on the routed extraction in a
+stage of their own; and the reset trees' cells are kept from sizing. In the working checkout at `6c3e4a0`, `signoff run --record` gave SIGNOFF PASS for `tpg_sector_150`,
+`tpg_sector`, `tpg_top_150` and `tpg_top`, with the power goals met at both grades (partition 28.16 and 25.82 mW,
+core 126.53 and 115.99 mW), and flat timing, the target checks, the netlist runs, the spare checks and the runs that
+must fail passed on that build. The table below comes from those runs. Release 3.0 is not cut yet: the `--release`
+runs and a clean clone's `make signoff` are still to be made, and the kit's extra DRC rules and the strict antenna
+run on the new top are listed under Known limits until they are recorded.
 
 Release 2.2 adds a channel disable to release 2.1 as a metal-only change of the partition: bit 15 of a channel's
 offset entry disables the channel, and a disabled hit counts in no bin and in no late count (Interface, Channel
@@ -48,6 +60,27 @@ included, are in `runs/spare_cells.rst`, and release 2.2's in `runs/channel_disa
 
 The grade changes no cycle count that Interface states. It adds sector register 2, the step of the local time
 estimate, which a 150 MHz part sets to 200/3 (0x4223) after each reset and MBIST run (integration notes, Reset).
+
+### Release 3.0 targets
+
+Sign-off figures from `signoff run --record` of the working checkout at `6c3e4a0`; the project's own checks from
+the same build. Release 2.2's figures stand beside them in brackets.
+
+| target | specification | measured | from | status |
+|---|---|---|---|---|
+| power at 150 MHz | partition at most 29.1 mW, core at most 129.2 mW | partition 28.16 mW (30.31), core 126.53 mW (134.56) | `tpg_sector_150`, `tpg_top_150` power and goals checks | met |
+| power at 137.5 MHz | partition at most 26.7 mW, core at most 118.5 mW | partition 25.82 mW (27.78), core 115.99 mW (123.35) | `tpg_sector`, `tpg_top` | met |
+| timing at 150 MHz | setup at least +0.10 ns at each level, hold at least +0.036 ns (partition) and +0.077 ns (top), every mode and corner | partition +0.116 ns, +0.071 ns (+0.255, +0.036); top +0.237 ns, +0.092 ns (+0.658, +0.077) | `tpg_sector_150`, `tpg_top_150` | met |
+| timing at 137.5 MHz | met | partition +0.672 ns, +0.071 ns; top +0.843 ns, +0.092 ns | `tpg_sector`, `tpg_top` | met |
+| flat timing | setup at least +0.10 ns at 150 MHz, met at both grades, from sign-off's extraction and from the hand-off files | +0.108 ns setup, +0.060 ns hold at 150 MHz (+0.424, +0.036); +0.714 ns, +0.060 ns at 137.5 MHz; hand-off files +1.449 ns and +0.127 ns at the typical corner; the partitions' registers 0.06 ns before to 0.02 ns after the top's at the slow corner | `make flat-timing flat-timing-137 flat-timing-handoff` | met |
+| partition utilization | 52% within 1.5 points, release 2.1's outline | 53.3% (53.2%) | `make check-targets` | met |
+| scan chains | at most 500 flops | partition 8 x 414, top 15 x 376 and 1 x 367 | `make verify` | met |
+| latency | 11 cycles from a hit at a partition port to its votes in a bin; 13 cycles from a bin closing to its primitive | worst 10 of 11 cycles over 264 hits, 13 of 13 over 1,703 bins (12 of 13 over the workload's 1,520) | `make latency` | met |
+| throughput | 8 hits per cycle | 8 (chip), 2 (partition) | sign-off bench | met |
+| function | release 2.2's, the channel disable in the RTL | every run of both benches passes, `channel_disable` included; the tagger that ignores bit 15 fails on the late count in both | sign-off bench, `make bench-ignore-disable sector-bench-ignore-disable` | met |
+| mutants and coverage | release bars | partition 26 of 30, 18 of 20, 99.4% and 97.5%; top 27 of 30, 18 of 20, 97.9% and 96.2% | sign-off | met |
+| netlist runs | scan, reset, MBIST on the hand-off netlists | every chain of both levels shifts, the four-state reset check passes, MBIST 36 of 36 | `make verify` | met |
+| DRC, LVS, antennas | clean | both levels clean in sign-off; the extra rules and the strict antenna run on the new top not yet recorded | sign-off, `make antenna-strict signoff-extra-rules` | open |
 
 ### Release 2.2 targets
 
@@ -90,7 +123,7 @@ enable pins, the tagger channel or a fence is displaced to where it brings the f
 cells). The plan's first rule, east of the banks, left sites 426 um from a cluster in the partition and 698 um at the
 top. The integration notes list every cluster's place and say how a metal-only change is made and judged.
 
-### Targets at 150 MHz
+### Release 2.1 targets at 150 MHz
 
 | target | specification | measured | from | status |
 |---|---|---|---|---|
@@ -110,7 +143,7 @@ top. The integration notes list every cluster's place and say how a metal-only c
 | DRC, LVS, antennas | clean | both levels clean; the kit's extra rules on the top clean (36 minutes); strict antenna run on the merged top, 0 markers | sign-off, `make signoff-extra-rules`, `make antenna-strict` | met |
 | sign-off | SIGNOFF PASS for the four configurations under `--release` | SIGNOFF PASS: partition 30 checks at each grade, top 31 | record Spare cells, Release 2.1 | met |
 
-### Targets at 137.5 MHz on the same layout
+### Release 2.1 targets at 137.5 MHz on the same layout
 
 | target | specification | measured | from | status |
 |---|---|---|---|---|
@@ -121,17 +154,22 @@ top. The integration notes list every cluster's place and say how a metal-only c
 
 ## Known limits
 
-- First for the next release that places the layout again: the top's setup at 150 MHz fell from +0.833 ns in
-  release 2.0 to +0.658 ns in release 2.1, and release 2.2 keeps it, since a metal-only release cannot move or size
-  cells. Release 2.1's record put the loss on the functional reset's recovery into `u_sum/half_votes[244]`, through
-  reset tree buffers that repair sized down to `buf_1` (0.43 ns edges, because the tree's nets are kept from repair
-  but its cells are not). That path is the first of sign-off's setup report, but it has +3.079 ns. The worst
-  setup path is `u_result_fifo1/read_pointer[1]` to `u_align/pending_pop[0]` (+0.658 ns, in `func` and `mbist`),
-  the class that bound the top during the 150 MHz work, and the cause of its loss since release 2.0 is not traced.
-  The reset tree's cells should still be kept from sizing down.
-- The partition's hold margin is thin, +0.036 ns at the fast corner on a scan path. The ECO round puts a delay
-  cell at each of 154 SRAM inputs that hold less than 0.2 ns, because its own estimate of a rerouted net read such an
-  input up to 0.1 ns better than the routed net (Spare cells, run 2).
+- Release 3.0's new top has not yet had the kit's extra DRC rules or the strict antenna run recorded (both started
+  on the release layout), nor the `--release` runs and a clean clone's `make signoff`.
+- Release 3.0 traced the top's setup loss of release 2.1 (K1, run record Power recovery): the result FIFO heads into
+  the alignment registers, a class that moves by 0.1 to 0.2 ns with any change of placement. The alignment
+  registers now take their clock one delay cell late. The class was not given a placement rule of its own.
+- The vote counters share a clock gate per pair of candidates, so a counter whose partner takes a vote adds zero,
+  and a pair gate's enable stuck open changes no port. Sign-off proves such a mutant equivalent or counts it a
+  survivor; none of release 3.0's draws fell on one.
+- The sector registers (link enable, watchdog limit, estimate step) stay ungated. Their reset values are not zero,
+  and the simulator does not apply an asynchronous reset that has no edge to a register whose clock is stopped, so
+  the chip bench failed with them gated.
+- The top's own power did not fall (13.34 mW in release 2.2, 13.89 mW now at 150 MHz, mostly its tree); the core goal is met by the partitions. The power recovery step gave 0.08 mW at the
+  partition.
+- The chip's reset bound of 3.6 ns runs through the partitions, whose views carry their share only as a check at the
+  pin. The top's layout holds its own share, 2.4 ns to each partition's reset pin, by a budget of the layout alone
+  (`flow/tpg_top/budgets.sdc`); sign-off judges the whole bound only in flat timing.
 - The clusters follow the plan's grids and counts, but two rules of the plan's first draft were replaced: a
   displaced cluster goes where it keeps the farthest site nearest, not east of the banks, and the keep-out in front
   of an SRAM covers its address, clock and enable pins, not its data and mask pins. The first rule left sites 426 um
@@ -162,10 +200,10 @@ top. The integration notes list every cluster's place and say how a metal-only c
 - The project's timer reads the partition's output port paths about 0.1 ns worse than sign-off, because it takes
   the ports' mean clock arrival from its own copy of the reference procedure.
 - The close-to-primitive latency reaches its bound of 13 cycles with none to spare.
-- The top's tree aims the partitions' clock pins at the top registers' mean arrival as the tree stands (2.945 ns at
-  the slow corner). On the routed layout, flat timing puts the top's registers at 3.114 ns and the partitions' at
-  3.013 to 3.101 ns, 0.013 to 0.101 ns before the top's (sector 1 the most), beyond the plan's 0.06 ns. Flat timing,
-  which counts the real arrivals, passes.
+- The top's tree aims the partitions' clock pins at the top registers' mean arrival as the tree stands, from the
+  partition's latency measured with a sharp edge at its pin, so each pin has a strong driver of its own. On the
+  routed layout, flat timing puts the top's registers at 3.437 ns and the partitions' at 3.374 to 3.460 ns (slow
+  corner), and flat setup at 150 MHz keeps only 8 ps over its budget of +0.10 ns.
 - One sign-off mutant of release 2.0 survives that a test could catch: the compare of sector register 2's number
   held true in sector 3 alone, which lets a write to an undefined sector register number change that sector's step.
   `estimate_step` writes the undefined register 3 in every sector after register 2 and brings old hits back in
@@ -209,8 +247,10 @@ Other targets:
 - `make model`: the protocol models (outside CI; needs the rumur package).
 - `make tpg_sector-final`, `make tpg_top-final`: one level through routing and extraction; `-eco` runs the scripted
   repair round on the routed database.
+- `make power-breakdown`: each level's power by group from its 150 MHz sign-off run, in `runs/power_breakdown.rst`.
 - `make handoff`: the hand-off files of both levels (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of
-  each mode at 150 MHz and of `func` and `mbist` at 137.5 MHz) in `build/handoff/LEVEL`, from each level's hand-off stage, the ECO round for the partition.
+  each mode at 150 MHz and of `func` and `mbist` at 137.5 MHz) in `build/handoff/LEVEL`, from each level's hand-off
+  stage, the SRAM input stage that follows its ECO round.
 - `make flat-timing`, `make check-targets`: timing across both levels and the targets that sign-off does not
   measure, after a sign-off run of both levels.
 - `make flat-timing-137`: the same at 137.5 MHz, from that grade's sign-off runs.
