@@ -23,43 +23,11 @@ partition's clock tree is built of small buffers; the SRAM input delay cells are
 stage of their own; and the reset trees' cells are kept from sizing. In the working checkout at `6c3e4a0`, `signoff run --record` gave SIGNOFF PASS for `tpg_sector_150`,
 `tpg_sector`, `tpg_top_150` and `tpg_top`, with the power goals met at both grades (partition 28.16 and 25.82 mW,
 core 126.53 and 115.99 mW), and flat timing, the target checks, the netlist runs, the spare checks and the runs that
-must fail passed on that build. The table below comes from those runs. Release 3.0 is not cut yet: the `--release`
-runs and a clean clone's `make signoff` are still to be made, and the kit's extra DRC rules and the strict antenna
-run on the new top are listed under Known limits until they are recorded.
-
-Release 2.2 adds a channel disable to release 2.1 as a metal-only change of the partition: bit 15 of a channel's
-offset entry disables the channel, and a disabled hit counts in no bin and in no late count (Interface, Channel
-disable; Plan, Channel disable). Six spare cells of one cluster and 17 rerouted nets make it, with every cell, its
-place, the fill and every other wire of release 2.1 kept, and the top's own layout unchanged. Release 2.2's commit
-keeps release 2.1's RTL, testbench and cases, and carries the change's RTL, model, benches and cases as a patch that
-make applies to a copy. The change's nets are drawn in `doc/images/tpg_sector_disable.png`.
-
-Main now holds the channel disable in its RTL, model, testbenches and cases. Each lane's `tag_valid` in
-`sector_tagger` takes `valid && !offset[offset_parity][15]`, and the `channel_disable` run stands in the bench lists
-of all four sign-off configurations and of `make bench` and `make sector-bench`. Release 2.2's patch, change file,
-configurations and make targets have left main, so `make signoff` judges main alone, and release 2.2 is built from
-its own commit (Release 2.2, under Using it).
-
-Release 2.2 is cut from commit `ba5440b`. A clean clone of `f0aa086`, whose flow files `ba5440b` keeps, rebuilt both
-levels of release 2.1 and release 2.2's change, hand-off and top views (`make handoff disable-layout`) bit for bit as
-in the working checkout. From a checkout of `ba5440b` with that build, `signoff run --release` gave SIGNOFF PASS for
-all eight configurations: `tpg_sector_disable_150`, `tpg_sector_disable`, `tpg_top_disable_150` and
-`tpg_top_disable` of release 2.2, and release 2.1's `tpg_sector_150`, `tpg_sector`, `tpg_top_150` and `tpg_top`
-again. `make disable-checks` passed there too, the kit's extra DRC rules on the merged top (39 minutes) among
-them. CI at `a028a5f` passed 6 of 6 steps in 11 minutes with no HOME set. The release 2.2 table
-below comes from those runs. After the cut, a clean clone of `dc8176c` (records only since `ba5440b`) also passed `make signoff THREADS=8`
-as one command, both releases, in 151 minutes: exit 0, every build file bit for bit the same and no committed
-record changed (its sign-off runs leave out the lock check, since that clone lies away from the lock).
-
-Release 2.1, with spare cell clusters in both levels, is cut from commit `10b7893` and signed off: a clean clone of
-it passed `make signoff` with no thread count, and `signoff run --release` gave SIGNOFF PASS for `tpg_sector_150`,
-`tpg_sector`, `tpg_top_150` and `tpg_top` (record Spare cells, Release 2.1). Release 2.0, the 150 MHz grade, is cut
-from commit `e560495` (record 150 MHz grade, Release 2.0), and release 1.2, cut from commit `d8732ce`, is signed off
-at 137.5 MHz (record Release 1.2). A release is named by its commit alone. The runs of release 2.1, failed ones
-included, are in `runs/spare_cells.rst`, and release 2.2's in `runs/channel_disable.rst`.
-
-The grade changes no cycle count that Interface states. It adds sector register 2, the step of the local time
-estimate, which a 150 MHz part sets to 200/3 (0x4223) after each reset and MBIST run (integration notes, Reset).
+must fail passed on that build. The table below comes from those runs. On the same build at `26b7117`, `signoff run
+--release` gave SIGNOFF PASS for all four configurations (30 checks for each partition run, 31 for each top run), the
+strict antenna run on the merged top found 0 markers (45 minutes), and CI passed 6 of 6 steps in a clean clone with
+no HOME. Release 3.0 is not cut: a clean clone's `make signoff` has not been run, and the kit's extra DRC rules on
+the new top are not recorded (Known limits).
 
 ### Release 3.0 targets
 
@@ -80,7 +48,7 @@ the same build. Release 2.2's figures stand beside them in brackets.
 | function | release 2.2's, the channel disable in the RTL | every run of both benches passes, `channel_disable` included; the tagger that ignores bit 15 fails on the late count in both | sign-off bench, `make bench-ignore-disable sector-bench-ignore-disable` | met |
 | mutants and coverage | release bars | partition 26 of 30, 18 of 20, 99.4% and 97.5%; top 27 of 30, 18 of 20, 97.9% and 96.2% | sign-off | met |
 | netlist runs | scan, reset, MBIST on the hand-off netlists | every chain of both levels shifts, the four-state reset check passes, MBIST 36 of 36 | `make verify` | met |
-| DRC, LVS, antennas | clean | both levels clean in sign-off; the extra rules and the strict antenna run on the new top not yet recorded | sign-off, `make antenna-strict signoff-extra-rules` | open |
+| DRC, LVS, antennas | clean | both levels clean in sign-off; strict antenna run on the merged top 0 markers; the kit's extra rules on the new top not recorded | sign-off, `make antenna-strict signoff-extra-rules` | open |
 
 ### Release 2.2 targets
 
@@ -154,8 +122,8 @@ top. The integration notes list every cluster's place and say how a metal-only c
 
 ## Known limits
 
-- Release 3.0's new top has not yet had the kit's extra DRC rules or the strict antenna run recorded (both started
-  on the release layout), nor the `--release` runs and a clean clone's `make signoff`.
+- Release 3.0 is not cut: a clean clone's `make signoff` has not been run, and the kit's extra DRC rules on the new
+  top were still running at the last record.
 - Release 3.0 traced the top's setup loss of release 2.1 (K1, run record Power recovery): the result FIFO heads into
   the alignment registers, a class that moves by 0.1 to 0.2 ns with any change of placement. The alignment
   registers now take their clock one delay cell late. The class was not given a placement rule of its own.
