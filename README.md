@@ -26,7 +26,9 @@ core 126.53 and 115.99 mW), and flat timing, the target checks, the netlist runs
 must fail passed on that build. The table below comes from those runs. On the same build at `26b7117`, `signoff run
 --release` gave SIGNOFF PASS for all four configurations (30 checks for each partition run, 31 for each top run), the
 strict antenna run on the merged top found 0 markers (45 minutes), and CI passed 6 of 6 steps in a clean clone with
-no HOME. Release 3.0 is not cut: a clean clone's `make signoff` has not been run, and the kit's extra DRC rules on
+no HOME. That clone's `make handoff` rebuilt both levels and every hand-off file bit for bit (partition `sram.gds`
+`46ec7498aae1`, top `sram.gds` `be2cdc8967b2`). Release 3.0 is not cut: the rest of a clean clone's `make signoff` has
+not been run, and the kit's extra DRC rules on
 the new top are not recorded (Known limits).
 
 ### Release 3.0 targets
@@ -122,7 +124,7 @@ top. The integration notes list every cluster's place and say how a metal-only c
 
 ## Known limits
 
-- Release 3.0 is not cut: a clean clone's `make signoff` has not been run, and the kit's extra DRC rules on the new
+- Release 3.0 is not cut: a clean clone's `make signoff` has not been run past its layout (which is bit for bit), and the kit's extra DRC rules on the new
   top were still running at the last record.
 - Release 3.0 traced the top's setup loss of release 2.1 (K1, run record Power recovery): the result FIFO heads into
   the alignment registers, a class that moves by 0.1 to 0.2 ns with any change of placement. The alignment
