@@ -1,6 +1,8 @@
 # SYNTHESIS
 SYNTHESIS = gatesyn tools/synth.tcl
-SYNTHESIS_EFFORT ?= medium
+# High effort also builds at medium and keeps the better netlist. At medium the partition came out 1.7% larger
+# than at high and left the layout over its utilization band.
+SYNTHESIS_EFFORT ?= high
 
 # LAYOUT
 LAYOUT = laypnr -no_init -no_splash -threads $(FLOW_THREADS) -exit
