@@ -16,6 +16,7 @@ THREADS ?= 4
 -include tests/limits.mk
 -include tests/vote.mk
 -include tests/ignore_disable.mk
+-include tests/extra_bench.mk
 -include scripts/targets.mk
 -include scripts/spares.mk
 -include model/murphi/model.mk
@@ -33,7 +34,8 @@ help:
 	@echo "make latency          latency checkers in the chip testbench's latency and workload runs"
 	@echo "make bench-bad-bounds  latency run with each end-to-end bound lowered by one, which must fail"
 	@echo "make stall-limit      prim_ready held low to 97% of the lead limit (stall-limit-beyond: 103%, must fail)"
-	@echo "make verify           MBIST fault injection, reset from unknown, scan shift"
+	@echo "make verify           MBIST fault injection, reset from unknown, scan shift, table reset paths"
+	@echo "make table-reset-paths  no register cleared asynchronously by rst_n reaches a table SRAM's functional pins"
 	@echo "make flat-timing      timing across both levels in every mode at the slow and fast corners"
 	@echo "make check-targets    the targets that sign-off does not measure"
 	@echo "make antenna-strict   antenna rules on the top's merged GDS, a diode counted only where its layers reach"
@@ -48,6 +50,7 @@ help:
 	@echo "make stall-limit-150  the stall-limit pair on the TDC clock of a 150 MHz part (stall-limit-beyond-150)"
 	@echo "make bench-ignore-disable  channel_disable run on a tagger that ignores bit 15, which must fail on the late count"
 	@echo "make sector-bench-ignore-disable  the same in the partition testbench"
+	@echo "make extra-bench      write order, MBIST hold and configuration flood runs of the chip (extra-bench-four-state)"
 	@echo "make signoff          every level from a clean checkout to GDS, then sign-off at both grades and the checks"
 
 # CI
@@ -72,10 +75,15 @@ ci-function:
 ci-flow: tpg_sector-place
 
 # The model's self-checks, and the channel_disable runs of both benches on a tagger that ignores bit 15, which must
-# fail on the late count. Sign-off's bench in ci-function runs channel_disable on the RTL itself.
+# fail on the late count. Sign-off's bench in ci-function runs channel_disable on the RTL itself. The table reset
+# check reads the synthesized netlists that ci-early leaves, and must fail on its hand-written netlist. The write
+# order and MBIST hold runs of the chip, which sign-off's bench check does not run, run here with their must-fail
+# runs.
 ci-self-checks:
 	python3 model/tpg_model.py --selftest
 	$(MAKE) --no-print-directory bench-ignore-disable sector-bench-ignore-disable
+	$(MAKE) --no-print-directory table-reset-paths-synth table-reset-paths-bad-input
+	$(MAKE) --no-print-directory extra-bench extra-bench-bad-bound write-order-model-bad-input
 
 # The top is not placed in CI. Its early run takes its synthesized netlist and the partition's views, which the
 # partition's flow writes in a few minutes.
@@ -84,8 +92,9 @@ ci-early: tpg_sector-place tpg_sector-views tpg_top-synth
 	signoff run signoff/tpg_top_150.toml --early $(BUILD)/tpg_top/synth.v --out $(CI)/tpg_top_150.early
 
 # The spare clusters are held to the plan at both levels, and each of the check's items is seen to fail on its bad
-# input.
-ci-floorplan: tpg_sector-check tpg_sector-spares tpg_top-spares spares-bad-inputs
+# input. The floorplan check must fail on a chain that ends on a synchronizer's first stage and on a first stage
+# rule that matches no flop.
+ci-floorplan: tpg_sector-check tpg_sector-spares tpg_top-spares spares-bad-inputs floorplan-bad-inputs
 
 # HAND-OFF
 # The top reads the partition's views, and make never builds the partition from the top, so the levels go in turn.
@@ -106,7 +115,9 @@ signoff: handoff verify
 	    stall-limit-150 stall-limit-beyond-150
 	$(MAKE) bench-step-bad-input bench-step-rule-bad-input bench-step-after bench-step-after-bad-input
 	$(MAKE) bench-ignore-disable sector-bench-ignore-disable
-	$(MAKE) spares-routed spares-bad-inputs flat-timing-annotation-bad-input
+	$(MAKE) extra-bench extra-bench-bad-bound write-order-model-bad-input
+	$(MAKE) spares-routed spares-bad-inputs floorplan-bad-inputs flat-timing-annotation-bad-input \
+	    table-reset-paths-bad-input
 	$(MAKE) -j 2 antenna-strict signoff-extra-rules
 
 signoff-%:

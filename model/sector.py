@@ -216,8 +216,10 @@ def _decode_links(link_streams):
                 packet = None
         last_times[link] = latest
 
-    # (time, link, index) is unique, so the sort never compares the rest
-    events.sort()
+    # Events of one time go in stream position order, then in link order. With the links driven in step a position
+    # is a cycle, so the writes of one time are made in the order in which their last data words arrive, the lowest
+    # link first within one cycle, as the chip makes them.
+    events.sort(key=lambda event: (event[0], event[2], event[1]))
     return events, last_times, start
 
 

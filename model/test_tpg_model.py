@@ -275,6 +275,28 @@ def test_top_writes_forwarded():
     assert writes[0].cfg_data == (8 << 58) | (9 << 48) | 0x000300020001
 
 
+
+def test_write_order():
+    # links 1 and 3 complete their packets at one position, link 2 one position later, all at time 500
+    def writer(packet, delay):
+        return [encode_start(0), encode_marker(500)] + [encode_marker(500)] * delay + packet + [encode_marker(2000)]
+
+    quiet = writer([], 0)
+    links = [quiet, writer(offset_packet(9, 100), 0), writer(offset_packet(8, 0), 1), writer(offset_packet(8, 400), 0)]
+    output = simulate_sector(links)
+    assert (output.offsets[8], output.offsets[9]) == (0, 100)
+    links[2] = writer(offset_packet(8, 0), 0)
+    assert simulate_sector(links).offsets[8] == 400
+
+    # writes for the top leave in the same order, so register 1 ends at 0 and every later bin passes
+    links = [quiet, writer(top_register_packet(2, 0), 0), writer(top_register_packet(1, 0), 1),
+             writer(top_register_packet(1, 4095), 0)]
+    writes = simulate_sector(links).top_writes
+    assert [(w.link, w.address, w.payload) for w in writes] == [(1, 2, 0), (3, 1, 4095), (2, 1, 0)]
+    chip = run_chip(links + [quiet] * 12)
+    assert chip.top.threshold == 0
+    assert [p.bin for p in chip.primitives] == [0, 1, 2, 3, 4, 5]
+
 # TOP
 def test_primitive_packing():
     primitive = Primitive(bin=5, multiplicity=300, candidate=3, vote=7, entry=ring_entry(0x1234, 0x5678, 0x9ABC))

@@ -36,12 +36,9 @@ module sector_bist
 );
 
   // MODE REGISTER
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mode <= 1'b0;
-    end else begin
-      mode <= bist_mode;
-    end
+  // No reset, so that a reset of rst_n with bist_mode high never lets the functional logic run.
+  always_ff @(posedge clk) begin
+    mode <= bist_mode;
   end
 
   // CLOCK GATE

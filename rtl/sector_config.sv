@@ -90,13 +90,9 @@ module sector_config
     logic [CFG_PAYLOAD_BITS-1:0] held_payload;
     logic [1:0] held_index;
 
-    always_ff @(posedge packet_clock or negedge rst_n) begin
-      if (!rst_n) begin
-        held_target <= '0;
-        held_address <= '0;
-        held_payload <= '0;
-        held_index <= '0;
-      end else if (is_header[n]) begin
+    // The held packet is read only once its last word has come, so it needs no reset.
+    always_ff @(posedge packet_clock) begin
+      if (is_header[n]) begin
         held_target <= header_target[n];
         held_address <= config_word[n][25:16];
         held_payload <= '0;
@@ -142,16 +138,55 @@ module sector_config
   logic send;
   logic credit_return;
 
+  // COMPLETION ORDER
+  // A link holds one pending write at most. older[n][m] is set while link m's write completed before link n's,
+  // or in the same cycle from a lower link, and each kind of write is served oldest first.
+  logic [LINKS-1:0] complete;
+  logic [LINKS-1:0] pending;
+  logic [LINKS-1:0][LINKS-1:0] older;
+  logic [LINKS-1:0][LINKS-1:0] older_next;
+
+  assign complete = last_word & (to_table | to_top);
+  assign pending = table_pending | top_pending;
+
   always_comb begin
-    table_grant = '0;
-    top_grant = '0;
-    for (int n = LINKS - 1; n >= 0; n--) begin
-      if (table_pending[n]) begin
-        table_grant = LINKS'(1) << n;
+    for (int n = 0; n < LINKS; n++) begin
+      for (int m = 0; m < LINKS; m++) begin
+        if (m == n) begin
+          older_next[n][m] = 1'b0;
+        end else if (complete[n]) begin
+          older_next[n][m] = pending[m] || (complete[m] && m < n);
+        end else begin
+          older_next[n][m] = older[n][m] && !complete[m];
+        end
       end
-      if (top_pending[n] && credits != 3'd0) begin
-        top_grant = LINKS'(1) << n;
+    end
+  end
+
+  for (genvar n = 0; n < LINKS; n++) begin : g_order
+    for (genvar m = 0; m < LINKS; m++) begin : g_than
+      if (m == n) begin : g_self
+        assign older[n][m] = 1'b0;
+      end else begin : g_other
+        logic earlier;
+
+        always_ff @(posedge clk) begin
+          if (!rst_n) begin
+            earlier <= 1'b0;
+          end else begin
+            earlier <= older_next[n][m];
+          end
+        end
+
+        assign older[n][m] = earlier;
       end
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < LINKS; n++) begin
+      table_grant[n] = table_pending[n] && (table_pending & older[n]) == '0;
+      top_grant[n] = top_pending[n] && credits != 3'd0 && (top_pending & older[n]) == '0;
     end
   end
 
@@ -160,12 +195,20 @@ module sector_config
   assign send = |top_grant;
   assign credits_next = credits - 3'(send) + 3'(credit_return);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Pending table writes take the reset on the clock, as the registers at the SRAM pins do, so that a fall of rst_n
+  // never changes a write on its way to the banks.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       table_pending <= '0;
-      top_pending <= '0;
     end else begin
       table_pending <= table_pending_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      top_pending <= '0;
+    end else begin
       top_pending <= top_pending_next;
     end
   end
@@ -179,16 +222,8 @@ module sector_config
 
   always_comb begin
     for (int n = 0; n < LINKS; n++) begin
-      logic table_lower;
-      logic top_lower;
-      table_lower = 1'b0;
-      top_lower = 1'b0;
-      for (int m = 0; m < n; m++) begin
-        table_lower = table_lower || table_pending_next[m];
-        top_lower = top_lower || top_pending_next[m];
-      end
-      waiting_next[n] = (table_pending_next[n] && table_lower)
-        || (top_pending_next[n] && (credits_next == 3'd0 || top_lower));
+      waiting_next[n] = (table_pending_next[n] && (table_pending_next & older_next[n]) != '0)
+        || (top_pending_next[n] && (credits_next == 3'd0 || (top_pending_next & older_next[n]) != '0));
     end
   end
 
@@ -196,10 +231,16 @@ module sector_config
     if (!rst_n) begin
       link_busy <= '0;
       link_waiting <= '0;
-      table_write_valid <= 1'b0;
     end else begin
       link_busy <= table_pending_next | top_pending_next;
       link_waiting <= waiting_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_write_valid <= 1'b0;
+    end else begin
       table_write_valid <= |table_pending_next;
     end
   end
@@ -208,7 +249,7 @@ module sector_config
   assign config_busy_next = link_waiting | (last_word & (to_table | to_top));
 
   // TABLE WRITE
-  // The merge gives a pending write the next cycle at once, and the lowest link goes first.
+  // The merge gives a pending write the next cycle at once.
   always_comb begin
     table_write_mask = 1'b0;
     table_write_channel = '0;

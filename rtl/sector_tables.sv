@@ -74,12 +74,18 @@ module sector_tables
   assign lane1_bank = {lane_channel[1][0], !lane_channel[1][0]};
   assign write_bank = {write_channel[0], !write_channel[0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The registers at the macro pins take the reset on the clock, because an asynchronous clear would change the
+  // pins inside the macros' sampling window whenever rst_n falls, and a write could then go astray. Only the
+  // enables are cleared, and the addresses and data follow them.
+  always_ff @(posedge clk) begin
+    offset_a_addr <= port_a_entry;
+    mask_a_addr <= port_a_entry;
+    offset_b_addr <= lane_channel[1][CHANNEL_BITS-1:1];
+    mask_b_addr <= lane_channel[1][CHANNEL_BITS-1:1];
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      offset_a_addr <= '0;
-      offset_b_addr <= '0;
-      mask_a_addr <= '0;
-      mask_b_addr <= '0;
       offset_a_read <= '0;
       offset_b_read <= '0;
       mask_a_read <= '0;
@@ -87,10 +93,6 @@ module sector_tables
       offset_write <= '0;
       mask_write <= '0;
     end else begin
-      offset_a_addr <= port_a_entry;
-      mask_a_addr <= port_a_entry;
-      offset_b_addr <= lane_channel[1][CHANNEL_BITS-1:1];
-      mask_b_addr <= lane_channel[1][CHANNEL_BITS-1:1];
       offset_a_read <= lane0_bank & {2{lane_valid[0]}};
       mask_a_read <= lane0_bank & {2{lane_valid[0]}};
       offset_b_read <= lane1_bank & {2{lane_valid[1]}};
@@ -100,11 +102,8 @@ module sector_tables
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      offset_din <= '0;
-      mask_din <= '0;
-    end else if (write_valid) begin
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
       offset_din <= write_data[15:0];
       mask_din <= write_data;
     end

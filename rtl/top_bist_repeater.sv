@@ -29,6 +29,12 @@ module top_bist_repeater
 
   logic stage_clk;
 
+  // MODE STAGE
+  // Without a reset and on the free clock, so the mode reaches the sector through a reset of rst_n.
+  always_ff @(posedge clk) begin
+    bist_mode <= mode_in;
+  end
+
   // The stage runs while either side of it is in MBIST, so the falling mode and enable pass through.
   tpg_clock_gate u_gate (
     .clk(clk),
@@ -39,7 +45,6 @@ module top_bist_repeater
 
   always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_mode <= 1'b0;
       bist_enable <= 1'b0;
       bist_write <= 1'b0;
       bist_read <= 1'b0;
@@ -48,7 +53,6 @@ module top_bist_repeater
       bist_data <= 1'b0;
       fail_out <= '0;
     end else begin
-      bist_mode <= mode_in;
       bist_enable <= enable_in;
       bist_write <= write_in;
       bist_read <= read_in;

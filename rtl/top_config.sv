@@ -57,7 +57,9 @@ module top_config
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The choice, the request and the page register drive the ring centre table's pins, so they take the reset on the
+  // clock. An asynchronous clear would change the pins inside the macro's sampling window when rst_n falls.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       last <= SECTOR_BITS'(SECTORS - 1);
     end else begin
@@ -67,7 +69,7 @@ module top_config
 
   // REQUEST REGISTER
   // The chosen head is registered before it is decoded, so the long wires from the FIFOs end in a register.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
     end else begin
@@ -82,12 +84,8 @@ module top_config
     .gated_clk(request_clk)
   );
 
-  always_ff @(posedge request_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      request <= '0;
-    end else begin
-      request <= head_data[chosen];
-    end
+  always_ff @(posedge request_clk) begin
+    request <= head_data[chosen];
   end
 
   // DECODE
@@ -103,12 +101,12 @@ module top_config
   // TOP REGISTERS
   tpg_clock_gate u_page_gate (
     .clk(clk),
-    .enable(page_write),
+    .enable(page_write || !rst_n),
     .test_enable(test_enable),
     .gated_clk(page_clk)
   );
 
-  always_ff @(posedge page_clk or negedge rst_n) begin
+  always_ff @(posedge page_clk) begin
     if (!rst_n) begin
       page <= '0;
     end else begin

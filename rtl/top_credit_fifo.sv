@@ -1,6 +1,7 @@
 // Four-entry FIFO that returns one credit to its sender for every pop.
 module top_credit_fifo #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter bit CLOCKED_RESET = 1'b0        // reset taken on the clock, entries without reset
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -26,21 +27,41 @@ module top_credit_fifo #(
   logic [DEPTH-1:0] entry_clk;
 
   // POINTERS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      count <= '0;
-      credit <= 1'b0;
-    end else begin
-      if (push) begin
-        write_pointer <= write_pointer + 2'd1;
+  logic [1:0] write_pointer_next;
+  logic [1:0] read_pointer_next;
+  logic [2:0] count_next;
+
+  assign write_pointer_next = write_pointer + 2'(push);
+  assign read_pointer_next = read_pointer + 2'(pop);
+  assign count_next = count + 3'(push) - 3'(pop);
+
+  if (CLOCKED_RESET) begin : g_clocked
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_pointer <= '0;
+        read_pointer <= '0;
+        count <= '0;
+        credit <= 1'b0;
+      end else begin
+        write_pointer <= write_pointer_next;
+        read_pointer <= read_pointer_next;
+        count <= count_next;
+        credit <= pop;
       end
-      if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
+    end
+  end else begin : g_asynchronous
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_pointer <= '0;
+        read_pointer <= '0;
+        count <= '0;
+        credit <= 1'b0;
+      end else begin
+        write_pointer <= write_pointer_next;
+        read_pointer <= read_pointer_next;
+        count <= count_next;
+        credit <= pop;
       end
-      count <= count + 3'(push) - 3'(pop);
-      credit <= pop;
     end
   end
 
@@ -55,11 +76,17 @@ module top_credit_fifo #(
 
     logic [WIDTH-1:0] value;
 
-    always_ff @(posedge entry_clk[i] or negedge rst_n) begin
-      if (!rst_n) begin
-        value <= '0;
-      end else begin
+    if (CLOCKED_RESET) begin : g_clocked
+      always_ff @(posedge entry_clk[i]) begin
         value <= push_data;
+      end
+    end else begin : g_asynchronous
+      always_ff @(posedge entry_clk[i] or negedge rst_n) begin
+        if (!rst_n) begin
+          value <= '0;
+        end else begin
+          value <= push_data;
+        end
       end
     end
 

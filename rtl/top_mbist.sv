@@ -85,13 +85,17 @@ module top_mbist
   logic [1:0] local_data;
 
   // PIN REGISTERS
+  // The mode register has no reset, so it holds the functional synchronizers from the first edge after a release
+  // of rst_n while mbist_mode stays high. The clock must run while rst_n is low.
+  always_ff @(posedge clk) begin
+    mode <= mbist_mode;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mode <= 1'b0;
       start_pin <= 1'b0;
       start_last <= 1'b0;
     end else begin
-      mode <= mbist_mode;
       start_pin <= mbist_start;
       start_last <= start_pin;
     end

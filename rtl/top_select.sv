@@ -134,7 +134,8 @@ module top_select
   end
 
   // STAGE 2
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The valid bit and the candidate address the ring centre table, so they take the reset on the clock.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= 1'b0;
     end else if (advance) begin
@@ -153,14 +154,16 @@ module top_select
     if (!rst_n) begin
       bin <= '0;
       mult <= '0;
-      candidate <= '0;
       vote <= '0;
     end else begin
       bin <= group_bin;
       mult <= group_mult;
-      candidate <= {final_group, group_member[final_group]};
       vote <= final_vote;
     end
+  end
+
+  always_ff @(posedge final_clk) begin
+    candidate <= {final_group, group_member[final_group]};
   end
 
 endmodule

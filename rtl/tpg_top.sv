@@ -176,7 +176,8 @@ module tpg_top
   );
 
   top_credit_fifo #(
-    .WIDTH(CFG_BITS)
+    .WIDTH(CFG_BITS),
+    .CLOCKED_RESET(1'b1)
   ) u_config_fifo0 (
     .clk(clk),
     .rst_n(func_rst_n),
@@ -254,7 +255,8 @@ module tpg_top
   );
 
   top_credit_fifo #(
-    .WIDTH(CFG_BITS)
+    .WIDTH(CFG_BITS),
+    .CLOCKED_RESET(1'b1)
   ) u_config_fifo1 (
     .clk(clk),
     .rst_n(func_rst_n),
@@ -332,7 +334,8 @@ module tpg_top
   );
 
   top_credit_fifo #(
-    .WIDTH(CFG_BITS)
+    .WIDTH(CFG_BITS),
+    .CLOCKED_RESET(1'b1)
   ) u_config_fifo2 (
     .clk(clk),
     .rst_n(func_rst_n),
@@ -410,7 +413,8 @@ module tpg_top
   );
 
   top_credit_fifo #(
-    .WIDTH(CFG_BITS)
+    .WIDTH(CFG_BITS),
+    .CLOCKED_RESET(1'b1)
   ) u_config_fifo3 (
     .clk(clk),
     .rst_n(func_rst_n),

@@ -43,7 +43,15 @@ lib = { slow = "build/tpg_sector/views/tpg_sector_slow.lib", typical = "build/tp
 top = "tpg_tb"
 files = ["tb/tpg_tb_link.sv", "tb/tpg_tb_monitor.sv", "tb/tpg_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=backpressure +seed=2", "+test=estimate_step", "+test=vote_threshold"]
+plusargs = ["+test=backpressure +seed=2", "+test=estimate_step", "+test=vote_threshold", "+test=top_write_order",
+            "+test=table_write_order"]
+
+# Chip bench runs that hold mbist_mode high from power-up and flood the top with configuration writes
+[[extra_bench]]
+top = "tpg_tb_ready"
+files = ["tb/tpg_tb_link.sv", "tb/tpg_tb_monitor.sv", "tb/tpg_tb_ready.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=mbist_held", "+test=write_flood"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -123,7 +131,7 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_func_reset.stages"]
 modes = ["mbist"]
-reason = "in MBIST the registered mode holds the functional synchronizer's stages at 0, and its case value makes them constant"
+reason = "in MBIST the mode register, which takes no reset, holds the functional synchronizer's stages at 0 from the first edge after a release of rst_n, and its case value makes them constant"
 
 [[crossing]]
 scheme = "other"

@@ -2060,6 +2060,208 @@ def channel_disable():
     return case
 
 
+# WRITE ORDER
+ORDER_QUIET = 40             # positions of markers at one time on each side of the writes
+ORDER_SECTOR = 0
+
+
+def completion_window(case, time, packets):
+    """Writes of one sector between stretches of markers at one time, after a barrier and with every link padded to
+    one word count, so that a stream position is a cycle in the chip and in the model alike. No bin closes in the
+    window, and every bin closed before it has left the top before the writes arrive."""
+    for link in case.links:
+        link.marker(time)
+    case.pad(time)
+    case.phase(hold=True, barrier=True)
+    for _ in range(ORDER_QUIET):
+        for link in case.links:
+            link.marker(time)
+    for n, words in packets.items():
+        link = case.links[4 * ORDER_SECTOR + n]
+        for word in words:
+            if word >> 30 == link_words.TYPE_MARKER:
+                link.marker(time)
+            else:
+                link.configure([word])
+    case.pad(time)
+    for _ in range(ORDER_QUIET):
+        for link in case.links:
+            link.marker(time)
+
+
+def lowest_link_first(case, chip, n, words, overtaken):
+    """The case must fail on a sector that serves the lowest link with a pending write first. Link n's write is
+    then made last, which the model gives when link n's packet carries the overtaken write's words."""
+    streams = [list(link.phases[0]) for link in case.links]
+    stream = streams[4 * ORDER_SECTOR + n]
+    place = [i for i in range(len(stream)) if stream[i:i + len(words)] == words]
+    if len(place) != 1:
+        raise ValueError(f"{case.name}: link {n} does not carry its packet once")
+    stream[place[0]:place[0] + len(words)] = overtaken
+    expected = [primitive.word for primitive in chip.primitives]
+    other = [primitive.word for primitive in run_chip(streams).primitives]
+    if expected == other:
+        raise ValueError(f"{case.name}: the lowest link first gives the same primitives")
+    alike = next((i for i, (a, b) in enumerate(zip(expected, other)) if a != b), min(len(expected), len(other)))
+    case.summary.append(f"the lowest link first gives {len(other)} primitives, the first {alike} of them alike")
+
+
+def top_write_order():
+    """Top register writes of one sector completed in two cycles: link 1 writes register 2 and link 3 register 1 in
+    the same cycle, and link 2 register 1 in the next one. The writes are made in that order, so register 1 ends
+    at link 2's 0 and every later bin makes a primitive, the empty bins of a time gap too. A write of 1 from one
+    link later brings the register back, and empty bins then make none."""
+    case = Case("top_write_order", 17)
+    tables = Tables(case.rng, 128)
+    tables.random_page(0)
+    start = 300_000
+    load(case, tables, start - 2000, entries=range(32))
+    case.start(start)
+    traffic = mixed(case, tables.channels, 0.4)
+    time = lay(case, start + CLOSE_MARGIN + 1, 300, CLOCK_UNITS, traffic)
+
+    marker = link_words.encode_marker(0)
+    completion_window(case, time, {
+        1: link_words.top_register_packet(link_words.REGISTER_VOTE_THRESHOLD, 0),
+        3: link_words.top_register_packet(link_words.REGISTER_THRESHOLD, 4095),
+        2: [marker] + link_words.top_register_packet(link_words.REGISTER_THRESHOLD, 0),
+    })
+    time = lay(case, time + 1, 200, CLOCK_UNITS, traffic)
+    for link in case.links:
+        link.marker(time + 6 * BIN_WIDTH)
+    time = lay(case, time + 6 * BIN_WIDTH + 1, 100, CLOCK_UNITS, traffic)
+
+    completion_window(case, time, {0: link_words.top_register_packet(link_words.REGISTER_THRESHOLD, 1)})
+    time = lay(case, time + 1, 100, CLOCK_UNITS, traffic)
+    for link in case.links:
+        link.marker(time + 6 * BIN_WIDTH)
+    time = lay(case, time + 6 * BIN_WIDTH + 1, 100, CLOCK_UNITS, traffic)
+    case.finish(time + 1000)
+    chip = case.expect(0)
+    if 0 not in {primitive.multiplicity for primitive in chip.primitives}:
+        raise ValueError(f"{case.name}: no empty bin makes a primitive")
+    lowest_link_first(case, chip, 2, link_words.top_register_packet(link_words.REGISTER_THRESHOLD, 0),
+                      link_words.top_register_packet(link_words.REGISTER_THRESHOLD, 4095))
+    return case
+
+
+def table_write_order():
+    """Offset writes of one sector completed in two cycles: link 1 writes channel d and link 3 channel c in the same
+    cycle, and link 2 channel c in the next one. The writes are made in that order, so entry c ends at link 2's 0.
+    Channel c then takes a fifth of the sector's hits, with a mask of every candidate, and an offset of 400 would
+    move them by more than a bin."""
+    case = Case("table_write_order", 18)
+    rng = case.rng
+    tables = Tables(rng, 128)
+    tables.random_page(0)
+    channels = tables.channels[ORDER_SECTOR]
+    rewritten, other = channels[10], channels[11]
+    tables.offsets[ORDER_SECTOR][rewritten] = 150
+    tables.masks[ORDER_SECTOR][rewritten] = (1 << CANDIDATES) - 1
+    start = 800_000
+    load(case, tables, start - 2000, entries=range(32))
+    case.start(start)
+    others = [[c for c in tables.channels[s] if s != ORDER_SECTOR or c not in (rewritten, other)]
+              for s in range(SECTORS)]
+    time = lay(case, start + CLOSE_MARGIN + 1, 300, CLOCK_UNITS, mixed(case, others, 0.4))
+
+    completion_window(case, time, {
+        1: link_words.offset_packet(other, 250),
+        3: link_words.offset_packet(rewritten, 400),
+        2: [link_words.encode_marker(0)] + link_words.offset_packet(rewritten, 0),
+    })
+
+    def hot(n, p, time):
+        if n // 4 == ORDER_SECTOR and rng.random() < 0.5:
+            return [("hit", rng.choice([rewritten, rewritten, other] + channels[:4]))]
+        return mixed(case, tables.channels, 0.4)(n, p, time)
+
+    time = lay(case, time + 1, 400, CLOCK_UNITS, hot)
+    case.finish(time + 1000)
+    chip = case.expect(0)
+    if chip.sectors[ORDER_SECTOR].offsets[rewritten] != 0:
+        raise ValueError(f"{case.name}: the model does not end with entry {rewritten} at 0")
+    lowest_link_first(case, chip, 2, link_words.offset_packet(rewritten, 0), link_words.offset_packet(rewritten, 400))
+    return case
+
+
+# READY BENCH
+# Runs of tb/tpg_tb_ready.sv, which judges hit_ready itself.
+FLOOD_PACKETS = 120          # top register writes on every link
+FLOOD_REGISTERS = ((link_words.REGISTER_PAGE, 0), (link_words.REGISTER_THRESHOLD, 1),
+                   (link_words.REGISTER_VOTE_THRESHOLD, 0))
+
+
+def mbist_held():
+    """The bench holds mbist_mode high from power-up while rst_n falls and rises three times, and the links offer the
+    table packets all the while, which must wait. After mbist_mode falls the tables are loaded and traffic runs
+    until MBIST mode alone cuts it, with one more pulse of rst_n inside. Offset writes on two links of each sector
+    in the first ready cycle after it, and hits before the start on the others, then traffic on the kept tables."""
+    case = Case("mbist_held", 19)
+    rng = case.rng
+    tables = Tables(rng, 128)
+    tables.random_page(0)
+    start = 1_100_000
+    load(case, tables, start - 2000, entries=range(32))
+    case.start(start)
+
+    def plan(n, p, time):
+        items = [("trigger", TRIGGER_EVENT)] if n == 0 and p == 300 else []
+        return items + mixed(case, tables.channels, 0.4)(n, p, time)
+
+    time = lay(case, start + CLOSE_MARGIN + 1, 500, CLOCK_UNITS, plan)
+    chip = case.expect(0, complete=False)
+    case.cut()
+
+    case.phase(hold=False)
+    restart = time + 60_000
+    kept = {"offsets": [sector.offsets for sector in chip.sectors],
+            "masks": [sector.masks for sector in chip.sectors],
+            "ring": chip.top.ring_table}
+    for n, link in enumerate(case.links):
+        s = n // 4
+        if n % 4 < 2:
+            channel = tables.channels[s][n % 4]
+            link.configure(link_words.offset_packet(channel, (kept["offsets"][s][channel] + 211) % 501))
+            link.marker(restart - 1500)
+        for k in range(4):
+            link.hit(rng.choice(tables.channels[s]), restart - 1400 + 10 * k)
+        link.marker(restart - 1000)
+    case.pad(restart - 1000)
+    case.start(restart)
+    time = lay(case, restart + CLOSE_MARGIN + 1, 500, CLOCK_UNITS, mixed(case, tables.channels, 0.4))
+    case.finish(time + 1000)
+    case.expect(1, tables=kept)
+    return case
+
+
+def write_flood():
+    """Every link of every sector sends top register writes back to back, each followed by a hit or a marker, so
+    that the top serves a write in every cycle and each sector's writes wait for credits. Every write gives its
+    register the reset value, because the order of writes from several sectors to one register is free. The bench
+    bounds the stretches of hit_ready low on every link."""
+    case = Case("write_flood", 20)
+    rng = case.rng
+    tables = Tables(rng, 128)
+    tables.random_page(0)
+    start = 1_600_000
+    load(case, tables, start - 2000, entries=range(32))
+    case.start(start)
+    traffic = mixed(case, tables.channels, 0.4)
+    time = lay(case, start + CLOSE_MARGIN + 1, 100, CLOCK_UNITS, traffic)
+
+    def flood(n, p, time):
+        register, value = FLOOD_REGISTERS[(n + p) % len(FLOOD_REGISTERS)]
+        words = link_words.top_register_packet(register, value)
+        return [("words", words)] + traffic(n, p, time)
+
+    time = lay(case, time, FLOOD_PACKETS, CLOCK_UNITS, flood)
+    time = lay(case, time, 200, CLOCK_UNITS, traffic)
+    case.finish(time + 1000)
+    case.expect(0)
+    return case
+
+
 RUNS = {
     "workload": workload,
     "burst_gap": burst_gap,
@@ -2076,6 +2278,10 @@ RUNS = {
     "vote_threshold": vote_threshold,
     "estimate_step": estimate_step,
     "channel_disable": channel_disable,
+    "top_write_order": top_write_order,
+    "table_write_order": table_write_order,
+    "mbist_held": mbist_held,
+    "write_flood": write_flood,
 }
 
 

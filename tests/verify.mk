@@ -24,10 +24,11 @@ VERIFY_NETLIST_FILES = rtl/tpg_pkg.sv $(VERIFY_SRAM_MODELS) $(VERIFY_CELL_MODELS
 .PHONY: mbist-faults mbist-faults-bad-input mbist-faults-netlist mbist-faults-netlist-bad-input
 .PHONY: reset-x reset-x-bad-input reset-x-netlist reset-x-netlist-bad-input
 
-verify: mbist-faults mbist-faults-netlist reset-x reset-x-netlist $(addprefix scan-shift-,$(VERIFY_LEVELS))
+verify: mbist-faults mbist-faults-netlist reset-x reset-x-netlist $(addprefix scan-shift-,$(VERIFY_LEVELS)) \
+	table-reset-paths
 
 verify-bad-input: mbist-faults-bad-input mbist-faults-netlist-bad-input reset-x-bad-input reset-x-netlist-bad-input \
-	$(addsuffix -bad-input,$(addprefix scan-shift-,$(VERIFY_LEVELS)))
+	$(addsuffix -bad-input,$(addprefix scan-shift-,$(VERIFY_LEVELS))) table-reset-paths-bad-input
 
 # A bad input's run (the third argument) must fail, and print a line that matches the second.
 define must_fail
@@ -107,3 +108,48 @@ $(foreach level,$(VERIFY_LEVELS),$(eval $(call scan_targets,$(level))))
 BLOCK ?= tpg_sector
 scan-shift: scan-shift-$(BLOCK)
 scan-shift-bad-input: scan-shift-$(BLOCK)-bad-input
+
+# TABLE RESET PATHS
+# No register that rst_n clears asynchronously may reach a functional pin of a table SRAM, in the hand-off netlists
+# or, in CI, the synthesized ones. Each netlist is taken as it stands, so a missing one fails in the check. The top
+# reads the partition's Liberty view, which carries no clear arcs.
+TABLE_RESET_MACROS_tpg_sector = u_tables/g_bank[0].u_offset/u_macro=RM_IHPSG13_2P_256x16_c2_bm_bist \
+	u_tables/g_bank[1].u_offset/u_macro=RM_IHPSG13_2P_256x16_c2_bm_bist \
+	u_tables/g_bank[0].u_mask/u_macro=RM_IHPSG13_2P_256x32_c2_bm_bist \
+	u_tables/g_bank[1].u_mask/u_macro=RM_IHPSG13_2P_256x32_c2_bm_bist
+TABLE_RESET_MACROS_tpg_top = u_ring_table/u_sram/u_macro=RM_IHPSG13_1P_256x48_c2_bm_bist
+TABLE_RESET_LIBS_tpg_sector = $(tpg_sector_MACRO_LIBS_SLOW)
+TABLE_RESET_LIBS_tpg_top = $(tpg_top_MACRO_LIBS_SLOW)
+table_reset_check = python3 scripts/table_reset_paths.py --timer '$(LAYOUT)' --top $(1) --netlist $(2) \
+	$(addprefix --lib ,$(CELL_LIBS_SLOW) $(TABLE_RESET_LIBS_$(1))) $(foreach macro,$(TABLE_RESET_MACROS_$(1)),--macro '$(macro)') \
+	--build $(VERIFY_BUILD)/$(3) --results $(VERIFY_BUILD)/$(3)/results.txt
+
+.PHONY: table-reset-paths table-reset-paths-synth table-reset-paths-bad-input
+
+table-reset-paths:
+	@failed=0; \
+	$(foreach level,$(VERIFY_LEVELS),$(call table_reset_check,$(level),$(call handoff_netlist,$(level)),table_reset_$(level)) \
+	    || failed=1;) [ $$failed -eq 0 ]
+
+table-reset-paths-synth:
+	@failed=0; \
+	$(foreach level,$(VERIFY_LEVELS),$(call table_reset_check,$(level),$(BUILD)/$(level)/synth.v,table_reset_synth_$(level)) \
+	    || failed=1;) [ $$failed -eq 0 ]
+
+# A hand-written netlist in which a write enable register, cleared by the synchronized reset, drives A_MEN and A_WEN
+# of a 2P SRAM. The read enable register beside it takes its reset on the clock and must not be listed.
+TABLE_RESET_MACROS_table_reset_hazard = u_table/u_macro=RM_IHPSG13_2P_256x16_c2_bm_bist
+TABLE_RESET_LIBS_table_reset_hazard = $(SRAM_VIEWS)/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib
+TABLE_RESET_BAD = $(VERIFY_BUILD)/table_reset_bad
+TABLE_RESET_HAZARD = $(call table_reset_check,table_reset_hazard,tests/cases/table_reset_hazard/table_reset_hazard.v,table_reset_bad)
+TABLE_RESET_LINES = '^FAIL  register u_table/write_enable clears through RESET_B into u_table/u_macro/A_MEN, u_table/u_macro/A_WEN$$' \
+	'^FAIL  2 paths from rst_n to 86 functional pins of 1 table SRAM, 1 register '
+
+table-reset-paths-bad-input:
+	@mkdir -p $(TABLE_RESET_BAD)
+	@{ $(TABLE_RESET_HAZARD); echo "exit $$?"; } 2>&1 | tee $(TABLE_RESET_BAD)/result.txt
+	@! grep -q '^exit 0$$' $(TABLE_RESET_BAD)/result.txt
+	@for line in $(TABLE_RESET_LINES); do \
+	    grep -q -E "$$line" $(TABLE_RESET_BAD)/result.txt || { echo "no line matches '$$line'"; exit 1; }; \
+	done
+	@echo "$@: failed as expected"
