@@ -2,7 +2,6 @@
 """Holds a placed partition and its flow settings to the floorplan and scan targets."""
 
 import argparse
-import fnmatch
 import re
 import sys
 
@@ -63,6 +62,28 @@ def read_settings(path):
         else:
             settings[match.group(1)] = text[start:].split("\n")[0].split(";")[0].strip()
     return settings
+
+
+def is_first_stage(rule, name):
+    """Reads the stitcher's rule as Tcl's string match does, with the DEF's escapes taken out of the name."""
+    pattern, index = "", 0
+    while index < len(rule):
+        char = rule[index]
+        if char == "\\" and index + 1 < len(rule):
+            index += 1
+            pattern += re.escape(rule[index])
+        elif char == "*":
+            pattern += ".*"
+        elif char == "?":
+            pattern += "."
+        elif char == "[" and "]" in rule[index + 1:]:
+            end = rule.index("]", index + 1)
+            pattern += "[" + "".join(re.escape(c) if c != "-" else "-" for c in rule[index + 1:end]) + "]"
+            index = end
+        else:
+            pattern += re.escape(char)
+        index += 1
+    return re.fullmatch(pattern, name.replace("\\", ""), re.S) is not None
 
 
 def read_lef_sizes(paths):
@@ -276,9 +297,14 @@ def main():
     for net, connections in design["nets"].items():
         for inst, pin in connections:
             output_net[(inst, pin)] = net
-    first_stage = settings["scan_first_stages"].replace("\\[", "[").replace("\\]", "]")
     scan_flops = {name for name, c in design["components"].items() if re.match(r"sg13g2_sdf", c["master"])}
     chained = set()
+
+    # A rule that matches no flop would let a chain end on a first stage unseen.
+    first_stages = sorted(name.replace("\\", "") for name in scan_flops
+                          if is_first_stage(settings["scan_first_stages"], name))
+    check(bool(first_stages), f"first stage rule {settings['scan_first_stages']} matches"
+          f" {len(first_stages)} scan flops{': ' + ', '.join(first_stages) if first_stages else ''}")
 
     def sinks(net):
         """Pins that a net reaches through buffers and inverters, which repair may put on a chain."""
@@ -320,7 +346,7 @@ def main():
             length = -1
         check(0 < length <= CHAIN_LIMIT, f"chain {chain}: {length} flops from scan_in[{chain}] to scan_out[{chain}]")
         if last:
-            check(not fnmatch.fnmatchcase(last.replace("\\", ""), first_stage.replace("[", "[[]")),
+            check(not is_first_stage(settings["scan_first_stages"], last),
                   f"chain {chain} ends on {last.replace(chr(92), '')}, no synchronizer's first stage")
     check(chained == scan_flops, f"{len(chained)} of {len(scan_flops)} scan flops on a chain")
 

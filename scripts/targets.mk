@@ -171,3 +171,20 @@ power-breakdown:
 	      --partition tpg_sector=$(POWER_BREAKDOWN_RUNS)/tpg_sector_150 --detail; } > runs/power_breakdown.rst.new || { rm -f runs/power_breakdown.rst.new; exit 1; }
 	@mv runs/power_breakdown.rst.new runs/power_breakdown.rst
 	@echo "runs/power_breakdown.rst written"
+
+# FLOORPLAN CHECK BAD INPUTS
+# A copy of the partition's placed DEF in which the first stage of a reset synchronizer ends chain 0, and a copy of
+# its settings with a first stage rule that matches no flop. The check must fail on each.
+FLOORPLAN_BAD = $(BUILD)/floorplan_bad
+floorplan_check = python3 scripts/check_floorplan.py --def $(1) --setup $(2) \
+    $(addprefix --lef ,$(CELL_LEF) $(tpg_sector_MACRO_LEFS))
+
+.PHONY: floorplan-bad-inputs
+floorplan-bad-inputs: $(BUILD)/tpg_sector/place.odb
+	@python3 scripts/floorplan_bad_inputs.py --def $(BUILD)/tpg_sector/place.def --setup flow/tpg_sector/setup.tcl \
+	    --out $(FLOORPLAN_BAD)
+	@! $(call floorplan_check,$(FLOORPLAN_BAD)/chain_end.def,flow/tpg_sector/setup.tcl) > $(FLOORPLAN_BAD)/chain_end.txt
+	@grep '^FAIL  chain 0 ends on u_reset_\S*/stages\[0\]\S*, no synchronizer' $(FLOORPLAN_BAD)/chain_end.txt
+	@! $(call floorplan_check,$(BUILD)/tpg_sector/place.def,$(FLOORPLAN_BAD)/setup_unmatched.tcl) \
+	    > $(FLOORPLAN_BAD)/setup_unmatched.txt
+	@grep '^FAIL  first stage rule \S* matches 0 scan flops' $(FLOORPLAN_BAD)/setup_unmatched.txt

@@ -93,7 +93,7 @@ set scan_chains 8
 set scan_chain_limit 500
 set scan_chain_aim 450
 # The release stages of a reset synchronizer; a chain never ends on the first one.
-set scan_first_stages {*reset_sync/stages\[0\]*}
+set scan_first_stages {u_reset_*/stages\[0\]*}
 
 # SPARE CELLS
 # Clusters on a 4 by 5 grid over the core. A point in a keep-out goes east of it: no cluster on a macro or its halo,

@@ -48,7 +48,7 @@ set scan_chains 16
 set scan_first_chain 32             ;# chains 0 to 31 belong to the partitions
 set scan_chain_limit 500
 set scan_chain_aim 450
-set scan_first_stages {*reset_sync/stages\[0\]*}
+set scan_first_stages {u_*_reset/stages\[0\]*}
 
 # SPARE CELLS
 # Clusters on a 12 by 2 grid over the strip. A point in a keep-out goes east of it: no cluster on a macro, a
