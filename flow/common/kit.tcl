@@ -19,6 +19,10 @@ set port_buffer sg13g2_buf_2
 set port_buffer_pattern sg13g2_buf_*
 set mode_delay_cell sg13g2_dlygate4sd1_1
 
+# TIE CELLS
+set tie_outputs {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
+set tie_fanout 8                   ;# the kit's fanout limit
+
 # SUPPLIES
 set supply_pins {
     VDD {^VDD$ ^VDD!$ ^VDDARRAY!$}

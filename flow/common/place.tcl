@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/common/port_registers.tcl
 source $::env(FLOW_DIR)/common/reset_tree.tcl
+source $::env(FLOW_DIR)/common/tie_cells.tcl
 read_stage floorplan
 
 # LAYERS
@@ -12,7 +13,16 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # GLOBAL PLACEMENT
+# The tie nets and the nets between the ports and their registers stay whole, because timing-driven placement
+# buffers them and the port registers could then not be found.
+keep_tie_nets $tie_fanout
+set port_nets [port_register_nets]
+set_dont_touch $port_nets
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+unset_dont_touch $port_nets
+
+# TIE CELLS
+split_tie_nets $tie_fanout
 
 # PORT REGISTERS
 place_port_registers

@@ -21,6 +21,16 @@ proc port_register {port} {
     return $cell
 }
 
+proc port_register_nets {} {
+    set nets {}
+    foreach port [get_ports *] {
+        if {[port_register $port] ne ""} {
+            lappend nets [get_nets -of_objects $port]
+        }
+    }
+    return $nets
+}
+
 proc place_port_registers {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
