@@ -115,21 +115,25 @@ The budgets of the core's ports are the outside share of the period. They count 
 core's registers (see Clock), so the deserializers and the serializer must be clocked against that arrival, not
 against the edge at the ``clk`` pin. Every minimum delay is 0.
 
-=========================================================  ===  ============  ==========
-port                                                       dir  func, mbist   shift
-=========================================================  ===  ============  ==========
-``hit_valid``, ``hit_data``                                in   2.9 ns        12.0 ns
-``hit_ready``                                              out  2.9 ns        12.0 ns
-``prim_ready``                                             in   3.3 ns        12.0 ns
-``prim_valid``, ``prim_data``                              out  3.3 ns        12.0 ns
-``mbist_mode``, ``mbist_start``                            in   2.18 ns       12.0 ns
-``mbist_done``, ``mbist_fail``, ``mbist_fail_*``           out  2.18 ns       12.0 ns
-``test_mode``, ``scan_en``, ``scan_in``                    in   2.18 ns       12.0 ns
-``scan_out``                                               out  2.18 ns       12.0 ns
-``rst_n``                                                  in   asynchronous  asynchronous
-=========================================================  ===  ============  ==========
+The layout is built for 150 MHz and signed off at both grades. The grades differ only on the MBIST and test pins,
+whose budget is 30% of the period.
 
-The 2.18 ns and 12.0 ns are 30% of the period at speed and in shift.
+=================================================  ===  ============  ============  ============
+port                                               dir  150 MHz       137.5 MHz     shift
+=================================================  ===  ============  ============  ============
+``hit_valid``, ``hit_data``                        in   2.9 ns        2.9 ns        12.0 ns
+``hit_ready``                                      out  2.9 ns        2.9 ns        12.0 ns
+``prim_ready``                                     in   3.3 ns        3.3 ns        12.0 ns
+``prim_valid``, ``prim_data``                      out  3.3 ns        3.3 ns        12.0 ns
+``mbist_mode``, ``mbist_start``                    in   2.0 ns        2.18 ns       12.0 ns
+``mbist_done``, ``mbist_fail``, ``mbist_fail_*``   out  2.0 ns        2.18 ns       12.0 ns
+``test_mode``, ``scan_en``, ``scan_in``            in   2.0 ns        2.18 ns       12.0 ns
+``scan_out``                                       out  2.0 ns        2.18 ns       12.0 ns
+``rst_n``                                          in   asynchronous  asynchronous  asynchronous
+=================================================  ===  ============  ============  ============
+
+The columns of the two grades hold ``func`` and ``mbist``. The 2.0 ns, 2.18 ns and 12.0 ns are 30% of 6.6667 ns,
+7.2727 ns and the shift period of 40 ns.
 
 Clock
 -----
@@ -172,8 +176,9 @@ enable.
 Reset
 -----
 
-``rst_n`` is active low and asynchronous. It clears every register at once when it falls, and each level releases it
-through its own two-flop synchronizer: ``u_func_reset`` and ``u_bist_reset`` at the top, ``u_reset_function`` and
+``rst_n`` is active low and asynchronous. It clears the registers at once when it falls, except those on the way to the
+table SRAMs, which take it at the next clock edge (Interface, Reset), and each level releases it through its own
+two-flop synchronizer: ``u_func_reset`` and ``u_bist_reset`` at the top, ``u_reset_function`` and
 ``u_reset_memory`` in each partition. The pad needs no timing relation to ``clk``. Inside the core only the reset
 net is bounded, from the pin to every synchronizer of both levels: 3.6 ns at speed, of which 1.2 ns lie inside a
 partition. In ``shift`` it reaches every register directly and is bounded to 12 ns, of which 9.6 ns lie inside a
@@ -181,7 +186,8 @@ partition.
 
 A reset keeps the SRAM contents. While the logic behind a port is in reset, ``hit_ready`` and ``prim_valid`` are low,
 so the core neither takes nor offers a transfer. ``hit_ready`` rises within four cycles of the release of
-``rst_n``.
+``rst_n``. The clock must run for at least three cycles while ``rst_n`` is low, so that a high ``mbist_mode`` reaches
+the partitions' reset hold before the release.
 
 The registers return to their reset values, among them the step of the local time estimate in sector register 2,
 which resets to one clock period at 137.5 MHz (Interface, Sector registers). A 150 MHz part must therefore write
@@ -509,33 +515,39 @@ partition and put the flat run's slow-corner setup slack at -0.024 ns against si
 Partition budgets
 -----------------
 
-A path between the top and a partition is split at the partition pin. The partition's constraints give every port a
-budget of half the period each way in ``func`` and ``mbist`` (3.636 ns) and 30% of the shift period in ``shift``
-(12.0 ns), and its sign-off configuration holds the constraints to those figures. Plan, Budgets derives them.
+A path between the top and a partition is split at the partition pin. In ``func`` and ``mbist`` the partition's
+constraints give the links 4.2 ns in and 3.7 ns out at both grades, from the chip's 2.9 ns and the top's wires
+between its pins and the partition's. Every other port gets half the period each way, 3.333 ns at 150 MHz and
+3.636 ns at 137.5 MHz. In ``shift`` every port gets 30% of the shift period (12.0 ns). The plan derives these
+figures (Plan, Budgets and 150 MHz grade).
 
-=============================================  ===  ===============  ===============  ===============
-port                                           dir  func             mbist            shift
-=============================================  ===  ===============  ===============  ===============
-``link_valid``, ``link_data``                  in   3.636            3.636            12.0
-``link_ready``                                 out  3.636            3.636            12.0
-``res_credit``, ``cfg_credit``                 in   3.636            3.636            12.0
-``res_valid``, ``res_data``, ``res_live``      out  3.636            3.636            12.0
-``cfg_valid``, ``cfg_data``                    out  3.636            3.636            12.0
-``bist_mode``                                  in   3.636, held 0    3.636, held 1    12.0
-other ``bist_*`` inputs                        in   3.636            3.636            12.0
-``bist_fail``                                  out  3.636            3.636            12.0
-``test_mode``, ``scan_en``                     in   3.636, held 0    3.636, held 0    12.0, held 1
-``scan_in``                                    in   3.636            3.636            12.0
-``scan_out``                                   out  3.636            3.636            12.0
-``rst_n``                                      in   1.2 net only     1.2 net only     9.6 net only
-=============================================  ===  ===============  ===============  ===============
+Each grade's sign-off configuration holds the constraints to at least its own figures. At 150 MHz it names the
+links' 4.2 ns and 3.7 ns. At 137.5 MHz it holds every port to 3.636 ns, which the links' figures exceed.
 
-Times are the largest input or output delay in ns, counted from the mean clock arrival at the partition's
-registers. Every minimum delay is 0, every input is driven by ``sg13g2_buf_4`` and every output loaded with 10 fF.
-"Held" is the value that the mode's case analysis gives the pin. ``rst_n`` has no clocked check. Its net from the
-pin is bounded by a maximum delay without clock latency, counted from the clock's edge at the pin, and hold does
-not apply to it. The partition's 1.2 ns and 9.6 ns are what the top's 2.4 ns to the partition pin leaves of the
-core's 3.6 ns and 12 ns.
+=============================================  ===  ============  ============  ============  ========================
+port                                           dir  150 MHz       137.5 MHz     shift         held
+=============================================  ===  ============  ============  ============  ========================
+``link_valid``, ``link_data``                  in   4.2           4.2           12.0
+``link_ready``                                 out  3.7           3.7           12.0
+``res_credit``, ``cfg_credit``                 in   3.333         3.636         12.0
+``res_valid``, ``res_data``, ``res_live``      out  3.333         3.636         12.0
+``cfg_valid``, ``cfg_data``                    out  3.333         3.636         12.0
+``bist_mode``                                  in   3.333         3.636         12.0          0 in func, 1 in mbist
+other ``bist_*`` inputs                        in   3.333         3.636         12.0
+``bist_fail``                                  out  3.333         3.636         12.0
+``test_mode``, ``scan_en``                     in   3.333         3.636         12.0          0 in func and mbist,
+                                                                                              1 in shift
+``scan_in``                                    in   3.333         3.636         12.0
+``scan_out``                                   out  3.333         3.636         12.0
+``rst_n``                                      in   1.2 net only  1.2 net only  9.6 net only
+=============================================  ===  ============  ============  ============  ========================
+
+Times are the largest input or output delay in ns, counted from the mean clock arrival at the partition's registers.
+The columns of the two grades hold ``func`` and ``mbist``. Every minimum delay is 0, every input is driven by
+``sg13g2_buf_4`` and every output loaded with 10 fF. "Held" is the value that the mode's case analysis gives the
+pin. ``rst_n`` has no clocked check. Its net from the pin is bounded by a maximum delay without clock latency,
+counted from the clock's edge at the pin, and hold does not apply to it. The partition's 1.2 ns and 9.6 ns are what
+the top's 2.4 ns to the partition pin leaves of the core's 3.6 ns and 12 ns.
 
 The partition's latency from its ``clk`` pin to its registers at each corner is in the clock table above. The top
 aims each partition pin with the slow corner's figure, so the top's clock tree stage runs again whenever that

@@ -116,14 +116,17 @@ markers reach that stage on several links in one cycle, the lowest link's time i
 ordinary marker.
 
 A disabled link (see Sector registers) still takes words. Its hits are discarded, its markers leave the frontier
-alone, its watchdog count and flag are cleared, and its configuration packets are carried out.
+alone, its watchdog count and flag are cleared, and its configuration packets are carried out. Hits already in its
+FIFO when it is disabled stay there, bound the frontier and issue as usual.
 
 Watchdog
 ~~~~~~~~
 
 The watchdog of an enabled link counts the cycles in which ``link_ready`` is high and ``link_valid`` is low. It is
 cleared by every accepted word. When the count reaches the watchdog limit the link is dropped: its flag is set and
-its latest time leaves the frontier. Hits already in its FIFO stay in the frontier and are issued as usual. The next
+its latest time leaves the frontier, both in the second cycle after the counted cycle that brought the count to the
+limit. A limit written at or below the count already reached makes the link's next counted cycle the one that drops
+it. Hits already in its FIFO stay in the frontier and are issued as usual. The next
 accepted hit or marker clears the flag and brings the link back with that word's time. A configuration word clears
 the count but not the flag. A hit of a returning link
 whose corrected time lies in a bin that has closed is counted as late.
@@ -139,22 +142,23 @@ The frontier is the earliest time that the sector can still issue. Each link giv
 - else its latest time, if it is enabled, not dropped, and has kept a hit or marker since reset;
 - else nothing.
 
-The frontier is the earliest of these bounds. If no link gives a bound, the frontier is the local time estimate: the
-time of the most recent kept hit or marker on an enabled link (the lowest link's when several arrive in one cycle),
-advanced by the step in sector register 2 in every cycle since then. The step is one clock period in time units,
-800/11 at 137.5 MHz (its reset value) and 200/3 at 150 MHz, so a 150 MHz part must write 200/3 before its links carry
-traffic. The sector therefore keeps closing bins on time while all its links are silent or disabled, and a link that
-comes back rejoins at the current bin. The estimate is taken from the sector clock, so drift of the TDC clock against
-it during an outage, or a step that is not the clock's period, makes the returning link's hits early or late by that
-difference.
+The frontier is the earliest of these bounds. If no link gives a bound, the frontier is the local time estimate.
+Every kept hit or marker on an enabled link loads the estimate (the lowest link's word when several arrive in one
+cycle). In the second cycle after the acceptance of the word that loads it, the estimate is that word's time, and it
+advances by the step in sector register 2 at the end of that cycle and of every later one until the next load. The
+step is one clock period in time units, 800/11 at 137.5 MHz (its reset value) and 200/3 at 150 MHz, so a 150 MHz
+part must write 200/3 before its links carry traffic. The sector therefore keeps closing bins on time while all its
+links are silent or disabled, and a link that comes back rejoins at the current bin. The estimate is taken from the
+sector clock, so drift of the TDC clock against it during an outage, or a step that is not the clock's period, makes
+the returning link's hits early or late by that difference.
 
 The step is an integer part I, a numerator N and a denominator D (Sector registers). The estimate keeps a 4-bit
 fraction F besides its time, and both are cleared or loaded together. In a cycle that advances the estimate, let
 S = F + N. If S is at least D, the time advances by I + 1 and F becomes S - D, else the time advances by I and F
 becomes S. Both are kept modulo their widths. With N below D the estimate advances by exactly I + N/D a cycle on
 average. Between two loads or writes it never lags the exact value by a unit or more, and each write, which drops
-the fraction, can add less than one unit to that. A write to register 2 takes effect in the cycle after
-its last data word, like the other sector registers. The advance at the end of the last data word's cycle still adds
+the fraction, can add less than one unit to that. A write to register 2 takes effect as the other sector registers
+do (see Configuration). The advance at the end of the cycle after the acceptance of its last data word still adds
 the old step's I or I + 1, but F becomes 0, so the new step starts from an empty fraction.
 
 The merge issues up to two hits a cycle, the two earliest among the FIFO heads and the second entries, on lane 0 and
@@ -172,8 +176,8 @@ then a hit before a latest time, then by link, then a head before a second entry
 
 Within one cycle, hits of equal time therefore issue in link order, and a link's head before its second entry.
 Across cycles the order of equal times is free, because a link's latest time is an inclusive bound and the link may
-still send a hit at that time. Lane 1 carries the later of the two. Nothing issues or closes in the cycle after the
-start marker.
+still send a hit at that time. Lane 1 carries the later of the two. Nothing issues or closes in the two cycles after
+the start marker's acceptance.
 
 The merge sustains two hits a cycle. When every link sends hits only, faster than they can issue, the links take two
 hits a cycle on average.
@@ -227,18 +231,31 @@ left no close issues, so the merge stops at the end of the newest open bin and t
 Configuration
 ~~~~~~~~~~~~~
 
-Each link assembles its own packets. A write to a sector table takes one merge cycle in which neither lane issues a
-hit, and is made through port A of the addressed bank. No hit issues while a table write is pending, so a hit issued
-before that cycle reads the old entry and one issued after it reads the new one. Hits accepted on any link after the
-packet's last data word read the new entry. Hits already waiting in a FIFO when the last data word arrives may read
-either, so the order between them is free. Writes completed on several links in one cycle are made lowest link
-first, and register writes of one cycle take effect in link order, so the highest link's value stays.
+Each link assembles its own packets. A write to a sector register takes effect in the second cycle after the
+acceptance of its last data word. Register writes completed on several links in one cycle take effect in link
+order, so the highest link's value stays.
 
-A write to a sector register takes effect in the cycle after its last data word. A write for the top needs a
-configuration credit, of which the sector holds four after reset, and leaves on ``cfg_valid`` and ``cfg_data``.
-Between writes ``cfg_data`` keeps the last one, and it is zero from reset until the first. A pulse
-on ``cfg_credit`` returns one. While a link's completed write is waiting, its next configuration word waits in the
-skid register and ``link_ready`` drops.
+A write to a sector table takes one merge cycle in which neither lane issues a hit, and is made through port A of
+the addressed bank. It is made in the second cycle after the acceptance of its last data word, or later while table
+writes completed before it are made, one per cycle. A close may issue in the cycle of a table write. No hit issues
+while a table write is pending, so a hit issued before that cycle reads the old entry and one issued after it reads
+the new one. Hits accepted on any link after the packet's last data word read the new entry. Hits already waiting
+in a FIFO when the last data word arrives may read either, so the order between them is free.
+
+A write for the top needs a configuration credit, of which the sector holds four after reset, and leaves on
+``cfg_valid`` and ``cfg_data``. With a credit at hand and no earlier write for the top waiting, it leaves in the
+third cycle after the acceptance of its last data word. Between writes ``cfg_data`` keeps the last one, and it is
+zero from reset until the first. A pulse on ``cfg_credit`` returns one.
+
+The table writes of one sector are made in the order in which their last data words were accepted, and its writes
+for the top leave in that order too. Among writes whose last data words were accepted in the same cycle, the lowest
+link goes first. A table write never waits for a write for the top, nor the reverse. When two table writes address
+one entry, the one completed later stays, or the higher link's when both completed in one cycle.
+
+A table write or a write for the top holds its link's ``link_ready`` low from the second cycle after the acceptance
+of its last data word, whatever word comes next. For a table write it stays low through the cycle in which the write
+is made. For a write for the top it stays low until the write leaves on ``cfg_valid``, and it can rise in that
+cycle. A write to a sector register leaves ``link_ready`` alone.
 
 Sector registers
 ~~~~~~~~~~~~~~~~
@@ -339,15 +356,23 @@ Alignment
 ~~~~~~~~~
 
 Each sector's results enter a four-entry FIFO at the top, and each pop returns a credit on ``res_credit``. Alignment
-looks at the heads of the sectors whose ``res_live`` is high. When they all carry the same bin number, it pops them
-together, and a sector that is not live counts with zero votes and zero multiplicity. When the heads differ, every head
-that carries the oldest bin number (12 bits, with wrap) is dropped without a primitive. No bin is popped while the
-primitive buffer lacks room for every bin already popped and not yet written (see Primitive buffer).
+looks at the heads of the live sectors, and a sector counts as live in every cycle in which its ``res_live`` is high.
+When the heads all carry the same bin number, it pops them together, and a sector that is not live counts with zero
+votes and zero multiplicity. When the heads differ, every head that carries the oldest bin number (12 bits, with
+wrap) is dropped without a primitive. No bin is popped while the primitive buffer lacks room for every bin already
+popped and not yet written (see Primitive buffer).
+
+A result that leaves a sector on ``res_valid`` in cycle r can be popped from cycle r + 2. A drop of heads takes two
+cycles, as a pop does, and a pop or drop in cycle p gives its pulse on ``res_credit`` in cycle p + 1. These figures
+set how fast a sector catches up after its frontier jumps ahead. A credit taken by a close in cycle c can be taken
+again from cycle c + 11, so such a sector delivers at most four results in any 11 cycles.
 
 A sector whose ``res_live`` stays low, because it was never cabled or got no start marker, therefore cannot stop the
 others. It joins at the next reset. The TDC boards must send their start markers with one common time: sectors
 started at different times number their bins apart, and every mismatch then drops heads, so such bins make no
-primitive.
+primitive. A start marker that reaches a sector 2,048 or more bins after the other live sectors started is outside
+the specification, and such a sector joins at the next reset. Bin numbers are compared in 12 bits, so it would
+otherwise pair its bin k with the others' bin k + 4,096 from then on.
 
 Sum, select and table
 ~~~~~~~~~~~~~~~~~~~~~
@@ -392,8 +417,10 @@ Configuration at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each sector's writes enter a four-entry FIFO, and each pop returns a credit on ``cfg_credit``. The four FIFOs are
-served round robin, one write per cycle. Writes from one sector keep their order. Two sectors writing one top address
-in the same period are served in round-robin order, so the order between them is free.
+served round robin, one write per cycle. With no other configuration write pending in the sector or at the top, the
+top serves a write five cycles after the acceptance of its last data word on its link. Writes from one sector keep
+their order. Two sectors writing one top address in the same period are served in round-robin order, so the order
+between them is free.
 
 =========  ===============  =====  ======  ==========================================
 register   name             bits   reset   meaning
@@ -417,13 +444,15 @@ where no bin in that window passes under either value. A reset of the top's func
 MBIST, returns both registers to their reset values.
 
 A ring centre table entry holds centre x (payload 15:0), centre y (31:16) and radius (47:32). A table write takes
-one cycle of the table's single port, and the read of a bin in that cycle waits one cycle.
+one cycle of the table's single port and has priority over the read of a bin, which waits for the next cycle without
+a write. While the top serves table writes back to back, every read waits until they end.
 
 MBIST
 ~~~~~
 
 While ``mbist_mode`` is high the functional logic of both levels is held in reset, within four cycles of its rise,
-and released from reset within six cycles of its fall. A rising edge of ``mbist_start`` while ``mbist_mode`` is high
+and released from reset within six cycles of its fall. This holds across a reset: with ``mbist_mode`` high, the
+release of ``rst_n`` does not release the functional logic, and ``hit_ready`` stays low. A rising edge of ``mbist_start`` while ``mbist_mode`` is high
 starts March C- with a solid background on all 18 macros at once, on port A and then on port B of the two-port
 macros. ``mbist_done`` rises when the test ends and stays high until the next start or until ``mbist_mode`` falls, and
 falls within four cycles of either. At
@@ -451,8 +480,14 @@ Reset
 -----
 
 ``rst_n`` asserts asynchronously. Each level releases it through its own two-flop synchronizer, which ``test_mode``
-bypasses. ``test_mode`` is static: it may change only while ``rst_n`` is low. A reset returns every register to its reset value and
-keeps the SRAM contents. While the logic behind a port is in reset, ``link_ready``, ``hit_ready``, ``res_valid``,
+bypasses. ``test_mode`` is static: it may change only while ``rst_n`` is low. A reset returns every register to its
+reset value and keeps the SRAM contents. The clock must run for at least three cycles while ``rst_n`` is low.
+
+The table writes take the reset at the clock edge instead, so that a fall of ``rst_n`` never changes a table SRAM's
+inputs while the SRAM samples them. A table write that the SRAM takes at the first clock edge after the fall is made,
+one at the second edge is made in full or not at all, and none is made later. This covers the sector's offset and
+vote mask tables and the ring centre table. The registered copies of ``mbist_mode`` that hold the functional logic in
+reset take no reset at all, which is why the clock must run while ``rst_n`` is low. While the logic behind a port is in reset, ``link_ready``, ``hit_ready``, ``res_valid``,
 ``cfg_valid`` and ``prim_valid`` are low, so no port accepts or offers a transfer. ``res_live`` is low as well,
 which includes the time that ``bist_mode`` holds the partition in reset. ``hit_ready`` rises within four cycles of
 the release of ``rst_n``, and within eight cycles of the fall of ``mbist_mode``. After reset the sector discards
@@ -471,16 +506,18 @@ traffic, and ``prim_ready`` high.
   word that moved its frontier past the bin's end plus 500, and the primitive leaves within 13 cycles of that close,
   so within 25 cycles of the last such word on any link.
 
-A latency is the difference of two cycle numbers, each event taking the number of the cycle at whose closing edge
-it is sampled. A hit runs from its acceptance to the cycle in which the vote ring adds it to its bin, and it is
-without contention when, in every cycle from the one to the other, every link of its sector transfers a hit or a
-marker, no table write is pending and the sector holds a result credit, which is how a high ``prim_ready`` is seen
-at the partition. A bin runs from the cycle in which the last live sector's ring closes it (and loads the result
-register) to the first cycle in which ``prim_valid`` shows its primitive, and it is without contention when
-``prim_ready`` is high in every cycle in between and no configuration write is at a ``cfg_valid`` or in a
-configuration FIFO of the top. A sector's close runs from the acceptance of the last word that moves its frontier
-past the bin's end plus 500 to the cycle in which its ring closes the bin, and it is without contention on the same
-terms as a hit. Late hits add no votes and have no bound.
+A latency is the difference of two cycle numbers, each event taking the number of the cycle at whose closing edge it
+is sampled. A hit runs from its acceptance to the cycle in which the vote ring adds it to its bin, and it is without
+contention when, in every cycle from the one to the other, every link of its sector transfers a hit or a marker, no
+table write is pending and the sector holds a result credit, which is how a high ``prim_ready`` is seen at the
+partition. A bin runs from the cycle in which the last live sector's ring closes it (and loads the result register)
+to the first cycle in which ``prim_valid`` shows its primitive, and it is without contention when ``prim_ready`` is
+high in every cycle in between, no configuration write is at a ``cfg_valid`` or in a configuration FIFO of the top,
+and the primitive buffer and output register hold no earlier primitive when the bin closes. After a stall of
+``prim_ready`` the buffer still holds older primitives, which leave first, so a bin that closes while they drain can
+miss 13 cycles although ``prim_ready`` is high from its close on. A sector's close runs from the acceptance of the
+last word that moves its frontier past the bin's end plus 500 to the cycle in which its ring closes the bin, and it
+is without contention on the same terms as a hit. Late hits add no votes and have no bound.
 
 The 12 cycles of a sector's close are reached when ten hits before the close point wait in the link FIFOs and port
 registers as the closing words arrive, which is the most that the links can hold while ``link_ready`` stays high.

@@ -274,6 +274,28 @@ the address and control inputs, which the earlier clock also helps.
 
 In ``shift`` the clock runs at 40 ns on the same tree. The clock gates pass the clock through their test enable.
 
+Reset
+-----
+
+``rst_n`` clears the registers asynchronously, and each level releases it through its own two-flop synchronizers:
+one for the functional logic and one for the BIST logic and the SRAM read data registers. In ``func`` and ``mbist``
+the synchronizers' outputs drive the reset trees, and in ``shift`` ``test_mode`` bypasses them.
+
+Two groups of registers take the reset differently.
+
+- The path of a table write, from the sector's pending writes and the top's configuration FIFOs to the address,
+  enable and data registers at the offset, mask and ring centre tables, takes the reset at the clock edge. An
+  asynchronous clear there would change an SRAM input inside the macro's sampling window whenever ``rst_n`` falls
+  near an edge, and the macro could then write an undefined value at any entry. Only the enables are cleared. The
+  addresses and data have no reset and follow the cleared enables, so a write at the edge where ``rst_n`` falls sees
+  either its whole old command or none. The read ports of these tables are built the same way.
+- The registered copies of ``mbist_mode`` (the controller's mode register, each repeater's mode stage and each
+  partition's mode register) take no reset and run on the free clock. They hold the functional synchronizers of both
+  levels from the first edge after a release of ``rst_n`` while ``mbist_mode`` stays high. With a reset they would
+  read 0 for three to five cycles after the release, and the functional logic would run and take words in that time.
+
+Both rely on the clock running while ``rst_n`` is low, for three cycles at least, which the integration notes state.
+
 Budgets
 -------
 
