@@ -56,10 +56,18 @@ proc build_reset_tree {net fanout cells {leaf_span 0}} {
         incr level
     }
 
-    # The root buffer stands at the centre of the top branches, so the synchronizer drives one short net.
+    # The root buffer stands next to the synchronizer, so the synchronizer drives one short net and the root the way
+    # to the top branches. Placement puts a synchronizer near the middle of all its level's loads, and the memory
+    # reset's branches lie by the macros, 300 um away; at their centre the root left the synchronizer's multiplexer
+    # 302 fF, over the kit's 300 fF.
     set cell [lindex $cells end]
-    set x [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 1 }]] / [llength $loads]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 2 }]] / [llength $loads]}]
+    set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+    if {[llength $driver] == 1} {
+        lassign [cell_centre [get_full_name [get_cells -of_objects $driver]]] x y
+    } else {
+        set x [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 1 }]] / [llength $loads]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 2 }]] / [llength $loads]}]
+    }
     set root [insert_buffer -buffer_cell $cell -load_pins [lmap load $loads { lindex $load 0 }] \
         -location [list $x $y] -buffer_name reset_tree -net_name reset_tree]
     lappend nets [get_nets -of_objects [get_pins -of_objects $root -filter "direction == output"]] [get_nets $net]
