@@ -29,6 +29,22 @@ proc scan_swap {} {
     puts "SCAN: [llength $flops] flops swapped"
 }
 
+proc chain_end_allowed {flop} {
+    if {[string match $::scan_first_stages [string map {\\ {}} [$flop getName]]]} {
+        return 0
+    }
+    set reset [[$flop findITerm RESET_B] getNet]
+    if {$reset eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$reset getITerms] {
+        if {[$iterm isOutputSignal] && [dict exists $::tie_outputs [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Orders the scan flops into chains by place and joins them from scan_in to scan_out. Each chain takes one column of
 # the core with an even share of the flops, runs north through the column's west half and back south through its
 # east half, so that both of its ends lie at the south edge near the test pins.
@@ -63,11 +79,15 @@ proc scan_stitch {} {
         set south [lsort -integer -decreasing -index 2 [lrange $column $half end]]
         set order [lmap flop [concat $north $south] { lindex $flop 0 }]
 
-        # A chain that would end on the first stage of a synchronizer ends one flop earlier.
-        set last [lindex $order end]
-        if {[string match $::scan_first_stages [string map {\\ {}} [$last getName]]]} {
-            set order [linsert [lrange $order 0 end-1] end-1 $last]
+        # A chain ends on the nearest flop that is neither the first stage of a synchronizer nor a register without a
+        # reset, so that scan_out holds a known value after reset in functional mode.
+        for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+            if {[chain_end_allowed [lindex $order $index]]} break
         }
+        if {$index < 0} {
+            error "chain $chain has no flop that may end it"
+        }
+        set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
 
         set port [expr {$first + $chain}]
         set previous [[$block findBTerm "scan_in\[$port\]"] getNet]
