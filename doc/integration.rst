@@ -17,14 +17,14 @@ Outline
 
 .. begin figures: outline
 
-From the hand-off of the layout at commit ``5d4baf0`` (tpg_top from its final stage, tpg_sector from its eco stage),
+From the hand-off of the layout at commit ``fa82371`` (tpg_top from its sram stage, tpg_sector from its sram stage),
 as ``make integration-figures`` read it.
 
 ==========  =================  ==========  =====
 level       outline (um)       area (mm2)  stage
 ==========  =================  ==========  =====
-tpg_top     4260.00 x 2130.00  9.074       final
-tpg_sector  1020.00 x 1326.78  1.353       eco
+tpg_top     4260.00 x 2130.00  9.074       sram
+tpg_sector  1020.00 x 1326.78  1.353       sram
 ==========  =================  ==========  =====
 
 .. end figures: outline
@@ -42,7 +42,7 @@ strip with no register at the top. The north edge has no pins.
 
 .. begin figures: south pins
 
-From the hand-off of the layout at commit ``5d4baf0`` (tpg_top from its final stage, tpg_sector from its eco stage),
+From the hand-off of the layout at commit ``fa82371`` (tpg_top from its sram stage, tpg_sector from its sram stage),
 as ``make integration-figures`` read it. Positions are pin centres in x from the core's west edge.
 
 ==========================  ====  =================  =================  =========  =======  ==========  ======
@@ -78,7 +78,7 @@ side nearer to it.
 
 .. begin figures: side pins
 
-From the hand-off of the layout at commit ``5d4baf0`` (tpg_top from its final stage, tpg_sector from its eco stage),
+From the hand-off of the layout at commit ``fa82371`` (tpg_top from its sram stage, tpg_sector from its sram stage),
 as ``make integration-figures`` read it. Positions are pin centres in y from the core's south edge.
 
 ====  ================  ====  =======================  =======================  =========  =======  ==========  ======
@@ -154,18 +154,18 @@ Clocking).
 
 .. begin figures: clock
 
-From the hand-off of the layout at commit ``5d4baf0`` (tpg_top from its final stage, tpg_sector from its eco stage),
+From the hand-off of the layout at commit ``fa82371`` (tpg_top from its sram stage, tpg_sector from its sram stage),
 as ``make integration-figures`` read it. Times are in ns from the level's clk pin.
 
 ==========  ======  =========  =====  ========  ======  ======
 level       corner  registers  mean   earliest  latest  spread
 ==========  ======  =========  =====  ========  ======  ======
-tpg_sector  slow    3,312      1.614  1.506     2.095   0.588
-tpg_sector  typ     3,312      1.038  0.971     1.331   0.360
-tpg_sector  fast    3,312      0.704  0.660     0.892   0.232
-tpg_top     slow    6,007      3.194  3.063     3.810   0.746
-tpg_top     typ     6,007      2.031  1.941     2.428   0.487
-tpg_top     fast    6,007      1.357  1.296     1.639   0.343
+tpg_sector  slow    3,324      2.014  1.858     2.659   0.801
+tpg_sector  typ     3,324      1.246  1.159     1.662   0.503
+tpg_sector  fast    3,324      0.803  0.735     1.095   0.360
+tpg_top     slow    6,007      4.005  3.865     4.677   0.811
+tpg_top     typ     6,007      2.599  2.497     3.031   0.535
+tpg_top     fast    6,007      1.799  1.717     2.102   0.384
 ==========  ======  =========  =====  ========  ======  ======
 
 .. end figures: clock
@@ -241,7 +241,7 @@ IR analysis takes every strap end as a source, so a strap fed at one end only is
 
 .. begin figures: supplies
 
-From the hand-off of the layout at commit ``5d4baf0`` (tpg_top from its final stage, tpg_sector from its eco stage),
+From the hand-off of the layout at commit ``fa82371`` (tpg_top from its sram stage, tpg_sector from its sram stage),
 as ``make integration-figures`` read it. A strap's position is that of its lower or left edge.
 
 ==========  ===  =========  =========  ======  ==========  ==========  =============
@@ -272,7 +272,7 @@ core, and the chip reaches the core only at its pins and at the strap ends.
 
 .. begin figures: blockages
 
-From the hand-off of the layout at commit ``5d4baf0`` (tpg_top from its final stage, tpg_sector from its eco stage),
+From the hand-off of the layout at commit ``fa82371`` (tpg_top from its sram stage, tpg_sector from its sram stage),
 as ``make integration-figures`` read it.
 
 ==========  ============================================================  ===============
@@ -338,7 +338,7 @@ below gives the place of every cluster.
 
 .. begin figures: spares
 
-From the hand-off of the layout at commit ``5d4baf0`` (tpg_top from its final stage, tpg_sector from its eco stage),
+From the hand-off of the layout at commit ``fa82371`` (tpg_top from its sram stage, tpg_sector from its sram stage),
 as ``make integration-figures`` read it. A cluster's place is its south-west cell's origin in the level's own
 coordinates.
 
