@@ -15,21 +15,40 @@ links and the primitive pins enter. The placed partition and the placed top, wit
 
 ## Status
 
-Release 3.0 places and routes both levels again from RTL that now holds release 2.2's channel disable, and lowers
-the core's power on the sustained workload (Plan, Power recovery; run record Power recovery). The vote counters sit
-behind a clock gate per pair of candidates, each link's latest time and the merge's ring behind gates of their own,
-and the top's SRAM buffer pointers too; a power recovery step sizes cells down after the route repair; the
-partition's clock tree is built of small buffers; the SRAM input delay cells are chosen on the routed extraction in a
-stage of their own; and the reset trees' cells are kept from sizing. In the working checkout at `6c3e4a0`, `signoff run --record` gave SIGNOFF PASS for `tpg_sector_150`,
-`tpg_sector`, `tpg_top_150` and `tpg_top`, with the power goals met at both grades (partition 28.16 and 25.82 mW,
-core 126.53 and 115.99 mW), and flat timing, the target checks, the netlist runs, the spare checks and the runs that
-must fail passed on that build. The table below comes from those runs. On the same build at `26b7117`, `signoff run
---release` gave SIGNOFF PASS for all four configurations (30 checks for each partition run, 31 for each top run), the
-strict antenna run on the merged top found 0 markers (45 minutes), and CI passed 6 of 6 steps in a clean clone with
-no HOME. That clone's `make handoff` rebuilt both levels and every hand-off file bit for bit (partition `sram.gds`
-`46ec7498aae1`, top `sram.gds` `be2cdc8967b2`). Release 3.0 is not cut: the rest of a clean clone's `make signoff` has
-not been run, and the kit's extra DRC rules on
-the new top are not recorded (Known limits).
+Release 3.1 places and routes both levels again, from the layout commit `fa82371`, with four repairs (run record
+Write order and reset repairs). Configuration writes of one sector are made in the order in which their last data
+words were accepted; `mbist_mode` holds the functional logic of both levels through a reset of `rst_n`; the path of a
+table write takes its reset at the clock edge, so a fall of `rst_n` never changes a table SRAM's inputs inside its
+sampling window; and the scan stitcher's rule for synchronizer first stages names the real instances. Each repair has
+a chip bench run or a netlist check that fails on release 3.0's RTL. Synthesis now runs at high effort, which keeps
+the partition at 52.7% utilization.
+
+On the layout of `fa82371`, `signoff run --record` gave SIGNOFF PASS for `tpg_sector_150` and `tpg_sector`. The
+top's `--record` runs passed every check but `levels`, which read partition reports from runs made before the
+partition's figures were recorded and found them failing only their `record` check; the partition's runs against the
+new record, and the top's after them, had not finished at this commit. Flat timing from the hand-off files passed
+at all three corners. Not yet run on this layout: flat timing from sign-off's extraction, `make check-targets`,
+`make verify` in full (its four-state netlist run passes), the spare checks, `signoff run --release`, the strict
+antenna run, the kit's extra DRC rules, and CI in a clean clone. Release 3.1 is therefore not cut, and release 3.0's
+table below still describes commit `6c3e4a0`.
+
+### Release 3.1 targets
+
+Sign-off figures from the `--record` runs of the layout at `fa82371` (partition: SIGNOFF PASS; top: every check
+passed but `levels`, see Status). Release 3.0's figures stand beside them in brackets.
+
+| target | specification | measured | from | status |
+|---|---|---|---|---|
+| power at 150 MHz | partition at most 29.1 mW, core at most 129.2 mW | partition 28.04 mW (28.16), core 126.00 mW (126.53) | `tpg_sector_150`, `tpg_top_150` power and goals checks | met |
+| power at 137.5 MHz | partition at most 26.7 mW, core at most 118.5 mW | partition 25.70 mW (25.82), core 115.51 mW (115.99) | `tpg_sector`, `tpg_top` | met |
+| timing at 150 MHz | setup at least +0.10 ns at each level, hold at least +0.036 ns (partition) and +0.077 ns (top) | partition +0.196 ns, +0.075 ns (+0.116, +0.071); top +0.271 ns, +0.084 ns (+0.237, +0.092) | `tpg_sector_150`, `tpg_top_150` | met |
+| timing at 137.5 MHz | met | partition +0.665 ns, +0.075 ns; top +0.877 ns, +0.084 ns | `tpg_sector`, `tpg_top` | met |
+| flat timing | setup at least +0.10 ns at 150 MHz, met at both grades | hand-off files: +0.119 ns setup at the slow corner, +1.744 ns and +0.154 ns at the typical corner, +0.075 ns hold at the fast corner; from sign-off's extraction not run | `make flat-timing-handoff` | open |
+| partition utilization | 52% within 1.5 points | 52.7% (53.3%) | floorplan check of the hand-off DEF | met |
+| write order, MBIST hold, table reset | Interface, Configuration, MBIST and Reset | `top_write_order`, `table_write_order`, `mbist_held`, `write_flood` pass (each fails on release 3.0's RTL); no path from `rst_n` through a clear arc to a table SRAM's functional pins | `make extra-bench`, `make table-reset-paths` | met |
+| latency | 11 cycles from a hit to its bin; 13 from a close to its primitive | worst 10 of 11 over 264 hits, 13 of 13 over 1,703 bins | `make latency` | met |
+| function, mutants, coverage | release bars | every bench run passes; partition and top mutants and coverage pass in sign-off | sign-off | met |
+| DRC, LVS, antennas | clean | both levels clean in sign-off; strict antenna run and the kit's extra rules not run | sign-off | open |
 
 ### Release 3.0 targets
 
@@ -124,8 +143,14 @@ top. The integration notes list every cluster's place and say how a metal-only c
 
 ## Known limits
 
-- Release 3.0 is not cut: a clean clone's `make signoff` has not been run past its layout (which is bit for bit), and the kit's extra DRC rules on the new
-  top were still running at the last record.
+- Release 3.1 is not cut (Status). The run record Write order and reset repairs lists the layout runs.
+- The clock must run for at least three cycles while `rst_n` is low: the copies of `mbist_mode` take no reset, and
+  the table write path takes its reset at the clock edge (Interface, Reset).
+- A table write at the second clock edge after a fall of `rst_n` is made in full or not at all, which rests on the
+  write enable register resolving within a cycle when `rst_n` falls inside its setup window.
+- The reference model orders the configuration writes of different times by time, which matches the chip only while
+  no link of a sector runs ahead of the others in time. The flood run's bound of 24 cycles on `hit_ready` low is the
+  bench's own, not a figure of Interface.
 - Release 3.0 traced the top's setup loss of release 2.1 (K1, run record Power recovery): the result FIFO heads into
   the alignment registers, a class that moves by 0.1 to 0.2 ns with any change of placement. The alignment
   registers now take their clock one delay cell late. The class was not given a placement rule of its own.
@@ -163,8 +188,6 @@ top. The integration notes list every cluster's place and say how a metal-only c
   from its local time estimate during a stall, and the chip's recovery after a lead beyond the limit are not tested:
   Interface does not specify the recovery, and the stall run's streams end before a lead of 2^21 (Stall of
   prim_ready at the lead limit).
-- Interface gives the order between a write to a top register and the bins around it by port events, not by a cycle
-  count of the write's path through the sector and the configuration FIFO.
 - The top's working sign-off runs and every release run leave out the kit's extra DRC rules, as the command does at
   a design of this size. `make signoff-extra-rules` runs them on the top alone.
 - The project's timer reads the partition's output port paths about 0.1 ns worse than sign-off, because it takes
@@ -199,9 +222,12 @@ The test command, which CI runs through `.ci/run`, is
 It runs the chip testbench with coverage and mutants, the lock, design and bench checks of the four configurations,
 the partition's flow through placement with the flow's own checks (on to its views, which the top's early run
 needs), the equivalence check of the placed netlist against the RTL, the early sign-off of both levels at
-6.6667 ns, the partition's floorplan check, the spare cell check of both levels' placement with its six bad
-inputs, the model's self-checks, and the `channel_disable` run of both testbenches on a copy of the tagger that
-ignores bit 15, which must fail on the late count.
+6.6667 ns, the partition's floorplan check with its two bad inputs (a chain that ends on a synchronizer's first
+stage, and a first stage rule that matches no flop), the spare cell check of both levels' placement with its six bad
+inputs, the model's self-checks, the `channel_disable` run of both testbenches on a copy of the tagger that
+ignores bit 15, which must fail on the late count, the table reset check on both synthesized netlists and on its
+hand-written bad netlist, which must fail, and the write order and MBIST hold runs of the chip with their runs that
+must fail.
 
 Other targets:
 
@@ -210,7 +236,14 @@ Other targets:
   copy of the tagger whose `tag_valid` takes `valid` alone, as release 2.1's did. Each passes only when the run
   fails with a first error on the late count.
 - `make verify`: MBIST fault injection, the four-state reset check and the scan shift simulation, on the RTL and
-  on the hand-off netlists.
+  on the hand-off netlists, and the table reset check on the hand-off netlists.
+- `make table-reset-paths`: the timer traces `rst_n` through the clear arcs of registers, with `test_mode` and
+  `scan_en` at 0, and fails on any path to a functional input of the offset, mask or ring centre tables (the BIST
+  and clock pins and the primitive buffer are not judged). `make table-reset-paths-bad-input` must see it fail on
+  `tests/cases/table_reset_hazard`, where a write enable register with an asynchronous clear drives `A_WEN`.
+- `make extra-bench`: the chip's write order runs and the runs of `tb/tpg_tb_ready.sv` (`mbist_held`,
+  `write_flood`); `make extra-bench-bad-bound` and `make write-order-model-bad-input` must see the flood bound and
+  the model's old write order fail, and `make extra-bench-four-state` runs all four in the four-state simulator.
 - `make latency`: the latency checkers in the chip testbench's latency and workload runs.
 - `make stall-limit`: the chip testbench's `stall_limit` run, `prim_ready` held low to 97% of the lead limit;
   `make stall-limit-150` the same on the TDC clock of a 150 MHz part.
