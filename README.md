@@ -8,7 +8,7 @@ serializer. It is built in IHP SG13G2 as a top level, `tpg_top`, around four cop
 
 ![Routed top](doc/images/tpg_top_routed.png)
 
-The routed top of release 3.0: the four partitions in a row along the north edge (shown by their abstracts), and
+The routed top of release 3.1 (layout commit `fa82371`): the four partitions in a row along the north edge (shown by their abstracts), and
 the top logic with the primitive buffer and the ring centre table in the strip along the south edge, where the hit
 links and the primitive pins enter. The placed partition and the placed top, with their spare cell clusters, are in
 `doc/images/tpg_sector_placed.png` and `doc/images/tpg_top_placed.png`.
