@@ -111,16 +111,10 @@ branches; the root now stands at the synchronizer.
 Sign-off
 --------
 
-``signoff run --record`` on run E (layout commit ``fa82371``): ``tpg_sector_150`` and ``tpg_sector`` SIGNOFF PASS.
-Both top runs passed every check but ``levels``, because the partition reports they read came from runs made before
-the partition's figures were recorded, which failed their ``record`` check alone:
-
-.. code-block:: text
-
-   FAIL  levels       0 of 1 items passed, 0 s
-           fail tpg_sector: build/signoff/tpg_sector_150/report.json says FAIL
-   figures: ... power_mw=126 period_ns=6.6667 setup_slack_ns=0.27088 hold_slack_ns=0.083653 ...
-   SIGNOFF FAIL tpg_top_150 (not signed off): 29 passed; failed: levels
+``signoff run --record`` on run E (layout commit ``fa82371``) gave SIGNOFF PASS for all four configurations, 30 checks
+each. The top's first record runs had failed ``levels`` alone, because they read partition reports from runs made
+before the partition's figures were recorded; the partition's runs against the record and the top's after them
+passed.
 
 =====================  ===========  ==========  =========
 configuration          setup (ns)   hold (ns)   power (mW)
@@ -131,5 +125,8 @@ configuration          setup (ns)   hold (ns)   power (mW)
 ``tpg_top``            +0.877       +0.084      115.51
 =====================  ===========  ==========  =========
 
-Not run on this layout at the time of this record: flat timing from sign-off's extraction, ``make check-targets``,
-``make verify`` in full, the spare checks, the release runs, the strict antenna run and the kit's extra rules.
+Flat timing from sign-off's extraction: +0.196 ns setup and +0.013 ns hold at 150 MHz, +0.801 ns and +0.013 ns at
+137.5 MHz (release 3.0: +0.060 ns hold). The worst hold paths across the boundary keep 0.153 ns, so the 0.013 ns lies
+inside one level. ``make check-targets`` passed (utilization 52.9%, IR drop 0.113% and 0.491%), and so did ``make
+verify``, the spare checks and the floorplan check. Not run at this record: the release runs, the strict antenna run
+and the kit's extra rules.

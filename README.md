@@ -23,19 +23,17 @@ sampling window; and the scan stitcher's rule for synchronizer first stages name
 a chip bench run or a netlist check that fails on release 3.0's RTL. Synthesis now runs at high effort, which keeps
 the partition at 52.7% utilization.
 
-On the layout of `fa82371`, `signoff run --record` gave SIGNOFF PASS for `tpg_sector_150` and `tpg_sector`. The
-top's `--record` runs passed every check but `levels`, which read partition reports from runs made before the
-partition's figures were recorded and found them failing only their `record` check; the partition's runs against the
-new record, and the top's after them, had not finished at this commit. Flat timing from the hand-off files passed
-at all three corners. Not yet run on this layout: flat timing from sign-off's extraction, `make check-targets`,
-`make verify` in full (its four-state netlist run passes), the spare checks, `signoff run --release`, the strict
-antenna run, the kit's extra DRC rules, and CI in a clean clone. Release 3.1 is therefore not cut, and release 3.0's
-table below still describes commit `6c3e4a0`.
+On the layout of `fa82371`, `signoff run --record` gave SIGNOFF PASS for `tpg_sector_150`, `tpg_sector`,
+`tpg_top_150` and `tpg_top` (30 checks each), with the power goals met at both grades, and flat timing at both
+grades, `make check-targets`, `make verify` (MBIST 36 of 36, reset, scan shift and the table reset check on the
+hand-off netlists) and the spare and floorplan checks passed on that build. Not yet recorded on this layout:
+`signoff run --release`, the strict antenna run, the kit's extra DRC rules and CI in a clean clone, so release 3.1
+is not cut. Release 3.0's table below describes commit `6c3e4a0`.
 
 ### Release 3.1 targets
 
-Sign-off figures from the `--record` runs of the layout at `fa82371` (partition: SIGNOFF PASS; top: every check
-passed but `levels`, see Status). Release 3.0's figures stand beside them in brackets.
+Sign-off figures from the `--record` runs of the layout at `fa82371`, all SIGNOFF PASS; the project's own checks
+from the same build. Release 3.0's figures stand beside them in brackets.
 
 | target | specification | measured | from | status |
 |---|---|---|---|---|
@@ -43,12 +41,14 @@ passed but `levels`, see Status). Release 3.0's figures stand beside them in bra
 | power at 137.5 MHz | partition at most 26.7 mW, core at most 118.5 mW | partition 25.70 mW (25.82), core 115.51 mW (115.99) | `tpg_sector`, `tpg_top` | met |
 | timing at 150 MHz | setup at least +0.10 ns at each level, hold at least +0.036 ns (partition) and +0.077 ns (top) | partition +0.196 ns, +0.075 ns (+0.116, +0.071); top +0.271 ns, +0.084 ns (+0.237, +0.092) | `tpg_sector_150`, `tpg_top_150` | met |
 | timing at 137.5 MHz | met | partition +0.665 ns, +0.075 ns; top +0.877 ns, +0.084 ns | `tpg_sector`, `tpg_top` | met |
-| flat timing | setup at least +0.10 ns at 150 MHz, met at both grades | hand-off files: +0.119 ns setup at the slow corner, +1.744 ns and +0.154 ns at the typical corner, +0.075 ns hold at the fast corner; from sign-off's extraction not run | `make flat-timing-handoff` | open |
-| partition utilization | 52% within 1.5 points | 52.7% (53.3%) | floorplan check of the hand-off DEF | met |
+| flat timing | setup at least +0.10 ns at 150 MHz, met at both grades | +0.196 ns setup, +0.013 ns hold at 150 MHz (+0.108, +0.060); +0.801 ns, +0.013 ns at 137.5 MHz; hand-off files +1.744 ns and +0.154 ns at the typical corner | `make flat-timing flat-timing-137 flat-timing-handoff` | met |
+| partition utilization | 52% within 1.5 points | 52.9% (53.3%) | `make check-targets` | met |
 | write order, MBIST hold, table reset | Interface, Configuration, MBIST and Reset | `top_write_order`, `table_write_order`, `mbist_held`, `write_flood` pass (each fails on release 3.0's RTL); no path from `rst_n` through a clear arc to a table SRAM's functional pins | `make extra-bench`, `make table-reset-paths` | met |
 | latency | 11 cycles from a hit to its bin; 13 from a close to its primitive | worst 10 of 11 over 264 hits, 13 of 13 over 1,703 bins | `make latency` | met |
 | function, mutants, coverage | release bars | every bench run passes; partition and top mutants and coverage pass in sign-off | sign-off | met |
-| DRC, LVS, antennas | clean | both levels clean in sign-off; strict antenna run and the kit's extra rules not run | sign-off | open |
+| netlist runs | scan, reset, MBIST on the hand-off netlists | every chain of both levels shifts, the four-state reset check passes, MBIST 36 of 36 | `make verify` | met |
+| static IR drop | 2% partition, 1% top | 0.113%, 0.491% | `make check-targets` | met |
+| DRC, LVS, antennas | clean | both levels clean in sign-off; strict antenna run and the kit's extra rules not recorded | sign-off | open |
 
 ### Release 3.0 targets
 
