@@ -126,7 +126,9 @@ configuration          setup (ns)   hold (ns)   power (mW)
 =====================  ===========  ==========  =========
 
 Flat timing from sign-off's extraction: +0.196 ns setup and +0.013 ns hold at 150 MHz, +0.801 ns and +0.013 ns at
-137.5 MHz (release 3.0: +0.060 ns hold). The worst hold paths across the boundary keep 0.153 ns. The path of the
-0.013 ns was not traced at this record; it meets the flat check but leaves little in hand. ``make check-targets`` passed (utilization 52.9%, IR drop 0.113% and 0.491%), and so did ``make
+137.5 MHz (release 3.0: +0.060 ns hold). The worst hold paths across the boundary keep 0.153 ns. The 0.013 ns
+are those of ``prim_ready`` into ``u_prim_buffer/out_valid[1]``, an input of the top timed with no minimum input delay
+from the mean clock arrival of both levels' registers, which the partitions' registers bring earlier than the top's
+own sign-off run counts it. ``make check-targets`` passed (utilization 52.9%, IR drop 0.113% and 0.491%), and so did ``make
 verify``, the spare checks and the floorplan check. Not run at this record: the release runs, the strict antenna run
 and the kit's extra rules.

@@ -148,7 +148,9 @@ top. The integration notes list every cluster's place and say how a metal-only c
   the table write path takes its reset at the clock edge (Interface, Reset).
 - A table write at the second clock edge after a fall of `rst_n` is made in full or not at all, which rests on the
   write enable register resolving within a cycle when `rst_n` falls inside its setup window.
-- Flat hold at the fast corner keeps only +0.013 ns (release 3.0: +0.060 ns), and its path was not traced.
+- Flat hold at the fast corner keeps only +0.013 ns (release 3.0: +0.060 ns), on `prim_ready` into the primitive
+  buffer's `out_valid[1]`: an input with a minimum input delay of 0 from the mean clock arrival of both levels'
+  registers, which lies earlier than the top's own.
 - The reference model orders the configuration writes of different times by time, which matches the chip only while
   no link of a sector runs ahead of the others in time. The flood run's bound of 24 cycles on `hit_ready` low is the
   bench's own, not a figure of Interface.
