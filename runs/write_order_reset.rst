@@ -130,6 +130,6 @@ Flat timing from sign-off's extraction: +0.196 ns setup and +0.013 ns hold at 15
 are those of ``prim_ready`` into ``u_prim_buffer/out_valid[1]``, an input of the top timed with no minimum input delay
 from the mean clock arrival of both levels' registers, which the partitions' registers bring earlier than the top's
 own sign-off run counts it. ``make check-targets`` passed (utilization 52.9%, IR drop 0.113% and 0.491%), and so did ``make
-verify``, the spare checks and the floorplan check. On the same build at ``fc52cbd``, ``signoff run --release`` gave
+verify``, the spare checks and the floorplan check. On the same build, from the checkout at ``08aa010``, ``signoff run --release`` gave
 SIGNOFF PASS for all four configurations (30 and 31 checks). Not run to the end at this record: the strict antenna
 run and the kit's extra rules.

@@ -26,7 +26,8 @@ the partition at 52.7% utilization.
 On the layout of `fa82371`, `signoff run --record` gave SIGNOFF PASS for `tpg_sector_150`, `tpg_sector`,
 `tpg_top_150` and `tpg_top` (30 checks each), with the power goals met at both grades, and flat timing at both
 grades, `make check-targets`, `make verify` (MBIST 36 of 36, reset, scan shift and the table reset check on the
-hand-off netlists) and the spare and floorplan checks passed on that build. On the same build at `fc52cbd`,
+hand-off netlists) and the spare and floorplan checks passed on that build. On the same build, from the checkout at
+`08aa010`,
 `signoff run --release` gave SIGNOFF PASS for all four configurations (30 checks for each partition run, 31 for each
 top run). Not yet recorded on this layout: the strict antenna run, the kit's extra DRC rules (started, not finished
 at this commit) and CI in a clean clone, so release 3.1 is not cut. Release 3.0's table below describes commit `6c3e4a0`.
