@@ -142,9 +142,9 @@ Clock
 the two top SRAMs and the four partitions' ``clk`` pins. Each partition has its own tree behind its pin. The top
 puts delay cells in front of each partition pin, so that at the slow corner the partition's mean register sees the
 clock at the top registers' mean arrival. The top's figure in the table below is therefore the core's insertion
-delay for the registers of both levels, as the tree aims it at the slow corner. On the signed-off layout the flat
-run put the partitions' mean registers 0.02 to 0.06 ns after the top's at the slow corner and within 0.03 ns at the
-fast one (Sign-off of the top at the 52% outline).
+delay for the registers of both levels, as the tree aims it at the slow corner. On the hand-off layout the flat
+run at 150 MHz puts the partitions' mean registers 0.18 ns before to 0.04 ns after the top's at the slow corner, and
+0.05 to 0.22 ns before them at the fast one (run record Write order and reset repairs).
 
 Each figure is the late arrival of the rising edge at every flip-flop, from the level's ``clk`` pin, on the hand-off
 layout with its extraction and the libraries of one corner, with a 0.15 ns transition at the pin. SRAM clock pins
@@ -557,9 +557,11 @@ Known limits and open items
 ---------------------------
 
 - The four configurations give SIGNOFF PASS on one layout, and flat timing across both levels with the sign-off
-  extraction meets setup and hold in every mode at the slow and fast corners at both grades (run record Spare
-  cells). Flat timing from the hand-off files gives the same slack. The partition's hold margin is thin, +0.036 ns
-  at the fast corner on a scan path.
+  extraction meets setup and hold in every mode at the slow and fast corners at both grades (run record Write
+  order and reset repairs). The partition signs off with +0.075 ns of hold at the fast corner. The thin hold
+  figure is the flat run's +0.013 ns at the fast corner, on ``prim_ready`` into the primitive buffer's
+  ``out_valid[1]``. Flat timing from the hand-off files, with their own extraction, gives +0.119 ns of setup at the
+  slow corner and +0.075 ns of hold at the fast one at 150 MHz.
 - ``prim_ready`` must not be held low for about 15,700 cycles at 150 MHz, or 14,400 at 137.5 MHz (104.9 us, 2^20
   time units), after the last close.
   During such a stall the links with an empty FIFO keep taking markers until their latest times lead the oldest bin

@@ -165,8 +165,9 @@ top. The integration notes list every cluster's place and say how a metal-only c
 - The sector registers (link enable, watchdog limit, estimate step) stay ungated. Their reset values are not zero,
   and the simulator does not apply an asynchronous reset that has no edge to a register whose clock is stopped, so
   the chip bench failed with them gated.
-- The top's own power did not fall (13.34 mW in release 2.2, 13.89 mW now at 150 MHz, mostly its tree); the core goal is met by the partitions. The power recovery step gave 0.08 mW at the
-  partition.
+- The top's own power did not fall (13.34 mW in release 2.2; 13.85 mW in release 3.1 at 150 MHz, the core's
+  126.00 mW less four partitions of 28.04 mW, mostly its tree); the core goal is met by the partitions. The power
+  recovery step gave 0.08 mW at the partition.
 - The chip's reset bound of 3.6 ns runs through the partitions, whose views carry their share only as a check at the
   pin. The top's layout holds its own share, 2.4 ns to each partition's reset pin, by a budget of the layout alone
   (`flow/tpg_top/budgets.sdc`); sign-off judges the whole bound only in flat timing.
@@ -200,8 +201,9 @@ top. The integration notes list every cluster's place and say how a metal-only c
 - The close-to-primitive latency reaches its bound of 13 cycles with none to spare.
 - The top's tree aims the partitions' clock pins at the top registers' mean arrival as the tree stands, from the
   partition's latency measured with a sharp edge at its pin, so each pin has a strong driver of its own. On the
-  routed layout, flat timing puts the top's registers at 3.437 ns and the partitions' at 3.374 to 3.460 ns (slow
-  corner), and flat setup at 150 MHz keeps only 8 ps over its budget of +0.10 ns.
+  layout of `fa82371`, flat timing at 150 MHz puts the mean of the top's registers at 3.805 ns and the partitions'
+  means at 3.622 to 3.841 ns (slow corner), 0.18 ns before to 0.04 ns after the top's; flat setup is +0.196 ns,
+  96 ps over its budget of +0.10 ns.
 - One sign-off mutant of release 2.0 survives that a test could catch: the compare of sector register 2's number
   held true in sector 3 alone, which lets a write to an undefined sector register number change that sector's step.
   `estimate_step` writes the undefined register 3 in every sector after register 2 and brings old hits back in
