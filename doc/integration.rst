@@ -560,8 +560,8 @@ Known limits and open items
   extraction meets setup and hold in every mode at the slow and fast corners at both grades (run record Write
   order and reset repairs). The partition signs off with +0.075 ns of hold at the fast corner. The thin hold
   figure is the flat run's +0.013 ns at the fast corner, on ``prim_ready`` into the primitive buffer's
-  ``out_valid[1]``. Flat timing from the hand-off files, with their own extraction, gives +0.119 ns of setup at the
-  slow corner and +0.075 ns of hold at the fast one at 150 MHz.
+  ``out_valid[1]``. Flat timing from the hand-off files gives the same slack at the slow and fast corners, and
+  +1.675 ns of setup and +0.107 ns of hold at the typical one.
 - ``prim_ready`` must not be held low for about 15,700 cycles at 150 MHz, or 14,400 at 137.5 MHz (104.9 us, 2^20
   time units), after the last close.
   During such a stall the links with an empty FIFO keep taking markers until their latest times lead the oldest bin

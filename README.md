@@ -43,7 +43,7 @@ from the same build. Release 3.0's figures stand beside them in brackets.
 | power at 137.5 MHz | partition at most 26.7 mW, core at most 118.5 mW | partition 25.70 mW (25.82), core 115.51 mW (115.99) | `tpg_sector`, `tpg_top` | met |
 | timing at 150 MHz | setup at least +0.10 ns at each level, hold at least +0.036 ns (partition) and +0.077 ns (top) | partition +0.196 ns, +0.075 ns (+0.116, +0.071); top +0.271 ns, +0.084 ns (+0.237, +0.092) | `tpg_sector_150`, `tpg_top_150` | met |
 | timing at 137.5 MHz | met | partition +0.665 ns, +0.075 ns; top +0.877 ns, +0.084 ns | `tpg_sector`, `tpg_top` | met |
-| flat timing | setup at least +0.10 ns at 150 MHz, met at both grades | +0.196 ns setup, +0.013 ns hold at 150 MHz (+0.108, +0.060); +0.801 ns, +0.013 ns at 137.5 MHz; hand-off files +1.744 ns and +0.154 ns at the typical corner | `make flat-timing flat-timing-137 flat-timing-handoff` | met |
+| flat timing | setup at least +0.10 ns at 150 MHz, met at both grades | +0.196 ns setup, +0.013 ns hold at 150 MHz (+0.108, +0.060); +0.801 ns, +0.013 ns at 137.5 MHz; hand-off files the same at the slow and fast corners, +1.675 ns and +0.107 ns at the typical corner | `make flat-timing flat-timing-137 flat-timing-handoff` | met |
 | partition utilization | 52% within 1.5 points | 52.9% (53.3%) | `make check-targets` | met |
 | write order, MBIST hold, table reset | Interface, Configuration, MBIST and Reset | `top_write_order`, `table_write_order`, `mbist_held`, `write_flood` pass (each fails on release 3.0's RTL); no path from `rst_n` through a clear arc to a table SRAM's functional pins | `make extra-bench`, `make table-reset-paths` | met |
 | latency | 11 cycles from a hit to its bin; 13 from a close to its primitive | worst 10 of 11 over 264 hits, 13 of 13 over 1,703 bins | `make latency` | met |
