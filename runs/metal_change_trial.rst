@@ -188,6 +188,24 @@ ran on it with ``make -o build/tpg_sector/eco.odb tpg_sector-change-trial tpg_se
 Every subset passed again: placement 3 of 3, frozen 12 of 12, goals 7 of 7, antenna 1 of 1, routing 6 of 6, the
 timing group (slack 60 of 60, worst setup +0.259 ns, hold +0.036 ns at 6.6667 ns) and equiv 6 of 6.
 
+On the layout of release 3.1
+----------------------------
+
+The same change file ran once more on the ECO stage database of the layout ``fa82371``, with ``make -o
+build/tpg_sector/eco.odb CHANGE_BUILD=... tpg_sector-change-trial`` into a folder of its own. Synthesis had named
+other nets alike: there ``u_tables/_0172_`` is the output of ``u_tables/_0614_`` with three loads, and the D pin of
+``hit_bin_distance[35]`` lies on ``u_tables/_0166_``. The stage made the change without a complaint, which moves
+that D pin onto a buffered copy of another signal and so changes the function:
+
+.. code-block:: text
+
+   CHANGE: u_tables\/_0172_ 1375.9 um of wire, 38.7 um at the start
+   CHANGE: u_tables\/_0172__buffered 1355.9 um of wire, 0.0 um at the start
+   TIMING change: setup WNS 0.126 ns TNS 0.00 ns at slow, hold WNS 0.174 ns at slow and -0.031 ns at fast
+
+The trial's change file therefore belongs to release 2.1's partition, and runs at ``ba5440b``. No sign-off ran on
+this result, which was deleted.
+
 Not run
 -------
 

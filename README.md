@@ -178,7 +178,10 @@ top. The integration notes list every cluster's place and say how a metal-only c
 - The metal-only change stage has made one change that keeps the function (the trial) and one that goes to the
   masks (release 2.2), both on the partition and neither needing a diode. It names the nearest free spare diode by
   distance, without seeing the macros, and has no fallback where a held wire blocks a pin beyond a `release` line
-  in the change file. The top has spares but no change has been made there.
+  in the change file. The top has spares but no change has been made there. A change file names nets by the names
+  that synthesis gave them, and the stage does not check that a net is the one that the file was written for: on
+  the layout of `fa82371` the trial's file, written for release 2.1's partition, rewires another net of that name
+  (1,376 um of new wire) and so changes the function.
 - Release 2.2's top DEF is release 2.1's with one comment line naming the change, because sign-off's frozen check
   refuses a start that is byte for byte the layout that it judges (run record Channel disable). A later change that
   leaves the top unchanged gives the top no frozen table and compares its files with the base release's by digest
@@ -272,8 +275,10 @@ Other targets:
 - `make tpg_sector-spares`, `make tpg_top-spares`, `make spares-routed`: the spare clusters held to the plan on the
   placed and the hand-off layouts; `make spares-bad-inputs` must see each of its six bad inputs fail.
 - `make tpg_sector-change-trial`, `make tpg_sector-change-signoff`: the metal-only change stage on a copy of the
-  partition's hand-off database with the change file `eco/tpg_sector_trial.change`, and its sign-off subsets
-  (outside `make signoff`).
+  partition's ECO stage database with the change file `eco/tpg_sector_trial.change`, and its sign-off subsets
+  (outside `make signoff` and CI). The change file names nets of release 2.1's partition, so the trial runs at
+  `ba5440b`, whose `make handoff` rebuilds that layout (run record Metal-only change trial); the layout of
+  `fa82371` no longer needs it.
 - `make signoff`: both levels from a clean checkout to GDS, then the full sign-off of the four configurations and
   the project's own checks. Synthesis and layout run at 8 threads whatever `THREADS` says, so the layout comes out
   bit for bit as released; `THREADS` (4 by default) sets sign-off's `-j`.
@@ -309,7 +314,7 @@ leaves the lock check out there, as it did in the clean clone of `dc8176c`. Besi
 - `constraints/`: SDC per level and mode at 150 MHz, and the period of the 137.5 MHz grade, which its runs read first.
 - `flow/`: the layout flow library, with the spare cells and the metal-only change stage, and each level's setup,
   floorplan, clock and ECO scripts.
-- `eco/`: the trial's change file for the metal-only change stage.
+- `eco/`: the trial's change file for the metal-only change stage, which runs at `ba5440b`.
 - `tools/`: the tool calls, the synthesis script and the tool notes.
 - `signoff/`, `designs/`: sign-off configurations and design descriptions, `_150` for the 150 MHz grade.
 - `doc/`: the plan, the interface specification, the integration notes, the design review and the model-checking
