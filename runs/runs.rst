@@ -432,3 +432,21 @@ area the cell area without fill (um2). The first column gives the title of the r
      - 0
      - 0
      - 584,840
+   * - Write order and reset repairs, release 3.1 (150 MHz partition)
+     - ``fa82371``
+     - release
+     - +0.196
+     - 0
+     - +0.075 (fast)
+     - 0
+     - 0
+     - 393,532
+   * - Write order and reset repairs, release 3.1 (150 MHz top)
+     - ``fa82371``
+     - release
+     - +0.271
+     - 0
+     - +0.084 (fast)
+     - 0
+     - 0
+     - 591,297

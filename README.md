@@ -23,14 +23,15 @@ sampling window; and the scan stitcher's rule for synchronizer first stages name
 a chip bench run or a netlist check that fails on release 3.0's RTL. Synthesis now runs at high effort, which keeps
 the partition at 52.7% utilization.
 
-On the layout of `fa82371`, `signoff run --record` gave SIGNOFF PASS for `tpg_sector_150`, `tpg_sector`,
-`tpg_top_150` and `tpg_top` (30 checks each), with the power goals met at both grades, and flat timing at both
-grades, `make check-targets`, `make verify` (MBIST 36 of 36, reset, scan shift and the table reset check on the
-hand-off netlists) and the spare and floorplan checks passed on that build. On the same build, from the checkout at
-`08aa010`,
-`signoff run --release` gave SIGNOFF PASS for all four configurations (30 checks for each partition run, 31 for each
-top run). Not yet recorded on this layout: the strict antenna run, the kit's extra DRC rules (started, not finished
-at this commit) and CI in a clean clone, so release 3.1 is not cut. Release 3.0's table below describes commit `6c3e4a0`.
+Release 3.1 is cut from `8bda5e3`; later commits change documents and records only. A clean clone of `8bda5e3`
+beside the lock rebuilt both levels bit for bit and passed `make signoff THREADS=8` in 102 minutes: SIGNOFF PASS for
+`tpg_sector_150`, `tpg_sector`, `tpg_top_150` and `tpg_top` with their recorded figures, flat timing at both grades,
+`make check-targets`, `make verify` (MBIST 36 of 36, reset, scan shift and the table reset check on the hand-off
+netlists), the spare and floorplan checks, the benches with every run that must fail, the strict antenna run on the
+merged top (0 markers) and the kit's extra DRC rules on the top (no marker). `signoff run --release` in that clone
+gave SIGNOFF PASS for all four configurations (30 checks for each partition run, 31 for each top run), and CI passed
+6 of 6 steps in a clean clone with no HOME (run record Write order and reset repairs, Release checks). Release 3.0
+was never cut; release 3.1 replaces it, and release 3.0's table below describes commit `6c3e4a0`.
 
 ### Release 3.1 targets
 
@@ -50,7 +51,8 @@ from the same build. Release 3.0's figures stand beside them in brackets.
 | function, mutants, coverage | release bars | every bench run passes; partition and top mutants and coverage pass in sign-off | sign-off | met |
 | netlist runs | scan, reset, MBIST on the hand-off netlists | every chain of both levels shifts, the four-state reset check passes, MBIST 36 of 36 | `make verify` | met |
 | static IR drop | 2% partition, 1% top | 0.113%, 0.491% | `make check-targets` | met |
-| DRC, LVS, antennas | clean | both levels clean in sign-off; strict antenna run and the kit's extra rules not recorded | sign-off | open |
+| DRC, LVS, antennas | clean | both levels clean in sign-off; strict antenna run on the merged top 0 markers; the kit's extra rules on the top no marker (47 minutes) | sign-off, `make antenna-strict signoff-extra-rules` | met |
+| sign-off | SIGNOFF PASS for the four configurations under `--release`, and `make signoff` from a clean checkout | SIGNOFF PASS: partition 30 checks at each grade, top 31; `make signoff` exit 0 in a clean clone of `8bda5e3`, both levels bit for bit | record Write order and reset repairs, Release checks | met |
 
 ### Release 3.0 targets
 
@@ -145,7 +147,6 @@ top. The integration notes list every cluster's place and say how a metal-only c
 
 ## Known limits
 
-- Release 3.1 is not cut (Status). The run record Write order and reset repairs lists the layout runs.
 - The clock must run for at least three cycles while `rst_n` is low: the copies of `mbist_mode` take no reset, and
   the table write path takes its reset at the clock edge (Interface, Reset).
 - A table write at the second clock edge after a fall of `rst_n` is made in full or not at all, which rests on the
@@ -271,7 +272,7 @@ Other targets:
   the slower grade).
 - `make flat-timing-handoff`: timing across both levels from the hand-off folders alone, at all three corners.
 - `make antenna-strict`: the kit's antenna deck on the top's merged GDS with a diode counted only on the layers that
-  reach it, because the partitions' abstracts carry no antenna values (about 25 minutes).
+  reach it, because the partitions' abstracts carry no antenna values (about 15 minutes).
 - `make tpg_sector-spares`, `make tpg_top-spares`, `make spares-routed`: the spare clusters held to the plan on the
   placed and the hand-off layouts; `make spares-bad-inputs` must see each of its six bad inputs fail.
 - `make tpg_sector-change-trial`, `make tpg_sector-change-signoff`: the metal-only change stage on a copy of the
