@@ -152,15 +152,15 @@ These ran on the layout of ``fa82371`` (partition ``sram.gds`` ``637c30577f4a``,
 - CI (``.ci/run``) in a clean clone of ``8bda5e3`` with HOME unset: 6 of 6 steps passed in 13 minutes. The clone lay
   away from the lock, so the lock check was not applicable there.
 - ``make signoff THREADS=8`` in a clean clone of ``8bda5e3`` beside the lock, with an empty build folder: exit 0 in
-  102 minutes. Both levels came out bit for bit as in the working checkout (the DEF and GDS of each level's hand-off stage, and
-  all 30 files of both hand-off folders). The four sign-off runs gave SIGNOFF PASS with the lock check passed and
-  their figures equal to the recorded ones (``record`` passed); flat timing at both grades and from the hand-off
-  files, the target checks, latency, the stall-limit pairs, the netlist runs, the spare and floorplan checks, the
-  benches and every run that must fail passed; the strict antenna run gave 0 markers in 17 minutes and the extra
+  102 minutes. Both levels came out bit for bit as in the working checkout (the DEF and GDS of each level's hand-off
+  stage, and all 30 files of both hand-off folders). The four sign-off runs gave SIGNOFF PASS with the lock check
+  passed and their figures equal to the recorded ones (``record`` passed); flat timing at both grades and from the
+  hand-off files, the target checks, latency, the stall-limit pairs, the netlist runs, the spare and floorplan checks,
+  the benches and every run that must fail passed; the strict antenna run gave 0 markers in 17 minutes and the extra
   DRC rules passed again (``2737 s``). No committed record changed. ``make handoff-record``, ``make
   integration-figures`` and ``make power-breakdown`` then ran in that clone: the layout tables of the integration
-  notes came out the same but for the commit that they name, and the hand-off record and the power breakdown,
-  which still gave release 2.1's and release 3.0's files, are now this layout's.
+  notes came out the same but for the commit that they name, and the hand-off record and the power breakdown, which
+  still gave release 2.1's and release 3.0's files, are now this layout's.
 - ``signoff run --release`` in that clone, on its build, for the four configurations (two at a time at ``-j 6``,
   23 minutes): ``SIGNOFF PASS`` for ``tpg_sector_150`` and ``tpg_sector`` (30 passed; not applicable: frozen, rebuilt,
   levels, faults) and for ``tpg_top_150`` and ``tpg_top`` (31 passed; not applicable: frozen, rebuilt, faults).
