@@ -126,17 +126,17 @@ configuration          setup (ns)   hold (ns)   power (mW)
 =====================  ===========  ==========  =========
 
 Flat timing from sign-off's extraction: +0.196 ns setup and +0.013 ns hold at 150 MHz, +0.801 ns and +0.013 ns at
-137.5 MHz (release 3.0: +0.060 ns hold). The worst hold paths across the boundary keep 0.153 ns. The 0.013 ns
-are those of ``prim_ready`` into ``u_prim_buffer/out_valid[1]``, an input of the top timed with no minimum input delay
+137.5 MHz (release 3.0: +0.060 ns hold). The worst hold paths across the boundary keep 0.153 ns. The 0.013 ns are
+those of ``prim_ready`` into ``u_prim_buffer/out_valid[1]``, an input of the top timed with no minimum input delay
 from the mean clock arrival of both levels' registers, which the partitions' registers bring earlier than the top's
 own sign-off run counts it. The flat run at 150 MHz puts the mean clock arrival of the top's registers at 3.805 ns
 at the slow corner and the partitions' means at 3.622 to 3.841 ns (0.18 ns before to 0.04 ns after); at the fast
 corner 1.680 ns and 1.459 to 1.631 ns. Flat timing from the hand-off files of this layout gives the same slack at
-the slow and fast corners, and +1.675 ns setup and +0.107 ns hold at the typical corner. An earlier hand-off
-folder, written before the last top and partition stages, had given +1.744 ns and +0.154 ns at the typical corner,
-which the first record of this release quoted. ``make check-targets`` passed (utilization 52.9%, IR drop 0.113% and 0.491%), and so did ``make
-verify``, the spare checks and the floorplan check. On the same build, from the checkout at ``08aa010``, ``signoff run --release`` gave
-SIGNOFF PASS for all four configurations (30 and 31 checks).
+the slow and fast corners, and +1.675 ns setup and +0.107 ns hold at the typical corner. An earlier hand-off folder,
+written before the last top and partition stages, had given +1.744 ns and +0.154 ns at the typical corner, which the
+first record of this release quoted. ``make check-targets`` passed (utilization 52.9%, IR drop 0.113% and 0.491%),
+and so did ``make verify``, the spare checks and the floorplan check. On the same build, from the checkout at
+``08aa010``, ``signoff run --release`` gave SIGNOFF PASS for all four configurations (30 and 31 checks).
 
 Release checks
 --------------
